@@ -1,0 +1,407 @@
+Carmona-MCR specification
+=========================
+
+Carmona-MCR is the motion-compensated 4D reslicer of a cardiac volume
+ultrasound processor. For every voxel of an output tile it looks up a
+displacement toward two stored cardiac phases, gathers a trilinear sample from
+each phase and blends the two samples by a temporal weight. The block is built
+on ASAP7 with a 1.0667 GHz core clock (``clk``, 0.9375 ns), as one top level
+(``mcr``) and four instances (``u_lane0`` to ``u_lane3``) of one hardened lane
+partition (``mcr_lane``). While every lookup hits its brick cache, the block
+delivers four 8-bit samples per cycle, one from each lane.
+
+This document is the plan of record. The behaviour at each port and register
+is given in the interface specification, the placement and power plan in the
+floorplan document, and the faults found in the plan, with their fixes, in the
+design review.
+
+Clocks, levels and parameters
+-----------------------------
+
+============== ========================================================================
+name           meaning
+============== ========================================================================
+``clk``        core clock, 0.9375 ns
+``bus_clk``    pass-through clock, 1.0 ns, asynchronous to ``clk``
+``rst_n``      core reset, active low; also the fill port's ARESETn
+``bus_rst_n``  pass-through reset, active low
+``func``       functional mode, ``scan_en`` held at 0
+``shift``      scan shift mode, both clocks at 10 ns, ``scan_en`` held at 1
+============== ========================================================================
+
+The parameters are in the package ``mcr_pkg``. No instance overrides them.
+
+===================== ======= =====================================================
+parameter             value   meaning
+===================== ======= =====================================================
+``BRICK_SLOTS``       16      brick slots per phase in each lane (8 to 16 allowed)
+``LANE_QUEUE_DEPTH``  12      input queue entries in each lane, and credits per lane
+``COLLECTOR_DEPTH``   16      collector FIFO entries per lane
+``REQUEST_CREDITS``   4       miss requests that a lane may have queued at the arbiter
+``MAX_OUTSTANDING``   8       bricks that the arbiter holds, queued or in flight
+``LANE_SCAN_CHAINS``  16      scan chains in each lane
+``TOP_SCAN_CHAINS``   16      scan chains of the top's own registers
+===================== ======= =====================================================
+
+With ``BRICK_SLOTS`` = 16 each lane bank is a 128 x 64 two-port SRAM
+(``fakeregfile_128x64``). With 8 it is a 64 x 64 two-port SRAM
+(``fakeregfile_64x64``). The displacement store always uses
+``fakeregfile_128x64``.
+
+Geometry
+--------
+
+Volume
+~~~~~~
+
+A phase of the stored volume is a grid of bricks. A brick is 8 x 8 x 8 voxels
+of 8 bits, stored as 512 consecutive bytes with x fastest, then y, then z. The
+brick grid has 2^ex x 2^ey x 2^ez bricks, with each exponent from 0 to 5, so
+the volume is N_a = 8 x 2^ea voxels along axis a (8 to 256). The voxel at
+volume coordinate (x, y, z) of phase p lies at byte address::
+
+    brick_index = ((z >> 3) << (ex + ey)) + ((y >> 3) << ex) + (x >> 3)
+    address     = base[p] + 512 x brick_index + 64 x (z & 7) + 8 x (y & 7) + (x & 7)
+
+Both bases are multiples of 512, so that no brick burst crosses a 4 KB
+boundary and every beat starts on a 32-byte boundary.
+
+Output tile
+~~~~~~~~~~~
+
+The output grid is the volume's own grid. A tile is 16 x 16 x 16 output voxels
+at origin (16 tx, 16 ty, 16 tz), with tile indices of 4 bits each, so every
+output coordinate lies in 0 to 255. Output voxels are produced in raster order
+(x fastest), four at a time. Group g of a tile (0 to 1023) covers the voxels
+x = 16 tx + 4k + n for n = 0 to 3, at y = 16 ty + yl and z = 16 tz + zl, where
+k = g mod 4, yl = (g / 4) mod 16 and zl = g / 64. Lane n computes voxel n of
+every group.
+
+Displacement field
+~~~~~~~~~~~~~~~~~~
+
+A tile carries 5 x 5 x 5 control points, one for every fourth voxel, at
+tile-local positions (4 px, 4 py, 4 pz) with px, py, pz from 0 to 4. Each
+control point is a 64-bit word:
+
+========= ========= =====================================================
+bits      field     meaning
+========= ========= =====================================================
+9:0       d0x       x offset toward phase 0, signed, in 1/16 voxel
+19:10     d0y       y offset toward phase 0
+29:20     d0z       z offset toward phase 0
+39:30     d1x       x offset toward phase 1
+49:40     d1y       y offset toward phase 1
+59:50     d1z       z offset toward phase 1
+63:60     unused    ignored
+========= ========= =====================================================
+
+An offset therefore lies between -32 and +31.9375 voxels.
+
+Arithmetic
+----------
+
+Every step below is exact in the stated widths. The reference model
+computes the same bits, and the testbench compares
+every sample. ``>>>`` is an arithmetic shift, which rounds toward minus
+infinity, so ``(v + 2^(k-1)) >>> k`` rounds half up.
+
+Displacement interpolation (L2 and L3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For output voxel (xl, yl, zl) inside the tile, the control cell is
+(xl >> 2, yl >> 2, zl >> 2) and the weights in quarters are lx = xl & 3 (which
+equals the lane index), ly = yl & 3 and lz = zl & 3. With c[k] the control
+point at cell corner k = (kx, ky, kz), for each of the six components::
+
+    w(kx, ky, kz) = (kx ? lx : 4 - lx) x (ky ? ly : 4 - ly) x (kz ? lz : 4 - lz)
+    e             = sum over the eight corners of c[k] x w(k)
+    d             = (e + 32) >>> 6
+
+d is a signed offset in 1/16 voxel and always fits 10 bits. Any order of the
+sum gives the same e, so the RTL may interpolate x, then y, then z.
+
+Source coordinates (L4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For phase p and axis a, with o the output coordinate and d the interpolated
+offset::
+
+    s     = clamp(16 x o + d, 0, 16 x (N_a - 1))      (x.4 fixed point)
+    base  = s >> 4
+    frac  = s & 15
+    upper = min(base + 1, N_a - 1)
+
+When base is the last voxel of the axis, frac is 0, so the upper neighbour
+carries no weight. The lower brick coordinate is base >> 3 and the upper one
+is upper >> 3. No neighbour ever lies outside the volume.
+
+Corner gather (L8 to L10)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With v(kx, ky, kz) the voxel at (kx ? upper_x : base_x, ...) and fx, fy, fz the
+fractions::
+
+    w(kx, ky, kz) = (kx ? fx : 16 - fx) x (ky ? fy : 16 - fy) x (kz ? fz : 16 - fz)
+    c             = sum over the eight corners of v(k) x w(k)
+    sample[p]     = (c + 2048) >> 12
+
+sample[p] is 8 bits unsigned.
+
+Temporal blend (L11 and L12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the tile's weight w (8 bits, phase 1's share in 1/256)::
+
+    out = (sample[0] x (256 - w) + sample[1] x w + 128) >> 8
+
+Command stream
+--------------
+
+The command stream carries in-band packets on ``cmd_data``. A packet is a
+header word followed by its payload. ``cmd_last`` is high on the last word of
+every packet and low on all others.
+
+========= ============ =====================================================
+bits      field        meaning
+========= ============ =====================================================
+31:28     type         1 volume descriptor, 2 temporal weight, 3 tile
+27:12     reserved     ignored
+11:0      length       payload words that follow the header
+========= ============ =====================================================
+
+============ ====== ==================================================================
+type         length payload
+============ ====== ==================================================================
+volume (1)   5      base0[31:0]; base0[39:32] in bits 7:0; base1[31:0]; base1[39:32]
+                    in bits 7:0; {ez, ey, ex} in bits 8:0, 3 bits each
+weight (2)   1      w in bits 7:0
+tile (3)     251    {tz, ty, tx} in bits 11:0, 4 bits each; then the 125 control
+                    points in raster order (px fastest, then py, then pz), each as
+                    bits 31:0 followed by bits 63:32
+============ ====== ==================================================================
+
+Bits that the table does not name are ignored. A packet is discarded, and
+``status_cmd_error`` is set, when any of the following holds:
+
+* the type is not 1, 2 or 3, or the length is not the type's;
+* ``cmd_last`` comes before the word that the length predicts (a truncated
+  packet, which ends there);
+* ``cmd_last`` is low on the word that the length predicts (an overlong
+  packet, which is discarded up to and including its ``cmd_last``);
+* a volume descriptor has a base with any of bits 8:0 set, or an exponent
+  above 5.
+
+After a discarded packet, and after a reset, the next word is taken as a
+header, so the decoder is back in frame within one packet.
+
+A volume descriptor and a weight are held in a pending set and bound to the
+next tile descriptor that completes. Every accepted volume descriptor, even
+one equal to the current volume, makes its tile a volume change: the caches of
+all lanes are invalidated at that tile's start, so data that the host has
+rewritten at the same base is fetched again. Until the first volume descriptor
+after a reset, the volume is base0 = base1 = 0 with all exponents 0, and the
+weight is 0.
+
+Units of the top level
+----------------------
+
+Command decoder (``cmd_decoder``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder takes one word a cycle from the command slice. It writes each
+control point into the idle half of the displacement store through a write
+queue of four points, which lowers ``cmd_ready`` when full. A tile descriptor
+may start only while the idle half is free. The decoder holds the header of a
+tile until then. When the 125th point of a correct packet has been written,
+the idle half is marked complete, together with the pending volume, weight,
+tile origin and volume-change flag. An incomplete or discarded tile descriptor
+is never marked complete, and its half stays free.
+
+Displacement store (``disp_store``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight ``fakeregfile_128x64`` macros, one for each parity (px & 1, py & 1,
+pz & 1), bank index {pz & 1, py & 1, px & 1}. A control point lives at word
+{half, pz >> 1, py >> 1, px >> 1} of its bank, with two bits per field. Any
+2 x 2 x 2 control neighbourhood therefore reads one word from each bank.
+
+No macro is read and written in the same cycle. The write queue writes its
+oldest point only in a cycle in which the sequencer does not read that bank.
+
+Grid sequencer (``grid_sequencer``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer issues one group a cycle when a tile is active and every lane
+holds a credit. For group g it reads the neighbourhood of control cell
+(k, yl >> 2, zl >> 2). The x face px = k + 1 is kept in a register, so for
+k > 0 only the four banks of the new face (px = k + 1) are read. Per tile this
+leaves 512 idle cycles on the odd-x banks for 50 writes and 256 on the even-x
+banks for 75.
+
+The broadcast to the lanes carries the eight control points (480 bits, corner
+k = {kz, ky, kx} at bits 60k + 59 to 60k, each as bits 59:0 of the control
+point), the group's cell x (x >> 2 of voxel 0, 6 bits), y and z (8 bits each)
+and the tile's weight.
+
+At the last group of a tile the sequencer swaps to the other half if it is
+complete. The next tile's first group is issued in the next cycle, with no
+bubble, unless the new tile is a volume change. Then the sequencer stops,
+waits until every lane has returned all its credits and shows ``lane_idle``
+and the arbiter is empty, pulses ``invalidate`` to all lanes, applies the new
+volume, and starts the tile.
+
+Miss arbiter (``miss_arbiter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter takes at most one brick request (phase, brick coordinate) a cycle
+from the lanes, round-robin, from a queue of ``REQUEST_CREDITS`` entries per
+lane, and returns one credit for each request taken. A request that matches a
+brick that the arbiter already holds, queued or in flight, is dropped. Up to
+``MAX_OUTSTANDING`` bricks are held. A brick leaves when the last beat of its
+fill has been broadcast.
+
+Fill master (``fill_master``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each brick is one AXI4 INCR burst of 16 beats of 32 bytes (``axi_arlen`` 15,
+``axi_arsize`` 5, ``axi_arburst`` 1) at base[phase] + 512 x brick_index, with
+``axi_arid`` 0, so data returns in order. ``axi_arlock`` is 0,
+``axi_arcache`` is 4'b0011 and ``axi_arprot`` is 3'b000. ``axi_rready`` is
+high whenever ``rst_n`` is released, since a lane never refuses a fill beat.
+A beat with ``axi_rresp`` of SLVERR or DECERR, with ``axi_rid`` other than 0,
+or with ``axi_rlast`` different from (beat == 15), is installed as 32 zero
+bytes and sets ``status_fill_error``.
+
+Fill broadcast
+~~~~~~~~~~~~~~
+
+Each beat goes to all four lanes in one cycle: data, beat number, phase, brick
+coordinate and last. Beat b holds the 32 voxels of brick plane z = b >> 1,
+rows y = 4 (b & 1) to 4 (b & 1) + 3, in raster order (byte i is x = i & 7,
+y = 4 (b & 1) + (i >> 3)).
+
+Collector (``collector``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One FIFO of ``COLLECTOR_DEPTH`` samples per lane. The collector returns a
+credit to a lane for each sample that leaves its FIFO. It sends one 32-bit beat
+(lane n in bits 8n + 7 to 8n) when all four FIFOs hold a sample. ``out_tlast``
+marks beat 1023 of each tile.
+
+Pass-through (``bus_pipe``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bus_in_data`` and ``bus_in_valid`` pass through exactly two register stages
+on ``bus_clk`` to ``bus_out_data`` and ``bus_out_valid``. Nothing in it crosses
+to ``clk``. The valid bits are reset. The data bits are not.
+
+Lane partition
+--------------
+
+Pipeline
+~~~~~~~~
+
+========== =========================================================================
+stage      work
+========== =========================================================================
+L1         register the broadcast
+L2, L3     trilinear interpolation of the six displacement components
+queue      ``LANE_QUEUE_DEPTH`` entries; each entry that leaves returns one credit
+L4         source coordinates, clamp, base, fraction, upper neighbour, brick
+           coordinates of both neighbours on each axis
+L5         tag compare, slot select and bank address for all eight corners of both
+           phases, in one cycle; replay buffer of two entries
+L6         bank read
+L7         byte select
+L8 to L10  x, y and z interpolation of each phase
+L11, L12   temporal blend
+L13        sample to the collector, against collector credits
+========== =========================================================================
+
+The hit latency, from the broadcast at the lane's port to the sample at its
+port, is 13 cycles when the lane is not stalled. L1 to L3 never stall. Each
+stage is clock-gated by its own advance enable. Samples leave in order.
+
+Banks
+~~~~~
+
+Each phase has eight banks. The voxel at brick-local (x, y, z) of the brick in
+slot s lies in bank {z & 1, y & 1, x & 1}, word {s, z >> 1, y >> 2}, byte
+{(y >> 1) & 1, x >> 1} (bits 8 x byte + 7 to 8 x byte). Fill beat b writes one
+full word into each of the four banks whose z parity is (b >> 1) & 1, at word
+{s, b >> 2, b & 1}.
+
+Corner k = (kx, ky, kz) of phase p reads bank {(base_z + kz) & 1,
+(base_y + ky) & 1, (base_x + kx) & 1} at the word and byte that its own
+coordinate (upper or base) gives. When an axis is clamped (upper = base), the
+upper corner reads the bank of the other parity at the base voxel's word and
+byte. That byte belongs to the same brick and carries no weight.
+
+Brick cache
+~~~~~~~~~~~
+
+Each phase has ``BRICK_SLOTS`` slots, each with a tag (brick coordinate,
+{bz, by, bx}, 5 bits each) and a state: INVALID, PENDING or VALID. Only VALID
+slots hit.
+
+Lookup. In L5 each corner compares its brick with the tags of all VALID slots
+of its phase. A sample hits when all sixteen corners hit. It then proceeds to
+L6 with its slot numbers.
+
+Miss and replay. A sample that misses enters the replay buffer. The registered
+stall then holds L4 and the queue, so the sample that was in L4 follows it
+into the replay buffer. The oldest waiting sample is looked up again after
+every completed or skipped fill and after every release of a slot that it
+pins, and requests every brick that it still misses. A younger replay entry is
+looked up again when it becomes the oldest. Requests go to the arbiter against
+``REQUEST_CREDITS``.
+
+Pins. Only the oldest waiting sample and the sample in L6 pin slots: the slots
+of their hit corners, and, for the oldest waiting sample, every slot that a
+fill installs for a brick that it misses, from that fill's first beat until
+its own next lookup has finished. A younger replay entry pins nothing.
+
+Install. Every lane considers every fill broadcast. At the first beat it
+installs the brick unless it already holds that brick VALID or PENDING in that
+phase. The victim is the next slot in round-robin order that is neither
+PENDING nor pinned. If no slot qualifies, the fill is skipped in this lane
+(even a fill that the oldest waiting sample misses) and counts as a completed
+fill, so that the sample is looked up again and requests its brick again. The
+victim becomes PENDING with the new tag at the first beat and VALID after the
+last beat. In the cycle in which a slot is claimed, the lookup in L5 treats it
+as not VALID, so a sample that would have hit its old contents misses and
+replays. No slot is overwritten while a sample that hit on its old contents
+has still to read it.
+
+Fill beats. In this base revision, every fill beat that the lane installs
+stalls all bank reads of the lane in that cycle (L5 and L6 hold), because the
+macro's behaviour for a read and a write of different words in one cycle is
+not confirmed.
+
+Invalidate. A pulse on ``invalidate`` sets every slot of both phases INVALID.
+The sequencer sends it only while the lane is idle.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync``. The
+synchronizer's output (two stages, cleared at once by ``rst_n``) gates
+``axi_arvalid`` and ``axi_rready``, whose partner is reset by the same signal.
+A second two-stage synchronizer turns it into the registered core reset
+``rst``, which asserts and releases on ``clk`` edges. It resets every control
+register of the top, clears ``cmd_ready`` and ``out_tvalid`` at a ``clk``
+edge, and reaches each lane as its registered ``rst`` input. ``bus_rst_n`` is
+handled alike on ``bus_clk`` and clears ``bus_out_valid`` at a ``bus_clk``
+edge. The minimum lengths, and what each reset clears, are in the interface
+specification.
+
+Scan and clock gating
+---------------------
+
+Every register except the reset synchronizers becomes a scan flop after
+synthesis. Chains hold one clock domain each, no chain is longer than 500
+flops, and none ends on a synchronizer's first stage. Each lane has
+``LANE_SCAN_CHAINS`` chains on its own ``scan_in`` and ``scan_out`` ports,
+stitched to the top's. Clock gates (``clock_gate``, ICGx1) take ``scan_en`` on
+their test enable. Until insertion the RTL ties the scan outputs low.

@@ -1,0 +1,43 @@
+// Two-port SRAM wrapper
+
+module sram_2p #(
+  parameter int WORDS = 128
+) (
+  input  logic                      clk,
+  input  logic                      rd_en,
+  input  logic [$clog2(WORDS)-1:0]  rd_addr,
+  output logic [63:0]               rd_data,
+  input  logic                      wr_en,
+  input  logic [$clog2(WORDS)-1:0]  wr_addr,
+  input  logic [63:0]               wr_data,
+  input  logic [63:0]               wr_mask
+);
+
+  // select the macro by depth
+  if (WORDS == 128) begin : g_128
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (rd_en),
+      .raddr_in  (rd_addr),
+      .rdata_out (rd_data),
+      .wclk      (clk),
+      .wen_in    (wr_en),
+      .waddr_in  (wr_addr),
+      .wdata_in  (wr_data),
+      .wmask_in  (wr_mask)
+    );
+  end else begin : g_64
+    fakeregfile_64x64 u_macro (
+      .rclk      (clk),
+      .ren_in    (rd_en),
+      .raddr_in  (rd_addr),
+      .rdata_out (rd_data),
+      .wclk      (clk),
+      .wen_in    (wr_en),
+      .waddr_in  (wr_addr),
+      .wdata_in  (wr_data),
+      .wmask_in  (wr_mask)
+    );
+  end
+
+endmodule
