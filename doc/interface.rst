@@ -102,6 +102,8 @@ sequencer (the sequencer counts them, the lane does not return them),
 ``COLLECTOR_DEPTH`` collector credits and ``REQUEST_CREDITS`` request credits.
 The lane sends a request or a sample only while it holds a credit for it. The
 hit latency from ``bc_valid`` to the matching ``smp_valid`` is 13 cycles.
+``lane_idle`` is registered, and is never high while a sample whose queue
+credit has already been returned is in L4, L5 or the replay buffer.
 
 Architectural registers
 -----------------------
@@ -168,16 +170,22 @@ arrives. Core traffic in flight during ``bus_rst_n`` is not disturbed.
 
 Port behaviour in reset. ``axi_arvalid`` and ``axi_rready`` fall as soon as
 ``rst_n`` asserts, since the memory is reset by the same signal. ``cmd_ready``
-and ``out_tvalid`` fall at the first ``clk`` edge after the registered reset
-asserts, at most three ``clk`` edges after ``rst_n`` falls, so that a
-neighbour that keeps running sees them change only on ``clk``. A word accepted
-before that edge is lost with the reset. ``bus_out_valid`` falls at the second
-``bus_clk`` edge after ``bus_rst_n`` falls and stays 0 until the first valid
-word after the release has passed both stages.
+and ``out_tvalid`` fall at the third ``clk`` edge after ``rst_n`` falls, and
+never between edges, so that a neighbour that keeps running sees them change
+only on ``clk``. A word accepted before that edge is lost with the reset.
+``bus_out_valid`` falls at the third ``bus_clk`` edge after ``bus_rst_n``
+falls and stays 0 until the first valid word after the release has passed
+both stages.
 
-First cycle after reset. ``cmd_ready`` rises in the fourth ``clk`` cycle after
-``rst_n`` rises, and a word offered then is taken as a header. ``axi_rready``
-rises at the second ``clk`` edge after ``rst_n`` rises. ``bus_in_valid`` is
-sampled from the second ``bus_clk`` edge after ``bus_rst_n`` rises.
+First cycle after reset. ``axi_rready`` rises at the second ``clk`` edge after
+``rst_n`` rises. ``cmd_ready`` rises at the fifth ``clk`` edge after ``rst_n``
+rises, and a word offered in the cycle that follows is taken as a header.
+``bus_in_valid`` is sampled from the fifth ``bus_clk`` edge after
+``bus_rst_n`` rises. A word offered earlier is dropped. The lanes register
+``rst`` once more, so they leave reset one cycle after the top's units, before
+any group can reach them.
+
+Stray fill beats. An R beat that arrives when no burst is outstanding is
+dropped and sets ``status_fill_error``.
 
 Both resets together, or in any order, leave each domain as its own reset does.

@@ -248,7 +248,8 @@ At the last group of a tile the sequencer swaps to the other half if it is
 complete. The next tile's first group is issued in the next cycle, with no
 bubble, unless the new tile is a volume change. Then the sequencer stops,
 waits until every lane has returned all its credits and shows ``lane_idle``
-and the arbiter is empty, pulses ``invalidate`` to all lanes, applies the new
+and the arbiter is empty, for four cycles in a row because these signals reach
+it through registers of different delays, then pulses ``invalidate`` to all lanes, applies the new
 volume, and starts the tile.
 
 Miss arbiter (``miss_arbiter``)
