@@ -65,7 +65,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=lane_miss +seed=2",
+      "+test=deadlock +seed=3",
+      "+test=volume_change +seed=4",
+      "+test=one_brick +seed=5",
+      "+test=handshake +seed=6",
+      "+test=framing +seed=7",
+      "+test=fill_error +seed=8",
+      "+test=resets +seed=9",
+      "+test=collision +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
