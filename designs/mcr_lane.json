@@ -5,11 +5,13 @@
     "rtl/common/sram_2p.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/lane/lane_adder_tree.sv",
     "rtl/lane/lane_bank_array.sv",
     "rtl/lane/lane_bank_read_control.sv",
     "rtl/lane/lane_brick_cache.sv",
     "rtl/lane/lane_brick_lookup.sv",
     "rtl/lane/lane_byte_select.sv",
+    "rtl/lane/lane_carry_save_tree.sv",
     "rtl/lane/lane_corner_interpolator.sv",
     "rtl/lane/lane_displacement_interpolator.sv",
     "rtl/lane/lane_input_queue.sv",

@@ -60,7 +60,9 @@ port                             dir   clock     meaning
 Lane ports
 ----------
 
-Every lane port is registered inside the lane, on both sides of the boundary.
+Every lane port is registered inside the lane, on both sides of the boundary,
+except ``scan_en`` and ``scan_in``, which reach clock-gate test enables and
+chain heads directly.
 The table counts cycles at the lane's ports.
 
 ================================ ===== ================================================

@@ -352,16 +352,20 @@ L6 with its slot numbers.
 
 Miss and replay. A sample that misses enters the replay buffer. The registered
 stall then holds L4 and the queue, so the sample that was in L4 follows it
-into the replay buffer. The oldest waiting sample is looked up again after
-every completed or skipped fill and after every release of a slot that it
-pins, and requests every brick that it still misses. A younger replay entry is
+into the replay buffer. The oldest waiting sample is looked up again after the
+last beat of every fill broadcast, whether this lane installed it or not, and
+requests every brick that it still misses. A request made before that beat
+could be dropped by the arbiter as a duplicate of the fill in flight, so no
+lookup is repeated earlier. Pins released by the L6 sample need no lookup of
+their own, because a fill skipped for want of a victim is requested again at
+its last beat. A younger replay entry is
 looked up again when it becomes the oldest. Requests go to the arbiter against
 ``REQUEST_CREDITS``.
 
 Pins. Only the oldest waiting sample and the sample in L6 pin slots: the slots
 of their hit corners, and, for the oldest waiting sample, every slot that a
 fill installs for a brick that it misses, from that fill's first beat until
-its own next lookup has finished. A younger replay entry pins nothing.
+the first lookup of its own after that fill's last beat. A younger replay entry pins nothing.
 
 Install. Every lane considers every fill broadcast. At the first beat it
 installs the brick unless it already holds that brick VALID or PENDING in that
