@@ -63,6 +63,10 @@ one step. A third lane only repeats these pairings, and the broadcast treats
 every lane alike. The phase is folded into the brick number, since the
 arbiter and the fill port treat (phase, brick) as one key.
 
+The model has one slot in each lane, two bricks, two request credits in each
+lane, two outstanding bricks and fills of two beats. Each sample needs one
+brick.
+
 The model fails on an unexpected message: a first beat while a lane still
 tracks a fill, a later beat with no first beat, beats out of order, a credit
 returned to a full lane, or an invalidate during a fill. It also checks these
@@ -106,6 +110,9 @@ It checks these properties:
 * every sample reads, in L6, a complete copy of the brick that its tag named;
 * samples leave L6 in the order in which they entered the queue;
 * the input queue never overflows and the credits match its free entries;
+* a fill for a brick that the oldest waiting sample misses is never skipped
+  while L6 is empty, because that sample pins at most 7 slots and nothing else
+  pins (this bounds the wait that the pin rule promises);
 * from every reachable state, a state can be reached in which no sample waits
   in the replay buffer (rumur ``liveness``);
 * in the ECO revision, the ECO stall condition is never true.
@@ -115,17 +122,32 @@ table must evict. A sample needs exactly ``SAMPLE_BRICKS`` bricks. One brick
 shows the claim-cycle collision, two show hit pins beside installed pins, and
 eight (every brick but one) are needed for the L6 sample to pin all 8 slots.
 Brick numbers carry no meaning, so after every step the model renames them in
-order of first use (slot tags first). This does the work of a scalarset. With
-rumur's own symmetry reduction the model ran more than 100 times slower.
+order of first use (slot tags first). This does the work of a scalarset. An
+early version with a scalarset and rumur's own symmetry reduction explored
+under 200 states a second, against about 14,000 with the renaming.
 
 Results
 -------
 
 The figures below are from rumur v2025.02.02, run on this machine with 4
-threads while other jobs shared it. The time includes the liveness pass,
+threads while other jobs ran beside it. The time includes the liveness pass,
 which runs on one thread.
 
-RESULTS_TABLE
+============================ ====================================== ============ ========
+run                          constants set                          states       time (s)
+============================ ====================================== ============ ========
+``messages``                 file values                            4,265,296    95
+``pipeline_base_1``          ``SAMPLE_BRICKS`` = 1                  239,085      58
+``pipeline_base_2``          ``SAMPLE_BRICKS`` = 2,                 2,903,942    212
+                             ``QUEUE_DEPTH`` = 1, no liveness
+``pipeline_base_8``          ``SAMPLE_BRICKS`` = 8                  122,267      47
+``pipeline_eco_1``           ``SAMPLE_BRICKS`` = 1, ``ECO``         212,281      48
+``pipeline_eco_8``           ``SAMPLE_BRICKS`` = 8, ``ECO``         64,560       24
+``pipeline_base_1_unmasked`` ``SAMPLE_BRICKS`` = 1, no claim mask   239,085      55
+============================ ====================================== ============ ========
+
+The whole ``make model`` took 9 min 44 s of wall time, with generation and
+compilation. The four mutants took 35 s together.
 
 Every fixed run found no error. The ECO stall condition was never true in the
 ECO runs, which agrees with the design review (R12): under the pin rule no
@@ -142,10 +164,89 @@ Counterexamples
 ---------------
 
 Each mutant below removes one fix that the specification states. Each trace is
-the shortest one that rumur found. Each is also a testbench case to add,
-because the RTL can break the same rule.
+the one that rumur reported from its breadth-first search. The threads share
+the search, so the trace and its length (20 to 30 steps here) can change from
+run to run. The pipeline model renames its bricks after every step, so follow
+a trace by its slots rather than by its brick numbers. Each is also a
+testbench case to add, because the RTL can break the same rule.
 
-COUNTEREXAMPLES
+Claimed victim not masked (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``pipeline_eco_unmasked`` (``ECO``, ``MASK_CLAIMED_VICTIM`` = false, one
+brick per sample) fails with "slot written in the cycle in which a sample hit
+it". Fills install eight bricks in slots 0 to 7 while the sample ahead is held
+in L6, and the victim pointer comes round to slot 0. The next sample needs the
+brick in slot 0 and reaches its lookup in the cycle in which the sample ahead
+leaves L6. In that cycle the first beat of a ninth brick claims slot 0, which
+nothing pins. The lookup still sees slot 0 VALID, and the sample moves to L6
+with slot 0. The ECO revision does not stall, so the sample would read a slot
+that now holds part of the ninth brick.
+
+The fix is the mask that the specification states (section Brick cache): in
+the claim cycle the lookup treats the claimed slot as not VALID, so the sample
+misses and replays. Add a testbench case on the ECO lane with a full cache,
+the victim pointer on the slot of the brick that the next sample hits, and a
+fill for a new brick timed so that its first beat meets that sample's lookup.
+Check that the sample replays and that its output matches the reference model.
+
+Fill always installed for the oldest waiting sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``pipeline_forced_install`` (``SKIP_WHEN_NO_VICTIM`` = false, eight bricks
+per sample) fails with "slot written while the L6 sample has still to read
+it". A sample that needs eight of the nine bricks fills every slot and moves
+to L6, where collector back-pressure holds it, so it pins all 8 slots. The
+next sample misses the ninth brick and becomes the oldest waiting sample. The
+first beat of the ninth brick finds no victim, and the forced install claims a
+slot under the L6 sample.
+
+This is the rule that the architecture document gave (section Brick cache
+rules: "a fill for a brick that the oldest waiting sample misses is always
+installed"). The specification replaces it: a fill that finds no victim is
+skipped in that lane, even for the oldest waiting sample, and counts as a
+completed fill, so the sample is looked up again and requests the brick again
+once the L6 sample has gone. Add a testbench case at ``BRICK_SLOTS`` = 8: a
+sample whose sixteen corners fall in eight bricks of one phase, held in L6 by
+``out_tready`` low, followed by a sample that misses a ninth brick of that
+phase. Check that the lane skips the fill, that no sample reads a changed
+slot, and that the second sample is served after ``out_tready`` returns.
+
+Younger replay entry pins its hits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``pipeline_younger_pins`` (``PIN_YOUNGER_REPLAY`` = true, eight bricks per
+sample) fails with "fill for the oldest waiting sample skipped with L6 empty".
+This is the deadlock of the design review (R2). The oldest waiting sample hits
+7 slots and misses the ninth brick, and the younger entry behind it, looked up
+when it was parked, pins its own hits. Together they pin every slot, so the
+fill of the ninth brick is skipped, requested again and skipped again without
+end.
+
+The fix is the pin rule of the specification: only the oldest waiting sample
+and the L6 sample pin slots, and a younger replay entry pins nothing. The
+testbench case is the one of the design review: a zero displacement field on
+the first tile, and a tile with every offset at +0.5 voxel, both at
+``BRICK_SLOTS`` = 8. Each must finish with every sample correct.
+
+Volume change without waiting for the arbiter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``messages_no_arbiter_drain`` (``WAIT_FOR_ARBITER`` = false) fails the
+data invariant. A lane requests a brick while the brick's burst is in flight.
+The request is still queued when the burst finishes and every sample has been
+served, so the arbiter no longer holds the brick and sends a second burst
+from the old volume. A volume descriptor arrives, every lane is idle, and the
+slots are invalidated. The old burst's beats then install a VALID slot with
+the previous volume's data.
+
+The fix is in the specification (section Grid sequencer): the sequencer waits
+until the arbiter is empty, as well as every lane idle, before it pulses
+``invalidate``. Add a testbench case in which two lanes miss one brick in
+consecutive cycles, the second request reaches the arbiter after the fill has
+finished, and a volume descriptor for the next tile rewrites the memory behind
+the same base. Check that no AR burst of the old volume is issued after
+``invalidate`` and that every sample matches the reference model.
 
 Decisions in the models
 -----------------------
@@ -154,9 +255,10 @@ The documents leave these points open. The models take the choice listed, and
 the RTL and testbench should take the same one or report the difference.
 
 * A lane looks its oldest waiting sample up again after the last beat of every
-  fill it sees, whether installed, ignored or skipped, after a skip at the
-  first beat, and when the L6 sample leaves. A re-request sent at the skip
-  alone is dropped by the arbiter, because the brick is still in flight.
+  fill it sees, whether installed, ignored or skipped, and when the L6 sample
+  leaves. The pipeline model also looks it up at a skip. A re-request sent at
+  the skip alone is dropped by the arbiter, because the brick is still in
+  flight, so the lookup after the last beat is needed.
 * The arbiter takes no request while it holds ``MAX_OUTSTANDING`` bricks, even
   one that it would merge.
 * A sample in L5 that hits while L6 is held stays in L5 and repeats its lookup
@@ -172,14 +274,16 @@ the RTL and testbench should take the same one or report the difference.
 What the models leave out
 -------------------------
 
-* The message model has one slot per lane, two bricks, one request credit per
-  lane and samples of one brick. With two slots and three bricks it passed
-  51 million states in 300 s without finishing, so it was cut down. Hit pins
+* The message model has one slot per lane, two bricks and samples of one
+  brick. With two slots and three bricks it passed 49 million states in 300 s
+  without finishing, so it was cut down. Hit pins
   and samples of two bricks are covered by the pipeline model instead.
 * The pipeline model has one phase, and the other phase's installed beats
   appear only as extra stall cycles. It has two fill beats, a queue of two
   entries, and no timing of L1 to L3 or of L7 to L13 (the collector is a
   free back-pressure input on L6).
+* The ECO revision is checked with one and with eight bricks per sample, not
+  with two.
 * The run with two bricks per sample has a queue of one entry and no liveness
   pass. With a queue of two it passed 4,390,204 states in 345 s without the
   liveness pass, which is over the limit for ``make model``.

@@ -196,7 +196,9 @@ After a discarded packet, and after a reset, the next word is taken as a
 header, so the decoder is back in frame within one packet.
 
 A volume descriptor and a weight are held in a pending set and bound to the
-next tile descriptor that completes. Every accepted volume descriptor, even
+next tile descriptor that completes. The pending set stays in force for later
+tiles until another descriptor or weight replaces it; only its volume-change
+flag is cleared at the binding. Every accepted volume descriptor, even
 one equal to the current volume, makes its tile a volume change: the caches of
 all lanes are invalidated at that tile's start, so data that the host has
 rewritten at the same base is fetched again. Until the first volume descriptor
@@ -259,8 +261,9 @@ The arbiter takes at most one brick request (phase, brick coordinate) a cycle
 from the lanes, round-robin, from a queue of ``REQUEST_CREDITS`` entries per
 lane, and returns one credit for each request taken. A request that matches a
 brick that the arbiter already holds, queued or in flight, is dropped. Up to
-``MAX_OUTSTANDING`` bricks are held. A brick leaves when the last beat of its
-fill has been broadcast.
+``MAX_OUTSTANDING`` bricks are held. While it holds that many, it takes no
+request. A brick leaves when the last beat of its fill has been broadcast, and
+a later request for it is a new fetch.
 
 Fill master (``fill_master``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,7 +351,8 @@ slots hit.
 
 Lookup. In L5 each corner compares its brick with the tags of all VALID slots
 of its phase. A sample hits when all sixteen corners hit. It then proceeds to
-L6 with its slot numbers.
+L6 with its slot numbers. A sample held in L5 by a stall is looked up again in
+every cycle until it moves on.
 
 Miss and replay. A sample that misses enters the replay buffer. The registered
 stall then holds L4 and the queue, so the sample that was in L4 follows it

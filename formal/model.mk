@@ -1,0 +1,35 @@
+# Murphi models of the brick cache
+
+MODEL_SOURCE_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+MODEL_DIR ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+export MODEL_DIR MODEL_THREADS MODEL_TIMEOUT
+
+MODEL_RUN := sh $(MODEL_SOURCE_DIR)/run_model.sh
+MODEL_MESSAGES := $(MODEL_SOURCE_DIR)/cache_messages.m
+MODEL_PIPELINE := $(MODEL_SOURCE_DIR)/lookup_pipeline.m
+
+.PHONY: model model-mutants model-check-tools
+
+model-check-tools:
+	@command -v rumur > /dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
+
+# Run one model at a time, since each verifier takes every thread it is given
+model: model-check-tools
+	@$(MODEL_RUN) messages $(MODEL_MESSAGES) pass
+	@$(MODEL_RUN) pipeline_base_1 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1
+	@$(MODEL_RUN) pipeline_base_2 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=2 QUEUE_DEPTH=1 CHECK_LIVENESS=false
+	@$(MODEL_RUN) pipeline_base_8 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8
+	@$(MODEL_RUN) pipeline_eco_1 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1 ECO=true
+	@$(MODEL_RUN) pipeline_eco_8 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8 ECO=true
+	@$(MODEL_RUN) pipeline_base_1_unmasked $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1 MASK_CLAIMED_VICTIM=false
+	@echo "model: every model passed"
+
+# Each mutant removes one fix and must fail with an error trace
+model-mutants: model-check-tools
+	@$(MODEL_RUN) messages_no_arbiter_drain $(MODEL_MESSAGES) fail WAIT_FOR_ARBITER=false
+	@$(MODEL_RUN) pipeline_eco_unmasked $(MODEL_PIPELINE) fail SAMPLE_BRICKS=1 ECO=true MASK_CLAIMED_VICTIM=false
+	@$(MODEL_RUN) pipeline_forced_install $(MODEL_PIPELINE) fail SAMPLE_BRICKS=8 SKIP_WHEN_NO_VICTIM=false
+	@$(MODEL_RUN) pipeline_younger_pins $(MODEL_PIPELINE) fail SAMPLE_BRICKS=8 PIN_YOUNGER_REPLAY=true
+	@echo "model-mutants: every mutant failed"

@@ -1,0 +1,70 @@
+#!/bin/sh
+# Run one Murphi model
+#
+# usage: run_model.sh NAME SOURCE pass|fail [CONSTANT=VALUE ...]
+
+set -u
+
+name=$1
+source=$2
+expect=$3
+shift 3
+
+out=${MODEL_DIR:-build/model}
+threads=${MODEL_THREADS:-4}
+limit=${MODEL_TIMEOUT:-300}
+mkdir -p "$out"
+
+# apply the constant overrides to a copy of the model
+cp "$source" "$out/$name.m"
+for setting in "$@"; do
+  constant=${setting%%=*}
+  value=${setting#*=}
+  if ! grep -q "^  $constant : " "$out/$name.m"; then
+    echo "$name: no constant $constant in $source"
+    exit 1
+  fi
+  sed -i "s/^  $constant : .*;/  $constant : $value;/" "$out/$name.m"
+done
+
+# generate and compile the verifier
+echo "$name: rumur $(basename "$source") $*"
+rumur --threads "$threads" --deadlock-detection stuck \
+  --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1 || {
+  cat "$out/$name.rumur.log"
+  exit 1
+}
+cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || exit 1
+
+# check, with a time limit so that a model that grows fails
+start=$(date +%s)
+timeout "$limit" stdbuf -oL "$out/$name" > "$out/$name.log" 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+explored=$(grep -E '^[[:space:]]+[0-9]+ states, ' "$out/$name.log" | tail -1 | sed 's/^[[:space:]]*//; s/\.$//')
+failure=$(sed -n '/error trace for the error/,/^Startstate/p' "$out/$name.log" \
+  | sed -n '3p' | sed "s/^[[:space:]]*//; s|$out/||")
+[ -n "$failure" ] || failure=$(grep -i -E 'liveness .*fail|failed|deadlock' "$out/$name.log" \
+  | grep -v 'further liveness' | head -1 | sed 's/^[[:space:]]*//')
+
+if [ $status -eq 124 ]; then
+  echo "$name: FAIL, no result within $limit s (see $out/$name.log)"
+  exit 1
+fi
+
+if [ "$expect" = pass ]; then
+  if [ $status -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
+    echo "$name: pass, $explored, ${seconds} s wall"
+    exit 0
+  fi
+  echo "$name: FAIL, $failure (see $out/$name.log)"
+  exit 1
+fi
+
+# a mutant must fail, and with an error trace
+if [ $status -ne 0 ] && grep -q 'error trace' "$out/$name.log"; then
+  echo "$name: fails as expected, $failure"
+  exit 0
+fi
+echo "$name: FAIL, the mutant was not caught (see $out/$name.log)"
+exit 1
