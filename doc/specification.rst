@@ -351,8 +351,7 @@ slots hit.
 
 Lookup. In L5 each corner compares its brick with the tags of all VALID slots
 of its phase. A sample hits when all sixteen corners hit. It then proceeds to
-L6 with its slot numbers. A sample held in L5 by a stall is looked up again in
-every cycle until it moves on.
+L6 with its slot numbers.
 
 Miss and replay. A sample that misses enters the replay buffer. The registered
 stall then holds L4 and the queue, so the sample that was in L4 follows it
