@@ -1,0 +1,6 @@
+# Flow settings of the small lane layout, with no routing layer
+
+export DESIGN_NAME = own_lane
+export PLATFORM = asap7
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
