@@ -10,6 +10,7 @@
     "rtl/lane/lane_bank_read_control.sv",
     "rtl/lane/lane_brick_cache.sv",
     "rtl/lane/lane_brick_lookup.sv",
+    "rtl/lane/lane_brick_match.sv",
     "rtl/lane/lane_byte_select.sv",
     "rtl/lane/lane_carry_save_tree.sv",
     "rtl/lane/lane_corner_interpolator.sv",
@@ -64,7 +65,9 @@
       "+test=framing +seed=7",
       "+test=fill_error +seed=8",
       "+test=resets +seed=9",
-      "+test=collision +seed=10"
+      "+test=collision +seed=10",
+      "+test=faces +seed=11",
+      "+test=reuse +seed=12"
     ],
     "instance": "dut.u_lane0"
   },

@@ -4,7 +4,8 @@ Carmona-MCR design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second reading of
-the plan found R13 to R17. Each row gives the failing case, its severity, the
+the plan found R13 to R17, and R18 to R20 come from the first synthesis and
+placement runs. Each row gives the failing case, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named by their ``+test`` argument.
 
@@ -160,3 +161,32 @@ are named by their ``+test`` argument.
      - Both bases must be multiples of 512. A volume descriptor with any of
        address bits 8:0 set is discarded and sets ``status_cmd_error``.
      - ``framing``
+   * - R18
+     - With ``BRICK_SLOTS`` = 8, which is nearer the 25,000-cell estimate
+       (30,254 cells against 34,842 at 16, before buffering), the bench runs
+       ``lane_miss``, ``faces`` and ``reuse`` make no progress after 30,000
+       cycles with no burst outstanding.
+     - high
+     - None yet. ``BRICK_SLOTS`` stays at 16, where every run passes. The
+       8-slot stall is open and must be found in the pipeline model before 8
+       slots can be chosen.
+     - the bench at 8 slots (a package copy outside the repository)
+   * - R19
+     - The tag compare, slot select and bank address of the stage plan missed
+       the clock by about 190 ps in one cycle before placement.
+     - medium
+     - The compare is registered one stage earlier (L6) and refreshed after
+       every claim. The lookup handles all corners of a neighbourhood at once,
+       one neighbourhood per cycle, but it spans two stages, which departs from
+       the requirement that it complete in one cycle. Open for the
+       requirement's owner.
+     - every bench run; lane placement runs
+   * - R20
+     - Lanes placed with their pins on M4 and M6 cannot be mirrored north to
+       south on the top's tracks (MPL-0005), and a centred pin span of 66 um
+       overlaps the 33.6 um store rows by about 17.5 um.
+     - medium
+     - None yet. All lanes are placed R0 or MY, so the south lanes' phase 0
+       rows face the channel, and the store rows sit beside the ends of the
+       lane pin spans behind 9.25 um pin strips.
+     - top placement runs

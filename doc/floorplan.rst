@@ -4,7 +4,7 @@ Carmona-MCR floorplan
 Lane partition
 --------------
 
-The lane (``mcr_lane``) is a hardened partition of 130.734 x 98.55 um. In its
+The lane (``mcr_lane``) is a hardened partition of 137.538 x 103.68 um. In its
 base orientation all of its pins are on the west edge. The top places the
 lanes mirrored so that every pin edge faces the spine. Sixteen bank macros
 (``fakeregfile_128x64``, 8.36 x 33.6 um) stand in two rows: the eight phase 0
@@ -14,8 +14,8 @@ interpolators, the tag arrays and the gather trees. A strip along the west
 edge, in front of both rows, holds the port registers.
 
 The flow is run from the repository root with ``make lane-place`` (or
-``make -f flow/mcr_lane.mk lane-place``). The figures below come from the
-second placement of run ``mcr_lane_place_3``, on the lane RTL of that run.
+``make -f flow/mcr_lane.mk lane-place``). The figures below come from run
+``mcr_lane_place_4``, on the lane RTL of that run.
 
 Outline
 ~~~~~~~
@@ -30,25 +30,26 @@ item                                         figure
 ============================================ ==================================
 bank macro outline                           8.36 x 33.6 um = 280.9 um2
 16 bank macros                               4,494.3 um2
-cells after synthesis                        31,075 (3,962 um2)
-cells after placement                        32,807 and 3,058 taps and endcaps
-cell area after placement, taps included     4,270.5 um2 (first placement)
-placeable area at 52%                        4,270.5 / 0.52 = 8,212.5 um2
-core area                                    8,212.5 + 4,494.3 = 12,706.8 um2
-core chosen                                  2401 sites x 363 rows =
-                                             129.654 x 98.01 um = 12,707.4 um2
+cells after synthesis                        36,316 (4,785 um2)
+cell area after placement, taps included     4,980.8 um2 (first placement
+                                             of this RTL, at 60.6%)
+placeable area at 52%                        4,980.8 / 0.52 = 9,578.5 um2
+core area                                    9,578.5 + 4,494.3 = 14,072.8 um2
+core chosen, about the plan's aspect         2527 sites x 382 rows =
+                                             136.458 x 103.14 um = 14,074.3 um2
 die                                          core, a 1.08 um pin strip at the
                                              west, one row (0.27 um) north and
-                                             south: 130.734 x 98.55 um
-utilization measured                         4,265.7 / 8,213.1 um2 = 51.9%
+                                             south: 137.538 x 103.68 um
+cells after placement                        37,305 and 3,143 taps and endcaps
+utilization measured                         5,024.2 / 9,580.0 um2 = 52.4%
 ============================================ ==================================
 
-The lane RTL came out at about 31,000 cells after synthesis against the
-estimate of 25,000, so the outline is larger than the planned 120 x 92 um. If
-the cell area changes, recompute the core as the macro area plus the placed
-cell area over 0.52, keep the 363 rows and change the width in
-``flow/mcr_lane/layout.mk``. The bank rows stay flush with the east edge, so
-only the port register strip changes width.
+The lane RTL came out at about 36,000 cells after synthesis against the
+estimate of 25,000, so the outline is larger than the planned 120 x 92 um and
+the top must make room for it. If the cell area changes, recompute the core
+as the macro area plus the placed cell area over 0.52 and change the outline
+in ``flow/mcr_lane/layout.mk``. The bank rows stay flush with the east edge,
+so a change of width changes only the port register strip.
 
 Bank rows and pin channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -69,8 +70,8 @@ banks differently, set ``LANE_BANK_REGEXP`` in the environment.
 ================== ================= ==============================================
 row                y (um)            x of the west bank of each pair (um)
 ================== ================= ==============================================
-phase 0 (north)    64.656 to 98.256  20.412, 47.952, 75.492, 103.032
-phase 1 (south)    0.288 to 33.888   20.412, 47.952, 75.492, 103.032
+phase 0 (north)    69.792 to 103.392 27.216, 54.756, 82.296, 109.836
+phase 1 (south)    0.288 to 33.888   27.216, 54.756, 82.296, 109.836
 ================== ================= ==============================================
 
 The east bank of a pair is 19.17 um east of its west bank. ``place_macro``
@@ -81,16 +82,16 @@ keep a halo of 1.08 um from every bank.
 ========================== ===================================================
 region                     size
 ========================== ===================================================
-port register strip        19.33 um wide (x 1.08 to 20.41), full height
+port register strip        26.14 um wide (x 1.08 to 27.22), full height
 pin channels               8 channels of 10.8 x 33.6 um
-logic band                 30.77 um high (y 33.888 to 64.656), full width
+logic band                 35.90 um high (y 33.888 to 69.792), full width
 ========================== ===================================================
 
 Pin edge
 ~~~~~~~~
 
 The 866 ports are on the west edge over 66 um, centred on the logic band
-(y 16.27 to 82.28 um), on M4 and M6. ``flow/mcr_lane/pin_place.tcl`` groups
+(y 18.84 to 84.84 um), on M4 and M6. ``flow/mcr_lane/pin_place.tcl`` groups
 the ports by interface with port-name queries, gives each group a share of
 the span by its pin count, and lets ``place_pins`` choose the slots in each
 share, at least two tracks apart. The flow places the pins again after the
@@ -100,14 +101,14 @@ the centre of the span and reported.
 ============ ===== ============== ==========================================
 group        pins  span (um)      ports
 ============ ===== ============== ==========================================
-outputs      44    16.27 to 19.63 ``req_*``, ``smp_valid``, ``smp_data``,
+outputs      44    18.84 to 22.19 ``req_*``, ``smp_valid``, ``smp_data``,
                                   ``bc_credit``, ``lane_idle``, ``scan_out``
-broadcast    511   19.63 to 58.57 ``bc_valid``, ``bc_ctrl``, ``bc_cell_x``,
+broadcast    511   22.19 to 61.14 ``bc_valid``, ``bc_ctrl``, ``bc_cell_x``,
                                   ``bc_y``, ``bc_z``, ``bc_weight``
-control      33    58.57 to 61.09 ``clk``, ``rst``, ``scan_en``, ``scan_in``,
+control      33    61.14 to 63.65 ``clk``, ``rst``, ``scan_en``, ``scan_in``,
                                   ``lane_index``, ``vol_exp``, ``invalidate``,
                                   ``req_credit``, ``smp_credit``
-fill         278   61.09 to 82.28 ``fill_*``
+fill         278   63.65 to 84.84 ``fill_*``
 ============ ===== ============== ==========================================
 
 Over the 66 um span the edge has 1,375 M4 tracks (0.048 um pitch) and 1,031 M6
@@ -148,17 +149,221 @@ another, and on an open supply pin.
 =============================================== ===================
 figure                                          value
 =============================================== ===================
-cells after placement, taps and endcaps apart   32,725
-SLVT share of cells                             12.4%
-utilization                                     51.9%
-setup WNS, slow corner, placement parasitics    -73.7 ps
-setup TNS                                       -144.2 ps
+cells after placement, taps and endcaps apart   37,305
+SLVT share of cells                             19.1%
+utilization                                     52.4%
+setup WNS, slow corner, placement parasitics    +112.1 ps
+setup TNS                                       0
 weighted routing congestion (global placement)  1.30
 =============================================== ===================
 
-The two failing endpoints are on the replay control of the brick cache (L5),
-and the slack of that path moved by about 55 ps between two placements. The
-setup goal at this stage is -47 ps. Routing congestion above 1 is estimated
+The worst path runs from ``u_cache.replay_select`` to the registered tag
+match (``u_cache.stage_match``), inside the brick cache (L5). The setup goal
+at this stage is -47 ps. Routing congestion above 1 is estimated
 in the pin channels and at the pin edge, so watch them first at global
 routing. Figures from the bank macros rest on a typical-only abstract and are
 estimates.
+
+Top level
+---------
+
+The top is built around the four lane partitions. Each lane is placed in one
+quadrant of the die with its pin edge facing a vertical spine in the middle.
+The spine holds the top's own logic and the displacement store, and a
+horizontal channel between the north and south lanes connects the spine to
+the west and east edges. You build it with ``make -f flow/mcr.mk top-place``. Every position below is
+computed from the lane abstract by ``flow/mcr/macro_place.tcl``, so when the
+lane outline changes you only rerun ``lane-views`` and the stages after it.
+
+Outline
+~~~~~~~
+
+The outline is derived from the lane outline, the spine and channel widths,
+and an edge strip that holds the pins and keeps the lanes off the die edge.
+
+================ ========================== ==========
+dimension        derivation                 um
+================ ========================== ==========
+lane             lane abstract              120 x 92
+spine            vertical tracks, see below 45
+channel          at most 12 (requirement)   12
+edge strip       x and y                    2.5, 2.0
+die width        2 x 120 + 45 + 2 x 2.5     290.0
+die height       2 x 92 + 12 + 2 x 2.0      200.0
+================ ========================== ==========
+
+The ratio is 1.45:1. The figures in this section come from run
+``mcr_place_3``, which used a stand-in lane abstract of the planned
+120 x 92 um. The lane described above has grown to 130.734 x 98.55 um, which
+gives a die of 311.5 x 213.1 um (1.46:1) from the same derivation, and the
+flow picks that up from the lane abstract without change. The core is the die less the edge strip, snapped to the
+site and row grid (2.538 to 287.496 um by 2.16 to 197.91 um), so the spine
+comes out at 44.96 um and the channel at 11.72 um. The lanes sit at the core
+corners.
+
+Lanes
+~~~~~
+
+The lane abstract has its pins on its west edge. The west lanes (``u_lane0``
+north, ``u_lane2`` south) are mirrored about the y axis (MY) and the east
+lanes (``u_lane1`` north, ``u_lane3`` south) keep R0, so every pin edge faces
+the spine. Because the two copies of each side have the same pin order at the
+same height, a broadcast bit needs one vertical trunk for both lanes of a
+half.
+
+No lane is mirrored about the x axis. The lane pins lie on M4 tracks (48 nm
+pitch, 12 nm offset) and M6 tracks (64 nm pitch, 16 nm offset). Flipped in y,
+the M4 pins land on the top's tracks only if the flipped copy is shifted by an
+odd multiple of 24 nm, and the M6 pins only for an even multiple of 8 nm that
+is 32 nm from a multiple of 64 nm, so both cannot hold at once and
+``place_macro`` stops with MPL-0005. The phase-0 bank row of the lane lies
+along its north edge, so it is on the die's outer edge in the north lanes and
+on the channel side in the south lanes. The store rows are level with an
+outer bank row in either case.
+
+Every lane is FIRM after placement. Obstructions on M2, M4 and M6 cover each
+lane, so no horizontal top wire crosses a lane, and the only top layer over a
+lane is M7 (vertical).
+
+Displacement store
+~~~~~~~~~~~~~~~~~~
+
+The eight ``fakeregfile_128x64`` macros (8.36 x 33.6 um, pins on the west
+edge on M4) of ``disp_store`` form two rows of four, one at each end of the
+spine, flush with the core edge and so level with the lanes' outer bank rows.
+Each row is two mirrored pairs whose pins face a 4 um pin channel inside the
+pair, and the pairs stand back to back. A row is 41.4 um wide and is centred
+in the spine. Banks 0 to 3 are the north row (R180 and MX), banks 4 to 7 the
+south row (MY and R0).
+
+The rows are not clear of the lane pin spans. The lane spreads its 866 pins
+over a span centred on its height that starts about 16 um from its north and
+south edges, and a store macro is 33.6 um tall, so the lowest 17.5 um of the
+north lanes' span and the highest 17.5 um of the south lanes' span face a
+store row across a gap of about 1.7 um. Those pins reach the spine on M6 over
+the macros (which obstruct M1 to M4 only) or turn onto M5 and M7 in the gap.
+Keeping the rows clear would need a pin span no longer than the lane height
+less two macro heights (25 um at 92 um, 31 um at 98.55 um), against the 60 um
+that the lane needs.
+
+Top units and channel
+~~~~~~~~~~~~~~~~~~~~~
+
+The miss arbiter, fill master, command decoder, sequencer and collector are
+placed by the global placer in the spine between the two store rows, where
+their connections pull them. The channel's west arm carries the fill port and
+the command stream from the west pins to the spine and takes no cells except
+the port buffers in a 6 um pocket at the west edge. The east arm carries the
+output stream and status to the east pins and holds the two pass-through
+register stages.
+
+Pins
+~~~~
+
+================ ================================================ ======= ==========
+edge             ports                                            layers  span
+================ ================================================ ======= ==========
+west             fill port, command stream, clocks and resets     M4, M6  channel
+east             output stream, status, scan                      M4, M6  channel
+north            ``bus_in_*``, above the east lanes               M5, M7  171.5-284
+south            ``bus_out_*``, below the east lanes              M5, M7  171.5-284
+================ ================================================ ======= ==========
+
+The pass-through wires cross the east lanes on M7 between the north and south
+pins and the two stages in the east arm, so the 257 bits never enter the
+spine. The top routes on M1 to M7.
+
+Track counts
+~~~~~~~~~~~~
+
+The raw track densities (tracks per um) are 25.9 on M2, 27.8 on M3, 20.8 on M4
+and M5, and 15.6 on M6 and M7. Power straps are not deducted. Each cut counts
+the nets that cross it.
+
+========================== ============================================= ===== ===== =====
+cut                        wires                                         wires raw   use
+========================== ============================================= ===== ===== =====
+spine beside the lane pins broadcast and fill bits shared by both lanes  1,292 2,890 45%
+(horizontal, 45 um, M3,    of a half (801), per-lane ports (2 x 64),
+M5, M7)                    one store row (363)
+west arm (vertical, 12 um, fill port (331), command stream (35), clocks    370   748 49%
+M2, M4, M6)                and resets (4)
+lane pin edge (66 um, M4,  lane ports                                      866 2,406 36%
+M6)
+east arm (12 um)           output stream, status, scan                     198   748 26%
+east lane (120 um, M7)     pass-through                                    257 1,875 14%
+========================== ============================================= ===== ===== =====
+
+The spine cut holds under 60% only while M3 carries through wires too. Without
+M3 the 1,292 wires need 79% of the 1,640 tracks on M5 and M7, so at 60% use M3
+must supply 308 tracks, which is 18.5 um of spine in which no cell takes M3.
+That width is kept free as two hard placement blockages of 9.25 um, one beside
+each lane's pin edge, from each store row to the channel.
+
+Power grid
+~~~~~~~~~~
+
+============== ========== ============ ========= ===================================
+layer          width (um) pitch (um)   direction joins
+============== ========== ============ ========= ===================================
+M1, M2         0.018      0.54 (rails) H         standard cells
+M5             0.12       5.4          V         rails, store macro pins (M4)
+M6             0.288      5.4          H         M5
+M7             0.544      10.8         V         M6 and the lanes' M6 pins
+M8             1.6        12.5         H         M7
+M9             1.6        12.5         V         M8, bumps
+============== ========== ============ ========= ===================================
+
+The lanes are joined only from the M7 straps, which cross every lane. The M6
+to M7 vias use a 78 nm cut pitch and the M8 to M9 vias 114 nm, because the
+default arrays break the deck's via spacing. The bumps are 16 um pads on a
+50 um pitch for each rail. With 12.5 um between straps of one rail on M9,
+every pad lies over at least one strap of its rail, and the static drop is to
+be judged from feed points on those straps. The drop has not been analysed at
+this stage.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area (taps, clock and repair buffers
+included, filler and decap excluded) over the core less the macro and lane
+outlines and the hard placement blockages. The hard blockages are the west
+arm and the four spine strips, and the rows under them are removed so that
+no tap lands there.
+
+========================================== =============
+item                                       run mcr_place_3
+========================================== =============
+cells after synthesis (macros aside)       16,231
+cells after placement (taps included)      19,927
+cell area after placement                  2,990.0 um2
+core area                                  55,780.5 um2
+macro and lane outlines                    46,414.8 um2
+hard blockages                             3,529.7 um2
+placeable area                             5,836.0 um2
+utilization                                51.2%
+========================================== =============
+
+The utilization is 2.8 points under the target of 54%, within the floorplan
+check's tolerance of 3 points. The clock tree and hold repair will add to the
+cell area.
+
+Placement
+~~~~~~~~~
+
+At the slow corner with the 5% derates, the uncertainty and placement
+parasitics, run ``mcr_place_3`` gives these setup figures.
+
+============ ========= ========= ==========================================
+clock        goal      WNS       worst endpoint
+============ ========= ========= ==========================================
+``clk``      -47 ps    -118.1 ps ``u_fill_master.brick_index[14]``
+``bus_clk``  -50 ps    -7.0 ps   ``bus_out_data[226]`` (output)
+============ ========= ========= ==========================================
+
+The total negative slack is -368.9 ps over six endpoints. The ``clk`` misses
+are a ripple chain of 25 full and half adders from ``term_y`` to
+``brick_index`` and ``addr`` in the fill master, which needs a pipeline stage
+or a faster adder in the RTL. The routability estimate of global placement
+stays at about 1.10 at its worst 0.5% of the bins and does not reach its
+target, so the spine must be watched at global routing.

@@ -96,16 +96,16 @@ port                             dir   meaning
 ``smp_valid``                    out   a blended sample
 ``smp_data[7:0]``                out   the sample
 ``smp_credit``                   in    one pulse for each collector entry freed
-``lane_idle``                    out   no sample in L1 to L5, the queue or the replay buffer
+``lane_idle``                    out   no sample in L1 to L7, the queue or the replay buffer
 ================================ ===== ================================================
 
 After ``rst`` the lane holds ``LANE_QUEUE_DEPTH`` credits toward the
 sequencer (the sequencer counts them, the lane does not return them),
 ``COLLECTOR_DEPTH`` collector credits and ``REQUEST_CREDITS`` request credits.
 The lane sends a request or a sample only while it holds a credit for it. The
-hit latency from ``bc_valid`` to the matching ``smp_valid`` is 13 cycles.
+hit latency from ``bc_valid`` to the matching ``smp_valid`` is 16 cycles.
 ``lane_idle`` is registered, and is never high while a sample whose queue
-credit has already been returned is in L4, L5 or the replay buffer.
+credit has already been returned is in L5 to L7 or the replay buffer.
 
 Architectural registers
 -----------------------
@@ -138,7 +138,7 @@ a request for a brick whose fill is in flight    dropped; a lane that missed the
                                                  skips the fill and requests again after it
 a fill beat while a lane reads its banks         base revision: the lane's bank reads stall
                                                  for that cycle; the sample reads afterwards
-a fill claims a slot that L5 hits in that cycle  the lookup sees the slot as not VALID; the
+a fill claims a slot that L7 hits in that cycle  the lookup sees the slot as not VALID; the
                                                  sample replays and fetches its brick again
 a fill finds every slot pinned or PENDING        skipped in that lane, counted as completed
 read and write of one store macro in a cycle     never: the write waits for an idle bank

@@ -106,7 +106,7 @@ computes the same bits, and the testbench compares
 every sample. ``>>>`` is an arithmetic shift, which rounds toward minus
 infinity, so ``(v + 2^(k-1)) >>> k`` rounds half up.
 
-Displacement interpolation (L2 and L3)
+Displacement interpolation (L2 to L4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For output voxel (xl, yl, zl) inside the tile, the control cell is
@@ -121,7 +121,7 @@ point at cell corner k = (kx, ky, kz), for each of the six components::
 d is a signed offset in 1/16 voxel and always fits 10 bits. Any order of the
 sum gives the same e, so the RTL may interpolate x, then y, then z.
 
-Source coordinates (L4)
+Source coordinates (L5)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 For phase p and axis a, with o the output coordinate and d the interpolated
@@ -136,7 +136,7 @@ When base is the last voxel of the axis, frac is 0, so the upper neighbour
 carries no weight. The lower brick coordinate is base >> 3 and the upper one
 is upper >> 3. No neighbour ever lies outside the volume.
 
-Corner gather (L8 to L10)
+Corner gather (L10 to L13)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With v(kx, ky, kz) the voxel at (kx ? upper_x : base_x, ...) and fx, fy, fz the
@@ -148,7 +148,7 @@ fractions::
 
 sample[p] is 8 bits unsigned.
 
-Temporal blend (L11 and L12)
+Temporal blend (L14 and L15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the tile's weight w (8 bits, phase 1's share in 1/256)::
@@ -281,7 +281,9 @@ Fill broadcast
 ~~~~~~~~~~~~~~
 
 Each beat goes to all four lanes in one cycle: data, beat number, phase, brick
-coordinate and last. Beat b holds the 32 voxels of brick plane z = b >> 1,
+coordinate and last. The beats of one fill are broadcast in order before the
+next fill starts, so two first beats are always at least 16 cycles apart. The
+lane's victim choice relies on this. Beat b holds the 32 voxels of brick plane z = b >> 1,
 rows y = 4 (b & 1) to 4 (b & 1) + 3, in raster order (byte i is x = i & 7,
 y = 4 (b & 1) + (i >> 3)).
 
@@ -310,22 +312,36 @@ Pipeline
 stage      work
 ========== =========================================================================
 L1         register the broadcast
-L2, L3     trilinear interpolation of the six displacement components
+L2, L3     trilinear interpolation of the six displacement components, kept in
+           carry-save form
+L4         final add of the six displacements
 queue      ``LANE_QUEUE_DEPTH`` entries; each entry that leaves returns one credit
-L4         source coordinates, clamp, base, fraction, upper neighbour, brick
+L5         source coordinates, clamp, base, fraction, upper neighbour, brick
            coordinates of both neighbours on each axis
-L5         tag compare, slot select and bank address for all eight corners of both
-           phases, in one cycle; replay buffer of two entries
-L6         bank read
-L7         byte select
-L8 to L10  x, y and z interpolation of each phase
-L11, L12   temporal blend
-L13        sample to the collector, against collector credits
+L6         tag compare of the lower and upper brick on each axis against every
+           slot of both phases
+L7         hit check, slot select and bank address for all eight corners of both
+           phases; replay buffer of two entries
+L8         bank read
+L9         byte select
+L10 to L12 x, y and z interpolation of each phase, kept in carry-save form
+L13        final add and rounding of each phase's sample
+L14, L15   temporal blend
+L16        sample to the collector, against collector credits
 ========== =========================================================================
 
 The hit latency, from the broadcast at the lane's port to the sample at its
-port, is 13 cycles when the lane is not stalled. L1 to L3 never stall. Each
-stage is clock-gated by its own advance enable. Samples leave in order.
+port, is 16 cycles when the lane is not stalled, which is the limit. L1 to L4
+never stall. Each stage is clock-gated by its own advance enable. Samples
+leave in order.
+
+The lookup of one neighbourhood takes L6 and L7. The tag compare is
+registered at the end of L6, and the registered match vectors are refreshed
+after every slot claim, so that L7 never selects a slot from a stale match.
+Both stages handle every corner of both phases at once, one neighbourhood per
+cycle. The stage plan put the compare, the slot select and the bank address
+in one cycle. That form missed the clock by about 190 ps before placement, so
+the compare was moved one stage earlier.
 
 Banks
 ~~~~~
@@ -349,23 +365,23 @@ Each phase has ``BRICK_SLOTS`` slots, each with a tag (brick coordinate,
 {bz, by, bx}, 5 bits each) and a state: INVALID, PENDING or VALID. Only VALID
 slots hit.
 
-Lookup. In L5 each corner compares its brick with the tags of all VALID slots
-of its phase. A sample hits when all sixteen corners hit. It then proceeds to
-L6 with its slot numbers.
+Lookup. In L6 and L7 each corner compares its brick with the tags of all VALID
+slots of its phase. A sample hits when all sixteen corners hit. It then
+proceeds to the bank read (L8) with its slot numbers.
 
 Miss and replay. A sample that misses enters the replay buffer. The registered
-stall then holds L4 and the queue, so the sample that was in L4 follows it
+stall then holds L5, L6 and the queue, so the samples behind it follow it
 into the replay buffer. The oldest waiting sample is looked up again after the
 last beat of every fill broadcast, whether this lane installed it or not, and
 requests every brick that it still misses. A request made before that beat
 could be dropped by the arbiter as a duplicate of the fill in flight, so no
-lookup is repeated earlier. Pins released by the L6 sample need no lookup of
+lookup is repeated earlier. Pins released by the sample in the bank read need no lookup of
 their own, because a fill skipped for want of a victim is requested again at
 its last beat. A younger replay entry is
 looked up again when it becomes the oldest. Requests go to the arbiter against
 ``REQUEST_CREDITS``.
 
-Pins. Only the oldest waiting sample and the sample in L6 pin slots: the slots
+Pins. Only the oldest waiting sample and the sample in the bank read (L8) pin slots: the slots
 of their hit corners, and, for the oldest waiting sample, every slot that a
 fill installs for a brick that it misses, from that fill's first beat until
 the first lookup of its own after that fill's last beat. A younger replay entry pins nothing.
@@ -377,13 +393,13 @@ PENDING nor pinned. If no slot qualifies, the fill is skipped in this lane
 (even a fill that the oldest waiting sample misses) and counts as a completed
 fill, so that the sample is looked up again and requests its brick again. The
 victim becomes PENDING with the new tag at the first beat and VALID after the
-last beat. In the cycle in which a slot is claimed, the lookup in L5 treats it
+last beat. In the cycle in which a slot is claimed, the lookup in L7 treats it
 as not VALID, so a sample that would have hit its old contents misses and
 replays. No slot is overwritten while a sample that hit on its old contents
 has still to read it.
 
 Fill beats. In this base revision, every fill beat that the lane installs
-stalls all bank reads of the lane in that cycle (L5 and L6 hold), because the
+stalls all bank reads of the lane in that cycle (the lookup and the bank read hold), because the
 macro's behaviour for a read and a write of different words in one cycle is
 not confirmed.
 

@@ -28,7 +28,9 @@ set rules(partition_master) mcr_lane*
 set rules(partition_orients) {}
 
 # scan
-set rules(chains_expected) 1
+# No flow step inserts scan yet, so a database from before insertion is
+# checked with SCAN_EXPECTED=0, which reports the chains as not inserted.
+set rules(chains_expected) [expr {[info exists ::env(SCAN_EXPECTED)] ? $::env(SCAN_EXPECTED) : 1}]
 set rules(chain_count) 16
 set rules(chain_max_flops) 500
 set rules(scan_in_ports) scan_in*

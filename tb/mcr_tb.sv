@@ -7,6 +7,9 @@ module mcr_tb;
 
   localparam int RING = 8;
   localparam int MAX_OUTSTANDING = 8;
+  localparam int REQUEST_CREDITS = 4;
+  localparam int HIT_SLACK = 8;
+  localparam int REFILL_BUDGET = 48;
   localparam int ERROR_PRINT_LIMIT = 50;
   localparam int ERROR_STOP_LIMIT = 100;
   localparam int IDLE_WATCHDOG = 6000;
@@ -148,6 +151,11 @@ module mcr_tb;
   // statistics
   int beats_total = 0;
   int ar_total = 0;
+  int outstanding_peak = 0;
+  int ar_cycles [$];
+  int rlast_cycles [$];
+  bit fetched [logic [39:0]];
+  bit refetch_check = 1'b0;
   int fill_beats_total = 0;
   int poisoned_beats = 0;
   int packets_accepted = 0;
@@ -610,9 +618,15 @@ module mcr_tb;
     if (burst_address.size() >= MAX_OUTSTANDING) begin
       fail("more bursts outstanding than the arbiter may hold");
     end
+    if (refetch_check && fetched.exists(axi_araddr)) begin
+      fail($sformatf("AR address %h fetched again while every lane holds it", axi_araddr));
+    end
+    fetched[axi_araddr] = 1'b1;
     burst_address.push_back(axi_araddr);
     burst_ready_cycle.push_back(cycle + random_range(latency_min, latency_max));
     ar_total++;
+    if (burst_address.size() > outstanding_peak) outstanding_peak = burst_address.size();
+    ar_cycles.push_back(cycle);
   endtask
 
   // present the next beat of the oldest burst
@@ -748,6 +762,7 @@ module mcr_tb;
       end
       slave_beat++;
       if (slave_beat == 16) begin
+        rlast_cycles.push_back(cycle);
         void'(burst_address.pop_front());
         void'(burst_ready_cycle.pop_front());
         slave_beat = 0;
@@ -1180,6 +1195,54 @@ module mcr_tb;
   localparam logic [39:0] BASE_B0 = 40'h00_0080_0200;
   localparam logic [39:0] BASE_B1 = 40'hff_fe00_0000;
 
+  // Tiles that only hit leave one beat a cycle, with no bubble between them.
+  task automatic check_hit_window(input int first, input int last, input int tiles);
+    if (first <= 0 || last <= first) begin
+      fail("bench: hit window not measured");
+    end else if (last - first + 1 > 1024 * tiles + HIT_SLACK) begin
+      fail($sformatf("%0d tiles of hits took %0d cycles, budget %0d", tiles, last - first + 1,
+                     1024 * tiles + HIT_SLACK));
+    end
+  endtask
+
+  function automatic logic [39:0] random_base();
+    logic [63:0] value;
+    value = next_random();
+    return {value[47:40] % 8'd255, value[31:9], 9'd0};
+  endfunction
+
+  // random offsets around one bias per phase
+  task automatic field_biased(input int amplitude, input int bias0, input int bias1);
+    int bias;
+    int offset [6];
+    for (int index = 0; index < 125; index++) begin
+      for (int component = 0; component < 6; component++) begin
+        bias = component < 3 ? bias0 : bias1;
+        offset[component] = bias + random_range(-amplitude, amplitude);
+      end
+      field[index] = make_point(offset[0], offset[1], offset[2], offset[3], offset[4], offset[5]);
+    end
+  endtask
+
+  // Pin lane 0 to one voxel of each phase. Lane 0 reads only the control
+  // faces px = 0 to 3, so a random face px = 4 moves lanes 1 to 3 alone.
+  task automatic field_lane0_fixed(input int x0, input int y0, input int z0,
+                                   input int x1, input int y1, input int z1);
+    int px, py, pz;
+    for (int index = 0; index < 125; index++) begin
+      px = index % 5;
+      py = (index / 5) % 5;
+      pz = index / 25;
+      if (px < 4) begin
+        field[index] = make_point(16 * (x0 - 4 * px), 16 * (y0 - 4 * py), 16 * (z0 - 4 * pz),
+                                  16 * (x1 - 4 * px), 16 * (y1 - 4 * py), 16 * (z1 - 4 * pz));
+      end else begin
+        field[index] = make_point(random_range(-512, 511), random_range(-512, 511), 16 * (z0 - 4 * pz),
+                                  random_range(-512, 511), random_range(-512, 511), 16 * (z1 - 4 * pz));
+      end
+    end
+  endtask
+
   task automatic run_workload();
     int tiles, first, last;
     real figure;
@@ -1199,6 +1262,7 @@ module mcr_tb;
       figure = 4.0 * 1024.0 * real'(tiles - 1) / real'(last - first + 1);
       $display("FIGURE hit_samples_per_cycle %0.4f", figure);
       $display("[%0d] window of %0d tiles took %0d cycles", cycle, tiles - 1, last - first + 1);
+      check_hit_window(first, last, tiles - 1);
     end else begin
       fail("throughput window not measured");
     end
@@ -1566,6 +1630,139 @@ module mcr_tb;
     check_status("collision");
   endtask
 
+  task automatic run_faces();
+    int exponent [3];
+    int origin [3];
+    $display("[%0d] faces: every exponent on every axis, sources past the upper face", cycle);
+    latency_min = 4;
+    latency_max = 16;
+    for (int rotation = 0; rotation < 6; rotation++) begin
+      // take the last tile that starts inside the volume
+      for (int axis = 0; axis < 3; axis++) begin
+        exponent[axis] = (rotation + axis) % 6;
+        origin[axis] = (8 << exponent[axis]) / 16 - 1;
+        if (origin[axis] < 0) origin[axis] = 0;
+      end
+      send_volume(random_base(), random_base(), exponent[0], exponent[1], exponent[2]);
+      send_weight(random_range(0, 255));
+      field_biased(64, 96, 40);
+      send_tile(origin[0], origin[1], origin[2]);
+    end
+
+    // Phase 0 starts in brick x = 4 and phase 1 in brick x = 3, so that the
+    // first lookup of every lane misses two bricks whose coordinates share no
+    // bits. Each tile starts cold, with another parity of the phase 1 corner.
+    $display("[%0d] faces: phases in disjoint bricks on an 8x4x4 volume", cycle);
+    for (int parity = 0; parity < 4; parity++) begin
+      send_volume(random_base(), random_base(), 3, 2, 2);
+      send_weight(random_range(0, 255));
+      field_constant(511, 128, 128, 384, 96 + 16 * (parity & 1), 96 + 8 * (parity & 2));
+      send_tile(0, 0, 0);
+    end
+    wait_idle(40000);
+    check_status("faces");
+  endtask
+
+  task automatic run_reuse();
+    logic [39:0] base0, base1;
+    int warm_ar, first, last;
+    $display("[%0d] reuse: a 4x2x2 brick volume fills every slot and stays cached", cycle);
+    base0 = random_base();
+    base1 = random_base();
+
+    // Start every sample on a brick corner over slow memory, so that the
+    // first lookups miss many bricks at once.
+    latency_min = 150;
+    latency_max = 150;
+    outstanding_peak = 0;
+    ar_cycles.delete();
+    rlast_cycles.delete();
+    send_volume(base0, base1, 2, 1, 1);
+    send_weight(random_range(0, 255));
+    field_constant(120, 120, 120, 120, 120, 120);
+    send_tile(0, 0, 0);
+    wait_idle(30000);
+    $display("[%0d] reuse: %0d bursts, at most %0d outstanding", cycle, ar_total, outstanding_peak);
+    if (outstanding_peak < REQUEST_CREDITS) begin
+      fail($sformatf("only %0d bursts outstanding while the first samples missed 16 bricks", outstanding_peak));
+    end
+
+    // Each finished burst frees a place in the arbiter for a brick still missed.
+    if (ar_cycles.size() < 2 * MAX_OUTSTANDING || rlast_cycles.size() < MAX_OUTSTANDING) begin
+      fail($sformatf("bench: %0d bursts in the warm-up, expected at least 16", ar_cycles.size()));
+    end else begin
+      for (int index = 0; index < MAX_OUTSTANDING; index++) begin
+        if (ar_cycles[MAX_OUTSTANDING + index] - rlast_cycles[index] > REFILL_BUDGET) begin
+          fail($sformatf("burst %0d issued %0d cycles after burst %0d finished, budget %0d",
+                         MAX_OUTSTANDING + index, ar_cycles[MAX_OUTSTANDING + index] - rlast_cycles[index],
+                         index, REFILL_BUDGET));
+        end
+      end
+      $display("[%0d] reuse: refill gaps %0d to %0d cycles", cycle,
+               ar_cycles[MAX_OUTSTANDING] - rlast_cycles[0],
+               ar_cycles[2 * MAX_OUTSTANDING - 1] - rlast_cycles[MAX_OUTSTANDING - 1]);
+    end
+
+    // fetch the remaining bricks, x = 2 and 3, with gaps between fill beats
+    latency_min = 4;
+    latency_max = 40;
+    rvalid_percent = 50;
+    send_tile(1, 0, 0);
+    wait_idle(30000);
+    $display("[%0d] reuse: %0d bursts after both warm-up tiles", cycle, ar_total);
+
+    // Sixteen bricks a phase fill the slots in one round-robin sweep, so
+    // nothing is evicted and no later tile fetches again.
+    warm_ar = ar_total;
+    rvalid_percent = 100;
+    for (int tile = 0; tile < 4; tile++) begin
+      send_weight(random_range(0, 255));
+      field_random(255, 0);
+      send_tile(tile & 1, tile >> 1, 0);
+    end
+    wait_idle(30000);
+    if (ar_total != warm_ar) begin
+      fail($sformatf("%0d bursts fetched bricks that every lane already holds", ar_total - warm_ar));
+    end
+    first = tile_first_cycle[tile_tail - 4];
+    last = tile_last_cycle[tile_tail - 1];
+    $display("[%0d] reuse: 4 tiles of hits took %0d cycles", cycle, last - first + 1);
+    check_hit_window(first, last, 4);
+
+    // Lanes 1 to 3 alone miss here, yet lane 0 installs their bricks too and
+    // must hit them in the next tiles.
+    $display("[%0d] reuse: lane 0 held on one brick while the other lanes roam", cycle);
+    fetched.delete();
+    latency_min = 4;
+    latency_max = 40;
+    rvalid_percent = 50;
+    send_volume(random_base(), random_base(), 2, 2, 0);
+    send_weight(random_range(0, 255));
+    field_lane0_fixed(3, 3, 3, 4, 2, 5);
+    send_tile(0, 0, 0);
+    wait_idle(30000);
+    $display("[%0d] reuse: %0d bricks fetched for the other lanes", cycle, fetched.size());
+    refetch_check = 1'b1;
+    latency_min = 12;
+    latency_max = 12;
+    rvalid_percent = 100;
+    for (int tile = 0; tile < 2; tile++) begin
+      field_random(255, 0);
+      send_tile(tile, tile, 0);
+    end
+    wait_idle(30000);
+    refetch_check = 1'b0;
+
+    // an equal descriptor still invalidates
+    warm_ar = ar_total;
+    send_volume(base0, base1, 2, 1, 1);
+    field_random(255, 0);
+    send_tile(0, 0, 0);
+    wait_idle(30000);
+    if (ar_total == warm_ar) fail("an equal volume descriptor left the caches valid");
+    check_status("reuse");
+  endtask
+
   initial begin
     logic [63:0] mixed;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.9375;
@@ -1589,6 +1786,8 @@ module mcr_tb;
     else if (test_name == "fill_error") run_fill_error();
     else if (test_name == "resets") run_resets();
     else if (test_name == "collision") run_collision();
+    else if (test_name == "faces") run_faces();
+    else if (test_name == "reuse") run_reuse();
     else fail($sformatf("unknown test %s", test_name));
 
     // a quiet tail must stay quiet

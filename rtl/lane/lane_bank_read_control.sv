@@ -3,10 +3,12 @@
 module lane_bank_read_control (
   input  logic       output_ready,
   input  logic       replay_wait,
+  input  logic [1:0] replay_wait_copy,
   input  logic       read_valid,
   input  logic       write_valid,
   output logic       advance_lookup,
   output logic       advance_source,
+  output logic [1:0] advance_source_copy,
   output logic       read_issue,
   output logic [1:0][7:0] read_enable
 );
@@ -15,14 +17,17 @@ module lane_bank_read_control (
 
   // Every installed fill beat holds the reads of all sixteen banks, because a
   // read and a write of different words of one macro in a cycle is not
-  // confirmed safe. L5 and L6 hold with the reads.
+  // confirmed safe. L7 and L8 hold with the reads.
   assign read_stall = write_valid;
 
-  // advance L5 and L6, and L4 with the queue while no sample waits
+  // advance L7 and L8, and L5 and L6 with the queue while no sample waits
   assign advance_lookup = output_ready & ~read_stall;
   assign advance_source = advance_lookup & ~replay_wait;
 
-  // read every bank for the sample in L6
+  // copies for the wide selects of the L6 tag compare
+  assign advance_source_copy = {2{advance_lookup}} & ~replay_wait_copy;
+
+  // read every bank for the sample in L8
   assign read_issue = advance_lookup & read_valid;
   assign read_enable = {16{read_issue}};
 

@@ -7,13 +7,16 @@ module lane_brick_cache
   input  logic                                  reset,
   input  logic                                  scan_en,
 
-  // sample in L5 from the source coordinate stage
+  // sample from the source coordinate stage
   input  logic                                  source_valid,
   input  logic [1:0][2:0][7:0]                  source_base,
   input  logic [1:0][2:0][7:0]                  source_upper,
   input  logic [1:0][2:0][3:0]                  source_fraction,
   input  logic [7:0]                            source_weight,
+  input  logic                                  advance_source,
+  input  logic [1:0]                            advance_source_copy,
   input  logic                                  advance_lookup,
+  output logic                                  stage_busy,
 
   // fill beat and invalidate from the port registers
   input  logic                                  fill_valid,
@@ -31,7 +34,7 @@ module lane_brick_cache
   output logic [3:0]                            write_beat,
   output logic [255:0]                          write_data,
 
-  // L5 register, read by the banks in L6
+  // L7 register, read by the banks in L8
   output logic                                  read_valid,
   output logic [1:0][7:0][BANK_ADDR_BITS-1:0]   read_address,
   output logic [1:0][7:0][2:0]                  read_byte,
@@ -41,12 +44,14 @@ module lane_brick_cache
 
   // oldest waiting sample and its brick requests
   output logic                                  replay_wait,
+  output logic [1:0]                            replay_wait_copy,
   output logic                                  request_load,
   output logic [1:0][7:0]                       request_vector,
   output logic [1:0][7:0][14:0]                 request_brick
 );
 
   localparam int SLOTS = BRICK_SLOTS;
+  localparam int SELECT_COPIES = 18;
 
   // slot states and tags
   logic [1:0][SLOTS-1:0]        slot_valid;
@@ -57,7 +62,10 @@ module lane_brick_cache
   // fill in progress
   logic                         fill_installing;
   logic [SLOT_BITS-1:0]         fill_slot;
-  logic                         write_last;
+  logic [SLOTS-1:0]             fill_slots;
+  logic [SLOTS-1:0]             install_slots;
+  logic [SLOTS-1:0]             write_slots;
+  logic [1:0]                   write_complete;
   logic                         fill_finished;
   logic                         write_clk;
 
@@ -75,12 +83,20 @@ module lane_brick_cache
   logic                         install;
   logic [SLOT_BITS-1:0]         install_slot;
   logic [1:0][SLOTS-1:0]        new_pins;
+
+  // victim choice for the next cycle
+  logic [1:0][SLOTS-1:0]        pending_hold;
+  logic [1:0][SLOTS-1:0]        hit_pins;
+  logic [1:0][SLOTS-1:0]        pointer_next;
+  logic [1:0]                   victim_found_next;
+  logic [1:0][SLOTS-1:0]        victim_next;
   logic [1:0]                   pointer_update;
-  logic [1:0][SLOTS-1:0]        last_victim;
+  logic [1:0][SLOTS-1:0]        past_victim;
   logic [1:0][SLOTS-1:0]        next_pointer;
 
   // replay entry, the oldest waiting sample
   logic                         replay_valid;
+  logic [SELECT_COPIES-1:0]     replay_select;
   logic                         replay_retry;
   logic                         replay_clk;
   logic                         replay_pins_clk;
@@ -90,6 +106,25 @@ module lane_brick_cache
   logic [7:0]                   replay_weight;
   logic [1:0][SLOTS-1:0]        replay_hit_slots;
   logic [1:0][SLOTS-1:0]        replay_fill_pins;
+
+  // L6 register and the registered tag matches
+  logic                         stage_clk;
+  logic                         stage_match_clk;
+  logic                         replay_match_clk;
+  logic                         stage_valid;
+  logic [1:0][2:0][7:0]         stage_base;
+  logic [1:0][2:0][7:0]         stage_upper;
+  logic [1:0][2:0][3:0]         stage_fraction;
+  logic [7:0]                   stage_weight;
+  logic [1:0][7:0][SLOTS-1:0]   stage_match_next;
+  logic [1:0][7:0][SLOTS-1:0]   replay_match_next;
+  logic [1:0][7:0][SLOTS-1:0]   stage_match;
+  logic [1:0][7:0][SLOTS-1:0]   replay_match;
+  logic [1:0][7:0][SLOTS-1:0]   target_match;
+  logic [1:0][SLOTS-1:0]        stage_union_next;
+  logic [1:0][SLOTS-1:0]        replay_union_next;
+  logic [1:0][SLOTS-1:0]        stage_union;
+  logic [1:0][SLOTS-1:0]        replay_union;
 
   // lookup
   logic                         lookup_active;
@@ -102,19 +137,115 @@ module lane_brick_cache
   logic [1:0][7:0][2:0]         bank_byte;
   logic [1:0][7:0]              bank_request;
   logic [1:0][SLOTS-1:0]        hit_slots;
+  logic [1:0][SLOTS-1:0]        found_slots;
   logic [1:0]                   phase_hit;
   logic                         lookup_hit;
 
-  // L5 register
+  // L7 register
   logic                         read_clk;
   logic [1:0][SLOTS-1:0]        read_hit_slots;
 
-  // look up the oldest waiting sample while one exists, else the sample from L4
-  assign target_base = replay_valid ? replay_base : source_base;
-  assign target_upper = replay_valid ? replay_upper : source_upper;
-  assign target_fraction = replay_valid ? replay_fraction : source_fraction;
-  assign target_weight = replay_valid ? replay_weight : source_weight;
-  assign lookup_active = advance_lookup & (replay_valid ? replay_retry : source_valid);
+  // L6 register, held with L5 and the queue
+  clock_gate u_gate_l6 (
+    .clk         (clk),
+    .enable      (advance_source),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_base <= source_base;
+    stage_upper <= source_upper;
+    stage_fraction <= source_fraction;
+    stage_weight <= source_weight;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+    end else if (advance_source) begin
+      stage_valid <= source_valid;
+    end
+  end
+
+  assign stage_busy = stage_valid;
+
+  // Compare the tags one cycle ahead of the lookup, for the sample that L6
+  // will hold and for the sample that the replay entry will hold. Both sets
+  // are refreshed after every claim, because a claim rewrites a tag.
+  for (genvar p = 0; p < 2; p++) begin : g_match
+    logic [2:0][7:0] stage_next_base;
+    logic [2:0][7:0] stage_next_upper;
+    logic [2:0][7:0] replay_next_base;
+    logic [2:0][7:0] replay_next_upper;
+
+    assign stage_next_base = advance_source_copy[p] ? source_base[p] : stage_base[p];
+    assign stage_next_upper = advance_source_copy[p] ? source_upper[p] : stage_upper[p];
+
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      assign replay_next_base[a] = replay_select[10 + p] ? replay_base[p][a] : stage_base[p][a];
+      assign replay_next_upper[a] = replay_select[10 + p] ? replay_upper[p][a] : stage_upper[p][a];
+    end
+
+    lane_brick_match u_stage_match (
+      .base       (stage_next_base),
+      .upper      (stage_next_upper),
+      .slot_tag   (slot_tag[p]),
+      .tag_match  (stage_match_next[p]),
+      .slot_match (stage_union_next[p])
+    );
+
+    lane_brick_match u_replay_match (
+      .base       (replay_next_base),
+      .upper      (replay_next_upper),
+      .slot_tag   (slot_tag[p]),
+      .tag_match  (replay_match_next[p]),
+      .slot_match (replay_union_next[p])
+    );
+  end
+
+  clock_gate u_gate_stage_match (
+    .clk         (clk),
+    .enable      (advance_source | (|pointer_update)),
+    .test_enable (scan_en),
+    .gated_clk   (stage_match_clk)
+  );
+
+  clock_gate u_gate_replay_match (
+    .clk         (clk),
+    .enable      (~replay_valid | (|pointer_update)),
+    .test_enable (scan_en),
+    .gated_clk   (replay_match_clk)
+  );
+
+  always_ff @(posedge stage_match_clk) begin
+    stage_match <= stage_match_next;
+    stage_union <= stage_union_next;
+  end
+
+  always_ff @(posedge replay_match_clk) begin
+    replay_match <= replay_match_next;
+    replay_union <= replay_union_next;
+  end
+
+  // look up the oldest waiting sample while one exists, else the sample in L6
+  for (genvar p = 0; p < 2; p++) begin : g_target
+    for (genvar a = 0; a < 3; a++) begin : g_axis
+      assign target_base[p][a] = replay_select[8 + p] ? replay_base[p][a] : stage_base[p][a];
+      assign target_upper[p][a] = replay_select[8 + p] ? replay_upper[p][a] : stage_upper[p][a];
+      assign target_fraction[p][a] = replay_select[8 + p] ? replay_fraction[p][a] : stage_fraction[p][a];
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_bank
+      assign target_match[p][j] = replay_select[4 * p + j / 2] ? replay_match[p][j] : stage_match[p][j];
+    end
+
+    // VALID slots that hold a brick of the target, for the victim choice
+    assign found_slots[p] = slot_valid[p] & (replay_select[12 + p] ? replay_union[p] : stage_union[p]);
+  end
+
+  assign target_weight = replay_valid ? replay_weight : stage_weight;
+  assign lookup_active = advance_lookup & (replay_valid ? replay_retry : stage_valid);
 
   for (genvar p = 0; p < 2; p++) begin : g_parity
     for (genvar a = 0; a < 3; a++) begin : g_axis
@@ -126,9 +257,10 @@ module lane_brick_cache
     lane_brick_lookup u_lookup (
       .base         (target_base[p]),
       .upper        (target_upper[p]),
+      .tag_match    (target_match[p]),
       .slot_valid   (slot_valid[p]),
-      .slot_tag     (slot_tag[p]),
-      .slot_claim   (claim_slots[p]),
+      .slot_victim  (victim[p]),
+      .claim        (claim_phase[p]),
       .bank_address (bank_address[p]),
       .bank_byte    (bank_byte[p]),
       .bank_request (bank_request[p]),
@@ -145,8 +277,6 @@ module lane_brick_cache
   // to keep the phase select off the tag compare.
   for (genvar p = 0; p < 2; p++) begin : g_install
     logic [SLOTS-1:0] held_slots;
-    logic [SLOTS-1:0] pinned;
-    logic [SLOTS-1:0] candidate;
     logic [2:0]       needed_axis;
 
     // check whether the brick is already VALID or PENDING
@@ -155,19 +285,6 @@ module lane_brick_cache
     end
 
     assign held[p] = |held_slots;
-
-    // Only the sample in L6 and the oldest waiting sample pin slots. A
-    // younger replay entry waits in the L4 register and pins nothing.
-    assign pinned = (read_valid ? read_hit_slots[p] : '0) | (replay_valid ? replay_hit_slots[p] | replay_fill_pins[p] : '0);
-    assign candidate = ~slot_pending[p] & ~pinned;
-
-    lane_victim_select u_victim (
-      .candidate    (candidate),
-      .from_pointer (from_pointer[p]),
-      .found        (victim_found[p]),
-      .victim       (victim[p]),
-      .victim_index (victim_index[p])
-    );
 
     // claim the victim at the first beat; a fill with no victim is skipped
     assign claim_phase[p] = first_beat && fill_phase == 1'(p) && !held[p] && victim_found[p];
@@ -181,31 +298,101 @@ module lane_brick_cache
     assign needed[p] = &needed_axis;
     assign new_pins[p] = needed[p] ? claim_slots[p] : '0;
 
-    for (genvar s = 0; s < SLOTS; s++) begin : g_complete
-      assign complete_slots[p][s] = write_valid && write_last && write_phase == 1'(p) && write_slot == SLOT_BITS'(s);
-    end
+    assign complete_slots[p] = write_complete[p] ? write_slots : '0;
   end
 
   assign claim = |claim_phase;
   assign install = first_beat ? claim : fill_valid & fill_installing;
   assign install_slot = first_beat ? victim_index[fill_phase] : fill_slot;
+  assign install_slots = first_beat ? victim[fill_phase] : fill_slots;
 
   // Move the round-robin pointer past the victim one cycle after the claim.
   // Claims are at least a fill of sixteen beats apart, so this is never late.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (claim_phase[p]) begin
-        last_victim[p] <= victim[p];
+  for (genvar p = 0; p < 2; p++) begin : g_pointer
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      if (s == 0) begin : g_first
+        assign past_victim[p][s] = victim[p][SLOTS-1];
+      end else begin : g_other
+        assign past_victim[p][s] = (|victim[p][s-1:0]) || victim[p][SLOTS-1];
       end
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_pointer
-    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      if (s == 0) begin : g_first
-        assign next_pointer[p][s] = last_victim[p][SLOTS-1];
-      end else begin : g_other
-        assign next_pointer[p][s] = (|last_victim[p][s-1:0]) || last_victim[p][SLOTS-1];
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (claim_phase[p]) begin
+        next_pointer[p] <= past_victim[p];
+      end
+    end
+  end
+
+  // Only the sample in L8 and the oldest waiting sample pin slots. A younger
+  // replay entry waits in the L6 register and pins nothing.
+  //
+  // The victim (the next slot in round-robin order that is neither PENDING
+  // nor pinned) is chosen a cycle ahead from the next slot states and
+  // registered. It is used only at a first beat, and first beats are a fill
+  // apart, so the next states leave out any claim of this cycle. Both
+  // outcomes of the lookup enable are chosen, and the enable picks one last.
+  for (genvar p = 0; p < 2; p++) begin : g_candidate
+    logic             waiting;
+    logic             lookup_now;
+    logic [SLOTS-1:0] lookup_pins;
+    logic [SLOTS-1:0] hold_pins;
+    logic [SLOTS-1:0] lookup_candidate;
+    logic [SLOTS-1:0] hold_candidate;
+    logic             lookup_found;
+    logic             hold_found;
+    logic [SLOTS-1:0] lookup_victim;
+    logic [SLOTS-1:0] hold_victim;
+
+    assign waiting = replay_select[14 + p];
+    assign lookup_now = advance_lookup & (waiting ? replay_retry : stage_valid);
+    assign pending_hold[p] = invalidate ? '0 : slot_pending[p] & ~complete_slots[p];
+    assign hit_pins[p] = (read_valid ? read_hit_slots[p] : '0) | (waiting ? replay_hit_slots[p] : '0);
+
+    // A lookup hands its hit slots to L8 or to the replay entry. The fill pins
+    // of a sample that hits are dropped, but keeping them here is harmless,
+    // since such a sample has no fill pin on a PENDING slot.
+    assign lookup_pins = found_slots[p] | (waiting ? replay_fill_pins[p] & slot_pending[p] : '0);
+    assign hold_pins = (advance_lookup ? (waiting ? replay_hit_slots[p] : '0) : hit_pins[p]) | (waiting ? replay_fill_pins[p] : '0);
+
+    assign lookup_candidate = ~pending_hold[p] & ~lookup_pins;
+    assign hold_candidate = ~pending_hold[p] & ~hold_pins;
+    assign pointer_next[p] = pointer_update[p] ? next_pointer[p] : from_pointer[p];
+
+    lane_victim_select u_lookup_victim (
+      .candidate    (lookup_candidate),
+      .from_pointer (pointer_next[p]),
+      .found        (lookup_found),
+      .victim       (lookup_victim)
+    );
+
+    lane_victim_select u_hold_victim (
+      .candidate    (hold_candidate),
+      .from_pointer (pointer_next[p]),
+      .found        (hold_found),
+      .victim       (hold_victim)
+    );
+
+    assign victim_found_next[p] = lookup_now ? lookup_found : hold_found;
+    assign victim_next[p] = lookup_now ? lookup_victim : hold_victim;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      victim_found <= '0;
+    end else begin
+      victim_found <= victim_found_next;
+    end
+    victim <= victim_next;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_victim_index
+    always_comb begin
+      victim_index[p] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        victim_index[p] = victim_index[p] | (victim[p][s] ? SLOT_BITS'(s) : '0);
       end
     end
   end
@@ -219,6 +406,7 @@ module lane_brick_cache
       pointer_update <= '0;
       fill_installing <= 1'b0;
       fill_slot <= '0;
+      fill_slots <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (invalidate) begin
@@ -236,6 +424,7 @@ module lane_brick_cache
       if (first_beat) begin
         fill_installing <= claim;
         fill_slot <= victim_index[fill_phase];
+        fill_slots <= victim[fill_phase];
       end
     end
   end
@@ -272,22 +461,24 @@ module lane_brick_cache
   always_ff @(posedge write_clk) begin
     write_phase <= fill_phase;
     write_slot <= install_slot;
+    write_slots <= install_slots;
     write_beat <= fill_beat;
     write_data <= fill_data;
-    write_last <= fill_last;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid <= 1'b0;
+      write_complete <= '0;
       fill_finished <= 1'b0;
     end else begin
       write_valid <= install;
+      write_complete <= {install && fill_last && fill_phase, install && fill_last && !fill_phase};
       fill_finished <= fill_valid & fill_last;
     end
   end
 
-  // capture the sample from L4 while no sample waits
+  // capture the sample from L6 while no sample waits
   clock_gate u_gate_replay (
     .clk         (clk),
     .enable      (advance_lookup & ~replay_valid),
@@ -296,10 +487,10 @@ module lane_brick_cache
   );
 
   always_ff @(posedge replay_clk) begin
-    replay_base <= source_base;
-    replay_upper <= source_upper;
-    replay_fraction <= source_fraction;
-    replay_weight <= source_weight;
+    replay_base <= stage_base;
+    replay_upper <= stage_upper;
+    replay_fraction <= stage_fraction;
+    replay_weight <= stage_weight;
   end
 
   clock_gate u_gate_replay_pins (
@@ -341,7 +532,23 @@ module lane_brick_cache
     end
   end
 
+  // Copies of the replay flag drive the wide selects: 0 to 7 the tag matches
+  // of a bank pair, then one per phase for the coordinates (8), the replay
+  // compare (10), the slot matches (12), the victim choice (14) and the stall
+  // of the L6 compare (16). They are kept apart in synthesis, which would
+  // merge equal flops.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        replay_select[c] <= 1'b0;
+      end else if (lookup_active) begin
+        replay_select[c] <= ~lookup_hit;
+      end
+    end
+  end
+
   assign replay_wait = replay_valid;
+  assign replay_wait_copy = replay_select[17:16];
 
   // send the bricks that a lookup missed
   assign request_load = lookup_active;
@@ -355,8 +562,8 @@ module lane_brick_cache
     end
   end
 
-  // L5 register
-  clock_gate u_gate_l5 (
+  // L7 register
+  clock_gate u_gate_l7 (
     .clk         (clk),
     .enable      (advance_lookup),
     .test_enable (scan_en),

@@ -10,6 +10,8 @@ module lane_displacement_interpolator (
   input  logic [5:0]            in_cell_x,
   input  logic [7:0]            in_y,
   input  logic [7:0]            in_z,
+  input  logic [5:0][1:0]       in_y_weight,
+  input  logic [5:0][1:0]       in_lane_weight,
   input  logic [7:0]            in_weight,
   output logic                  busy,
   output logic                  out_valid,
@@ -19,7 +21,9 @@ module lane_displacement_interpolator (
 
   logic                  clk_l2;
   logic                  clk_l3;
+  logic                  clk_l4;
   logic                  valid_l2;
+  logic                  valid_l3;
 
   logic [5:0][1:0][1:0][19:0] plane_rows;
   logic [2:0][7:0]       origin;
@@ -29,6 +33,9 @@ module lane_displacement_interpolator (
   logic [2:0][7:0]       origin_l2;
   logic [7:0]            weight_l2;
 
+  logic [5:0][1:0][19:0] position_rows;
+  logic [5:0][1:0][19:0] position_rows_l3;
+  logic [7:0]            weight_l3;
   logic [1:0][2:0][13:0] position;
 
   // gate each stage by the valid of the stage before
@@ -46,11 +53,18 @@ module lane_displacement_interpolator (
     .gated_clk   (clk_l3)
   );
 
+  clock_gate u_gate_l4 (
+    .clk         (clk),
+    .enable      (valid_l3),
+    .test_enable (scan_en),
+    .gated_clk   (clk_l4)
+  );
+
   // A weight pair (4 - l, l) with l < 4 gives a (4 - l) + b l as the sum over
   // the bits i of l of (l[i] ? b : a) << i, plus a. Applied along x and y
   // this leaves nine selected corners per plane and no multiplier. The plane
-  // sum is registered in carry-save form, 20 bits wide so that the two rows
-  // add up exactly in L3.
+  // sum is registered in carry-save form, 20 bits wide so that the rows
+  // still add up exactly after the z step.
   for (genvar m = 0; m < 6; m++) begin : g_component
     for (genvar kz = 0; kz < 2; kz++) begin : g_plane
       logic [3:0][19:0] corner;
@@ -64,14 +78,14 @@ module lane_displacement_interpolator (
         assign corner[k] = {{10{point[9]}}, point};
       end
 
-      assign chosen[0] = corner[{in_y[0], in_lane[0]}];
-      assign chosen[1] = corner[{in_y[0], in_lane[1]}];
-      assign chosen[2] = corner[{in_y[1], in_lane[0]}];
-      assign chosen[3] = corner[{in_y[1], in_lane[1]}];
-      assign chosen[4] = corner[{in_y[0], 1'b0}];
-      assign chosen[5] = corner[{in_y[1], 1'b0}];
-      assign chosen[6] = corner[{1'b0, in_lane[0]}];
-      assign chosen[7] = corner[{1'b0, in_lane[1]}];
+      assign chosen[0] = corner[{in_y_weight[m][0], in_lane_weight[m][0]}];
+      assign chosen[1] = corner[{in_y_weight[m][0], in_lane_weight[m][1]}];
+      assign chosen[2] = corner[{in_y_weight[m][1], in_lane_weight[m][0]}];
+      assign chosen[3] = corner[{in_y_weight[m][1], in_lane_weight[m][1]}];
+      assign chosen[4] = corner[{in_y_weight[m][0], 1'b0}];
+      assign chosen[5] = corner[{in_y_weight[m][1], 1'b0}];
+      assign chosen[6] = corner[{1'b0, in_lane_weight[m][0]}];
+      assign chosen[7] = corner[{1'b0, in_lane_weight[m][1]}];
       assign chosen[8] = corner[0];
 
       assign operand[0] = chosen[0];
@@ -107,10 +121,10 @@ module lane_displacement_interpolator (
   end
 
   // Interpolate along z and add 1024 x o + 32 before the shift. Because
-  // 1024 x o is a multiple of 64, the result equals 16 x o + d.
+  // 1024 x o is a multiple of 64, the sum equals 64 x (16 x o + d) plus the
+  // dropped fraction. L3 keeps it in carry-save form and L4 adds the rows.
   for (genvar m = 0; m < 6; m++) begin : g_position
     logic [6:0][19:0] operand;
-    logic [19:0]      total;
 
     for (genvar r = 0; r < 2; r++) begin : g_row
       logic [19:0] lower;
@@ -125,33 +139,47 @@ module lane_displacement_interpolator (
 
     assign operand[6] = {2'b00, origin_l2[m % 3], 10'b0000100000};
 
-    lane_adder_tree #(
+    lane_carry_save_tree #(
       .WIDTH (20),
       .COUNT (7)
-    ) u_sum (
+    ) u_tree (
       .operand (operand),
-      .sum     (total)
+      .rows    (position_rows[m])
     );
-
-    assign position[m / 3][m % 3] = total[19:6];
   end
 
   // L3 register
   always_ff @(posedge clk_l3) begin
-    out_position <= position;
-    out_weight <= weight_l2;
+    position_rows_l3 <= position_rows;
+    weight_l3 <= weight_l2;
   end
 
-  assign busy = valid_l2 | out_valid;
+  // add the rows and drop the fraction
+  for (genvar m = 0; m < 6; m++) begin : g_sum
+    logic [19:0] total;
+
+    assign total = position_rows_l3[m][0] + position_rows_l3[m][1];
+    assign position[m / 3][m % 3] = total[19:6];
+  end
+
+  // L4 register
+  always_ff @(posedge clk_l4) begin
+    out_position <= position;
+    out_weight <= weight_l3;
+  end
+
+  assign busy = valid_l2 | valid_l3 | out_valid;
 
   // track valid samples
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_l2 <= 1'b0;
+      valid_l3 <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       valid_l2 <= in_valid;
-      out_valid <= valid_l2;
+      valid_l3 <= valid_l2;
+      out_valid <= valid_l3;
     end
   end
 

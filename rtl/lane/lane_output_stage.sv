@@ -16,7 +16,7 @@ module lane_output_stage
 
   localparam int CREDIT_BITS = $clog2(COLLECTOR_DEPTH + 1);
 
-  logic                   clk_l13;
+  logic                   clk_l16;
   logic                   send;
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
@@ -39,15 +39,15 @@ module lane_output_stage
     end
   end
 
-  clock_gate u_gate_l13 (
+  clock_gate u_gate_l16 (
     .clk         (clk),
     .enable      (send),
     .test_enable (scan_en),
-    .gated_clk   (clk_l13)
+    .gated_clk   (clk_l16)
   );
 
-  // L13 register, at the port
-  always_ff @(posedge clk_l13) begin
+  // L16 register, at the port
+  always_ff @(posedge clk_l16) begin
     sample_data <= in_sample;
   end
 

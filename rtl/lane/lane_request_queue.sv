@@ -25,26 +25,43 @@ module lane_request_queue
   logic                   phase;
   logic [14:0]            chosen;
   logic [CREDIT_BITS-1:0] credits;
+  logic [CREDIT_BITS-1:0] credits_next;
+  logic [CREDIT_BITS-1:0] credits_kept;
+  logic [CREDIT_BITS-1:0] credits_spent;
+  logic                   credit_left;
 
-  // take the lowest waiting request
+  // take the lowest waiting request, with parallel OR trees
+  for (genvar i = 0; i < 16; i++) begin : g_first
+    if (i == 0) begin : g_lowest
+      assign first[i] = waiting[i];
+    end else begin : g_above
+      assign first[i] = waiting[i] && !(|waiting[i-1:0]);
+    end
+  end
+
+  assign seen = |waiting;
+  assign phase = |first[15:8];
+
   always_comb begin
-    seen = 1'b0;
-    phase = 1'b0;
     chosen = '0;
     for (int i = 0; i < 16; i++) begin
-      first[i] = waiting[i] & !seen;
-      seen = seen | waiting[i];
-      phase = phase | (first[i] & (i >= 8));
       chosen = chosen | (brick[i] & {15{first[i]}});
     end
-    send = seen && credits != '0;
   end
+
+  // The credit flag is registered, and both outcomes of the send are summed
+  // ahead, to keep the count off the send path.
+  assign send = seen && credit_left;
+  assign credits_kept = credits + CREDIT_BITS'(credit_return);
+  assign credits_spent = credits_kept - CREDIT_BITS'(1);
+  assign credits_next = send ? credits_spent : credits_kept;
 
   // A new lookup replaces the list, since it names every brick still missed.
   always_ff @(posedge clk) begin
     if (reset) begin
       waiting <= '0;
       credits <= CREDIT_BITS'(REQUEST_CREDITS);
+      credit_left <= 1'b1;
       request_valid <= 1'b0;
     end else begin
       if (load) begin
@@ -52,7 +69,8 @@ module lane_request_queue
       end else if (send) begin
         waiting <= waiting & ~first;
       end
-      credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit_return);
+      credits <= credits_next;
+      credit_left <= send ? credits_spent != '0 : credits_kept != '0;
       request_valid <= send;
     end
   end

@@ -16,7 +16,7 @@ module lane_source_coordinates (
   output logic [7:0]            out_weight
 );
 
-  logic                 clk_l4;
+  logic                 clk_l5;
   logic [2:0][7:0]      limit;
   logic [2:0][7:0]      limit_next;
   logic [1:0][2:0][7:0] base;
@@ -58,15 +58,15 @@ module lane_source_coordinates (
     end
   end
 
-  clock_gate u_gate_l4 (
+  clock_gate u_gate_l5 (
     .clk         (clk),
     .enable      (advance),
     .test_enable (scan_en),
-    .gated_clk   (clk_l4)
+    .gated_clk   (clk_l5)
   );
 
-  // L4 register
-  always_ff @(posedge clk_l4) begin
+  // L5 register
+  always_ff @(posedge clk_l5) begin
     out_base <= base;
     out_upper <= upper;
     out_fraction <= fraction;

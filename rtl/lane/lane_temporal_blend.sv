@@ -12,76 +12,64 @@ module lane_temporal_blend (
   output logic [7:0]      out_sample
 );
 
-  logic                 clk_l11;
-  logic                 clk_l12;
-  logic                 valid_l11;
-  logic [5:0][15:0]     low_operand;
-  logic [3:0][15:0]     high_operand;
-  logic [15:0]          low_sum;
-  logic [15:0]          high_sum;
-  logic [15:0]          low_sum_l11;
-  logic [15:0]          high_sum_l11;
+  logic                 clk_l14;
+  logic                 clk_l15;
+  logic                 valid_l14;
+  logic [9:0][15:0]     operand;
+  logic [1:0][15:0]     rows;
+  logic [1:0][15:0]     rows_l14;
   logic [15:0]          blend;
 
-  clock_gate u_gate_l11 (
+  clock_gate u_gate_l14 (
     .clk         (clk),
     .enable      (advance & in_valid),
     .test_enable (scan_en),
-    .gated_clk   (clk_l11)
+    .gated_clk   (clk_l14)
   );
 
-  clock_gate u_gate_l12 (
+  clock_gate u_gate_l15 (
     .clk         (clk),
-    .enable      (advance & valid_l11),
+    .enable      (advance & valid_l14),
     .test_enable (scan_en),
-    .gated_clk   (clk_l12)
+    .gated_clk   (clk_l15)
   );
 
   // Sum s0 (256 - w) + s1 w as the bits i of w selecting (w[i] ? s1 : s0) << i,
-  // plus s0. L11 adds the low and high weight bits apart, L12 joins them.
-  for (genvar i = 0; i < 4; i++) begin : g_low
-    assign low_operand[i] = {8'b0, in_weight[i] ? in_sample[1] : in_sample[0]} << i;
-    assign high_operand[i] = {8'b0, in_weight[i + 4] ? in_sample[1] : in_sample[0]} << (i + 4);
+  // plus s0 and the rounding constant. L14 compresses the ten operands into
+  // two rows, L15 adds them.
+  for (genvar i = 0; i < 8; i++) begin : g_bit
+    assign operand[i] = {8'b0, in_weight[i] ? in_sample[1] : in_sample[0]} << i;
   end
 
-  assign low_operand[4] = {8'b0, in_sample[0]};
-  assign low_operand[5] = 16'd128;
+  assign operand[8] = {8'b0, in_sample[0]};
+  assign operand[9] = 16'd128;
 
-  lane_adder_tree #(
+  lane_carry_save_tree #(
     .WIDTH (16),
-    .COUNT (6)
-  ) u_low (
-    .operand (low_operand),
-    .sum     (low_sum)
+    .COUNT (10)
+  ) u_tree (
+    .operand (operand),
+    .rows    (rows)
   );
 
-  lane_adder_tree #(
-    .WIDTH (16),
-    .COUNT (4)
-  ) u_high (
-    .operand (high_operand),
-    .sum     (high_sum)
-  );
-
-  always_ff @(posedge clk_l11) begin
-    low_sum_l11 <= low_sum;
-    high_sum_l11 <= high_sum;
+  always_ff @(posedge clk_l14) begin
+    rows_l14 <= rows;
   end
 
-  // join the two halves and drop the fraction
-  assign blend = low_sum_l11 + high_sum_l11;
+  // join the rows and drop the fraction
+  assign blend = rows_l14[0] + rows_l14[1];
 
-  always_ff @(posedge clk_l12) begin
+  always_ff @(posedge clk_l15) begin
     out_sample <= blend[15:8];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_l11 <= 1'b0;
+      valid_l14 <= 1'b0;
       out_valid <= 1'b0;
     end else if (advance) begin
-      valid_l11 <= in_valid;
-      out_valid <= valid_l11;
+      valid_l14 <= in_valid;
+      out_valid <= valid_l14;
     end
   end
 

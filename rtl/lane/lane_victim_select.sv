@@ -6,8 +6,7 @@ module lane_victim_select
   input  logic [BRICK_SLOTS-1:0] candidate,
   input  logic [BRICK_SLOTS-1:0] from_pointer,
   output logic                   found,
-  output logic [BRICK_SLOTS-1:0] victim,
-  output logic [SLOT_BITS-1:0]   victim_index
+  output logic [BRICK_SLOTS-1:0] victim
 );
 
   logic [BRICK_SLOTS-1:0] after_pointer;
@@ -30,12 +29,5 @@ module lane_victim_select
   // take the first candidate at or after the pointer, else the first overall
   assign found = |candidate;
   assign victim = (|after_pointer) ? first_after : first_any;
-
-  always_comb begin
-    victim_index = '0;
-    for (int s = 0; s < BRICK_SLOTS; s++) begin
-      victim_index = victim_index | (victim[s] ? SLOT_BITS'(s) : '0);
-    end
-  end
 
 endmodule

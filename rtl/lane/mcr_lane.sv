@@ -46,6 +46,8 @@ module mcr_lane
   logic [7:0]                  y_l1;
   logic [7:0]                  z_l1;
   logic [7:0]                  weight_l1;
+  logic [5:0][1:0]             y_weight_l1;
+  logic [5:0][1:0]             lane_weight;
   logic                        fill_valid_in;
   logic [255:0]                fill_data_in;
   logic [3:0]                  fill_beat_in;
@@ -56,22 +58,22 @@ module mcr_lane
   logic                        request_credit_in;
   logic                        sample_credit_in;
 
-  // L3 and the queue
+  // L4 and the queue
   logic                        displacement_busy;
-  logic                        valid_l3;
-  logic [1:0][2:0][13:0]       position_l3;
-  logic [7:0]                  weight_l3;
+  logic                        valid_l4;
+  logic [1:0][2:0][13:0]       position_l4;
+  logic [7:0]                  weight_l4;
   logic                        queue_valid;
   logic [QUEUE_WIDTH-1:0]      queue_data;
   logic                        queue_taken;
   logic                        queue_empty;
 
-  // L4
-  logic                        valid_l4;
-  logic [1:0][2:0][7:0]        base_l4;
-  logic [1:0][2:0][7:0]        upper_l4;
-  logic [1:0][2:0][3:0]        fraction_l4;
-  logic [7:0]                  weight_l4;
+  // L5
+  logic                        valid_l5;
+  logic [1:0][2:0][7:0]        base_l5;
+  logic [1:0][2:0][7:0]        upper_l5;
+  logic [1:0][2:0][3:0]        fraction_l5;
+  logic [7:0]                  weight_l5;
 
   // stall and advance enables
   logic                        output_ready;
@@ -80,8 +82,11 @@ module mcr_lane
   logic                        read_issue;
   logic [1:0][7:0]             read_enable;
   logic                        replay_wait;
+  logic [1:0]                  replay_wait_copy;
+  logic [1:0]                  advance_source_copy;
+  logic                        tag_stage_busy;
 
-  // L5 and the fill write
+  // L6, L7 and the fill write
   logic                        read_valid;
   logic [1:0][7:0][BANK_ADDR_BITS-1:0] read_address;
   logic [1:0][7:0][2:0]        read_byte;
@@ -97,17 +102,17 @@ module mcr_lane
   logic [1:0][7:0]             request_vector;
   logic [1:0][7:0][14:0]       request_brick;
 
-  // L6 to L12
+  // L8 to L15
   logic [1:0][7:0][63:0]       read_data;
-  logic                        valid_l7;
-  logic [1:0][7:0][7:0]        voxel_l7;
-  logic [1:0][2:0][3:0]        fraction_l7;
-  logic [7:0]                  weight_l7;
-  logic                        valid_l10;
-  logic [1:0][7:0]             sample_l10;
-  logic [7:0]                  weight_l10;
-  logic                        valid_l12;
-  logic [7:0]                  sample_l12;
+  logic                        valid_l9;
+  logic [1:0][7:0][7:0]        voxel_l9;
+  logic [1:0][2:0][3:0]        fraction_l9;
+  logic [7:0]                  weight_l9;
+  logic                        valid_l13;
+  logic [1:0][7:0]             sample_l13;
+  logic [7:0]                  weight_l13;
+  logic                        valid_l15;
+  logic [7:0]                  sample_l15;
 
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
@@ -129,6 +134,16 @@ module mcr_lane
     fill_last_in <= fill_last;
   end
 
+  // The low bits of y and of the lane index pick the corners of every
+  // component, so each component gets its own copy of them. The copies are
+  // kept apart in synthesis, which would merge equal flops.
+  for (genvar m = 0; m < 6; m++) begin : g_weight_copy
+    (* keep *) always_ff @(posedge clk) begin
+      y_weight_l1[m] <= bc_y[1:0];
+      lane_weight[m] <= lane_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (lane_reset) begin
       valid_l1 <= 1'b0;
@@ -145,22 +160,24 @@ module mcr_lane
     end
   end
 
-  // L2 and L3
+  // L2 to L4
   lane_displacement_interpolator u_displacement (
-    .clk          (clk),
-    .reset        (lane_reset),
-    .scan_en      (scan_en),
-    .in_valid     (valid_l1),
-    .in_control   (control_l1),
-    .in_lane      (lane_number),
-    .in_cell_x    (cell_x_l1),
-    .in_y         (y_l1),
-    .in_z         (z_l1),
-    .in_weight    (weight_l1),
-    .busy         (displacement_busy),
-    .out_valid    (valid_l3),
-    .out_position (position_l3),
-    .out_weight   (weight_l3)
+    .clk            (clk),
+    .reset          (lane_reset),
+    .scan_en        (scan_en),
+    .in_valid       (valid_l1),
+    .in_control     (control_l1),
+    .in_lane        (lane_number),
+    .in_cell_x      (cell_x_l1),
+    .in_y           (y_l1),
+    .in_z           (z_l1),
+    .in_y_weight    (y_weight_l1),
+    .in_lane_weight (lane_weight),
+    .in_weight      (weight_l1),
+    .busy           (displacement_busy),
+    .out_valid      (valid_l4),
+    .out_position   (position_l4),
+    .out_weight     (weight_l4)
   );
 
   // input queue, one credit per entry freed
@@ -170,8 +187,8 @@ module mcr_lane
     .clk       (clk),
     .reset     (lane_reset),
     .scan_en   (scan_en),
-    .in_valid  (valid_l3),
-    .in_data   ({weight_l3, position_l3}),
+    .in_valid  (valid_l4),
+    .in_data   ({weight_l4, position_l4}),
     .advance   (advance_source),
     .out_valid (queue_valid),
     .out_data  (queue_data),
@@ -179,7 +196,7 @@ module mcr_lane
     .empty     (queue_empty)
   );
 
-  // L4
+  // L5
   lane_source_coordinates u_source (
     .clk             (clk),
     .reset           (lane_reset),
@@ -189,61 +206,67 @@ module mcr_lane
     .in_valid        (queue_valid),
     .in_position     (queue_data[6*14-1:0]),
     .in_weight       (queue_data[QUEUE_WIDTH-1:6*14]),
-    .out_valid       (valid_l4),
-    .out_base        (base_l4),
-    .out_upper       (upper_l4),
-    .out_fraction    (fraction_l4),
-    .out_weight      (weight_l4)
+    .out_valid       (valid_l5),
+    .out_base        (base_l5),
+    .out_upper       (upper_l5),
+    .out_fraction    (fraction_l5),
+    .out_weight      (weight_l5)
   );
 
-  // L5 lookup, slot states, fills and replay
+  // L6 tag compare, L7 lookup, slot states, fills and replay
   lane_brick_cache u_cache (
-    .clk             (clk),
-    .reset           (lane_reset),
-    .scan_en         (scan_en),
-    .source_valid    (valid_l4),
-    .source_base     (base_l4),
-    .source_upper    (upper_l4),
-    .source_fraction (fraction_l4),
-    .source_weight   (weight_l4),
-    .advance_lookup  (advance_lookup),
-    .fill_valid      (fill_valid_in),
-    .fill_data       (fill_data_in),
-    .fill_beat       (fill_beat_in),
-    .fill_phase      (fill_phase_in),
-    .fill_brick      (fill_brick_in),
-    .fill_last       (fill_last_in),
-    .invalidate      (invalidate_in),
-    .write_valid     (write_valid),
-    .write_phase     (write_phase),
-    .write_slot      (write_slot),
-    .write_beat      (write_beat),
-    .write_data      (write_data),
-    .read_valid      (read_valid),
-    .read_address    (read_address),
-    .read_byte       (read_byte),
-    .read_parity     (read_parity),
-    .read_fraction   (read_fraction),
-    .read_weight     (read_weight),
-    .replay_wait     (replay_wait),
-    .request_load    (request_load),
-    .request_vector  (request_vector),
-    .request_brick   (request_brick)
+    .clk                 (clk),
+    .reset               (lane_reset),
+    .scan_en             (scan_en),
+    .source_valid        (valid_l5),
+    .source_base         (base_l5),
+    .source_upper        (upper_l5),
+    .source_fraction     (fraction_l5),
+    .source_weight       (weight_l5),
+    .advance_source      (advance_source),
+    .advance_source_copy (advance_source_copy),
+    .advance_lookup      (advance_lookup),
+    .stage_busy          (tag_stage_busy),
+    .fill_valid          (fill_valid_in),
+    .fill_data           (fill_data_in),
+    .fill_beat           (fill_beat_in),
+    .fill_phase          (fill_phase_in),
+    .fill_brick          (fill_brick_in),
+    .fill_last           (fill_last_in),
+    .invalidate          (invalidate_in),
+    .write_valid         (write_valid),
+    .write_phase         (write_phase),
+    .write_slot          (write_slot),
+    .write_beat          (write_beat),
+    .write_data          (write_data),
+    .read_valid          (read_valid),
+    .read_address        (read_address),
+    .read_byte           (read_byte),
+    .read_parity         (read_parity),
+    .read_fraction       (read_fraction),
+    .read_weight         (read_weight),
+    .replay_wait         (replay_wait),
+    .replay_wait_copy    (replay_wait_copy),
+    .request_load        (request_load),
+    .request_vector      (request_vector),
+    .request_brick       (request_brick)
   );
 
   // stall and bank read enables
   lane_bank_read_control u_read_control (
-    .output_ready   (output_ready),
-    .replay_wait    (replay_wait),
-    .read_valid     (read_valid),
-    .write_valid    (write_valid),
-    .advance_lookup (advance_lookup),
-    .advance_source (advance_source),
-    .read_issue     (read_issue),
-    .read_enable    (read_enable)
+    .output_ready        (output_ready),
+    .replay_wait         (replay_wait),
+    .replay_wait_copy    (replay_wait_copy),
+    .read_valid          (read_valid),
+    .write_valid         (write_valid),
+    .advance_lookup      (advance_lookup),
+    .advance_source      (advance_source),
+    .advance_source_copy (advance_source_copy),
+    .read_issue          (read_issue),
+    .read_enable         (read_enable)
   );
 
-  // L6 banks
+  // L8 banks
   lane_bank_array u_banks (
     .clk          (clk),
     .read_enable  (read_enable),
@@ -256,7 +279,7 @@ module mcr_lane
     .write_data   (write_data)
   );
 
-  // L7
+  // L9
   lane_byte_select u_byte_select (
     .clk           (clk),
     .reset         (lane_reset),
@@ -268,47 +291,47 @@ module mcr_lane
     .read_fraction (read_fraction),
     .read_weight   (read_weight),
     .read_data     (read_data),
-    .out_valid     (valid_l7),
-    .out_voxel     (voxel_l7),
-    .out_fraction  (fraction_l7),
-    .out_weight    (weight_l7)
+    .out_valid     (valid_l9),
+    .out_voxel     (voxel_l9),
+    .out_fraction  (fraction_l9),
+    .out_weight    (weight_l9)
   );
 
-  // L8 to L10
+  // L10 to L13
   lane_corner_interpolator u_corner (
     .clk         (clk),
     .reset       (lane_reset),
     .scan_en     (scan_en),
     .advance     (output_ready),
-    .in_valid    (valid_l7),
-    .in_voxel    (voxel_l7),
-    .in_fraction (fraction_l7),
-    .in_weight   (weight_l7),
-    .out_valid   (valid_l10),
-    .out_sample  (sample_l10),
-    .out_weight  (weight_l10)
+    .in_valid    (valid_l9),
+    .in_voxel    (voxel_l9),
+    .in_fraction (fraction_l9),
+    .in_weight   (weight_l9),
+    .out_valid   (valid_l13),
+    .out_sample  (sample_l13),
+    .out_weight  (weight_l13)
   );
 
-  // L11 and L12
+  // L14 and L15
   lane_temporal_blend u_blend (
     .clk        (clk),
     .reset      (lane_reset),
     .scan_en    (scan_en),
     .advance    (output_ready),
-    .in_valid   (valid_l10),
-    .in_sample  (sample_l10),
-    .in_weight  (weight_l10),
-    .out_valid  (valid_l12),
-    .out_sample (sample_l12)
+    .in_valid   (valid_l13),
+    .in_sample  (sample_l13),
+    .in_weight  (weight_l13),
+    .out_valid  (valid_l15),
+    .out_sample (sample_l15)
   );
 
-  // L13 against collector credits
+  // L16 against collector credits
   lane_output_stage u_output (
     .clk           (clk),
     .reset         (lane_reset),
     .scan_en       (scan_en),
-    .in_valid      (valid_l12),
-    .in_sample     (sample_l12),
+    .in_valid      (valid_l15),
+    .in_sample     (sample_l15),
     .credit_return (sample_credit_in),
     .output_ready  (output_ready),
     .sample_valid  (smp_valid),
@@ -336,7 +359,7 @@ module mcr_lane
       lane_idle <= 1'b1;
     end else begin
       bc_credit <= queue_taken;
-      lane_idle <= !(valid_l1 || displacement_busy || !queue_empty || valid_l4 || replay_wait);
+      lane_idle <= !(valid_l1 || displacement_busy || !queue_empty || valid_l5 || tag_stage_busy || replay_wait);
     end
   end
 

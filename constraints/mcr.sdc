@@ -1,0 +1,143 @@
+# Carmona-MCR top constraints
+
+# pick the mode
+if {![info exists mode]} {
+  if {[info exists SIGNOFF_MODE]} {
+    set mode $SIGNOFF_MODE
+  } elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+  } else {
+    set mode func
+  }
+}
+if {$mode ni {func shift}} {
+  error "mcr.sdc: unknown mode $mode"
+}
+
+# pick ports by name and direction
+proc mcr_ports {direction patterns} {
+  set found {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq $direction} {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+# core clock
+if {$mode eq "func"} {
+  set clk_period 937.5
+} else {
+  set clk_period 10000.0
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# pass-through clock
+if {$mode eq "func"} {
+  set bus_clk_period 1000.0
+} else {
+  set bus_clk_period 10000.0
+}
+create_clock -name bus_clk -period $bus_clk_period [get_ports bus_clk]
+
+# uncertainty
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# No path crosses between clk and bus_clk (the pass-through registers and
+# their reset synchronizer are all on bus_clk), so no crossing exception is
+# set. A crossing added later must get set_max_delay -ignore_clock_latency
+# with set_false_path -hold, never a clock group.
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Hold scan_en at its mode's value. Shift paths through the scan muxes are
+# timed only in shift, functional paths only in func.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set bus_edge [at_mean_arrival bus_clk]
+
+# port groups
+set fill_in [mcr_ports input {axi_*}]
+set fill_out [mcr_ports output {axi_*}]
+set cmd_in [mcr_ports input {cmd_*}]
+set cmd_out [mcr_ports output {cmd_*}]
+set stream_in [mcr_ports input {out_t*}]
+set stream_out [mcr_ports output {out_t*}]
+set status_out [get_ports {status_*}]
+set scan_in_ports [get_ports {scan_in[*]}]
+set scan_out_ports [get_ports {scan_out[*]}]
+set bus_in [get_ports {bus_in_*}]
+set bus_out [get_ports {bus_out_*}]
+
+if {$mode eq "func"} {
+  # fill port
+  set_input_delay {*}$core_edge -max 420 $fill_in
+  set_input_delay {*}$core_edge -min 0 $fill_in
+  set_output_delay {*}$core_edge -max 420 $fill_out
+  set_output_delay {*}$core_edge -min 0 $fill_out
+
+  # command stream
+  set_input_delay {*}$core_edge -max 330 $cmd_in
+  set_input_delay {*}$core_edge -min 0 $cmd_in
+  set_output_delay {*}$core_edge -max 330 $cmd_out
+  set_output_delay {*}$core_edge -min 0 $cmd_out
+
+  # output stream
+  set_input_delay {*}$core_edge -max 470 $stream_in
+  set_input_delay {*}$core_edge -min 0 $stream_in
+  set_output_delay {*}$core_edge -max 470 $stream_out
+  set_output_delay {*}$core_edge -min 0 $stream_out
+
+  # status and scan
+  set_output_delay {*}$core_edge -max 330 [concat $status_out $scan_out_ports]
+  set_output_delay {*}$core_edge -min 0 [concat $status_out $scan_out_ports]
+  set_input_delay {*}$core_edge -max 330 $scan_in_ports
+  set_input_delay {*}$core_edge -min 0 $scan_in_ports
+
+  # pass-through
+  set_input_delay {*}$bus_edge -max 550 $bus_in
+  set_input_delay {*}$bus_edge -min 0 $bus_in
+  set_output_delay {*}$bus_edge -max 500 $bus_out
+  set_output_delay {*}$bus_edge -min 0 $bus_out
+} else {
+  # every port at 30% of the shift period
+  set shift_budget [expr {0.30 * $clk_period}]
+  set core_in [concat $fill_in $cmd_in $stream_in $scan_in_ports]
+  set core_out [concat $fill_out $cmd_out $stream_out $status_out $scan_out_ports]
+  set_input_delay {*}$core_edge -max $shift_budget $core_in
+  set_input_delay {*}$core_edge -min 0 $core_in
+  set_output_delay {*}$core_edge -max $shift_budget $core_out
+  set_output_delay {*}$core_edge -min 0 $core_out
+  set_input_delay {*}$bus_edge -max $shift_budget $bus_in
+  set_input_delay {*}$bus_edge -min 0 $bus_in
+  set_output_delay {*}$bus_edge -max $shift_budget $bus_out
+  set_output_delay {*}$bus_edge -min 0 $bus_out
+}
+
+# Resets are asserted asynchronously and reach only the first stages of their
+# synchronizers, so they get no input delay. Each is bounded to one core
+# period from the pin, clock latency aside, and its hold check is dropped
+# because the second synchronizer stage absorbs a release near the edge.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n bus_rst_n}]
+set_false_path -hold -from [get_ports {rst_n bus_rst_n}]

@@ -1,0 +1,105 @@
+# Carmona-MCR top flow
+
+MCR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD_EXE ?= openroad
+NUM_CORES ?= 4
+
+MCR_CONFIG = $(MCR_ROOT)/flow/mcr/config.mk
+MCR_BUILD ?= $(MCR_ROOT)/build/mcr
+MCR_STAMPS = $(MCR_BUILD)/stamps
+MCR_RESULTS = $(MCR_BUILD)/results/asap7/mcr/base
+MCR_LANE_VIEWS ?= $(MCR_BUILD)/lane_views
+MCR_LANE_RESULTS ?= $(MCR_ROOT)/build/mcr_lane/results/asap7/mcr_lane/base
+
+# The lane's latest database, with the constraints written beside it
+MCR_LANE_STEM := $(firstword $(foreach stem,6_final 5_route 4_cts 3_place 2_floorplan,\
+  $(if $(wildcard $(MCR_LANE_RESULTS)/$(stem).odb),$(stem))))
+MCR_LANE_ODB = $(MCR_LANE_RESULTS)/$(MCR_LANE_STEM).odb
+MCR_LANE_SDC = $(MCR_LANE_RESULTS)/$(MCR_LANE_STEM).sdc
+
+MCR_VERILOG_FILES ?= $(MCR_ROOT)/rtl/common/mcr_pkg.sv \
+  $(filter-out %/mcr_pkg.sv,$(wildcard $(MCR_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(MCR_ROOT)/rtl/top/*.sv) \
+  $(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+MCR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+MCR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MCR_CONFIG) \
+  DONT_USE_CELLS="$(MCR_DONT_USE)" \
+  WORK_HOME=$(MCR_BUILD) NUM_CORES=$(NUM_CORES) MCR_ROOT=$(MCR_ROOT) MCR_BUILD=$(MCR_BUILD) \
+  MCR_LANE_VIEWS=$(MCR_LANE_VIEWS) MCR_VERILOG_FILES="$(MCR_VERILOG_FILES)"
+
+# Rewrite a stamp's checksum list only when it changes, so that a stage
+# reruns when the content of its inputs changes and never for a date alone.
+define mcr_checksum
+	@mkdir -p $(MCR_STAMPS)
+	@sha1sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "mcr: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: lane-views top-synth top-floorplan top-place FORCE
+FORCE:
+
+lane-views: $(MCR_STAMPS)/lane_views.done
+top-synth: $(MCR_STAMPS)/synth.done
+top-floorplan: $(MCR_STAMPS)/floorplan.done
+top-place: $(MCR_STAMPS)/place.done
+
+# lane views
+$(MCR_STAMPS)/lane_views.sum: FORCE
+	@test -n "$(MCR_LANE_STEM)" || { echo "mcr: no lane database in $(MCR_LANE_RESULTS)"; exit 1; }
+	$(call mcr_checksum,$(MCR_LANE_ODB) $(MCR_LANE_SDC) $(MCR_ROOT)/flow/mcr/lane_views.tcl)
+
+$(MCR_STAMPS)/lane_views.done: $(MCR_STAMPS)/lane_views.sum
+	@echo "mcr: lane views from $(MCR_LANE_ODB)"
+	@mkdir -p $(MCR_BUILD)/logs
+	for corner in slow typical fast; do \
+	  LANE_ODB=$(MCR_LANE_ODB) LANE_SDC=$(MCR_LANE_SDC) LANE_CORNER=$$corner \
+	  LANE_VIEWS_DIR=$(MCR_LANE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit -threads $(NUM_CORES) \
+	    $(MCR_ROOT)/flow/mcr/lane_views.tcl > $(MCR_BUILD)/logs/lane_views_$$corner.log 2>&1 \
+	  || { tail -20 $(MCR_BUILD)/logs/lane_views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+# The lanes are black boxes, declared by the port list of the lane's RTL
+# alone: its local parameters would otherwise reach the instances.
+MCR_LANE_RTL = $(MCR_ROOT)/rtl/lane/mcr_lane.sv
+
+$(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv: FORCE
+	@mkdir -p $(MCR_LANE_VIEWS)
+	@test -f $(MCR_LANE_RTL) || { echo "mcr: no lane RTL at $(MCR_LANE_RTL)"; exit 1; }
+	@{ echo "// Lane black box"; sed -n '/^module mcr_lane/,/^ *);/p' $(MCR_LANE_RTL); echo "endmodule"; } > $@.new
+	@grep -q "^ *);" $@.new || { echo "mcr: no port list found in $(MCR_LANE_RTL)"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "mcr: lane black box written"; fi
+
+# synthesis
+$(MCR_STAMPS)/synth.sum: $(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv FORCE
+	$(call mcr_checksum,$(MCR_VERILOG_FILES) $(MCR_ROOT)/constraints/mcr.sdc $(MCR_CONFIG) \
+	  $(MCR_LANE_VIEWS)/mcr_lane_slow.lib)
+
+$(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum $(MCR_STAMPS)/lane_views.done
+	@echo "mcr: synthesis"
+	$(MCR_ORFS) clean_synth
+	$(MCR_ORFS) synth
+	@touch $@
+
+# floorplan, macros, pins and power grid
+$(MCR_STAMPS)/floorplan.sum: FORCE
+	$(call mcr_checksum,$(MCR_CONFIG) $(wildcard $(MCR_ROOT)/flow/mcr/*.tcl) \
+	  $(MCR_LANE_VIEWS)/mcr_lane.lef $(MCR_LANE_VIEWS)/mcr_lane_slow.lib $(MCR_LANE_VIEWS)/mcr_lane_fast.lib)
+
+$(MCR_STAMPS)/floorplan.done: $(MCR_STAMPS)/floorplan.sum $(MCR_STAMPS)/synth.done
+	@echo "mcr: floorplan"
+	$(MCR_ORFS) do-floorplan
+	@touch $@
+
+# global and detailed placement
+$(MCR_STAMPS)/place.done: $(MCR_STAMPS)/floorplan.done
+	@echo "mcr: placement"
+	$(MCR_ORFS) do-place
+	@cat $(MCR_BUILD)/reports/asap7/mcr/base/3_mcr_place.rpt
+	@touch $@

@@ -1,0 +1,92 @@
+# Carmona-MCR top level
+
+export DESIGN_NAME = mcr
+export DESIGN_NICKNAME = mcr
+export PLATFORM = asap7
+
+MCR_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+MCR_FLOW = $(MCR_ROOT)/flow/mcr
+MCR_BUILD ?= $(MCR_ROOT)/build/mcr
+MCR_LANE_VIEWS ?= $(MCR_BUILD)/lane_views
+MCR_MACRO_DIR = $(PLATFORM_DIR)/lef
+
+# sources
+MCR_VERILOG_FILES ?= $(MCR_ROOT)/rtl/common/mcr_pkg.sv \
+  $(filter-out %/mcr_pkg.sv,$(wildcard $(MCR_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(MCR_ROOT)/rtl/top/*.sv) \
+  $(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv
+export VERILOG_FILES = $(MCR_VERILOG_FILES)
+export SDC_FILE = $(MCR_ROOT)/constraints/mcr.sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = mcr_lane
+export SYNTH_HIERARCHICAL = 0
+export CORNER = WC
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 937.5
+
+# The stock adder map gives ripple chains of full adders, 118 ps too slow in
+# the fill master's brick index, so adders are left to ABC.
+export ADDER_MAP_FILE :=
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# macros: the store SRAMs and the hardened lane
+export ADDITIONAL_LEFS = $(MCR_MACRO_DIR)/fakeregfile_128x64.lef \
+  $(MCR_LANE_VIEWS)/mcr_lane.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib \
+  $(MCR_LANE_VIEWS)/mcr_lane_slow.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*|mcr_lane
+
+# corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib \
+  $(MCR_LANE_VIEWS)/mcr_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib \
+  $(MCR_LANE_VIEWS)/mcr_lane_fast.lib
+
+# outline from the lane abstract: two lanes and the spine across, two lanes
+# and the channel down, and an edge strip for the pins and the ring
+MCR_SPINE_UM = 45
+MCR_CHANNEL_UM = 12
+MCR_EDGE_X_UM = 2.5
+MCR_EDGE_Y_UM = 2
+MCR_LANE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(MCR_LANE_VIEWS)/mcr_lane.lef 2>/dev/null)
+MCR_LANE_W = $(if $(MCR_LANE_SIZE),$(word 1,$(MCR_LANE_SIZE)),120)
+MCR_LANE_H = $(if $(MCR_LANE_SIZE),$(word 2,$(MCR_LANE_SIZE)),92)
+MCR_DIE_W := $(shell echo "2*$(MCR_LANE_W) + $(MCR_SPINE_UM) + 2*$(MCR_EDGE_X_UM)" | bc)
+MCR_DIE_H := $(shell echo "2*$(MCR_LANE_H) + $(MCR_CHANNEL_UM) + 2*$(MCR_EDGE_Y_UM)" | bc)
+export DIE_AREA = 0 0 $(MCR_DIE_W) $(MCR_DIE_H)
+export CORE_AREA = $(MCR_EDGE_X_UM) $(MCR_EDGE_Y_UM) \
+  $(shell echo "$(MCR_DIE_W) - $(MCR_EDGE_X_UM)" | bc) $(shell echo "$(MCR_DIE_H) - $(MCR_EDGE_Y_UM)" | bc)
+export MCR_SPINE_UM MCR_CHANNEL_UM
+
+# floorplan hooks
+export MACRO_PLACEMENT_TCL = $(MCR_FLOW)/macro_place.tcl
+export IO_CONSTRAINTS = $(MCR_FLOW)/io_constraints.tcl
+export PDN_TCL = $(MCR_FLOW)/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# Nearly all of the top's cells must fit in the spine between the lane pin
+# strips. At 0.60 the target needed more room than that and global placement
+# diverged (GPL-0305) once the real lane outline came in.
+export PLACE_DENSITY = 0.75
+
+# The port buffers of the fill port and command stream sit at the spine end
+# of the blocked west arm and drive its full length without repeaters.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
+
+# Repair puts repeaters on the arm's long nets, inside its blockage. Let the
+# legalizer move them up to 160 um, out to the spine end of the arm.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {160 40}
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(MCR_FLOW)/report_place.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,56 @@
+# Top pin sides
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_w [expr {[$die dx] / double($dbu)}]
+set die_h [expr {[$die dy] / double($dbu)}]
+set centre_y [expr {$die_h / 2.0}]
+set lane_east_x0 [expr {($die_w + $::env(MCR_SPINE_UM)) / 2.0}]
+
+proc mcr_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+set channel_y0 [expr {$centre_y - $::env(MCR_CHANNEL_UM) / 2.0}]
+set channel_y1 [expr {$centre_y + $::env(MCR_CHANNEL_UM) / 2.0}]
+
+# west: fill port, command stream, clocks and resets across the channel mouth
+set west [mcr_names {axi_* cmd_* clk bus_clk rst_n bus_rst_n}]
+set_io_pin_constraint -region left:$channel_y0-$channel_y1 -pin_names $west
+
+# east: output stream, status and scan
+set east [mcr_names {out_t* status_* scan_*}]
+set_io_pin_constraint -region right:$channel_y0-$channel_y1 -pin_names $east
+
+# Spread the pass-through over the east lanes on M7 tracks, bit i of the
+# north pins straight above bit i of the south pins, so that each bit crosses
+# both lanes in one column. Left to the pin placer they bunch at the spine.
+proc mcr_spread {names y x0 x1} {
+  set count [llength $names]
+  set step [expr {($x1 - $x0) / ($count - 1)}]
+  set index 0
+  foreach name $names {
+    set track [expr {round(($x0 + $index * $step - 0.016) / 0.064)}]
+    set x [expr {0.016 + $track * 0.064}]
+    place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.032 0.128} \
+      -force_to_die_boundary
+    incr index
+  }
+}
+set bus_x0 [expr {$lane_east_x0 + 4}]
+set bus_x1 [expr {$die_w - 6}]
+set bus_in {}
+set bus_out {}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend bus_in "bus_in_data\[$bit\]"
+  lappend bus_out "bus_out_data\[$bit\]"
+}
+lappend bus_in bus_in_valid
+lappend bus_out bus_out_valid
+mcr_spread $bus_in $die_h $bus_x0 $bus_x1
+mcr_spread $bus_out 0 $bus_x0 $bus_x1

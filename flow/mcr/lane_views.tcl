@@ -1,0 +1,70 @@
+# Lane timing view and abstract
+
+set odb_file $::env(LANE_ODB)
+set sdc_file $::env(LANE_SDC)
+set corner $::env(LANE_CORNER)
+set out_dir $::env(LANE_VIEWS_DIR)
+set platform $::env(PLATFORM_DIR)
+puts "lane-views: $corner view from $odb_file"
+
+# read the lane database and one corner's Liberty
+read_db $odb_file
+set process [dict get {slow SS typical TT fast FF} $corner]
+set libraries {}
+foreach flavour {RVT LVT SLVT} {
+  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+      OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+    lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $name $flavour $process]
+  }
+}
+lappend libraries {*}[glob $platform/lib/NLDM/fakeregfile_*.lib]
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Read the lane's constraints without a driving cell on its clock port,
+# because write_timing_model would count that cell into every arc.
+rename set_driving_cell mcr_set_driving_cell
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set kept {}
+  foreach port [lindex $args end] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend kept $port
+    }
+  }
+  if {[llength $kept]} {
+    mcr_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  }
+}
+read_sdc $sdc_file
+rename set_driving_cell {}
+rename mcr_set_driving_cell set_driving_cell
+
+# parasitics and clocks by the stage that the database reached
+set stage [string index [file tail $odb_file] 0]
+set spef_file [file rootname $odb_file].spef
+source $platform/setRC.tcl
+if {$stage >= 6 && [file exists $spef_file]} {
+  read_spef $spef_file
+} elseif {$stage >= 3} {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# write the views
+file mkdir $out_dir
+write_timing_model -library_name mcr_lane_$corner $out_dir/mcr_lane_$corner.lib
+puts "lane-views: wrote $out_dir/mcr_lane_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/mcr_lane.lef
+  puts "lane-views: wrote $out_dir/mcr_lane.lef"
+}

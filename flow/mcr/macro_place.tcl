@@ -1,0 +1,172 @@
+# Lane and store macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_w [expr {[$die dx] / double($dbu)}]
+set die_h [expr {[$die dy] / double($dbu)}]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# find the lanes and the store macros by master
+set lanes {}
+set banks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "mcr_lane"} {
+    lappend lanes [$inst getName]
+  } elseif {[string match fakeregfile_* $master]} {
+    lappend banks [$inst getName]
+  }
+}
+set lanes [lsort -dictionary $lanes]
+set banks [lsort -dictionary $banks]
+if {[llength $lanes] != 4 || [llength $banks] != 8} {
+  utl::error FLW 801 "expected 4 lanes and 8 store macros, found [llength $lanes] and [llength $banks]"
+}
+
+set lane_master [[$block findInst [lindex $lanes 0]] getMaster]
+set lane_w [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_h [expr {[$lane_master getHeight] / double($dbu)}]
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
+puts "mcr: die $die_w x $die_h um, lane $lane_w x $lane_h um, store macro $bank_w x $bank_h um"
+
+# The lane abstract has its pins on the west edge (R0). West copies are
+# mirrored about the y axis so that every pin edge faces the spine. No copy is
+# mirrored about the x axis, because pins on M4 (48 nm pitch) and M6 (64 nm
+# pitch) cannot both land on the top's tracks once flipped in y.
+set west_x $core_x0
+set east_x [expr {$core_x1 - $lane_w}]
+set south_y $core_y0
+set north_y [expr {$core_y1 - $lane_h}]
+set spine_x0 [expr {$west_x + $lane_w}]
+set spine_x1 [expr {$east_x}]
+set channel_y0 [expr {$south_y + $lane_h}]
+set channel_y1 [expr {$north_y}]
+puts "mcr: spine $spine_x0 to $spine_x1 um, channel $channel_y0 to $channel_y1 um"
+
+set quadrants [list \
+  [list $west_x $north_y MY] \
+  [list $east_x $north_y R0] \
+  [list $west_x $south_y MY] \
+  [list $east_x $south_y R0]]
+foreach lane $lanes quadrant $quadrants {
+  lassign $quadrant x y orientation
+  place_macro -macro_name $lane -location [list $x $y] -orientation $orientation
+  puts "mcr: $lane at ($x, $y) $orientation"
+}
+
+# Each store row is two mirrored pairs with a pin channel inside each pair,
+# the pairs back to back, centred in the spine.
+set pin_channel 4.0
+set row_w [expr {4 * $bank_w + 2 * $pin_channel}]
+set row_x [expr {($spine_x0 + $spine_x1 - $row_w) / 2.0}]
+set offsets [list 0.0 [expr {$bank_w + $pin_channel}] \
+  [expr {2 * $bank_w + $pin_channel}] [expr {3 * $bank_w + 2 * $pin_channel}]]
+set rows [list \
+  [list [expr {$core_y1 - $bank_h}] MX R180] \
+  [list $core_y0 R0 MY]]
+foreach bank $banks index {0 1 2 3 4 5 6 7} {
+  lassign [lindex $rows [expr {$index / 4}]] y upright flipped
+  set slot [expr {$index % 4}]
+  set x [expr {$row_x + [lindex $offsets $slot]}]
+  # pins face the pair's channel: west macro flipped, east macro upright
+  set orientation [expr {$slot % 2 == 0 ? $flipped : $upright}]
+  place_macro -macro_name $bank -location [list $x $y] -orientation $orientation
+  puts "mcr: $bank at ($x, $y) $orientation"
+}
+
+# report where the lane pins meet the store rows
+set pin_low 1e9
+set pin_high -1e9
+foreach mterm [$lane_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set pin_low [expr {min($pin_low, [$box yMin] / double($dbu))}]
+      set pin_high [expr {max($pin_high, [$box yMax] / double($dbu))}]
+    }
+  }
+}
+set clear [expr {$pin_low - $bank_h}]
+puts "mcr: lane pins span $pin_low to $pin_high um of the lane, [format %.1f $clear] um clear of the store rows"
+
+# fix the macros for the rest of the flow
+foreach name [concat $lanes $banks] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# keep horizontal top layers off the lanes
+set tech [ord::get_db_tech]
+foreach lane $lanes {
+  set box [[$block findInst $lane] getBBox]
+  foreach layer {M2 M4 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Snap blockages to the site grid, or the row ends that tapcell cuts there
+# fall between sites and fail the row check.
+set site [[lindex [$block getRows] 0] getSite]
+set site_w [expr {[$site getWidth] / double($dbu)}]
+set site_h [expr {[$site getHeight] / double($dbu)}]
+proc mcr_blockage {x0 y0 x1 y1} {
+  upvar block block dbu dbu core_x0 core_x0 core_y0 core_y0 site_w site_w site_h site_h
+  set box {}
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    lappend box [expr {int(round(($core_x0 + round(($x - $core_x0) / $site_w) * $site_w) * $dbu))}]
+    lappend box [expr {int(round(($core_y0 + round(($y - $core_y0) / $site_h) * $site_h) * $dbu))}]
+  }
+  odb::dbBlockage_create $block {*}$box
+}
+
+# Block the west arm of the channel, which carries only the fill port and the
+# command stream. Their port buffers and registers sit at the spine end.
+mcr_blockage $core_x0 $channel_y0 $spine_x0 $channel_y1
+puts "mcr: west arm blocked"
+
+# Keep cells out of a strip of the spine beside each lane's pin edge, between
+# the store row and the channel. The vertical wires at that cut need M3 as
+# well as M5 and M7, and M3 is only free where no cells sit.
+set strip 9.25
+set store_south [expr {$core_y0 + $bank_h + 1.0}]
+set store_north [expr {$core_y1 - $bank_h - 1.0}]
+foreach {y0 y1} [list $store_south $channel_y0 $channel_y1 $store_north] {
+  foreach {x0 x1} [list $spine_x0 [expr {$spine_x0 + $strip}] [expr {$spine_x1 - $strip}] $spine_x1] {
+    mcr_blockage $x0 $y0 $x1 $y1
+  }
+}
+puts "mcr: pin strips of $strip um blocked beside the lanes"
+
+# Cut the rows under the hard blockages, so that tapcell puts no tap or
+# endcap inside them, which detailed placement would then report as off row.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    set row_site [$row getSite]
+    set width [$row_site getWidth]
+    set pieces [list [list [$row_box xMin] [$box xMin] a] [list [$box xMax] [$row_box xMax] b]]
+    set name [$row getName]
+    set y [$row_box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    foreach piece $pieces {
+      lassign $piece x0 x1 suffix
+      set count [expr {($x1 - $x0) / $width}]
+      if {$count > 0} {
+        odb::dbRow_create $block ${name}_$suffix $row_site $x0 $y $orient HORIZONTAL $count $width
+      }
+    }
+  }
+}
+puts "mcr: rows cut under the blockages, [llength [$block getRows]] rows"

@@ -1,0 +1,70 @@
+# Lane partition flow targets
+
+LANE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+LANE_WORK := $(LANE_DIR)/build/mcr_lane
+LANE_STAMPS := $(LANE_WORK)/stamps
+LANE_RESULTS := $(LANE_WORK)/results/asap7/mcr_lane/base
+LANE_LOGS := $(LANE_WORK)/logs/asap7/mcr_lane/base
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Six threads, so that runs repeat exactly.
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(LANE_DIR)/flow/mcr_lane/config.mk \
+  WORK_HOME=$(LANE_WORK) \
+  NUM_CORES=6 \
+  DONT_USE_CELLS="$(LANE_DONT_USE)" \
+  $(if $(LANE_RTL),LANE_RTL="$(LANE_RTL)")
+
+LANE_RTL_FILES = $(if $(LANE_RTL),$(LANE_RTL),$(sort $(wildcard $(LANE_DIR)/rtl/lane/*.sv)))
+LANE_SYNTH_INPUTS = $(LANE_DIR)/rtl/common/mcr_pkg.sv $(LANE_DIR)/rtl/common/clock_gate.sv \
+  $(LANE_DIR)/rtl/common/sram_2p.sv $(LANE_RTL_FILES) $(LANE_DIR)/constraints/mcr_lane.sdc \
+  $(LANE_DIR)/flow/mcr_lane/config.mk $(LANE_DIR)/flow/mcr_lane.mk
+LANE_FLOORPLAN_INPUTS = $(LANE_STAMPS)/synth.sum $(LANE_DIR)/flow/mcr_lane/layout.mk \
+  $(wildcard $(LANE_DIR)/flow/mcr_lane/*.tcl)
+LANE_PLACE_INPUTS = $(LANE_STAMPS)/floorplan.sum $(LANE_DIR)/flow/scripts/check_placed.tcl
+
+# A stage runs again only when the checksum of its inputs differs from the
+# one stored when it last passed. Dates are ignored, so a fresh checkout or
+# a touched file reruns nothing. Arguments: stage, inputs, ORFS clean
+# targets, command.
+define lane_stage
+	@mkdir -p $(LANE_STAMPS)
+	@sum=$$(cd $(LANE_DIR) && sha256sum $(2) | sed 's| $(LANE_DIR)/| |' | sha256sum | cut -d' ' -f1); \
+	if [ -f $(LANE_STAMPS)/$(1).sum ] && [ "$$(cat $(LANE_STAMPS)/$(1).sum)" = "$$sum" ]; then \
+	  echo "lane-$(1): inputs unchanged ($$sum), nothing to do"; \
+	else \
+	  echo "lane-$(1): inputs changed, running the stage"; \
+	  rm -f $(LANE_STAMPS)/$(1).sum; \
+	  $(LANE_ORFS) $(3) && $(4) && echo $$sum > $(LANE_STAMPS)/$(1).sum; \
+	fi
+	@test -f $(LANE_STAMPS)/$(1).sum
+endef
+
+.PHONY: lane-synth lane-floorplan lane-place lane-clean
+
+lane-synth:
+	$(call lane_stage,synth,$(LANE_SYNTH_INPUTS),clean_synth clean_floorplan clean_place,$(LANE_ORFS) synth)
+
+lane-floorplan: lane-synth
+	$(call lane_stage,floorplan,$(LANE_FLOORPLAN_INPUTS),clean_floorplan clean_place,$(LANE_ORFS) do-floorplan)
+
+lane-place: lane-floorplan
+	$(call lane_stage,place,$(LANE_PLACE_INPUTS),clean_place,$(LANE_ORFS) do-place)
+	$(LANE_CHECK)
+
+# The placed check runs on every call, also when nothing changed.
+LANE_CHECK = @cd $(LANE_DIR) && mkdir -p $(LANE_LOGS) && \
+  FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads 6 flow/scripts/check_placed.tcl \
+  > $(LANE_LOGS)/3_9_check_placed.log 2>&1; status=$$?; cat $(LANE_LOGS)/3_9_check_placed.log; exit $$status
+
+.PHONY: lane-check-placed
+lane-check-placed:
+	$(LANE_CHECK)
+
+lane-clean:
+	rm -rf $(LANE_WORK)

@@ -1,0 +1,40 @@
+# Carmona-MCR top level
+include = "signoff/mcr.limits.toml"
+design = "designs/mcr.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcr.sdc"]
+
+[files]
+synth = "build/mcr/results/asap7/mcr/base/1_2_yosys.v"
+odb = "build/mcr/results/asap7/mcr/base/6_final.odb"
+gds = "build/mcr/results/asap7/mcr/base/6_final.gds"
+
+# displacement store
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# hardened lane, views from the lane's latest database
+[[macro]]
+name = "mcr_lane"
+lef = "build/mcr/lane_views/mcr_lane.lef"
+lib = { slow = "build/mcr/lane_views/mcr_lane_slow.lib", typical = "build/mcr/lane_views/mcr_lane_typical.lib", fast = "build/mcr/lane_views/mcr_lane_fast.lib" }
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "bus_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously at the pins, released through reset_sync on the own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "bus_rst_n"]
+modes = ["shift"]
+reason = "the synchronizers stay out of the scan chains, so shift sees the same two-stage release"
