@@ -33,14 +33,14 @@ function-lane:
 function-top:
 	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/ci_mcr_function
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Constraints and taps before routing
 early-lane: lane-place
 	signoff run signoff/mcr_lane.toml -j $(SIGNOFF_CORES) --early $(LANE_RESULTS)/3_place.odb --out build/signoff/ci_mcr_lane_early
 
 early-top: top-synth
-	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES) --early build/mcr/results/asap7/mcr/base/1_synth.v --out build/signoff/ci_mcr_early
+	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES) --early build/mcr/results/asap7/mcr/base/1_2_yosys.v --out build/signoff/ci_mcr_early
 
 # Floorplan and scan targets on the placed lane
 floorplan-check-lane: lane-place
@@ -49,3 +49,9 @@ floorplan-check-lane: lane-place
 	  openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
 ci: model-test own-checks function-lane function-top lane-place early-lane floorplan-check-lane top-synth early-top
+
+# Whole sign-off of each level. The flows end at placement for now, so the
+# checks that need a routed database stand in signoff/pending.
+signoff: lane-place top-place
+	signoff run signoff/mcr_lane.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES)

@@ -131,8 +131,9 @@ Shared resources and their order
 ================================================ =============================================
 case                                             outcome
 ================================================ =============================================
-two lanes miss on one brick                      the arbiter fetches it once; the later
-                                                 request is dropped; every lane installs it
+two lanes miss on one brick                      the arbiter fetches it once while it holds
+                                                 it; a request taken after the last beat is
+                                                 a new fetch; every lane installs the fill
 two lanes request in one cycle                   round-robin; the order of AR bursts is free
 a request for a brick whose fill is in flight    dropped; a lane that missed the first beat
                                                  skips the fill and requests again after it

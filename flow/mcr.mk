@@ -77,7 +77,7 @@ $(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "mcr: lane black box written"; fi
 
 # synthesis
-$(MCR_STAMPS)/synth.sum: $(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv FORCE
+$(MCR_STAMPS)/synth.sum: $(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv $(MCR_STAMPS)/lane_views.done FORCE
 	$(call mcr_checksum,$(MCR_VERILOG_FILES) $(MCR_ROOT)/constraints/mcr.sdc $(MCR_CONFIG) \
 	  $(MCR_LANE_VIEWS)/mcr_lane_slow.lib)
 

@@ -25,21 +25,21 @@ on. Bench, coverage and mutant figures were taken on the RTL of this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner setup at placement | 0.9375 ns, WNS at least -47 ps | lane +112.1 ps; top -118.1 ps (stand-in lane view) | `mcr_lane_place_4`, `mcr_place_3` |
+| core clock, slow corner setup at placement | 0.9375 ns, WNS at least -47 ps | lane +137.4 ps; top -118.1 ps (stand-in lane view) | `mcr_lane_place_5`, `mcr_place_3` |
 | `bus_clk` setup at placement | 1.0 ns, WNS at least -50 ps | -7.0 ps | `mcr_place_3` |
 | hold (FF), routed timing, OCV on extracted parasitics | 8 ps uncertainty, 5% OCV | not run | none |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
-| lane cells | 25,000 estimate, 50,000 limit | 34,842 at synthesis (before buffering), about 40,000 placed | lane timing synthesis; `mcr_lane_place_4` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 16,231 at synthesis | `mcr_place_3` |
-| utilization | lane 52%, top 54% | lane 52.4%, top 51.2% (stand-in lane) | `mcr_lane_place_4`, `mcr_place_3` |
+| lane cells | 25,000 estimate, 50,000 limit | 36,304 at synthesis, 37,330 placed and 3,143 taps | `mcr_lane_place_5` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,737 at synthesis, the 12 macro and lane instances included; 16,231 in `mcr_place_3` before the adder setting changed | CI synthesis of this landing, `mcr_place_3` |
+| utilization | lane 52%, top 54% | lane 52.9%, top 51.2% (stand-in lane) | `mcr_lane_place_5`, `mcr_place_3` |
 | plain channel width | at most 12 um | 11.86 um | channel script on `mcr_place_3` |
-| SLVT share | at most 28% per level | lane 19.1% placed, top 0% (`mcr_place_3`) | `mcr_lane_place_4`, `mcr_place_3` |
+| SLVT share | at most 28% per level | lane 25.0% placed, top 0% | `mcr_lane_place_5`, `mcr_place_3` |
 | static IR drop | 0.4% lane, 1.6% top | not run | none |
 | routing layers | lane M1 to M6, top M1 to M7 | set in both flows, not routed | flow settings |
 | scan | full scan, chains of at most 500 | not inserted | none |
-| coverage | 90% lines and branches | passed | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | see `signoff/pending` | sign-off mutants check |
+| coverage | 90% lines and branches | top 99.6% lines, 99.1% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
+| mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
 ## Closed
 
@@ -85,7 +85,7 @@ command is
 
 which installs its packages and runs `make ci`: the reference model's
 self-test, the own checks on their good and bad layouts, `signoff run --only
-lock,design,bench` at both levels, the lane flow through placement with its
+lock,design,bench,coverage,mutants` at both levels, the lane flow through placement with its
 placed-design check, `signoff run --early` on the placed lane and on the top's
 synthesized netlist, and the floorplan check of the placed lane.
 
@@ -96,7 +96,11 @@ synthesized netlist, and the floorplan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make ci` | what CI runs |
 
-Each flow stage is rerun only when the checksum of its inputs changes.
+On this machine a clean clone of this landing took about 25 minutes through
+`bash .ci/run`, with the same lane figures as `mcr_lane_place_5` (37,330
+placed cells, 52.86% utilization), since every flow step runs at a fixed
+thread count. Each flow stage is rerun only when the checksum of its inputs
+changes.
 `build/` is a scratch folder and is never committed.
 
 Open items stand in `signoff/pending` with their figures.
