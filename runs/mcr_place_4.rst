@@ -22,12 +22,21 @@ the wire length grew twelvefold (3.7e5 to 4.6e6 um), and it was stopped. A
 third attempt with timing- and routability-driven placement off behaved the
 same way and was stopped at iteration 490.
 
+A fourth attempt made the four pin strips soft blockages, from the same
+synthesized netlist, and held its overflow at 0.88 to 0.90 with 4.4e6 um of
+wire length after 1,160 iterations, so the strips are not the cause.
+
 The free area is enough on paper: 5,731 um2 of rows against 2,869 um2 of
 movable cells. The cause is not found yet. The rows of the spine lie between
 two 9.25 um pin-strip blockages and the store rows, and every top cell pulls
-toward lane pins that sit inside those strips, which is the first thing to
-test in the next run (soft instead of hard strips, or strips kept to the M3
-tracks that the floorplan document counts).
+toward lane pins that sit inside those strips, but making them soft did not help. After the
+placement without ports (density 0.75) only 131 of 20,870 cells lay over a
+lane or store macro, so the trouble starts once the ports are placed and
+pull on the cells: the 514 pass-through pins sit on the north and south
+edges above and below the east lanes, and the fill and command ports at the
+west end of a blocked arm. The next step is to read where the cells go in the stopped placement (the wire length
+suggests that they spread over the lane outlines) and to check how the
+placer sees the lane blocks and their 866 pins each.
 
 ============================ ================= =================================
 item                         ``mcr_place_3``   this run
