@@ -48,10 +48,14 @@ floorplan-check-lane: lane-place
 	  FLOW_CONFIG=flow/mcr_lane/config.mk SCAN_EXPECTED=0 \
 	  openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
-ci: model-test own-checks function-lane function-top lane-place early-lane floorplan-check-lane top-synth early-top
+# The top's targets read the lane's database when make starts, so they run
+# in a make of their own once the lane is placed.
+ci: model-test own-checks function-lane function-top lane-place early-lane floorplan-check-lane
+	$(MAKE) --no-print-directory top-synth early-top
 
 # Whole sign-off of each level. The flows end at placement for now, so the
 # checks that need a routed database stand in signoff/pending.
-signoff: lane-place top-place
+signoff: lane-place
+	$(MAKE) --no-print-directory top-place
 	signoff run signoff/mcr_lane.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES)
