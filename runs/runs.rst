@@ -20,4 +20,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_place_2``        top       global placement   --        --        --     not read     --    DPL-0036 in legalization
 ``mcr_place_3``        top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%
 ``mcr_place_4``        top       global (diverged)  --        --        --     0.89-0.97    --    325.08 x 223.36 um
+``mcr_place_5``        top       detailed place     +118.6    0         --     0.099        --    325.08 x 223.36 um, 43.5%
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -79,6 +79,19 @@ export MAX_ROUTING_LAYER = M7
 # diverged (GPL-0305) once the real lane outline came in.
 export PLACE_DENSITY = 0.75
 
+# The free rows are narrow strips between blocks that cover 92% of the core.
+# With the default 512 x 512 bins the density gradient at their edges made
+# the Nesterov step diverge at an overflow of 0.2 to 0.3. Bins of 2.5 x 1.7 um
+# converge.
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 128
+
+# The routability estimate reads no capacity over the lane abstracts, so its
+# overflow (70% of the tiles) does not depend on the placement. Global
+# routing judges the top instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place.tcl
+
 # The port buffers of the fill port and command stream sit at the spine end
 # of the blocked west arm and drive its full length without repeaters.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
@@ -86,7 +99,5 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
 # Repair puts repeaters on the arm's long nets, inside its blockage. Let the
 # legalizer move them up to 160 um, out to the spine end of the arm.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {160 40}
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(MCR_FLOW)/report_place.tcl
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,104 @@
+# Cells off the lanes after global placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# find the blocks and the channel between the lanes
+set lane_boxes {}
+set south_top 0
+set north_bottom 1e12
+set east_x0 1e12
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend lane_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set die_centre_y [expr {[[$block getDieArea] yMax] / 2}]
+  if {$centre_y < $die_centre_y} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+  if {[[$inst getMaster] getName] eq "mcr_lane" && [$box xMin] > [[$block getDieArea] xMax] / 2} {
+    set east_x0 [expr {min($east_x0, [$box xMin])}]
+  }
+}
+set core [$block getCoreArea]
+set arm_x1 [$core xMax]
+puts "mcr: channel [expr {$south_top / double($dbu)}] to [expr {$north_bottom / double($dbu)}] um, east arm from [expr {$east_x0 / double($dbu)}] um"
+
+# Stack each pass-through bit in the east arm under its pins. The pins sit
+# on the die edges over the east lanes, so global placement leaves the port
+# buffers there, over the blocks, and the legalizer would scatter them.
+proc mcr_bus_chain {bit} {
+  set block [ord::get_db_block]
+  set found {}
+  set net [[$block findBTerm "bus_in_data\[$bit\]"] getNet]
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || $inst in $found} continue
+        lappend found $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+set arm_y0 [expr {$south_top + 2 * $row_h}]
+set moved_bus 0
+for {set bit 0} {$bit < 256} {incr bit} {
+  set pin [lindex [[$block findBTerm "bus_in_data\[$bit\]"] getBPins] 0]
+  set x [[$pin getBBox] xMin]
+  set y $arm_y0
+  foreach inst [mcr_bus_chain $bit] {
+    if {[$inst isFixed]} continue
+    $inst setLocation [expr {min($x, $arm_x1 - [[$inst getMaster] getWidth])}] $y
+    incr y $row_h
+    incr moved_bus
+  }
+}
+puts "mcr: $moved_bus pass-through cells stacked in the east arm"
+
+# Move any other cell over a lane to the nearest edge of that lane.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach lane $lane_boxes {
+    lassign $lane x0 y0 x1 y1
+    if {$cx <= $x0 || $cx >= $x1 || $cy <= $y0 || $cy >= $y1} continue
+    set w [[$inst getMaster] getWidth]
+    set h [[$inst getMaster] getHeight]
+    set moves [list \
+      [list [expr {$cx - $x0}] [expr {$x0 - $w - $row_h}] [$box xMin]] \
+      [list [expr {$x1 - $cx}] [expr {$x1 + $row_h}] [$box xMin]] \
+      [list [expr {$cy - $y0}] [$box xMin] [expr {$y0 - $h - $row_h}]] \
+      [list [expr {$y1 - $cy}] [$box xMin] [expr {$y1 + $row_h}]]]
+    set inside {}
+    foreach move $moves {
+      lassign $move distance nx ny
+      if {$nx >= [$core xMin] && $nx + $w <= [$core xMax] && $ny >= [$core yMin] && $ny + $h <= [$core yMax]} {
+        lappend inside $move
+      }
+    }
+    lassign [lindex [lsort -integer -index 0 $inside] 0] distance nx ny
+    $inst setLocation [expr {int($nx)}] [expr {int($ny)}]
+    incr moved
+    break
+  }
+}
+puts "mcr: $moved other cells moved off the lanes"
