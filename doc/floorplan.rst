@@ -181,25 +181,22 @@ Outline
 The outline is derived from the lane outline, the spine and channel widths,
 and an edge strip that holds the pins and keeps the lanes off the die edge.
 
-================ ========================== ==========
-dimension        derivation                 um
-================ ========================== ==========
-lane             lane abstract              120 x 92
-spine            vertical tracks, see below 45
-channel          at most 12 (requirement)   12
-edge strip       x and y                    2.5, 2.0
-die width        2 x 120 + 45 + 2 x 2.5     290.0
-die height       2 x 92 + 12 + 2 x 2.0      200.0
-================ ========================== ==========
+================ ============================== ==========
+dimension        derivation                     um
+================ ============================== ==========
+lane             lane abstract                  137.538 x 103.68
+spine            vertical tracks, see below     45
+channel          at most 12 (requirement)       12
+edge strip       x and y                        2.5, 2.0
+die width        2 x 137.538 + 45 + 2 x 2.5     325.076
+die height       2 x 103.68 + 12 + 2 x 2.0      223.36
+================ ============================== ==========
 
-The ratio is 1.45:1. The figures in this section come from run
-``mcr_place_3``, which used a stand-in lane abstract of the planned
-120 x 92 um. The lane described above has grown to 130.734 x 98.55 um, which
-gives a die of 311.5 x 213.1 um (1.46:1) from the same derivation, and the
-flow picks that up from the lane abstract without change. The core is the die less the edge strip, snapped to the
-site and row grid (2.538 to 287.496 um by 2.16 to 197.91 um), so the spine
-comes out at 44.96 um and the channel at 11.72 um. The lanes sit at the core
-corners.
+The ratio is 1.46:1. The core is the die less the edge strip, snapped to the
+site and row grid (2.538 to 322.542 um by 2.16 to 221.13 um), so the spine
+comes out at 44.93 um and the channel at 11.71 um. The lanes sit at the core
+corners. The flow reads the lane size from the lane abstract, so a new lane
+outline needs only ``lane-views`` and the stages after it.
 
 Lanes
 ~~~~~
@@ -331,39 +328,46 @@ outlines and the hard placement blockages. The hard blockages are the west
 arm and the four spine strips, and the rows under them are removed so that
 no tap lands there.
 
-========================================== =============
-item                                       run mcr_place_3
-========================================== =============
-cells after synthesis (macros aside)       16,231
-cells after placement (taps included)      19,927
-cell area after placement                  2,990.0 um2
-core area                                  55,780.5 um2
-macro and lane outlines                    46,414.8 um2
-hard blockages                             3,529.7 um2
-placeable area                             5,836.0 um2
-utilization                                51.2%
-========================================== =============
+================================================ =================
+item                                             run ``mcr_place_5``
+================================================ =================
+cells after placement (taps included)            22,368
+cell area after placement                        2,897.2 um2
+core area                                        70,071.3 um2
+macro and lane outlines                          59,286.9 um2
+hard blockages (merged with the outlines)        4,120.8 um2
+placeable area                                   6,663.6 um2
+utilization (own utilization script)             43.5%
+================================================ =================
 
-The utilization is 2.8 points under the target of 54%, within the floorplan
-check's tolerance of 3 points. The clock tree and hold repair will add to the
-cell area.
+The utilization is 10.5 points under the target of 54%. The die is set by the
+four lanes, and the placeable area that remains is the spine between the
+strips, the pockets of the store rows and the channel's east arm. The east
+arm alone is about 1,600 um2, of which the pass-through and the output stream
+use about a third. The clock tree and hold repair will add to the cell area.
 
 Placement
 ~~~~~~~~~
 
+The free rows are narrow strips between blocks that cover 92% of the core.
+Global placement therefore runs on a grid of 128 x 128 bins (2.5 x 1.7 um).
+With the default 512 x 512 bins the density gradient at the strip edges made
+the placer diverge at an overflow of 0.2 to 0.3. The routability mode of
+global placement is off, because its estimate sees no capacity over the lane
+abstracts. After global placement, ``flow/mcr/global_place.tcl`` stacks the
+cells of each pass-through bit (port buffers, both stages and the inverters
+between) in the east arm under the bit's pins, and moves any other cell that
+lies over a block to the nearest edge of that block, before legalization.
+
 At the slow corner with the 5% derates, the uncertainty and placement
-parasitics, run ``mcr_place_3`` gives these setup figures.
+parasitics, run ``mcr_place_5`` gives these setup figures.
 
 ============ ========= ========= ==========================================
 clock        goal      WNS       worst endpoint
 ============ ========= ========= ==========================================
-``clk``      -47 ps    -118.1 ps ``u_fill_master.brick_index[14]``
-``bus_clk``  -50 ps    -7.0 ps   ``bus_out_data[226]`` (output)
+``clk``      -47 ps    +118.6 ps ``u_cmd_slice.u_main_gate`` (clock gate)
+``bus_clk``  -50 ps    +218.1 ps ``u_bus_pipe.stage_valid``
 ============ ========= ========= ==========================================
 
-The total negative slack is -368.9 ps over six endpoints. The ``clk`` misses
-are a ripple chain of 25 full and half adders from ``term_y`` to
-``brick_index`` and ``addr`` in the fill master, which needs a pipeline stage
-or a faster adder in the RTL. The routability estimate of global placement
-stays at about 1.10 at its worst 0.5% of the bins and does not reach its
-target, so the spine must be watched at global routing.
+The total negative slack is 0. Figures rest on the lane's placed views and
+on the SRAMs' typical-only abstract, so they are estimates.

@@ -1,5 +1,5 @@
 # Carmona-MCR top level
-include = "signoff/mcr.limits.toml"
+include = ["signoff/mcr.limits.toml", "signoff/mcr_power.toml"]
 design = "designs/mcr.json"
 
 [[mode]]
@@ -25,6 +25,10 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "mcr_lane"
 lef = "build/mcr/lane_views/mcr_lane.lef"
 lib = { slow = "build/mcr/lane_views/mcr_lane_slow.lib", typical = "build/mcr/lane_views/mcr_lane_typical.lib", fast = "build/mcr/lane_views/mcr_lane_fast.lib" }
+
+# static drop at 2.0 mW per SRAM macro; the lanes bring their own run's power
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
 
 # resets
 [[crossing]]
