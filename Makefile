@@ -25,6 +25,7 @@ model-test:
 # Own physical checks against their good and bad inputs
 own-checks:
 	bash tests/own_checks_test.sh
+	bash tests/scan_shift_sim_test.sh
 
 # Sign-off function groups, each in a folder of its own
 function-lane:
