@@ -45,7 +45,7 @@ port                             dir   clock     meaning
 ``out_tdata[31:0]``              out   clk       four samples, lane n in bits 8n+7:8n
 ``out_tvalid``                   out   clk       beat offered
 ``out_tready``                   in    clk       beat accepted when also valid
-``out_tlast``                    out   clk       beat 1023 of a tile
+``out_tlast``                    out   clk       beat 1023 of a tile, defined only with ``out_tvalid``
 ``bus_in_data[255:0]``           in    bus_clk   pass-through data
 ``bus_in_valid``                 in    bus_clk   pass-through valid
 ``bus_out_data[255:0]``          out   bus_clk   data two ``bus_clk`` edges later
@@ -186,7 +186,13 @@ rises, and a word offered in the cycle that follows is taken as a header.
 ``bus_in_valid`` is sampled from the fifth ``bus_clk`` edge after
 ``bus_rst_n`` rises. A word offered earlier is dropped. The lanes register
 ``rst`` once more, so they leave reset one cycle after the top's units, before
-any group can reach them.
+any group can reach them. ``status_cmd_error`` and ``status_fill_error`` are
+0 when ``rst_n`` rises and stay 0 until a new error.
+
+Lane reset. The lane's ``rst`` comes from the top's synchronized core reset
+through one more register, so at the minimum ``rst_n`` length it is high for
+10 ``clk`` cycles. ``bc_credit``, ``req_valid`` and ``smp_valid`` are 0, and
+``lane_idle`` is 1, from the second edge at which ``rst`` is high.
 
 Stray fill beats. An R beat that arrives when no burst is outstanding is
 dropped and sets ``status_fill_error``.
