@@ -46,7 +46,7 @@ early-top: top-synth
 # Floorplan and scan targets on the placed lane
 floorplan-check-lane: lane-place
 	DESIGN_DB=$(LANE_RESULTS)/3_place.odb FLOORPLAN_RULES=scripts/floorplan_rules_mcr_lane.tcl \
-	  FLOW_CONFIG=flow/mcr_lane/config.mk SCAN_EXPECTED=0 \
+	  FLOW_CONFIG=flow/mcr_lane/config.mk UTILIZATION_STAGE=place \
 	  openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 
 # The top's targets read the lane's database when make starts, so they run

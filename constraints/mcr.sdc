@@ -10,7 +10,10 @@ if {![info exists mode]} {
     set mode func
   }
 }
-if {$mode ni {func shift}} {
+if {[info exists ::env(MCR_FLOW_MODE)]} {
+  set mode $::env(MCR_FLOW_MODE)
+}
+if {$mode ni {func shift flow}} {
   error "mcr.sdc: unknown mode $mode"
 }
 
@@ -25,8 +28,13 @@ proc mcr_ports {direction patterns} {
   return $found
 }
 
+# The flow reads these constraints in mode flow: functional clocks and
+# budgets with scan_en left free, so that timing repair also fixes hold on
+# the shift paths. Sign-off reads func and shift.
+set functional [expr {$mode ne "shift"}]
+
 # core clock
-if {$mode eq "func"} {
+if {$functional} {
   set clk_period 937.5
 } else {
   set clk_period 10000.0
@@ -34,7 +42,7 @@ if {$mode eq "func"} {
 create_clock -name clk -period $clk_period [get_ports clk]
 
 # pass-through clock
-if {$mode eq "func"} {
+if {$functional} {
   set bus_clk_period 1000.0
 } else {
   set bus_clk_period 10000.0
@@ -64,7 +72,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # timed only in shift, functional paths only in func.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -85,12 +93,25 @@ set cmd_out [mcr_ports output {cmd_*}]
 set stream_in [mcr_ports input {out_t*}]
 set stream_out [mcr_ports output {out_t*}]
 set status_out [get_ports {status_*}]
-set scan_in_ports [get_ports {scan_in[*]}]
-set scan_out_ports [get_ports {scan_out[*]}]
+# The top's last two chains hold the pass-through registers on bus_clk.
+set bus_scan_in [get_ports {scan_in[78] scan_in[79]}]
+set bus_scan_out [get_ports {scan_out[78] scan_out[79]}]
+set scan_in_ports {}
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ni {scan_in[78] scan_in[79]}} {
+    lappend scan_in_ports $port
+  }
+}
+set scan_out_ports {}
+foreach port [get_ports {scan_out[*]}] {
+  if {[get_full_name $port] ni {scan_out[78] scan_out[79]}} {
+    lappend scan_out_ports $port
+  }
+}
 set bus_in [get_ports {bus_in_*}]
 set bus_out [get_ports {bus_out_*}]
 
-if {$mode eq "func"} {
+if {$functional} {
   # fill port
   set_input_delay {*}$core_edge -max 420 $fill_in
   set_input_delay {*}$core_edge -min 0 $fill_in
@@ -114,6 +135,20 @@ if {$mode eq "func"} {
   set_output_delay {*}$core_edge -min 0 [concat $status_out $scan_out_ports]
   set_input_delay {*}$core_edge -max 330 $scan_in_ports
   set_input_delay {*}$core_edge -min 0 $scan_in_ports
+  set_output_delay {*}$bus_edge -max 330 $bus_scan_out
+  set_output_delay {*}$bus_edge -min 0 $bus_scan_out
+  set_input_delay {*}$bus_edge -max 330 $bus_scan_in
+  set_input_delay {*}$bus_edge -min 0 $bus_scan_in
+
+  # Scan enable, free only in the flow. Both sign-off modes hold it constant,
+  # and shift times it at 10 ns, so the flow drops its setup checks and keeps
+  # it free only for slew and hold repair on the shift paths.
+  if {$mode eq "flow"} {
+    set_input_delay {*}$core_edge -max 330 [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks bus_clk]
+  }
 
   # pass-through
   set_input_delay {*}$bus_edge -max 550 $bus_in
@@ -129,10 +164,12 @@ if {$mode eq "func"} {
   set_input_delay {*}$core_edge -min 0 $core_in
   set_output_delay {*}$core_edge -max $shift_budget $core_out
   set_output_delay {*}$core_edge -min 0 $core_out
-  set_input_delay {*}$bus_edge -max $shift_budget $bus_in
-  set_input_delay {*}$bus_edge -min 0 $bus_in
-  set_output_delay {*}$bus_edge -max $shift_budget $bus_out
-  set_output_delay {*}$bus_edge -min 0 $bus_out
+  set bus_side_in [concat $bus_in $bus_scan_in]
+  set bus_side_out [concat $bus_out $bus_scan_out]
+  set_input_delay {*}$bus_edge -max $shift_budget $bus_side_in
+  set_input_delay {*}$bus_edge -min 0 $bus_side_in
+  set_output_delay {*}$bus_edge -max $shift_budget $bus_side_out
+  set_output_delay {*}$bus_edge -min 0 $bus_side_out
 }
 
 # Resets are asserted asynchronously and reach only the first stages of their

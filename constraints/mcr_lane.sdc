@@ -5,11 +5,13 @@ source /opt/signoff/sdc.tcl
 # pick the mode
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set ::mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(MCR_FLOW_MODE)] && $::env(MCR_FLOW_MODE) ne ""} {
+  set ::mode $::env(MCR_FLOW_MODE)
 } elseif {![info exists ::mode]} {
   set ::mode func
 }
-if {$::mode ni {func shift}} {
-  error "mcr_lane.sdc: unknown mode '$::mode', expected func or shift"
+if {$::mode ni {func shift flow}} {
+  error "mcr_lane.sdc: unknown mode '$::mode', expected func, shift or flow"
 }
 
 # Times are in ps and loads in fF, the units of the ASAP7 Liberty.
@@ -31,8 +33,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Hold scan_en at its value in the mode: 0 keeps the capture paths timed in
-# func, 1 times the chains in shift.
-set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# func, 1 times the chains in shift. The flow reads mode flow, which times
+# both at the functional period with scan_en free, so that timing repair
+# also fixes hold on the shift paths.
+if {$::mode ne "flow"} {
+  set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -84,3 +90,10 @@ lane_budget $outside $share $period \
 lane_budget $outside $share $period \
   [get_ports {scan_en scan_in[*]}] \
   [get_ports {scan_out[*]}]
+
+# Both sign-off modes hold scan_en constant, and shift times it at 10 ns, so
+# the flow drops its setup checks and keeps it free only for slew and hold
+# repair on the shift paths.
+if {$::mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}

@@ -40,13 +40,17 @@ define mcr_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "mcr: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: lane-views top-synth top-floorplan top-place FORCE
+.PHONY: lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE
 FORCE:
 
 lane-views: $(MCR_STAMPS)/lane_views.done
 top-synth: $(MCR_STAMPS)/synth.done
 top-floorplan: $(MCR_STAMPS)/floorplan.done
 top-place: $(MCR_STAMPS)/place.done
+top-cts: $(MCR_STAMPS)/cts.done
+top-grt: $(MCR_STAMPS)/grt.done
+top-route: $(MCR_STAMPS)/route.done
+top-final: $(MCR_STAMPS)/final.done
 
 # lane views
 $(MCR_STAMPS)/lane_views.sum: FORCE
@@ -88,8 +92,8 @@ $(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum $(MCR_STAMPS)/lane_views.done
 	@touch $@
 
 # floorplan, macros, pins and power grid
-$(MCR_STAMPS)/floorplan.sum: FORCE
-	$(call mcr_checksum,$(MCR_CONFIG) $(wildcard $(MCR_ROOT)/flow/mcr/*.tcl) \
+$(MCR_STAMPS)/floorplan.sum: $(MCR_STAMPS)/lane_views.done FORCE
+	$(call mcr_checksum,$(MCR_CONFIG) $(filter-out %/lane_views.tcl,$(wildcard $(MCR_ROOT)/flow/mcr/*.tcl)) $(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl) \
 	  $(MCR_LANE_VIEWS)/mcr_lane.lef $(MCR_LANE_VIEWS)/mcr_lane_slow.lib $(MCR_LANE_VIEWS)/mcr_lane_fast.lib)
 
 $(MCR_STAMPS)/floorplan.done: $(MCR_STAMPS)/floorplan.sum $(MCR_STAMPS)/synth.done
@@ -97,9 +101,32 @@ $(MCR_STAMPS)/floorplan.done: $(MCR_STAMPS)/floorplan.sum $(MCR_STAMPS)/synth.do
 	$(MCR_ORFS) do-floorplan
 	@touch $@
 
-# global and detailed placement
+# global and detailed placement, with the scan chains stitched
 $(MCR_STAMPS)/place.done: $(MCR_STAMPS)/floorplan.done
 	@echo "mcr: placement"
 	$(MCR_ORFS) do-place
 	@cat $(MCR_BUILD)/reports/asap7/mcr/base/3_mcr_place.rpt
+	@touch $@
+
+# clock tree and timing repair
+$(MCR_STAMPS)/cts.done: $(MCR_STAMPS)/place.done
+	@echo "mcr: clock tree"
+	$(MCR_ORFS) do-cts
+	@touch $@
+
+# global routing, then detailed routing and fill
+$(MCR_STAMPS)/grt.done: $(MCR_STAMPS)/cts.done
+	@echo "mcr: global routing"
+	$(MCR_ORFS) do-5_1_grt
+	@touch $@
+
+$(MCR_STAMPS)/route.done: $(MCR_STAMPS)/grt.done
+	@echo "mcr: detailed routing"
+	$(MCR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# final report, parasitics and GDS
+$(MCR_STAMPS)/final.done: $(MCR_STAMPS)/route.done
+	@echo "mcr: final"
+	$(MCR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@

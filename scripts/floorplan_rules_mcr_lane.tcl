@@ -2,8 +2,15 @@
 
 set rules(level) mcr_lane
 
-# utilization at placement
-set rules(utilization_target) 52
+# Utilization is 52% on the finished lane, with its clock tree and repair
+# buffers. The clock tree stage adds 12% to the placed cell area (run
+# mcr_lane_scan_1: 5,489 to 6,148 um2), so a placed database is held to
+# 52% / 1.12 = 46.4%. Give UTILIZATION_STAGE=place for a placed database.
+if {[info exists ::env(UTILIZATION_STAGE)] && $::env(UTILIZATION_STAGE) eq "place"} {
+  set rules(utilization_target) 46.4
+} else {
+  set rules(utilization_target) 52
+}
 set rules(utilization_tolerance) 3
 
 # routing
@@ -28,8 +35,8 @@ set rules(partition_master) mcr_lane*
 set rules(partition_orients) {}
 
 # scan
-# No flow step inserts scan yet, so a database from before insertion is
-# checked with SCAN_EXPECTED=0, which reports the chains as not inserted.
+# A database from before insertion is checked with SCAN_EXPECTED=0, which
+# reports the chains as not inserted.
 set rules(chains_expected) [expr {[info exists ::env(SCAN_EXPECTED)] ? $::env(SCAN_EXPECTED) : 1}]
 set rules(chain_count) 16
 set rules(chain_max_flops) 500

@@ -26,6 +26,14 @@ name = "mcr_lane"
 lef = "build/mcr/lane_views/mcr_lane.lef"
 lib = { slow = "build/mcr/lane_views/mcr_lane_slow.lib", typical = "build/mcr/lane_views/mcr_lane_typical.lib", fast = "build/mcr/lane_views/mcr_lane_fast.lib" }
 
+# Scan flops replace the plain ones after the floorplan, and the chains are
+# stitched after global placement, so the netlist's scan paths are new.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
 # static drop at 2.0 mW per SRAM macro; the lanes bring their own run's power
 [power]
 macro_mw.fakeregfile_128x64 = 2.0

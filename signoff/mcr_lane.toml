@@ -34,3 +34,8 @@ gds = "build/mcr_lane/results/asap7/mcr_lane/base/6_final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# power on the bench's workload, 2.0 mW for each bank macro
+[power]
+workload = "+test=workload +seed=1"
+macro_mw.fakeregfile_128x64 = 2.0

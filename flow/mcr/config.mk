@@ -61,6 +61,10 @@ export CORE_AREA = $(MCR_EDGE_X_UM) $(MCR_EDGE_Y_UM) \
   $(shell echo "$(MCR_DIE_W) - $(MCR_EDGE_X_UM)" | bc) $(shell echo "$(MCR_DIE_H) - $(MCR_EDGE_Y_UM)" | bc)
 export MCR_SPINE_UM MCR_CHANNEL_UM
 
+# The flow reads the constraints with scan_en free, so that timing repair
+# fixes hold on the shift paths too.
+export MCR_FLOW_MODE = flow
+
 # floorplan hooks
 export MACRO_PLACEMENT_TCL = $(MCR_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(MCR_FLOW)/io_constraints.tcl
@@ -92,6 +96,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place.tcl
 
+# Scan: flops become scan flops after the floorplan, and global_place.tcl
+# stitches the chains once the cells have their places. The pass-through
+# registers take the last two chains, which the constraints time on bus_clk.
+export POST_FLOORPLAN_TCL = $(MCR_ROOT)/flow/scripts/scan_swap.tcl
+export MCR_SCAN_STITCH = $(MCR_ROOT)/flow/scripts/scan_stitch.tcl
+export SCAN_DOMAIN_PORTS = bus_clk:78,79
+
 # The port buffers of the fill port and command stream sit at the spine end
 # of the blocked west arm and drive its full length without repeaters.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
@@ -101,3 +112,25 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
 export DETAIL_PLACEMENT_ARGS = -max_displacement {160 40}
 export POST_DETAIL_PLACE_TCL = $(MCR_FLOW)/report_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export PRE_CTS_TCL = $(MCR_FLOW)/clock_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L
+
+# The flow unsets SDC_FILE before the tree is built, so the repair hook
+# finds the constraints under a name of its own. The hook repairs timing
+# once the port budgets follow the tree.
+export MCR_FLOW_SDC = $(MCR_ROOT)/constraints/mcr.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCR_FLOW)/clock_repair.tcl
+
+# Repair margins. Hold inside a lane reads a few ps worse in flat timing,
+# which the lane keeps as its own margin.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(MCR_FLOW)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(MCR_FLOW)/final.tcl
+

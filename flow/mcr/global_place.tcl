@@ -56,12 +56,15 @@ proc mcr_bus_chain {bit} {
   return $found
 }
 
-set arm_y0 [expr {$south_top + 2 * $row_h}]
+# Bits take turns over five bands of rows, so that neighbouring bits do not
+# pile their cells into the same rows.
+set bands 5
+set band_rows [expr {int(($north_bottom - $south_top) / $row_h / $bands)}]
 set moved_bus 0
 for {set bit 0} {$bit < 256} {incr bit} {
   set pin [lindex [[$block findBTerm "bus_in_data\[$bit\]"] getBPins] 0]
   set x [[$pin getBBox] xMin]
-  set y $arm_y0
+  set y [expr {$south_top + (1 + ($bit % $bands) * $band_rows) * $row_h}]
   foreach inst [mcr_bus_chain $bit] {
     if {[$inst isFixed]} continue
     $inst setLocation [expr {min($x, $arm_x1 - [[$inst getMaster] getWidth])}] $y
@@ -102,3 +105,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "mcr: $moved other cells moved off the lanes"
+
+# Stitch the scan chains by the cells' places.
+source $::env(MCR_SCAN_STITCH)

@@ -35,6 +35,17 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
-# floorplan and placement, kept apart so that a layout change does not
-# repeat synthesis
+# The flow reads the constraints in mode flow, with scan_en free, so that
+# timing repair fixes hold on the shift paths too.
+export MCR_FLOW_MODE = flow
+
+# Scan: every flop but the synchronizers becomes a scan flop after the
+# floorplan, and the chains are stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(LANE_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/scripts/scan_stitch.tcl
+
+# Floorplan and placement, then the later stages, each kept apart so that
+# a change there does not repeat the stages before it.
 include $(LANE_HOOKS)/layout.mk
+include $(LANE_HOOKS)/clock.mk
+include $(LANE_HOOKS)/route.mk

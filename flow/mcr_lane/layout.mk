@@ -1,10 +1,11 @@
 # Lane floorplan and placement settings
 
-# Outline: 2527 sites by 382 rows. The 1.08 um strip west of the core keeps
-# the pins clear of the supply straps. The one-row margins north and south
-# keep the outer rails and their vias inside the die.
-export DIE_AREA = 0 0 137.538 103.68
-export CORE_AREA = 1.08 0.27 137.538 103.41
+# Outline: 2687 sites by 408 rows, sized so that the cells after the clock
+# tree, scan and repair fill 52% of the placeable area. The 1.08 um strip
+# west of the core keeps the pins clear of the supply straps. The one-row
+# margins north and south keep the outer rails and their vias inside the die.
+export DIE_AREA = 0 0 146.178 110.7
+export CORE_AREA = 1.08 0.27 146.178 110.43
 export MAX_ROUTING_LAYER = M6
 
 # hooks
@@ -26,5 +27,4 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # placement
 export PLACE_DENSITY = 0.62
-export HOLD_SLACK_MARGIN = 10
 export POST_DETAIL_PLACE_TCL = $(LANE_HOOKS)/detail_place.tcl

@@ -1,0 +1,244 @@
+# Lane clock tree repair
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+# Collect the nets of the ungated tree, from each root through
+# the tree's buffers. Nets behind a clock gate are left out, since a bank
+# must see every edge.
+proc tree_nets {root} {
+  set found [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $found} {
+          lappend found [$output getNet]
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Give each bank clock pin a buffer of its own, since a bank pin loads
+# 25 fF, too much to share a leaf with registers. Each buffer is fed from
+# the tree net that clocks the bank LANE_BANK_CLOCK_EARLY ps ahead of the
+# registers' mean at the fast corner. The bank's 50 ps hold time holds at
+# every corner, and clocking it early keeps its inputs from needing
+# several hold buffers each, while its 218 ps read delay covers the hold
+# of its outputs.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock [get_full_name [lindex [all_clocks] 0]]
+
+# Trim the chain of single buffers at the head of the ungated register
+# tree. The tree builder puts it there to balance those registers against
+# the clock gates' own trees, and overshoots, which leaves the port
+# registers about 70 ps after the mean at the slow corner. Each buffer is
+# bypassed while the registers below it come later than the others by more
+# than half its delay.
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUFx* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[lindex $loads 0] getInst]
+  }
+  return ""
+}
+
+proc pin_arrival {pin_name clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+set root [$block findNet [lindex $::lane_bank_clock_pins 0 2]]
+set chain {}
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set links {}
+  while {$inst ne ""} {
+    set output [[$inst findITerm Y] getNet]
+    set next [single_load $output]
+    if {$next eq ""} {
+      break
+    }
+    lappend links $inst
+    set inst $next
+  }
+  if {[llength $links] > [llength $chain]} {
+    set chain $links
+  }
+}
+if {[llength $chain]} {
+  set below {}
+  set last [[[lindex $chain end] findITerm Y] getNet]
+  foreach net [tree_nets $last] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set below [[$iterm getInst] getName]/CLK 1
+      }
+    }
+  }
+  foreach buffer [lrange $chain 0 end-1] {
+    set sums {0.0 0 0.0 0}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      set group [expr {[dict exists $below [get_full_name $pin]] ? 0 : 2}]
+      lset sums $group [expr {[lindex $sums $group] + [dict get $corners slow]}]
+      lset sums [expr {$group + 1}] [expr {[lindex $sums [expr {$group + 1}]] + 1}]
+    }
+    lassign $sums below_sum below_count other_sum other_count
+    set gap [sta::time_sta_ui [expr {$below_sum / max($below_count, 1) - $other_sum / max($other_count, 1)}]]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set delay [expr {[pin_arrival [$buffer getName]/Y $clock slow] - [pin_arrival [$buffer getName]/A $clock slow]}]
+    puts [format "clock_repair: %d registers below the chain come %.1f ps after the other %d, %s takes %.1f ps" \
+      $below_count $gap $other_count [$buffer getName] $delay]
+    if {$gap < $delay / 2} {
+      break
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    puts "clock_repair: bypassing [$buffer getName]"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+  }
+}
+
+set target [expr {[mean_clock_arrival $clock fast] - $::env(LANE_BANK_CLOCK_EARLY)}]
+puts [format "clock_repair: register mean %.1f ps at the fast corner, banks aimed at %.1f ps" \
+  [mean_clock_arrival $clock fast] $target]
+
+# A leaf net clocks registers or clock gates and no other tree buffer.
+# Only leaves serve as taps, since a bank's buffer and wire on a net
+# higher up would delay every register below it.
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# measure the ungated tree leaves
+set taps {}
+foreach pin $::lane_bank_clock_pins {
+  set root_name [lindex $pin 2]
+  if {[dict exists $taps $root_name]} {
+    continue
+  }
+  set found {}
+  foreach net [tree_nets [$block findNet $root_name]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_leaf $net]} {
+      continue
+    }
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$driver_pin vertices] 0] rise]
+    if {![dict exists $times $clock fast]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend found [list $net $x $y [expr {[sta::time_sta_ui [dict get $times $clock fast]]}]]
+  }
+  dict set taps $root_name $found
+}
+
+# Pick the tap for each pin by its arrival, a buffer's 20 ps and about
+# 0.3 ps/um of wire at the fast corner. No tap takes more than two banks,
+# so that its own loads keep their timing.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set used {}
+set count 0
+foreach pin $::lane_bank_clock_pins {
+  lassign $pin inst_name terminal root_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $terminal]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach tap [dict get $taps $root_name] {
+    lassign $tap net x y arrival
+    if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= 4} {
+      continue
+    }
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
+    set estimate [expr {$arrival + 20.0 + 0.3 * $distance}]
+    set error [expr {abs($estimate - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    error "clock_repair: no tap on $root_name for $inst_name/$terminal"
+  }
+  dict incr used [$best getName]
+
+  # place the pin's buffer just outside the bank's pin edge
+  set bank_box [$inst getBBox]
+  set outward [expr {$pin_x < ([$bank_box xMin] + [$bank_box xMax]) / 2 ? -1 : 1}]
+  set name clkbuf_bank_$count
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {$pin_x + $outward * 2 * $unit}] $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock_repair: %s/%s on %s from %s, about %.1f ps" $inst_name $terminal $name \
+    [$best getName] $best_estimate]
+  incr count
+}
+global_connect
+detailed_placement
+
+# Read the constraints again, so that the port budgets count from the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(LANE_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# repair setup and hold at both corners
+repair_timing_helper -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+
+# report the repaired tree
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  set scene [sta::find_scene $corner]
+  puts [format "clock_repair: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+report_tns
