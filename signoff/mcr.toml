@@ -2,6 +2,10 @@
 include = ["signoff/mcr.limits.toml", "signoff/mcr_power.toml"]
 design = "designs/mcr.json"
 
+# the lane's results; -D lane_results=FOLDER reads a lane run made elsewhere
+[vars]
+lane_results = "build/mcr_lane/results/asap7/mcr_lane/base"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcr.sdc"]
@@ -23,6 +27,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # hardened lane, views from the lane's latest database
 [[macro]]
 name = "mcr_lane"
+gds = "$lane_results/6_final.gds"
 lef = "build/mcr/lane_views/mcr_lane.lef"
 lib = { slow = "build/mcr/lane_views/mcr_lane_slow.lib", typical = "build/mcr/lane_views/mcr_lane_typical.lib", fast = "build/mcr/lane_views/mcr_lane_fast.lib" }
 

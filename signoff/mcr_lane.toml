@@ -26,10 +26,22 @@ output_pct = [0, 30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# the flow's results; -D results=FOLDER reads a run made in another folder
+[vars]
+results = "build/mcr_lane/results/asap7/mcr_lane/base"
+
 [files]
-synth = "build/mcr_lane/results/asap7/mcr_lane/base/1_2_yosys.v"
-odb = "build/mcr_lane/results/asap7/mcr_lane/base/6_final.odb"
-gds = "build/mcr_lane/results/asap7/mcr_lane/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Scan flops replace the plain ones after the floorplan, and the chains are
+# stitched after global placement, so the netlist's scan paths are new.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 [[macro]]
 name = "fakeregfile_128x64"
