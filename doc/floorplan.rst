@@ -4,7 +4,7 @@ Carmona-MCR floorplan
 Lane partition
 --------------
 
-The lane (``mcr_lane``) is a hardened partition of 137.538 x 103.68 um. In its
+The lane (``mcr_lane``) is a hardened partition of 146.178 x 110.7 um. In its
 base orientation all of its pins are on the west edge. The top places the
 lanes mirrored so that every pin edge faces the spine. Sixteen bank macros
 (``fakeregfile_128x64``, 8.36 x 33.6 um) stand in two rows: the eight phase 0
@@ -13,9 +13,10 @@ banks along the north (outer) edge and the eight phase 1 banks along the south
 interpolators, the tag arrays and the gather trees. A strip along the west
 edge, in front of both rows, holds the port registers.
 
-The flow is run from the repository root with ``make lane-place`` (or
-``make -f flow/mcr_lane.mk lane-place``). The figures below come from run
-``mcr_lane_place_4``, on the lane RTL of that run.
+The flow is run from the repository root with ``make lane-final`` (or
+``make -f flow/mcr_lane.mk lane-final``), stage by stage through
+``lane-place``, ``lane-cts``, ``lane-grt`` and ``lane-route``. The outline
+figures below come from runs ``mcr_lane_place_4`` and ``mcr_lane_scan_1``.
 
 Outline
 ~~~~~~~
@@ -44,12 +45,29 @@ cells after placement                        37,305 and 3,143 taps and endcaps
 utilization measured                         5,024.2 / 9,580.0 um2 = 52.4%
 ============================================ ==================================
 
-The lane RTL came out at about 36,000 cells after synthesis against the
-estimate of 25,000, so the outline is larger than the planned 120 x 92 um and
-the top must make room for it. If the cell area changes, recompute the core
-as the macro area plus the placed cell area over 0.52 and change the outline
-in ``flow/mcr_lane/layout.mk``. The bank rows stay flush with the east edge,
-so a change of width changes only the port register strip.
+That outline was sized on the placed cells alone. Scan flops and the clock
+tree then added 21% to the cell area (``mcr_lane_scan_1``), which would have
+put the finished lane at 64%. The outline was therefore sized again on the
+cell area after the clock tree:
+
+============================================ ==================================
+item                                         figure
+============================================ ==================================
+cell area after the clock tree, with scan    6,148.0 um2 (``mcr_lane_scan_1``)
+placeable area at 52%                        6,148.0 / 0.52 = 11,823 um2
+core area                                    11,823 + 4,494.3 = 16,317 um2
+core chosen                                  2687 sites x 408 rows =
+                                             145.098 x 110.16 um = 15,984 um2
+die                                          146.178 x 110.7 um
+utilization at placement                     5,489.3 / 11,489.7 um2 = 47.8%
+utilization after the clock tree             6,148.0 / 11,489.7 um2 = 53.5%
+============================================ ==================================
+
+The core was chosen a little under the computed area so that the top stays
+near 1.4:1. Both sides grew, by 8.6 um in width (the port register strip)
+and 7 um in height (the logic band). The own floorplan check holds a placed
+database to 52% / 1.12 = 46.4% and the finished one to 52%, both within
+3 points.
 
 Bank rows and pin channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,8 +2,10 @@
 include = ["signoff/mcr.limits.toml", "signoff/mcr_power.toml"]
 design = "designs/mcr.json"
 
-# the lane's results; -D lane_results=FOLDER reads a lane run made elsewhere
+# the flow's results; -D results=FOLDER or lane_results=FOLDER reads a run
+# made in another folder
 [vars]
+results = "build/mcr/results/asap7/mcr/base"
 lane_results = "build/mcr_lane/results/asap7/mcr_lane/base"
 
 [[mode]]
@@ -15,9 +17,9 @@ name = "shift"
 sdc = ["constraints/mcr.sdc"]
 
 [files]
-synth = "build/mcr/results/asap7/mcr/base/1_2_yosys.v"
-odb = "build/mcr/results/asap7/mcr/base/6_final.odb"
-gds = "build/mcr/results/asap7/mcr/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # displacement store
 [[macro]]
