@@ -16,7 +16,10 @@ help:
 	@echo "make lane-place   lane partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make model        Murphi models of the brick cache protocol (outside CI)"
-	@echo "make signoff      every level through the sign-off command (outside CI)"
+	@echo "make lane-final   lane partition through routing and GDS"
+	@echo "make top-final    top level through routing and GDS"
+	@echo "make signoff      every level through the sign-off command and the own scripts (outside CI)"
+	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff"
 
 # Reference model self-test
 model-test:
@@ -54,9 +57,43 @@ floorplan-check-lane: lane-place
 ci: model-test own-checks function-lane function-top lane-place early-lane floorplan-check-lane
 	$(MAKE) --no-print-directory top-synth early-top
 
-# Whole sign-off of each level. The flows end at placement for now, so the
-# checks that need a routed database stand in signoff/pending.
-signoff: lane-place
-	$(MAKE) --no-print-directory top-place
+# Whole sign-off of each level, lane first, then the own scripts on the
+# final databases. The top's targets read the lane's database when make
+# starts, so they run in a make of their own.
+LANE_FINAL = build/mcr_lane/results/asap7/mcr_lane/base
+TOP_FINAL = build/mcr/results/asap7/mcr/base
+
+signoff: lane-final
 	signoff run signoff/mcr_lane.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory top-final
 	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-final
+
+# own scripts on the final databases
+.PHONY: own-final
+own-final:
+	python3 scripts/scan_shift_sim.py --netlist $(LANE_FINAL)/6_final.v --chains $(LANE_FINAL)/scan_chains.json
+	python3 scripts/scan_shift_sim.py --netlist $(TOP_FINAL)/6_final.v --chains $(TOP_FINAL)/scan_chains.json \
+	  --lane-netlist $(LANE_FINAL)/6_final.v --lane-chains $(LANE_FINAL)/scan_chains.json
+	python3 scripts/four_state_sim.py mcr_lane $(LANE_FINAL)/6_final.v
+	python3 scripts/four_state_sim.py mcr $(TOP_FINAL)/6_final.v $(LANE_FINAL)/6_final.v
+	bash scripts/flat_timing.sh slow $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef
+	bash scripts/flat_timing.sh fast $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef
+	DESIGN_DB=$(LANE_FINAL)/6_final.odb FLOORPLAN_RULES=scripts/floorplan_rules_mcr_lane.tcl \
+	  FLOW_CONFIG=flow/mcr_lane/config.mk openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
+	DESIGN_DB=$(TOP_FINAL)/6_final.odb FLOORPLAN_RULES=scripts/floorplan_rules_mcr.tcl \
+	  FLOW_CONFIG=flow/mcr/config.mk openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
+	DESIGN_DB=$(LANE_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	DESIGN_DB=$(TOP_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	DESIGN_DB=$(TOP_FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/channel_width.tcl
+
+# Hand-off views of both levels in build/handoff
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff:
+	mkdir -p $(HANDOFF)/mcr_lane $(HANDOFF)/mcr
+	cp $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef $(LANE_FINAL)/6_final.sdc $(HANDOFF)/mcr_lane/
+	cp build/mcr/lane_views/mcr_lane.lef build/mcr/lane_views/mcr_lane_*.lib $(HANDOFF)/mcr_lane/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final.sdc $(HANDOFF)/mcr/
+	cp constraints/mcr.sdc constraints/mcr_lane.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)/mcr_lane $(HANDOFF)/mcr
