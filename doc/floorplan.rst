@@ -202,19 +202,26 @@ and an edge strip that holds the pins and keeps the lanes off the die edge.
 ================ ============================== ==========
 dimension        derivation                     um
 ================ ============================== ==========
-lane             lane abstract                  137.538 x 103.68
+lane             lane abstract                  146.178 x 110.7
 spine            vertical tracks, see below     45
 channel          at most 12 (requirement)       12
 edge strip       x and y                        2.5, 2.0
-die width        2 x 137.538 + 45 + 2 x 2.5     325.076
-die height       2 x 103.68 + 12 + 2 x 2.0      223.36
+die width        2 x 146.178 + 45 + 2 x 2.5     342.356
+die height       2 x 110.7 + 12 + 2 x 2.0       237.4
 ================ ============================== ==========
 
-The ratio is 1.46:1. The core is the die less the edge strip, snapped to the
-site and row grid (2.538 to 322.542 um by 2.16 to 221.13 um), so the spine
-comes out at 44.93 um and the channel at 11.71 um. The lanes sit at the core
-corners. The flow reads the lane size from the lane abstract, so a new lane
-outline needs only ``lane-views`` and the stages after it.
+The ratio is 1.44:1. The core is the die less the edge strip, snapped to the
+site and row grid, so the spine comes out at 44.93 um (148.716 to
+193.644 um) and the channel at 11.61 um (112.86 to 124.47 um). The lanes sit
+at the core corners. The flow reads the lane size from the lane abstract, so
+a new lane outline needs only ``lane-views`` and the stages after it.
+
+This outline is fixed at RTL freeze. The lane outline is derived from its
+measured cell area at 52% (section Lane partition), the spine width from the
+track count at the lane pin edge, and the channel from the requirement. The
+top's own cells cannot set the outline, since the lanes fill 85% of the core.
+After the clock tree the top's utilization is 51.6% (``mcr_cts_1``), against
+the target of 54%.
 
 Lanes
 ~~~~~

@@ -15,6 +15,13 @@ is given in the interface specification, the placement and power plan in the
 floorplan document, and the faults found in the plan, with their fixes, in the
 design review.
 
+The RTL is frozen. It last changed when the lane pipeline reached 16 stages,
+and the clock-tree runs of both levels, which meet setup and hold with
+placement parasitics, called for no further change. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, recorded
+with the change. The outline is fixed with it at 342.356 x 237.4 um (1.44:1),
+derived in the floorplan document.
+
 Clocks, levels and parameters
 -----------------------------
 
