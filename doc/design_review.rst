@@ -190,3 +190,30 @@ are named by their ``+test`` argument.
        rows face the channel, and the store rows sit beside the ends of the
        lane pin spans behind 9.25 um pin strips.
      - top placement runs
+   * - R21
+     - The tree builder puts the lanes and the top's clock gates on one tree
+       and delays the ungated registers by 14 buffers (about 340 ps at the
+       slow corner) to meet the lanes' insertion delay, so the gated branches
+       clock well before the ungated registers.
+     - medium
+     - None yet. Hold repair covers the skew with 3,998 buffers, 51.6% of
+       the placeable area after the tree. The gated branches should join the
+       register tree before the next full run.
+     - ``mcr_cts_1``
+   * - R22
+     - Scan chains stitched by location after global placement cross the
+       branches of the clock tree, so most shift paths see the skew between
+       two leaves and miss hold.
+     - medium
+     - None yet. Hold repair in the flow's own mode (``scan_en`` free) adds
+       5,933 buffers in the lane. Ordering each chain by clock leaf after the
+       tree would remove most of them.
+     - ``mcr_lane_scan_1``
+   * - R23
+     - Scan flops and the clock tree add 21% to the lane's placed cell area,
+       so a lane sized on its placed cells finishes at 64%.
+     - medium
+     - The lane outline is sized on the cell area after the clock tree
+       (146.178 x 110.7 um), and the top's die grows to 342.356 x 237.4 um.
+       A placed lane is held to 46.4%.
+     - ``mcr_lane_scan_1``, own floorplan check
