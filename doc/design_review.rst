@@ -201,14 +201,16 @@ are named by their ``+test`` argument.
        register tree before the next full run.
      - ``mcr_cts_1``
    * - R22
-     - Scan chains stitched by location after global placement cross the
-       branches of the clock tree, so most shift paths see the skew between
-       two leaves and miss hold.
+     - The lane's clock tree leaves 1,535 endpoints short of hold even before
+       scan, and chains stitched by location after global placement cross
+       from one leaf of the tree to another, which adds shift paths between
+       skewed leaves.
      - medium
-     - None yet. Hold repair in the flow's own mode (``scan_en`` free) adds
-       5,933 buffers in the lane. Ordering each chain by clock leaf after the
-       tree would remove most of them.
-     - ``mcr_lane_scan_1``
+     - None yet. Hold repair adds 4,715 buffers without scan and 5,933 with
+       it, in the flow's own mode (``scan_en`` free). Ordering each chain by
+       clock leaf after the tree, and balancing the tree as in R21, would
+       remove most of them.
+     - ``mcr_lane_route_2``, ``mcr_lane_scan_1``
    * - R23
      - Scan flops and the clock tree add 21% to the lane's placed cell area,
        so a lane sized on its placed cells finishes at 64%.

@@ -3,9 +3,11 @@ Carmona-MCR runs
 
 One row for each run that decided something. Slack is the slow corner's
 setup slack with the 5% and 10% derates and 30 ps of uncertainty, on ideal
-clocks with placement parasitics. Overflow is the global placer's final
-overflow or its routability estimate. Hold, DRC and routing figures come only
-after the clock tree and routing, which no run has reached yet. The record of
+clocks with placement parasitics up to placement, and on the built tree with
+placement parasitics after it. Overflow is the global placer's final overflow
+or its routability estimate, or the global router's overflow. Hold is the
+worst of both corners after the tree. No run has reached a routed database,
+so there is no DRC count yet. The record of
 each run is the file of the same name in this folder.
 
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================
@@ -16,9 +18,15 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_lane_place_3``   lane      detailed place     -73.7     -144.2    --     1.30 (est.)  --    130.73 x 98.55 um, 51.9%
 ``mcr_lane_place_4``   lane      detailed place     +112.1    0         --     1.30 (est.)  --    137.54 x 103.68 um, 52.4%
 ``mcr_lane_place_5``   lane      detailed place     +137.4    0         --     not read     --    137.54 x 103.68 um, 52.9%
+``mcr_lane_route_1``   lane      clock tree (fails) -128.8    --        -227.4 --           --    RSZ-0060, banks on one leaf
+``mcr_lane_route_2``   lane      detailed route     +11.8     0         +6.9   0 (global)   --    137.54 x 103.68 um, stopped
+``mcr_lane_scan_1``    lane      detailed route     +27.4     0         +7.9   0 (global)   --    146.18 x 110.70 um, 53.5%
 ``mcr_place_1``        top       floorplan          --        --        --     --           --    stand-in lane and RTL
 ``mcr_place_2``        top       global placement   --        --        --     not read     --    DPL-0036 in legalization
 ``mcr_place_3``        top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%
 ``mcr_place_4``        top       global (diverged)  --        --        --     0.89-0.97    --    325.08 x 223.36 um
 ``mcr_place_5``        top       detailed place     +118.6    0         --     0.099        --    325.08 x 223.36 um, 43.5%
+``mcr_place_6``        top       detailed place     -109.4    -849.6    --     0.099        --    342.36 x 237.40 um, 45.6%, scan
+``mcr_cts_1``          top       clock tree         +10.1     0         +9.9   --           --    342.36 x 237.40 um, 51.6%
+``mcr_route_1``        top       global route       --        --        --     see record   --    342.36 x 237.40 um
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -10,66 +10,84 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: not signed off.** Both levels have been placed, the lane with its
-setup met at placement. No clock tree, routing, GDS or whole sign-off run
-exists yet, and the top's placement with the real lane outline does not
-converge. What is closed and what is open is listed below.
+**Status: not signed off.** Both levels have scan chains and clock trees
+and meet setup and hold at both corners with placement parasitics. The lane
+is globally routed without overflow, and its detailed routing had not
+converged when this landing was made. The top has its clock tree; its global
+routing did not converge. No GDS and no whole `signoff run` exist yet. The
+RTL is frozen and the outline is fixed at 342.356 x 237.4 um. What is closed
+and what is open is listed below. The figures come from the runs named in
+the table, made on the flow files of this commit.
 
-![Top level placed with the lane stand-in view (run mcr_place_3)](runs/mcr_place.png)
+![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
 
 ## Targets and measured results
 
 Each figure names the run that gave it. Run records are in `runs/`, with a
-table of all runs in `runs/runs.rst`, and each record says which RTL it ran
-on. Bench, coverage and mutant figures were taken on the RTL of this landing.
+table of all runs in `runs/runs.rst`. Figures that rest on the SRAMs'
+typical-only view or on placement parasitics are estimates. Bench, coverage
+and mutant figures come from the sign-off command's checks on the RTL of
+this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner setup at placement | 0.9375 ns, WNS at least -47 ps | lane +137.4 ps; top -118.1 ps (stand-in lane view) | `mcr_lane_place_5`, `mcr_place_3` |
-| `bus_clk` setup at placement | 1.0 ns, WNS at least -50 ps | -7.0 ps | `mcr_place_3` |
-| hold (FF), routed timing, OCV on extracted parasitics | 8 ps uncertainty, 5% OCV | not run | none |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +27.4 ps, top +10.1 ps after the clock tree (placement parasitics); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_1`, `mcr_cts_1`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +181.1 ps at placement with scan | `mcr_place_6` |
+| hold, both corners | 8 ps uncertainty | lane +7.9 ps (fast), top +9.9 ps after the clock tree, placement parasitics | `mcr_lane_scan_1`, `mcr_cts_1` |
+| routed timing with extracted parasitics and 5% OCV | as above | not run: no level is routed | none |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
-| lane cells | 25,000 estimate, 50,000 limit | 36,304 at synthesis, 37,330 placed and 3,143 taps | `mcr_lane_place_5` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,737 at synthesis, the 12 macro and lane instances included; 16,231 in `mcr_place_3` before the adder setting changed | CI synthesis of this landing, `mcr_place_3` |
-| utilization | lane 52%, top 54% | lane 52.9%, top 51.2% (stand-in lane) | `mcr_lane_place_5`, `mcr_place_3` |
-| plain channel width | at most 12 um | 11.86 um | channel script on `mcr_place_3` |
-| SLVT share | at most 28% per level | lane 25.0% placed, top 0% | `mcr_lane_place_5`, `mcr_place_3` |
-| static IR drop | 0.4% lane, 1.6% top | not run | none |
-| routing layers | lane M1 to M6, top M1 to M7 | set in both flows, not routed | flow settings |
-| scan | full scan, chains of at most 500 | not inserted | none |
+| lane cells | 25,000 estimate, 50,000 limit | 36,304 at synthesis; 44,588 after the clock tree, plus 3,390 taps | `mcr_lane_scan_1` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,737 at synthesis with the 12 macro and lane instances; 24,664 after the clock tree, plus 2,657 taps | `mcr_cts_1` |
+| utilization | lane 52%, top 54% | lane 53.5%, top 51.6% after the clock tree | `mcr_lane_scan_1`, `mcr_cts_1` |
+| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_cts_1` |
+| SLVT share | at most 28% per level | lane 21.4%, top 3.2% | SLVT script on `mcr_lane_scan_1`, `mcr_cts_1` |
+| static IR drop | 0.4% lane, 1.6% top | not run: no routed level | none |
+| routing layers | lane M1 to M6, top M1 to M7 | lane global route on M2 to M6 with no overflow; top global route did not converge | `mcr_lane_scan_1`, `mcr_route_1` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on 80 chains and 26,205 flops | `mcr_lane_scan_1`, `mcr_cts_1`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes at both levels (1,236 and 3,218 checks) on the clock-tree netlists | `scripts/four_state_sim.py` |
+| flat timing across levels | setup and hold at both corners | not run: needs both levels' routed parasitics | none |
 | coverage | 90% lines and branches | top 99.6% lines, 99.1% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
 ## Closed
 
-- The specification, the interface specification, the design review table,
-  the floorplan document and the protocol model write-up (`doc/`).
+- The specification, the interface specification, the design review table
+  (R1 to R23), the floorplan document and the protocol model write-up
+  (`doc/`).
 - Murphi models of the brick cache protocol (`make model`, outside CI). Both
   revisions pass; the planted faults give counterexamples.
 - A bit-exact reference model in Python with its own self-test.
-- The whole RTL at full size: top units, four lanes, 72 SRAM macros.
+- The whole RTL at full size: top units, four lanes, 72 SRAM macros. The RTL
+  is frozen (specification, first section).
 - A self-checking testbench of twelve runs written from the specification,
-  passing under the sign-off command's bench check.
-- Lane constraints and flow through detailed placement on a designed
-  floorplan, with a placed-design check; top constraints and flow through
-  detailed placement on a stand-in lane view.
+  passing under the sign-off command's bench check, with coverage and mutants
+  in CI.
+- Both levels placed at full size on designed floorplans with slow-corner
+  setup within 5% of the period (`mcr_lane_place_5`, `mcr_place_5`), and
+  again with scan and the final outline (`mcr_lane_scan_1`, `mcr_place_6`).
+- Scan insertion by own odb scripts at both levels, and the scan shift
+  simulation through every chain.
+- Clock trees at both levels, with the SRAM clock pins on the register tree.
+- The four-state reset simulation at both levels.
 - Own checks of utilization, SLVT share, channel width and the floorplan and
   scan rules, each seen to fail on a bad layout.
 
 ## Open
 
-- The top's global placement with the real lane view (137.5 x 103.7 um)
-  diverges (`runs/mcr_place_4.rst`). The top's last placed figures rest on a
-  120 x 92 um stand-in.
-- The top's setup at placement missed by 118 ps in `mcr_place_3`, on a ripple
-  adder that the synthesis settings have since removed; not yet re-measured.
+- Detailed routing of the lane converges slowly (about 1,800 violations in
+  its third pass, `mcr_lane_scan_1`). No GDS, parasitics, IR drop or whole
+  `signoff run` exists at either level.
+- The top's global routing did not remove its overflow (`mcr_route_1`).
+- The top's clock tree delays the ungated registers by about 340 ps to meet
+  the lanes' insertion and leaves the gated branches earlier, so hold repair
+  adds 3,998 buffers (design review, R21). The lane's tree needs 4,715 hold
+  buffers without scan and 5,933 with it (R22).
+- Flat timing across the levels has not run.
+- The top's utilization is 51.6% against 54%.
 - `BRICK_SLOTS` stays at 16. At 8 slots, nearer the cell estimate, three
   bench runs make no progress (design review, R18).
 - The lookup spans two pipeline stages (design review, R19).
-- Scan insertion, clock trees, routing, GDS, hold, power and IR drop, the
-  flat timing across levels, the scan shift and four-state simulations, and
-  every whole `signoff run` are not done.
 - Lanes cannot be mirrored north to south, and the store rows overlap the
   lane pin spans (design review, R20).
 - The ECO revision is not started.
@@ -84,23 +102,33 @@ command is
     bash .ci/run
 
 which installs its packages and runs `make ci`: the reference model's
-self-test, the own checks on their good and bad layouts, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the lane flow through placement with its
-placed-design check, `signoff run --early` on the placed lane and on the top's
-synthesized netlist, and the floorplan check of the placed lane.
+self-test, the own checks on their good and bad layouts and the scan shift
+simulation's own test, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the lane flow through
+placement (with scan) and its placed-design check, `signoff run --early` on
+the placed lane and on the top's synthesized netlist, and the floorplan and
+scan check of the placed lane.
 
 | command | what it does |
 |---|---|
-| `make lane-place` | lane synthesis, floorplan and placement in `build/mcr_lane` |
-| `make top-place` | lane views, top synthesis, floorplan and placement in `build/mcr` |
+| `make lane-place` | lane synthesis, floorplan, scan and placement in `build/mcr_lane` |
+| `make lane-final` | the lane on through clock tree, routing, final report and GDS |
+| `make top-place` | lane views, top synthesis, floorplan, scan and placement in `build/mcr` |
+| `make top-final` | the top on through clock tree, routing, final report and GDS |
+| `make signoff` | both levels to GDS, `signoff run` at each, and the own scripts on the final databases (hours) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make ci` | what CI runs |
 
-On this machine a clean clone of this landing took about 25 minutes through
-`bash .ci/run`, with the same lane figures as `mcr_lane_place_5` (37,330
-placed cells, 52.86% utilization), since every flow step runs at a fixed
-thread count. Each flow stage is rerun only when the checksum of its inputs
-changes.
+The sign-off configurations read the flow's results folders by default;
+`-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
+made elsewhere. Each flow stage is rerun only when the checksum of its inputs
+changes, and every flow step runs at a fixed thread count, so runs repeat.
 `build/` is a scratch folder and is never committed.
+
+The own scripts that stand beside the sign-off command are
+`scripts/utilization.tcl`, `slvt_share.tcl`, `channel_width.tcl`,
+`floorplan_check.tcl` (with the rules of each level), `scan_shift_sim.py`,
+`four_state_sim.py` and `flat_timing.tcl`.
 
 Open items stand in `signoff/pending` with their figures.
