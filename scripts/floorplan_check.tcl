@@ -355,34 +355,40 @@ proc next_in_chain {net depth} {
       return [list port [$bterm getName]]
     }
   }
+  # A scan input wins over a block pin on the same net, and so does a path
+  # through buffers (hold repair puts them on shift paths), since a flop's
+  # output can feed both the next scan input and a macro.
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop $inst]
-    }
-    if {[is_block [$inst getMaster]]} {
-      return [list block [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop [$iterm getInst]]
     }
   }
-  if {$depth < 8} {
+  set fallback [list none ""]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_block [$inst getMaster]]} {
+      set fallback [list block [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$depth < 16} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [is_pass_through [$inst getMaster]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             set found [next_in_chain [$output getNet] [expr {$depth + 1}]]
-            if {[lindex $found 0] ne "none"} {
+            if {[lindex $found 0] in {flop port}} {
               return $found
+            }
+            if {[lindex $found 0] eq "block" && [lindex $fallback 0] eq "none"} {
+              set fallback $found
             }
           }
         }
       }
     }
   }
-  return [list none ""]
+  return $fallback
 }
 
 # The clock domain of a flop is the port or cell that its clock net leads
