@@ -1,8 +1,8 @@
 mcr_lane_scan_1: the lane with scan on its larger outline
 =========================================================
 
-This run took the lane from synthesis through global routing and into
-detailed routing with scan and the flow's own constraint mode. It ran with
+This run took the lane from synthesis to GDS with scan and the flow's own
+constraint mode, and then through a whole ``signoff run``. It ran with
 the committed flow files (``flow/mcr_lane/*``, ``flow/scripts/scan_*.tcl``,
 ``constraints/mcr_lane.sdc``) but in a work folder of its own,
 ``build/lane_scan``, at the pinned 6 threads, while an earlier run without
@@ -53,7 +53,52 @@ The own scan shift simulation passes on the globally routed netlist
 four-state reset simulation passes on it too (1,236 checks, no unknown
 control output after reset).
 
-Detailed routing was slow to converge: 13,568 violations after the first
-pass, 2,182 after the second and about 1,800 in the third, at 20 to 45
-minutes a pass. The violations were not located in this run. Not run: the
-final report, GDS, parasitics and ``signoff run`` on this lane.
+Detailed routing took 2 hours 18 minutes on 6 threads and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 13568.
+    [INFO DRT-0199]   Number of violations = 2182.
+    [INFO DRT-0199]   Number of violations = 1829.
+    [INFO DRT-0199]   Number of violations = 72.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final report, read with the extracted SPEF at each corner::
+
+    final: slow setup WNS    4.1 ps, TNS     0.0 ps, hold WNS   21.6 ps, register clock 278.8 to 330.5 ps
+    final: fast setup WNS  221.9 ps, TNS     0.0 ps, hold WNS    4.7 ps, register clock 155.3 to 189.9 ps
+
+Whole sign-off
+--------------
+
+``signoff run signoff/mcr_lane.toml -D results=build/lane_scan/orfs/results/asap7/mcr_lane/base``
+passed gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, drc, lvs, corners, parasitics, slack, sdc, constrained, exceptions,
+power, bench, coverage and mutants. Every row of those in the pending list
+was then removed. It missed::
+
+    OPEN  clocks       fail slew/func/TT: 73.039 ps (at most 60), u_byte_select.out_fraction[15]$_DFF_P_/CLK; 7 of 5523 pins over
+    OPEN  electrical   fail slew/func/SS: 5 pins over; worst place5698/A 0.3532 ns (at most 0.32)
+    OPEN  ir           fail drop/VDD: 1.2869 % (at most 0.4), 9.01 mV at clkbuf_bank_11 (108.486, 108.54)
+                       fail drop/VSS: 1.372 % (at most 0.4), 9.6 mV at clkbuf_bank_23 (80.946, 32.13)
+
+=============================== ===================
+figure                          sign-off
+=============================== ===================
+setup slack, func, SS / FF      +4.1 / +224.0 ps
+hold slack, func, SS / FF       +24.2 / +4.7 ps
+setup slack, shift, SS          +6,618 ps
+clock latency, skew             305.5 ps, 51.7 ps
+port skew                       23.3 ps
+placed cells                    44,731
+cell area                       6,060.6 um2
+wire length                     297,760 um (M2 to M6)
+power, workload                 149.6 mW (126.0 mW in macros)
+IR drop                         1.37% (limit 0.4%)
+=============================== ===================
+
+The drop is worst at the bank clock buffers, in the middle of the bank rows,
+where the grid is fed only from the lane's M6 pins at the die edge. The
+macros' 126 mW is most of the lane's power. A denser M5 and M6 grid over the
+bank rows is the next step; the lane's share of 0.4% may also be too small
+for 16 macros at 2 mW and more. Not run: flat timing with the top, which has
+no routed database (``mcr_route_1``).

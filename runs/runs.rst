@@ -6,8 +6,9 @@ setup slack with the 5% and 10% derates and 30 ps of uncertainty, on ideal
 clocks with placement parasitics up to placement, and on the built tree with
 placement parasitics after it. Overflow is the global placer's final overflow
 or its routability estimate, or the global router's overflow. Hold is the
-worst of both corners after the tree. No run has reached a routed database,
-so there is no DRC count yet. The record of
+worst of both corners after the tree. For a routed run, slack and hold come
+from the sign-off command on extracted parasitics, and DRC is the router's
+count after detailed routing. The record of
 each run is the file of the same name in this folder.
 
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================
@@ -20,7 +21,7 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_lane_place_5``   lane      detailed place     +137.4    0         --     not read     --    137.54 x 103.68 um, 52.9%
 ``mcr_lane_route_1``   lane      clock tree (fails) -128.8    --        -227.4 --           --    RSZ-0060, banks on one leaf
 ``mcr_lane_route_2``   lane      detailed route     +11.8     0         +6.9   0 (global)   --    137.54 x 103.68 um, stopped
-``mcr_lane_scan_1``    lane      detailed route     +27.4     0         +7.9   0 (global)   --    146.18 x 110.70 um, 53.5%
+``mcr_lane_scan_1``    lane      GDS, sign-off      +4.1      0         +4.7   0 (global)   0     146.18 x 110.70 um, 53.6%
 ``mcr_place_1``        top       floorplan          --        --        --     --           --    stand-in lane and RTL
 ``mcr_place_2``        top       global placement   --        --        --     not read     --    DPL-0036 in legalization
 ``mcr_place_3``        top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%

@@ -10,16 +10,19 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: not signed off.** Both levels have scan chains and clock trees
-and meet setup and hold at both corners with placement parasitics. The lane
-is globally routed without overflow, and its detailed routing had not
-converged when this landing was made. The top has its clock tree; its global
-routing did not converge. No GDS and no whole `signoff run` exist yet. The
+**Status: not signed off.** The lane is routed to GDS with scan, and its
+whole `signoff run` ends OPEN: every check passes but three, which stand in
+`signoff/pending` (clock pin slew on 7 of 5,523 pins, slew on 5 pins, and a
+static IR drop of 1.37% against the lane's 0.4% share). The top has scan and its clock tree and meets setup and hold
+with placement parasitics, but its global routing does not converge, so it
+has no GDS and no whole sign-off run. The
 RTL is frozen and the outline is fixed at 342.356 x 237.4 um. What is closed
 and what is open is listed below. The figures come from the runs named in
 the table, made on the flow files of this commit.
 
 ![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
+
+The routed lane (run `mcr_lane_scan_1`) is in `runs/mcr_lane_final.png`.
 
 ## Targets and measured results
 
@@ -31,21 +34,22 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +27.4 ps, top +10.1 ps after the clock tree (placement parasitics); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_1`, `mcr_cts_1`, `mcr_lane_place_5`, `mcr_place_5` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +4.1 ps routed, sign-off timing; top +10.1 ps after the clock tree (placement parasitics); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_1`, `mcr_cts_1`, `mcr_lane_place_5`, `mcr_place_5` |
 | `bus_clk` setup | 1.0 ns | +181.1 ps at placement with scan | `mcr_place_6` |
-| hold, both corners | 8 ps uncertainty | lane +7.9 ps (fast), top +9.9 ps after the clock tree, placement parasitics | `mcr_lane_scan_1`, `mcr_cts_1` |
-| routed timing with extracted parasitics and 5% OCV | as above | not run: no level is routed | none |
+| hold, both corners | 8 ps uncertainty | lane +4.7 ps (fast) routed, sign-off timing; top +9.9 ps after the clock tree, placement parasitics | `mcr_lane_scan_1`, `mcr_cts_1` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top not routed | `mcr_lane_scan_1` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
-| lane cells | 25,000 estimate, 50,000 limit | 36,304 at synthesis; 44,588 after the clock tree, plus 3,390 taps | `mcr_lane_scan_1` |
+| lane cells | 25,000 estimate, 50,000 limit | 36,288 at synthesis; 44,731 routed, plus 3,390 taps | `mcr_lane_scan_1` |
 | top cells of its own | 14,000 estimate, 28,000 limit | 17,737 at synthesis with the 12 macro and lane instances; 24,664 after the clock tree, plus 2,657 taps | `mcr_cts_1` |
-| utilization | lane 52%, top 54% | lane 53.5%, top 51.6% after the clock tree | `mcr_lane_scan_1`, `mcr_cts_1` |
+| utilization | lane 52%, top 54% | lane 53.6% routed, top 51.6% after the clock tree | `mcr_lane_scan_1`, `mcr_cts_1` |
 | plain channel width | at most 12 um | 11.80 um | channel script on `mcr_cts_1` |
-| SLVT share | at most 28% per level | lane 21.4%, top 3.2% | SLVT script on `mcr_lane_scan_1`, `mcr_cts_1` |
-| static IR drop | 0.4% lane, 1.6% top | not run: no routed level | none |
-| routing layers | lane M1 to M6, top M1 to M7 | lane global route on M2 to M6 with no overflow; top global route did not converge | `mcr_lane_scan_1`, `mcr_route_1` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on 80 chains and 26,205 flops | `mcr_lane_scan_1`, `mcr_cts_1`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes at both levels (1,236 and 3,218 checks) on the clock-tree netlists | `scripts/four_state_sim.py` |
+| SLVT share | at most 28% per level | lane 21.3% routed, top 3.2% | SLVT script on `mcr_lane_scan_1`, `mcr_cts_1` |
+| static IR drop | 0.4% lane, 1.6% top | lane 1.37% (VSS), 1.29% (VDD), missed; top not run | sign-off ir check, `mcr_lane_scan_1` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top global route did not converge | `mcr_lane_scan_1`, `mcr_route_1` |
+| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros | sign-off power check, `mcr_lane_scan_1` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the top's clock-tree netlist with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_cts_1`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the top's clock-tree netlist (3,218 checks) | `scripts/four_state_sim.py` |
 | flat timing across levels | setup and hold at both corners | not run: needs both levels' routed parasitics | none |
 | coverage | 90% lines and branches | top 99.6% lines, 99.1% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
@@ -63,6 +67,8 @@ this landing.
 - A self-checking testbench of twelve runs written from the specification,
   passing under the sign-off command's bench check, with coverage and mutants
   in CI.
+- The lane routed to GDS with scan (`mcr_lane_scan_1`), passing every
+  sign-off check but clocks, electrical and ir.
 - Both levels placed at full size on designed floorplans with slow-corner
   setup within 5% of the period (`mcr_lane_place_5`, `mcr_place_5`), and
   again with scan and the final outline (`mcr_lane_scan_1`, `mcr_place_6`).
@@ -75,10 +81,13 @@ this landing.
 
 ## Open
 
-- Detailed routing of the lane converges slowly (about 1,800 violations in
-  its third pass, `mcr_lane_scan_1`). No GDS, parasitics, IR drop or whole
-  `signoff run` exists at either level.
-- The top's global routing did not remove its overflow (`mcr_route_1`).
+- The lane misses its 0.4% IR share (1.37%), the 60 ps clock pin slew at
+  the typical corner on 7 pins, and the 320 ps slew limit on 5 pins
+  (`mcr_lane_scan_1`).
+- The top's global routing did not remove its overflow: every congested
+  gcell lies over a lane, where the lane abstract leaves no capacity
+  (`mcr_route_1`). No GDS, parasitics, IR drop or whole `signoff run` exists
+  at the top.
 - The top's clock tree delays the ungated registers by about 340 ps to meet
   the lanes' insertion and leaves the gated branches earlier, so hold repair
   adds 3,998 buffers (design review, R21). The lane's tree needs 4,715 hold
