@@ -129,6 +129,9 @@ scan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make ci` | what CI runs |
 
+A clean clone of this landing's flow files passed `bash .ci/run` in about
+28 minutes on this machine, with the mutant checks the longest step.
+
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
 made elsewhere. Each flow stage is rerun only when the checksum of its inputs
