@@ -11,8 +11,8 @@ cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
 **Status: not signed off.** The lane is routed to GDS with scan, and its
-whole `signoff run` ends OPEN: every check passes but three, which stand in
-`signoff/pending` (clock pin slew on 7 of 5,523 pins, slew on 5 pins, and a
+whole `signoff run` ends OPEN (24 checks pass; its figures are recorded in
+`runs/signoff.csv`): the three misses stand in `signoff/pending` (clock pin slew on 7 of 5,523 pins, slew on 5 pins, and a
 static IR drop of 1.37% against the lane's 0.4% share). The top has scan and its clock tree and meets setup and hold
 with placement parasitics, but its global routing does not converge, so it
 has no GDS and no whole sign-off run. The
