@@ -11,14 +11,15 @@ cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
 **Status: not signed off.** The lane is routed to GDS with scan, and its
-whole `signoff run` ends OPEN (24 checks pass; its figures are recorded in
-`runs/signoff.csv`): the three misses stand in `signoff/pending` (clock pin slew on 7 of 5,523 pins, slew on 5 pins, and a
-static IR drop of 1.37% against the lane's 0.4% share). The top has scan and its clock tree and meets setup and hold
-with placement parasitics, but its global routing does not converge, so it
-has no GDS and no whole sign-off run. The
-RTL is frozen and the outline is fixed at 342.356 x 237.4 um. What is closed
-and what is open is listed below. The figures come from the runs named in
-the table, made on the flow files of this commit.
+whole `signoff run` ends OPEN: 24 checks pass, its figures are recorded in
+`runs/signoff.csv`, and its three misses stand in `signoff/pending` (clock
+pin slew on 7 of 5,523 pins, slew on 5 pins, and a static IR drop of 1.37%
+against the lane's 0.4% share). The top has scan and its clock tree and
+meets setup and hold with placement parasitics, but its global routing does
+not converge, so it has no GDS and no whole sign-off run. The RTL is frozen
+and the outline is fixed at 342.356 x 237.4 um. What is closed and what is
+open is listed below. The figures come from the runs named in the table,
+made on the flow files of this commit.
 
 ![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
 
@@ -84,9 +85,9 @@ this landing.
 - The lane misses its 0.4% IR share (1.37%), the 60 ps clock pin slew at
   the typical corner on 7 pins, and the 320 ps slew limit on 5 pins
   (`mcr_lane_scan_1`).
-- The top's global routing did not remove its overflow: every congested
-  gcell lies over a lane, where the lane abstract leaves no capacity
-  (`mcr_route_1`). No GDS, parasitics, IR drop or whole `signoff run` exists
+- The top's global routing did not remove its overflow: 17,909 of its
+  18,095 congested gcells lie over a lane, where the lane abstract leaves no
+  capacity (`mcr_route_1`). No GDS, parasitics, IR drop or whole `signoff run` exists
   at the top.
 - The top's clock tree delays the ungated registers by about 340 ps to meet
   the lanes' insertion and leaves the gated branches earlier, so hold repair
