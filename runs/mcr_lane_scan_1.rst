@@ -74,7 +74,8 @@ Whole sign-off
 passed gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
 routing, drc, lvs, corners, parasitics, slack, sdc, constrained, exceptions,
 power, bench, coverage and mutants. Every row of those in the pending list
-was then removed. It missed::
+was then removed, and a second run with ``--record`` wrote
+``runs/signoff.csv`` and ended OPEN with 24 checks passed. It missed::
 
     OPEN  clocks       fail slew/func/TT: 73.039 ps (at most 60), u_byte_select.out_fraction[15]$_DFF_P_/CLK; 7 of 5523 pins over
     OPEN  electrical   fail slew/func/SS: 5 pins over; worst place5698/A 0.3532 ns (at most 0.32)
