@@ -92,8 +92,14 @@ $(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum $(MCR_STAMPS)/lane_views.done
 	@touch $@
 
 # floorplan, macros, pins and power grid
+MCR_PLACE_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,macro_place.tcl io_constraints.tcl pdn.tcl \
+  global_place.tcl report_place.tcl) $(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl)
+MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair.tcl)
+MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl)
+MCR_FINAL_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,final_prepare.tcl final.tcl)
+
 $(MCR_STAMPS)/floorplan.sum: $(MCR_STAMPS)/lane_views.done FORCE
-	$(call mcr_checksum,$(MCR_CONFIG) $(filter-out %/lane_views.tcl,$(wildcard $(MCR_ROOT)/flow/mcr/*.tcl)) $(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl) \
+	$(call mcr_checksum,$(MCR_CONFIG) $(MCR_PLACE_HOOKS) \
 	  $(MCR_LANE_VIEWS)/mcr_lane.lef $(MCR_LANE_VIEWS)/mcr_lane_slow.lib $(MCR_LANE_VIEWS)/mcr_lane_fast.lib)
 
 $(MCR_STAMPS)/floorplan.done: $(MCR_STAMPS)/floorplan.sum $(MCR_STAMPS)/synth.done
@@ -109,13 +115,19 @@ $(MCR_STAMPS)/place.done: $(MCR_STAMPS)/floorplan.done
 	@touch $@
 
 # clock tree and timing repair
-$(MCR_STAMPS)/cts.done: $(MCR_STAMPS)/place.done
+$(MCR_STAMPS)/cts.sum: FORCE
+	$(call mcr_checksum,$(MCR_CTS_HOOKS))
+
+$(MCR_STAMPS)/cts.done: $(MCR_STAMPS)/cts.sum $(MCR_STAMPS)/place.done
 	@echo "mcr: clock tree"
 	$(MCR_ORFS) do-cts
 	@touch $@
 
 # global routing, then detailed routing and fill
-$(MCR_STAMPS)/grt.done: $(MCR_STAMPS)/cts.done
+$(MCR_STAMPS)/grt.sum: FORCE
+	$(call mcr_checksum,$(MCR_GRT_HOOKS))
+
+$(MCR_STAMPS)/grt.done: $(MCR_STAMPS)/grt.sum $(MCR_STAMPS)/cts.done
 	@echo "mcr: global routing"
 	$(MCR_ORFS) do-5_1_grt
 	@touch $@
@@ -126,7 +138,10 @@ $(MCR_STAMPS)/route.done: $(MCR_STAMPS)/grt.done
 	@touch $@
 
 # final report, parasitics and GDS
-$(MCR_STAMPS)/final.done: $(MCR_STAMPS)/route.done
+$(MCR_STAMPS)/final.sum: FORCE
+	$(call mcr_checksum,$(MCR_FINAL_HOOKS))
+
+$(MCR_STAMPS)/final.done: $(MCR_STAMPS)/final.sum $(MCR_STAMPS)/route.done
 	@echo "mcr: final"
 	$(MCR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@

@@ -134,3 +134,6 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(MCR_FLOW)/final.tcl
 
+
+# routing
+include $(MCR_FLOW)/route.mk

@@ -64,7 +64,33 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $out_dir
 write_timing_model -library_name mcr_lane_$corner $out_dir/mcr_lane_$corner.lib
 puts "lane-views: wrote $out_dir/mcr_lane_$corner.lib"
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/mcr_lane.lef
-  puts "lane-views: wrote $out_dir/mcr_lane.lef"
+if {$corner ne "slow"} {
+  exit
 }
+write_abstract_lef -bloat_occupied_layers $out_dir/mcr_lane.lef
+
+# Narrow the M6 obstruction to the strip between the pin edge and the core.
+# The global router blocks the layer above a block's highest obstruction over
+# that obstruction's whole extent, so a lane-wide M6 obstruction took M7 from
+# the pass-through. The top obstructs the rest of the lane on M6 itself.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+if {[$core xMin] <= [$die xMin]} {
+  utl::error FLW 811 "lane core starts at the die edge, no pin strip to keep"
+}
+set strip_x [format %.3f [expr {[$core xMin] / double($dbu)}]]
+set lef [open $out_dir/mcr_lane.lef]
+set text [read $lef]
+close $lef
+set pattern {(\n    LAYER M6 ;\n     RECT  )(\S+) (\S+) (\S+) (\S+)}
+set obs_start [string first "\n  OBS\n" $text]
+if {$obs_start < 0 || ![regexp -start $obs_start $pattern $text match prefix x0 y0 x1 y1]} {
+  utl::error FLW 812 "no M6 obstruction found in the lane abstract"
+}
+set text [string map [list $match "$prefix$x0 $y0 $strip_x $y1"] $text]
+set lef [open $out_dir/mcr_lane.lef w]
+puts -nonewline $lef $text
+close $lef
+puts "lane-views: wrote $out_dir/mcr_lane.lef, M6 obstruction $x0 to $strip_x um"

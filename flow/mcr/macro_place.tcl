@@ -101,15 +101,31 @@ foreach name [concat $lanes $banks] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# keep horizontal top layers off the lanes
+# Keep M6 off the lanes. The abstract obstructs M1 to M5 over the whole lane
+# but M6 only over the strip at its pin edge, so the top covers the rest.
 set tech [ord::get_db_tech]
-foreach lane $lanes {
-  set box [[$block findInst $lane] getBBox]
-  foreach layer {M2 M4 M6} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+set pin_strip {}
+foreach box [$lane_master getObstructions] {
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set pin_strip [$box xMax]
   }
 }
+if {$pin_strip eq ""} {
+  utl::error FLW 802 "the lane abstract has no M6 obstruction at its pin edge"
+}
+foreach lane $lanes {
+  set inst [$block findInst $lane]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {[$box xMin] + $pin_strip}]
+    set x1 [$box xMax]
+  } else {
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMax] - $pin_strip}]
+  }
+  odb::dbObstruction_create $block [$tech findLayer M6] $x0 [$box yMin] $x1 [$box yMax]
+}
+puts "mcr: M6 obstructed over the lanes beyond a [format %.2f [expr {$pin_strip / double($dbu)}]] um pin strip"
 
 # Snap blockages to the site grid, or the row ends that tapcell cuts there
 # fall between sites and fail the row check.

@@ -1,0 +1,9 @@
+# Top global routing resources
+
+# Derate the upper layers less than the pin layers. M4 to M7 carry no cell
+# pins, and their power straps already count as obstructions. With 25% on
+# every layer the spine's vertical capacity looked short, so the router sent
+# trunks over the lanes on M7 and then had no horizontal way in or out of
+# them (run mcr_route_2).
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
