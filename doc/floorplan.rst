@@ -243,9 +243,15 @@ along its north edge, so it is on the die's outer edge in the north lanes and
 on the channel side in the south lanes. The store rows are level with an
 outer bank row in either case.
 
-Every lane is FIRM after placement. Obstructions on M2, M4 and M6 cover each
-lane, so no horizontal top wire crosses a lane, and the only top layer over a
-lane is M7 (vertical).
+Every lane is FIRM after placement. No horizontal top wire crosses a lane,
+and the only top layer over a lane is M7 (vertical). The lane abstract
+obstructs M1 to M5 over the whole lane, but M6 only over the 1.08 um strip
+between its pin edge and its core, which holds the lane's own wires from its
+pins. ``flow/mcr/macro_place.tcl`` obstructs the rest of each lane on M6 at
+the top. The split is needed because the global router blocks the layer
+above a block's highest obstruction over that obstruction's extent, so a
+lane-wide M6 obstruction in the abstract would take M7 away as well (run
+``mcr_route_2``).
 
 Displacement store
 ~~~~~~~~~~~~~~~~~~
@@ -396,3 +402,15 @@ clock        goal      WNS       worst endpoint
 
 The total negative slack is 0. Figures rest on the lane's placed views and
 on the SRAMs' typical-only abstract, so they are estimates.
+
+Global routing
+~~~~~~~~~~~~~~
+
+``flow/mcr/global_route.tcl`` derates M2 and M3 by 25% for cell pin access,
+as the platform does, but M4 to M7 by only 10%. The upper layers carry no
+cell pins, and their power straps are already subtracted as obstructions.
+At 25% on every layer the spine's vertical capacity looked short to the
+router, which then put the trunks of the broadcast nets on M7 over the east
+lanes, with no horizontal capacity to enter or leave them. At 10% the top's
+global routing ends with no overflow (run ``mcr_route_2``). The use of each
+layer after global routing is listed in that run's record.
