@@ -32,9 +32,9 @@ LANE_PLACE_INPUTS = $(LANE_STAMPS)/floorplan.sum $(LANE_HOOKS)/detail_place.tcl 
   $(LANE_DIR)/flow/scripts/check_placed.tcl $(LANE_DIR)/flow/scripts/scan_stitch.tcl
 LANE_CTS_INPUTS = $(LANE_STAMPS)/place.sum $(LANE_HOOKS)/clock.mk \
   $(addprefix $(LANE_HOOKS)/,clock_prepare.tcl clock_repair.tcl)
-LANE_GRT_INPUTS = $(LANE_STAMPS)/cts.sum $(LANE_HOOKS)/route.mk
+LANE_GRT_INPUTS = $(LANE_STAMPS)/cts.sum $(LANE_HOOKS)/route.mk $(LANE_HOOKS)/route_prepare.tcl
 LANE_ROUTE_INPUTS = $(LANE_STAMPS)/grt.sum
-LANE_FINAL_INPUTS = $(LANE_STAMPS)/route.sum $(LANE_HOOKS)/final.tcl
+LANE_FINAL_INPUTS = $(LANE_STAMPS)/route.sum $(addprefix $(LANE_HOOKS)/,final_repair.tcl final.tcl)
 
 # Settings that reach every stage from the command line. They count as an
 # input of synthesis in place of this file, whose targets change more often.

@@ -40,6 +40,86 @@ proc tree_nets {root} {
 # of its outputs.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+
+# The tree builder places each leaf buffer at its branch point. Where that
+# falls on a bank, legalizing moves the buffer into a channel, up to 30 um
+# from its registers, and the leaf wire that then detours around the banks
+# gave 73 ps of clock slew at the typical corner against 60. Such a buffer
+# is moved next to the register nearest its registers' centre, with its
+# dummy loads, and the longer wire is left to its input, where only the
+# parent buffer sees it.
+set leaf_distance 20.0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUFx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match BUFx* [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } else {
+      lappend sinks $load
+    }
+  }
+  if {!$leaf || ![llength $sinks]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $sinks {
+    set box [$load getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  set box [$inst getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $centre_y)) / $unit}]
+  if {$distance <= $leaf_distance} {
+    continue
+  }
+
+  # find the register nearest the centre, which stands on a free row
+  set nearest ""
+  foreach load $sinks {
+    lassign [$load getLocation] x y
+    set gap [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$nearest eq "" || $gap < $nearest_gap} {
+      set nearest $load
+      set nearest_gap $gap
+    }
+  }
+  lassign [$inst getLocation] old_x old_y
+  lassign [$nearest getLocation] new_x new_y
+  foreach cell [concat [list $inst] $dummies] {
+    lassign [$cell getLocation] x y
+    $cell setLocation [expr {$x + $new_x - $old_x}] [expr {$y + $new_y - $old_y}]
+    $cell setPlacementStatus PLACED
+  }
+  puts [format "clock_repair: %s stood %.1f um from its %d registers, moved next to %s" \
+    [$inst getName] $distance [llength $sinks] [$nearest getName]]
+  incr moved
+}
+puts "clock_repair: $moved leaf buffers moved"
+if {$moved} {
+  detailed_placement
+}
+
 estimate_parasitics -placement
 set clock [get_full_name [lindex [all_clocks] 0]]
 
@@ -242,3 +322,15 @@ foreach corner [sta::scenes] {
     [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
 }
 report_tns
+
+# report the register clock slew, the worst of both corners
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "clock_repair: register clock slew at most %.1f ps, at %s" $worst_slew $worst_pin]
