@@ -3,7 +3,10 @@
 MCR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= openroad
+# Four threads up to the clock tree and eight from global routing on, so
+# that runs repeat exactly.
 NUM_CORES ?= 4
+MCR_ROUTE_CORES ?= 8
 
 MCR_CONFIG = $(MCR_ROOT)/flow/mcr/config.mk
 MCR_BUILD ?= $(MCR_ROOT)/build/mcr
@@ -129,12 +132,12 @@ $(MCR_STAMPS)/grt.sum: FORCE
 
 $(MCR_STAMPS)/grt.done: $(MCR_STAMPS)/grt.sum $(MCR_STAMPS)/cts.done
 	@echo "mcr: global routing"
-	$(MCR_ORFS) do-5_1_grt
+	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) do-5_1_grt
 	@touch $@
 
 $(MCR_STAMPS)/route.done: $(MCR_STAMPS)/grt.done
 	@echo "mcr: detailed routing"
-	$(MCR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # final report, parasitics and GDS
@@ -143,5 +146,5 @@ $(MCR_STAMPS)/final.sum: FORCE
 
 $(MCR_STAMPS)/final.done: $(MCR_STAMPS)/final.sum $(MCR_STAMPS)/route.done
 	@echo "mcr: final"
-	$(MCR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@
