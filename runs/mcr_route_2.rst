@@ -68,3 +68,19 @@ Global routing ended with no overflow after 13 iterations (6.5 minutes, after
 7 minutes of pin access). The clock tree of this run had 3,109 hold buffers
 (3,998 in ``mcr_cts_1``) and a setup slack of -1.2 ps after repair with
 placement parasitics, on the clock gate enable of the output slice.
+
+Detailed routing
+----------------
+
+Global and detailed routing ran at 8 threads without the flow's repair after
+global routing (its incremental reroute had not ended after 35 minutes on
+one thread, and was stopped). The router's violation counts after each
+iteration were::
+
+    17,211  4,528  4,252  526  171  42  32  12  11
+
+Iteration 0 took 35 minutes and iteration 1 about 40. The run was still in
+its later iterations when this record was written, so the top has no routed
+database, final report, GDS or sign-off run from it yet. Not run: fill,
+parasitic extraction, the final report, the top's sign-off, flat timing and
+the top's IR drop.

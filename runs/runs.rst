@@ -22,6 +22,7 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_lane_route_1``   lane      clock tree (fails) -128.8    --        -227.4 --           --    RSZ-0060, banks on one leaf
 ``mcr_lane_route_2``   lane      detailed route     +11.8     0         +6.9   0 (global)   --    137.54 x 103.68 um, stopped
 ``mcr_lane_scan_1``    lane      GDS, sign-off      +4.1      0         +4.7   0 (global)   0     146.18 x 110.70 um, 53.6%
+``mcr_lane_scan_2``    lane      GDS, sign-off      +19.3     0         +5.8   0 (global)   0     146.18 x 110.70 um, 53.7%
 ``mcr_place_1``        top       floorplan          --        --        --     --           --    stand-in lane and RTL
 ``mcr_place_2``        top       global placement   --        --        --     not read     --    DPL-0036 in legalization
 ``mcr_place_3``        top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%
@@ -30,4 +31,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_place_6``        top       detailed place     -109.4    -849.6    --     0.099        --    342.36 x 237.40 um, 45.6%, scan
 ``mcr_cts_1``          top       clock tree         +10.1     0         +9.9   --           --    342.36 x 237.40 um, 51.6%
 ``mcr_route_1``        top       global route       --        --        --     see record   --    342.36 x 237.40 um
+``mcr_route_2``        top       detailed route     -1.2      -1.2      +9.7   0            12    342.36 x 237.40 um, 50.8%
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================
