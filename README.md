@@ -17,7 +17,7 @@ former misses (IR drop, clock pin slew, pin slew) still stood in
 `signoff/pending`. The rows are removed, and a whole run without them had not
 finished when this landing was made. The top, on the views of the first
 routed lane, now routes globally with no overflow (`mcr_route_2`); its
-detailed routing had come down to 12 violations and was still running when
+detailed routing had come down to 11 violations and was still running when
 this landing was made, so the top has no GDS, parasitics or whole sign-off
 run yet. The RTL is frozen and the outline is fixed at 342.356 x 237.4 um.
 What is closed and what is open is listed below. The figures come from the
@@ -139,7 +139,7 @@ scan check of the placed lane.
 | `make ci` | what CI runs |
 
 A clean clone of this landing's flow files passed `bash .ci/run` in about
-36 minutes on this machine while other runs shared it, with the mutant
+30 minutes on this machine while other runs shared it, with the mutant
 checks the longest step.
 
 The sign-off configurations read the flow's results folders by default;
