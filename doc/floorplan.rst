@@ -88,10 +88,11 @@ banks differently, set ``LANE_BANK_REGEXP`` in the environment.
 ================== ================= ==============================================
 row                y (um)            x of the west bank of each pair (um)
 ================== ================= ==============================================
-phase 0 (north)    69.792 to 103.392 27.216, 54.756, 82.296, 109.836
-phase 1 (south)    0.288 to 33.888   27.216, 54.756, 82.296, 109.836
+phase 0 (north)    76.8 to 110.4     35.856, 63.396, 90.936, 118.476
+phase 1 (south)    0.288 to 33.888   35.856, 63.396, 90.936, 118.476
 ================== ================= ==============================================
 
+The positions are read from the final database of run ``mcr_lane_scan_2``.
 The east bank of a pair is 19.17 um east of its west bank. ``place_macro``
 puts each bank on the site grid and its pins on the M4 tracks (0.048 um
 pitch), which moves it by less than one track. The rows of standard cells
@@ -100,9 +101,9 @@ keep a halo of 1.08 um from every bank.
 ========================== ===================================================
 region                     size
 ========================== ===================================================
-port register strip        26.14 um wide (x 1.08 to 27.22), full height
-pin channels               8 channels of 10.8 x 33.6 um
-logic band                 35.90 um high (y 33.888 to 69.792), full width
+port register strip        34.78 um wide (x 1.08 to 35.856), full height
+pin channels               8 channels of 10.81 x 33.6 um
+logic band                 42.91 um high (y 33.888 to 76.8), full width
 ========================== ===================================================
 
 Pin edge
@@ -146,14 +147,27 @@ layer        use                     width     pitch   notes
 M1, M2       cell rails              0.018 um  0.54 um on every row boundary
 M5           core straps, vertical   0.12 um   5.4 um  VDD and VSS 0.072 um apart
 M6           core straps, pins       0.288 um  5.4 um  VDD and VSS 0.096 um apart
+M5           channel straps,         0.12 um   1.8 um  VDD and VSS 0.072 um apart,
+             vertical                                  full height, 16 pairs in the
+                                                       four pin channels
 M5           bank straps             0.12 um   1.08 um over each bank, reach the
                                                        M4 supply pins of the bank
 ============ ======================= ========= ======= ==========================
 
 Every bank has its VDD and VSS on M4, running across its whole width. The
 bank grid puts M5 straps over each bank at 1.08 um pitch, with vias down to
-M4 and up to the core M6 straps. The static drop has not been analysed yet.
-The lane's share of the drop limit is 0.4%.
+M4 and up to the core M6 straps.
+
+The core M5 straps are cut inside each bank's halo, which left one pair over
+the bank rows in each pin channel. In run ``mcr_lane_scan_1`` the cells in the
+channels drew their current through up to 5 um of M1 and M2 rail, and the
+static drop was 1.29% on VDD and 1.37% on VSS against the lane's share of
+0.4%. ``pdn.tcl`` finds the four channels that hold pins (a mirrored bank's
+east edge less than 12 um west of an unmirrored bank's west edge) and adds a
+full-height M5 pair every 1.8 um in each, skipping any position within 0.9 um
+of a core strap. The drop in run ``mcr_lane_scan_2`` was 0.31% on VDD and
+0.30% on VSS (signoff's ``ir`` check, 2.0 mW per bank macro). The margin is
+about 0.1% of VDD, and the worst nodes are clock buffers in the port strip.
 
 Placement
 ~~~~~~~~~

@@ -118,6 +118,15 @@ ended FAIL only because their rows still stand in the pending list::
     fail pending/*: nothing fails under the pending row mcr_lane:ir: remove the row
     SIGNOFF FAIL mcr_lane (not signed off): 25 passed; failed: ir, clocks, electrical
 
+With the three rows removed, the whole run was made again with ``--record``
+(``signoff run signoff/mcr_lane.toml -j 4 -D results=build/lane_v2/orfs/results/asap7/mcr_lane/base --record``)
+and signed the lane off; its figures are in ``runs/signoff.csv``::
+
+    SIGNOFF PASS mcr_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The SLVT share of the final database is 21.34% (9,541 of 44,703 cells,
+``scripts/slvt_share.tcl``).
+
 Cell area is 6,065.4 um2 (44,703 placed cells), wire length 302,668 um and
 power 149.6 mW. The own checks pass on the final database::
 

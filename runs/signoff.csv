@@ -1,15 +1,15 @@
 name,figure,value
 mcr_lane,bench_cycles,7073
 mcr_lane,bench_hit_samples_per_cycle,4
-mcr_lane,cell_area_um2,6060.59
+mcr_lane,cell_area_um2,6065.41
 mcr_lane,core_area_um2,15984
 mcr_lane,die_area_um2,16181.9
 mcr_lane,excepted_endpoints,0
 mcr_lane,exceptions,1
-mcr_lane,hold_slack_ns,0.004712
+mcr_lane,hold_slack_ns,0.005777
 mcr_lane,period_ns,0.9375
-mcr_lane,power_mw,149.628
-mcr_lane,setup_slack_ns,0.004115
+mcr_lane,power_mw,149.636
+mcr_lane,setup_slack_ns,0.019303
 mcr_lane,synth_cells,36288
 mcr_lane,timed_endpoints,24870
-mcr_lane,wire_length_um,297760
+mcr_lane,wire_length_um,302668

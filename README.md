@@ -10,17 +10,12 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: not signed off.** The lane is routed to GDS with scan in two
-runs. The second (`mcr_lane_scan_2`) passes every check of its whole
-`signoff run`; that run printed FAIL only because the three rows of its
-former misses (IR drop, clock pin slew, pin slew) still stood in
-`signoff/pending`. The rows are removed, and a whole run without them had not
-finished when this landing was made. The top, on the views of the first
-routed lane, now routes globally with no overflow (`mcr_route_2`); its
-detailed routing had come down to 11 violations and was still running when
-this landing was made, so the top has no GDS, parasitics or whole sign-off
-run yet. The RTL is frozen and the outline is fixed at 342.356 x 237.4 um.
-What is closed and what is open is listed below. The figures come from the
+**Status: the lane is signed off; the top is not.** The lane is routed to
+GDS with scan, and its second run (`mcr_lane_scan_2`) gives SIGNOFF PASS in a
+whole `signoff run` (figures recorded in `runs/signoff.csv`). The top is being
+built again on the views of that lane (`mcr_route_3`); until it is routed it
+has no GDS, parasitics or whole sign-off run. The RTL is frozen and the outline
+is fixed at 342.356 x 237.4 um. What is closed and what is open is listed below. The figures come from the
 runs named in the table, made on the flow files of this commit.
 
 ![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
@@ -47,7 +42,7 @@ this landing.
 | top cells of its own | 14,000 estimate, 28,000 limit | 17,737 at synthesis with the 12 macro and lane instances; 24,664 after the clock tree, plus 2,657 taps | `mcr_cts_1` |
 | utilization | lane 52%, top 54% | lane 53.65% routed; top 50.84% after the clock tree, missed | own floorplan check on `mcr_lane_scan_2` and on the clock-tree database of `mcr_route_2` |
 | plain channel width | at most 12 um | 11.80 um | channel script on `mcr_cts_1` |
-| SLVT share | at most 28% per level | lane 21.3% routed, top 3.2% | SLVT script on `mcr_lane_scan_1`, `mcr_cts_1` |
+| SLVT share | at most 28% per level | lane 21.34% routed, top 3.2% | SLVT script on `mcr_lane_scan_2`, `mcr_cts_1` |
 | static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top not run | sign-off ir check, `mcr_lane_scan_2` |
 | routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top global route on M2 to M7 with no overflow, detailed routing unfinished | `mcr_lane_scan_2`, `mcr_route_2` |
 | power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros | sign-off power check, `mcr_lane_scan_1` |
@@ -70,8 +65,8 @@ this landing.
 - A self-checking testbench of twelve runs written from the specification,
   passing under the sign-off command's bench check, with coverage and mutants
   in CI.
-- The lane routed to GDS with scan (`mcr_lane_scan_2`), passing every
-  check of its whole sign-off run, with the bank pin channels strapped for
+- The lane routed to GDS with scan (`mcr_lane_scan_2`), signed off by a
+  whole `signoff run` (SIGNOFF PASS, 27 checks), with the bank pin channels strapped for
   the static drop (0.31%) and the clock and pin slew repaired.
 - The top's global routing on the routed lane's abstract, with no overflow
   (`mcr_route_2`).
@@ -87,9 +82,6 @@ this landing.
 
 ## Open
 
-- The lane's whole `signoff run` without the removed pending rows has not
-  yet printed its verdict; until it says PASS the top's levels check stays
-  open.
 - The top's detailed routing (`mcr_route_2`) had not finished at this
   landing, so the top has no GDS, parasitics, IR drop, flat timing or whole
   `signoff run`. The top was built on the views of the first routed lane
