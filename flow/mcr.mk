@@ -43,7 +43,7 @@ define mcr_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "mcr: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE
+.PHONY: lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-repair top-final FORCE
 FORCE:
 
 lane-views: $(MCR_STAMPS)/lane_views.done
@@ -53,6 +53,7 @@ top-place: $(MCR_STAMPS)/place.done
 top-cts: $(MCR_STAMPS)/cts.done
 top-grt: $(MCR_STAMPS)/grt.done
 top-route: $(MCR_STAMPS)/route.done
+top-repair: $(MCR_STAMPS)/repair.done
 top-final: $(MCR_STAMPS)/final.done
 
 # lane views
@@ -99,6 +100,7 @@ MCR_PLACE_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,macro_place.tcl io_constrain
   global_place.tcl report_place.tcl) $(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl)
 MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair.tcl)
 MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl)
+MCR_REPAIR_HOOKS = $(MCR_ROOT)/flow/mcr/route_repair.tcl
 MCR_FINAL_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,final_prepare.tcl final.tcl)
 
 $(MCR_STAMPS)/floorplan.sum: $(MCR_STAMPS)/lane_views.done FORCE
@@ -138,13 +140,26 @@ $(MCR_STAMPS)/grt.done: $(MCR_STAMPS)/grt.sum $(MCR_STAMPS)/cts.done
 $(MCR_STAMPS)/route.done: $(MCR_STAMPS)/grt.done
 	@echo "mcr: detailed routing"
 	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(MCR_RESULTS)/5_route.odb $(MCR_RESULTS)/5_4_routed.odb
+	@touch $@
+
+# timing repair on the routed database: reads 5_4_routed.odb, the routed
+# database as the router left it, and writes 5_route.odb, repaired or as it
+# was when nothing misses
+$(MCR_STAMPS)/repair.sum: FORCE
+	$(call mcr_checksum,$(MCR_REPAIR_HOOKS))
+
+$(MCR_STAMPS)/repair.done: $(MCR_STAMPS)/repair.sum $(MCR_STAMPS)/route.done
+	@echo "mcr: timing repair after routing"
+	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) run RUN_SCRIPT=$(MCR_ROOT)/flow/mcr/route_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_4_repair
 	@touch $@
 
 # final report, parasitics and GDS
 $(MCR_STAMPS)/final.sum: FORCE
 	$(call mcr_checksum,$(MCR_FINAL_HOOKS))
 
-$(MCR_STAMPS)/final.done: $(MCR_STAMPS)/final.sum $(MCR_STAMPS)/route.done
+$(MCR_STAMPS)/final.done: $(MCR_STAMPS)/final.sum $(MCR_STAMPS)/repair.done
 	@echo "mcr: final"
 	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@

@@ -1,0 +1,313 @@
+# Top timing repair on the routed database
+#
+# Reads 5_4_routed.odb, the database as the router left it, and writes
+# 5_route.odb: unchanged when every corner meets the margins, else repaired
+# by an incremental ECO. The repair branch was run once on a copy of the
+# routed lane with a raised hold margin: 12 hold buffers went in, but its
+# detailed routing still had 449 violations after two iterations (about 50
+# minutes each on three threads) and was stopped, so that branch has not
+# been seen to finish.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# time each step
+set start_time [clock milliseconds]
+set step_time $start_time
+proc report_step {name} {
+  global step_time
+  set now [clock milliseconds]
+  puts [format "route_repair: %s took %.1f s" $name [expr {($now - $step_time) / 1000.0}]]
+  set step_time $now
+}
+
+# load the routed database
+load_design 5_4_routed.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+report_step load
+
+# The written SDC already holds the port budgets against the registers'
+# mean clock arrival after the tree, with reference pins. Sourcing the
+# constraints again would replace those input delays, which OpenSTA cannot
+# do safely, so they are kept as written.
+
+# check that every corner has a view of every macro
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $macros} {
+    lappend macros [$master getName]
+  }
+}
+set scenes [sta::scenes]
+foreach corner $::env(CORNERS) {
+  if {$corner ni $scenes} {
+    error "route_repair: corner $corner is not loaded (loaded: $scenes)"
+  }
+  set files {}
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {[file extension $file] ne ".gz"} {
+      lappend files $file
+    }
+  }
+  foreach macro $macros {
+    if {[catch {exec grep -l -E "cell *\\( *\"?$macro\"? *\\)" {*}$files}]} {
+      error "route_repair: no Liberty view of $macro at corner $corner"
+    }
+  }
+  puts "route_repair: corner $corner has views of [llength $macros] macro masters"
+}
+
+# Read the margins in ns. A repair starts when a corner's slack falls
+# under ROUTE_REPAIR_SETUP_MARGIN or ROUTE_REPAIR_HOLD_MARGIN (default 0,
+# the constraints' own uncertainty stands), and then repairs to that margin
+# plus ROUTE_REPAIR_EXTRA_MARGIN (default 0.005 ns).
+set setup_margin [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_SETUP_MARGIN] ?
+  $::env(ROUTE_REPAIR_SETUP_MARGIN) : 0.0}]
+set hold_margin [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_MARGIN] ?
+  $::env(ROUTE_REPAIR_HOLD_MARGIN) : 0.0}]
+set extra_margin [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_EXTRA_MARGIN] ?
+  $::env(ROUTE_REPAIR_EXTRA_MARGIN) : 0.005}]
+set setup_margin_user [sta::time_sta_ui [expr {($setup_margin + $extra_margin) * 1e-9}]]
+set hold_margin_user [sta::time_sta_ui [expr {($hold_margin + $extra_margin) * 1e-9}]]
+puts [format "route_repair: repair below setup %.4f ns, hold %.4f ns; repair to %g and %g in the library's time unit" \
+  $setup_margin $hold_margin $setup_margin_user $hold_margin_user]
+
+# Extract in an openroad session of its own and read the result at each
+# corner. Extraction in this session would drop the router's patches from
+# the database that is written afterwards.
+proc read_routed_parasitics {db_file spef_file} {
+  set script [file rootname $spef_file].tcl
+  set file [open $script w]
+  puts $file "read_db $db_file"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef_file"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >@ stdout 2>@ stderr
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# Print one line per corner and one for the electrical checks, and return
+# the misses against the margins.
+proc report_timing_state {label setup_margin hold_margin} {
+  set misses {}
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set setup_wns [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set setup_tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+    set hold_wns [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    set hold_tns [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]
+    puts [format "route_repair: %s corner=%s setup_wns_ns=%.4f setup_tns_ns=%.4f hold_wns_ns=%.4f hold_tns_ns=%.4f" \
+      $label $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    if {$setup_wns < $setup_margin} {
+      lappend misses setup
+    }
+    if {$hold_wns < $hold_margin} {
+      lappend misses hold
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts "route_repair: $label max_slew_violations=$slew max_cap_violations=$capacitance"
+  if {$slew || $capacitance} {
+    lappend misses electrical
+  }
+  return [lsort -unique $misses]
+}
+
+# time the database as routed
+read_routed_parasitics $::env(RESULTS_DIR)/5_4_routed.odb $::env(OBJECTS_DIR)/5_4_routed.spef
+report_step "extraction before repair"
+set misses [report_timing_state before $setup_margin $hold_margin]
+report_step "timing before repair"
+
+# pass the database on unchanged when it meets the margins
+if {![llength $misses]} {
+  puts "route_repair: timing meets the margins at every corner, database passed on unchanged"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  report_step "write"
+  exit 0
+}
+puts "route_repair: repairing [join $misses {, }]"
+if {"electrical" in $misses} {
+  report_check_types -max_slew -max_capacitance -violators
+}
+foreach corner [sta::scenes] {
+  report_checks -path_delay min -corner $corner -format end -group_path_count 10
+}
+
+# Describe an instance by master, place and the net on each pin, so that
+# new, moved, resized and reconnected cells can be told apart.
+proc instance_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $nets]
+}
+
+# record the routed cells and the filler masters
+set fillers {}
+set routed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    if {[$master getName] ni $fillers} {
+      lappend fillers [$master getName]
+    }
+    continue
+  }
+  dict set routed [$inst getName] [instance_state $inst]
+}
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  set fillers $::env(FILL_CELLS)
+}
+puts "route_repair: [dict size $routed] cells recorded, fill with $fillers"
+report_step "record"
+
+# repair slew, setup and hold
+remove_fillers
+global_route -start_incremental
+if {"electrical" in $misses} {
+  repair_design_helper
+}
+if {"setup" in $misses} {
+  repair_timing -setup -setup_margin $setup_margin_user -verbose
+}
+if {"hold" in $misses} {
+  repair_timing -hold -setup_margin $setup_margin_user -hold_margin $hold_margin_user -verbose
+}
+report_step "repair"
+
+# Lock every cell that keeps its master, so that legalizing moves only the
+# new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "route_repair: [llength $locked] cells held in place"
+report_step "legalization"
+
+# collect the nets of new, moved, resized, reconnected and removed cells
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  set state [instance_state $inst]
+  if {[dict exists $routed $name]} {
+    set before [dict get $routed $name]
+    dict unset routed $name
+    if {$before eq $state} continue
+    foreach {pin net} [lindex $before end] {
+      dict set touched $net 1
+    }
+  }
+  foreach {pin net} [lindex $state end] {
+    dict set touched $net 1
+  }
+  incr changed
+}
+dict for {name before} $routed {
+  foreach {pin net} [lindex $before end] {
+    dict set touched $net 1
+  }
+}
+puts "route_repair: $changed cells new or changed, [dict size $routed] removed"
+
+# Destroy the wires of the touched nets, so that only they are routed again.
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "route_repair: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_repair.rpt
+report_step "global route"
+
+# route in detail with the flow's settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt $route_args -verbose 1]
+log_cmd detailed_route {*}$route_args
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set iteration 0
+  while {$iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
+    repair_antennas
+    log_cmd detailed_route {*}$route_args
+    incr iteration
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
+report_step "detailed route"
+
+# stop on an open net or a routing violation
+set violations [detailed_route_num_drvs]
+puts "route_repair: $violations routing violations after the repair"
+if {![design_is_routed]} {
+  error "route_repair: nets left unrouted after the repair"
+}
+if {$violations} {
+  error "route_repair: $violations routing violations after the repair, see 5_4_repair_drc.rpt"
+}
+
+# fill, connect and write
+filler_placement $fillers
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
+report_step "fill and write"
+
+# time the written database
+read_routed_parasitics $::env(RESULTS_DIR)/5_route.odb $::env(OBJECTS_DIR)/5_4_repaired.spef
+report_step "extraction after repair"
+set misses [report_timing_state after $setup_margin $hold_margin]
+if {[llength $misses]} {
+  puts "route_repair: still missing [join $misses {, }] after the repair"
+  foreach corner [sta::scenes] {
+    report_checks -path_delay min -corner $corner -format end -group_path_count 10
+    report_checks -path_delay max -corner $corner -format end -group_path_count 10
+  }
+} else {
+  puts "route_repair: timing meets the margins at every corner after the repair"
+}
+report_step "timing after repair"
+puts [format "route_repair: done in %.1f min" [expr {([clock milliseconds] - $start_time) / 60000.0}]]
