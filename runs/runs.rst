@@ -32,4 +32,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_cts_1``          top       clock tree         +10.1     0         +9.9   --           --    342.36 x 237.40 um, 51.6%
 ``mcr_route_1``        top       global route       --        --        --     see record   --    342.36 x 237.40 um
 ``mcr_route_2``        top       detailed route     -1.2      -1.2      +9.7   0            11    342.36 x 237.40 um, 50.8%
+``mcr_route_3``        top       detailed route     +10.0     0         +9.5   0            --    342.36 x 237.40 um, 51.0%
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -12,11 +12,15 @@ clock crosses the block through two register stages.
 
 **Status: the lane is signed off; the top is not.** The lane is routed to
 GDS with scan, and its second run (`mcr_lane_scan_2`) gives SIGNOFF PASS in a
-whole `signoff run` (figures recorded in `runs/signoff.csv`). The top is being
-built again on the views of that lane (`mcr_route_3`); until it is routed it
-has no GDS, parasitics or whole sign-off run. The RTL is frozen and the outline
-is fixed at 342.356 x 237.4 um. What is closed and what is open is listed below. The figures come from the
-runs named in the table, made on the flow files of this commit.
+whole `signoff run` (figures recorded in `runs/signoff.csv`). The top was
+built again on the views of that lane (`mcr_route_3`): +10.0 ps setup and
++9.5 ps hold after its clock tree, no overflow at global routing, and four
+spacing markers left in detailed routing, which was still running at this
+landing. The top has no GDS, parasitics or whole sign-off run yet. The RTL is
+frozen and the outline is fixed at 342.356 x 237.4 um. What is closed and
+what is open is listed below. The figures come from the runs named in the
+table; `mcr_route_3` ran on the flow files of this commit up to detailed
+routing, and its repair and final stages had not started.
 
 ![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
 
@@ -32,19 +36,19 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top -1.2 ps after the clock tree (placement parasitics, within the 10 ps repair margin); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_2`, `mcr_lane_place_5`, `mcr_place_5` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top +10.0 ps after the clock tree (placement parasitics); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_3`, `mcr_lane_place_5`, `mcr_place_5` |
 | `bus_clk` setup | 1.0 ns | +181.1 ps at placement with scan | `mcr_place_6` |
-| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed, sign-off timing; top +9.7 ps after the clock tree, placement parasitics | `mcr_lane_scan_2`, `mcr_route_2` |
+| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed, sign-off timing; top +9.5 ps after the clock tree, placement parasitics | `mcr_lane_scan_2`, `mcr_route_3` |
 | routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top not yet routed in detail | `mcr_lane_scan_2` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lane cells | 25,000 estimate, 50,000 limit | 36,288 at synthesis; 44,731 routed, plus 3,390 taps | `mcr_lane_scan_1` |
 | top cells of its own | 14,000 estimate, 28,000 limit | 17,737 at synthesis with the 12 macro and lane instances; 24,664 after the clock tree, plus 2,657 taps | `mcr_cts_1` |
-| utilization | lane 52%, top 54% | lane 53.65% routed; top 50.84% after the clock tree, missed | own floorplan check on `mcr_lane_scan_2` and on the clock-tree database of `mcr_route_2` |
+| utilization | lane 52%, top 54% | lane 53.65% routed; top 51.02% after the clock tree, 0.02 points inside the 3-point band | own floorplan check on `mcr_lane_scan_2` and on the clock-tree database of `mcr_route_3` |
 | plain channel width | at most 12 um | 11.80 um | channel script on `mcr_cts_1` |
 | SLVT share | at most 28% per level | lane 21.34% routed, top 3.2% | SLVT script on `mcr_lane_scan_2`, `mcr_cts_1` |
 | static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top not run | sign-off ir check, `mcr_lane_scan_2` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top global route on M2 to M7 with no overflow, detailed routing unfinished | `mcr_lane_scan_2`, `mcr_route_2` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top global route on M2 to M7 with no overflow, detailed routing unfinished, at 4 spacing markers from iteration 21 on | `mcr_lane_scan_2`, `mcr_route_3` |
 | power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros | sign-off power check, `mcr_lane_scan_1` |
 | scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the top's clock-tree netlist with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_cts_1`, `scripts/scan_shift_sim.py` |
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the top's clock-tree netlist (3,218 checks) | `scripts/four_state_sim.py` |
@@ -68,8 +72,11 @@ this landing.
 - The lane routed to GDS with scan (`mcr_lane_scan_2`), signed off by a
   whole `signoff run` (SIGNOFF PASS, 27 checks), with the bank pin channels strapped for
   the static drop (0.31%) and the clock and pin slew repaired.
-- The top's global routing on the routed lane's abstract, with no overflow
-  (`mcr_route_2`).
+- The top's global routing on the signed-off lane's abstract, with no
+  overflow (`mcr_route_3`).
+- A timing repair stage on the top's routed database
+  (`flow/mcr/route_repair.tcl`), which passes the database through when
+  every corner meets; its repair branch has not been seen to finish.
 - Both levels placed at full size on designed floorplans with slow-corner
   setup within 5% of the period (`mcr_lane_place_5`, `mcr_place_5`), and
   again with scan and the final outline (`mcr_lane_scan_1`, `mcr_place_6`).
@@ -82,19 +89,29 @@ this landing.
 
 ## Open
 
-- The top's detailed routing (`mcr_route_2`) had not finished at this
-  landing, so the top has no GDS, parasitics, IR drop, flat timing or whole
-  `signoff run`. The top was built on the views of the first routed lane
-  (`mcr_lane_scan_1`); it must be built again on those of `mcr_lane_scan_2`.
-- The top skips the flow's repair after global routing, whose incremental
-  reroute did not end within 35 minutes; any timing miss after routing needs
-  a repair on the routed database, which is not written yet.
+- The top's detailed routing (`mcr_route_3`, on the views of the signed-off
+  lane) had four spacing markers left from iteration 21 on and was still
+  running at this landing, so the top has no GDS,
+  parasitics, IR drop, flat timing or whole `signoff run`. Three of the four
+  markers are clock ports on the west edge, whose wires carry the tree's
+  double spacing next to ports on the neighbouring M6 tracks (the next run
+  needs a free track beside each clock port); the fourth is at a corner of
+  `u_lane2`. The router's slow middle iterations lay
+  at the crossing of spine and channel, where detailed placement packed 91%
+  of cell area: 197 repeaters of the west arm's wires and other cells that
+  global placement left over the arm's blockage were legalized there. A band
+  opened in the arm drew the fill master's registers into it and broke hold
+  repair, so it is not in the flow (record `runs/mcr_route_3.rst`).
+- The repair branch of `route_repair.tcl` was run once on a copy of the
+  routed lane: its detailed routing still had 449 violations after two
+  iterations and was stopped.
 - The top's clock tree delays the ungated registers by about 340 ps to meet
   the lanes' insertion and leaves the gated branches earlier, so hold repair
-  adds 3,109 buffers in `mcr_route_2` (design review, R21). The lane's tree needs 4,715 hold
+  adds 3,453 buffers in `mcr_route_3` (design review, R21). The lane's tree needs 4,715 hold
   buffers without scan and 5,933 with it (R22).
 - Flat timing across the levels has not run.
-- The top's utilization is 50.84% against 54% after its clock tree (`mcr_route_2`).
+- The top's utilization is 51.02% after its clock tree (`mcr_route_3`), at the
+  edge of the 3-point band around 54%; the routed figure is not measured.
 - `BRICK_SLOTS` stays at 16. At 8 slots, nearer the cell estimate, three
   bench runs make no progress (design review, R18).
 - The lookup spans two pipeline stages (design review, R19).
@@ -131,7 +148,7 @@ scan check of the placed lane.
 | `make ci` | what CI runs |
 
 A clean clone of this landing's flow files passed `bash .ci/run` in about
-30 minutes on this machine while other runs shared it, with the mutant
+26 minutes on this machine while other runs shared it, with the mutant
 checks the longest step.
 
 The sign-off configurations read the flow's results folders by default;
