@@ -311,6 +311,15 @@ north            ``bus_in_*``, above the east lanes               M5, M7  171.5-
 south            ``bus_out_*``, below the east lanes              M5, M7  171.5-284
 ================ ================================================ ======= ==========
 
+The west ports fill the channel mouth on every M4 and M6 track. The two clock
+ports are placed by ``io_constraints.tcl`` on M6 at fixed heights (1.4 um
+below and 3.5 um above the die's centre line), and ``PLACE_PINS_ARGS``
+keeps 0.2 um on each side of them free of other ports, because the clock
+wires carry the tree's double spacing (run ``mcr_route_3`` left three
+spacing markers between the clock ports and ports on the next tracks). A
+placement trial put the nearest other ports 0.19 um from each clock port;
+the change has not been routed yet.
+
 The pass-through wires cross the east lanes on M7 between the north and south
 pins and the two stages in the east arm, so the 257 bits never enter the
 spine. The top routes on M1 to M7.

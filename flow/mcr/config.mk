@@ -74,7 +74,17 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# The clock ports sit at fixed places on the west edge with the tracks
+# beside them kept free: their wires carry the tree's double spacing, which
+# ports on the next M6 tracks broke (three of the four spacing markers left
+# in the detailed routing of run mcr_route_3).
+MCR_CLK_PIN_Y := $(shell echo "scale=3; $(MCR_DIE_H) / 2 - 1.4" | bc)
+MCR_BUS_CLK_PIN_Y := $(shell echo "scale=3; $(MCR_DIE_H) / 2 + 3.5" | bc)
+MCR_CLK_KEEP_UM = 0.2
+export MCR_CLK_PIN_Y MCR_BUS_CLK_PIN_Y
+mcr_keep = left:$(shell echo "scale=3; $(1) - $(MCR_CLK_KEEP_UM)" | bc)-$(shell echo "scale=3; $(1) + $(MCR_CLK_KEEP_UM)" | bc)
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks \
+  -exclude $(call mcr_keep,$(MCR_CLK_PIN_Y)) -exclude $(call mcr_keep,$(MCR_BUS_CLK_PIN_Y))
 export MAX_ROUTING_LAYER = M7
 
 # placement

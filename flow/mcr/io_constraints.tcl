@@ -20,8 +20,16 @@ set channel_y0 [expr {$centre_y - $::env(MCR_CHANNEL_UM) / 2.0}]
 set channel_y1 [expr {$centre_y + $::env(MCR_CHANNEL_UM) / 2.0}]
 
 # west: fill port, command stream, clocks and resets across the channel mouth
-set west [mcr_names {axi_* cmd_* clk bus_clk rst_n bus_rst_n}]
+set west [mcr_names {axi_* cmd_* rst_n bus_rst_n}]
 set_io_pin_constraint -region left:$channel_y0-$channel_y1 -pin_names $west
+
+# The clock ports go on M6 tracks (64 nm pitch, 16 nm offset) at the places
+# that config.mk keeps free of other ports (PLACE_PINS_ARGS -exclude).
+foreach {name y} [list clk $::env(MCR_CLK_PIN_Y) bus_clk $::env(MCR_BUS_CLK_PIN_Y)] {
+  set track [expr {round(($y - 0.016) / 0.064)}]
+  place_pin -pin_name $name -layer M6 -location [list 0 [expr {0.016 + $track * 0.064}]] \
+    -pin_size {0.069 0.032} -force_to_die_boundary
+}
 
 # east: output stream, status and scan
 set east [mcr_names {out_t* status_* scan_*}]

@@ -19,8 +19,10 @@ spacing markers left in detailed routing, which was still running at this
 landing. The top has no GDS, parasitics or whole sign-off run yet. The RTL is
 frozen and the outline is fixed at 342.356 x 237.4 um. What is closed and
 what is open is listed below. The figures come from the runs named in the
-table; `mcr_route_3` ran on the flow files of this commit up to detailed
-routing, and its repair and final stages had not started.
+table; `mcr_route_3` ran on the flow files of commit c1010fe up to detailed
+routing, and its repair and final stages had not started. This commit adds
+free tracks beside the top's clock ports, checked only on a placement
+trial's pin placement.
 
 ![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
 
@@ -94,8 +96,9 @@ this landing.
   running at this landing, so the top has no GDS,
   parasitics, IR drop, flat timing or whole `signoff run`. Three of the four
   markers are clock ports on the west edge, whose wires carry the tree's
-  double spacing next to ports on the neighbouring M6 tracks (the next run
-  needs a free track beside each clock port); the fourth is at a corner of
+  double spacing next to ports on the neighbouring M6 tracks (the flow now
+  keeps 0.2 um free beside each clock port, not yet routed); the fourth is
+  at a corner of
   `u_lane2`. The router's slow middle iterations lay
   at the crossing of spine and channel, where detailed placement packed 91%
   of cell area: 197 repeaters of the west arm's wires and other cells that
