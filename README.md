@@ -151,7 +151,7 @@ scan check of the placed lane.
 | `make ci` | what CI runs |
 
 A clean clone of this landing's flow files passed `bash .ci/run` in about
-26 minutes on this machine while other runs shared it, with the mutant
+28 minutes on this machine while other runs shared it, with the mutant
 checks the longest step.
 
 The sign-off configurations read the flow's results folders by default;
