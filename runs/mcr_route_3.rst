@@ -141,8 +141,18 @@ x 159.3 um), and setup was -82.7 ps with ideal clocks. The band held 454
 cells at 66.3%, but 87.6% in its westmost 7.4 um, next to the west port
 pocket, and detailed placement inside the clock-tree step stopped with
 DPL-0036 on one repeater there (``wire6255``, BUFx12f). Neither trial's
-scripts are in the flow. The next step is a taller band, or fewer repeaters
-at the west end, judged again at the tree and at global routing.
+scripts are in the flow.
+
+A third trial, made after the landing of this record's first version on
+the flow with the clock-port change, opened six rows (1.62 um) the same
+way. After placement setup was -79.7 ps with ideal clocks and utilization
+44.3% (flow report). At the tree, before repair, setup was -48.2 ps and hold
+-98.1 ps (-120.2 and -81.3 in ``mcr_route_3``); repair inserted 3,227 hold
+buffers for 2,071 endpoints, and detailed placement inside the clock-tree
+step then failed on 12 cells (DPL-0036), among them the port input buffers
+``input878`` and ``input880`` (BUFx12f) in the band at x 43.6 and 44.9 um.
+The band's west part still takes more than it holds once hold repair has
+run. This trial is not in the flow either.
 
 Where the run stood at this record
 ----------------------------------
