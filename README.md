@@ -20,8 +20,8 @@ landing. The top has no GDS, parasitics or whole sign-off run yet. The RTL is
 frozen and the outline is fixed at 342.356 x 237.4 um. What is closed and
 what is open is listed below. The figures come from the runs named in the
 table; `mcr_route_3` ran on the flow files of commit c1010fe up to detailed
-routing, and its repair and final stages had not started. This commit adds
-free tracks beside the top's clock ports, checked only on a placement
+routing, and its repair and final stages had not started. Commit 72d3c53
+added free tracks beside the top's clock ports, checked only on a placement
 trial's pin placement.
 
 ![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
@@ -102,9 +102,11 @@ this landing.
   `u_lane2`. The router's slow middle iterations lay
   at the crossing of spine and channel, where detailed placement packed 91%
   of cell area: 197 repeaters of the west arm's wires and other cells that
-  global placement left over the arm's blockage were legalized there. A band
-  opened in the arm drew the fill master's registers into it and broke hold
-  repair, so it is not in the flow (record `runs/mcr_route_3.rst`).
+  global placement left over the arm's blockage were legalized there. Three
+  trials opened a band of rows in the arm for the repeaters; each lowered
+  the crossing's density, but each failed in the clock-tree step (hold
+  repair or legalization in the band), so none is in the flow (record
+  `runs/mcr_route_3.rst`).
 - The repair branch of `route_repair.tcl` was run once on a copy of the
   routed lane: its detailed routing still had 449 violations after two
   iterations and was stopped.
