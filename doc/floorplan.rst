@@ -294,10 +294,16 @@ Top units and channel
 The miss arbiter, fill master, command decoder, sequencer and collector are
 placed by the global placer in the spine between the two store rows, where
 their connections pull them. The channel's west arm carries the fill port and
-the command stream from the west pins to the spine and takes no cells except
-the port buffers in a 6 um pocket at the west edge. The east arm carries the
-output stream and status to the east pins and holds the two pass-through
-register stages.
+the command stream from the west pins to the spine. It is blocked except for
+a band of six rows (1.62 um) along its middle, which holds the port buffers
+of those ports and the repeaters that repair puts on their 150 um wires.
+Without the band, detailed placement packed those cells into the crossing of
+spine and channel at 91% density, where detailed routing then spent most of
+its time (run ``mcr_route_3``). The band is kept closed while the global
+placer runs, so that it draws no register away from the spine, and
+``global_place.tcl`` opens it and spreads the port buffers evenly along it in
+the order of their pins. The east arm carries the output stream and status
+to the east pins and holds the two pass-through register stages.
 
 Pins
 ~~~~
@@ -379,8 +385,8 @@ Utilization
 Utilization is the standard-cell area (taps, clock and repair buffers
 included, filler and decap excluded) over the core less the macro and lane
 outlines and the hard placement blockages. The hard blockages are the west
-arm and the four spine strips, and the rows under them are removed so that
-no tap lands there.
+arm (but for its band) and the four spine strips, and the rows under them
+are removed so that no tap lands there.
 
 ================================================ =================
 item                                             run ``mcr_place_5``

@@ -221,9 +221,10 @@ if {[llength $intruders]} {
   miss "[llength $intruders] cells lie in macro keep-outs, first: [lrange $intruders 0 4]"
 }
 
-# A blockage rule is either a gap between two partitions, which one hard
-# blockage must cover within the core, or a strip of at least some depth
-# against one edge of an instance. No other hard blockage may exist.
+# A blockage rule is either a gap between two partitions, which hard
+# blockages must cover within the core but for one band inside it of at
+# most the height given, or a strip of at least some depth against one edge
+# of an instance. No other hard blockage may exist.
 set core [box_um [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
 set hard {}
@@ -258,14 +259,41 @@ foreach rule $rules(blockages) {
     set gx1 [expr {min(max(max($ax0, $bx0), min($ax1, $bx1)), $core_x1)}]
     set gy0 [expr {max(min(max($ay0, $by0), min($ay1, $by1)), $core_y0)}]
     set gy1 [expr {min(max(max($ay0, $by0), min($ay1, $by1)), $core_y1)}]
+    set band [expr {[llength $rule] > 3 ? [lindex $rule 3] : 0}]
+    set spans {}
     foreach box $hard {
       lassign $box x0 y0 x1 y1
-      if {$x0 <= $gx0 + $snap && $y0 <= $gy0 + $snap && $x1 >= $gx1 - $snap && $y1 >= $gy1 - $snap} {
-        set found 1
+      if {$x0 <= $gx0 + $snap && $x1 >= $gx1 - $snap && $y1 > $gy0 && $y0 < $gy1} {
+        lappend spans [list $y0 $y1]
         lappend used $box
       }
     }
+
+    # find the open height across the gap between the blockages
+    set open {}
+    set reach $gy0
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 > $reach + $snap} {
+        lappend open [list $reach $y0]
+      }
+      set reach [expr {max($reach, $y1)}]
+    }
+    if {$reach < $gy1 - $snap} {
+      lappend open [list $reach $gy1]
+    }
+    if {[llength $spans] && ([llength $open] == 0 || ([llength $open] == 1 && $band > 0 && \
+        [lindex $open 0 0] > $gy0 + $snap && [lindex $open 0 1] < $gy1 - $snap && \
+        [lindex $open 0 1] - [lindex $open 0 0] <= $band + 0.01))} {
+      set found 1
+    }
     set where [format "gap %s | %s, x %.2f to %.2f, y %.2f to %.2f" $name_a $name_b $gx0 $gx1 $gy0 $gy1]
+    foreach gap $open {
+      append where [format ", open y %.2f to %.2f" {*}$gap]
+    }
+    if {$band > 0} {
+      append where [format ", band of at most %.2f um inside" $band]
+    }
   } else {
     set depth [lindex $rule 3]
     foreach box $hard {
@@ -285,7 +313,7 @@ foreach rule $rules(blockages) {
 
   puts "$check_name: $where, [expr {$found ? "blocked" : "not blocked"}]"
   if {!$found} {
-    miss "no hard placement blockage covers the $where"
+    miss "hard placement blockages do not cover the $where"
   }
 }
 foreach box $hard {

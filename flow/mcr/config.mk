@@ -113,12 +113,15 @@ export POST_FLOORPLAN_TCL = $(MCR_ROOT)/flow/scripts/scan_swap.tcl
 export MCR_SCAN_STITCH = $(MCR_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_DOMAIN_PORTS = bus_clk:78,79
 
-# The port buffers of the fill port and command stream sit at the spine end
-# of the blocked west arm and drive its full length without repeaters.
+# The port buffers of the fill port and command stream stand in a band of
+# rows along the middle of the west arm, spread evenly along it, and drive
+# the rest of the arm's length.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
+export MCR_ARM_BAND_ROWS = 6
+export PRE_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_prepare.tcl
 
-# Repair puts repeaters on the arm's long nets, inside its blockage. Let the
-# legalizer move them up to 160 um, out to the spine end of the arm.
+# Repair puts repeaters on the arm's long nets, some of them inside its
+# blockages. Let the legalizer move them far enough to reach the band.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {160 40}
 export POST_DETAIL_PLACE_TCL = $(MCR_FLOW)/report_place.tcl
 export SKIP_REPORT_METRICS = 1

@@ -28,6 +28,58 @@ set core [$block getCoreArea]
 set arm_x1 [$core xMax]
 puts "mcr: channel [expr {$south_top / double($dbu)}] to [expr {$north_bottom / double($dbu)}] um, east arm from [expr {$east_x0 / double($dbu)}] um"
 
+# Open the band of the west arm again, now that the registers have their
+# places. Of the three blockages that start at the core's west edge, the
+# band's own lies between the other two.
+set arm {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [[$blockage getBBox] xMin] == [$core xMin]} {
+    lappend arm [list [[$blockage getBBox] yMin] $blockage]
+  }
+}
+if {[llength $arm] != 3} {
+  utl::error FLW 812 "expected three blockages in the west arm, found [llength $arm]"
+}
+set band [lindex [lsort -integer -index 0 $arm] 1 1]
+set band_box [$band getBBox]
+set band_x0 [$band_box xMin]
+set band_x1 [$band_box xMax]
+set band_y0 [$band_box yMin]
+set arm_rows [expr {[$band_box getDY] / $row_h}]
+odb::dbBlockage_destroy $band
+puts [format "mcr: west arm band of %d rows opened, x %.3f to %.3f um" $arm_rows \
+  [expr {$band_x0 / double($dbu)}] [expr {$band_x1 / double($dbu)}]]
+
+# Spread the buffers of the west ports evenly along the band, in the order
+# of their pins. The global placer leaves them at the west edge, where hold
+# repair later adds more cells than the band holds there (run mcr_route_3,
+# third band trial).
+set die_x0 [[$block getDieArea] xMin]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq "" || [[$pin getBBox] xMin] != $die_x0} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isFixed] || ![[$inst getMaster] isCoreAutoPlaceable]} continue
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend port_buffers [list [[$pin getBBox] yMin] $inst]
+  }
+}
+set count [llength $port_buffers]
+set step [expr {($band_x1 - $band_x0) / double(max($count, 1))}]
+set index 0
+foreach entry [lsort -integer -index 0 $port_buffers] {
+  set inst [lindex $entry 1]
+  set x [expr {int($band_x0 + ($index + 0.5) * $step - [[$inst getMaster] getWidth] / 2)}]
+  set y [expr {$band_y0 + ($index % $arm_rows) * $row_h}]
+  $inst setLocation [expr {max($x, $band_x0)}] $y
+  incr index
+}
+puts "mcr: $count west port buffers spread along the band"
+
 # Stack each pass-through bit in the east arm under its pins. The pins sit
 # on the die edges over the east lanes, so global placement leaves the port
 # buffers there, over the blocks, and the legalizer would scatter them.

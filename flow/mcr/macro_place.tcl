@@ -142,10 +142,18 @@ proc mcr_blockage {x0 y0 x1 y1} {
   odb::dbBlockage_create $block {*}$box
 }
 
-# Block the west arm of the channel, which carries only the fill port and the
-# command stream. Their port buffers and registers sit at the spine end.
-mcr_blockage $core_x0 $channel_y0 $spine_x0 $channel_y1
-puts "mcr: west arm blocked"
+# Block the west arm of the channel, which carries the fill port and the
+# command stream, except for a band of rows along its middle. The band holds
+# the port buffers of those ports and the repeaters on their wires, which
+# the legalizer otherwise packed into the crossing of spine and channel
+# (run mcr_route_3). The placement hooks keep it closed while the global
+# placer runs, so that no register is drawn into it.
+set band_rows $::env(MCR_ARM_BAND_ROWS)
+set band_y0 [expr {$core_y0 + round((($channel_y0 + $channel_y1) / 2.0 - $band_rows * $site_h / 2.0 - $core_y0) / $site_h) * $site_h}]
+set band_y1 [expr {$band_y0 + $band_rows * $site_h}]
+mcr_blockage $core_x0 $channel_y0 $spine_x0 $band_y0
+mcr_blockage $core_x0 $band_y1 $spine_x0 $channel_y1
+puts [format "mcr: west arm blocked but for a band of %d rows, y %.3f to %.3f um" $band_rows $band_y0 $band_y1]
 
 # Keep cells out of a strip of the spine beside each lane's pin edge, between
 # the store row and the channel. The vertical wires at that cut need M3 as

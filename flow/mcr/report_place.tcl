@@ -38,6 +38,57 @@ puts $out [format "blocked_area_um2 %.1f" $blocked]
 puts $out [format "placeable_area_um2 %.1f" $placeable]
 puts $out [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $placeable}]]
 
+# density where the spine crosses the channel and in the west arm's band
+set lane_x1 0
+set lane_x0 1e12
+set channel_y0 0
+set channel_y1 1e12
+set die_cx [expr {[[$block getDieArea] xMax] / 2}]
+set die_cy [expr {[[$block getDieArea] yMax] / 2}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mcr_lane"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $die_cx} {
+    set lane_x1 [expr {max($lane_x1, [$box xMax])}]
+  } else {
+    set lane_x0 [expr {min($lane_x0, [$box xMin])}]
+  }
+  if {[$box yMax] < $die_cy} {
+    set channel_y0 [expr {max($channel_y0, [$box yMax])}]
+  } else {
+    set channel_y1 [expr {min($channel_y1, [$box yMin])}]
+  }
+}
+set windows [list crossing [list $lane_x1 $channel_y0 $lane_x0 $channel_y1]]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] < $die_cy} {
+    set band_y0 [$box yMax]
+  }
+  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] > $die_cy} {
+    set band_y1 [$box yMin]
+  }
+}
+if {[info exists band_y0] && [info exists band_y1] && $band_y1 > $band_y0} {
+  lappend windows arm_band [list [$core xMin] $band_y0 $lane_x1 $band_y1]
+}
+foreach {name window} $windows {
+  lassign $window wx0 wy0 wx1 wy1
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$cx > $wx0 && $cx < $wx1 && $cy > $wy0 && $cy < $wy1} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  set window_area [expr {($wx1 - $wx0) * ($wy1 - $wy0) / double($dbu * $dbu)}]
+  puts $out [format "%s_density_pct %.1f" $name [expr {100.0 * $area / $window_area}]]
+}
+
 # setup at the slow corner
 foreach clock {clk bus_clk} {
   set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1]

@@ -192,9 +192,10 @@ def lane_layout():
     return layout
 
 
-def top_layout(north_y=50.0):
+def top_layout(north_y=50.0, band=1.62):
     """A 130 x 88 um top: four lanes around a spine, two store rows, one chain."""
     layout = Layout("own_top", 130.0, 88.0, (1.08, 1.08, 128.898, 86.94))
+    band_y0 = round(44.0 - band / 2, 3)
 
     # lanes, pin edge facing the spine
     east_x = 130.0 - 2.5 - LANE_W
@@ -212,8 +213,10 @@ def top_layout(north_y=50.0):
         orient = flipped if index % 2 == 0 else upright
         layout.cell(f"u_disp_store.bank{index}", "fakeregfile_128x64", row_x + offsets[index % 4], y, orient, "FIXED")
 
-    # west arm of the channel, and the spine strips beside the lane pins
-    layout.blockages.append((0.0, 38.0, 42.5, 50.0))
+    # west arm of the channel with its band of six rows open, and the spine
+    # strips beside the lane pins
+    layout.blockages.append((0.0, 38.0, 42.5, band_y0))
+    layout.blockages.append((0.0, band_y0 + band, 42.5, 50.0))
     for y0, y1 in ((2.0 + BANK_H + 1.0, 38.0), (north_y, 88.0 - 2.0 - BANK_H - 1.0)):
         layout.blockages.append((42.5, y0, 42.5 + 9.25, y1))
         layout.blockages.append((87.5 - 9.25, y0, 87.5, y1))
@@ -340,12 +343,15 @@ def main():
 
     # the west arm left open
     variant = copy.deepcopy(top)
-    variant.blockages = variant.blockages[1:]
+    variant.blockages = variant.blockages[2:]
     variant.write("own_top_no_blockage.def")
+
+    # the band in the west arm ten rows high
+    top_layout(band=2.7).write("own_top_wide_band.def")
 
     # a pin strip 5 um deep
     variant = copy.deepcopy(top)
-    variant.blockages[1] = (42.5, variant.blockages[1][1], 47.5, variant.blockages[1][3])
+    variant.blockages[2] = (42.5, variant.blockages[2][1], 47.5, variant.blockages[2][3])
     variant.write("own_top_narrow_strip.def")
 
     # the north-west lane upright, its pins facing the die edge

@@ -1,0 +1,28 @@
+# West arm band closed for global placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# Find the band between the two blockages of the west arm. They are the hard
+# blockages that start at the core's west edge.
+set arm {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] == [$core xMin]} {
+    lappend arm [list [$box yMin] [$box yMax] [$box xMax]]
+  }
+}
+if {[llength $arm] != 2} {
+  utl::error FLW 811 "expected two blockages in the west arm, found [llength $arm]"
+}
+lassign [lsort -integer -index 0 $arm] south north
+set band_y0 [lindex $south 1]
+set band_y1 [lindex $north 0]
+set band_x1 [lindex $south 2]
+
+# Close the band, so that the global placer draws no register into it. The
+# hook after global placement opens it again.
+odb::dbBlockage_create $block [$core xMin] $band_y0 $band_x1 $band_y1
+set dbu [$block getDbUnitsPerMicron]
+puts [format "mcr: west arm band y %.3f to %.3f um closed for global placement" \
+  [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}]]
