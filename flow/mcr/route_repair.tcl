@@ -1,12 +1,9 @@
 # Top timing repair on the routed database
-#
+
 # Reads 5_4_routed.odb, the database as the router left it, and writes
 # 5_route.odb: unchanged when every corner meets the margins, else repaired
-# by an incremental ECO. The repair branch was run once on a copy of the
-# routed lane with a raised hold margin: 12 hold buffers went in, but its
-# detailed routing still had 449 violations after two iterations (about 50
-# minutes each on three threads) and was stopped, so that branch has not
-# been seen to finish.
+# by an incremental ECO. The repair branch routed clean in 41 minutes on
+# the band trial (mcr_band_4) but left setup worse than it found it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -178,8 +175,17 @@ report_step "record"
 # repair slew, setup and hold
 remove_fillers
 global_route -start_incremental
+# Keep the small buffers out of the slew repair. On the band trial
+# (mcr_band_4) it put a BUFx2 on the port net of bus_in_valid, whose
+# port buffer then missed setup by 173 ps.
 if {"electrical" in $misses} {
+  set small_buffers [get_lib_cells {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7*}]
+  set_dont_use $small_buffers
   repair_design_helper
+  unset_dont_use $small_buffers
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
 }
 if {"setup" in $misses} {
   repair_timing -setup -setup_margin $setup_margin_user -verbose
