@@ -30,8 +30,11 @@ MCR_VERILOG_FILES ?= $(MCR_ROOT)/rtl/common/mcr_pkg.sv \
 # line. DFFHQx4 has no scan twin.
 MCR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The lane's GDS, once the lane is routed, is merged into the top's.
+MCR_LANE_GDS = $(wildcard $(MCR_LANE_RESULTS)/6_final.gds)
+
 MCR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MCR_CONFIG) \
-  DONT_USE_CELLS="$(MCR_DONT_USE)" \
+  DONT_USE_CELLS="$(MCR_DONT_USE)" ADDITIONAL_GDS="$(MCR_LANE_GDS)" \
   WORK_HOME=$(MCR_BUILD) NUM_CORES=$(NUM_CORES) MCR_ROOT=$(MCR_ROOT) MCR_BUILD=$(MCR_BUILD) \
   MCR_LANE_VIEWS=$(MCR_LANE_VIEWS) MCR_VERILOG_FILES="$(MCR_VERILOG_FILES)"
 
@@ -157,7 +160,7 @@ $(MCR_STAMPS)/repair.done: $(MCR_STAMPS)/repair.sum $(MCR_STAMPS)/route.done
 
 # final report, parasitics and GDS
 $(MCR_STAMPS)/final.sum: FORCE
-	$(call mcr_checksum,$(MCR_FINAL_HOOKS))
+	$(call mcr_checksum,$(MCR_FINAL_HOOKS) $(MCR_LANE_GDS))
 
 $(MCR_STAMPS)/final.done: $(MCR_STAMPS)/final.sum $(MCR_STAMPS)/repair.done
 	@echo "mcr: final"

@@ -33,4 +33,6 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_route_1``        top       global route       --        --        --     see record   --    342.36 x 237.40 um
 ``mcr_route_2``        top       detailed route     -1.2      -1.2      +9.7   0            11    342.36 x 237.40 um, 50.8%
 ``mcr_route_3``        top       detailed route     +10.0     0         +9.5   0            --    342.36 x 237.40 um, 51.0%
+``mcr_band_4``         top       detailed route     -43.4     -259.1    -12.6  0            0     band trial, route_repair timing
+``mcr_route_4``        top       GDS, sign-off      -22.2     -363.6    +0.3   0            0     342.36 x 237.40 um, 49.0%
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -225,7 +225,7 @@ foreach name [lrange [split [string trim $annotation] "\n"] 1 end] {
     stop "unannotated driver $name not found in the design"
   }
   set loads {}
-  if {[llength $net]} {
+  if {[llength $net] && $net ne "NULL"} {
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
       [get_ports -quiet -of_objects $net -filter "direction == output"]]
   }

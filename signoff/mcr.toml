@@ -57,3 +57,17 @@ scheme = "reset"
 from = ["rst_n", "bus_rst_n"]
 modes = ["shift"]
 reason = "the synchronizers stay out of the scan chains, so shift sees the same two-stage release"
+
+# AR fields that the fill port's protocol fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arid", "axi_arlock", "axi_arcache", "axi_arprot",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+  "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]"]
+reason = "every fill is one 16-beat INCR burst of 32-byte beats with ARID 0 at a 512-byte brick boundary, so the burst fields and the nine low address bits are fixed (specification, fill master)"
+
+# SLVERR and DECERR both set RRESP[1]
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "a beat is an error when RRESP[1] is set (SLVERR or DECERR); RRESP[0] only tells the two apart, and both are handled alike"

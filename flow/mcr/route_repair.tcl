@@ -125,9 +125,18 @@ report_step "extraction before repair"
 set misses [report_timing_state before $setup_margin $hold_margin]
 report_step "timing before repair"
 
-# pass the database on unchanged when it meets the margins
+# Pass the database on unchanged when it meets the margins, or when
+# ROUTE_REPAIR_SKIP is 1. The skip lets the flow reach its final stage with
+# the misses left for sign-off to report, where the repair's detailed
+# routing stops (DRT-1231 in run mcr_route_4).
 if {![llength $misses]} {
   puts "route_repair: timing meets the margins at every corner, database passed on unchanged"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  report_step "write"
+  exit 0
+}
+if {[env_var_equals ROUTE_REPAIR_SKIP 1]} {
+  puts "route_repair: ROUTE_REPAIR_SKIP is 1, database passed on unchanged with [join $misses {, }] missed"
   write_db $::env(RESULTS_DIR)/5_route.odb
   report_step "write"
   exit 0
@@ -220,6 +229,7 @@ report_step "legalization"
 # collect the nets of new, moved, resized, reconnected and removed cells
 set touched {}
 set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set name [$inst getName]
@@ -235,6 +245,7 @@ foreach inst [$block getInsts] {
   foreach {pin net} [lindex $state end] {
     dict set touched $net 1
   }
+  lappend changed_insts $inst
   incr changed
 }
 dict for {name before} $routed {
@@ -243,6 +254,37 @@ dict for {name before} $routed {
   }
 }
 puts "route_repair: $changed cells new or changed, [dict size $routed] removed"
+
+# Route the nets of the cells beside each new or changed cell again too.
+# A new neighbour changes a cell's pin access, and the router stopped on a
+# scan flop's SE pin next to a repair buffer whose net was not touched
+# (DRT-1231 in run mcr_route_4).
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [[$inst getMaster] isBlock]} continue
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set neighbours 0
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_h}] [$box yMin] [expr {[$box yMin] + $row_h}]] {
+    if {![dict exists $rows $y]} continue
+    foreach other [dict get $rows $y] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] 1
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+puts "route_repair: $neighbours nets of neighbouring cells added"
 
 # Destroy the wires of the touched nets, so that only they are routed again.
 set rerouted 0

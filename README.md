@@ -10,21 +10,23 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the lane is signed off; the top is not.** The lane is routed to
-GDS with scan, and its second run (`mcr_lane_scan_2`) gives SIGNOFF PASS in a
-whole `signoff run` (figures recorded in `runs/signoff.csv`). The top was
-built again on the views of that lane (`mcr_route_3`): +10.0 ps setup and
-+9.5 ps hold after its clock tree, no overflow at global routing, and four
-spacing markers left in detailed routing, which was still running at this
-landing. The top has no GDS, parasitics or whole sign-off run yet. The RTL is
-frozen and the outline is fixed at 342.356 x 237.4 um. What is closed and
-what is open is listed below. The figures come from the runs named in the
-table; `mcr_route_3` ran on the flow files of commit c1010fe up to detailed
-routing, and its repair and final stages had not started. Commit 72d3c53
-added free tracks beside the top's clock ports, checked only on a placement
-trial's pin placement.
+**Status: the lane is signed off; the top is routed to GDS but not signed
+off.** The lane, rebuilt from a clean checkout, gives SIGNOFF PASS again in a
+whole `signoff run` (28 checks, figures within 2% of `runs/signoff.csv`). The
+top (`mcr_route_4`) is routed to GDS with no router violation and went
+through its first whole `signoff run`, which is OPEN: setup misses by 22.2 ps
+at the slow corner, 138 pins are over the slew limit, one port's skew is
+3.3 ps over, and the static drop is 11.9% (VDD) and 14.8% (VSS) against
+1.6%. Flat timing across the levels fails too, and the top's utilization is
+48.99% against 54% +/- 3. The RTL is frozen and the outline is fixed at
+342.356 x 237.4 um. What is closed and what is open is listed below. The top
+figures come from `mcr_route_4`, run on the flow files of commit 881275c;
+the commit that carries this README also merges the lane's GDS into the
+top's (the final stage was run again for it), keeps small buffers out of
+the routed repair, and routes the neighbours of repaired cells again, which
+has not run yet.
 
-![Top level after its clock tree (run mcr_cts_1): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_cts.png)
+![Routed top (run mcr_route_4): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_route_4.png)
 
 The routed lane (run `mcr_lane_scan_1`) is in `runs/mcr_lane_final.png`.
 
@@ -38,23 +40,23 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top +10.0 ps after the clock tree (placement parasitics); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_3`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +181.1 ps at placement with scan | `mcr_place_6` |
-| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed, sign-off timing; top +9.5 ps after the clock tree, placement parasitics | `mcr_lane_scan_2`, `mcr_route_3` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top not yet routed in detail | `mcr_lane_scan_2` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top -22.2 ps routed, sign-off timing (33 endpoints); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_4`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +136.1 ps routed, sign-off timing | `mcr_route_4` |
+| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed; top +0.3 ps (fast) routed; both sign-off timing | `mcr_lane_scan_2`, `mcr_route_4` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses setup at SS | `mcr_lane_scan_2`, `mcr_route_4` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lane cells | 25,000 estimate, 50,000 limit | 36,288 at synthesis; 44,731 routed, plus 3,390 taps | `mcr_lane_scan_1` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,737 at synthesis with the 12 macro and lane instances; 24,664 after the clock tree, plus 2,657 taps | `mcr_cts_1` |
-| utilization | lane 52%, top 54% | lane 53.65% routed; top 51.02% after the clock tree, 0.02 points inside the 3-point band | own floorplan check on `mcr_lane_scan_2` and on the clock-tree database of `mcr_route_3` |
-| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_cts_1` |
-| SLVT share | at most 28% per level | lane 21.34% routed, top 3.2% | SLVT script on `mcr_lane_scan_2`, `mcr_cts_1` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top not run | sign-off ir check, `mcr_lane_scan_2` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top global route on M2 to M7 with no overflow, detailed routing unfinished, at 4 spacing markers from iteration 21 on | `mcr_lane_scan_2`, `mcr_route_3` |
-| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros | sign-off power check, `mcr_lane_scan_1` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the top's clock-tree netlist with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_cts_1`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the top's clock-tree netlist (3,218 checks) | `scripts/four_state_sim.py` |
-| flat timing across levels | setup and hold at both corners | not run: needs both levels' routed parasitics | none |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,218 routed, plus 2,688 taps | `mcr_route_4` |
+| utilization | lane 52%, top 54% | lane 53.65% routed; top 48.99% routed, 2 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_4` |
+| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_4` |
+| SLVT share | at most 28% per level | lane 21.34% routed, top 3.16% routed | SLVT script on `mcr_lane_scan_2`, `mcr_route_4` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 11.9% (VDD), 14.8% (VSS) at 680 mW | sign-off ir check, `mcr_lane_scan_2`, `mcr_route_4` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws) | `mcr_lane_scan_2`, `mcr_route_4` |
+| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros; top 680.0 mW with the four lanes | sign-off power check, `mcr_lane_scan_1`, `mcr_route_4` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_4`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_4` |
+| flat timing across levels | setup and hold at both corners | fails: setup -66.9 ps (SS, lane scan outputs to the top's ports), hold -19.4 ps (SS) and -3.0 ps (FF) | `scripts/flat_timing.sh` on `mcr_route_4` with `mcr_lane_scan_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.1% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
@@ -72,51 +74,58 @@ this landing.
   passing under the sign-off command's bench check, with coverage and mutants
   in CI.
 - The lane routed to GDS with scan (`mcr_lane_scan_2`), signed off by a
-  whole `signoff run` (SIGNOFF PASS, 27 checks), with the bank pin channels strapped for
-  the static drop (0.31%) and the clock and pin slew repaired.
-- The top's global routing on the signed-off lane's abstract, with no
-  overflow (`mcr_route_3`).
-- A timing repair stage on the top's routed database
-  (`flow/mcr/route_repair.tcl`), which passes the database through when
-  every corner meets; its repair branch has not been seen to finish.
+  whole `signoff run` (SIGNOFF PASS), with the bank pin channels strapped for
+  the static drop (0.31%) and the clock and pin slew repaired. A rebuild from
+  a clean checkout gave the same figures and SIGNOFF PASS again (28 checks).
+- The top routed to GDS on the signed-off lane's views (`mcr_route_4`), with
+  no router violation, the lane's GDS merged into its own. Its first whole
+  `signoff run` passes placement, grid, structure, design, equivalence,
+  crossings, corners, parasitics, routing, LVS, power, gate-level simulation,
+  bench, coverage and mutants; the open items are below.
+- A band of rows in the channel's west arm for the port buffers and the
+  repeaters of the fill port and command stream, which took the crossing of
+  spine and channel from 91-92% to 77-88% of cell area and brought global
+  routing from 18 minutes to under one (`mcr_band_4`).
 - Both levels placed at full size on designed floorplans with slow-corner
   setup within 5% of the period (`mcr_lane_place_5`, `mcr_place_5`), and
   again with scan and the final outline (`mcr_lane_scan_1`, `mcr_place_6`).
 - Scan insertion by own odb scripts at both levels, and the scan shift
-  simulation through every chain.
+  simulation through every chain of both routed levels.
 - Clock trees at both levels, with the SRAM clock pins on the register tree.
-- The four-state reset simulation at both levels.
+- The four-state reset simulation on both routed levels.
 - Own checks of utilization, SLVT share, channel width and the floorplan and
   scan rules, each seen to fail on a bad layout.
 
 ## Open
 
-- The top's detailed routing (`mcr_route_3`, on the views of the signed-off
-  lane) had four spacing markers left from iteration 21 on and was still
-  running at this landing, so the top has no GDS,
-  parasitics, IR drop, flat timing or whole `signoff run`. Three of the four
-  markers are clock ports on the west edge, whose wires carry the tree's
-  double spacing next to ports on the neighbouring M6 tracks (the flow now
-  keeps 0.2 um free beside each clock port, not yet routed); the fourth is
-  at a corner of
-  `u_lane2`. The router's slow middle iterations lay
-  at the crossing of spine and channel, where detailed placement packed 91%
-  of cell area: 197 repeaters of the west arm's wires and other cells that
-  global placement left over the arm's blockage were legalized there. Three
-  trials opened a band of rows in the arm for the repeaters; each lowered
-  the crossing's density, but each failed in the clock-tree step (hold
-  repair or legalization in the band), so none is in the flow (record
-  `runs/mcr_route_3.rst`).
-- The repair branch of `route_repair.tcl` was run once on a copy of the
-  routed lane: its detailed routing still had 449 violations after two
-  iterations and was stopped.
-- The top's clock tree delays the ungated registers by about 340 ps to meet
-  the lanes' insertion and leaves the gated branches earlier, so hold repair
-  adds 3,453 buffers in `mcr_route_3` (design review, R21). The lane's tree needs 4,715 hold
-  buffers without scan and 5,933 with it (R22).
-- Flat timing across the levels has not run.
-- The top's utilization is 51.02% after its clock tree (`mcr_route_3`), at the
-  edge of the 3-point band around 54%; the routed figure is not measured.
+- The top misses setup by 22.2 ps at the slow corner (33 endpoints) on
+  `u_fill_master.fill_data`, whose registers on the fill gate's clock branch
+  are clocked 142 ps before the launch register `u_fill_master.r_id`
+  (design review, R21). The top's tree delays the ungated registers by about
+  340 ps to meet the lanes' insertion and leaves the gated branches earlier,
+  so hold repair also adds about 3,500 buffers. The lane's tree needs 4,715
+  hold buffers without scan and 5,933 with it (R22).
+- 138 pins of the routed top are over the slew limit at the slow corner: the
+  scan outputs of the lanes to the top's ports, port nets that run from the
+  west pins along the band to their buffers, and the broadcast nets to the
+  lanes. One port register's clock is 3.3 ps outside the port skew limit.
+- The repair stage on the routed top (`route_repair.tcl`) stopped on a pin
+  without access point (DRT-1231) in `mcr_route_4`, so the routed database
+  went to the final stage unrepaired (`ROUTE_REPAIR_SKIP=1`). On the band
+  trial its repair routed clean but left setup worse (a BUFx2 on a port
+  net). Both causes have changes in this commit that have not run.
+- The top's static drop is 11.9% (VDD) and 14.8% (VSS) against 1.6%, at
+  680 mW: each lane counts with its own run's 149.6 mW, of which 126 mW is
+  its bank macros' Liberty power with 2.0 mW added to each, where the grid
+  was sized for 2.4 W/mm2. The voltage file holds one node for each lane,
+  at its outer edge, where the worst drop lies.
+- Flat timing across the levels fails: setup -66.9 ps at the slow corner on
+  the lanes' scan outputs to the top's ports, hold -19.4 ps (slow) and
+  -3.0 ps (fast) on fill port inputs, whose budget counts from a mean clock
+  arrival that includes the lanes' registers in the flat run.
+- The top's utilization is 48.99% routed (`mcr_route_4`), under the 3-point
+  band around 54%: the lanes set the die, and the spine, the east arm and
+  the west arm's band leave 7,398 um2 for 3,624 um2 of cells.
 - `BRICK_SLOTS` stays at 16. At 8 slots, nearer the cell estimate, three
   bench runs make no progress (design review, R18).
 - The lookup spans two pipeline stages (design review, R19).
