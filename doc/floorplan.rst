@@ -375,9 +375,14 @@ The lanes are joined only from the M7 straps, which cross every lane. The M6
 to M7 vias use a 78 nm cut pitch and the M8 to M9 vias 114 nm, because the
 default arrays break the deck's via spacing. The bumps are 16 um pads on a
 50 um pitch for each rail. With 12.5 um between straps of one rail on M9,
-every pad lies over at least one strap of its rail, and the static drop is to
-be judged from feed points on those straps. The drop has not been analysed at
-this stage.
+every pad lies over at least one strap of its rail, and the static drop is
+judged from feed points on those straps (``signoff/mcr_power.toml``, written
+by ``scripts/bump_sources.tcl`` from the routed top). On the routed top of run
+``mcr_route_4`` the drop is 11.9% on VDD and 14.8% on VSS at 680 mW, against
+the 1.6% share of the top. Each lane counts there with the 149.6 mW of its own
+run, 126 mW of it in its bank macros, so the power density is about
+8.4 W/mm2, where these straps were sized for the 2.4 W/mm2 of the macros at
+2.0 mW each. The grid above M6 has not been sized again for that power.
 
 Utilization
 ~~~~~~~~~~~

@@ -3,10 +3,12 @@ mcr_route_4: the top routed to GDS and through a whole sign-off run
 
 This run took the top from synthesis to GDS on the views of the rebuilt
 lane, whose whole ``signoff run`` again gave SIGNOFF PASS (28 checks, its
-figures within 2% of ``runs/signoff.csv``). The flow files are those of
-commit 881275c: the west arm's band of six rows with the port buffers spread
-along it, and repair of slew (20% under the limit) and timing after global
-routing (record ``mcr_band_4``). Global and detailed routing ran at 8
+figures within 2% of ``runs/signoff.csv``). Up to detailed routing the
+flow files are those of commit 881275c: the west arm's band of six rows with
+the port buffers spread along it, and repair of slew (20% under the limit)
+and timing after global routing (record ``mcr_band_4``). The repair stage
+ran on ``route_repair.tcl`` of commit 0742116, and its pass-through and the
+final stage on the files of commit 8423e37. Global and detailed routing ran at 8
 threads. Command::
 
     make top-final MCR_ROUTE_CORES=8

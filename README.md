@@ -20,11 +20,11 @@ at the slow corner, 138 pins are over the slew limit, one port's skew is
 1.6%. Flat timing across the levels fails too, and the top's utilization is
 48.99% against 54% +/- 3. The RTL is frozen and the outline is fixed at
 342.356 x 237.4 um. What is closed and what is open is listed below. The top
-figures come from `mcr_route_4`, run on the flow files of commit 881275c;
-the commit that carries this README also merges the lane's GDS into the
-top's (the final stage was run again for it), keeps small buffers out of
-the routed repair, and routes the neighbours of repaired cells again, which
-has not run yet.
+figures come from `mcr_route_4`, run on the flow files of commit 881275c
+through detailed routing; its repair stage ran on those of 0742116 and
+stopped, and the stage's pass-through and the final stage ran on those of
+8423e37, which merges the lane's GDS into the top's. The change in 8423e37
+that routes the neighbours of repaired cells again has not run yet.
 
 ![Routed top (run mcr_route_4): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_route_4.png)
 
@@ -162,7 +162,7 @@ scan check of the placed lane.
 | `make ci` | what CI runs |
 
 A clean clone of this landing's flow files passed `bash .ci/run` in about
-28 minutes on this machine while other runs shared it, with the mutant
+17 minutes on this machine while other runs shared it, with the mutant
 checks the longest step.
 
 The sign-off configurations read the flow's results folders by default;
