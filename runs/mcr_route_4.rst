@@ -113,6 +113,29 @@ voltage file holds one node for each lane, at its outer edge, where the
 worst drop lies. The grid above M6 was sized for the 2.4 W/mm2 of the
 macros at 2.0 mW each; it has not been sized again for this power.
 
+The sign-off command's own analysis script for VDD (``ir/VDD.tcl``) was run
+again outside it on this database, with wider straps drawn over the
+existing ones (centred on them, vias left as they were) and with the
+lanes' power scaled, to see how far the grid alone goes. The first row
+repeats the sign-off figure::
+
+    M7 width  M8, M9 width  lane power   worst drop         average drop
+    0.544     1.6           149.6 mW     83.4 mV (11.9%)    28.2 mV
+    0.544     4.8           149.6 mW     49.7 mV (7.1%)     10.9 mV
+    1.6       4.8           149.6 mW     46.4 mV (6.6%)     10.3 mV
+    0.544     1.6           55.6 mW      45.1 mV (6.4%)     16.4 mV
+    0.544     4.8           55.6 mW      26.1 mV (3.7%)      6.8 mV
+
+The 55.6 mW rows take the lane's bank macros at 2.0 mW each in place of
+their Liberty power plus 2.0 mW. The worst node is in each case a lane's
+pin at its outer edge; the worst standard cell drops 8 mV with 4.8 um
+straps. The current in the segments around that lane node is 2 to 3 mA, so
+the lane's current reaches the grid spread over its pins. Wider straps on
+M8 and M9 alone do not reach the 1.6% share at either power, so the top
+grid over the lanes needs another structure (denser M7 over the lanes'
+outer halves, or more of M8 and M9), or a different split of the 2%
+between the levels. None of these is in the flow.
+
 Own scripts
 -----------
 

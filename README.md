@@ -117,8 +117,9 @@ this landing.
 - The top's static drop is 11.9% (VDD) and 14.8% (VSS) against 1.6%, at
   680 mW: each lane counts with its own run's 149.6 mW, of which 126 mW is
   its bank macros' Liberty power with 2.0 mW added to each, where the grid
-  was sized for 2.4 W/mm2. The voltage file holds one node for each lane,
-  at its outer edge, where the worst drop lies.
+  was sized for 2.4 W/mm2. The worst drop lies at the lanes' outer edges;
+  straps of 4.8 um on M8 and M9 alone would bring it to 7.1% (trial
+  analysis in the record of `mcr_route_4`).
 - Flat timing across the levels fails: setup -66.9 ps at the slow corner on
   the lanes' scan outputs to the top's ports, hold -19.4 ps (slow) and
   -3.0 ps (fast) on fill port inputs, whose budget counts from a mean clock
