@@ -23,8 +23,7 @@ at the slow corner, 138 pins are over the slew limit, one port's skew is
 figures come from `mcr_route_4`, run on the flow files of commit 881275c
 through detailed routing; its repair stage ran on those of 0742116 and
 stopped, and the stage's pass-through and the final stage ran on those of
-8423e37, which merges the lane's GDS into the top's. The change in 8423e37
-that routes the neighbours of repaired cells again has not run yet.
+8423e37, which merges the lane's GDS into the top's.
 
 ![Routed top (run mcr_route_4): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_route_4.png)
 
@@ -109,11 +108,18 @@ this landing.
   scan outputs of the lanes to the top's ports, port nets that run from the
   west pins along the band to their buffers, and the broadcast nets to the
   lanes. One port register's clock is 3.3 ps outside the port skew limit.
+- A trial with the west port buffers next to their pins in a ten-row band
+  and slew repaired 35% under the limit at global routing (`mcr_band_5`,
+  not in the flow) cut the routed slew misses from 157 to 4 and the setup
+  miss to -11.0 ps, but kept one end-of-line marker at a store macro's pins
+  to the router's last iteration.
 - The repair stage on the routed top (`route_repair.tcl`) stopped on a pin
   without access point (DRT-1231) in `mcr_route_4`, so the routed database
   went to the final stage unrepaired (`ROUTE_REPAIR_SKIP=1`). On the band
   trial its repair routed clean but left setup worse (a BUFx2 on a port
-  net). Both causes have changes in this commit that have not run.
+  net). Both causes have changes in this commit; the neighbour reroute ran
+  on `mcr_band_5` without a pin access stop, but that stage then stopped on
+  the store macro marker.
 - The top's static drop is 11.9% (VDD) and 14.8% (VSS) against 1.6%, at
   680 mW: each lane counts with its own run's 149.6 mW, of which 126 mW is
   its bank macros' Liberty power with 2.0 mW added to each, where the grid
