@@ -295,14 +295,17 @@ The miss arbiter, fill master, command decoder, sequencer and collector are
 placed by the global placer in the spine between the two store rows, where
 their connections pull them. The channel's west arm carries the fill port and
 the command stream from the west pins to the spine. It is blocked except for
-a band of six rows (1.62 um) along its middle, which holds the port buffers
+a band of ten rows (2.7 um) along its middle, which holds the port buffers
 of those ports and the repeaters that repair puts on their 150 um wires.
 Without the band, detailed placement packed those cells into the crossing of
 spine and channel at 91% density, where detailed routing then spent most of
 its time (run ``mcr_route_3``). The band is kept closed while the global
 placer runs, so that it draws no register away from the spine, and
-``global_place.tcl`` opens it and spreads the port buffers evenly along it in
-the order of their pins. The east arm carries the output stream and status
+``global_place.tcl`` opens it and places the port buffers next to their pins
+along its west end, in the order of their pins and at about half its
+density. Spread along the whole band (run ``mcr_route_4``) they left port
+nets up to 146 um long on the external driver, which ended over the slew
+limit. The east arm carries the output stream and status
 to the east pins and holds the two pass-through register stages.
 
 Pins
@@ -367,22 +370,26 @@ M1, M2         0.018      0.54 (rails) H         standard cells
 M5             0.12       5.4          V         rails, store macro pins (M4)
 M6             0.288      5.4          H         M5
 M7             0.544      10.8         V         M6 and the lanes' M6 pins
-M8             1.6        12.5         H         M7
-M9             1.6        12.5         V         M8, bumps
+M8             2.0        6.25         H         M7
+M9             2.0        6.25         V         M8, bumps
 ============== ========== ============ ========= ===================================
 
 The lanes are joined only from the M7 straps, which cross every lane. The M6
 to M7 vias use a 78 nm cut pitch and the M8 to M9 vias 114 nm, because the
 default arrays break the deck's via spacing. The bumps are 16 um pads on a
-50 um pitch for each rail. With 12.5 um between straps of one rail on M9,
-every pad lies over at least one strap of its rail, and the static drop is
+50 um pitch for each rail. M8 and M9 carry no signal, so they are filled
+with straps of their widest width (2 um). With 6.25 um between straps of
+one rail on M9, every pad lies over two or three straps of its rail, and the static drop is
 judged from feed points on those straps (``signoff/mcr_power.toml``, written
 by ``scripts/bump_sources.tcl`` from the routed top). On the routed top of run
 ``mcr_route_4`` the drop is 11.9% on VDD and 14.8% on VSS at 680 mW, against
 the 1.6% share of the top. Each lane counts there with the 149.6 mW of its own
 run, 126 mW of it in its bank macros, so the power density is about
-8.4 W/mm2, where these straps were sized for the 2.4 W/mm2 of the macros at
-2.0 mW each. The grid above M6 has not been sized again for that power.
+8.4 W/mm2, where the straps of that run (one 1.6 um strap of each rail every
+12.5 um on M8 and M9) were sized for the 2.4 W/mm2 of the macros at 2.0 mW
+each. With the M8 and M9 straps of the table (run ``mcr_band_6``) the drop
+is 2.78% on VDD and 3.28% on VSS, worst at the store macros, still over
+the top's share.
 
 Utilization
 ~~~~~~~~~~~

@@ -20,12 +20,12 @@ set rules(pins) {
 }
 
 # Keep-outs are the row halo of the flow around every macro and lane, hard
-# blockages over the west arm of the channel but for a band of six rows
-# (1.62 um) for its port buffers and repeaters, and a strip of the spine
+# blockages over the west arm of the channel but for a band of ten rows
+# (2.7 um) for its port buffers and repeaters, and a strip of the spine
 # beside each lane's pin edge, which the spine's vertical wires need on M3.
 set rules(halo_variables) {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y}
 set rules(blockages) {
-  {gap u_lane0 u_lane2 1.62}
+  {gap u_lane0 u_lane2 2.7}
   {beside u_lane0 east 9.25}
   {beside u_lane1 west 9.25}
   {beside u_lane2 east 9.25}

@@ -118,7 +118,7 @@ expect pass "good top" floorplan_check.tcl \
   DESIGN_DB=$top FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config
 expect fail "west arm not blocked" floorplan_check.tcl \
   DESIGN_DB=$cases/own_top_no_blockage.def FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config
-expect fail "west arm band ten rows high" floorplan_check.tcl \
+expect fail "west arm band fourteen rows high" floorplan_check.tcl \
   DESIGN_DB=$cases/own_top_wide_band.def FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config
 expect fail "pin strip 5 um deep" floorplan_check.tcl \
   DESIGN_DB=$cases/own_top_narrow_strip.def FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config

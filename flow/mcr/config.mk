@@ -114,10 +114,10 @@ export MCR_SCAN_STITCH = $(MCR_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_DOMAIN_PORTS = bus_clk:78,79
 
 # The port buffers of the fill port and command stream stand in a band of
-# rows along the middle of the west arm, spread evenly along it, and drive
-# the rest of the arm's length.
+# rows along the middle of the west arm, next to their pins, and drive the
+# arm's length.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
-export MCR_ARM_BAND_ROWS = 6
+export MCR_ARM_BAND_ROWS = 10
 export PRE_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_prepare.tcl
 
 # Repair puts repeaters on the arm's long nets, some of them inside its

@@ -50,12 +50,15 @@ odb::dbBlockage_destroy $band
 puts [format "mcr: west arm band of %d rows opened, x %.3f to %.3f um" $arm_rows \
   [expr {$band_x0 / double($dbu)}] [expr {$band_x1 / double($dbu)}]]
 
-# Spread the buffers of the west ports evenly along the band, in the order
-# of their pins. The global placer leaves them at the west edge, where hold
-# repair later adds more cells than the band holds there (run mcr_route_3,
-# third band trial).
+# Place the buffers of the west ports at the band's west end, next to their
+# pins, in the order of their pins and at about half the band's density.
+# Spread along the whole band (run mcr_route_4), the farthest port nets ran
+# up to 146 um on the external driver alone and ended over the slew limit
+# once routed, up to 368 ps against 320. The global placer leaves them on the
+# blocked arm, where legalization would pile them up.
 set die_x0 [[$block getDieArea] xMin]
 set port_buffers {}
+set buffer_width 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -66,19 +69,21 @@ foreach bterm [$block getBTerms] {
     if {[$inst isFixed] || ![[$inst getMaster] isCoreAutoPlaceable]} continue
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     lappend port_buffers [list [[$pin getBBox] yMin] $inst]
+    incr buffer_width [[$inst getMaster] getWidth]
   }
 }
 set count [llength $port_buffers]
-set step [expr {($band_x1 - $band_x0) / double(max($count, 1))}]
+set span [expr {min($band_x1 - $band_x0, 2 * $buffer_width / $arm_rows)}]
+set step [expr {$span / double(max($count, 1))}]
 set index 0
 foreach entry [lsort -integer -index 0 $port_buffers] {
   set inst [lindex $entry 1]
-  set x [expr {int($band_x0 + ($index + 0.5) * $step - [[$inst getMaster] getWidth] / 2)}]
+  set x [expr {int($band_x0 + $index * $step)}]
   set y [expr {$band_y0 + ($index % $arm_rows) * $row_h}]
-  $inst setLocation [expr {max($x, $band_x0)}] $y
+  $inst setLocation $x $y
   incr index
 }
-puts "mcr: $count west port buffers spread along the band"
+puts [format "mcr: %d west port buffers placed along the first %.1f um of the band" $count [expr {$span / double($dbu)}]]
 
 # Stack each pass-through bit in the east arm under its pins. The pins sit
 # on the die edges over the east lanes, so global placement leaves the port

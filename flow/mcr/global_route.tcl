@@ -8,8 +8,10 @@
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
-# Repair slew to 20% under the limit with the global routes' parasitics.
+# Repair slew to 35% under the limit with the global routes' parasitics.
 # Without it, 359 pins on the broadcast nets to the lanes ended over the
-# limit once routed, up to 445 ps against 320 (band trial mcr_band_4).
-set ::env(SLEW_MARGIN) 20
+# limit once routed, up to 445 ps against 320 (band trial mcr_band_4). At
+# 20% the routed broadcast wires still came out up to half again longer
+# than their global routes, and 157 pins ended over (run mcr_route_4).
+set ::env(SLEW_MARGIN) 35
 puts "global_route: slew repaired to $::env(SLEW_MARGIN)% under the limit"

@@ -14,10 +14,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # M7 joins the lanes' M6 pins. M8 and M9 carry the bump currents, with each
-# rail's bumps 50 um apart and the straps under their 16 um pads.
+# rail's bumps 50 um apart and the straps under their 16 um pads. They carry
+# no signal, so they are filled with straps of the layers' widest width
+# (2 um) on a 6.25 um pitch. With one 1.6 um strap of each rail every 12.5 um
+# the top dropped 11.9% (run mcr_route_4).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.8
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.8
 
 # vias
 add_pdn_connect -grid top -layers {M1 M2}

@@ -192,7 +192,7 @@ def lane_layout():
     return layout
 
 
-def top_layout(north_y=50.0, band=1.62):
+def top_layout(north_y=50.0, band=2.7):
     """A 130 x 88 um top: four lanes around a spine, two store rows, one chain."""
     layout = Layout("own_top", 130.0, 88.0, (1.08, 1.08, 128.898, 86.94))
     band_y0 = round(44.0 - band / 2, 3)
@@ -213,7 +213,7 @@ def top_layout(north_y=50.0, band=1.62):
         orient = flipped if index % 2 == 0 else upright
         layout.cell(f"u_disp_store.bank{index}", "fakeregfile_128x64", row_x + offsets[index % 4], y, orient, "FIXED")
 
-    # west arm of the channel with its band of six rows open, and the spine
+    # west arm of the channel with its band of ten rows open, and the spine
     # strips beside the lane pins
     layout.blockages.append((0.0, 38.0, 42.5, band_y0))
     layout.blockages.append((0.0, band_y0 + band, 42.5, 50.0))
@@ -346,8 +346,8 @@ def main():
     variant.blockages = variant.blockages[2:]
     variant.write("own_top_no_blockage.def")
 
-    # the band in the west arm ten rows high
-    top_layout(band=2.7).write("own_top_wide_band.def")
+    # the band in the west arm fourteen rows high
+    top_layout(band=3.78).write("own_top_wide_band.def")
 
     # a pin strip 5 um deep
     variant = copy.deepcopy(top)

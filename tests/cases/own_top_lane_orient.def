@@ -386,8 +386,8 @@ PINS 18 ;
   + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 100000 0 ) N ;
 END PINS
 BLOCKAGES 6 ;
-- PLACEMENT RECT ( 0 38000 ) ( 42500 43190 ) ;
-- PLACEMENT RECT ( 0 44810 ) ( 42500 50000 ) ;
+- PLACEMENT RECT ( 0 38000 ) ( 42500 42650 ) ;
+- PLACEMENT RECT ( 0 45350 ) ( 42500 50000 ) ;
 - PLACEMENT RECT ( 42500 36600 ) ( 51750 38000 ) ;
 - PLACEMENT RECT ( 78250 36600 ) ( 87500 38000 ) ;
 - PLACEMENT RECT ( 42500 50000 ) ( 51750 51400 ) ;

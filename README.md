@@ -13,17 +13,19 @@ clock crosses the block through two register stages.
 **Status: the lane is signed off; the top is routed to GDS but not signed
 off.** The lane, rebuilt from a clean checkout, gives SIGNOFF PASS again in a
 whole `signoff run` (28 checks, figures within 2% of `runs/signoff.csv`). The
-top (`mcr_route_4`) is routed to GDS with no router violation and went
-through its first whole `signoff run`, which is OPEN: setup misses by 22.2 ps
-at the slow corner, 138 pins are over the slew limit, one port's skew is
-3.3 ps over, and the static drop is 11.9% (VDD) and 14.8% (VSS) against
-1.6%. Flat timing across the levels fails too, and the top's utilization is
+top went through its first whole `signoff run` on run `mcr_route_4` (flow
+files of commits 881275c to 8423e37, see its record): 26 items pass, and it
+is OPEN on setup (-22.2 ps at the slow corner), slew (138 pins), one port's
+skew (3.3 ps over) and static drop (11.9% VDD, 14.8% VSS against 1.6%).
+The flow at this commit is that of run `mcr_band_6`: the west port buffers
+next to their pins, slew repaired 35% under the limit at global routing,
+and M8 and M9 filled with 2 um straps. On it a sign-off run of four items
+gives setup -17.3 ps and hold -1.3 ps on one endpoint each, 4 pins over the
+slew limit, a drop of 2.78% (VDD) and 3.28% (VSS), and one router marker at
+a store macro's pins; its other items, the own scripts and flat timing were
+not run. Flat timing fails on `mcr_route_4`, and the top's utilization is
 48.99% against 54% +/- 3. The RTL is frozen and the outline is fixed at
-342.356 x 237.4 um. What is closed and what is open is listed below. The top
-figures come from `mcr_route_4`, run on the flow files of commit 881275c
-through detailed routing; its repair stage ran on those of 0742116 and
-stopped, and the stage's pass-through and the final stage ran on those of
-8423e37, which merges the lane's GDS into the top's.
+342.356 x 237.4 um. What is closed and what is open is listed below.
 
 ![Routed top (run mcr_route_4): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_route_4.png)
 
@@ -50,7 +52,7 @@ this landing.
 | utilization | lane 52%, top 54% | lane 53.65% routed; top 48.99% routed, 2 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_4` |
 | plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_4` |
 | SLVT share | at most 28% per level | lane 21.34% routed, top 3.16% routed | SLVT script on `mcr_lane_scan_2`, `mcr_route_4` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 11.9% (VDD), 14.8% (VSS) at 680 mW | sign-off ir check, `mcr_lane_scan_2`, `mcr_route_4` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 2.78% (VDD), 3.28% (VSS) at 680 mW (11.9% and 14.8% on `mcr_route_4`) | sign-off ir check, `mcr_lane_scan_2`, `mcr_band_6` |
 | routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws) | `mcr_lane_scan_2`, `mcr_route_4` |
 | power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros; top 680.0 mW with the four lanes | sign-off power check, `mcr_lane_scan_1`, `mcr_route_4` |
 | scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_4`, `scripts/scan_shift_sim.py` |
@@ -97,35 +99,25 @@ this landing.
 
 ## Open
 
-- The top misses setup by 22.2 ps at the slow corner (33 endpoints) on
-  `u_fill_master.fill_data`, whose registers on the fill gate's clock branch
-  are clocked 142 ps before the launch register `u_fill_master.r_id`
-  (design review, R21). The top's tree delays the ungated registers by about
-  340 ps to meet the lanes' insertion and leaves the gated branches earlier,
-  so hold repair also adds about 3,500 buffers. The lane's tree needs 4,715
-  hold buffers without scan and 5,933 with it (R22).
-- 138 pins of the routed top are over the slew limit at the slow corner: the
-  scan outputs of the lanes to the top's ports, port nets that run from the
-  west pins along the band to their buffers, and the broadcast nets to the
-  lanes. One port register's clock is 3.3 ps outside the port skew limit.
-- A trial with the west port buffers next to their pins in a ten-row band
-  and slew repaired 35% under the limit at global routing (`mcr_band_5`,
-  not in the flow) cut the routed slew misses from 157 to 4 and the setup
-  miss to -11.0 ps, but kept one end-of-line marker at a store macro's pins
-  to the router's last iteration.
-- The repair stage on the routed top (`route_repair.tcl`) stopped on a pin
-  without access point (DRT-1231) in `mcr_route_4`, so the routed database
-  went to the final stage unrepaired (`ROUTE_REPAIR_SKIP=1`). On the band
-  trial its repair routed clean but left setup worse (a BUFx2 on a port
-  net). Both causes have changes in this commit; the neighbour reroute ran
-  on `mcr_band_5` without a pin access stop, but that stage then stopped on
-  the store macro marker.
-- The top's static drop is 11.9% (VDD) and 14.8% (VSS) against 1.6%, at
-  680 mW: each lane counts with its own run's 149.6 mW, of which 126 mW is
-  its bank macros' Liberty power with 2.0 mW added to each, where the grid
-  was sized for 2.4 W/mm2. The worst drop lies at the lanes' outer edges;
-  straps of 4.8 um on M8 and M9 alone would bring it to 7.1% (trial
-  analysis in the record of `mcr_route_4`).
+- The top misses setup at the slow corner: by 22.2 ps on 33 endpoints of
+  `u_fill_master.fill_data` in `mcr_route_4`, whose registers on the fill
+  gate's clock branch are clocked 142 ps before the launch register
+  (design review, R21), and by 17.3 ps on one endpoint in `mcr_band_6`,
+  whose routed repair was passed through. The top's tree delays the ungated
+  registers by about 340 ps to meet the lanes' insertion, so hold repair
+  adds about 3,500 buffers. The lane's tree needs 5,883 hold buffers (R22).
+- Slew: 138 pins over the limit at the slow corner in `mcr_route_4`, 4 in
+  `mcr_band_6` with the port buffers next to their pins. One port register's
+  clock is 3.3 ps outside the port skew limit (`mcr_route_4`).
+- One end-of-line marker between two read-data pins of a store macro stays
+  to the router's last iteration in `mcr_band_5` and `mcr_band_6`, and
+  stops the routed repair stage there (`route_repair.tcl` requires a clean
+  route). In `mcr_route_4` that stage had stopped on a pin without access
+  point (DRT-1231); it now routes the neighbours of changed cells again,
+  which ran without that stop in `mcr_band_5`.
+- The top's static drop is 2.78% (VDD) and 3.28% (VSS) in `mcr_band_6`,
+  worst at the store macros, against 1.6%, at 680 mW: each lane counts with
+  its own run's 149.6 mW, of which 126 mW is in its bank macros.
 - Flat timing across the levels fails: setup -66.9 ps at the slow corner on
   the lanes' scan outputs to the top's ports, hold -19.4 ps (slow) and
   -3.0 ps (fast) on fill port inputs, whose budget counts from a mean clock
