@@ -161,7 +161,7 @@ scan check of the placed lane.
 | `make ci` | what CI runs |
 
 A clean clone of this landing's flow files passed `bash .ci/run` in about
-17 minutes on this machine while other runs shared it, with the mutant
+18 minutes on this machine (commit 5d951e5), with the mutant
 checks the longest step.
 
 The sign-off configurations read the flow's results folders by default;
