@@ -44,6 +44,13 @@ worst drop at                            lane outer edges         store macros
 router markers                           0                        1
 ======================================== ======================== ========================
 
+Correction (record ``mcr_grid_1``): this sign-off run was made in a
+checkout without the lane's sign-off folder, and the command then counted
+each lane with 0 W, without a message (81.5 mW in all). With the lanes at
+their own run's 149.6 mW the same database drops 5.18% on VDD and 6.25% on
+VSS, worst at the lanes' outer edges. The figures in the table and the
+paragraph below are those of the run as made.
+
 The drop now lies at the store macros at the ends of the spine, and is
 still over the top's 1.6% share. The other sign-off items, the own
 scripts and the flat timing were not run on this database. The routed

@@ -31,21 +31,33 @@ proc straps {net_name layer_name} {
   return $found
 }
 
-# Place VDD bumps on a square grid and VSS bumps on the same grid shifted by
-# half a pitch in x and y, so that each rail has a bump every pitch. Every
-# strap of the pad's rail under the pad gets a feed point at the pad centre.
+# Place each rail's bumps on a square grid of the pitch, VDD from the
+# south-west corner and VSS from the north-east corner, with the outer pads
+# on the die edge. Both rails then reach every edge: the lanes' outer edges
+# and the store macros at the ends of the spine draw most of the current.
+# Every strap of the pad's rail under the pad gets a feed point at the pad
+# centre.
 set lines {}
-set offsets [dict create VDD [list [expr {$pitch / 2}] [expr {$pitch / 2}]] VSS [list $pitch $pitch]]
+set low [expr {$pad / 2}]
+set x_count [expr {int(floor(($die_w - $pad) / $pitch + 1e-9)) + 1}]
+set y_count [expr {int(floor(($die_h - $pad) / $pitch + 1e-9)) + 1}]
 foreach net_name {VDD VSS} {
   set net_straps [straps $net_name $layer_name]
   if {![llength $net_straps]} {
     error "bump_sources: no $layer_name straps on $net_name"
   }
-  lassign [dict get $offsets $net_name] x0 y0
+  set xs {}
+  set ys {}
+  for {set i 0} {$i < $x_count} {incr i} {
+    lappend xs [expr {$net_name eq "VDD" ? $low + $i * $pitch : $die_w - $low - $i * $pitch}]
+  }
+  for {set j 0} {$j < $y_count} {incr j} {
+    lappend ys [expr {$net_name eq "VDD" ? $low + $j * $pitch : $die_h - $low - $j * $pitch}]
+  }
   set points {}
   set bumps 0
-  for {set x $x0} {$x + $pad / 2 <= $die_w} {set x [expr {$x + $pitch}]} {
-    for {set y $y0} {$y + $pad / 2 <= $die_h} {set y [expr {$y + $pitch}]} {
+  foreach x $xs {
+    foreach y $ys {
       incr bumps
       set pad_x0 [expr {round(($x - $pad / 2) * $dbu)}]
       set pad_x1 [expr {round(($x + $pad / 2) * $dbu)}]

@@ -90,7 +90,43 @@ if {$obs_start < 0 || ![regexp -start $obs_start $pattern $text match prefix x0 
   utl::error FLW 812 "no M6 obstruction found in the lane abstract"
 }
 set text [string map [list $match "$prefix$x0 $y0 $strip_x $y1"] $text]
+
+# Describe each M6 supply strap as pieces 5.4 um long. The static drop
+# solver feeds a block's current in at the ends and the centre of each pin
+# shape, so a strap drawn as one shape took half of its current at the
+# lane's outer edge, 2 um from the nearest top strap (run mcr_band_6). In
+# pieces, the current enters along the strap, where the lane's cells draw it.
+set piece 5.4
+set lines {}
+set pin ""
+set layer ""
+set pieces 0
+foreach line [split $text "\n"] {
+  if {[regexp {^  PIN (\S+)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^  END (\S+)} $line -> name] && $name eq $pin} {
+    set pin ""
+  } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> name]} {
+    set layer $name
+  }
+  if {$pin in {VDD VSS} && $layer eq "M6" &&
+      [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent rx0 ry0 rx1 ry1] &&
+      $rx1 - $rx0 >= 2 * $piece} {
+    for {set x $rx0} {$x < $rx1 - 1e-6} {set x [expr {$x + $piece}]} {
+      set x_end [expr {min($x + $piece, $rx1)}]
+      lappend lines [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $ry0 $x_end $ry1]
+      incr pieces
+    }
+    continue
+  }
+  lappend lines $line
+}
+if {!$pieces} {
+  utl::error FLW 813 "no M6 supply strap found in the lane abstract"
+}
+set text [join $lines "\n"]
+
 set lef [open $out_dir/mcr_lane.lef w]
 puts -nonewline $lef $text
 close $lef
-puts "lane-views: wrote $out_dir/mcr_lane.lef, M6 obstruction $x0 to $strip_x um"
+puts "lane-views: wrote $out_dir/mcr_lane.lef, M6 obstruction $x0 to $strip_x um, $pieces supply strap pieces"

@@ -33,11 +33,23 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# lanes: their M6 pins meet the M7 straps
+# Lanes: M7 straps of both rails every 2.7 um over each lane meet its M6
+# pins. Each lane draws about 150 mW, so with the core's M7 pitch of 10.8 um
+# the top dropped 5.2% on VDD and 6.3% on VSS (run mcr_band_6).
 define_pdn_grid -name lanes -macro -cells mcr_lane -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
 
-# store macros: their M4 pins meet the M5 straps
+# Store macros: their M4 pins meet M5 straps every 1.35 um, tied up to M8
+# through their own M6 and M7. The first and last M5 straps stand about
+# 1 um inside the macro edges, clear of the pins at either edge.
 define_pdn_grid -name store -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid store -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
+add_pdn_stripe -grid store -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid store -layer M7 -width 0.544 -spacing 0.48 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid store -layers {M4 M5}
+add_pdn_connect -grid store -layers {M5 M6}
+add_pdn_connect -grid store -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid store -layers {M7 M8}
