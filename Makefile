@@ -77,8 +77,8 @@ own-final:
 	  --lane-netlist $(LANE_FINAL)/6_final.v --lane-chains $(LANE_FINAL)/scan_chains.json
 	python3 scripts/four_state_sim.py mcr_lane $(LANE_FINAL)/6_final.v
 	python3 scripts/four_state_sim.py mcr $(TOP_FINAL)/6_final.v $(LANE_FINAL)/6_final.v
-	bash scripts/flat_timing.sh slow $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef
-	bash scripts/flat_timing.sh fast $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef
+	FLAT_SDC=$(TOP_FINAL)/6_final.sdc bash scripts/flat_timing.sh slow $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef
+	FLAT_SDC=$(TOP_FINAL)/6_final.sdc bash scripts/flat_timing.sh fast $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef
 	DESIGN_DB=$(LANE_FINAL)/6_final.odb FLOORPLAN_RULES=scripts/floorplan_rules_mcr_lane.tcl \
 	  FLOW_CONFIG=flow/mcr_lane/config.mk openroad -no_init -no_splash -exit scripts/floorplan_check.tcl
 	DESIGN_DB=$(TOP_FINAL)/6_final.odb FLOORPLAN_RULES=scripts/floorplan_rules_mcr.tcl \

@@ -43,7 +43,17 @@ log=$report_dir/flat_timing_$corner.log
 
 # run one corner in a session of its own
 echo "flat_timing: $corner corner, log in $log"
-FLAT_CORNER=$corner \
+# The top's written SDC names the register nearest the top's own mean clock
+# arrival as each port budget's reference. The source SDC, read flat, would
+# average the lanes' registers in as well and move every port budget.
+sdc_file=$(realpath -m -- "${FLAT_SDC:-constraints/mcr.sdc}")
+if [[ ! -f $sdc_file ]]; then
+  echo "flat_timing: FAIL missing file $sdc_file"
+  exit 1
+fi
+echo "flat_timing: constraints $sdc_file"
+
+FLAT_CORNER=$corner FLAT_SDC=$sdc_file \
 FLAT_TOP_NETLIST=$2 FLAT_TOP_SPEF=$3 \
 FLAT_LANE_NETLIST=$4 FLAT_LANE_SPEF=$5 \
 FLAT_IDEAL_CLOCKS=$ideal_clocks \

@@ -188,6 +188,7 @@ if {!$ideal_clocks} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_file
+set_case_analysis 0 [get_ports scan_en]
 if {$ideal_clocks} {
   say "note: clocks kept ideal for a database without a clock tree, not a sign-off result"
 } else {
