@@ -1,9 +1,8 @@
 # Top timing repair on the routed database
 
 # Reads 5_4_routed.odb, the database as the router left it, and writes
-# 5_route.odb: unchanged when every corner meets the margins, else repaired
-# by an incremental ECO. The repair branch routed clean in 41 minutes on
-# the band trial (mcr_band_4) but left setup worse than it found it.
+# 5_route.odb. The database passes unchanged unless ROUTE_REPAIR_SKIP is 0
+# and a corner misses its margins; the repair is then an incremental ECO.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -125,18 +124,19 @@ report_step "extraction before repair"
 set misses [report_timing_state before $setup_margin $hold_margin]
 report_step "timing before repair"
 
-# Pass the database on unchanged when it meets the margins, or when
-# ROUTE_REPAIR_SKIP is 1. The skip lets the flow reach its final stage with
-# the misses left for sign-off to report, where the repair's detailed
-# routing stops (DRT-1231 in run mcr_route_4).
+# Pass the database on unchanged when it meets the margins, and unless
+# ROUTE_REPAIR_SKIP is 0. In run mcr_route_5 the repair fixed hold and 6 of
+# 14 slew pins, but three pass-through bits, routed again as neighbours of
+# repaired cells, took bus_clk setup to -33.5 ps, and the router added a
+# marker. The misses are left for sign-off to report instead.
 if {![llength $misses]} {
   puts "route_repair: timing meets the margins at every corner, database passed on unchanged"
   write_db $::env(RESULTS_DIR)/5_route.odb
   report_step "write"
   exit 0
 }
-if {[env_var_equals ROUTE_REPAIR_SKIP 1]} {
-  puts "route_repair: ROUTE_REPAIR_SKIP is 1, database passed on unchanged with [join $misses {, }] missed"
+if {![env_var_equals ROUTE_REPAIR_SKIP 0]} {
+  puts "route_repair: ROUTE_REPAIR_SKIP is not 0, database passed on unchanged with [join $misses {, }] missed"
   write_db $::env(RESULTS_DIR)/5_route.odb
   report_step "write"
   exit 0
@@ -311,6 +311,13 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# End after ten iterations. On the trial of mcr_band_6 the router was down
+# to its last marker by the eighth, and kept it for the remaining 56.
+set end_iteration 10
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_END_ITERATION]} {
+  set end_iteration $::env(ROUTE_REPAIR_END_ITERATION)
+}
+lappend route_args -droute_end_iter $end_iteration
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
