@@ -99,7 +99,7 @@ $(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum $(MCR_STAMPS)/lane_views.done
 	@touch $@
 
 # floorplan, macros, pins and power grid
-MCR_PLACE_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,macro_place.tcl io_constraints.tcl pdn.tcl \
+MCR_PLACE_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,macro_place.tcl io_constraints.tcl pdn.tcl pdn_pins.tcl \
   global_place_prepare.tcl global_place.tcl report_place.tcl) $(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl)
 MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair.tcl)
 MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl)

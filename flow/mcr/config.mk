@@ -69,6 +69,7 @@ export MCR_FLOW_MODE = flow
 export MACRO_PLACEMENT_TCL = $(MCR_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(MCR_FLOW)/io_constraints.tcl
 export PDN_TCL = $(MCR_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MCR_FLOW)/pdn_pins.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
