@@ -101,7 +101,8 @@ are named by their ``+test`` argument.
      - The 2% limit is split 0.4% in a lane and 1.6% at the top, the top is
        fed from straps under 16 um pads on a 50 um pitch, and the M7 to M9
        straps are sized from the workload's power.
-     - ``ir`` at both levels (not run yet)
+     - ``ir`` at both levels: lane 0.31% (``mcr_lane_scan_2``), top 1.27%
+       (VDD) and 1.47% (VSS) at 680 mW (``mcr_route_5``)
    * - R11
      - The top's own cells fill 9% to 15% of the area outside lanes and
        macros, far below 54%.

@@ -159,7 +159,11 @@ workload (Liberty's power and the 2.0 mW added per macro), so the lanes and
 the store macros get grids of their own: M7 every 2.7 um over each lane, and
 M5, M6 and M7 over each store macro, all joined to M8. The core keeps M7 at
 10.8 um, so the spine keeps its vertical tracks. Over a lane about 55% of the
-M7 tracks stay free for the pass-through's 257 wires. The M6 to M7 vias use a
+M7 tracks stay free for the pass-through's 257 wires. Once the grid is
+built, each pass-through bit moves to the nearest M7 track that keeps 72 nm
+from every strap (``flow/mcr/pdn_pins.tcl``), because a wire beside a strap
+wider than 33 nm needs that space and the router kept one such wire 40 nm
+away (run ``mcr_route_5``). The M6 to M7 vias use a
 78 nm cut pitch and the M8 to M9 vias 114 nm, because the default arrays break
 the deck's via spacing. M8 and M9 carry no signal, so they are filled with
 straps of their widest width (2 um).
@@ -178,7 +182,9 @@ strap as the lane's cells draw it. Drawn as one 145 um shape, half of each
 strap's current entered at the lane's outer edge, and the same grid read
 2.65% (VDD) and 2.86% (VSS) instead of 1.13% and 1.28% (record
 ``mcr_grid_1``, an estimate on the floorplan database with the lanes and the
-store macros only). The drop on the routed top is in the README.
+store macros only). On the routed top of run ``mcr_route_5`` the sign-off
+command reads 1.27% on VDD and 1.47% on VSS at 680 mW, within the top's
+1.6% share.
 
 Utilization
 ~~~~~~~~~~~

@@ -36,5 +36,7 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_band_4``         top       detailed route     -43.4     -259.1    -12.6  0            0     band trial, route_repair timing
 ``mcr_route_4``        top       GDS, sign-off      -22.2     -363.6    +0.3   0            0     342.36 x 237.40 um, 49.0%
 ``mcr_band_5``         top       routed repair      -11.0     -35.9     -4.1   0            1     port buffers at the pins
-``mcr_band_6``         top       GDS, four items    -17.3     -17.3     -1.3   0            1     M8, M9 filled, drop 2.78%
+``mcr_band_6``         top       GDS, four items    -17.3     -17.3     -1.3   0            1     M8, M9 filled, drop 5.18%
+``mcr_grid_1``         top       floorplan (grid)   --        --        --     --           --    drop estimate 1.13% / 1.28%
+``mcr_route_5``        top       GDS, sign-off      -7.4      -7.4      +3.5   0            1     342.36 x 237.40 um, 49.3%
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

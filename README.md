@@ -13,21 +13,20 @@ clock crosses the block through two register stages.
 **Status: the lane is signed off; the top is routed to GDS but not signed
 off.** The lane, rebuilt from a clean checkout, gives SIGNOFF PASS again in a
 whole `signoff run` (28 checks, figures within 2% of `runs/signoff.csv`). The
-top went through its first whole `signoff run` on run `mcr_route_4` (flow
-files of commits 881275c to 8423e37, see its record): 26 items pass, and it
-is OPEN on setup (-22.2 ps at the slow corner), slew (138 pins), one port's
-skew (3.3 ps over) and static drop (11.9% VDD, 14.8% VSS against 1.6%).
-The flow at this commit is that of run `mcr_band_6`: the west port buffers
-next to their pins, slew repaired 35% under the limit at global routing,
-and M8 and M9 filled with 2 um straps. On it a sign-off run of four items
-gives setup -17.3 ps and hold -1.3 ps on one endpoint each, 4 pins over the
-slew limit, a drop of 2.78% (VDD) and 3.28% (VSS), and one router marker at
-a store macro's pins; its other items, the own scripts and flat timing were
-not run. Flat timing fails on `mcr_route_4`, and the top's utilization is
-48.99% against 54% +/- 3. The RTL is frozen and the outline is fixed at
-342.356 x 237.4 um. What is closed and what is open is listed below.
+top's latest whole `signoff run` is on run `mcr_route_5` (flow files of
+commit 133ef79, with the routed repair passed through as the flow now does
+by default). It ends OPEN: the static drop now meets the top's 1.6% share
+(1.27% VDD, 1.47% VSS at 680 mW), and four items stay open with their
+figures in `signoff/pending`: setup -7.4 ps at the slow corner on one
+endpoint, 14 pins over the slew limit, one port register group's clock skew
+(60.7 ps against 46.9) and one router marker beside an M7 supply strap.
+Flat timing across the levels fails by up to 23.7 ps, and the top's
+utilization is 49.28% against 54% +/- 3. The RTL is frozen and the outline
+is fixed at 342.356 x 237.4 um. The pin move that removes the router marker
+(`flow/mcr/pdn_pins.tcl`) is in the flow but has not been routed. What is
+closed and what is open is listed below.
 
-![Routed top (run mcr_route_4): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_route_4.png)
+![Routed top (run mcr_route_5): lanes and store macros blue, pin strips and the west arm red, cells orange to red by density](runs/mcr_route_5.png)
 
 The routed lane (run `mcr_lane_scan_1`) is in `runs/mcr_lane_final.png`.
 
@@ -41,23 +40,23 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top -22.2 ps routed, sign-off timing (33 endpoints); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_4`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +136.1 ps routed, sign-off timing | `mcr_route_4` |
-| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed; top +0.3 ps (fast) routed; both sign-off timing | `mcr_lane_scan_2`, `mcr_route_4` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses setup at SS | `mcr_lane_scan_2`, `mcr_route_4` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top -7.4 ps routed, sign-off timing (1 endpoint); at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_5`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +133.2 ps routed, sign-off timing | `mcr_route_5` |
+| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed; top +3.5 ps (fast) routed; both sign-off timing | `mcr_lane_scan_2`, `mcr_route_5` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses setup at SS | `mcr_lane_scan_2`, `mcr_route_5` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lane cells | 25,000 estimate, 50,000 limit | 36,288 at synthesis; 44,731 routed, plus 3,390 taps | `mcr_lane_scan_1` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,218 routed, plus 2,688 taps | `mcr_route_4` |
-| utilization | lane 52%, top 54% | lane 53.65% routed; top 48.99% routed, 2 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_4` |
-| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_4` |
-| SLVT share | at most 28% per level | lane 21.34% routed, top 3.16% routed | SLVT script on `mcr_lane_scan_2`, `mcr_route_4` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 2.78% (VDD), 3.28% (VSS) at 680 mW (11.9% and 14.8% on `mcr_route_4`) | sign-off ir check, `mcr_lane_scan_2`, `mcr_band_6` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws) | `mcr_lane_scan_2`, `mcr_route_4` |
-| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros; top 680.0 mW with the four lanes | sign-off power check, `mcr_lane_scan_1`, `mcr_route_4` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_4`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_4` |
-| flat timing across levels | setup and hold at both corners | fails: setup -66.9 ps (SS, lane scan outputs to the top's ports), hold -19.4 ps (SS) and -3.0 ps (FF) | `scripts/flat_timing.sh` on `mcr_route_4` with `mcr_lane_scan_2` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,869 routed, plus 2,700 taps | `mcr_route_5` |
+| utilization | lane 52%, top 54% | lane 53.65% routed; top 49.28% routed, 1.7 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_5` |
+| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_5` |
+| SLVT share | at most 28% per level | lane 21.34% routed, top 3.13% routed | SLVT script on `mcr_lane_scan_2`, `mcr_route_5` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 1.27% (VDD), 1.47% (VSS) at 680 mW | sign-off ir check, `mcr_lane_scan_2`, `mcr_route_5` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with one router marker (M7 spacing beside a supply strap), sign-off LVS and DRC pass (DRC on the 168 of 840 windows that the command draws) | `mcr_lane_scan_2`, `mcr_route_5` |
+| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros; top 680.2 mW with the four lanes | sign-off power check, `mcr_lane_scan_1`, `mcr_route_5` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_5`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_5` |
+| flat timing across levels | setup and hold at both corners | fails: setup -23.7 ps (SS, a lane scan output to the top's port) and -8.0 ps (SS, inside a lane), hold -9.8 ps (FF, inside a lane) | `scripts/flat_timing.sh` on `mcr_route_5` with `mcr_lane_scan_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.1% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
@@ -78,11 +77,17 @@ this landing.
   whole `signoff run` (SIGNOFF PASS), with the bank pin channels strapped for
   the static drop (0.31%) and the clock and pin slew repaired. A rebuild from
   a clean checkout gave the same figures and SIGNOFF PASS again (28 checks).
-- The top routed to GDS on the signed-off lane's views (`mcr_route_4`), with
-  no router violation, the lane's GDS merged into its own. Its first whole
-  `signoff run` passes placement, grid, structure, design, equivalence,
-  crossings, corners, parasitics, routing, LVS, power, gate-level simulation,
-  bench, coverage and mutants; the open items are below.
+- The top's static drop within its 1.6% share (1.27% VDD, 1.47% VSS at
+  680 mW, `mcr_route_5`), with M7 grids over the lanes, M5 to M7 grids over
+  the store macros and each rail's bumps from opposite die corners
+  (`runs/mcr_grid_1.rst`).
+- The top routed to GDS on the signed-off lane's views, with no router
+  violation in `mcr_route_4` and with one in `mcr_route_5`, the lane's GDS
+  merged into its own. Its whole `signoff run` on `mcr_route_5` passes
+  placement, size, grid, structure, design, equivalence, crossings,
+  parasitics, corners, bench, macros, power, gate-level simulation,
+  coverage, exceptions, constraints, SDC, ir, LVS, RTL, mutants, DRC, levels
+  and goals; the open items are below.
 - A band of rows in the channel's west arm for the port buffers and the
   repeaters of the fill port and command stream, which took the crossing of
   spine and channel from 91-92% to 77-88% of cell area and brought global
@@ -99,32 +104,33 @@ this landing.
 
 ## Open
 
-- The top misses setup at the slow corner: by 22.2 ps on 33 endpoints of
-  `u_fill_master.fill_data` in `mcr_route_4`, whose registers on the fill
-  gate's clock branch are clocked 142 ps before the launch register
-  (design review, R21), and by 17.3 ps on one endpoint in `mcr_band_6`,
-  whose routed repair was passed through. The top's tree delays the ungated
-  registers by about 340 ps to meet the lanes' insertion, so hold repair
-  adds about 3,500 buffers. The lane's tree needs 5,883 hold buffers (R22).
-- Slew: 138 pins over the limit at the slow corner in `mcr_route_4`, 4 in
-  `mcr_band_6` with the port buffers next to their pins. One port register's
-  clock is 3.3 ps outside the port skew limit (`mcr_route_4`).
-- One end-of-line marker between two read-data pins of a store macro stays
-  to the router's last iteration in `mcr_band_5` and `mcr_band_6`, and
-  stops the routed repair stage there (`route_repair.tcl` requires a clean
-  route). In `mcr_route_4` that stage had stopped on a pin without access
-  point (DRT-1231); it now routes the neighbours of changed cells again,
-  which ran without that stop in `mcr_band_5`.
-- The top's static drop is 2.78% (VDD) and 3.28% (VSS) in `mcr_band_6`,
-  worst at the store macros, against 1.6%, at 680 mW: each lane counts with
-  its own run's 149.6 mW, of which 126 mW is in its bank macros.
-- Flat timing across the levels fails: setup -66.9 ps at the slow corner on
-  the lanes' scan outputs to the top's ports, hold -19.4 ps (slow) and
-  -3.0 ps (fast) on fill port inputs, whose budget counts from a mean clock
-  arrival that includes the lanes' registers in the flat run.
-- The top's utilization is 48.99% routed (`mcr_route_4`), under the 3-point
+- The top misses setup at the slow corner by 7.4 ps on one endpoint in
+  `mcr_route_5` (`out_tready` to the output slice's clock gate). The routed
+  repair branch of `route_repair.tcl` fixed it, but the pass-through bits
+  that it routed again as neighbours of repaired cells fell to -33.5 ps,
+  so the flow now passes the routed database on unrepaired
+  (`ROUTE_REPAIR_SKIP=0` runs the branch). In `mcr_route_4` the top missed
+  by 22.2 ps on `u_fill_master.fill_data`, whose registers on the fill
+  gate's clock branch are clocked 142 ps before the launch register (design
+  review, R21). The top's tree delays the ungated registers by about 340 ps
+  to meet the lanes' insertion, so hold repair adds about 3,700 buffers. The
+  lane's tree needs 5,883 hold buffers (R22).
+- Slew: 14 pins over the limit at the slow corner in `mcr_route_5`, worst
+  344.8 ps against 320 ps on west port input buffers.
+- Port skew: 6 of 432 port registers lie outside the limit, worst the core
+  reset synchronizer at 60.7 ps from the mean against 46.9 ps.
+- One router marker in `mcr_route_5`: a pass-through wire 40 nm beside a
+  lane grid M7 strap, where 72 nm is needed. `flow/mcr/pdn_pins.tcl` now
+  moves such pins to free tracks after the grid is built; it has run
+  through the floorplan stage, not through routing.
+- Flat timing across the levels fails by 23.7 ps of setup on a lane scan
+  output to the top's port, and inside the lanes by 8.0 ps of setup (slow)
+  and 9.8 ps of hold (fast) on scan-in pins. In the flat run the lanes'
+  clock root buffers see a 452 ps slew (fast corner) through the lane's
+  70 um clock port wire, which the lane's own run drives from an ideal port.
+- The top's utilization is 49.28% routed (`mcr_route_5`), under the 3-point
   band around 54%: the lanes set the die, and the spine, the east arm and
-  the west arm's band leave 7,398 um2 for 3,624 um2 of cells.
+  the west arm's band leave more room than the top's cells need.
 - `BRICK_SLOTS` stays at 16. At 8 slots, nearer the cell estimate, three
   bench runs make no progress (design review, R18).
 - The lookup spans two pipeline stages (design review, R19).
