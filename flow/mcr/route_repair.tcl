@@ -2,7 +2,8 @@
 
 # Reads 5_4_routed.odb, the database as the router left it, and writes
 # 5_route.odb. The database passes unchanged unless ROUTE_REPAIR_SKIP is 0
-# and a corner misses its margins; the repair is then an incremental ECO.
+# and a corner misses its margins or a clock leaf is late; the repair is
+# then an incremental ECO.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -60,15 +61,20 @@ foreach corner $::env(CORNERS) {
 # Read the margins in ns. A repair starts when a corner's slack falls
 # under ROUTE_REPAIR_SETUP_MARGIN or ROUTE_REPAIR_HOLD_MARGIN (default 0,
 # the constraints' own uncertainty stands), and then repairs to that margin
-# plus ROUTE_REPAIR_EXTRA_MARGIN (default 0.005 ns).
+# plus ROUTE_REPAIR_SETUP_EXTRA (default 0.010 ns) or
+# ROUTE_REPAIR_HOLD_EXTRA (default 0.005 ns). With 5 ps of setup, a scan
+# output that the repair had met missed by 2.4 ps once routed again; 10 ps
+# of hold took 106 hold buffers and 5,016 neighbouring nets into the repair.
 set setup_margin [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_SETUP_MARGIN] ?
   $::env(ROUTE_REPAIR_SETUP_MARGIN) : 0.0}]
 set hold_margin [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_MARGIN] ?
   $::env(ROUTE_REPAIR_HOLD_MARGIN) : 0.0}]
-set extra_margin [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_EXTRA_MARGIN] ?
-  $::env(ROUTE_REPAIR_EXTRA_MARGIN) : 0.005}]
-set setup_margin_user [sta::time_sta_ui [expr {($setup_margin + $extra_margin) * 1e-9}]]
-set hold_margin_user [sta::time_sta_ui [expr {($hold_margin + $extra_margin) * 1e-9}]]
+set setup_extra [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_SETUP_EXTRA] ?
+  $::env(ROUTE_REPAIR_SETUP_EXTRA) : 0.010}]
+set hold_extra [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_HOLD_EXTRA] ?
+  $::env(ROUTE_REPAIR_HOLD_EXTRA) : 0.005}]
+set setup_margin_user [sta::time_sta_ui [expr {($setup_margin + $setup_extra) * 1e-9}]]
+set hold_margin_user [sta::time_sta_ui [expr {($hold_margin + $hold_extra) * 1e-9}]]
 puts [format "route_repair: repair below setup %.4f ns, hold %.4f ns; repair to %g and %g in the library's time unit" \
   $setup_margin $hold_margin $setup_margin_user $hold_margin_user]
 
@@ -118,17 +124,147 @@ proc report_timing_state {label setup_margin hold_margin} {
   return [lsort -unique $misses]
 }
 
+# Find the clock leaves whose registers are clocked late. A leaf far from
+# its parent takes that wire's delay on top of the tree's. In run
+# mcr_route_6 the only leaf at the west end of the arm, which clocks the fill
+# master's response registers and the core reset synchronizer (port
+# registers all), hung 135 um from its parent at the spine, and clocked them
+# 84 ps after the mean against a port skew limit of 46.9 ps.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_buffer {inst} {
+  set signal_pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  return [expr {$signal_pins == 2 && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc inst_distance {first second} {
+  lassign [inst_centre $first] x0 y0
+  lassign [inst_centre $second] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+# Return the buffers from a leaf's parent up to the clock port.
+proc clock_ancestors {leaf} {
+  set ancestors {}
+  set inst $leaf
+  while {1} {
+    set driver [clock_driver [[$inst findITerm A] getNet]]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![clock_buffer $inst]} break
+    lappend ancestors $inst
+  }
+  return $ancestors
+}
+
+# Plan a new driver for each late leaf that lies far from its parent: a
+# buffer of the leaf's own master beside an earlier ancestor, so that the
+# tree above sees one more input pin and no wire. The ancestor chosen is the
+# one whose output, with the buffer and the wire to the leaf scaled as the
+# square of its length, brings the leaf's registers nearest the mean arrival
+# of their clock's registers without bringing them ahead of it. The port
+# budgets refer to that mean, so a port register clocked early loses setup
+# on its input paths: in a trial on mcr_route_6 the leaf was driven from the
+# tree's root buffer, its registers came 51 ps ahead of the mean (29 ps more
+# than predicted), and the fill master's response inputs missed setup by
+# 34 ps.
+proc plan_clock_leaves {late_limit reach} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [clock_driver [$iterm getNet]]
+    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} continue
+    dict lappend leaves [[$driver getInst] getName] [get_property $pin arrival_max_rise]
+  }
+  set block [ord::get_db_block]
+  set root_arrivals {}
+  set leaf_roots {}
+  dict for {name arrivals} $leaves {
+    set leaf [$block findInst $name]
+    set ancestors [clock_ancestors $leaf]
+    set top [expr {[llength $ancestors] ? [lindex $ancestors end] : $leaf}]
+    set root [[[$top findITerm A] getNet] getName]
+    dict set leaf_roots $name $root
+    dict lappend root_arrivals $root {*}$arrivals
+  }
+  set plans {}
+  dict for {name arrivals} $leaves {
+    set root [dict get $leaf_roots $name]
+    set all [dict get $root_arrivals $root]
+    set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+    set sink [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    if {$sink - $mean <= $late_limit} continue
+    set leaf [$block findInst $name]
+    set ancestors [clock_ancestors $leaf]
+    if {[llength $ancestors] < 2} continue
+    set parent [lindex $ancestors 0]
+    set parent_distance [inst_distance $parent $leaf]
+    if {$parent_distance <= $reach} continue
+    set wire [expr {[pin_arrival $leaf A] - [pin_arrival $parent Y]}]
+    set buffer [expr {[pin_arrival $leaf Y] - [pin_arrival $leaf A]}]
+    set below [expr {$sink - [pin_arrival $leaf A]}]
+    set best ""
+    set best_error [expr {$sink - $mean}]
+    foreach ancestor [lrange $ancestors 1 end] {
+      set scale [expr {[inst_distance $ancestor $leaf] / $parent_distance}]
+      set predicted [expr {[pin_arrival $ancestor Y] + $buffer + $wire * $scale * $scale + $below}]
+      if {$predicted >= $mean && $predicted - $mean < $best_error} {
+        set best $ancestor
+        set best_error [expr {abs($predicted - $mean)}]
+        set best_predicted $predicted
+      }
+    }
+    puts [format "route_repair: clock leaf %s, %d registers at %.1f against the mean of %.1f on %s, %.0f um from its parent %s" \
+      $name [llength $arrivals] $sink $mean $root $parent_distance [$parent getName]]
+    if {$best eq "" || $best_error > $sink - $mean - [sta::time_sta_ui 10e-12]} {
+      puts "route_repair: clock leaf $name has no better driver"
+      continue
+    }
+    puts [format "route_repair: clock leaf %s planned from a buffer beside %s, registers at %.1f expected" \
+      $name [$best getName] $best_predicted]
+    lappend plans $leaf $best
+  }
+  return $plans
+}
+
 # time the database as routed
 read_routed_parasitics $::env(RESULTS_DIR)/5_4_routed.odb $::env(OBJECTS_DIR)/5_4_routed.spef
 report_step "extraction before repair"
 set misses [report_timing_state before $setup_margin $hold_margin]
+set clock_late [sta::time_sta_ui [expr {([env_var_exists_and_non_empty ROUTE_REPAIR_CLOCK_LATE] ?
+  $::env(ROUTE_REPAIR_CLOCK_LATE) : 0.035) * 1e-9}]]
+set clock_reach [expr {[env_var_exists_and_non_empty ROUTE_REPAIR_CLOCK_REACH] ?
+  $::env(ROUTE_REPAIR_CLOCK_REACH) : 80}]
+set clock_plans [plan_clock_leaves $clock_late $clock_reach]
+if {[llength $clock_plans]} {
+  lappend misses clock
+}
 report_step "timing before repair"
 
-# Pass the database on unchanged when it meets the margins, and unless
-# ROUTE_REPAIR_SKIP is 0. In run mcr_route_5 the repair fixed hold and 6 of
-# 14 slew pins, but three pass-through bits, routed again as neighbours of
-# repaired cells, took bus_clk setup to -33.5 ps, and the router added a
-# marker. The misses are left for sign-off to report instead.
+# pass the database on unchanged when nothing misses or when told to
 if {![llength $misses]} {
   puts "route_repair: timing meets the margins at every corner, database passed on unchanged"
   write_db $::env(RESULTS_DIR)/5_route.odb
@@ -142,6 +278,56 @@ if {![env_var_equals ROUTE_REPAIR_SKIP 0]} {
   exit 0
 }
 puts "route_repair: repairing [join $misses {, }]"
+
+# Keep the pass-through out of the repair. In run mcr_route_5 three of its
+# bits, routed again beside repaired cells, took bus_clk setup from +133 ps
+# to -33.5 ps. Its nets run from the bus ports through port buffers and the
+# two register stages.
+set pass_nets {}
+set pass_insts {}
+foreach port [get_ports {bus_in_* bus_out_*}] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net ne "NULL"} {
+    dict set pass_nets [$net getName] $net
+  }
+}
+set frontier [dict values $pass_nets]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set pins {}
+      if {[string match u_bus_pipe.* $name]} {
+        set pins {D Q QN}
+      } elseif {[llength [[$inst getMaster] getMTerms]] <= 4 &&
+                [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+        set pins {A Y}
+      }
+      if {[llength $pins]} {
+        dict set pass_insts $name 1
+      }
+      foreach pin $pins {
+        set other [$inst findITerm $pin]
+        if {$other eq "NULL"} continue
+        set other_net [$other getNet]
+        if {$other_net eq "NULL" || [dict exists $pass_nets [$other_net getName]]} continue
+        dict set pass_nets [$other_net getName] $other_net
+        lappend next $other_net
+      }
+    }
+  }
+  set frontier $next
+}
+foreach name [dict keys $pass_nets] {
+  set_dont_touch [get_nets $name]
+}
+foreach name [dict keys $pass_insts] {
+  set_dont_touch [get_cells $name]
+}
+puts "route_repair: [dict size $pass_nets] pass-through nets and [dict size $pass_insts] cells kept as routed"
+
 if {"electrical" in $misses} {
   report_check_types -max_slew -max_capacitance -violators
 }
@@ -201,6 +387,26 @@ if {"setup" in $misses} {
 }
 if {"hold" in $misses} {
   repair_timing -hold -setup_margin $setup_margin_user -hold_margin $hold_margin_user -verbose
+}
+
+# drive each late clock leaf from a new buffer beside its planned ancestor
+set moved_leaves {}
+foreach {leaf ancestor} $clock_plans {
+  set name "clkbuf_leaf_drive_[llength $moved_leaves]"
+  set driver [odb::dbInst_create $block [$leaf getMaster] $name]
+  set location [$ancestor getLocation]
+  $driver setLocation [lindex $location 0] [lindex $location 1]
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "clknet_leaf_drive_[llength $moved_leaves]"]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [[$ancestor findITerm Y] getNet]
+  [$driver findITerm Y] connect $net
+  set input [$leaf findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  puts "route_repair: clock leaf [$leaf getName] moved from [$old_net getName] to $name beside [$ancestor getName]"
+  lappend moved_leaves $leaf
 }
 report_step "repair"
 
@@ -276,7 +482,8 @@ foreach inst $changed_insts {
       if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]] &&
+            ![dict exists $pass_nets [$net getName]]} {
           dict set touched [$net getName] 1
           incr neighbours
         }
@@ -367,6 +574,16 @@ if {[llength $misses]} {
   }
 } else {
   puts "route_repair: timing meets the margins at every corner after the repair"
+}
+foreach leaf $moved_leaves {
+  set arrivals {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+  }
+  puts [format "route_repair: clock leaf %s registers at %.1f after the repair" \
+    [$leaf getName] [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]]
 }
 report_step "timing after repair"
 puts [format "route_repair: done in %.1f min" [expr {([clock milliseconds] - $start_time) / 60000.0}]]
