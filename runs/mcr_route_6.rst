@@ -26,10 +26,14 @@ miss, which the flow left for sign-off::
 Sign-off
 --------
 
-A whole ``signoff run`` on the final database (``-D results=`` on the
-run's folder) failed only where it was expected to. ``routing`` failed
-because the pending row for the router marker had nothing left to excuse,
-and DRC and LVS passed::
+A first whole ``signoff run`` on the final database (``-D results=`` on the
+run's folder) failed only because the pending row for the router marker had
+nothing left to excuse. With the row removed, a second whole run with
+``--record`` ends::
+
+    SIGNOFF OPEN mcr (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC and LVS pass. The open items::
 
     fail output_setup/func/SS: -0.012453 ns (at least 0), u_lane3/scan_out[11] to scan_out[59]; 4 of 407 endpoints miss
     fail hold/func/FF: -0.003461 ns (at least 0), axi_rdata[151] to u_fill_master.r_data[151]$_DFF_P_/D; 5 of 12119 endpoints miss
@@ -72,8 +76,9 @@ The repair branch of ``route_repair.tcl`` (``ROUTE_REPAIR_SKIP=0``) now
 keeps the pass-through nets and cells out of the repair and out of the
 neighbours that it routes again, which is what cost ``mcr_route_5`` three
 bits, and drives a late leaf that lies over 80 um from its parent from a
-new buffer beside an earlier ancestor. Its trials are run ``mcr_route_7``.
-The flow still passes the routed database on by default.
+new buffer beside an earlier ancestor. Its trials are run ``mcr_route_7``,
+and the flow now repairs by default (``ROUTE_REPAIR_SKIP=1`` passes the
+routed database on).
 
 Own scripts on this run: scan shift passes (80 chains), the four-state
 simulation passes, SLVT is 3.14%, the plain channels are 11.80 um, and

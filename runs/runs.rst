@@ -40,5 +40,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_grid_1``         top       floorplan (grid)   --        --        --     --           --    drop estimate 1.13% / 1.28%
 ``mcr_route_5``        top       GDS, sign-off      -7.4      -7.4      +3.5   0            1     342.36 x 237.40 um, 49.3%
 ``mcr_route_6``        top       GDS, sign-off      -12.5     -29.7     -3.5   0            0     342.36 x 237.40 um, 49.4%
-``mcr_route_7``        top       routed repair      -34.3     -147.1    +1.2   0            0     trial, flow extraction
+``mcr_route_7``        top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -1,9 +1,9 @@
 # Top timing repair on the routed database
 
 # Reads 5_4_routed.odb, the database as the router left it, and writes
-# 5_route.odb. The database passes unchanged unless ROUTE_REPAIR_SKIP is 0
-# and a corner misses its margins or a clock leaf is late; the repair is
-# then an incremental ECO.
+# 5_route.odb. The database passes unchanged when every corner meets its
+# margins and no clock leaf is late, or when ROUTE_REPAIR_SKIP is 1; the
+# repair is otherwise an incremental ECO.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -271,8 +271,8 @@ if {![llength $misses]} {
   report_step "write"
   exit 0
 }
-if {![env_var_equals ROUTE_REPAIR_SKIP 0]} {
-  puts "route_repair: ROUTE_REPAIR_SKIP is not 0, database passed on unchanged with [join $misses {, }] missed"
+if {[env_var_equals ROUTE_REPAIR_SKIP 1]} {
+  puts "route_repair: ROUTE_REPAIR_SKIP is 1, database passed on unchanged with [join $misses {, }] missed"
   write_db $::env(RESULTS_DIR)/5_route.odb
   report_step "write"
   exit 0
@@ -553,6 +553,17 @@ if {![design_is_routed]} {
 }
 if {$violations} {
   puts "route_repair: WARNING $violations routing violations left, see 5_4_repair_drc.rpt"
+}
+
+# Clear the pass-through's dont-touch marks before the supplies are
+# connected and the database is written. global_connect skips a dont-touch
+# cell, and the first sign-off run of mcr_route_7 found 91 of them with no
+# supply.
+foreach name [dict keys $pass_nets] {
+  unset_dont_touch [get_nets $name]
+}
+foreach name [dict keys $pass_insts] {
+  unset_dont_touch [get_cells $name]
 }
 
 # fill, connect and write

@@ -13,23 +13,22 @@ clock crosses the block through two register stages.
 **Status: the lane is signed off; the top is routed to GDS but not signed
 off.** The lane, rebuilt from a clean checkout, gives SIGNOFF PASS again in a
 whole `signoff run` (28 checks, figures within 2% of `runs/signoff.csv`). The
-top's latest whole `signoff run` is on run `mcr_route_6`, made with the flow
-files of commit 3e1fbe2, which give the same database as this landing's
-default flow. It ends OPEN. The router left no violation, DRC and LVS pass,
-and the static drop meets the top's 1.6% share (1.23% VDD, 1.30% VSS at
-680 mW). Three items stay open with their figures in `signoff/pending`:
-output setup -12.5 ps at the slow corner on four lane scan outputs and hold
--3.5 ps at the fast corner on five fill data inputs, 12 pins over the slew
-limit, and the clock skew of one port register group (84.1 ps against
-46.9). The routed repair branch now keeps the pass-through as routed and
-drives the late clock leaf again; its first trial (`mcr_route_7`) met hold
-and routed clean but missed setup by 34.3 ps, and its second trial was
-still routing at this landing, so the flow passes the routed database on by
-default. Flat timing across the levels fails, and the top's utilization is
-49.41% against 54% +/- 3. The RTL is frozen and the outline is fixed at
-342.356 x 237.4 um. What is closed and what is open is listed below.
+top's latest whole `signoff run` is on run `mcr_route_7`: the routed database
+of `mcr_route_6` (flow files of commit 3e1fbe2) repaired by this landing's
+`route_repair.tcl`, which is the database that this landing's flow builds
+(the supplies of 91 pass-through cells, which the trial had left open, were
+connected once by hand as the flow now does; see `runs/mcr_route_7.rst`).
+It ends OPEN. The router left no violation, hold meets at every corner, and
+the static drop meets the top's 1.6% share. Three items stay open with their
+figures in `signoff/pending`: output setup -0.9 ps at the slow corner on one
+lane scan output, port skew 48.1 ps against 46.9 at the fast corner (it
+passes at the slow and typical corners), and 10 pass-through input pins over
+the slew limit, which the repair keeps as routed. Flat timing across the
+levels fails, and the top's utilization is under its band (54% +/- 3). The
+RTL is frozen and the outline is fixed at 342.356 x 237.4 um. What is closed
+and what is open is listed below.
 
-![Routed top (run mcr_route_6): lanes and store macros blue, pin strips red, cells orange to red by density](runs/mcr_route_6.png)
+![Routed top (run mcr_route_7): lanes and store macros blue, pin strips red, cells orange to red by density](runs/mcr_route_7.png)
 
 The routed lane (run `mcr_lane_scan_1`) is in `runs/mcr_lane_final.png`.
 
@@ -43,23 +42,23 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top +8.2 ps between registers and -12.5 ps on four lane scan outputs to their ports, routed, sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_6`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +138.9 ps routed, sign-off timing | `mcr_route_6` |
-| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed; top -3.5 ps (fast, five fill data inputs) routed; both sign-off timing | `mcr_lane_scan_2`, `mcr_route_6` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses output setup at SS and hold at FF | `mcr_lane_scan_2`, `mcr_route_6` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top +18.5 ps between registers and -0.9 ps on one lane scan output to its port, routed, sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_7`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +138.8 ps routed, sign-off timing | `mcr_route_7` |
+| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed; top +2.3 ps (fast) routed; both sign-off timing | `mcr_lane_scan_2`, `mcr_route_7` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses output setup at SS by 0.9 ps | `mcr_lane_scan_2`, `mcr_route_7` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lane cells | 25,000 estimate, 50,000 limit | 36,288 at synthesis; 44,731 routed, plus 3,390 taps | `mcr_lane_scan_1` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,957 routed, plus 2,700 taps | `mcr_route_6` |
-| utilization | lane 52%, top 54% | lane 53.65% routed; top 49.41% routed, 1.6 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_6` |
-| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_6` |
-| SLVT share | at most 28% per level | lane 21.34% routed, top 3.14% routed | SLVT script on `mcr_lane_scan_2`, `mcr_route_6` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW | sign-off ir check, `mcr_lane_scan_2`, `mcr_route_6` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws, the store macros taken as their LEF pins) | `mcr_lane_scan_2`, `mcr_route_6` |
-| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros; top 680.4 mW with the four lanes | sign-off power check, `mcr_lane_scan_1`, `mcr_route_6` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_6`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_6` |
-| flat timing across levels | setup and hold at both corners | fails: setup -57.3 ps (SS, a lane scan output to the top's port) and -54.2 ps (SS, inside a lane), hold -5.6 ps (FF, inside a lane) | `scripts/flat_timing.sh` on `mcr_route_6` with `mcr_lane_scan_2` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,971 routed, plus 2,700 taps | `mcr_route_7` |
+| utilization | lane 52%, top 54% | lane 53.65% routed; top 49.43% routed, 1.6 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_7` |
+| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_7` |
+| SLVT share | at most 28% per level | lane 21.34% routed, top 3.16% routed | SLVT script on `mcr_lane_scan_2`, `mcr_route_7` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW | sign-off ir check, `mcr_lane_scan_2`, `mcr_route_7` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws, the store macros taken as their LEF pins) | `mcr_lane_scan_2`, `mcr_route_7` |
+| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros; top 680.4 mW with the four lanes | sign-off power check, `mcr_lane_scan_1`, `mcr_route_7` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_7`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_7` |
+| flat timing across levels | setup and hold at both corners | fails: setup -54.5 ps (SS, inside a lane) and -46.6 ps (SS, a lane scan output to the top's port), hold -5.6 ps (FF, inside a lane) | `scripts/flat_timing.sh` on `mcr_route_7` with `mcr_lane_scan_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.1% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
@@ -81,16 +80,18 @@ this landing.
   the static drop (0.31%) and the clock and pin slew repaired. A rebuild from
   a clean checkout gave the same figures and SIGNOFF PASS again (28 checks).
 - The top's static drop within its 1.6% share (1.23% VDD, 1.30% VSS at
-  680 mW, `mcr_route_6`), with M7 grids over the lanes, M5 to M7 grids over
+  680 mW, `mcr_route_7`), with M7 grids over the lanes, M5 to M7 grids over
   the store macros and each rail's bumps from opposite die corners
   (`runs/mcr_grid_1.rst`).
 - The top routed to GDS on the signed-off lane's views with no router
   violation (`mcr_route_6`), the pass-through pins moved off the tracks
-  beside the M7 supply straps, and the lane's GDS merged into its own. Its
-  whole `signoff run` passes placement, size, grid, structure, design,
-  equivalence, crossings, parasitics, corners, bench, macros, routing,
-  power, gate-level simulation, coverage, exceptions, constraints, SDC, ir,
-  LVS, RTL, mutants, DRC, levels and goals; the open items are below.
+  beside the M7 supply straps, and the lane's GDS merged into its own. The
+  routed repair (`mcr_route_7`) then met hold at every corner and moved the
+  west clock leaf, again with no router violation. Its whole `signoff run`
+  passes placement, size, grid, structure, design, equivalence, crossings,
+  parasitics, corners, bench, macros, routing, power, gate-level
+  simulation, coverage, exceptions, constraints, SDC, ir, LVS, RTL,
+  mutants, DRC, levels and goals; the open items are below.
 - A band of rows in the channel's west arm for the port buffers and the
   repeaters of the fill port and command stream, which took the crossing of
   spine and channel from 91-92% to 77-88% of cell area and brought global
@@ -107,40 +108,38 @@ this landing.
 
 ## Open
 
-- Top timing in `mcr_route_6`: output setup -12.5 ps at the slow corner on
-  four lane scan outputs (lanes 2 and 3, whose scan outputs cross the
-  channel to the east edge) and hold -3.5 ps at the fast corner on five fill
-  data inputs. The routed repair branch of `route_repair.tcl`
-  (`ROUTE_REPAIR_SKIP=0`) now keeps the pass-through nets and cells as
-  routed, which cost `mcr_route_5` three bits. Its first trial
-  (`runs/mcr_route_7.rst`) routed clean and met hold, but missed setup by
-  34.3 ps on the fill master's response registers because it drove their
-  clock leaf too early; the planner was changed so that a leaf is never
-  brought ahead of the mean arrival, and the second trial had not finished
-  routing at this landing. The flow therefore still passes the routed
-  database on. In `mcr_route_4` the top missed by 22.2 ps on
-  `u_fill_master.fill_data`, whose registers on the fill gate's clock branch
-  are clocked 142 ps before the launch register (design review, R21). The
-  top's tree delays the ungated registers by about 340 ps to meet the
-  lanes' insertion, so hold repair adds about 3,800 buffers. The lane's
-  tree needs 5,883 hold buffers (R22).
-- Slew: 12 pins over the limit at the slow corner in `mcr_route_6`, worst
-  369.1 ps against 320 ps. Two are the lane scan outputs above; the others
-  are pass-through input buffers in the channel, 113 um of wire below their
-  north-edge ports across a lane, driven by the constraints' BUFx2 at the
-  port. The repair branch mends the first kind and leaves the second.
-- Port skew: 6 of 431 port registers lie 84.1 ps from the mean against
-  46.9 ps: the fill master's response registers and the core reset
-  synchronizer, which stand at the west end of the channel arm on one clock
-  leaf that the tree builder hung 135 um from its parent in the spine.
-- Flat timing across the levels fails on `mcr_route_6`: setup -57.3 ps at
-  the slow corner on lane scan outputs to the top's ports and -54.2 ps on a
-  scan-in pin inside a lane, and hold -5.6 ps at the fast corner on scan-in
+- Top timing in `mcr_route_7`: output setup -0.9 ps at the slow corner on
+  `scan_out[48]`, whose lane 3 scan output crosses the channel to the east
+  edge from a BUFx2 inside the lane; the routed repair read +1.2 ps on its
+  own extraction. Before the repair (`mcr_route_6`) the top missed output
+  setup by 12.5 ps on four such outputs and hold by 3.5 ps on five fill data
+  inputs. The repair keeps the pass-through nets and cells as routed, which
+  cost `mcr_route_5` three bits (`runs/mcr_route_7.rst`). In `mcr_route_4`
+  the top missed by 22.2 ps on `u_fill_master.fill_data`, whose registers on
+  the fill gate's clock branch are clocked 142 ps before the launch register
+  (design review, R21). The top's tree delays the ungated registers by about
+  340 ps to meet the lanes' insertion, so hold repair adds about 3,800
+  buffers. The lane's tree needs 5,883 hold buffers (R22).
+- Slew: 10 pins over the limit at the slow corner in `mcr_route_7`, worst
+  347.5 ps against 320 ps. All are pass-through input buffers in the
+  channel, 113 um of wire below their north-edge ports across a lane, driven
+  by the constraints' BUFx2 at every input. The repair leaves the
+  pass-through as routed, so these need a change of floorplan or of the
+  port's driver assumption.
+- Port skew: 48.1 ps against 46.9 at the fast corner (43.9 ps at the slow
+  corner), 6 of 431 port registers. The fill master's response registers
+  and the core reset synchronizer stand at the west end of the channel arm
+  on one clock leaf that the tree builder hung 135 um from its parent in the
+  spine (84.1 ps at the slow corner in `mcr_route_6`). The routed repair now
+  drives that leaf from a new buffer beside an earlier ancestor.
+- Flat timing across the levels fails on `mcr_route_7`: setup -54.5 ps at
+  the slow corner on a scan-in pin inside lane 2 and -46.6 ps on a lane scan
+  output to the top's port, and hold -5.6 ps at the fast corner on scan-in
   pins inside the lanes. In the flat run the lanes' clock root buffers see a
   452 ps slew (fast corner, `mcr_route_5`) through the lane's 70 um clock
   port wire, which the lane's own run drives from an ideal port. A buffer at
   the lane's clock pin needs a new lane run and has not been tried.
-- The top's utilization is 49.41% routed (`mcr_route_6`), under the 3-point
+- The top's utilization is 49.43% routed (`mcr_route_7`), under the 3-point
   band around 54%: the lanes set the die, and the spine, the east arm and
   the west arm's band leave more room than the top's cells need.
 - `BRICK_SLOTS` stays at 16. At 8 slots, nearer the cell estimate, three
@@ -178,9 +177,10 @@ scan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make ci` | what CI runs |
 
-A clean clone of this landing's flow files passed `bash .ci/run` in about
-18 minutes on this machine (commit 5d951e5), with the mutant
-checks the longest step.
+A clean clone of commit a5b9af4 passed `bash .ci/run` in 23 minutes on this
+machine, with sign-off runs beside it. The later commits of this landing
+change the routed repair, the records and `signoff/pending`, and CI runs no
+routed stage. The mutant checks are the longest step.
 
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
