@@ -177,10 +177,9 @@ scan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make ci` | what CI runs |
 
-A clean clone of commit a5b9af4 passed `bash .ci/run` in 23 minutes on this
-machine, with sign-off runs beside it. The later commits of this landing
-change the routed repair, the records and `signoff/pending`, and CI runs no
-routed stage. The mutant checks are the longest step.
+A clean clone of commit 5f50454 passed `bash .ci/run` in 22 minutes on this
+machine; only this README line changed after it. The mutant checks are the
+longest step.
 
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
