@@ -3,12 +3,11 @@
 module lane_bank_read_control (
   input  logic       output_ready,
   input  logic       replay_wait,
-  input  logic [1:0] replay_wait_copy,
   input  logic       read_valid,
   input  logic       write_valid,
+  input  logic       fill_first,
   output logic       advance_lookup,
   output logic       advance_source,
-  output logic [1:0] advance_source_copy,
   output logic       read_issue,
   output logic [1:0][7:0] read_enable
 );
@@ -17,15 +16,14 @@ module lane_bank_read_control (
 
   // Every installed fill beat holds the reads of all sixteen banks, because a
   // read and a write of different words of one macro in a cycle is not
-  // confirmed safe. L7 and L8 hold with the reads.
-  assign read_stall = write_valid;
+  // confirmed safe. L7 and L8 hold with the reads. The lookup also holds at
+  // each fill's first beat, when a slot may be claimed, so that it never
+  // reads a tag or VALID bit that changes in that cycle.
+  assign read_stall = write_valid | fill_first;
 
   // advance L7 and L8, and L5 and L6 with the queue while no sample waits
   assign advance_lookup = output_ready & ~read_stall;
   assign advance_source = advance_lookup & ~replay_wait;
-
-  // copies for the wide selects of the L6 tag compare
-  assign advance_source_copy = {2{advance_lookup}} & ~replay_wait_copy;
 
   // read every bank for the sample in L8
   assign read_issue = advance_lookup & read_valid;

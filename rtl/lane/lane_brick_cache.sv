@@ -14,12 +14,12 @@ module lane_brick_cache
   input  logic [1:0][2:0][3:0]                  source_fraction,
   input  logic [7:0]                            source_weight,
   input  logic                                  advance_source,
-  input  logic [1:0]                            advance_source_copy,
   input  logic                                  advance_lookup,
   output logic                                  stage_busy,
 
   // fill beat and invalidate from the port registers
   input  logic                                  fill_valid,
+  input  logic                                  fill_first,
   input  logic [255:0]                          fill_data,
   input  logic [3:0]                            fill_beat,
   input  logic                                  fill_phase,
@@ -44,14 +44,13 @@ module lane_brick_cache
 
   // oldest waiting sample and its brick requests
   output logic                                  replay_wait,
-  output logic [1:0]                            replay_wait_copy,
   output logic                                  request_load,
   output logic [1:0][7:0]                       request_vector,
   output logic [1:0][7:0][14:0]                 request_brick
 );
 
   localparam int SLOTS = BRICK_SLOTS;
-  localparam int SELECT_COPIES = 18;
+  localparam int SELECT_COPIES = 8;
 
   // slot states and tags
   logic [1:0][SLOTS-1:0]        slot_valid;
@@ -107,26 +106,17 @@ module lane_brick_cache
   logic [1:0][SLOTS-1:0]        replay_hit_slots;
   logic [1:0][SLOTS-1:0]        replay_fill_pins;
 
-  // L6 register and the registered tag matches
+  // L6 register
   logic                         stage_clk;
-  logic                         stage_match_clk;
-  logic                         replay_match_clk;
   logic                         stage_valid;
   logic [1:0][2:0][7:0]         stage_base;
   logic [1:0][2:0][7:0]         stage_upper;
   logic [1:0][2:0][3:0]         stage_fraction;
   logic [7:0]                   stage_weight;
-  logic [1:0][7:0][SLOTS-1:0]   stage_match_next;
-  logic [1:0][7:0][SLOTS-1:0]   replay_match_next;
-  logic [1:0][7:0][SLOTS-1:0]   stage_match;
-  logic [1:0][7:0][SLOTS-1:0]   replay_match;
-  logic [1:0][7:0][SLOTS-1:0]   target_match;
-  logic [1:0][SLOTS-1:0]        stage_union_next;
-  logic [1:0][SLOTS-1:0]        replay_union_next;
-  logic [1:0][SLOTS-1:0]        stage_union;
-  logic [1:0][SLOTS-1:0]        replay_union;
 
   // lookup
+  logic [1:0][7:0][SLOTS-1:0]   target_match;
+  logic [1:0][SLOTS-1:0]        target_union;
   logic                         lookup_active;
   logic [1:0][2:0][7:0]         target_base;
   logic [1:0][2:0][7:0]         target_upper;
@@ -170,78 +160,25 @@ module lane_brick_cache
 
   assign stage_busy = stage_valid;
 
-  // Compare the tags one cycle ahead of the lookup, for the sample that L6
-  // will hold and for the sample that the replay entry will hold. Both sets
-  // are refreshed after every claim, because a claim rewrites a tag.
-  for (genvar p = 0; p < 2; p++) begin : g_match
-    logic [2:0][7:0] stage_next_base;
-    logic [2:0][7:0] stage_next_upper;
-    logic [2:0][7:0] replay_next_base;
-    logic [2:0][7:0] replay_next_upper;
-
-    assign stage_next_base = advance_source_copy[p] ? source_base[p] : stage_base[p];
-    assign stage_next_upper = advance_source_copy[p] ? source_upper[p] : stage_upper[p];
-
-    for (genvar a = 0; a < 3; a++) begin : g_axis
-      assign replay_next_base[a] = replay_select[10 + p] ? replay_base[p][a] : stage_base[p][a];
-      assign replay_next_upper[a] = replay_select[10 + p] ? replay_upper[p][a] : stage_upper[p][a];
-    end
-
-    lane_brick_match u_stage_match (
-      .base       (stage_next_base),
-      .upper      (stage_next_upper),
-      .slot_tag   (slot_tag[p]),
-      .tag_match  (stage_match_next[p]),
-      .slot_match (stage_union_next[p])
-    );
-
-    lane_brick_match u_replay_match (
-      .base       (replay_next_base),
-      .upper      (replay_next_upper),
-      .slot_tag   (slot_tag[p]),
-      .tag_match  (replay_match_next[p]),
-      .slot_match (replay_union_next[p])
-    );
-  end
-
-  clock_gate u_gate_stage_match (
-    .clk         (clk),
-    .enable      (advance_source | (|pointer_update)),
-    .test_enable (scan_en),
-    .gated_clk   (stage_match_clk)
-  );
-
-  clock_gate u_gate_replay_match (
-    .clk         (clk),
-    .enable      (~replay_valid | (|pointer_update)),
-    .test_enable (scan_en),
-    .gated_clk   (replay_match_clk)
-  );
-
-  always_ff @(posedge stage_match_clk) begin
-    stage_match <= stage_match_next;
-    stage_union <= stage_union_next;
-  end
-
-  always_ff @(posedge replay_match_clk) begin
-    replay_match <= replay_match_next;
-    replay_union <= replay_union_next;
-  end
-
   // look up the oldest waiting sample while one exists, else the sample in L6
   for (genvar p = 0; p < 2; p++) begin : g_target
     for (genvar a = 0; a < 3; a++) begin : g_axis
-      assign target_base[p][a] = replay_select[8 + p] ? replay_base[p][a] : stage_base[p][a];
-      assign target_upper[p][a] = replay_select[8 + p] ? replay_upper[p][a] : stage_upper[p][a];
-      assign target_fraction[p][a] = replay_select[8 + p] ? replay_fraction[p][a] : stage_fraction[p][a];
+      assign target_base[p][a] = replay_select[3 * p + a] ? replay_base[p][a] : stage_base[p][a];
+      assign target_upper[p][a] = replay_select[3 * p + a] ? replay_upper[p][a] : stage_upper[p][a];
+      assign target_fraction[p][a] = replay_select[3 * p + a] ? replay_fraction[p][a] : stage_fraction[p][a];
     end
 
-    for (genvar j = 0; j < 8; j++) begin : g_bank
-      assign target_match[p][j] = replay_select[4 * p + j / 2] ? replay_match[p][j] : stage_match[p][j];
-    end
+    // compare the target's bricks with every tag in the lookup cycle
+    lane_brick_match u_match (
+      .base       (target_base[p]),
+      .upper      (target_upper[p]),
+      .slot_tag   (slot_tag[p]),
+      .tag_match  (target_match[p]),
+      .slot_match (target_union[p])
+    );
 
     // VALID slots that hold a brick of the target, for the victim choice
-    assign found_slots[p] = slot_valid[p] & (replay_select[12 + p] ? replay_union[p] : stage_union[p]);
+    assign found_slots[p] = slot_valid[p] & target_union[p];
   end
 
   assign target_weight = replay_valid ? replay_weight : stage_weight;
@@ -259,8 +196,6 @@ module lane_brick_cache
       .upper        (target_upper[p]),
       .tag_match    (target_match[p]),
       .slot_valid   (slot_valid[p]),
-      .slot_victim  (victim[p]),
-      .claim        (claim_phase[p]),
       .bank_address (bank_address[p]),
       .bank_byte    (bank_byte[p]),
       .bank_request (bank_request[p]),
@@ -271,7 +206,7 @@ module lane_brick_cache
 
   assign lookup_hit = &phase_hit;
 
-  assign first_beat = fill_valid && fill_beat == 4'd0;
+  assign first_beat = fill_first;
 
   // Decide the install for each phase, then pick the fill's phase at the end
   // to keep the phase select off the tag compare.
@@ -346,7 +281,7 @@ module lane_brick_cache
     logic [SLOTS-1:0] lookup_victim;
     logic [SLOTS-1:0] hold_victim;
 
-    assign waiting = replay_select[14 + p];
+    assign waiting = replay_select[6 + p];
     assign lookup_now = advance_lookup & (waiting ? replay_retry : stage_valid);
     assign pending_hold[p] = invalidate ? '0 : slot_pending[p] & ~complete_slots[p];
     assign hit_pins[p] = (read_valid ? read_hit_slots[p] : '0) | (waiting ? replay_hit_slots[p] : '0);
@@ -532,11 +467,10 @@ module lane_brick_cache
     end
   end
 
-  // Copies of the replay flag drive the wide selects: 0 to 7 the tag matches
-  // of a bank pair, then one per phase for the coordinates (8), the replay
-  // compare (10), the slot matches (12), the victim choice (14) and the stall
-  // of the L6 compare (16). They are kept apart in synthesis, which would
-  // merge equal flops.
+  // Copies of the replay flag drive the wide selects: one per phase and axis
+  // for the target coordinates (0 to 5), then one per phase for the victim
+  // choice (6 and 7). They are kept apart in synthesis, which would merge
+  // equal flops.
   for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
@@ -548,7 +482,6 @@ module lane_brick_cache
   end
 
   assign replay_wait = replay_valid;
-  assign replay_wait_copy = replay_select[17:16];
 
   // send the bricks that a lookup missed
   assign request_load = lookup_active;

@@ -7,8 +7,6 @@ module lane_brick_lookup
   input  logic [2:0][7:0]                  upper,
   input  logic [7:0][BRICK_SLOTS-1:0]      tag_match,
   input  logic [BRICK_SLOTS-1:0]           slot_valid,
-  input  logic [BRICK_SLOTS-1:0]           slot_victim,
-  input  logic                             claim,
   output logic [7:0][BANK_ADDR_BITS-1:0]   bank_address,
   output logic [7:0][2:0]                  bank_byte,
   output logic [7:0]                       bank_request,
@@ -27,9 +25,8 @@ module lane_brick_lookup
     assign same_brick[a] = base[a][7:3] == upper[a][7:3];
   end
 
-  // The tag compare was registered a cycle earlier. A tag changes only when
-  // its slot is claimed, and the slot is not VALID in the cycle after, so
-  // masking with the current VALID bits gives the same hits.
+  // A slot is claimed only at a fill's first beat, and the lookup holds in
+  // that cycle, so the current VALID bits and tags give the hits.
   for (genvar j = 0; j < 8; j++) begin : g_bank
     logic [2:0]             use_upper;
     logic [2:0][7:0]        coordinate;
@@ -54,7 +51,7 @@ module lane_brick_lookup
 
     assign bank_address[j] = {slot, coordinate[2][2:1], coordinate[1][2]};
     assign bank_byte[j] = {coordinate[1][1], coordinate[0][2:1]};
-    assign bank_request[j] = !(bank_found[j] && !(claim && |(match & slot_victim))) && !(|(use_upper & same_brick));
+    assign bank_request[j] = !bank_found[j] && !(|(use_upper & same_brick));
   end
 
   always_comb begin
@@ -64,9 +61,7 @@ module lane_brick_lookup
     end
   end
 
-  // A slot claimed in this cycle counts as not VALID. Only the registered
-  // victim can be claimed, so the late claim flag is applied last.
-  assign hit_slots = found_slots & ~(claim ? slot_victim : '0);
-  assign all_hit = (&bank_found) && !(claim && |(found_slots & slot_victim));
+  assign hit_slots = found_slots;
+  assign all_hit = &bank_found;
 
 endmodule

@@ -49,6 +49,7 @@ module mcr_lane
   logic [5:0][1:0]             y_weight_l1;
   logic [5:0][1:0]             lane_weight;
   logic                        fill_valid_in;
+  logic                        fill_first_in;
   logic [255:0]                fill_data_in;
   logic [3:0]                  fill_beat_in;
   logic                        fill_phase_in;
@@ -82,8 +83,6 @@ module mcr_lane
   logic                        read_issue;
   logic [1:0][7:0]             read_enable;
   logic                        replay_wait;
-  logic [1:0]                  replay_wait_copy;
-  logic [1:0]                  advance_source_copy;
   logic                        tag_stage_busy;
 
   // L6, L7 and the fill write
@@ -148,12 +147,14 @@ module mcr_lane
     if (lane_reset) begin
       valid_l1 <= 1'b0;
       fill_valid_in <= 1'b0;
+      fill_first_in <= 1'b0;
       invalidate_in <= 1'b0;
       request_credit_in <= 1'b0;
       sample_credit_in <= 1'b0;
     end else begin
       valid_l1 <= bc_valid;
       fill_valid_in <= fill_valid;
+      fill_first_in <= fill_valid && fill_beat == 4'd0;
       invalidate_in <= invalidate;
       request_credit_in <= req_credit;
       sample_credit_in <= smp_credit;
@@ -213,7 +214,7 @@ module mcr_lane
     .out_weight      (weight_l5)
   );
 
-  // L6 tag compare, L7 lookup, slot states, fills and replay
+  // L6 register, lookup into L7, slot states, fills and replay
   lane_brick_cache u_cache (
     .clk                 (clk),
     .reset               (lane_reset),
@@ -224,10 +225,10 @@ module mcr_lane
     .source_fraction     (fraction_l5),
     .source_weight       (weight_l5),
     .advance_source      (advance_source),
-    .advance_source_copy (advance_source_copy),
     .advance_lookup      (advance_lookup),
     .stage_busy          (tag_stage_busy),
     .fill_valid          (fill_valid_in),
+    .fill_first          (fill_first_in),
     .fill_data           (fill_data_in),
     .fill_beat           (fill_beat_in),
     .fill_phase          (fill_phase_in),
@@ -246,7 +247,6 @@ module mcr_lane
     .read_fraction       (read_fraction),
     .read_weight         (read_weight),
     .replay_wait         (replay_wait),
-    .replay_wait_copy    (replay_wait_copy),
     .request_load        (request_load),
     .request_vector      (request_vector),
     .request_brick       (request_brick)
@@ -256,12 +256,11 @@ module mcr_lane
   lane_bank_read_control u_read_control (
     .output_ready        (output_ready),
     .replay_wait         (replay_wait),
-    .replay_wait_copy    (replay_wait_copy),
     .read_valid          (read_valid),
     .write_valid         (write_valid),
+    .fill_first          (fill_first_in),
     .advance_lookup      (advance_lookup),
     .advance_source      (advance_source),
-    .advance_source_copy (advance_source_copy),
     .read_issue          (read_issue),
     .read_enable         (read_enable)
   );
