@@ -168,20 +168,25 @@ are named by their ``+test`` argument.
        ``lane_miss``, ``faces`` and ``reuse`` make no progress after 30,000
        cycles with no burst outstanding.
      - high
-     - None yet. ``BRICK_SLOTS`` stays at 16, where every run passes. The
-       8-slot stall is open and must be found in the pipeline model before 8
-       slots can be chosen.
-     - the bench at 8 slots (a package copy outside the repository)
+     - Not a stall: every run ends once the bench's limits are widened, and
+       the lanes keep hitting. The cache thrashes. A row that runs along a
+       brick face in y and in z uses 12 bricks per phase, every lane installs
+       every fill, and the round-robin order evicts what the next row needs
+       first, so eight slots fetch 4 to 11 times the bursts of sixteen. No
+       install or victim rule tried kept the workload at 3.96 samples per
+       cycle and the faces runs in their limits. ``BRICK_SLOTS`` stays 16
+       (specification, section Slot count).
+     - ``mcr_lane_slots_8``; ``reuse`` (no brick fetched twice at 16)
    * - R19
      - The tag compare, slot select and bank address of the stage plan missed
        the clock by about 190 ps in one cycle before placement.
      - medium
-     - The compare is registered one stage earlier (L6) and refreshed after
-       every claim. The lookup handles all corners of a neighbourhood at once,
-       one neighbourhood per cycle, but it spans two stages, which departs from
-       the requirement that it complete in one cycle. Open for the
-       requirement's owner.
-     - every bench run; lane placement runs
+     - The lookup completes in L7 and ends in the bank address register,
+       which the macros read a cycle later, so the wire to the banks, their
+       address setup and derate leave the stage. The lookup holds at each
+       fill's first beat, so the claim mask leaves it too. +49.3 ps at the
+       slow corner on the placed lane with scan, OCV and uncertainty.
+     - every bench run; ``mcr_lane_lookup_1``
    * - R20
      - Lanes placed with their pins on M4 and M6 cannot be mirrored north to
        south on the top's tracks (MPL-0005), and a centred pin span of 66 um
@@ -220,3 +225,74 @@ are named by their ``+test`` argument.
        (146.178 x 110.7 um), and the top's die grows to 342.356 x 237.4 um.
        A placed lane is held to 46.4%.
      - ``mcr_lane_scan_1``, own floorplan check
+
+Review of the revision
+----------------------
+
+The first full pass led to one RTL change (the lookup in one stage, R19), a
+trial of eight slots (R18) and a new outline. A reading of the revised plan
+against the floorplan as built found V1 to V5 below, and a reviewer who had
+only the requirements and the changed specification found the rows after
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - An 8-slot lane that kept its 146 um width would be about 11 um
+       shorter, and the die about 1.55:1. Regaining 1.4:1 by height alone
+       would leave the top near 25% utilization, and by taller lanes the lane
+       near 43%.
+     - high
+     - Moot at 16 slots, which keep the lane's bank rows. The lane's width
+       and height are still derived together from its cell area after the
+       tree, and the die's rectangle from the lanes and the top's own area
+       (floorplan document).
+     - own floorplan check on both routed levels
+   * - V2
+     - With the platform's tracks (M4 at 12 + 48k nm, M6 at 16 + 64k nm), a
+       lane mirrored north to south keeps its M4 pins on track only with its
+       top edge at 24 nm modulo 48 nm, and its M6 pins only at 32 nm modulo
+       64 nm. No edge meets both, so such a lane can't be placed (MPL-0005).
+     - medium
+     - Both levels make their own tracks with M6 at the M4 offset of 12 nm,
+       so a mirrored lane's top edge at 24 nm modulo 192 nm puts both layers
+       on track.
+     - top macro placement with all four lanes mirrored
+   * - V3
+     - If the lookup drove the macros directly, the slot that each corner
+       reads would exist only at the encoder's output. The ECO's compare with
+       the fill's slot would then add about 250 ps to the stage, or, if
+       registered, act after the macro had captured the colliding read.
+     - medium
+     - The lookup ends in the bank address register, so the ECO compares two
+       register outputs in the read cycle. Room for its cells is kept beside
+       the bank address and read-enable registers.
+     - ECO revision timing at sign-off
+   * - V4
+     - Halving the slots alone recovers about 60 to 120 ps of the 190 ps
+       that the first one-stage form missed. The address wire to eight
+       macros across the lane, their 50 ps address setup and their 10%
+       derate would stay in the stage.
+     - medium
+     - The bank address is registered at the end of the lookup, and the
+       claim mask leaves the stage by the first-beat hold. At 16 slots the
+       stage meets the clock with +49.3 ps on the placed lane.
+     - ``mcr_lane_lookup_1``; lane sign-off timing
+   * - V5
+     - The pass-through's first stage is in the channel, so an input bit
+       whose pin lies over the north-east lane crosses about 100 um of it
+       before its first cell; no rule on wire length can hold there, and 10
+       bits missed the slew limit at 347.5 ps against 320.
+     - low
+     - The rule is the slew at the first cell under the BUFx2 driver of the
+       constraints. A band of rows along the north edge above the east lanes
+       holds one input buffer per bit beside its pin.
+     - top sign-off electrical check
+

@@ -139,8 +139,9 @@ a request for a brick whose fill is in flight    dropped; a lane that missed the
                                                  skips the fill and requests again after it
 a fill beat while a lane reads its banks         base revision: the lane's bank reads stall
                                                  for that cycle; the sample reads afterwards
-a fill claims a slot that L7 hits in that cycle  the lookup sees the slot as not VALID; the
-                                                 sample replays and fetches its brick again
+a fill's first beat while a sample is looked up  the lookup and the bank read hold for that
+                                                 cycle, so a claim and a lookup never meet;
+                                                 the lookup reads the slot afterwards
 a fill finds every slot pinned or PENDING        skipped in that lane, counted as completed
 read and write of one store macro in a cycle     never: the write waits for an idle bank
 read and write of one store word in a cycle      never, since the macro is never shared

@@ -15,12 +15,22 @@ is given in the interface specification, the placement and power plan in the
 floorplan document, and the faults found in the plan, with their fixes, in the
 design review.
 
-The RTL is frozen. It last changed when the lane pipeline reached 16 stages,
-and the clock-tree runs of both levels, which meet setup and hold with
-placement parasitics, called for no further change. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, recorded
-with the change. The outline is fixed with it at 342.356 x 237.4 um (1.44:1),
-derived in the floorplan document.
+The RTL is frozen. The first freeze came when the lane pipeline reached 16
+stages and the clock-tree runs of both levels met setup and hold with
+placement parasitics. It was re-opened once, after the first full pass, for
+one change with its reason:
+
+* The lookup completes in one cycle (L7), as the requirements state for the
+  tag compare, slot select and bank address of one neighbourhood. It had
+  spanned L6 and L7 (design review R19). The lookup now holds at each fill's
+  first beat instead of masking the slot being claimed, which takes the claim
+  out of the stage (commit ff561c3).
+
+Eight brick slots were tried in the same re-opening and not taken (section
+Slot count). From this freeze on, an RTL change needs a reason from a report,
+a review or a failing test, recorded with the change. The outline of the
+first freeze (342.356 x 237.4 um) is derived again from the new lane in the
+floorplan document and is fixed when that derivation is complete.
 
 Clocks, levels and parameters
 -----------------------------
@@ -325,10 +335,11 @@ L4         final add of the six displacements
 queue      ``LANE_QUEUE_DEPTH`` entries; each entry that leaves returns one credit
 L5         source coordinates, clamp, base, fraction, upper neighbour, brick
            coordinates of both neighbours on each axis
-L6         tag compare of the lower and upper brick on each axis against every
-           slot of both phases
-L7         hit check, slot select and bank address for all eight corners of both
-           phases; replay buffer of two entries
+L6         sample register, held with L5 and the queue while a sample waits;
+           replay buffer of two entries beside it
+L7         lookup: tag compare of the lower and upper brick on each axis against
+           every slot of both phases, hit check, slot select and bank address
+           for all eight corners of both phases, into the bank address register
 L8         bank read
 L9         byte select
 L10 to L12 x, y and z interpolation of each phase, kept in carry-save form
@@ -342,13 +353,46 @@ port, is 16 cycles when the lane is not stalled, which is the limit. L1 to L4
 never stall. Each stage is clock-gated by its own advance enable. Samples
 leave in order.
 
-The lookup of one neighbourhood takes L6 and L7. The tag compare is
-registered at the end of L6, and the registered match vectors are refreshed
-after every slot claim, so that L7 never selects a slot from a stale match.
-Both stages handle every corner of both phases at once, one neighbourhood per
-cycle. The stage plan put the compare, the slot select and the bank address
-in one cycle. That form missed the clock by about 190 ps before placement, so
-the compare was moved one stage earlier.
+The lookup of one neighbourhood completes in one cycle, from the L6 register
+(or the oldest waiting sample in the replay buffer) to the L7 register. For
+each phase it compares the lower and upper brick coordinate on each axis with
+every slot's tag, one 5-bit equality per axis and neighbour. A corner's hit
+vector is the AND of its three axis matches with the slots' VALID bits, and
+its slot number is the OR-encoding of that one-hot vector. Bank j serves the
+corner j XOR parity, so its address is selected by the base parity bits that
+L5 registers. The stage ends in the bank address register (``read_address``,
+part of L7), which is placed beside the bank rows, and the macros capture it
+one cycle later in L8. The wire to the macros, their address setup time and
+their derate are therefore outside the lookup, and the hit latency stays at
+16 cycles.
+
+The lookup and the bank read hold in the cycle of every fill's first beat,
+because that is the only cycle in which a slot is claimed and its tag and
+VALID bit change. The lane registers the first beat at its port
+(``fill_first``), so the hold is known from a register and the lookup never
+sees a claim. A first form of the lookup drove the macros directly and
+masked the slot being claimed inside the stage; it missed the clock by about
+190 ps before placement. The present form has +49.3 ps of setup slack at the
+slow corner on the placed lane, with scan flops, 5% OCV and the 30 ps
+uncertainty (run ``mcr_lane_lookup_1``).
+
+Slot count
+~~~~~~~~~~
+
+``BRICK_SLOTS`` is 16. Eight slots would save about 4,600 cells a lane at
+synthesis and halve the banks to 64 x 64, but they cannot hold the bricks
+that one row of a tile uses. A row that runs along two brick faces at once
+(y and z both at a brick boundary) needs three bricks in x, two in y and two
+in z, 12 bricks per phase, and every lane installs every fill, so each lane's
+slots also carry the bricks of the other three lanes. With eight slots the
+round-robin order evicts, at each row, the bricks that the next row needs
+first, and any order must fetch at least four bricks a phase again per such
+row. No sample waits forever, but the fill port becomes the bound. Measured
+on the bench with its idle limits widened (run ``mcr_lane_slots_8``), eight
+slots fetched 4 to 11 times the bursts that sixteen fetch (``lane_miss``
+1,684 against 213, ``deadlock`` 738 against 108, ``collision`` 1,134 against
+118) and took up to five times as many cycles. Sixteen slots hold the 12
+bricks of such a row, and the hit throughput is the same at either count.
 
 Banks
 ~~~~~
@@ -372,9 +416,9 @@ Each phase has ``BRICK_SLOTS`` slots, each with a tag (brick coordinate,
 {bz, by, bx}, 5 bits each) and a state: INVALID, PENDING or VALID. Only VALID
 slots hit.
 
-Lookup. In L6 and L7 each corner compares its brick with the tags of all VALID
-slots of its phase. A sample hits when all sixteen corners hit. It then
-proceeds to the bank read (L8) with its slot numbers.
+Lookup. In L7 each corner compares its brick with the tags of all VALID slots
+of its phase. A sample hits when all sixteen corners hit. It then proceeds to
+the bank read (L8) with its slot numbers.
 
 Miss and replay. A sample that misses enters the replay buffer. The registered
 stall then holds L5, L6 and the queue, so the samples behind it follow it
@@ -400,15 +444,16 @@ PENDING nor pinned. If no slot qualifies, the fill is skipped in this lane
 (even a fill that the oldest waiting sample misses) and counts as a completed
 fill, so that the sample is looked up again and requests its brick again. The
 victim becomes PENDING with the new tag at the first beat and VALID after the
-last beat. In the cycle in which a slot is claimed, the lookup in L7 treats it
-as not VALID, so a sample that would have hit its old contents misses and
-replays. No slot is overwritten while a sample that hit on its old contents
-has still to read it.
+last beat. No lookup takes place in the cycle in which a slot is claimed (the
+first beat holds the lookup), so a lookup sees a slot either before its claim,
+with its old tag and VALID, or after it, PENDING. No slot is overwritten while
+a sample that hit on its old contents has still to read it.
 
 Fill beats. In this base revision, every fill beat that the lane installs
 stalls all bank reads of the lane in that cycle (the lookup and the bank read hold), because the
 macro's behaviour for a read and a write of different words in one cycle is
-not confirmed.
+not confirmed. The first beat of every fill also holds the lookup and the
+bank read, whether the lane installs the fill or not.
 
 Invalidate. A pulse on ``invalidate`` sets every slot of both phases INVALID.
 The sequencer sends it only while the lane is idle.

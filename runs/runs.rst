@@ -41,4 +41,6 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_route_5``        top       GDS, sign-off      -7.4      -7.4      +3.5   0            1     342.36 x 237.40 um, 49.3%
 ``mcr_route_6``        top       GDS, sign-off      -12.5     -29.7     -3.5   0            0     342.36 x 237.40 um, 49.4%
 ``mcr_route_7``        top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
+``mcr_lane_slots_8``   lane      bench only         --        --        --     --           --    8 slots: 4 to 11 times the bursts
+``mcr_lane_lookup_1``  lane      detailed place     +49.3     0         --     not read     --    146.18 x 110.70 um, 43.1%, one-stage lookup
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================
