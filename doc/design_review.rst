@@ -183,10 +183,12 @@ are named by their ``+test`` argument.
      - medium
      - The lookup completes in L7 and ends in the bank address register,
        which the macros read a cycle later, so the wire to the banks, their
-       address setup and derate leave the stage. The lookup holds at each
-       fill's first beat, so the claim mask leaves it too. +49.3 ps at the
-       slow corner on the placed lane with scan, OCV and uncertainty.
-     - every bench run; ``mcr_lane_lookup_1``
+       address setup and derate leave the stage. The slot claimed at a first
+       beat is masked out of the VALID bits from registers (the held check is
+       made a cycle ahead from the lane's port), so the claim adds no level.
+       +49.3 ps at the slow corner on the placed lane with scan, OCV and
+       uncertainty.
+     - every bench run; ``mcr_lane_lookup_1``, ``mcr_lane_lookup_2``
    * - R20
      - Lanes placed with their pins on M4 and M6 cannot be mirrored north to
        south on the top's tracks (MPL-0005), and a centred pin span of 66 um
@@ -282,9 +284,9 @@ them.
        derate would stay in the stage.
      - medium
      - The bank address is registered at the end of the lookup, and the
-       claim mask leaves the stage by the first-beat hold. At 16 slots the
-       stage meets the clock with +49.3 ps on the placed lane.
-     - ``mcr_lane_lookup_1``; lane sign-off timing
+       claim mask comes from registers. At 16 slots the stage meets the clock
+       on the placed lane.
+     - ``mcr_lane_lookup_1``, ``mcr_lane_lookup_2``; lane sign-off timing
    * - V5
      - The pass-through's first stage is in the channel, so an input bit
        whose pin lies over the north-east lane crosses about 100 um of it
@@ -295,4 +297,66 @@ them.
        constraints. A band of rows along the north edge above the east lanes
        holds one input buffer per bit beside its pin.
      - top sign-off electrical check
+   * - V6
+     - A first draft of the revision held the lookup and the bank read for
+       one cycle at every fill's first beat, in every lane, to keep the claim
+       out of the stage. A lane that trails the others sets the output rate,
+       so each fill cost the block a cycle (3.75 samples per cycle with the
+       fill port busy), and the ECO lane would still stall on fills that
+       target no slot it reads, which requirement 8 excludes. Removing the
+       hold in the ECO would reopen the claim race, beyond 300 cells.
+     - high
+     - The hold is gone. Whether the lane already holds the fill's brick is
+       checked a cycle ahead from the beat at its port, so the claim and the
+       victim are register outputs at the first beat, and the claimed slot
+       is masked out of the VALID bits before the tag compare ends.
+     - every bench run (cycle counts equal to the two-stage lookup's); no
+       bench run yet fails when the mask is removed (listed in the README)
+   * - V7
+     - Under the pin rule the ECO's compare of the installed slot with the
+       slots that corners read can never be true, so its cells are constant
+       and a mutant that ties its stall low survives.
+     - medium
+     - None to the requirement (R12). The ECO is built as an interlock, its
+       gain is the fill-beat stalls that it removes, and its specification
+       says that the compare never fires under the pin rule.
+     - ECO revision bench figures; pipeline model of the ECO revision
+   * - V8
+     - The clock edge at which a fill beat is written was not stated. Read as
+       one cycle late, beat 15 would be written at the edge of the first
+       read after the stall.
+     - medium
+     - Shown not to fail: the lane registers each installed beat and
+       presents it in the next cycle (``write_valid``), which is the cycle
+       that the read stall covers, and beat 0's slot comes from the
+       registered victim. The specification now states the write edge.
+     - every bench run with the base macro model, which returns X for a read
+       in a cycle in which the macro is written
+   * - V9
+     - The pinned sample was named as the one in the bank read (L8) while
+       its slots are held by the L7 register's hit vector. Read from the
+       macro-output position, a sample that hit slot v could lose it to a
+       claim in the cycle after its lookup.
+     - medium
+     - Shown not to fail: the L7 sample pins its slots until its read is
+       presented, and the victim for a claim is chosen a cycle ahead with the
+       pins of the sample being looked up. The Pins rule now names the
+       register.
+     - ``collision``; pipeline model
+   * - V10
+     - During an output-credit stall a sample's read data waits at the macro
+       outputs while its slot is no longer pinned, and a write to that word
+       could change it if the macro's output followed writes.
+     - low
+     - The macro's read data register holds until its next read enable; the
+       specification states that this rests on the project's macro model,
+       since the SRAM's own view has no such statement.
+     - ``handshake`` (random ``out_tready``)
+   * - V11
+     - The interface said that every fill beat stalls the base lane and gave
+       the hit latency without its condition.
+     - low
+     - The interface now says installed beats, and 16 cycles while the lane
+       is not stalled.
+     - document
 

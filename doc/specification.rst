@@ -398,6 +398,9 @@ slots fetched 4 to 11 times the bursts that sixteen fetch (``lane_miss``
 1,684 against 213, ``deadlock`` 738 against 108, ``collision`` 1,134 against
 118) and took up to five times as many cycles. Sixteen slots hold the 12
 bricks of such a row, and the hit throughput is the same at either count.
+Sixteen slots are not a bound for every field: a legal field that stretches
+a row across more bricks (up to 20 per phase) refetches at 16 slots too, and
+its tiles then run at the fill port's rate.
 
 Banks
 ~~~~~
@@ -437,7 +440,12 @@ its last beat. A younger replay entry is
 looked up again when it becomes the oldest. Requests go to the arbiter against
 ``REQUEST_CREDITS``.
 
-Pins. Only the oldest waiting sample and the sample in the bank read (L8) pin slots: the slots
+Pins. Only the oldest waiting sample and the sample in the L7 register pin
+slots. The sample in L7 pins them from the cycle after its lookup until its
+bank read is presented to the macros (L8), and the victim for a claim is
+chosen a cycle ahead with the pins of the sample being looked up, so a
+sample's slots are never claimed between its lookup and its read. The pins
+are the slots
 of their hit corners, and, for the oldest waiting sample, every slot that a
 fill installs for a brick that it misses, from that fill's first beat until
 the first lookup of its own after that fill's last beat. A younger replay entry pins nothing.
