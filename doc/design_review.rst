@@ -184,11 +184,11 @@ are named by their ``+test`` argument.
      - The lookup completes in L7 and ends in the bank address register,
        which the macros read a cycle later, so the wire to the banks, their
        address setup and derate leave the stage. The slot claimed at a first
-       beat is masked out of the VALID bits from registers (the held check is
-       made a cycle ahead from the lane's port), so the claim adds no level.
+       beat is masked out of the VALID bits from registers, so the claim adds
+       no level.
        +49.3 ps at the slow corner on the placed lane with scan, OCV and
        uncertainty.
-     - every bench run; ``mcr_lane_lookup_1``, ``mcr_lane_lookup_2``
+     - every bench run; ``mcr_lane_lookup_1`` to ``mcr_lane_lookup_3``
    * - R20
      - Lanes placed with their pins on M4 and M6 cannot be mirrored north to
        south on the top's tracks (MPL-0005), and a centred pin span of 66 um
@@ -286,7 +286,7 @@ them.
      - The bank address is registered at the end of the lookup, and the
        claim mask comes from registers. At 16 slots the stage meets the clock
        on the placed lane.
-     - ``mcr_lane_lookup_1``, ``mcr_lane_lookup_2``; lane sign-off timing
+     - ``mcr_lane_lookup_3``; lane sign-off timing
    * - V5
      - The pass-through's first stage is in the channel, so an input bit
        whose pin lies over the north-east lane crosses about 100 um of it
@@ -306,10 +306,11 @@ them.
        target no slot it reads, which requirement 8 excludes. Removing the
        hold in the ECO would reopen the claim race, beyond 300 cells.
      - high
-     - The hold is gone. Whether the lane already holds the fill's brick is
-       checked a cycle ahead from the beat at its port, so the claim and the
-       victim are register outputs at the first beat, and the claimed slot
-       is masked out of the VALID bits before the tag compare ends.
+     - The hold is gone. At every first beat the lookup treats the
+       registered victim of the fill's phase as not VALID, installed or not,
+       so the mask comes from registers and is applied before the tag
+       compare ends. A check a cycle ahead from the port's brick was tried
+       first and missed the input budget by 87.5 ps (``mcr_lane_lookup_2``).
      - every bench run (cycle counts equal to the two-stage lookup's); no
        bench run yet fails when the mask is removed (listed in the README)
    * - V7

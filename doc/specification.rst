@@ -366,17 +366,16 @@ one cycle later in L8. The wire to the macros, their address setup time and
 their derate are therefore outside the lookup, and the hit latency stays at
 16 cycles.
 
-A slot is claimed only at a fill's first beat, and the lookup in that cycle
-treats the claimed slot as not VALID. The claim is known from registers at
-the start of the cycle: the lane registers the first beat at its port
-(``fill_first``), and checks a cycle ahead, from the beat at its port,
-whether the brick is already VALID or PENDING, which is valid a cycle later
-because tags change only at first beats and first beats are a fill apart.
-The claimed slot is therefore masked out of the VALID bits before the tag
-compare ends, and the claim adds no level to the stage. A first form of the
-lookup drove the macros directly and applied the claim, worked out in the
-same cycle, at the end of the stage; it missed the clock by about 190 ps
-before placement. The one-stage form had +49.3 ps of setup slack at the slow
+A slot is claimed only at a fill's first beat, and only the registered
+victim can be claimed. In the cycle of a first beat (``fill_first``,
+registered at the lane's port) the lookup therefore treats the victim of the
+fill's phase as not VALID, whether the fill is installed or not. The mask
+comes from registers alone and is ready before the tag compare ends, so the
+claim adds no level to the stage. A sample that hits a victim that is not
+claimed (the lane already holds the fill's brick) misses once and replays. A
+first form of the lookup drove the macros directly and applied the claim,
+worked out in the same cycle, at the end of the stage; it missed the clock
+by about 190 ps before placement. The one-stage form had +49.3 ps of setup slack at the slow
 corner on the placed lane, with scan flops, 5% OCV and the 30 ps uncertainty
 (run ``mcr_lane_lookup_1``, with a one-cycle hold at each first beat in place
 of the mask).
@@ -457,9 +456,9 @@ PENDING nor pinned. If no slot qualifies, the fill is skipped in this lane
 (even a fill that the oldest waiting sample misses) and counts as a completed
 fill, so that the sample is looked up again and requests its brick again. The
 victim becomes PENDING with the new tag at the first beat and VALID after the
-last beat. In the cycle in which a slot is claimed, the lookup in L7 treats it
-as not VALID, so a sample that would have hit its old contents misses and
-replays. No slot is overwritten while a sample that hit on its old contents
+last beat. At every first beat, the lookup in L7 treats the victim of the
+fill's phase as not VALID, so a sample that would have hit the old contents
+of a claimed slot misses and replays. No slot is overwritten while a sample that hit on its old contents
 has still to read it.
 
 Fill beats. In this base revision, every fill beat that the lane installs
