@@ -186,7 +186,7 @@ are named by their ``+test`` argument.
        address setup and derate leave the stage. The slot claimed at a first
        beat is masked out of the VALID bits from registers, so the claim adds
        no level.
-       +49.3 ps at the slow corner on the placed lane with scan, OCV and
+       +52.6 ps at the slow corner on the placed lane with scan, OCV and
        uncertainty.
      - every bench run; ``mcr_lane_lookup_1`` to ``mcr_lane_lookup_3``
    * - R20

@@ -375,10 +375,9 @@ claim adds no level to the stage. A sample that hits a victim that is not
 claimed (the lane already holds the fill's brick) misses once and replays. A
 first form of the lookup drove the macros directly and applied the claim,
 worked out in the same cycle, at the end of the stage; it missed the clock
-by about 190 ps before placement. The one-stage form had +49.3 ps of setup slack at the slow
-corner on the placed lane, with scan flops, 5% OCV and the 30 ps uncertainty
-(run ``mcr_lane_lookup_1``, with a one-cycle hold at each first beat in place
-of the mask).
+by about 190 ps before placement. The present form has +52.6 ps of setup slack at the slow corner
+on the placed lane, with scan flops, 5% OCV and the 30 ps uncertainty (run
+``mcr_lane_lookup_3``).
 
 Slot count
 ~~~~~~~~~~

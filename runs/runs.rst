@@ -43,4 +43,6 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_route_7``        top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
 ``mcr_lane_slots_8``   lane      bench only         --        --        --     --           --    8 slots: 4 to 11 times the bursts
 ``mcr_lane_lookup_1``  lane      detailed place     +49.3     0         --     not read     --    146.18 x 110.70 um, 43.1%, one-stage lookup
+``mcr_lane_lookup_2``  lane      detailed place     -87.5     -164.3    --     not read     --    held check from the port, input budget
+``mcr_lane_lookup_3``  lane      detailed place     +52.6     0         --     not read     --    146.18 x 110.70 um, 42.9%, victim masked
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================
