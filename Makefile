@@ -9,21 +9,27 @@ include flow/mcr_lane.mk
 include flow/mcr.mk
 include formal/model.mk
 
-.PHONY: help ci model-test own-checks function-lane function-top early-lane early-top floorplan-check-lane signoff
+.PHONY: help ci model-test model-compare own-checks function-lane function-top early-lane early-top floorplan-check-lane signoff
 
 help:
 	@echo "make ci           what continuous integration runs"
 	@echo "make lane-place   lane partition through global placement"
 	@echo "make top-place    top level through global placement"
 	@echo "make model        Murphi models of the brick cache protocol (outside CI)"
+	@echo "make model-compare  bench runs of the top's function group against the reference model"
 	@echo "make lane-final   lane partition through routing and GDS"
 	@echo "make top-final    top level through routing and GDS"
 	@echo "make signoff      every level through the sign-off command and the own scripts (outside CI)"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff"
 
-# Reference model self-test
+# Reference model self-test, and the bench comparison on its good and bad traces
 model-test:
 	python3 tests/model_test.py
+	python3 tests/bench_model_compare_test.py
+
+# Every bench run of the top's function group against the reference model
+model-compare:
+	python3 tests/bench_model_compare.py --folder build/signoff/ci_mcr_function/bench
 
 # Own physical checks against their good and bad inputs
 own-checks:
@@ -54,7 +60,7 @@ floorplan-check-lane: lane-place
 
 # The top's targets read the lane's database when make starts, so they run
 # in a make of their own once the lane is placed.
-ci: model-test own-checks function-lane function-top lane-place early-lane floorplan-check-lane
+ci: model-test own-checks function-lane function-top model-compare lane-place early-lane floorplan-check-lane
 	$(MAKE) --no-print-directory top-synth early-top
 
 # Whole sign-off of each level, lane first, then the own scripts on the

@@ -36,7 +36,8 @@ are named by their ``+test`` argument.
        a brick that the oldest sample misses stays pinned until its next
        lookup. A fill with no victim is skipped and counts as completed
        (R16).
-     - pipeline model at 8 slots; ``deadlock``
+     - pipeline model at 8 slots; ``deadlock``; ``collision`` (a bank
+       read held by the output over 24 fills of each phase)
    * - R3
      - The decoder applies a new volume and weight about 260 cycles before the
        tile they belong to, and bricks of the old volume still hit after it.

@@ -187,6 +187,49 @@ module mcr_tb;
     return (value[31:0] % 100) < percent;
   endfunction
 
+  // Stimulus and output trace for the reference model comparison. Command
+  // words and output beats are printed sixteen to a line, each as nine hex
+  // digits with cmd_last or out_tlast first. Core resets and memory images
+  // get lines of their own.
+  string trace_words = "";
+  int trace_word_count = 0;
+  string trace_beats = "";
+  int trace_beat_count = 0;
+
+  task automatic trace_flush();
+    if (trace_word_count > 0) $display("TRACE cmd%s", trace_words);
+    if (trace_beat_count > 0) $display("TRACE out%s", trace_beats);
+    trace_words = "";
+    trace_word_count = 0;
+    trace_beats = "";
+    trace_beat_count = 0;
+  endtask
+
+  task automatic trace_word(input logic last, input logic [31:0] word);
+    trace_words = {trace_words, $sformatf(" %01h%08h", last, word)};
+    trace_word_count++;
+    if (trace_word_count == 16) begin
+      $display("TRACE cmd%s", trace_words);
+      trace_words = "";
+      trace_word_count = 0;
+    end
+  endtask
+
+  task automatic trace_beat(input logic last, input logic [31:0] data);
+    trace_beats = {trace_beats, $sformatf(" %01h%08h", last, data)};
+    trace_beat_count++;
+    if (trace_beat_count == 16) begin
+      $display("TRACE out%s", trace_beats);
+      trace_beats = "";
+      trace_beat_count = 0;
+    end
+  endtask
+
+  task automatic trace_event(input string what);
+    trace_flush();
+    $display("TRACE %s", what);
+  endtask
+
   task automatic fail(input string message);
     error_count++;
     if (error_count <= ERROR_PRINT_LIMIT) begin
@@ -200,6 +243,7 @@ module mcr_tb;
   task automatic finish_run(input string reason);
     if (!finishing) begin
       finishing = 1'b1;
+      trace_flush();
       $display("FIGURE cycles %0d", cycle);
       $display("SUMMARY test=%s seed=%0d cycles=%0d beats=%0d ar=%0d fill_beats=%0d poisoned=%0d packets=%0d discarded=%0d core_resets=%0d bus_resets=%0d bus_words=%0d errors=%0d (%s)",
                test_name, run_seed, cycle, beats_total, ar_total, fill_beats_total, poisoned_beats,
@@ -436,6 +480,7 @@ module mcr_tb;
 
   task automatic decode_word(input logic last, input logic [31:0] word);
     words_accepted++;
+    trace_word(last, word);
     if (!decode_in_packet) begin
       decode_type = int'(word[31:28]);
       decode_length = int'(word[11:0]);
@@ -580,6 +625,7 @@ module mcr_tb;
     if (out_tlast !== (group == 1023)) begin
       fail($sformatf("tile %0d beat %0d: out_tlast %b", tile_head, group, out_tlast));
     end
+    trace_beat(out_tlast, out_tdata);
     beats_total++;
     last_beat_cycle = cycle;
     progress_cycle = cycle;
@@ -684,6 +730,7 @@ module mcr_tb;
       tile_head = tile_tail;
       tile_window = tile_tail;
       tile_beat = 0;
+      trace_event("reset");
     end
 
     // ports while in reset
@@ -1173,6 +1220,7 @@ module mcr_tb;
     wait_idle(20000);
     memory_seed = seed;
     memory_poison = poison;
+    trace_event($sformatf("memory %0d %0d", seed, poison));
     $display("[%0d] memory rewritten, seed %0d, poisoned beats %0d", cycle, seed, poison);
   endtask
 
@@ -1628,6 +1676,111 @@ module mcr_tb;
     send_tile(1, 1, 0);
     wait_idle(30000);
     check_status("collision");
+    run_stalled_read(1'b0);
+    run_stalled_read(1'b1);
+  endtask
+
+  // Every control point sends its own voxel to x 15.5, y 7.5, z 7.5 of a
+  // tile at x origin 2, so each sample reads the eight bricks around it in
+  // each phase (x bricks 1 and 2). With far, a tile at x origin 5 reads the
+  // eight around x 87.5 instead. With spread, the point at px = 4 of the
+  // first cell sends voxel x 48 to x 79.5 instead, and lanes 1 to 3 of
+  // group 3 land on the corners at x 31.5, 47.5 and 63.5 (x bricks 3 to 8).
+  // The other points at px = 4 clip to x 16.0.
+  task automatic field_corner(input bit spread, input bit far);
+    int px, py, pz, dx, dy, dz;
+    for (int index = 0; index < 125; index++) begin
+      px = index % 5;
+      py = (index / 5) % 5;
+      pz = index / 25;
+      dx = (spread && index == 4) ? 504 : 248 - 16 * (32 + 4 * px);
+      if (far) dx = 120 - 64 * px;
+      dy = 120 - 64 * py;
+      dz = 120 - 64 * pz;
+      field[index] = make_point(dx, dy, dz, dx, dy, dz);
+    end
+  endtask
+
+  // an address in x bricks 3 to 8 of either phase
+  function automatic bit corner_brick(input logic [39:0] address, input logic [39:0] base0,
+                                      input logic [39:0] base1);
+    logic [39:0] offset;
+    int index;
+    for (int phase = 0; phase < 2; phase++) begin
+      offset = address - (phase == 0 ? base0 : base1);
+      if (address >= (phase == 0 ? base0 : base1) && offset < 40'(512 * 64)) begin
+        index = int'(offset >> 9);
+        if ((index & 15) >= 3 && (index & 15) <= 8) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Lane 0 stops with a sample in its bank read while 24 new bricks of
+  // each phase are installed, so the round-robin victim passes every slot
+  // that the sample has hit. Only the sample's pins keep those slots until
+  // it reads them, when the output runs again.
+  //
+  // A core reset first puts the round-robin pointer at slot 0, so the
+  // sample's eight bricks of each phase take slots 0 to 7, or slots 8 to 15
+  // when shifted behind the bricks of a far tile.
+  task automatic run_stalled_read(input bit shifted);
+    logic [39:0] base0, base1;
+    int first, ar_start, quiet, waited, strays;
+    $display("[%0d] collision: lane 0 stalled in its bank read on slots %0d to %0d while 48 fills arrive",
+             cycle, shifted ? 8 : 0, shifted ? 15 : 7);
+    pulse_core_reset(random_offset());
+    wait_core_released();
+    latency_min = 4;
+    latency_max = 4;
+    base0 = random_base();
+    base1 = random_base();
+    first = beats_total;
+    send_volume(base0, base1, 4, 1, 1);
+    send_weight(random_range(0, 255));
+    if (shifted) begin
+      field_corner(1'b0, 1'b1);
+      send_tile(5, 0, 0);
+      first += 1024;
+    end
+    field_corner(1'b0, 1'b0);
+    send_tile(2, 0, 0);
+    field_corner(1'b1, 1'b0);
+    send_tile(2, 0, 0);
+
+    // Hold the output from 20 beats before the end of the first tile. The
+    // collector then fills while lanes 1 to 3 miss on group 3 of the second
+    // tile, and every lane stops before it needs a brick around x 15.5 again.
+    // Stall points from 16 to 24 beats before the end give the same fills.
+    while (beats_total < first + 1004) next_edge();
+    out_ready_percent = 0;
+    ar_start = ar_total;
+    fetched.delete();
+
+    // wait for the fills to settle
+    quiet = 0;
+    waited = 0;
+    while (quiet < 40 && waited < 4000) begin
+      next_edge();
+      waited++;
+      if (burst_address.size() == 0 && axi_arvalid !== 1'b1) quiet++;
+      else quiet = 0;
+    end
+    strays = 0;
+    foreach (fetched[address]) begin
+      if (!corner_brick(address, base0, base1)) strays++;
+    end
+    $display("[%0d] collision: %0d bursts during the stall, %0d outside x bricks 3 to 8", cycle,
+             ar_total - ar_start, strays);
+    if (ar_total - ar_start != 48 || fetched.size() != 48 || strays != 0) begin
+      fail($sformatf("bench: %0d bursts (%0d bricks, %0d outside x bricks 3 to 8) during the stall, expected the 48 bricks of group 3 once each",
+                     ar_total - ar_start, fetched.size(), strays));
+    end
+
+    // the held sample reads its slots now
+    out_ready_percent = 100;
+    wait_idle(30000);
+    check_status("stalled bank read");
   endtask
 
   task automatic run_faces();
@@ -1772,6 +1925,7 @@ module mcr_tb;
     random_state = (mixed == 0) ? 64'h1 : mixed;
     memory_seed = run_seed * 32'd2654435761;
     $display("[0] test %s, seed %0d, clk period %0.4f ns", test_name, run_seed, clk_period);
+    trace_event($sformatf("memory %0d %0d", memory_seed, memory_poison));
 
     initial_reset();
     $display("[%0d] reset released", cycle);

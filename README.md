@@ -59,8 +59,8 @@ this landing.
 | scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_7`, `scripts/scan_shift_sim.py` |
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_7` |
 | flat timing across levels | setup and hold at both corners | fails: setup -54.5 ps (SS, inside a lane) and -46.6 ps (SS, a lane scan output to the top's port), hold -5.6 ps (FF, inside a lane) | `scripts/flat_timing.sh` on `mcr_route_7` with `mcr_lane_scan_2` |
-| coverage | 90% lines and branches | top 99.6% lines, 99.1% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 27 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
+| coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
 ## Closed
 
@@ -69,7 +69,9 @@ this landing.
   (`doc/`).
 - Murphi models of the brick cache protocol (`make model`, outside CI). Both
   revisions pass; the planted faults give counterexamples.
-- A bit-exact reference model in Python with its own self-test.
+- A bit-exact reference model in Python with its own self-test. In CI it
+  is fed the command words of every top-level bench run and matches every
+  output beat of the RTL.
 - The whole RTL at full size: top units, four lanes, 72 SRAM macros. The RTL
   is frozen (specification, first section).
 - A self-checking testbench of twelve runs written from the specification,
@@ -147,6 +149,10 @@ this landing.
 - The lookup spans two pipeline stages (design review, R19).
 - Lanes cannot be mirrored north to south, and the store rows overlap the
   lane pin spans (design review, R20).
+- A victim choice that drops only the oldest waiting sample's pins (its hit
+  slots, or the slots installed for it) costs fetches but gives no wrong
+  sample, and no bench run catches it. Dropping all pins, the hold-cycle
+  pins or the pins of the sample in the bank read is caught by `collision`.
 - The ECO revision is not started.
 
 ## Using the repository
@@ -161,7 +167,8 @@ command is
 which installs its packages and runs `make ci`: the reference model's
 self-test, the own checks on their good and bad layouts and the scan shift
 simulation's own test, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the lane flow through
+lock,design,bench,coverage,mutants` at both levels, the comparison of the
+top's bench runs with the reference model, the lane flow through
 placement (with scan) and its placed-design check, `signoff run --early` on
 the placed lane and on the top's synthesized netlist, and the floorplan and
 scan check of the placed lane.
@@ -175,6 +182,7 @@ scan check of the placed lane.
 | `make signoff` | both levels to GDS, `signoff run` at each, and the own scripts on the final databases (hours) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
+| `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
 | `make ci` | what CI runs |
 
 A clean clone of commit 5f50454 passed `bash .ci/run` in 22 minutes on this
@@ -186,6 +194,17 @@ The sign-off configurations read the flow's results folders by default;
 made elsewhere. Each flow stage is rerun only when the checksum of its inputs
 changes, and every flow step runs at a fixed thread count, so runs repeat.
 `build/` is a scratch folder and is never committed.
+
+Every bench run prints its command words, output beats, memory images and
+core resets on `TRACE` lines. `make model-compare` reads the logs that the
+top's function group leaves (run `make function-top` first), decodes each
+run's command words with the reference model, computes every tile from the
+bench's memory image and compares each output beat and `out_tlast`, as well
+as the number of discarded packets. A missing log, a run without a trace or
+an unreadable trace line fails. Its own test, part of `make model-test`,
+must see it fail on a changed beat, a run that ended early, a log without a
+trace, a malformed trace word, a model whose blend rounds down and a folder
+without logs. All twelve runs compare in about 4 seconds.
 
 The own scripts that stand beside the sign-off command are
 `scripts/utilization.tcl`, `slvt_share.tcl`, `channel_width.tcl`,
