@@ -312,8 +312,10 @@ them.
        so the mask comes from registers and is applied before the tag
        compare ends. A check a cycle ahead from the port's brick was tried
        first and missed the input budget by 87.5 ps (``mcr_lane_lookup_2``).
-     - every bench run (cycle counts equal to the two-stage lookup's); no
-       bench run yet fails when the mask is removed (listed in the README)
+     - every bench run (cycle counts equal to the two-stage lookup's);
+       ``collision``, whose claim window puts a first beat on the lookup of
+       the victim's old brick, fails without the mask on wrong samples and
+       on its own check that the mask was met
    * - V7
      - Under the pin rule the ECO's compare of the installed slot with the
        slots that corners read can never be true, so its cells are constant

@@ -10,6 +10,8 @@ module mcr_tb;
   localparam int REQUEST_CREDITS = 4;
   localparam int HIT_SLACK = 8;
   localparam int REFILL_BUDGET = 48;
+  localparam int CLAIM_DELAYS = 4;
+  localparam int CLAIM_BURST_LIMIT = 400;
   localparam int ERROR_PRINT_LIMIT = 50;
   localparam int ERROR_STOP_LIMIT = 100;
   localparam int IDLE_WATCHDOG = 6000;
@@ -156,6 +158,11 @@ module mcr_tb;
   int rlast_cycles [$];
   bit fetched [logic [39:0]];
   bit refetch_check = 1'b0;
+  bit claim_watch = 1'b0;
+  bit claim_open = 1'b0;
+  bit claim_seen = 1'b0;
+  logic [39:0] claim_base [2];
+  int claim_refetches = 0;
   int fill_beats_total = 0;
   int poisoned_beats = 0;
   int packets_accepted = 0;
@@ -646,6 +653,41 @@ module mcr_tb;
     end
   endtask
 
+  // x brick of an address in either phase of the claim window's volume
+  function automatic int claim_column(input logic [39:0] address);
+    logic [39:0] offset;
+    for (int phase = 0; phase < 2; phase++) begin
+      offset = address - claim_base[phase];
+      if (address >= claim_base[phase] && offset < 40'(512 * 64)) return int'(offset >> 9) & 15;
+    end
+    return -1;
+  endfunction
+
+  function automatic int claim_column_bursts(input int column);
+    int count;
+    count = 0;
+    foreach (burst_address[index]) begin
+      if (claim_column(burst_address[index]) == column) count++;
+    end
+    return count;
+  endfunction
+
+  // Lanes 1 to 3 open the event with their first burst of x brick 5. Lane
+  // 0's bricks (x bricks 1 to 4) are then all VALID, and every lookup is held
+  // by the back-to-back fill beats except the one at the first beat, so a
+  // request for them before the event's last burst has arrived comes from a
+  // sample that met the claim mask.
+  task automatic claim_count(input logic [39:0] address);
+    int column;
+    column = claim_column(address);
+    if (column == 5 && !claim_seen) begin
+      claim_seen = 1'b1;
+      claim_open = 1'b1;
+    end else if (claim_open && column >= 1 && column <= 4) begin
+      claim_refetches++;
+    end
+  endtask
+
   task automatic check_ar_handshake();
     int phases;
     if (axi_arlen !== 8'd15 || axi_arsize !== 3'd5 || axi_arburst !== 2'd1 || axi_arid !== 4'd0
@@ -668,6 +710,7 @@ module mcr_tb;
       fail($sformatf("AR address %h fetched again while every lane holds it", axi_araddr));
     end
     fetched[axi_araddr] = 1'b1;
+    if (claim_watch) claim_count(axi_araddr);
     burst_address.push_back(axi_araddr);
     burst_ready_cycle.push_back(cycle + random_range(latency_min, latency_max));
     ar_total++;
@@ -813,6 +856,7 @@ module mcr_tb;
         void'(burst_address.pop_front());
         void'(burst_ready_cycle.pop_front());
         slave_beat = 0;
+        if (claim_open && claim_column_bursts(5) == 0) claim_open = 1'b0;
       end
       slave_rvalid <= 1'b0;
     end
@@ -1678,6 +1722,7 @@ module mcr_tb;
     check_status("collision");
     run_stalled_read(1'b0);
     run_stalled_read(1'b1);
+    run_claim_window();
   endtask
 
   // Every control point sends its own voxel to x 15.5, y 7.5, z 7.5 of a
@@ -1781,6 +1826,68 @@ module mcr_tb;
     out_ready_percent = 100;
     wait_idle(30000);
     check_status("stalled bank read");
+  endtask
+
+  // Lane 0 reads the eight bricks around x 15.5, y 7.5, z 7.5 at even px
+  // and those around x 31.5 at odd px, so each of its lookups pins the
+  // other corner's slots and leaves its own to the victim choice. The two
+  // corners fill all sixteen slots of each phase. Lanes 1 to 3 stay between
+  // them, except at px = 3 near the face points of pz = 2, which send x 47.5,
+  // where they miss the bricks of x brick 5.
+  task automatic field_claim_window();
+    int px, py, pz, dx, dy, dz;
+    for (int index = 0; index < 125; index++) begin
+      px = index % 5;
+      py = (index / 5) % 5;
+      pz = index / 25;
+      if (px == 4) dx = (pz == 2) ? 504 : 248;
+      else if (px % 2 == 0) dx = 248 - 64 * px;
+      else dx = 504 - 64 * px;
+      dy = 120 - 64 * py;
+      dz = 120 - 64 * pz;
+      field[index] = make_point(dx, dy, dz, dx, dy, dz);
+    end
+  endtask
+
+  // Lane 0 runs on its queued samples for a few cycles after lanes 1 to 3
+  // miss, so the first fill of x brick 5 is swept over that window by its
+  // read latency. At least one delay must put a first beat on a lookup of
+  // lane 0 whose own corner holds the round-robin victim, seen as a brick of
+  // lane 0 fetched again during the event.
+  task automatic run_claim_window();
+    int ar_start, reached;
+    reached = 0;
+    for (int delay = 0; delay < CLAIM_DELAYS; delay++) begin
+      pulse_core_reset(random_offset());
+      wait_core_released();
+      latency_min = delay;
+      latency_max = delay;
+      claim_base[0] = random_base();
+      claim_base[1] = random_base();
+      send_volume(claim_base[0], claim_base[1], 4, 1, 1);
+      send_weight(128);
+      field_claim_window();
+      send_tile(0, 0, 0);
+
+      // watch the bursts of this tile
+      ar_start = ar_total;
+      claim_refetches = 0;
+      claim_seen = 1'b0;
+      claim_open = 1'b0;
+      claim_watch = 1'b1;
+      wait_idle(30000);
+      claim_watch = 1'b0;
+      $display("[%0d] collision: read latency %0d, %0d bursts, %0d bricks of lane 0 fetched again during the first fills of x brick 5",
+               cycle, delay, ar_total - ar_start, claim_refetches);
+      if (!claim_seen) fail("bench: no burst of x brick 5 in the claim window");
+      if (claim_refetches > 0) reached++;
+      if (ar_total - ar_start > CLAIM_BURST_LIMIT) begin
+        fail($sformatf("%0d bursts for one tile of the claim window, limit %0d", ar_total - ar_start,
+                       CLAIM_BURST_LIMIT));
+      end
+    end
+    if (reached == 0) fail("bench: no first beat met a lookup of the victim's old brick");
+    check_status("claim window");
   endtask
 
   task automatic run_faces();
