@@ -11,6 +11,7 @@ module mcr_tb;
   localparam int HIT_SLACK = 8;
   localparam int REFILL_BUDGET = 48;
   localparam int CLAIM_DELAYS = 4;
+  localparam int CLAIM_ROUNDS = 20;
   localparam int CLAIM_BURST_LIMIT = 400;
   localparam int ERROR_PRINT_LIMIT = 50;
   localparam int ERROR_STOP_LIMIT = 100;
@@ -1709,6 +1710,7 @@ module mcr_tb;
 
   task automatic run_collision();
     $display("[%0d] collision: fills arriving while lanes hit, volume larger than the cache", cycle);
+    max_cycles = 150000;
     latency_min = 2;
     latency_max = 10;
     send_volume(BASE_B0, BASE_B1, 2, 2, 1);
@@ -1854,12 +1856,17 @@ module mcr_tb;
   // read latency. At least one delay must put a first beat on a lookup of
   // lane 0 whose own corner holds the round-robin victim, seen as a brick of
   // lane 0 fetched again during the event.
+  //
+  // Only the first round follows a core reset. The later ones follow a
+  // volume change, which keeps the round-robin pointer, so later rounds meet
+  // the mask at other slots.
   task automatic run_claim_window();
-    int ar_start, reached;
+    int ar_start, reached, delay;
     reached = 0;
-    for (int delay = 0; delay < CLAIM_DELAYS; delay++) begin
-      pulse_core_reset(random_offset());
-      wait_core_released();
+    pulse_core_reset(random_offset());
+    wait_core_released();
+    for (int round = 0; round < CLAIM_ROUNDS; round++) begin
+      delay = round % CLAIM_DELAYS;
       latency_min = delay;
       latency_max = delay;
       claim_base[0] = random_base();
@@ -1884,8 +1891,10 @@ module mcr_tb;
       if (ar_total - ar_start > CLAIM_BURST_LIMIT) begin
         fail($sformatf("%0d bursts for one tile of the claim window, limit %0d", ar_total - ar_start,
                        CLAIM_BURST_LIMIT));
+        finish_run("claim window refetching");
       end
     end
+    $display("[%0d] collision: %0d of %0d rounds met the claim mask", cycle, reached, CLAIM_ROUNDS);
     if (reached == 0) fail("bench: no first beat met a lookup of the victim's old brick");
     check_status("claim window");
   endtask

@@ -60,7 +60,7 @@ this landing.
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_7` |
 | flat timing across levels | setup and hold at both corners | fails: setup -54.5 ps (SS, inside a lane) and -46.6 ps (SS, a lane scan output to the top's port), hold -5.6 ps (FF, inside a lane) | `scripts/flat_timing.sh` on `mcr_route_7` with `mcr_lane_scan_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
 ## Closed
 
@@ -141,6 +141,22 @@ this landing.
   452 ps slew (fast corner, `mcr_route_5`) through the lane's 70 um clock
   port wire, which the lane's own run drives from an ideal port. A buffer at
   the lane's clock pin needs a new lane run and has not been tried.
+- Mutant survivors of the lane. Inverting the condition of the pointer
+  update (phase 0) changes no port behaviour: the stale pointer is read only
+  in the second cycle after a claim, whose victim is never used because
+  first beats are at least 16 cycles apart, and after a reset it only starts
+  the round-robin order at another slot while every slot is INVALID. Tying one
+  slot's tag match low for the victim choice (phase 1, slot 12) drops the pin
+  of the sample being looked up on that slot. That pin counts only when the
+  output credits hold the sample's bank read in the very cycle of a phase 1
+  first beat whose round-robin choice reaches slot 12, and no run builds
+  that case.
+- Mutant survivors of the top. A mask held on slot 13 of lane 0's phase 1
+  at every first beat costs a burst for a brick that every lane holds, and
+  no run bounds those bursts. A stuck bit of a replayed sample's brick
+  request and the four control survivors (request credits at reset, the
+  sequencer's settled flag, a replay select enable, the arbiter's empty
+  flag) have not been analysed.
 - The top's utilization is 49.43% routed (`mcr_route_7`), under the 3-point
   band around 54%: the lanes set the die, and the spine, the east arm and
   the west arm's band leave more room than the top's cells need.
@@ -149,10 +165,19 @@ this landing.
 - The lookup spans two pipeline stages (design review, R19).
 - Lanes cannot be mirrored north to south, and the store rows overlap the
   lane pin spans (design review, R20).
-- A victim choice that drops only the oldest waiting sample's pins (its hit
-  slots, or the slots installed for it) costs fetches but gives no wrong
-  sample, and no bench run catches it. Dropping all pins, the hold-cycle
-  pins or the pins of the sample in the bank read is caught by `collision`.
+- The claim mask is covered by the claim window of `collision`. It sweeps
+  the read latency of a fill over 0 to 3 cycles, so that the first beat
+  lands on a lookup of lane 0 whose own corner holds the round-robin victim
+  (10 of its 20 rounds). The run checks this at the ports, as a brick of
+  lane 0 requested again while the fills that lanes 1 to 3 missed are still
+  arriving. Without the mask it fails on wrong samples and on that check, on
+  seeds 10, 25, 3, 7, 42 and 100.
+- A victim choice that drops the oldest waiting sample's hit pins is caught
+  by the same window, which allows at most 400 bursts for one of its tiles
+  (the design takes 78 to 262). Dropping only the slots installed for that
+  sample costs fetches but gives no wrong sample, and no bench run catches
+  it. Dropping all pins, the hold-cycle pins or the pins of the sample in the
+  bank read is caught by `collision`.
 - The ECO revision is not started.
 
 ## Using the repository
