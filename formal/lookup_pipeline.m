@@ -1,4 +1,4 @@
--- Lane lookup pipeline, L5 to L6
+-- Lane lookup pipeline, L5 to L7
 
 const
   SLOTS : 8;
@@ -9,7 +9,9 @@ const
   SEQ_COUNT : 8;
 
   ECO : false;
-  MASK_CLAIMED_VICTIM : true;
+  HOLD_AT_FIRST_BEAT : true;
+  KEEP_PENDING_FILL_PINS : true;
+  CHECK_SKIP_REPEAT : false;
   SKIP_WHEN_NO_VICTIM : true;
   PIN_YOUNGER_REPLAY : false;
   CHECK_LIVENESS : true;
@@ -59,21 +61,23 @@ var
   victim_pointer : slot_t;
 
   fill_mode : fill_mode_t;
-  fill_brick : brick_t;
   fill_beat : beat_t;
   fill_slot : slot_t;
 
   credits : queue_t;
   credit_return : boolean;
   queue : queue_t;
-  l4 : sample_t;
   l5 : sample_t;
+  l6 : sample_t;
   replay : array [0..1] of sample_t;
   relook : boolean;
   hit_pin : slot_set_t;
   install_pin : slot_set_t;
   younger_pin : slot_set_t;
-  l6 : read_sample_t;
+  kept : brick_set_t;
+  skipped : boolean;
+  looked : boolean;
+  l7 : read_sample_t;
   next_in : seq_t;
 
 -- Empty a sample register
@@ -92,8 +96,15 @@ begin
   end;
 end;
 
--- Compare every brick of a sample with the VALID tags
-function lookup(sample : sample_t; claiming : boolean; claimed : slot_t) : lookup_t;
+procedure clear_bricks(var set : brick_set_t);
+begin
+  for b : brick_t do
+    set[b] := false;
+  end;
+end;
+
+-- Compare every brick of a sample with the tags of the VALID slots as they are
+function lookup(sample : sample_t) : lookup_t;
 var
   result : lookup_t;
   found : boolean;
@@ -105,12 +116,10 @@ begin
     if sample.bricks[b] then
       found := false;
       for s : slot_t do
-        if !found & cache[s].state = VALID then
-          if cache[s].tag = b & !(MASK_CLAIMED_VICTIM & claiming & s = claimed) then
-            found := true;
-            result.slot[b] := s;
-            result.slots[s] := true;
-          end;
+        if !found & cache[s].state = VALID & cache[s].tag = b then
+          found := true;
+          result.slot[b] := s;
+          result.slots[s] := true;
         end;
       end;
       if !found then
@@ -121,6 +130,16 @@ begin
   return result;
 end;
 
+-- Add the bricks that a lookup found
+procedure keep_found(var set : brick_set_t; look : lookup_t);
+begin
+  for b : brick_t do
+    if !isundefined(look.slot[b]) then
+      set[b] := true;
+    end;
+  end;
+end;
+
 procedure renumber(var s : sample_t);
 begin
   if s.valid then
@@ -128,11 +147,11 @@ begin
   end;
 end;
 
-procedure move_to_l6(sample : sample_t; look : lookup_t);
+procedure move_to_l7(sample : sample_t; look : lookup_t);
 begin
-  l6.valid := true;
-  l6.seq := sample.seq;
-  l6.slot := look.slot;
+  l7.valid := true;
+  l7.seq := sample.seq;
+  l7.slot := look.slot;
 end;
 
 -- Rename the bricks in order of first use
@@ -167,19 +186,16 @@ begin
   undefine map;
   count := 0;
 
-  -- number the tags first, then the fill and the samples
+  -- number the tags first, then the samples
   for s : slot_t do
     if cache[s].state != INVALID then
       name_brick(cache[s].tag, map, count);
       name_brick(cache[s].data, map, count);
     end;
   end;
-  if !isundefined(fill_brick) then
-    name_brick(fill_brick, map, count);
-  end;
   for b : brick_t do
-    if l6.valid then
-      if !isundefined(l6.slot[b]) then
+    if l7.valid then
+      if !isundefined(l7.slot[b]) then
         name_brick(b, map, count);
       end;
     end;
@@ -191,7 +207,7 @@ begin
     if replay[1].valid then if replay[1].picked then if replay[1].bricks[b] then name_brick(b, map, count); end; end; end;
   end;
   for b : brick_t do
-    if l5.valid then if l5.picked then if l5.bricks[b] then name_brick(b, map, count); end; end; end;
+    if l6.valid then if l6.picked then if l6.bricks[b] then name_brick(b, map, count); end; end; end;
   end;
   for b : brick_t do
     name_brick(b, map, count);
@@ -204,42 +220,47 @@ begin
       cache[s].data := map[cache[s].data];
     end;
   end;
-  if !isundefined(fill_brick) then
-    fill_brick := map[fill_brick];
-  end;
-  if l6.valid then
-    old := l6.slot;
-    undefine l6.slot;
+  if l7.valid then
+    old := l7.slot;
+    undefine l7.slot;
     for b : brick_t do
       if !isundefined(old[b]) then
-        l6.slot[map[b]] := old[b];
+        l7.slot[map[b]] := old[b];
       end;
     end;
   end;
   if replay[0].valid then if replay[0].picked then rename_set(replay[0].bricks, map); end; end;
   if replay[1].valid then if replay[1].picked then rename_set(replay[1].bricks, map); end; end;
-  if l5.valid then if l5.picked then rename_set(l5.bricks, map); end; end;
+  if l6.valid then if l6.picked then rename_set(l6.bricks, map); end; end;
+  rename_set(kept, map);
 end;
 
--- One clock cycle of L4 to L6 with this cycle's fill beat
-procedure cycle(first_beat : boolean; next_beat : boolean; bc : boolean; ready : boolean);
+-- One clock cycle of L5 to L7 with this cycle's fill beat
+--
+-- A first beat claims the victim. The beats are written from the next cycle
+-- on, as in the RTL, where the bank write is registered, so the claim cycle
+-- holds no write of its own fill. The later beats are folded into one step,
+-- the last, which writes the slot and makes it VALID. The next fill's first
+-- beat can reach the port in the cycle of that last write, while the slot is
+-- still PENDING.
+procedure cycle(first_beat : boolean; next_beat : boolean; brick : brick_t; bc : boolean; ready : boolean);
 var
   stall : boolean;
   waiting : boolean;
   held : boolean;
+  new_mode : fill_mode_t;
   claiming : boolean;
   claimed : slot_t;
   new_install_pin : boolean;
   writing : boolean;
   written : slot_t;
   last : boolean;
-  skipped : boolean;
   pinned : slot_set_t;
-  l6_reads_written : boolean;
-  bank_stall : boolean;
-  l6_leaves : boolean;
+  l7_reads_written : boolean;
+  read_stall : boolean;
+  l7_leaves : boolean;
+  l7_free : boolean;
   l6_free : boolean;
-  l5_free : boolean;
   look : lookup_t;
   head_left : boolean;
   found : boolean;
@@ -254,7 +275,6 @@ begin
   writing := false;
   written := 0;
   last := false;
-  skipped := false;
 
   -- return the queue credit freed last cycle
   if credit_return then
@@ -262,15 +282,25 @@ begin
     credit_return := false;
   end;
 
-  -- collect the pins of the oldest waiting sample and the L6 sample
+  -- collect the pins of the oldest waiting sample and the L7 sample
   for s : slot_t do
     pinned[s] := waiting & (hit_pin[s] | install_pin[s] | younger_pin[s]);
   end;
-  if l6.valid then
+  if l7.valid then
     for b : brick_t do
-      if !isundefined(l6.slot[b]) then
-        pinned[l6.slot[b]] := true;
+      if !isundefined(l7.slot[b]) then
+        pinned[l7.slot[b]] := true;
       end;
+    end;
+  end;
+
+  -- find the slot that this cycle writes, for the fill in progress
+  if next_beat then
+    fill_beat := fill_beat + 1;
+    last := fill_beat = FILL_BEATS - 1;
+    if fill_mode = INSTALL then
+      writing := true;
+      written := fill_slot;
     end;
   end;
 
@@ -279,13 +309,13 @@ begin
     held := false;
     for s : slot_t do
       if cache[s].state != INVALID then
-        if cache[s].tag = fill_brick then
+        if cache[s].tag = brick then
           held := true;
         end;
       end;
     end;
     if held then
-      fill_mode := IGNORE;
+      new_mode := IGNORE;
     else
       found := false;
       for i := 0 to SLOTS - 1 do
@@ -297,7 +327,7 @@ begin
       end;
       -- force the install, as the superseded rule did
       if !found & !SKIP_WHEN_NO_VICTIM & waiting then
-        if replay[0].bricks[fill_brick] then
+        if replay[0].bricks[brick] then
           for i := 0 to SLOTS - 1 do
             v := (victim_pointer + i) % SLOTS;
             if !found & cache[v].state != PENDING then
@@ -309,103 +339,99 @@ begin
       end;
       if found then
         claiming := true;
-        fill_mode := INSTALL;
-        fill_slot := claimed;
+        new_mode := INSTALL;
         victim_pointer := (claimed + 1) % SLOTS;
         if waiting then
-          new_install_pin := replay[0].bricks[fill_brick];
+          new_install_pin := replay[0].bricks[brick];
         end;
       else
-        fill_mode := SKIP;
-        skipped := true;
+        new_mode := SKIP;
 
-        -- only the L6 sample can leave the oldest waiting sample without a victim
+        -- Only the L7 sample, or the slot of a fill that ends in this cycle
+        -- and is still PENDING, can leave the oldest waiting sample without
+        -- a victim.
         if waiting then
-          assert !(replay[0].bricks[fill_brick] & !l6.valid)
-            "fill for the oldest waiting sample skipped with L6 empty";
+          if replay[0].bricks[brick] & !l7.valid then
+            assert writing & last & !pinned[written]
+              "fill for the oldest waiting sample skipped with L7 empty";
+            if CHECK_SKIP_REPEAT then
+              assert !(skipped & looked) "fill for the oldest waiting sample skipped again after its lookup";
+              skipped := true;
+              looked := false;
+            end;
+          end;
         end;
       end;
     end;
-    fill_beat := 0;
   end;
 
-  -- find the slot that this beat writes
-  if next_beat then
-    fill_beat := fill_beat + 1;
-  end;
-  if first_beat | next_beat then
-    last := fill_beat = FILL_BEATS - 1;
-    if fill_mode = INSTALL then
-      writing := true;
-      written := fill_slot;
-    end;
-  end;
-
-  -- stall the bank reads
-  l6_reads_written := false;
-  if writing & l6.valid then
+  -- stall the bank reads, and hold the lookup at every first beat
+  l7_reads_written := false;
+  if writing & l7.valid then
     for b : brick_t do
-      if !isundefined(l6.slot[b]) then
-        if l6.slot[b] = written then
-          l6_reads_written := true;
+      if !isundefined(l7.slot[b]) then
+        if l7.slot[b] = written then
+          l7_reads_written := true;
         end;
       end;
     end;
   end;
-  assert !l6_reads_written "slot written while the L6 sample has still to read it";
+  assert !l7_reads_written "slot written while the L7 sample has still to read it";
   if ECO then
-    assert !l6_reads_written "ECO stall condition true";
-    bank_stall := l6_reads_written;
+    assert !l7_reads_written "ECO stall condition true";
+    read_stall := l7_reads_written;
   else
-    bank_stall := writing;
+    read_stall := writing;
+  end;
+  if HOLD_AT_FIRST_BEAT & first_beat then
+    read_stall := true;
   end;
 
-  -- read the banks in L6
-  l6_leaves := l6.valid & !bank_stall & ready;
-  if l6_leaves then
+  -- read the banks for the L7 sample
+  l7_leaves := l7.valid & !read_stall & ready;
+  if l7_leaves then
     for b : brick_t do
-      if !isundefined(l6.slot[b]) then
-        assert cache[l6.slot[b]].state != INVALID "sample read an INVALID slot";
-        assert cache[l6.slot[b]].data = b & cache[l6.slot[b]].complete
+      if !isundefined(l7.slot[b]) then
+        assert cache[l7.slot[b]].state != INVALID "sample read an INVALID slot";
+        assert cache[l7.slot[b]].data = b & cache[l7.slot[b]].complete
           "sample read a brick other than the one its tag named";
       end;
     end;
-    assert l6.seq = 0 "samples left out of order";
-    l6.valid := false;
-    undefine l6.seq;
-    undefine l6.slot;
+    assert l7.seq = 0 "samples left out of order";
+    l7.valid := false;
+    undefine l7.seq;
+    undefine l7.slot;
   end;
-  l6_free := !l6.valid;
+  l7_free := !l7.valid;
 
   -- renumber so that the next sample to leave is always 0
-  if l6_leaves then
-    renumber(l4);
+  if l7_leaves then
     renumber(l5);
+    renumber(l6);
     renumber(replay[0]);
     renumber(replay[1]);
     next_in := next_in - 1;
   end;
 
-  -- look up in L5, from the replay buffer first
-  l5_free := !l5.valid;
-  if !bank_stall then
+  -- look up from L6 or the replay entry into L7
+  l6_free := !l6.valid;
+  if !read_stall then
     if stall then
-      if l5.valid then
+      if l6.valid then
         -- park the follower behind the missed sample
         assert !replay[1].valid "replay buffer overflow";
         if PIN_YOUNGER_REPLAY then
-          look := lookup(l5, claiming, claimed);
+          look := lookup(l6);
           younger_pin := look.slots;
         end;
-        replay[1] := l5;
-        clear_sample(l5);
-        l5_free := true;
-      elsif relook & l6_free then
-        look := lookup(replay[0], claiming, claimed);
+        replay[1] := l6;
+        clear_sample(l6);
+        l6_free := true;
+      elsif relook & l7_free then
+        look := lookup(replay[0]);
         if look.hit then
-          assert !(writing & look.slots[written]) "slot written in the cycle in which a sample hit it";
-          move_to_l6(replay[0], look);
-          l6_free := false;
+          move_to_l7(replay[0], look);
+          l7_free := false;
           head_left := true;
           replay[0] := replay[1];
           clear_sample(replay[1]);
@@ -413,28 +439,38 @@ begin
           clear_slots(hit_pin);
           clear_slots(install_pin);
           clear_slots(younger_pin);
+          clear_bricks(kept);
+          skipped := false;
+          looked := false;
         else
           hit_pin := look.slots;
-          clear_slots(install_pin);
+          for s : slot_t do
+            install_pin[s] := KEEP_PENDING_FILL_PINS & install_pin[s] & cache[s].state = PENDING;
+          end;
+          keep_found(kept, look);
+          looked := CHECK_SKIP_REPEAT;
           relook := false;
         end;
       end;
-    elsif l5.valid then
-      look := lookup(l5, claiming, claimed);
+    elsif l6.valid then
+      look := lookup(l6);
       if look.hit then
-        if l6_free then
-          assert !(writing & look.slots[written]) "slot written in the cycle in which a sample hit it";
-          move_to_l6(l5, look);
-          l6_free := false;
-          clear_sample(l5);
-          l5_free := true;
+        if l7_free then
+          move_to_l7(l6, look);
+          l7_free := false;
+          clear_sample(l6);
+          l6_free := true;
         end;
       else
-        replay[0] := l5;
-        clear_sample(l5);
-        l5_free := true;
+        replay[0] := l6;
+        clear_sample(l6);
+        l6_free := true;
         hit_pin := look.slots;
         clear_slots(install_pin);
+        clear_bricks(kept);
+        keep_found(kept, look);
+        skipped := false;
+        looked := CHECK_SKIP_REPEAT;
         relook := false;
       end;
     end;
@@ -443,18 +479,19 @@ begin
   -- pin the slot installed for the oldest waiting sample
   if new_install_pin & !head_left then
     install_pin[claimed] := true;
+    kept[brick] := true;
   end;
 
-  -- look the oldest waiting sample up again after a fill or a release
-  if replay[0].valid & (last | skipped | l6_leaves) then
+  -- look the oldest waiting sample up again after the last beat of a fill
+  if replay[0].valid & last then
     relook := true;
   end;
 
-  -- write the fill beat
+  -- claim the victim, then write the beat
   if claiming then
     cache[claimed].state := PENDING;
-    cache[claimed].tag := fill_brick;
-    cache[claimed].data := fill_brick;
+    cache[claimed].tag := brick;
+    cache[claimed].data := brick;
     cache[claimed].complete := false;
   end;
   if last then
@@ -463,20 +500,26 @@ begin
       cache[written].complete := true;
     end;
     fill_mode := NO_FILL;
-    undefine fill_brick;
     undefine fill_beat;
     undefine fill_slot;
   end;
-
-  -- advance L4 and the queue while the stall is clear
-  if !stall & l5_free & l4.valid then
-    l5 := l4;
-    clear_sample(l4);
+  if first_beat then
+    fill_mode := new_mode;
+    fill_beat := 0;
+    if claiming then
+      fill_slot := claimed;
+    end;
   end;
-  if !stall & !l4.valid & queue > 0 then
-    l4.valid := true;
-    l4.picked := false;
-    l4.seq := next_in;
+
+  -- advance L5 and the queue while the stall is clear
+  if !stall & l6_free & l5.valid then
+    l6 := l5;
+    clear_sample(l5);
+  end;
+  if !stall & !l5.valid & queue > 0 then
+    l5.valid := true;
+    l5.picked := false;
+    l5.seq := next_in;
     next_in := next_in + 1;
     queue := queue - 1;
     credit_return := true;
@@ -494,6 +537,8 @@ end;
 
 startstate
 begin
+  assert SAMPLE_BRICKS <= 2 | SAMPLE_BRICKS >= BRICKS - 2 "no pick for this SAMPLE_BRICKS";
+  assert FILL_BEATS >= 2 "a fill needs a first and a last beat";
   for s : slot_t do
     cache[s].state := INVALID;
     undefine cache[s].tag;
@@ -502,23 +547,25 @@ begin
   end;
   victim_pointer := 0;
   fill_mode := NO_FILL;
-  undefine fill_brick;
   undefine fill_beat;
   undefine fill_slot;
   credits := QUEUE_DEPTH;
   credit_return := false;
   queue := 0;
-  clear_sample(l4);
   clear_sample(l5);
+  clear_sample(l6);
   clear_sample(replay[0]);
   clear_sample(replay[1]);
   relook := false;
   clear_slots(hit_pin);
   clear_slots(install_pin);
   clear_slots(younger_pin);
-  l6.valid := false;
-  undefine l6.seq;
-  undefine l6.slot;
+  clear_bricks(kept);
+  skipped := false;
+  looked := false;
+  l7.valid := false;
+  undefine l7.seq;
+  undefine l7.slot;
   next_in := 0;
 end;
 
@@ -533,14 +580,11 @@ begin
       if cache[s].tag + 1 > top then top := cache[s].tag + 1; end;
     end;
   end;
-  if !isundefined(fill_brick) then
-    if fill_brick + 1 > top then top := fill_brick + 1; end;
-  end;
   for b : brick_t do
-    if l6.valid then if !isundefined(l6.slot[b]) then if b + 1 > top then top := b + 1; end; end; end;
+    if l7.valid then if !isundefined(l7.slot[b]) then if b + 1 > top then top := b + 1; end; end; end;
     if replay[0].valid then if replay[0].picked then if replay[0].bricks[b] & b + 1 > top then top := b + 1; end; end; end;
     if replay[1].valid then if replay[1].picked then if replay[1].bricks[b] & b + 1 > top then top := b + 1; end; end; end;
-    if l5.valid then if l5.picked then if l5.bricks[b] & b + 1 > top then top := b + 1; end; end; end;
+    if l6.valid then if l6.picked then if l6.bricks[b] & b + 1 > top then top := b + 1; end; end; end;
   end;
   return top;
 end;
@@ -552,9 +596,9 @@ begin
     if !replay[0].picked then
       return true;
     end;
-    return PIN_YOUNGER_REPLAY & l5.valid & !l5.picked;
+    return PIN_YOUNGER_REPLAY & l6.valid & !l6.picked;
   end;
-  return l5.valid & !l5.picked;
+  return l6.valid & !l6.picked;
 end;
 
 procedure pick(var sample : sample_t; x : brick_t; y : brick_t);
@@ -579,34 +623,63 @@ ruleset x : brick_t; y : brick_t do
     if replay[0].valid & !replay[0].picked then
       pick(replay[0], x, y);
     else
-      pick(l5, x, y);
+      pick(l6, x, y);
     end;
     rename_bricks();
   end;
 end;
 
+-- Offer a fill of each brick that matters
+--
+-- A fill of a brick that the lane holds changes only the fill mode, so the
+-- lowest held brick stands for all of them. Unused bricks are alike, and
+-- bricks_in_use() is the first of them.
+function fill_choice(b : brick_t) : boolean;
+var
+  held : boolean;
+  lower : boolean;
+begin
+  held := false;
+  lower := false;
+  for s : slot_t do
+    if cache[s].state != INVALID then
+      if cache[s].tag = b then
+        held := true;
+      elsif cache[s].tag < b then
+        lower := true;
+      end;
+    end;
+  end;
+  return b <= bricks_in_use() & !(held & lower);
+end;
+
 -- Clock with every mix of fill beat, broadcast and collector back-pressure
 ruleset bc : boolean; ready : boolean do
   rule "cycle, no fill beat"
-    !pick_due() & (bc -> credits > 0) & (!ready -> l6.valid)
+    !pick_due() & (bc -> credits > 0) & (!ready -> l7.valid)
   ==>
-    cycle(false, false, bc, ready);
+    cycle(false, false, 0, bc, ready);
   end;
 
   rule "cycle, next fill beat"
-    !pick_due() & fill_mode != NO_FILL & (bc -> credits > 0) & (!ready -> l6.valid)
+    !pick_due() & fill_mode != NO_FILL & (bc -> credits > 0) & (!ready -> l7.valid)
   ==>
-    cycle(false, true, bc, ready);
+    cycle(false, true, 0, bc, ready);
   end;
 
   ruleset b : brick_t do
     rule "cycle, first fill beat"
-      !pick_due() & fill_mode = NO_FILL & b <= bricks_in_use()
-      & (bc -> credits > 0) & (!ready -> l6.valid)
+      !pick_due() & fill_mode = NO_FILL & fill_choice(b)
+      & (bc -> credits > 0) & (!ready -> l7.valid)
     ==>
-    begin
-      fill_brick := b;
-      cycle(true, false, bc, ready);
+      cycle(true, false, b, bc, ready);
+    end;
+
+    rule "cycle, last fill beat with the next first beat"
+      !pick_due() & fill_mode != NO_FILL & fill_beat = FILL_BEATS - 2
+      & fill_choice(b) & (bc -> credits > 0) & (!ready -> l7.valid)
+    ==>
+      cycle(true, true, b, bc, ready);
     end;
   end;
 end;
@@ -618,6 +691,17 @@ invariant "a VALID slot holds the brick of its tag"
 
 invariant "credits match the free queue entries"
   credits + queue + (credit_return ? 1 : 0) = QUEUE_DEPTH;
+
+-- A waiting sample never loses a brick that it has found or that was
+-- installed for it, so every installed fill that it misses brings it one
+-- brick nearer to its hit. With the skip check above this rules out a
+-- livelock in which fills keep evicting its bricks.
+invariant "the oldest waiting sample keeps every brick it has found"
+  replay[0].valid -> forall b : brick_t do
+    kept[b] -> exists s : slot_t do
+      cache[s].state != INVALID & cache[s].tag = b
+    end
+  end;
 
 liveness "the oldest waiting sample is served"
   !CHECK_LIVENESS | !replay[0].valid;

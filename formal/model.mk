@@ -15,21 +15,27 @@ MODEL_PIPELINE := $(MODEL_SOURCE_DIR)/lookup_pipeline.m
 model-check-tools:
 	@command -v rumur > /dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
 
-# Run one model at a time, since each verifier takes every thread it is given
+# Run one model at a time, since each verifier takes every thread it is given.
+# The last two runs record an open finding and must fail until the lane changes.
 model: model-check-tools
 	@$(MODEL_RUN) messages $(MODEL_MESSAGES) pass
 	@$(MODEL_RUN) pipeline_base_1 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1
 	@$(MODEL_RUN) pipeline_base_2 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=2 QUEUE_DEPTH=1 CHECK_LIVENESS=false
 	@$(MODEL_RUN) pipeline_base_8 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8
+	@$(MODEL_RUN) pipeline_base_8_foreign $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8 BRICKS=10 CHECK_LIVENESS=false
 	@$(MODEL_RUN) pipeline_eco_1 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1 ECO=true
 	@$(MODEL_RUN) pipeline_eco_8 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8 ECO=true
-	@$(MODEL_RUN) pipeline_base_1_unmasked $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1 MASK_CLAIMED_VICTIM=false
-	@echo "model: every model passed"
+	@$(MODEL_RUN) pipeline_eco_8_foreign $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8 BRICKS=10 ECO=true CHECK_LIVENESS=false
+	@$(MODEL_RUN) pipeline_skip_repeat $(MODEL_PIPELINE) 'fail:skipped again after its lookup' SAMPLE_BRICKS=8 BRICKS=10 CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
+	@$(MODEL_RUN) pipeline_eco_skip_repeat $(MODEL_PIPELINE) 'fail:skipped again after its lookup' SAMPLE_BRICKS=8 BRICKS=10 ECO=true CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
+	@echo "model: every model passed, and the open skip finding still fails"
 
-# Each mutant removes one fix and must fail with an error trace
+# Each mutant removes one fix and must fail on its own check
 model-mutants: model-check-tools
-	@$(MODEL_RUN) messages_no_arbiter_drain $(MODEL_MESSAGES) fail WAIT_FOR_ARBITER=false
-	@$(MODEL_RUN) pipeline_eco_unmasked $(MODEL_PIPELINE) fail SAMPLE_BRICKS=1 ECO=true MASK_CLAIMED_VICTIM=false
-	@$(MODEL_RUN) pipeline_forced_install $(MODEL_PIPELINE) fail SAMPLE_BRICKS=8 SKIP_WHEN_NO_VICTIM=false
-	@$(MODEL_RUN) pipeline_younger_pins $(MODEL_PIPELINE) fail SAMPLE_BRICKS=8 PIN_YOUNGER_REPLAY=true
+	@$(MODEL_RUN) messages_no_arbiter_drain $(MODEL_MESSAGES) 'fail:of the current volume' WAIT_FOR_ARBITER=false
+	@$(MODEL_RUN) pipeline_base_unheld $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 HOLD_AT_FIRST_BEAT=false
+	@$(MODEL_RUN) pipeline_eco_unheld $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 ECO=true HOLD_AT_FIRST_BEAT=false
+	@$(MODEL_RUN) pipeline_forced_install $(MODEL_PIPELINE) 'fail:keeps every brick it has found' SAMPLE_BRICKS=8 SKIP_WHEN_NO_VICTIM=false
+	@$(MODEL_RUN) pipeline_younger_pins $(MODEL_PIPELINE) 'fail:skipped with L7 empty' SAMPLE_BRICKS=8 PIN_YOUNGER_REPLAY=true
+	@$(MODEL_RUN) pipeline_fill_pins_dropped $(MODEL_PIPELINE) 'fail:keeps every brick it has found' SAMPLE_BRICKS=8 KEEP_PENDING_FILL_PINS=false
 	@echo "model-mutants: every mutant failed"

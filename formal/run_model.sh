@@ -1,7 +1,7 @@
 #!/bin/sh
 # Run one Murphi model
 #
-# usage: run_model.sh NAME SOURCE pass|fail [CONSTANT=VALUE ...]
+# usage: run_model.sh NAME SOURCE pass|fail[:TEXT] [CONSTANT=VALUE ...]
 
 set -u
 
@@ -9,6 +9,12 @@ name=$1
 source=$2
 expect=$3
 shift 3
+
+# a failure may name the text of the check that must fail
+pattern=
+case $expect in
+  fail:*) pattern=${expect#fail:}; expect=fail ;;
+esac
 
 out=${MODEL_DIR:-build/model}
 threads=${MODEL_THREADS:-4}
@@ -61,8 +67,12 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 
-# a mutant must fail, and with an error trace
+# a mutant must fail with an error trace, and on its own check
 if [ $status -ne 0 ] && grep -q 'error trace' "$out/$name.log"; then
+  if [ -n "$pattern" ] && ! printf '%s\n' "$failure" | grep -q -F "$pattern"; then
+    echo "$name: FAIL, failed on another check: $failure (see $out/$name.log)"
+    exit 1
+  fi
   echo "$name: fails as expected, $failure"
   exit 0
 fi

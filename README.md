@@ -143,7 +143,10 @@ this landing.
   band around 54%: the lanes set the die, and the spine, the east arm and
   the west arm's band leave more room than the top's cells need.
 - `BRICK_SLOTS` stays at 16. At 8 slots, nearer the cell estimate, three
-  bench runs make no progress (design review, R18).
+  bench runs make no progress (design review, R18). The pipeline model finds
+  a fill for the oldest waiting sample skipped again and again at 8 slots,
+  when it arrives directly behind a fill that took the last free slot
+  (protocol model write-up, section Progress at 8 slots).
 - The lookup spans two pipeline stages (design review, R19).
 - Lanes cannot be mirrored north to south, and the store rows overlap the
   lane pin spans (design review, R20).
