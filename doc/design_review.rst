@@ -175,9 +175,13 @@ are named by their ``+test`` argument.
        every fill, and the round-robin order evicts what the next row needs
        first, so eight slots fetch 4 to 11 times the bursts of sixteen. No
        install or victim rule tried kept the workload at 3.96 samples per
-       cycle and the faces runs in their limits. ``BRICK_SLOTS`` stays 16
-       (specification, section Slot count).
-     - ``mcr_lane_slots_8``; ``reuse`` (no brick fetched twice at 16)
+       cycle and the faces runs in their limits. The pipeline model, given
+       fills of other lanes' bricks, also finds at 8 slots a case in which
+       the oldest waiting sample's last brick is skipped again after every
+       lookup, because a foreign fill takes the one free slot just ahead of
+       it. ``BRICK_SLOTS`` stays 16 (specification, section Slot count).
+     - ``mcr_lane_slots_8``; ``reuse`` (no brick fetched twice at 16);
+       pipeline model runs ``pipeline_skip_repeat``
    * - R19
      - The tag compare, slot select and bank address of the stage plan missed
        the clock by about 190 ps in one cycle before placement.

@@ -390,7 +390,11 @@ in z, 12 bricks per phase, and every lane installs every fill, so each lane's
 slots also carry the bricks of the other three lanes. With eight slots the
 round-robin order evicts, at each row, the bricks that the next row needs
 first, and any order must fetch at least four bricks a phase again per such
-row. No sample waits forever, but the fill port becomes the bound. Measured
+row. On the bench no sample waited forever, but the fill port became the bound.
+The pipeline model, given fills of other lanes' bricks, found worse at eight
+slots: a sample that needs eight bricks pins seven slots, and a foreign fill
+can take the last free slot just ahead of each fill of its eighth brick, so
+that brick is skipped after every lookup (protocol model document). Measured
 on the bench with its idle limits widened (run ``mcr_lane_slots_8``), eight
 slots fetched 4 to 11 times the bursts that sixteen fetch (``lane_miss``
 1,684 against 213, ``deadlock`` 738 against 108, ``collision`` 1,134 against
