@@ -4,7 +4,7 @@ Carmona-MCR floorplan
 Lane partition
 --------------
 
-The lane (``mcr_lane``) is a hardened partition of 146.178 x 110.7 um. In its
+The lane (``mcr_lane``) is a hardened partition of 140.778 x 106.38 um. In its
 base orientation all of its pins are on the west edge. The top places the
 lanes mirrored so that every pin edge faces the spine. Sixteen bank macros
 (``fakeregfile_128x64``, 8.36 x 33.6 um) stand in two rows: the eight phase 0
@@ -16,58 +16,45 @@ edge, in front of both rows, holds the port registers.
 The flow is run from the repository root with ``make lane-final`` (or
 ``make -f flow/mcr_lane.mk lane-final``), stage by stage through
 ``lane-place``, ``lane-cts``, ``lane-grt`` and ``lane-route``. The outline
-figures below come from runs ``mcr_lane_place_4`` and ``mcr_lane_scan_1``.
+figures below come from runs ``mcr_lane_clock_1`` and ``mcr_lane_clock_2``.
 
 Outline
 ~~~~~~~
 
 Utilization is the standard-cell area (taps, clock and repair buffers
 included, filler and decap excluded) over the core less the macro outlines
-and the hard placement blockages. The lane has no hard blockage. The outline
-is sized from the measured cell area after placement:
+and the hard placement blockages, as the own floorplan check measures it.
+The lane has no hard blockage. The outline is sized for 52% from the cell
+area after the clock tree and hold repair, because the tree, the scan
+stitching and the hold buffers add to the placed cells. The figures are
+from run ``mcr_lane_clock_1`` (tree on the earlier 146.178 x 110.7 um
+outline, with the chains ordered by clock leaf and the banks clocked early):
 
 ============================================ ==================================
 item                                         figure
 ============================================ ==================================
 bank macro outline                           8.36 x 33.6 um = 280.9 um2
 16 bank macros                               4,494.3 um2
-cells after synthesis                        36,316 (4,785 um2)
-cell area after placement, taps included     4,980.8 um2 (first placement
-                                             of this RTL, at 60.6%)
-placeable area at 52%                        4,980.8 / 0.52 = 9,578.5 um2
-core area                                    9,578.5 + 4,494.3 = 14,072.8 um2
-core chosen, about the plan's aspect         2527 sites x 382 rows =
-                                             136.458 x 103.14 um = 14,074.3 um2
+cell area after placement, taps included     4,928.1 um2 (37,380 cells)
+cell area after the clock tree and repair    5,349.5 um2 (41,510 cells, 3,060
+                                             hold buffers)
+placeable area at 52%                        5,349.5 / 0.52 = 10,287.5 um2
+core area                                    10,287.5 + 4,494.3 = 14,781.8 um2
+core, at the earlier core's 1.317:1          392 rows x 0.27 um = 105.84 um
+                                             high, 2587 sites x 0.054 um =
+                                             139.698 um wide, 14,785.6 um2
 die                                          core, a 1.08 um pin strip at the
                                              west, one row (0.27 um) north and
-                                             south: 137.538 x 103.68 um
-cells after placement                        37,305 and 3,143 taps and endcaps
-utilization measured                         5,024.2 / 9,580.0 um2 = 52.4%
+                                             south: 140.778 x 106.38 um
 ============================================ ==================================
 
-That outline was sized on the placed cells alone. Scan flops and the clock
-tree then added 21% to the cell area (``mcr_lane_scan_1``), which would have
-put the finished lane at 64%. The outline was therefore sized again on the
-cell area after the clock tree:
-
-============================================ ==================================
-item                                         figure
-============================================ ==================================
-cell area after the clock tree, with scan    6,148.0 um2 (``mcr_lane_scan_1``)
-placeable area at 52%                        6,148.0 / 0.52 = 11,823 um2
-core area                                    11,823 + 4,494.3 = 16,317 um2
-core chosen                                  2687 sites x 408 rows =
-                                             145.098 x 110.16 um = 15,984 um2
-die                                          146.178 x 110.7 um
-utilization at placement                     5,489.3 / 11,489.7 um2 = 47.8%
-utilization after the clock tree             6,148.0 / 11,489.7 um2 = 53.5%
-============================================ ==================================
-
-The core was chosen a little under the computed area so that the top stays
-near 1.4:1. Both sides grew, by 8.6 um in width (the port register strip)
-and 7 um in height (the logic band). The own floorplan check holds a placed
-database to 52% / 1.12 = 46.4% and the finished one to 52%, both within
-3 points.
+The height is a whole number of rows, and the width a whole number of
+sites. The die keeps the earlier ratio of width to height (1.323 against
+1.320). The bank rows take 110.32 um of the width, so the port register
+strip is 29.38 um wide, and the logic band between the rows is 38.6 um high.
+The tree adds 8.6% to the placed cell area, so the own floorplan check
+holds a placed database to 52% / 1.086 = 47.9% and the finished one to
+52%, both within 3 points.
 
 Bank rows and pin channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

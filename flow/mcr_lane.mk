@@ -8,8 +8,9 @@ LANE_STAMPS := $(LANE_WORK)/stamps
 LANE_RESULTS := $(LANE_WORK)/results/asap7/mcr_lane/base
 LANE_LOGS := $(LANE_WORK)/logs/asap7/mcr_lane/base
 
-# The platform overwrites DONT_USE_CELLS, so the list goes on the command
-# line. DFFHQx4 has no scan twin.
+# The platform overwrites DONT_USE_CELLS and MAKE_TRACKS, so both go on the
+# command line. DFFHQx4 has no scan twin. The own tracks put M6 at the M4
+# offset, so that lanes mirrored north to south keep their pins on track.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Six threads, so that runs repeat exactly.
@@ -18,6 +19,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(LANE_WORK) \
   NUM_CORES=6 \
   DONT_USE_CELLS="$(LANE_DONT_USE)" \
+  MAKE_TRACKS=$(LANE_DIR)/flow/scripts/make_tracks.tcl \
   $(if $(LANE_RTL),LANE_RTL="$(LANE_RTL)")
 
 LANE_RTL_FILES = $(if $(LANE_RTL),$(LANE_RTL),$(sort $(wildcard $(LANE_DIR)/rtl/lane/*.sv)))
@@ -27,11 +29,11 @@ LANE_SYNTH_INPUTS = $(LANE_DIR)/rtl/common/mcr_pkg.sv $(LANE_DIR)/rtl/common/clo
   $(LANE_DIR)/flow/mcr_lane/config.mk
 LANE_FLOORPLAN_INPUTS = $(LANE_STAMPS)/synth.sum $(LANE_HOOKS)/layout.mk \
   $(addprefix $(LANE_HOOKS)/,pin_place.tcl macro_place.tcl tapcell.tcl pdn.tcl) \
-  $(LANE_DIR)/flow/scripts/scan_swap.tcl
+  $(LANE_DIR)/flow/scripts/scan_swap.tcl $(LANE_DIR)/flow/scripts/make_tracks.tcl
 LANE_PLACE_INPUTS = $(LANE_STAMPS)/floorplan.sum $(LANE_HOOKS)/detail_place.tcl \
   $(LANE_DIR)/flow/scripts/check_placed.tcl $(LANE_DIR)/flow/scripts/scan_stitch.tcl
 LANE_CTS_INPUTS = $(LANE_STAMPS)/place.sum $(LANE_HOOKS)/clock.mk \
-  $(addprefix $(LANE_HOOKS)/,clock_prepare.tcl clock_repair.tcl)
+  $(addprefix $(LANE_HOOKS)/,clock_prepare.tcl clock_repair.tcl) $(LANE_DIR)/flow/scripts/scan_order.tcl
 LANE_GRT_INPUTS = $(LANE_STAMPS)/cts.sum $(LANE_HOOKS)/route.mk $(LANE_HOOKS)/route_prepare.tcl
 LANE_ROUTE_INPUTS = $(LANE_STAMPS)/grt.sum
 LANE_FINAL_INPUTS = $(LANE_STAMPS)/route.sum $(addprefix $(LANE_HOOKS)/,final_repair.tcl final.tcl)

@@ -3,11 +3,11 @@
 set rules(level) mcr_lane
 
 # Utilization is 52% on the finished lane, with its clock tree and repair
-# buffers. The clock tree stage adds 12% to the placed cell area (run
-# mcr_lane_scan_1: 5,489 to 6,148 um2), so a placed database is held to
-# 52% / 1.12 = 46.4%. Give UTILIZATION_STAGE=place for a placed database.
+# buffers. The clock tree stage adds 8.6% to the placed cell area (run
+# mcr_lane_clock_1: 4,928 to 5,350 um2), so a placed database is held to
+# 52% / 1.086 = 47.9%. Give UTILIZATION_STAGE=place for a placed database.
 if {[info exists ::env(UTILIZATION_STAGE)] && $::env(UTILIZATION_STAGE) eq "place"} {
-  set rules(utilization_target) 46.4
+  set rules(utilization_target) 47.9
 } else {
   set rules(utilization_target) 52
 }

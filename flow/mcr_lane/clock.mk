@@ -11,6 +11,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export LANE_FLOW_SDC = $(LANE_ROOT)/constraints/mcr_lane.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_HOOKS)/clock_repair.tcl
+export LANE_SCAN_ORDER = $(LANE_ROOT)/flow/scripts/scan_order.tcl
 
 # Clock the banks this many ps ahead of the registers at the fast corner,
 # to cover most of their 50 ps hold time.

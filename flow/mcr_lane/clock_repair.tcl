@@ -31,13 +31,7 @@ proc tree_nets {root} {
   return $found
 }
 
-# Give each bank clock pin a buffer of its own, since a bank pin loads
-# 25 fF, too much to share a leaf with registers. Each buffer is fed from
-# the tree net that clocks the bank LANE_BANK_CLOCK_EARLY ps ahead of the
-# registers' mean at the fast corner. The bank's 50 ps hold time holds at
-# every corner, and clocking it early keeps its inputs from needing
-# several hold buffers each, while its 218 ps read delay covers the hold
-# of its outputs.
+# propagated clocks and mean arrivals
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 
@@ -123,134 +117,64 @@ if {$moved} {
 estimate_parasitics -placement
 set clock [get_full_name [lindex [all_clocks] 0]]
 
-# Trim the chain of single buffers at the head of the ungated register
-# tree. The tree builder puts it there to balance those registers against
-# the clock gates' own trees, and overshoots, which leaves the port
-# registers about 70 ps after the mean at the slow corner. Each buffer is
-# bypassed while the registers below it come later than the others by more
-# than half its delay.
-proc single_load {net} {
-  set loads {}
+# Clock arrival at a pin, midway between early and late, at one corner
+proc pin_arrival {pin_name clock corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+# Arrival on a tree net, at its driver's output, or for the port's net at
+# its first load
+proc net_arrival {net clock corner} {
+  sta::worst_slack_cmd max
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $clock $corner]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+      return [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $clock $corner]
     }
-  }
-  if {[llength $loads] == 1 && [string match BUFx* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    return [[lindex $loads 0] getInst]
   }
   return ""
 }
 
-proc pin_arrival {pin_name clock corner} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
+proc net_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
 }
 
 set root [$block findNet [lindex $::lane_bank_clock_pins 0 2]]
-set chain {}
-foreach iterm [$root getITerms] {
-  set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || ![string match BUFx* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set links {}
-  while {$inst ne ""} {
-    set output [[$inst findITerm Y] getNet]
-    set next [single_load $output]
-    if {$next eq ""} {
-      break
-    }
-    lappend links $inst
-    set inst $next
-  }
-  if {[llength $links] > [llength $chain]} {
-    set chain $links
-  }
-}
-if {[llength $chain]} {
-  set below {}
-  set last [[[lindex $chain end] findITerm Y] getNet]
-  foreach net [tree_nets $last] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
-        dict set below [[$iterm getInst] getName]/CLK 1
-      }
-    }
-  }
-  foreach buffer [lrange $chain 0 end-1] {
-    set sums {0.0 0 0.0 0}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-      set group [expr {[dict exists $below [get_full_name $pin]] ? 0 : 2}]
-      lset sums $group [expr {[lindex $sums $group] + [dict get $corners slow]}]
-      lset sums [expr {$group + 1}] [expr {[lindex $sums [expr {$group + 1}]] + 1}]
-    }
-    lassign $sums below_sum below_count other_sum other_count
-    set gap [sta::time_sta_ui [expr {$below_sum / max($below_count, 1) - $other_sum / max($other_count, 1)}]]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    set delay [expr {[pin_arrival [$buffer getName]/Y $clock slow] - [pin_arrival [$buffer getName]/A $clock slow]}]
-    puts [format "clock_repair: %d registers below the chain come %.1f ps after the other %d, %s takes %.1f ps" \
-      $below_count $gap $other_count [$buffer getName] $delay]
-    if {$gap < $delay / 2} {
-      break
-    }
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    puts "clock_repair: bypassing [$buffer getName]"
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-  }
-}
 
+# Give each bank clock pin a buffer of its own, since a bank pin loads
+# 25 fF, too much to share a net with registers. Each buffer is fed from
+# the tree net that clocks the bank LANE_BANK_CLOCK_EARLY ps ahead of the
+# registers' mean at the fast corner. The bank's 50 ps hold time holds at
+# every corner, and clocking it early keeps its inputs from needing
+# several hold buffers each, while its 218 ps read delay covers the hold
+# of its outputs. Any net of the ungated tree can serve, since nothing
+# later than the leaves would come early enough.
 set target [expr {[mean_clock_arrival $clock fast] - $::env(LANE_BANK_CLOCK_EARLY)}]
 puts [format "clock_repair: register mean %.1f ps at the fast corner, banks aimed at %.1f ps" \
   [mean_clock_arrival $clock fast] $target]
-
-# A leaf net clocks registers or clock gates and no other tree buffer.
-# Only leaves serve as taps, since a bank's buffer and wire on a net
-# higher up would delay every register below it.
-proc is_leaf {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# measure the ungated tree leaves
 set taps {}
-foreach pin $::lane_bank_clock_pins {
-  set root_name [lindex $pin 2]
-  if {[dict exists $taps $root_name]} {
-    continue
+foreach net [tree_nets $root] {
+  set arrival [net_arrival $net $clock fast]
+  if {$arrival ne ""} {
+    lappend taps [list $net {*}[net_location $net] $arrival]
   }
-  set found {}
-  foreach net [tree_nets [$block findNet $root_name]] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_leaf $net]} {
-      continue
-    }
-    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set times [::clock_arrival::at_vertex [lindex [$driver_pin vertices] 0] rise]
-    if {![dict exists $times $clock fast]} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    lappend found [list $net $x $y [expr {[sta::time_sta_ui [dict get $times $clock fast]]}]]
-  }
-  dict set taps $root_name $found
 }
 
-# Pick the tap for each pin by its arrival, a buffer's 20 ps and about
-# 0.3 ps/um of wire at the fast corner. No tap takes more than two banks,
-# so that its own loads keep their timing.
+# Pick the tap for each pin by its arrival, about 40 ps for the bank's
+# buffer and 0.3 ps/um of wire at the fast corner. No tap takes more than
+# four banks, so that its own loads keep their timing.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set used {}
 set count 0
@@ -262,13 +186,13 @@ foreach pin $::lane_bank_clock_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
-  foreach tap [dict get $taps $root_name] {
+  foreach tap $taps {
     lassign $tap net x y arrival
     if {[dict exists $used [$net getName]] && [dict get $used [$net getName]] >= 4} {
       continue
     }
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
-    set estimate [expr {$arrival + 20.0 + 0.3 * $distance}]
+    set estimate [expr {$arrival + 40.0 + 0.3 * $distance}]
     set error [expr {abs($estimate - $target)}]
     if {$best eq "" || $error < $best_error} {
       set best $net
@@ -297,7 +221,35 @@ foreach pin $::lane_bank_clock_pins {
     [$best getName] $best_estimate]
   incr count
 }
+
+# Drive the tree from a buffer beside the clock pin. The top then drives
+# only this buffer's input, as the lane's own constraints assume, and the
+# 70 um wire to the tree's root is driven from inside the lane.
+set port [lindex [$root getBTerms] 0]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
+set name clkbuf_port
+set buffer [odb::dbInst_create $block $buffer_master $name]
+set port_net [odb::dbNet_create $block clknet_port]
+$port_net setSigType CLOCK
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+}
+[$buffer findITerm A] connect $root
+[$buffer findITerm Y] connect $port_net
+$buffer setLocation [$core xMin] [expr {max([$core yMin], ([$port_box yMin] + [$port_box yMax]) / 2 - [$buffer_master getHeight] / 2)}]
+$buffer setPlacementStatus PLACED
+puts [format "clock_repair: %s drives the tree from (%.2f, %.2f) um" $name \
+  [expr {[$core xMin] / double($unit)}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $unit}]]
 global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# order the scan chains by clock leaf
+source $::env(LANE_SCAN_ORDER)
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the
@@ -308,6 +260,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# keep the tree before repair, for path analysis
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # repair setup and hold at both corners
 repair_timing_helper -max_buffer_percent 30

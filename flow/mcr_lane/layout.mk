@@ -1,11 +1,11 @@
 # Lane floorplan and placement settings
 
-# Outline: 2687 sites by 408 rows, sized so that the cells after the clock
+# Outline: 2587 sites by 392 rows, sized so that the cells after the clock
 # tree, scan and repair fill 52% of the placeable area. The 1.08 um strip
 # west of the core keeps the pins clear of the supply straps. The one-row
 # margins north and south keep the outer rails and their vias inside the die.
-export DIE_AREA = 0 0 146.178 110.7
-export CORE_AREA = 1.08 0.27 146.178 110.43
+export DIE_AREA = 0 0 140.778 106.38
+export CORE_AREA = 1.08 0.27 140.778 106.11
 export MAX_ROUTING_LAYER = M6
 
 # hooks
