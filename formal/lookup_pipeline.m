@@ -9,7 +9,7 @@ const
   SEQ_COUNT : 8;
 
   ECO : false;
-  HOLD_AT_FIRST_BEAT : true;
+  MASK_FIRST_BEAT_VICTIM : true;
   KEEP_PENDING_FILL_PINS : true;
   CHECK_SKIP_REPEAT : false;
   SKIP_WHEN_NO_VICTIM : true;
@@ -59,6 +59,8 @@ type
 var
   cache : array [slot_t] of cache_slot_t;
   victim_pointer : slot_t;
+  victim_found : boolean;
+  victim : slot_t;
 
   fill_mode : fill_mode_t;
   fill_beat : beat_t;
@@ -103,8 +105,9 @@ begin
   end;
 end;
 
--- Compare every brick of a sample with the tags of the VALID slots as they are
-function lookup(sample : sample_t) : lookup_t;
+-- Compare every brick of a sample with the tags of the VALID slots, less the
+-- masked victim
+function lookup(sample : sample_t; masking : boolean; masked : slot_t) : lookup_t;
 var
   result : lookup_t;
   found : boolean;
@@ -116,7 +119,7 @@ begin
     if sample.bricks[b] then
       found := false;
       for s : slot_t do
-        if !found & cache[s].state = VALID & cache[s].tag = b then
+        if !found & cache[s].state = VALID & cache[s].tag = b & !(masking & s = masked) then
           found := true;
           result.slot[b] := s;
           result.slots[s] := true;
@@ -136,6 +139,46 @@ begin
   for b : brick_t do
     if !isundefined(look.slot[b]) then
       set[b] := true;
+    end;
+  end;
+end;
+
+-- Collect the slots pinned by the oldest waiting sample and the L7 sample
+function pins() : slot_set_t;
+var
+  pinned : slot_set_t;
+begin
+  for s : slot_t do
+    pinned[s] := replay[0].valid & (hit_pin[s] | install_pin[s] | younger_pin[s]);
+  end;
+  if l7.valid then
+    for b : brick_t do
+      if !isundefined(l7.slot[b]) then
+        pinned[l7.slot[b]] := true;
+      end;
+    end;
+  end;
+  return pinned;
+end;
+
+-- Choose the victim for the next cycle and register it
+--
+-- The RTL leaves a claim of this cycle out, since its first beats are a fill
+-- apart. Here a first beat can follow in the next cycle, so the choice is made
+-- from the next states, claim included.
+procedure register_victim();
+var
+  pinned : slot_set_t;
+  v : slot_t;
+begin
+  pinned := pins();
+  victim_found := false;
+  victim := 0;
+  for i := 0 to SLOTS - 1 do
+    v := (victim_pointer + i) % SLOTS;
+    if !victim_found & cache[v].state != PENDING & !pinned[v] then
+      victim_found := true;
+      victim := v;
     end;
   end;
 end;
@@ -237,12 +280,12 @@ end;
 
 -- One clock cycle of L5 to L7 with this cycle's fill beat
 --
--- A first beat claims the victim. The beats are written from the next cycle
--- on, as in the RTL, where the bank write is registered, so the claim cycle
--- holds no write of its own fill. The later beats are folded into one step,
--- the last, which writes the slot and makes it VALID. The next fill's first
--- beat can reach the port in the cycle of that last write, while the slot is
--- still PENDING.
+-- A first beat claims the registered victim. The beats are written from the
+-- next cycle on, as in the RTL, where the bank write is registered, so the
+-- claim cycle holds no write of its own fill. The later beats are folded into
+-- one step, the last, which writes the slot and makes it VALID. The next
+-- fill's first beat can reach the port in the cycle of that last write, while
+-- the slot is still PENDING.
 procedure cycle(first_beat : boolean; next_beat : boolean; brick : brick_t; bc : boolean; ready : boolean);
 var
   stall : boolean;
@@ -264,6 +307,7 @@ var
   look : lookup_t;
   head_left : boolean;
   found : boolean;
+  masking : boolean;
   v : slot_t;
 begin
   head_left := false;
@@ -282,17 +326,10 @@ begin
     credit_return := false;
   end;
 
-  -- collect the pins of the oldest waiting sample and the L7 sample
-  for s : slot_t do
-    pinned[s] := waiting & (hit_pin[s] | install_pin[s] | younger_pin[s]);
-  end;
-  if l7.valid then
-    for b : brick_t do
-      if !isundefined(l7.slot[b]) then
-        pinned[l7.slot[b]] := true;
-      end;
-    end;
-  end;
+  pinned := pins();
+
+  -- mask the registered victim from the lookup at every first beat
+  masking := MASK_FIRST_BEAT_VICTIM & first_beat & victim_found;
 
   -- find the slot that this cycle writes, for the fill in progress
   if next_beat then
@@ -304,7 +341,7 @@ begin
     end;
   end;
 
-  -- choose a victim at the first beat
+  -- claim the registered victim at the first beat
   if first_beat then
     held := false;
     for s : slot_t do
@@ -317,13 +354,11 @@ begin
     if held then
       new_mode := IGNORE;
     else
-      found := false;
-      for i := 0 to SLOTS - 1 do
-        v := (victim_pointer + i) % SLOTS;
-        if !found & cache[v].state != PENDING & !pinned[v] then
-          found := true;
-          claimed := v;
-        end;
+      found := victim_found;
+      if found then
+        claimed := victim;
+        assert cache[claimed].state != PENDING & !pinned[claimed]
+          "registered victim PENDING or pinned at the claim";
       end;
       -- force the install, as the superseded rule did
       if !found & !SKIP_WHEN_NO_VICTIM & waiting then
@@ -365,7 +400,7 @@ begin
     end;
   end;
 
-  -- stall the bank reads, and hold the lookup at every first beat
+  -- stall the bank reads for an installed beat
   l7_reads_written := false;
   if writing & l7.valid then
     for b : brick_t do
@@ -382,9 +417,6 @@ begin
     read_stall := l7_reads_written;
   else
     read_stall := writing;
-  end;
-  if HOLD_AT_FIRST_BEAT & first_beat then
-    read_stall := true;
   end;
 
   -- read the banks for the L7 sample
@@ -421,14 +453,14 @@ begin
         -- park the follower behind the missed sample
         assert !replay[1].valid "replay buffer overflow";
         if PIN_YOUNGER_REPLAY then
-          look := lookup(l6);
+          look := lookup(l6, masking, victim);
           younger_pin := look.slots;
         end;
         replay[1] := l6;
         clear_sample(l6);
         l6_free := true;
       elsif relook & l7_free then
-        look := lookup(replay[0]);
+        look := lookup(replay[0], masking, victim);
         if look.hit then
           move_to_l7(replay[0], look);
           l7_free := false;
@@ -453,7 +485,7 @@ begin
         end;
       end;
     elsif l6.valid then
-      look := lookup(l6);
+      look := lookup(l6, masking, victim);
       if look.hit then
         if l7_free then
           move_to_l7(l6, look);
@@ -532,12 +564,13 @@ begin
     queue := queue + 1;
   end;
 
+  register_victim();
   rename_bricks();
 end;
 
 startstate
 begin
-  assert SAMPLE_BRICKS <= 2 | SAMPLE_BRICKS >= BRICKS - 2 "no pick for this SAMPLE_BRICKS";
+  assert SAMPLE_BRICKS <= BRICKS "no pick for this SAMPLE_BRICKS";
   assert FILL_BEATS >= 2 "a fill needs a first and a last beat";
   for s : slot_t do
     cache[s].state := INVALID;
@@ -546,6 +579,8 @@ begin
     undefine cache[s].complete;
   end;
   victim_pointer := 0;
+  victim_found := true;
+  victim := 0;
   fill_mode := NO_FILL;
   undefine fill_beat;
   undefine fill_slot;
@@ -601,11 +636,22 @@ begin
   return l6.valid & !l6.picked;
 end;
 
+-- Pick one or two bricks, all but one or two, or else a run of bricks from x
+--
+-- The run is a cut-down pick for tables larger than a sample. Bricks are
+-- named in order of use, so it takes bricks of neighbouring slots.
+function run_pick() : boolean;
+begin
+  return SAMPLE_BRICKS > 2 & SAMPLE_BRICKS < BRICKS - 2;
+end;
+
 procedure pick(var sample : sample_t; x : brick_t; y : brick_t);
 begin
   for b : brick_t do
     if SAMPLE_BRICKS <= 2 then
       sample.bricks[b] := b = x | b = y;
+    elsif run_pick() then
+      sample.bricks[b] := b >= x & b < x + SAMPLE_BRICKS;
     else
       sample.bricks[b] := !(b = x | b = y);
     end;
@@ -617,7 +663,8 @@ ruleset x : brick_t; y : brick_t do
   rule "pick bricks"
     pick_due() & x <= bricks_in_use() & y <= bricks_in_use() + 1
     & ((SAMPLE_BRICKS = 2 | SAMPLE_BRICKS = BRICKS - 2) -> x < y)
-               & ((SAMPLE_BRICKS = 1 | SAMPLE_BRICKS = BRICKS - 1) -> x = y)
+    & ((SAMPLE_BRICKS = 1 | SAMPLE_BRICKS = BRICKS - 1 | run_pick()) -> x = y)
+    & (run_pick() -> x + SAMPLE_BRICKS <= BRICKS)
   ==>
   begin
     if replay[0].valid & !replay[0].picked then

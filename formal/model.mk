@@ -33,8 +33,8 @@ model: model-check-tools
 # Each mutant removes one fix and must fail on its own check
 model-mutants: model-check-tools
 	@$(MODEL_RUN) messages_no_arbiter_drain $(MODEL_MESSAGES) 'fail:of the current volume' WAIT_FOR_ARBITER=false
-	@$(MODEL_RUN) pipeline_base_unheld $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 HOLD_AT_FIRST_BEAT=false
-	@$(MODEL_RUN) pipeline_eco_unheld $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 ECO=true HOLD_AT_FIRST_BEAT=false
+	@$(MODEL_RUN) pipeline_base_unmasked $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 MASK_FIRST_BEAT_VICTIM=false
+	@$(MODEL_RUN) pipeline_eco_unmasked $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 ECO=true MASK_FIRST_BEAT_VICTIM=false
 	@$(MODEL_RUN) pipeline_forced_install $(MODEL_PIPELINE) 'fail:keeps every brick it has found' SAMPLE_BRICKS=8 SKIP_WHEN_NO_VICTIM=false
 	@$(MODEL_RUN) pipeline_younger_pins $(MODEL_PIPELINE) 'fail:skipped with L7 empty' SAMPLE_BRICKS=8 PIN_YOUNGER_REPLAY=true
 	@$(MODEL_RUN) pipeline_fill_pins_dropped $(MODEL_PIPELINE) 'fail:keeps every brick it has found' SAMPLE_BRICKS=8 KEEP_PENDING_FILL_PINS=false
