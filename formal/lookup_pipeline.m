@@ -508,6 +508,12 @@ begin
     end;
   end;
 
+  -- A sample from L6 that misses in the claim cycle pins the fill as well,
+  -- since the install decision takes the bricks of the sample being looked up.
+  if claiming & !waiting & replay[0].valid then
+    new_install_pin := replay[0].bricks[brick];
+  end;
+
   -- pin the slot installed for the oldest waiting sample
   if new_install_pin & !head_left then
     install_pin[claimed] := true;
