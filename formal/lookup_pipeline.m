@@ -15,6 +15,7 @@ const
   SKIP_WHEN_NO_VICTIM : true;
   PIN_YOUNGER_REPLAY : false;
   CHECK_LIVENESS : true;
+  FULL_AT_START : false;
 
 type
   slot_t : 0..SLOTS-1;
@@ -583,6 +584,17 @@ begin
     undefine cache[s].tag;
     undefine cache[s].data;
     undefine cache[s].complete;
+  end;
+
+  -- start from a table of distinct VALID bricks, to save the depth of the fills
+  if FULL_AT_START then
+    assert BRICKS > SLOTS "a full table needs more bricks than slots";
+    for s : slot_t do
+      cache[s].state := VALID;
+      cache[s].tag := s;
+      cache[s].data := s;
+      cache[s].complete := true;
+    end;
   end;
   victim_pointer := 0;
   victim_found := true;

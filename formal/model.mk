@@ -16,6 +16,7 @@ model-check-tools:
 	@command -v rumur > /dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
 
 # Run one model at a time, since each verifier takes every thread it is given.
+# The run at 16 slots is cut to a depth of 13 from a full table to fit the limit.
 # The last two runs record an open finding and must fail until the lane changes.
 model: model-check-tools
 	@$(MODEL_RUN) messages $(MODEL_MESSAGES) pass
@@ -26,6 +27,7 @@ model: model-check-tools
 	@$(MODEL_RUN) pipeline_eco_1 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1 ECO=true
 	@$(MODEL_RUN) pipeline_eco_8 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8 ECO=true
 	@$(MODEL_RUN) pipeline_eco_8_foreign $(MODEL_PIPELINE) pass SAMPLE_BRICKS=8 BRICKS=10 ECO=true CHECK_LIVENESS=false
+	@$(MODEL_RUN) pipeline_16 $(MODEL_PIPELINE) pass --bound=13 SLOTS=16 BRICKS=18 SAMPLE_BRICKS=8 QUEUE_DEPTH=1 FULL_AT_START=true CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
 	@$(MODEL_RUN) pipeline_skip_repeat $(MODEL_PIPELINE) 'fail:skipped again after its lookup' SAMPLE_BRICKS=8 BRICKS=10 CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
 	@$(MODEL_RUN) pipeline_eco_skip_repeat $(MODEL_PIPELINE) 'fail:skipped again after its lookup' SAMPLE_BRICKS=8 BRICKS=10 ECO=true CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
 	@echo "model: every model passed, and the open skip finding still fails"
@@ -35,6 +37,7 @@ model-mutants: model-check-tools
 	@$(MODEL_RUN) messages_no_arbiter_drain $(MODEL_MESSAGES) 'fail:of the current volume' WAIT_FOR_ARBITER=false
 	@$(MODEL_RUN) pipeline_base_unmasked $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 MASK_FIRST_BEAT_VICTIM=false
 	@$(MODEL_RUN) pipeline_eco_unmasked $(MODEL_PIPELINE) 'fail:sample read a brick other than' SAMPLE_BRICKS=1 ECO=true MASK_FIRST_BEAT_VICTIM=false
+	@$(MODEL_RUN) pipeline_16_unmasked $(MODEL_PIPELINE) 'fail:sample read a brick other than' --bound=13 SLOTS=16 BRICKS=18 SAMPLE_BRICKS=8 QUEUE_DEPTH=1 FULL_AT_START=true MASK_FIRST_BEAT_VICTIM=false CHECK_LIVENESS=false
 	@$(MODEL_RUN) pipeline_forced_install $(MODEL_PIPELINE) 'fail:keeps every brick it has found' SAMPLE_BRICKS=8 SKIP_WHEN_NO_VICTIM=false
 	@$(MODEL_RUN) pipeline_younger_pins $(MODEL_PIPELINE) 'fail:skipped with L7 empty' SAMPLE_BRICKS=8 PIN_YOUNGER_REPLAY=true
 	@$(MODEL_RUN) pipeline_fill_pins_dropped $(MODEL_PIPELINE) 'fail:keeps every brick it has found' SAMPLE_BRICKS=8 KEEP_PENDING_FILL_PINS=false

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Run one Murphi model
 #
-# usage: run_model.sh NAME SOURCE pass|fail[:TEXT] [CONSTANT=VALUE ...]
+# usage: run_model.sh NAME SOURCE pass|fail[:TEXT] [--bound=STEPS] [CONSTANT=VALUE ...]
 
 set -u
 
@@ -23,7 +23,11 @@ mkdir -p "$out"
 
 # apply the constant overrides to a copy of the model
 cp "$source" "$out/$name.m"
+bound=0
 for setting in "$@"; do
+  case $setting in
+    --bound=*) bound=${setting#--bound=}; continue ;;
+  esac
   constant=${setting%%=*}
   value=${setting#*=}
   if ! grep -q "^  $constant : " "$out/$name.m"; then
@@ -35,7 +39,7 @@ done
 
 # generate and compile the verifier
 echo "$name: rumur $(basename "$source") $*"
-rumur --threads "$threads" --deadlock-detection stuck \
+rumur --threads "$threads" --deadlock-detection stuck --bound "$bound" \
   --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1 || {
   cat "$out/$name.rumur.log"
   exit 1
@@ -60,7 +64,9 @@ fi
 
 if [ "$expect" = pass ]; then
   if [ $status -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
-    echo "$name: pass, $explored, ${seconds} s wall"
+    scope=
+    [ "$bound" -eq 0 ] || scope=", to a depth of $bound steps only"
+    echo "$name: pass, $explored, ${seconds} s wall$scope"
     exit 0
   fi
   echo "$name: FAIL, $failure (see $out/$name.log)"
