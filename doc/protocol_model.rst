@@ -6,8 +6,9 @@ level and Lane partition) is checked in two Murphi models before and beside
 the RTL. The message model follows bricks between the lanes, the miss arbiter
 and the fill port, across a volume change. The pipeline model follows one lane
 cycle by cycle from L5 to L7, with its tag table, pins, replay buffer and
-stalls, at ``BRICK_SLOTS`` = 8. Both are checked with rumur, which enumerates
-every reachable state and reports a shortest trace to any failure.
+stalls, at ``BRICK_SLOTS`` = 8, and in a bounded run at 16. Both are checked
+with rumur, which enumerates every reachable state and reports a shortest
+trace to any failure.
 
 Running the models
 ------------------
@@ -20,7 +21,8 @@ You run every model from the repository root::
 ``model`` checks the fixed models and fails if any of them fails or runs past
 its time limit (``MODEL_TIMEOUT``, 300 s for each run). Its last two runs
 record an open finding (section Progress at 8 slots) and must fail until the
-lane changes. ``model-mutants`` checks the models with a fix removed and fails
+lane changes. The run at 16 slots stops at a depth of 13 steps and says so
+in its result line (section Progress at 16 slots). ``model-mutants`` checks the models with a fix removed and fails
 unless each one fails with an error trace. A run that must fail names the text
 of the check that must fail, and a failure of any other check counts as an
 error. The verifiers, their C sources and their logs are written to
@@ -32,7 +34,8 @@ A run is selected by overriding the constants at the top of a model, so one
 source holds the fixed design and every mutant. ``formal/run_model.sh`` copies
 the model into ``build/model/``, sets the constants, generates the verifier
 with ``rumur --deadlock-detection stuck``, compiles it with
-``cc -O2 -mcx16 ... -lpthread`` and runs it.
+``cc -O2 -mcx16 ... -lpthread`` and runs it. A setting ``--bound=STEPS``
+passes a depth limit to rumur.
 
 Message model
 -------------
@@ -89,8 +92,8 @@ properties:
 Pipeline model
 --------------
 
-``formal/lookup_pipeline.m`` is one lane at ``BRICK_SLOTS`` = 8 and one
-phase. One rule is one clock cycle, and it takes the cycle's inputs as choices:
+``formal/lookup_pipeline.m`` is one lane at ``BRICK_SLOTS`` = 8 (``SLOTS``,
+16 in ``pipeline_16``) and one phase. One rule is one clock cycle, and it takes the cycle's inputs as choices:
 a fill beat or none, a broadcast against a credit, and collector back-pressure
 on the L7 sample. The model contains:
 
@@ -102,22 +105,27 @@ on the L7 sample. The model contains:
   slots installed for it;
 * the lookup of the L6 sample, or of the oldest waiting sample, into L7 in one
   cycle, against the tags and VALID bits as they are in that cycle;
-* the victim choice and the claim at the first beat, and the skip of a fill
+* the victim register. At the end of every cycle the next slot in round-robin
+  order that is neither PENDING nor pinned is chosen from the next states and
+  registered (``victim_found``, ``victim``);
+* the claim of the registered victim at the first beat, and the skip of a fill
   with no victim, which is looked up again as a completed fill;
+* the mask at every first beat (``MASK_FIRST_BEAT_VICTIM``). The lookup treats
+  the registered victim as not VALID, whether the lane installs the fill or
+  ignores it because it holds the brick. Nothing else holds at a first beat;
 * the bank write of each beat in the cycle after the beat, as the RTL
   registers it, so the claim cycle holds no write of its own fill. The model
   folds the beats after the first into one write, which makes the slot VALID.
   The next fill's first beat can arrive in the cycle of that write, while the
   slot is still PENDING;
-* the hold of the lookup and of the bank read in the cycle of every first beat,
-  whether the lane installs the fill or not (``HOLD_AT_FIRST_BEAT``);
 * the stall rule of both revisions, chosen by ``ECO``. The base revision
-  holds the lookup and the bank read on every installed beat. The ECO
-  revision holds them only when the beat writes a slot that the L7 sample
-  reads. Both hold at every first beat.
+  holds the lookup and the bank read on every installed write. The ECO
+  revision holds them only when the write is to a slot that the L7 sample
+  reads.
 
 It checks these properties:
 
+* the registered victim is neither PENDING nor pinned when it is claimed;
 * no slot is written while the L7 sample still has to read it;
 * every sample reads, from L7, a complete copy of the brick that its tag
   named;
@@ -143,6 +151,8 @@ all 8 slots. With eight bricks a sample and 9 bricks in all, only one brick
 lies outside the waiting sample, so once the table holds it no fill can bring
 a brick that the lane does not need. The runs named ``foreign`` set ``BRICKS`` = 10 to add such fills.
 They stand for the other lanes' misses, since every lane installs every fill.
+Any other sample size picks a run of consecutive brick numbers, which the
+run at 16 slots uses (section Progress at 16 slots).
 
 Brick numbers carry no meaning, so after every step the model renames them in
 order of first use (slot tags first). This does the work of a scalarset. An
@@ -161,37 +171,47 @@ pass, which runs on one thread.
 ============================ ====================================== ============ ========
 run                          constants set                          states       time (s)
 ============================ ====================================== ============ ========
-``messages``                 file values                            4,265,296    80
-``pipeline_base_1``          ``SAMPLE_BRICKS`` = 1                  97,163       51
-``pipeline_base_2``          ``SAMPLE_BRICKS`` = 2,                 1,099,266    151
+``messages``                 file values                            4,265,296    84
+``pipeline_base_1``          ``SAMPLE_BRICKS`` = 1                  99,058       52
+``pipeline_base_2``          ``SAMPLE_BRICKS`` = 2,                 1,114,635    161
                              ``QUEUE_DEPTH`` = 1, no liveness
-``pipeline_base_8``          ``SAMPLE_BRICKS`` = 8                  69,411       47
-``pipeline_base_8_foreign``  ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    316,464      43
+``pipeline_base_8``          ``SAMPLE_BRICKS`` = 8                  74,602       53
+``pipeline_base_8_foreign``  ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    335,114      52
                              10, no liveness
-``pipeline_eco_1``           ``SAMPLE_BRICKS`` = 1, ``ECO``         89,413       40
-``pipeline_eco_8``           ``SAMPLE_BRICKS`` = 8, ``ECO``         61,047       39
-``pipeline_eco_8_foreign``   ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    272,599      39
+``pipeline_eco_1``           ``SAMPLE_BRICKS`` = 1, ``ECO``         74,598       38
+``pipeline_eco_8``           ``SAMPLE_BRICKS`` = 8, ``ECO``         36,667       27
+``pipeline_eco_8_foreign``   ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    135,360      22
                              10, ``ECO``, no liveness
+``pipeline_16``              ``SLOTS`` = 16, ``BRICKS`` = 18,       662,759      127
+                             ``SAMPLE_BRICKS`` = 8, ``QUEUE_DEPTH``
+                             = 1, full table at the start, depth
+                             13, skip check, no liveness
 ============================ ====================================== ============ ========
 
-The whole ``make model`` took 9 min 9 s of wall time, with generation,
-compilation and the two runs of the open finding (4 s and 11 s). The six
-mutants took 59 s together.
+The whole ``make model`` took 9 min 2 s of wall time without ``pipeline_16``,
+with generation, compilation and the two runs of the open finding (2 s and
+1 s for the verifiers). ``model-mutants`` took 36 s without
+``pipeline_16_unmasked``, which takes 4 s.
 
-Every fixed run found no error. The two ``foreign`` runs also pass with their
-liveness pass (257 s and 234 s), which is left out of ``make model`` to keep
-each run well inside the limit. The ECO stall condition was never true in the
+Every fixed run found no error, and every registered victim was neither
+PENDING nor pinned at its claim. The liveness pass of the two ``foreign``
+runs is left out of ``make model`` to keep each run well inside the limit. It
+passed in the form with the hold (257 s and 234 s) and was not run again
+with the mask. The ECO stall condition was never true in the
 ECO runs, which agrees with the design review (R12): under the pin rule no
 fill writes a slot that a corner reads. The ECO stall is an interlock that
 normal operation does not reach, and its gain is the beat stalls that it
 removes from the other lanes.
 
-Both revisions need the hold at the first beat. The claim takes effect at the
+Both revisions need the mask at the first beat. The claim takes effect at the
 end of the first beat's cycle and the first write comes a cycle later, so the
-stall of an installed beat always comes too late to protect a lookup in the
-claim cycle. The hold costs one lookup cycle for every fill broadcast, in
-every lane, including a lane that ignores or skips the fill. In the ECO
-revision it is the only stall that a fill puts on a lane that keeps hitting.
+stall of an installed write always comes too late to protect a lookup in the
+claim cycle. The mask costs no cycle. Its cost is a replay of a sample that
+hits the victim of a fill that the lane does not install, and that sample is
+looked up again after the fill's last beat. An earlier form of the lane held
+the lookup and the bank read in every first beat's cycle instead, which cost
+one lookup cycle a fill in every lane, including a lane that ignored or
+skipped the fill.
 
 Progress at 8 slots
 -------------------
@@ -232,21 +252,22 @@ base trace, in slots, is:
 
 #. A sample that needs eight of the ten bricks misses and becomes the oldest
    waiting sample.
-#. Fills, most of them back to back, bring seven of its bricks into slots 0
-   to 6, which it pins.
+#. Fills, most of them back to back, bring seven of its bricks into slots 1
+   to 7, which it pins.
 #. A fill of a brick that it does not need, from another lane's miss, claims
-   slot 7, the only slot that it does not pin.
-#. The first beat of its eighth brick arrives in the cycle in which slot 7's
-   last beat is written. Slot 7 is still PENDING and slots 0 to 6 are pinned,
-   so the fill is skipped, with L7 empty.
-#. After that fill's last beat the sample is looked up. It hits slots 0 to 6,
-   misses the eighth brick and requests it again.
-#. Another fill of a brick that it does not need claims slot 7, and the eighth
-   brick again arrives in the cycle of that fill's last write and is skipped.
+   slot 0, the only slot that it does not pin.
+#. The first beat of its eighth brick arrives in the cycle in which slot 0's
+   last beat is written. Slot 0 is still PENDING and slots 1 to 7 are pinned,
+   so no victim was registered and the fill is skipped, with L7 empty.
+#. After that fill's last beat the sample is looked up. It hits slots 1 to 7,
+   misses the eighth brick and requests it again. The lookup meets the first
+   beat of another fill of a brick that it does not need, which claims slot 0.
+#. The eighth brick again arrives in the cycle of that fill's last write and
+   is skipped.
 
 From step 6 on, every round of steps 5 and 6 ends in the same state, apart
 from the names of the bricks, so the rounds can repeat without end. The sample is not served
-for as long as the fill order keeps a fill that takes slot 7 directly ahead of
+for as long as the fill order keeps a fill that takes slot 0 directly ahead of
 each refetch of its eighth brick. The cause is the registered bank write: the
 previous fill's slot stays PENDING through the cycle of its last write, which
 is also the earliest cycle for the next first beat. The pin rule counted on
@@ -255,8 +276,8 @@ and so pins at most 7 slots. The slot of the fill just ahead is that free
 slot.
 
 The case needs a sample that needs 8 bricks of one phase, at a brick corner
-on all three axes, and it cannot occur at 16 slots, where at least 8 slots
-are neither pinned nor PENDING. Nothing in the lane or the arbiter bounds the
+on all three axes, and it cannot occur at 16 slots (section Progress at 16
+slots). Nothing in the lane or the arbiter bounds the
 number of rounds, and each round costs one more burst of the same brick.
 Whether the bench meets this fill order, and how often, has not been
 measured. The fix is open for the owner of the lane RTL, and the two runs
@@ -272,12 +293,52 @@ evicted and fetched again any number of times without failing a check. Only
 the bench can show how much of the loss at 8 slots the skip above causes and
 how much is plain thrashing.
 
+Progress at 16 slots
+--------------------
+
+At the design's ``BRICK_SLOTS`` = 16 the skip above cannot occur. With L7
+empty, the oldest waiting sample pins at most 7 slots of a phase, since the
+brick that it waits for is neither VALID nor PENDING anywhere, and in a first
+beat's cycle at most one slot is PENDING. At least 8 slots are then
+candidates, so every fill that the sample misses is installed. A skip
+remains possible while L7 holds a sample of 8 other bricks (7 + 8 + 1 = 16),
+which the check allows. No new sample enters L7 while the oldest waits, so
+such a skip cannot repeat once the collector takes the L7 sample.
+
+The model does not reach this size in full. From reset, with 18 bricks and
+samples of eight, it explored about 7.3 million states in 300 s with the queue
+still growing, and a depth bound of 18 did not finish in 300 s either.
+``pipeline_16`` is therefore cut down in three ways:
+
+* it starts from a full table of 16 distinct VALID bricks, so that no depth
+  is spent on the fills that a cold lane needs;
+* it stops at a depth of 13 steps (``--bound=13``), which covers a sample
+  that enters through the queue, misses, and sees about eight fills, among
+  them fills of other lanes' bricks. The run at depth 14 passed as well
+  (1,285,618 states, 262 s), too near the limit for ``make model``;
+* the queue holds one sample, and a sample of eight picks a run of eight
+  consecutive brick numbers. Bricks are numbered in order of use, slot tags
+  first, so the run covers the bricks of neighbouring slots and the new
+  bricks above them, and not a sample whose bricks are scattered over the
+  table.
+
+It passes with the skip checks on (``CHECK_SKIP_REPEAT``), so within that
+depth no fill that the oldest waiting sample misses is skipped again after a
+lookup, and none is skipped with L7 empty outside the cycle of the previous
+fill's last write.
+``pipeline_16_unmasked`` is the same run without the mask and fails with a
+wrong read (6 steps, 271 states), which shows that the cut-down run reaches
+claims against a full table. The argument above, not the run, covers the
+depths past 13. ``PIN_YOUNGER_REPLAY`` at 16 slots would need the younger
+sample's 8 bricks pinned beside the oldest's 7, and that run did not fail
+within 300 s at depth 14, so it is not part of ``model-mutants``.
+
 Counterexamples
 ---------------
 
 Each mutant below removes one fix that the specification states. Each trace is
 the one that rumur reported from its breadth-first search. The threads share
-the search, so the trace and its length (12 to 18 steps here) can change from
+the search, so the trace and its length (6 to 20 steps here) can change from
 run to run. The pipeline model renames its bricks after every step, so follow
 a trace by its slots rather than by its brick numbers. Each is also a
 testbench case to add, because the RTL can break the same rule.
@@ -285,53 +346,59 @@ testbench case to add, because the RTL can break the same rule.
 =============================== ========================================= ========= ===== ========
 run                             check that fails                          states    steps time (s)
 =============================== ========================================= ========= ===== ========
-``pipeline_base_unheld``        sample read a brick other than the one    15,958    12    1
+``pipeline_base_unmasked``      sample read a brick other than the one    13,485    15    1
                                 its tag named
-``pipeline_eco_unheld``         the same                                  13,859    13    1
-``pipeline_forced_install``     the oldest waiting sample keeps every     14,434    13    1
+``pipeline_eco_unmasked``       the same                                  11,903    13    1
+``pipeline_16_unmasked``        the same, at 16 slots (section Progress   271       6     0
+                                at 16 slots)
+``pipeline_forced_install``     the oldest waiting sample keeps every     4,181     17    0
                                 brick it has found
-``pipeline_younger_pins``       fill for the oldest waiting sample        281,734   15    24
+``pipeline_younger_pins``       fill for the oldest waiting sample        17,196    14    2
                                 skipped with L7 empty
-``pipeline_fill_pins_dropped``  the oldest waiting sample keeps every     27,035    14    2
+``pipeline_fill_pins_dropped``  the oldest waiting sample keeps every     4,645     15    1
                                 brick it has found
-``messages_no_arbiter_drain``   a VALID slot holds the brick of its tag,  2,658     18    0
+``messages_no_arbiter_drain``   a VALID slot holds the brick of its tag,  1,164     20    0
                                 of the current volume
 =============================== ========================================= ========= ===== ========
 
 The states are those explored up to the failure, and the time is that of the
 verifier alone.
 
-Lookup not held at the first beat
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Victim not masked at the first beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs ``pipeline_base_unheld`` and ``pipeline_eco_unheld``
-(``HOLD_AT_FIRST_BEAT`` = false, one brick a sample) fail with "sample read a
-brick other than the one its tag named" in both revisions. Nothing masks the
-claimed slot. Fills install eight bricks in slots 0 to 7 and the victim
-pointer comes round to slot 0. The next sample needs the brick in slot 0 and
-reaches its lookup in the cycle in which the first beat of a ninth brick
-claims slot 0. The lookup still sees slot 0 VALID with its old tag, and the
-sample moves to L7 with slot 0. Its beats are written from the next cycle on,
-so the sample reads a slot that holds part of the ninth brick.
+Runs ``pipeline_base_unmasked`` and ``pipeline_eco_unmasked``
+(``MASK_FIRST_BEAT_VICTIM`` = false, one brick a sample) fail with "sample
+read a brick other than the one its tag named" in both revisions. The lookup
+neither holds nor masks at the first beat. Fills install eight bricks in
+slots 0 to 7 and the registered victim comes round to slot 0. The next sample
+needs the brick in slot 0 and reaches its lookup in the cycle in which the
+first beat of a ninth brick claims slot 0. The lookup still sees slot 0 VALID
+with its old tag, and the sample moves to L7 with slot 0. The beats are
+written from the next cycle on, so the sample reads a slot that holds part of
+the ninth brick.
 
-The fix is the hold in the RTL: ``fill_first``, registered at the lane's port,
-stalls the lookup and the bank read in every first beat's cycle, so no lookup
-takes place in a claim cycle. Add a testbench case with a full cache, the
-victim pointer on the slot of the brick that the next sample hits, and a fill
-for a new brick timed so that its first beat meets that sample's lookup.
-Check that the sample waits for the hold, misses, replays and matches the
-reference model.
+The fix is the mask in the RTL (``lookup_valid``): in the cycle of
+``fill_first``, registered at the lane's port, the lookup treats the
+registered victim of the fill's phase as not VALID, so no sample leaves a
+claim cycle with the claimed slot. Add a testbench case with a full cache,
+the victim on the slot of the brick that the next sample hits, and a fill for
+a new brick timed so that its first beat meets that sample's lookup. Check
+that the sample misses, replays and matches the reference model. Repeat it
+with a fill of a brick that the lane holds, which must cost the sample one
+replay and no wrong data.
 
 Fill always installed for the oldest waiting sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``pipeline_forced_install`` (``SKIP_WHEN_NO_VICTIM`` = false, eight bricks
 a sample) fails with "the oldest waiting sample keeps every brick it has
-found". A sample that needs eight of the nine bricks waits while back-to-back
-fills install seven of them in slots 0 to 6, and a fill of the one brick that
-it does not need claims slot 7. Its eighth brick arrives in the cycle of that
-fill's last write and finds no victim. The forced install claims slot 0,
-which holds a brick that the sample has already been given.
+found". A sample that needs eight of the nine bricks is served from slots 0
+to 7 and sits in L7, so no slot is a victim. In the cycle in which it leaves,
+the next sample is looked up, hits seven of its bricks in slots 1 to 7 and
+misses the eighth, whose first beat arrives in the same cycle. With no victim
+registered nothing is masked, and the forced install claims slot 1, which the
+sample has just found.
 
 This is the rule that the architecture document gave (section Brick cache
 rules: "a fill for a brick that the oldest waiting sample misses is always
@@ -363,11 +430,12 @@ Fill pin dropped while its slot is PENDING
 Run ``pipeline_fill_pins_dropped`` (``KEEP_PENDING_FILL_PINS`` = false, eight
 bricks a sample) fails with "the oldest waiting sample keeps every brick it
 has found". The oldest waiting sample is looked up while a fill for one of its
-bricks is still PENDING in slot 2, and the mutant clears that fill's pin at
+bricks is still PENDING in slot 1, and the mutant clears that fill's pin at
 the lookup. The fill completes, back-to-back fills of its other bricks hold
-every later lookup off, and the victim pointer comes round to slot 2. A fill
-of a brick that the sample does not need claims slot 2, and the sample loses a
-brick that was installed for it. Repeated, this is a livelock.
+every later lookup off with their write stalls, and the victim comes round to
+slot 1. A fill of a brick that the sample does not need claims slot 1, and the
+sample loses a brick that was installed for it. Repeated, this is a
+livelock.
 
 The fix is in the RTL (``replay_fill_pins``): a fill pin is kept through every
 lookup that finds its slot still PENDING, and is given up only at the first
@@ -418,7 +486,9 @@ report the difference.
   lookup and is looked up first when it becomes the oldest.
 * A slot installed for the oldest waiting sample stays pinned from the first
   beat until that sample's first lookup after the fill's last beat. The pin
-  then becomes a hit pin or is cleared.
+  then becomes a hit pin or is cleared. A sample from L6 that misses in the
+  claim cycle pins the slot too, as in the RTL, where the install decision
+  takes the bricks of the sample being looked up.
 * Fills are a first beat and one write. A longer fill only lengthens the
   PENDING time, which the free choice of beat timing already covers.
 
@@ -433,20 +503,30 @@ What the models leave out
 * The pipeline model has one phase, and the other phase's beats appear only as
   extra stall cycles. It has a queue of two entries and no timing of L1 to L4
   or of L8 to L16 (the collector is a free back-pressure input on L7). The
-  queue and L5 move on in a hold cycle, which the RTL holds with the lookup.
+  queue and L5 move on in a cycle in which a write stall or back-pressure
+  holds the lookup, where the RTL holds them with it.
 * A fill in the pipeline model writes once after its first beat, where the RTL
   writes 16 beats, the first of them in the cycle after the claim. The model
   also allows cycles between the claim and the write.
-* The victim is chosen from the states of the claim cycle. The RTL chooses it
-  a cycle ahead from the next states, which is meant to give the same slot.
-  The model does not check that.
+* The victim is registered a cycle ahead from the next states, as in the RTL,
+  and checked at each claim. The RTL's choice differs in two points. It
+  leaves out a claim of the same cycle, and it pins every VALID slot that
+  holds a brick of the sample being looked up, masked or not. Both matter only
+  when a first beat follows in the next cycle, which the RTL's fills of 16
+  beats rule out and the model's folded fills allow, so the model takes the
+  exact next states. The choice from the next states gives the same slot as
+  a choice from the claim cycle's states, since the model has no other input
+  between two cycles.
 * Requests in the pipeline model are not sent. Fills of any brick arrive at
   any time, which includes every order that the arbiter could produce, and
   orders that it would not.
 * The ``foreign`` runs have no liveness pass in ``make model``, and the run
   with two bricks a sample has a queue of one entry and no liveness pass. With
   a queue of two it passed 1,649,386 states in 260 s without the liveness
-  pass, too near the limit for ``make model``.
+  pass in the form with the hold, too near the limit for ``make model``.
+* The run at 16 slots starts from a full table, stops at a depth of 13 steps,
+  has a queue of one entry and picks runs of bricks (section Progress at 16
+  slots).
 * At most two bricks of the ten are free for other lanes' fills when a sample
   of eight bricks waits on a full table. The 12 bricks of a row along two
   brick faces cannot be followed at this size.
