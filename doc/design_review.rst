@@ -108,8 +108,12 @@ are named by their ``+test`` argument.
        macros, far below 54%.
      - medium
      - The die is shrunk to the lane arrangement, and utilization is
-       measured over the placeable area.
-     - utilization script on the placed top
+       measured over the placeable area. The spine is as narrow as a store
+       row, and its pin strips are sized from the cell area after the clock
+       tree, so that the top stands at 54% after the tree; the track counts
+       call for strips of at least 10.5 um, and the area gives 14.1 um.
+     - ``mcr_cts_3``: 50.36% placed, 53.96% after the tree (own utilization
+       script); floorplan check on the placed top
    * - R12
      - Under the pin rule no fill targets a slot that a corner reads, so the
        ECO's stall condition is never true and a mutant inside it changes no
@@ -187,20 +191,31 @@ are named by their ``+test`` argument.
        south on the top's tracks (MPL-0005), and a centred pin span of 66 um
        overlaps the 33.6 um store rows by about 17.5 um.
      - medium
-     - None yet. All lanes are placed R0 or MY, so the south lanes' phase 0
-       rows face the channel, and the store rows sit beside the ends of the
-       lane pin spans behind 9.25 um pin strips.
-     - top placement runs
+     - Both levels use tracks with M6 at the M4 offset, and the macro
+       placement puts each mirrored lane at the nearest origin that keeps
+       its M4 and M6 pins on track. The south lanes are R180 and MX, so
+       every phase 0 row faces the die edge. The lanes stand a band (12.42
+       um) inside the north and south edges, so the store rows at the spine
+       ends clear every pin span. A lane built on the platform's tracks has
+       no such origin; the flow then stops, or places it with its M6 pins
+       off track for a trial.
+     - ``mcr_cts_2`` and ``mcr_cts_3`` (lane of ``mcr_lane_scan_2``, M6 pins
+       off track); floorplan check (orientations); a lane on the own tracks
+       is not yet placed
    * - R21
      - The tree builder puts the lanes and the top's clock gates on one tree
        and delays the ungated registers by 14 buffers (about 340 ps at the
        slow corner) to meet the lanes' insertion delay, so the gated branches
        clock well before the ungated registers.
      - medium
-     - None yet. Hold repair covers the skew with 3,998 buffers, 51.6% of
-       the placeable area after the tree. The gated branches should join the
-       register tree before the next full run.
-     - ``mcr_cts_1``
+     - The lanes' clock pins leave the net before the tree is built, and
+       the tree builder balances the gated branches against the registers.
+       Each lane is then driven from the tree net that brings it nearest
+       the registers' mean less the latency of its timing view, the store
+       clocks 20 ps ahead of the mean, and the top's chains are ordered by
+       the tree's leaves. Hold buffers fell from 3,998 to 484 and 1,171 in
+       two runs on one flow.
+     - ``mcr_cts_2``, ``mcr_cts_3``, ``mcr_route_8``
    * - R22
      - The lane's clock tree leaves 1,535 endpoints short of hold even before
        scan, and chains stitched by location after global placement cross

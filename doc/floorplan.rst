@@ -135,6 +135,156 @@ tracks (0.064 um pitch), 2,406 in all, so the 866 pins take 36% of the raw
 tracks. The M6 supply straps end at the core edge, 1.08 um inside the die,
 and do not touch the pins.
 
+Top level
+---------
+
+The top (``mcr``) places the four lanes in the quadrants around a vertical
+spine and a horizontal channel. The spine holds the top's logic and, at its
+north and south ends, one row of four store macros each. The west arm of the
+channel carries the fill port and the command stream from the west edge, the
+east arm holds the pass-through registers and carries the output stream to
+the east edge, and the pass-through enters on the north edge over the east
+lanes and leaves on the south edge below them.
+
+The flow is run with ``make top-place`` and ``make top-cts`` (four threads),
+then ``make top-grt`` and on (eight threads). ``MCR_LANE_RESULTS`` names the
+lane's results folder, from which ``make lane-views`` writes the abstract
+and the three timing views.
+
+Outline
+~~~~~~~
+
+``flow/mcr/outline.py`` derives every size from the lane abstract, the store
+macro and the top's cell area after the clock tree, and ``flow/mcr/config.mk``
+passes them to the flow. A new lane outline therefore needs no edit. Give
+``--report`` (with the arguments that ``MCR_OUTLINE_ARGS`` holds) to print
+the derivation:
+
+============================ ===================================================
+item                         figure (run ``mcr_cts_3``)
+============================ ===================================================
+lane outline                 146.178 x 110.7 um, 866 signal pins over y 22.40
+                             to 88.35 um of the lane
+store row                    four macros of 8.36 x 33.6 um and two 4 um pin
+                             channels, 41.44 um
+band                         33.6 + 1.0 - (110.7 - 88.35) = 12.25 um, 12.42 um
+                             in rows
+spine                        41.44 + 2 x 1.0 (halo) = 43.47 um
+channel                      the 12 um limit in rows, 11.88 um
+core                         2 x 146.178 + 43.47 = 335.826 um by
+                             2 x 110.7 + 11.88 + 2 x 12.42 = 258.12 um
+die                          340.902 x 262.44 um (1.30:1)
+cell area after the tree     3,423 um2 (run ``mcr_cts_2``)
+placeable area at 54%        3,423 / 0.54 = 6,338.9 um2
+outside the spine            east arm 1,736.6 + west arm band 394.7 +
+                             pass-through rows 236.8 = 2,368.1 um2
+spine placeable              6,338.9 - 2,368.1 = 3,970.8 um2
+pin strips                   (43.47 x 258.12 - 2,247.2 - 3,970.8) /
+                             (4 x 88.52) = 14.094 um each
+logic column                 43.47 - 2 x 14.094 = 15.28 um
+============================ ===================================================
+
+The band is what a store row at a spine end needs, with its halo, beyond
+the lane's pin span, so that no lane pin stands beside a store row. The
+spine is as narrow as a store row allows. The pin strips then take the part
+of the spine that the cells do not need at 54%. The outline is 1.30:1, not
+the plan's 1.4:1, because the bands add 24.84 um of height to a width that
+the lanes and the store row set.
+
+Lanes and tracks
+~~~~~~~~~~~~~~~~
+
+Each lane is mirrored so that its pin edge faces the spine and its phase 0
+bank row the die edge:
+
+========= ============= ===================================
+quadrant  orientation   pins
+========= ============= ===================================
+NW        MY            east edge
+NE        R0            west edge
+SW        R180          east edge
+SE        MX            west edge
+========= ============= ===================================
+
+The top uses the own tracks of ``flow/scripts/make_tracks.tcl`` (M6 at the
+M4 offset of 12 nm). ``flow/mcr/macro_place.tcl`` reads the lane's pin
+centres by layer, finds the origin nearest the wanted one at which every
+M4 and M6 pin is on the top's tracks, and places the lane there with
+``place_macro``, so MPL-0005 cannot occur. For a lane built on the own
+tracks, a copy flipped about the x axis needs its top edge at 24 nm modulo
+192 nm. A lane built on the platform's tracks (M6 at 16 nm) has no such
+origin in any orientation, and the script stops with FLW-804. For a trial
+on such a lane, ``MCR_LANE_OFF_TRACK=1`` places it by odb with its M4 pins
+on track and reports the M6 pins that are not. The script also reports how
+far each lane's pin span stays from the store rows, and stops if a pin
+stands beside one.
+
+Blockages
+~~~~~~~~~
+
+The hard placement blockages, which the own floorplan check requires:
+
+========================= ============== ==========================================
+blockage                  size           reason
+========================= ============== ==========================================
+west arm                  146.2 x 11.9   fill port and command stream, routing
+                          um less a band only; a band of ten rows stays open for
+                          of 2.7 um      their port buffers and repeaters
+pin strips                14.094 um      vertical wires of the lane pins, which
+                          beside each    need M3 where no cell sits
+                          pin span
+band over the west lanes  12.42 um       no cell of the top belongs there
+band below the east lanes 12.42 um       the pass-through leaves the channel for
+                                         its south pins on M7
+band over the east lanes  10.80 um       the same wires from the north rows;
+                                         the six rows at the edge stay open
+========================= ============== ==========================================
+
+At the channel edge of the spine, the wires of both lanes of a side (1,732
+pins) cross a horizontal cut. Where no cell sits, M3, M5 and M7 give 50.6
+vertical tracks per um after the router's derates and the supply straps,
+and over cells M5 and M7 give 29.8. A spine of cells alone would give
+43.47 x 29.8 = 1,296 tracks, so the strips must be at least
+(1,732 - 1,296) / (2 x 20.8) = 10.5 um wide. The strips of 14.094 um give
+1,883 tracks. The extra 3.6 um of each strip and the three bands are set by
+the utilization target and the store rows, not by the track counts.
+
+Pass-through
+~~~~~~~~~~~~
+
+Each of the 257 bits has its north and south pins on one M7 track over the
+east lanes. Its input buffer stands in the six rows along the north edge
+beside its pin, so that the external driver (``BUFx2`` in the constraints)
+sees only a short wire, and drives the 125 um of wire over the lane to the
+first stage in the east arm. Both stages and the output buffer, which
+drives the wire to the south pin, stand in the east arm under the bit's
+pins. ``flow/mcr/global_place.tcl`` puts them there after global placement.
+
+Scan outputs
+~~~~~~~~~~~~
+
+Each lane chain ends in a flop of the top (``scan_tail_N``, ``SDFHx1``)
+beside its scan output port, which ``flow/scripts/scan_stitch.tcl`` adds when
+``SCAN_BLOCK_TAILS`` is 1. The flop samples the lane's scan output in both
+modes, so the lane's last register drives only a flop of the top, and no
+path runs from inside a lane to a far edge pin. A lane chain grows by one
+flop (347 at most). ``scan_chains.json`` lists the tail flops under
+``block_tails``, and ``scripts/scan_shift_sim.py`` appends them to the lane
+chains that they end.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/mcr/clock_prepare.tcl`` takes the lanes' and the store macros' clock
+pins off ``clk``. The tree builder then balances the branches behind the 19
+clock gates against the ungated registers. ``flow/mcr/clock_repair.tcl``
+then drives each lane's clock pin from a buffer past its pin strip, fed
+from the tree net that brings the pin nearest the registers' mean arrival
+less the latency of the lane's slow view, and each store clock pin from a
+buffer fed 20 ps ahead of the mean. ``flow/scripts/scan_reorder.tcl`` orders
+each of the top's chains by the tree's leaves, the latest leaf first, so
+that no shift path runs into a later leaf. Hold repair follows.
+
 Power grid
 ~~~~~~~~~~
 
@@ -191,27 +341,21 @@ Utilization
 
 Utilization is the standard-cell area (taps, clock and repair buffers
 included, filler and decap excluded) over the core less the macro and lane
-outlines and the hard placement blockages. The hard blockages are the west
-arm (but for its band) and the four spine strips, and the rows under them
-are removed so that no tap lands there.
+outlines and the hard placement blockages, as ``scripts/utilization.tcl``
+measures it. The target is 54% +/- 3 after the clock tree. The own
+floorplan check holds a placed database to the target less the tree's
+growth (``UTILIZATION_STAGE=place``).
 
-================================================ =================
-item                                             run ``mcr_place_5``
-================================================ =================
-cells after placement (taps included)            22,368
-cell area after placement                        2,897.2 um2
-core area                                        70,071.3 um2
-macro and lane outlines                          59,286.9 um2
-hard blockages (merged with the outlines)        4,120.8 um2
-placeable area                                   6,663.6 um2
-utilization (own utilization script)             43.5%
-================================================ =================
-
-The utilization is 10.5 points under the target of 54%. The die is set by the
-four lanes, and the placeable area that remains is the spine between the
-strips, the pockets of the store rows and the channel's east arm. The east
-arm alone is about 1,600 um2, of which the pass-through and the output stream
-use about a third. The clock tree and hold repair will add to the cell area.
+================================================ ================ ================
+item                                             ``mcr_place_5``  ``mcr_cts_3``
+================================================ ================ ================
+core area                                        70,071.3 um2     86,683.4 um2
+placeable area                                   6,663.6 um2      6,366.3 um2
+cell area after placement                        2,897.2 um2      3,206.2 um2
+utilization after placement                      43.5%            50.36%
+cell area after the tree                         not built        3,435.2 um2
+utilization after the tree                       not built        53.96%
+================================================ ================ ================
 
 Placement
 ~~~~~~~~~
@@ -221,10 +365,11 @@ Global placement therefore runs on a grid of 128 x 128 bins (2.5 x 1.7 um).
 With the default 512 x 512 bins the density gradient at the strip edges made
 the placer diverge at an overflow of 0.2 to 0.3. The routability mode of
 global placement is off, because its estimate sees no capacity over the lane
-abstracts. After global placement, ``flow/mcr/global_place.tcl`` stacks the
-cells of each pass-through bit (port buffers, both stages and the inverters
-between) in the east arm under the bit's pins, and moves any other cell that
-lies over a block to the nearest edge of that block, before legalization.
+abstracts. After global placement, ``flow/mcr/global_place.tcl`` puts each
+pass-through bit's input buffer in the north rows and stacks its other cells
+(both stages, the inverters between and the output buffer) in the east arm
+under the bit's pins, and moves any other cell that lies over a block to the
+nearest edge of that block, before legalization.
 
 At the slow corner with the 5% derates, the uncertainty and placement
 parasitics, run ``mcr_place_5`` gives these setup figures.

@@ -19,8 +19,9 @@ The RTL is frozen. It last changed when the lane pipeline reached 16 stages,
 and the clock-tree runs of both levels, which meet setup and hold with
 placement parasitics, called for no further change. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, recorded
-with the change. The outline is fixed with it at 342.356 x 237.4 um (1.44:1),
-derived in the floorplan document.
+with the change. The outline follows from the lane's outline and the top's
+cell area, as the floorplan document derives it (340.902 x 262.44 um, 1.30:1,
+on the lane of run ``mcr_lane_scan_2``).
 
 Clocks, levels and parameters
 -----------------------------

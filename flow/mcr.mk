@@ -100,8 +100,10 @@ $(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum $(MCR_STAMPS)/lane_views.done
 
 # floorplan, macros, pins and power grid
 MCR_PLACE_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,macro_place.tcl io_constraints.tcl pdn.tcl pdn_pins.tcl \
-  global_place_prepare.tcl global_place.tcl report_place.tcl) $(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl)
-MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair.tcl)
+  global_place_prepare.tcl global_place.tcl report_place.tcl) \
+  $(filter-out %/scan_reorder.tcl,$(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl))
+MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair.tcl) \
+  $(MCR_ROOT)/flow/scripts/scan_reorder.tcl
 MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl)
 MCR_REPAIR_HOOKS = $(MCR_ROOT)/flow/mcr/route_repair.tcl
 MCR_FINAL_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,final_prepare.tcl final.tcl)

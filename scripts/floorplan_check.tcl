@@ -296,6 +296,12 @@ foreach rule $rules(blockages) {
     }
   } else {
     set depth [lindex $rule 3]
+    if {![string is double -strict $depth]} {
+      set depth [config_value $depth]
+      if {![string is double -strict $depth]} {
+        check_fail "the depth of the blockage rule {$rule} is not a number"
+      }
+    }
     foreach box $hard {
       lassign $box x0 y0 x1 y1
       set abuts [dict get [list \

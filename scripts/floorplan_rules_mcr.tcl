@@ -2,8 +2,14 @@
 
 set rules(level) mcr
 
-# utilization at placement
-set rules(utilization_target) 54
+# Utilization is 54% after the clock tree. The tree and its repair add 3.3%
+# to the placed cell area (run mcr_cts_2), so a placed database is held to
+# 54% / 1.033 = 52.3%. Give UTILIZATION_STAGE=place for a placed database.
+if {[info exists ::env(UTILIZATION_STAGE)] && $::env(UTILIZATION_STAGE) eq "place"} {
+  set rules(utilization_target) 52.3
+} else {
+  set rules(utilization_target) 54
+}
 set rules(utilization_tolerance) 3
 
 # routing
@@ -19,27 +25,33 @@ set rules(pins) {
   {any {scan_*} {} 0}
 }
 
-# Keep-outs are the row halo of the flow around every macro and lane, hard
-# blockages over the west arm of the channel but for a band of ten rows
-# (2.7 um) for its port buffers and repeaters, and a strip of the spine
-# beside each lane's pin edge, which the spine's vertical wires need on M3.
+# Keep-outs are the row halo of the flow around every macro and lane, and
+# hard blockages over the west arm of the channel but for a band of ten rows
+# (2.7 um) for its port buffers and repeaters, over a strip of the spine
+# beside each lane's pin edge, which the spine's vertical wires need on M3,
+# and over the bands beyond the lanes but for the pass-through rows along the
+# north edge over the east lanes. A depth may name a flow setting.
 set rules(halo_variables) {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y}
 set rules(blockages) {
   {gap u_lane0 u_lane2 2.7}
-  {beside u_lane0 east 9.25}
-  {beside u_lane1 west 9.25}
-  {beside u_lane2 east 9.25}
-  {beside u_lane3 west 9.25}
+  {beside u_lane0 east MCR_STRIP_UM}
+  {beside u_lane1 west MCR_STRIP_UM}
+  {beside u_lane2 east MCR_STRIP_UM}
+  {beside u_lane3 west MCR_STRIP_UM}
+  {beside u_lane0 north MCR_BAND_UM}
+  {beside u_lane1 north MCR_BAND_BLOCK_UM}
+  {beside u_lane2 south MCR_BAND_UM}
+  {beside u_lane3 south MCR_BAND_UM}
 }
 
 # Store macros in pairs facing their pin channel, the north row flipped
-# about the x axis. Each lane's pin edge faces the spine, and no lane is
-# flipped about the x axis, so its M4 and M6 pins stay on the top's tracks.
+# about the x axis. Each lane's pin edge faces the spine and its phase 0
+# bank row the die edge, so the south lanes are flipped about the x axis.
 set rules(macro_master) fakeregfile_*
 set rules(macro_count) 8
 set rules(macro_pair_orients) {{MY R0} {R180 MX}}
 set rules(partition_master) mcr_lane*
-set rules(partition_orients) {NW MY NE R0 SW MY SE R0}
+set rules(partition_orients) {NW MY NE R0 SW R180 SE MX}
 
 # The top's own chains. Lane chains pass through the lane ports and are
 # checked at the lane level. The pattern names the first stage of either

@@ -189,7 +189,7 @@ def testbench(design, ports, chains, clocks, cycles, seed):
         length = chain["length"]
         lines.append(f"  // chain {number}: {chain['scan_in']} -> {chain['scan_out']}")
         lines.append(f"  reg [{length - 1}:0] model_{number} = 'x;")
-        flops = ", ".join(f"{chain['prefix']}{escaped(flop)}.QN" for flop in reversed(chain["flops"]))
+        flops = ", ".join(f"{path}.QN" for path in reversed(chain["paths"]))
         lines.append(f"  wire [{length - 1}:0] state_{number} = {{{flops}}};")
         lines.append(f"  integer out_checks_{number} = 0, out_errors_{number} = 0, "
                      f"state_checks_{number} = 0, state_errors_{number} = 0;")
@@ -290,8 +290,15 @@ def main():
     # chains of the level itself
     chains = []
     for chain in description["chains"]:
-        chains.append(dict(chain, prefix="dut.", in_bit=port_bit(chain["scan_in"]),
-                           out_bit=port_bit(chain["scan_out"])))
+        chains.append(dict(chain, paths=[f"dut.{escaped(flop)}" for flop in chain["flops"]],
+                           in_bit=port_bit(chain["scan_in"]), out_bit=port_bit(chain["scan_out"])))
+
+    # flops of the level that end a lane chain before its scan output
+    tails = {}
+    for tail in description.get("block_tails", []):
+        if tail["scan_out"] in tails:
+            stop(f"{tail['scan_out']} has two tail entries")
+        tails[tail["scan_out"]] = tail
 
     # lane chains, reached through the top's ports
     sources = [Path(args.netlist)]
@@ -313,16 +320,31 @@ def main():
             index = int(number.group(1))
             for chain in lane_description["chains"]:
                 offset = index * lane_count
-                chains.append(dict(chain, prefix=f"dut.{escaped(lane)}.",
+                scan_out = f"scan_out[{offset + port_bit(chain['scan_out'])}]"
+                paths = [f"dut.{escaped(lane)}.{escaped(flop)}" for flop in chain["flops"]]
+                flops = list(chain["flops"])
+                inversions = chain["inversions"]
+                tail = tails.pop(scan_out, None)
+                if tail:
+                    paths += [f"dut.{escaped(flop)}" for flop in tail["flops"]]
+                    flops += tail["flops"]
+                    inversions += tail["inversions"]
+                chains.append(dict(chain, paths=paths, flops=flops, length=len(flops),
+                                   inversions=inversions,
                                    scan_in=f"scan_in[{offset + port_bit(chain['scan_in'])}]",
-                                   scan_out=f"scan_out[{offset + port_bit(chain['scan_out'])}]",
+                                   scan_out=scan_out,
                                    in_bit=offset + port_bit(chain["scan_in"]),
                                    out_bit=offset + port_bit(chain["scan_out"]),
-                                   lane=lane))
+                                   lane=lane, tail=bool(tail)))
         say(f"{len(lanes)} lane instances ({', '.join(lanes)}), {lane_count} chains each, "
-            f"from {args.lane_chains}")
+            f"from {args.lane_chains}, {sum(chain.get('tail', False) for chain in chains)} "
+            f"ending in a flop of {design}")
+        if tails:
+            stop(f"tail entries for scan outputs that no lane chain reaches: {sorted(tails)}")
         sources.append(Path(args.lane_netlist))
         modules.update(lane_modules)
+    elif tails:
+        stop(f"{args.chains} lists block tails, give --lane-netlist and --lane-chains")
     elif args.lane_module in {master for master, _ in top_instances}:
         stop(f"{design} instantiates {args.lane_module}: give --lane-netlist and --lane-chains")
 

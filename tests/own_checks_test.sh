@@ -124,6 +124,8 @@ expect fail "pin strip 5 um deep" floorplan_check.tcl \
   DESIGN_DB=$cases/own_top_narrow_strip.def FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config
 expect fail "north-west lane not mirrored" floorplan_check.tcl \
   DESIGN_DB=$cases/own_top_lane_orient.def FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config
+expect fail "south-east lane not flipped" floorplan_check.tcl \
+  DESIGN_DB=$cases/own_top_lane_flip.def FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config
 expect fail "chain ends on a synchronizer first stage" floorplan_check.tcl \
   DESIGN_DB=$cases/own_top_sync_end.def FLOORPLAN_RULES=$top_rules FLOW_CONFIG=$top_config
 

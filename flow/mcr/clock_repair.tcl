@@ -50,9 +50,227 @@ if {![llength $leaves]} {
   error "clock_repair: no leaf of the register tree found"
 }
 
-# Hang each store clock pin on a buffer of its own, fed from the nearest
-# leaf. A store pin loads about 25 fF, too much to share a leaf wire.
+# Registers and their clock root, traced back through buffers, inverters
+# and clock gates
+proc mcr_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# mean clock arrival of the registers on clk, slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrival_sum 0.0
+set arrival_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [mcr_clock_root $clock_pin] ne "clk"} continue
+  set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
+  if {![string is double -strict $arrival]} continue
+  set arrival_sum [expr {$arrival_sum + $arrival}]
+  incr arrival_count
+}
+if {!$arrival_count} {
+  error "clock_repair: no register on clk has a clock arrival"
+}
+set register_mean [expr {$arrival_sum / $arrival_count}]
+
+# The lane's slow view gives its clock latency from the pin to its registers.
+set view $::env(MCR_LANE_VIEWS)/mcr_lane_slow.lib
+set handle [open $view]
+set text [read $handle]
+close $handle
+if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> lane_latency]} {
+  error "clock_repair: no max_clock_tree_path in $view"
+}
+set lane_target [expr {$register_mean - $lane_latency}]
+puts [format "clock_repair: %d registers on clk at a mean of %.1f ps, lane latency %.1f ps, lane pins wanted at %.1f ps" \
+  $arrival_count $register_mean $lane_latency $lane_target]
+
+# Feed a new clock buffer from the tree net that brings a pin nearest the
+# wanted arrival. The nets are tried in turn, ranked by their driver's
+# arrival plus the delay from there to the pin, which each trial measures
+# again for the next.
+proc mcr_best_net {buffer pin target candidates trials} {
+  set delay 60.0
+  set tried {}
+  set best ""
+  for {set trial 0} {$trial < $trials} {incr trial} {
+    set pick ""
+    foreach candidate $candidates {
+      lassign $candidate net driver_arrival
+      if {$net in $tried} continue
+      set error [expr {abs($driver_arrival + $delay - $target)}]
+      if {$pick eq "" || $error < $pick_error} {
+        set pick $candidate
+        set pick_error $error
+      }
+    }
+    if {$pick eq ""} break
+    lassign $pick net driver_arrival
+    lappend tried $net
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    [$buffer findITerm A] disconnect
+    if {![string is double -strict $arrival]} continue
+    set delay [expr {$arrival - $driver_arrival}]
+    set error [expr {abs($arrival - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    error "clock_repair: no net of the tree times [get_full_name $pin]"
+  }
+  [$buffer findITerm A] connect $best
+  return [list $best $best_arrival [llength $tried]]
+}
+
+# Drive each lane's clock pin from a buffer just past its pin strip, fed
+# from the net of the ungated tree that brings the pin nearest the wanted
+# arrival. The nets whose estimate (BUFx12 and an M5 wire) comes nearest are
+# tried in turn and timed, because the estimate missed by 60 ps on the
+# first tree of this floorplan.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set strip [expr {int(round($::env(MCR_STRIP_UM) * $unit))}]
+set trials 12
+set candidates {}
+foreach net $tree {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set driver_arrival 0.0
+    set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set driver_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set driver_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  } else {
+    set driver_inst [$driver getInst]
+    set driver_arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lassign [$driver_inst getLocation] driver_x driver_y
+  }
+  if {[string is double -strict $driver_arrival]} {
+    lappend candidates [list $net $driver_arrival $driver_x $driver_y]
+  }
+}
+set count 0
+foreach pin $::mcr_lane_clock_pins {
+  lassign $pin inst_name terminal
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $terminal]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set lane_box [$inst getBBox]
+  if {$pin_x > ([$lane_box xMin] + [$lane_box xMax]) / 2} {
+    set x [expr {$pin_x + $strip + $unit}]
+  } else {
+    set x [expr {$pin_x - $strip - $unit - [$buffer_master getWidth]}]
+  }
+
+  set name clkbuf_lane_$count
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set lane_net [odb::dbNet_create $block ${name}_net]
+  $lane_net setSigType CLOCK
+  [$buffer findITerm Y] connect $lane_net
+  $iterm connect $lane_net
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  lassign [mcr_best_net $buffer [get_pins $inst_name/$terminal] $lane_target $candidates $trials] best best_arrival tried
+  puts [format "clock_repair: %s/%s on %s from %s, %.1f ps (best of %d nets)" $inst_name $terminal $name \
+    [$best getName] $best_arrival $tried]
+  incr count
+}
+
+# Registers on port paths must arrive within 5% of the period of the mean
+# (46.9 ps). Report those that this session sees further off. Driving each
+# from a buffer of its own, as the lanes are, was tried and stopped: this
+# session read some 200 fill data registers 80 to 125 ps late, where a
+# separate one-corner reading of the same tree found one register over
+# (the core reset synchronizer, mcr_cts_3), and each trial took half a
+# minute. The routed repair drives a late leaf again (route_repair.tcl).
+set port_limit 46.9
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set port_name [$bterm getName]
+  if {$port_name in {clk bus_clk rst_n bus_rst_n scan_en} || [string match scan_* $port_name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set frontier [list $net]
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach port_net $frontier {
+        foreach load [$port_net getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_inst [$load getInst]
+          set load_master [[$load_inst getMaster] getName]
+          if {[regexp {^(SDF|DFF|ASYNC)} $load_master]} {
+            lappend port_registers $load_inst
+          } elseif {[regexp {^(BUF|INV|HB)} $load_master] && [[$load_inst findITerm Y] getNet] ne "NULL"} {
+            lappend next [[$load_inst findITerm Y] getNet]
+          }
+        }
+      }
+      set frontier $next
+    }
+  } else {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      set driver_master [[$driver_inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ASYNC)} $driver_master]} {
+        lappend port_registers $driver_inst
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $driver_master]} break
+      set net [[$driver_inst findITerm A] getNet]
+    }
+  }
+}
+set over {}
+foreach register [lsort -unique $port_registers] {
+  set clock_pin [$register findITerm CLK]
+  if {[mcr_clock_root $clock_pin] ne "clk"} continue
+  set arrival [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival - $register_mean) > $port_limit} {
+    lappend over [format "%s %+.1f" [$register getName] [expr {$arrival - $register_mean}]]
+  }
+}
+puts "clock_repair: [llength [lsort -unique $port_registers]] port registers, [llength $over] more than $port_limit ps off the mean in this session"
+foreach line [lrange $over 0 9] {
+  puts "clock_repair:   $line ps"
+}
+
+# Hang each store clock pin on a buffer of its own. A store pin loads about
+# 25 fF, too much to share a leaf wire. Hung on the nearest leaf, the store
+# clocks came about 20 ps after the registers that write them, and the
+# write inputs, which need about 50 ps of hold, took 230 chains of hold
+# buffers (run mcr_cts_3). The buffer is fed so that the pin comes 20 ps
+# ahead of the registers' mean.
+set store_lead 20.0
 set count 0
 foreach pin $::mcr_store_clock_pins {
   lassign $pin inst_name terminal
@@ -61,32 +279,36 @@ foreach pin $::mcr_store_clock_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
   set name clkbuf_store_$count
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set macro_box [$inst getBBox]
   set outward [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
   $buffer setLocation [expr {$pin_x + $outward * 2 * $unit}] $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "clock_repair: %s/%s on %s from %s, %.1f um away" $inst_name $terminal $name \
-    [$best getName] [expr {$best_distance / double($unit)}]]
+  lassign [mcr_best_net $buffer [get_pins $inst_name/$terminal] [expr {$register_mean - $store_lead}] \
+    $candidates 4] best best_arrival tried
+  puts [format "clock_repair: %s/%s on %s from %s, %.1f ps" $inst_name $terminal $name \
+    [$best getName] $best_arrival]
   incr count
 }
 global_connect
 detailed_placement
+
+# report the lanes' clock arrival against the registers
+estimate_parasitics -placement
+foreach pin $::mcr_lane_clock_pins {
+  lassign $pin inst_name terminal
+  set arrival [get_property [get_pins $inst_name/$terminal] arrival_max_rise]
+  puts [format "clock_repair: %s/%s at %.1f ps, its registers at %.1f ps against the top's mean of %.1f ps" \
+    $inst_name $terminal $arrival [expr {$arrival + $lane_latency}] $register_mean]
+}
+
+# order the chains by the tree's leaves
+source $::env(MCR_ROOT)/flow/scripts/scan_reorder.tcl
 
 # Read the constraints again, so that the port budgets count from the
 # registers' mean clock arrival.

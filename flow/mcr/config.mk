@@ -45,21 +45,43 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib \
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib \
   $(MCR_LANE_VIEWS)/mcr_lane_fast.lib
 
-# outline from the lane abstract: two lanes and the spine across, two lanes
-# and the channel down, and an edge strip for the pins and the ring
-MCR_SPINE_UM = 45
-MCR_CHANNEL_UM = 12
-MCR_EDGE_X_UM = 2.5
-MCR_EDGE_Y_UM = 2
-MCR_LANE_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(MCR_LANE_VIEWS)/mcr_lane.lef 2>/dev/null)
-MCR_LANE_W = $(if $(MCR_LANE_SIZE),$(word 1,$(MCR_LANE_SIZE)),120)
-MCR_LANE_H = $(if $(MCR_LANE_SIZE),$(word 2,$(MCR_LANE_SIZE)),92)
-MCR_DIE_W := $(shell echo "2*$(MCR_LANE_W) + $(MCR_SPINE_UM) + 2*$(MCR_EDGE_X_UM)" | bc)
-MCR_DIE_H := $(shell echo "2*$(MCR_LANE_H) + $(MCR_CHANNEL_UM) + 2*$(MCR_EDGE_Y_UM)" | bc)
+# Outline from the lane abstract, the store macro and the top's cell area
+# after the clock tree, measured on run mcr_cts_2. outline.py prints the derivation
+# with --report.
+MCR_CELL_AREA_UM2 = 3423
+MCR_UTILIZATION_PCT = 54
+MCR_CHANNEL_LIMIT_UM = 12
+MCR_HALO_UM = 1
+MCR_EDGE_X_UM = 2.538
+MCR_EDGE_Y_UM = 2.16
+MCR_ARM_BAND_ROWS = 10
+MCR_BUS_ROWS = 6
+# The platform's folder is not known yet when this file is read.
+MCR_STORE_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef/fakeregfile_128x64.lef
+MCR_OUTLINE_ARGS = --lane-lef $(MCR_LANE_VIEWS)/mcr_lane.lef --store-lef $(MCR_STORE_LEF) \
+  --cell-area $(MCR_CELL_AREA_UM2) --utilization $(MCR_UTILIZATION_PCT) --channel $(MCR_CHANNEL_LIMIT_UM) \
+  --halo $(MCR_HALO_UM) --arm-rows $(MCR_ARM_BAND_ROWS) --bus-rows $(MCR_BUS_ROWS) \
+  --edge-x $(MCR_EDGE_X_UM) --edge-y $(MCR_EDGE_Y_UM)
+MCR_OUTLINE := $(shell python3 $(MCR_FLOW)/outline.py $(MCR_OUTLINE_ARGS) 2>&1)
+ifeq ($(filter MCR_DIE_W=%,$(MCR_OUTLINE)),)
+  $(error $(MCR_OUTLINE))
+endif
+mcr_figure = $(patsubst $(1)=%,%,$(filter $(1)=%,$(MCR_OUTLINE)))
+MCR_SPINE_UM := $(call mcr_figure,MCR_SPINE_UM)
+MCR_STRIP_UM := $(call mcr_figure,MCR_STRIP_UM)
+MCR_BAND_UM := $(call mcr_figure,MCR_BAND_UM)
+MCR_BAND_BLOCK_UM := $(call mcr_figure,MCR_BAND_BLOCK_UM)
+MCR_CHANNEL_UM := $(call mcr_figure,MCR_CHANNEL_UM)
+MCR_DIE_W := $(call mcr_figure,MCR_DIE_W)
+MCR_DIE_H := $(call mcr_figure,MCR_DIE_H)
 export DIE_AREA = 0 0 $(MCR_DIE_W) $(MCR_DIE_H)
 export CORE_AREA = $(MCR_EDGE_X_UM) $(MCR_EDGE_Y_UM) \
   $(shell echo "$(MCR_DIE_W) - $(MCR_EDGE_X_UM)" | bc) $(shell echo "$(MCR_DIE_H) - $(MCR_EDGE_Y_UM)" | bc)
-export MCR_SPINE_UM MCR_CHANNEL_UM
+export MCR_SPINE_UM MCR_STRIP_UM MCR_BAND_UM MCR_BAND_BLOCK_UM MCR_CHANNEL_UM MCR_BUS_ROWS
+
+# Own tracks: M6 at the M4 offset, so that lanes mirrored north to south
+# keep their pins on track.
+export MAKE_TRACKS = $(MCR_ROOT)/flow/scripts/make_tracks.tcl
 
 # The flow reads the constraints with scan_en free, so that timing repair
 # fixes hold on the shift paths too.
@@ -71,8 +93,8 @@ export IO_CONSTRAINTS = $(MCR_FLOW)/io_constraints.tcl
 export PDN_TCL = $(MCR_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(MCR_FLOW)/pdn_pins.tcl
 export MACRO_PLACE_HALO = 1 1
-export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_X = $(MCR_HALO_UM)
+export MACRO_ROWS_HALO_Y = $(MCR_HALO_UM)
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 # The clock ports sit at fixed places on the west edge with the tracks
@@ -113,12 +135,16 @@ export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place.tcl
 export POST_FLOORPLAN_TCL = $(MCR_ROOT)/flow/scripts/scan_swap.tcl
 export MCR_SCAN_STITCH = $(MCR_ROOT)/flow/scripts/scan_stitch.tcl
 export SCAN_DOMAIN_PORTS = bus_clk:78,79
+# Each lane chain ends in a flop of the top beside its scan output port, so
+# that no functional path runs from a lane register to a far edge pin
+# (scan_out[48] missed its output budget from inside lane 3, mcr_route_7).
+export SCAN_BLOCK_TAILS = 1
 
 # The port buffers of the fill port and command stream stand in a band of
 # rows along the middle of the west arm, next to their pins, and drive the
 # arm's length.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx12f_ASAP7_75t_R
-export MCR_ARM_BAND_ROWS = 10
+export MCR_ARM_BAND_ROWS
 export PRE_GLOBAL_PLACE_TCL = $(MCR_FLOW)/global_place_prepare.tcl
 
 # Repair puts repeaters on the arm's long nets, some of them inside its

@@ -33,8 +33,10 @@ puts "mcr: channel [expr {$south_top / double($dbu)}] to [expr {$north_bottom / 
 # band's own lies between the other two.
 set arm {}
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [[$blockage getBBox] xMin] == [$core xMin]} {
-    lappend arm [list [[$blockage getBBox] yMin] $blockage]
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] >= $south_top - $row_h
+      && [$box yMax] <= $north_bottom + $row_h} {
+    lappend arm [list [$box yMin] $blockage]
   }
 }
 if {[llength $arm] != 3} {
@@ -85,13 +87,17 @@ foreach entry [lsort -integer -index 0 $port_buffers] {
 }
 puts [format "mcr: %d west port buffers placed along the first %.1f um of the band" $count [expr {$span / double($dbu)}]]
 
-# Stack each pass-through bit in the east arm under its pins. The pins sit
-# on the die edges over the east lanes, so global placement leaves the port
-# buffers there, over the blocks, and the legalizer would scatter them.
-proc mcr_bus_chain {bit} {
+# Stack each pass-through bit under its pins. The input buffer stands in
+# the rows along the north edge beside its pin and drives the wire over the
+# lane, so that the external driver sees only a short wire. The two stages
+# and the output buffer, which drives the wire to the south pin, stand in
+# the east arm. Global placement leaves them over the blocks, where the
+# legalizer would scatter them.
+proc mcr_bus_chain {port} {
   set block [ord::get_db_block]
   set found {}
-  set net [[$block findBTerm "bus_in_data\[$bit\]"] getNet]
+  set seen {}
+  set net [[$block findBTerm $port] getNet]
   set frontier [list $net]
   for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
     set next {}
@@ -99,8 +105,9 @@ proc mcr_bus_chain {bit} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] || $inst in $found} continue
-        lappend found $inst
+        if {[[$inst getMaster] isBlock] || $inst in $seen} continue
+        lappend seen $inst
+        lappend found [list $depth $inst]
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend next [$out getNet]
@@ -113,23 +120,40 @@ proc mcr_bus_chain {bit} {
   return $found
 }
 
-# Bits take turns over five bands of rows, so that neighbouring bits do not
-# pile their cells into the same rows.
+# Bits take turns over five bands of rows in the arm, and over the rows of
+# the north edge, so that neighbouring bits do not pile into the same rows.
 set bands 5
 set band_rows [expr {int(($north_bottom - $south_top) / $row_h / $bands)}]
+set bus_rows $::env(MCR_BUS_ROWS)
 set moved_bus 0
+set moved_north 0
+set bus_ports {}
 for {set bit 0} {$bit < 256} {incr bit} {
-  set pin [lindex [[$block findBTerm "bus_in_data\[$bit\]"] getBPins] 0]
+  lappend bus_ports "bus_in_data\[$bit\]"
+}
+lappend bus_ports bus_in_valid
+set bit 0
+foreach port $bus_ports {
+  set pin [lindex [[$block findBTerm $port] getBPins] 0]
   set x [[$pin getBBox] xMin]
   set y [expr {$south_top + (1 + ($bit % $bands) * $band_rows) * $row_h}]
-  foreach inst [mcr_bus_chain $bit] {
+  set north_y [expr {[$core yMax] - (1 + $bit % $bus_rows) * $row_h}]
+  foreach entry [mcr_bus_chain $port] {
+    lassign $entry depth inst
     if {[$inst isFixed]} continue
-    $inst setLocation [expr {min($x, $arm_x1 - [[$inst getMaster] getWidth])}] $y
+    set cell_x [expr {min($x, $arm_x1 - [[$inst getMaster] getWidth])}]
+    if {$depth == 0} {
+      $inst setLocation $cell_x $north_y
+      incr moved_north
+      continue
+    }
+    $inst setLocation $cell_x $y
     incr y $row_h
     incr moved_bus
   }
+  incr bit
 }
-puts "mcr: $moved_bus pass-through cells stacked in the east arm"
+puts "mcr: $moved_north pass-through input buffers in the north rows, $moved_bus pass-through cells stacked in the east arm"
 
 # Move any other cell over a lane to the nearest edge of that lane.
 set moved 0

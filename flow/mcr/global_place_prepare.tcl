@@ -4,11 +4,24 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 
 # Find the band between the two blockages of the west arm. They are the hard
-# blockages that start at the core's west edge.
+# blockages that start at the core's west edge inside the channel.
+set channel_y0 0
+set channel_y1 [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mcr_lane"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
+    set channel_y0 [expr {max($channel_y0, [$box yMax])}]
+  } else {
+    set channel_y1 [expr {min($channel_y1, [$box yMin])}]
+  }
+}
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
 set arm {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] == [$core xMin]} {
+  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] >= $channel_y0 - $row_h
+      && [$box yMax] <= $channel_y1 + $row_h} {
     lappend arm [list [$box yMin] [$box yMax] [$box xMax]]
   }
 }

@@ -36,30 +36,126 @@ set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 puts "mcr: die $die_w x $die_h um, lane $lane_w x $lane_h um, store macro $bank_w x $bank_h um"
 
-# The lane abstract has its pins on the west edge (R0). West copies are
-# mirrored about the y axis so that every pin edge faces the spine. No copy is
-# mirrored about the x axis, because pins on M4 (48 nm pitch) and M6 (64 nm
-# pitch) cannot both land on the top's tracks once flipped in y.
+# The lane abstract has its pins on the west edge and its phase 0 bank row
+# on the north edge (R0). Each copy is mirrored so that its pins face the
+# spine and its phase 0 row faces the die edge. The north lanes stand a band
+# below the core edge and the south lanes a band above it, so that the store
+# rows at the spine ends clear their pin spans.
+set band $::env(MCR_BAND_UM)
 set west_x $core_x0
 set east_x [expr {$core_x1 - $lane_w}]
-set south_y $core_y0
-set north_y [expr {$core_y1 - $lane_h}]
+set south_y [expr {$core_y0 + $band}]
+set north_y [expr {$core_y1 - $band - $lane_h}]
 set spine_x0 [expr {$west_x + $lane_w}]
 set spine_x1 [expr {$east_x}]
-set channel_y0 [expr {$south_y + $lane_h}]
-set channel_y1 [expr {$north_y}]
-puts "mcr: spine $spine_x0 to $spine_x1 um, channel $channel_y0 to $channel_y1 um"
+
+# Signal pin centres of the abstract by layer, in its own frame
+set pin_centres [dict create]
+foreach mterm [$lane_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict lappend pin_centres [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+
+# The track offsets, modulo the pitch, at which a copy in an orientation
+# puts every pin of a layer on the top's tracks. A flip about the x axis
+# turns a pin at y into one at height - y.
+set lane_h_dbu [$lane_master getHeight]
+proc mcr_track_rule {layer centres flipped} {
+  upvar block block lane_h_dbu lane_h_dbu
+  set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+  if {$grid eq "NULL"} {
+    utl::error FLW 803 "no track grid on $layer"
+  }
+  lassign [$grid getGridPatternY 0] origin count step
+  set residues {}
+  foreach y $centres {
+    set placed [expr {$flipped ? $lane_h_dbu - $y : $y}]
+    set residue [expr {(($origin - $placed) % $step + $step) % $step}]
+    if {$residue ni $residues} {
+      lappend residues $residue
+    }
+  }
+  return [list $step $residues]
+}
+
+# nearest origin to the wanted one at which every pin layer is on track
+proc mcr_on_track {wanted rules} {
+  set reach 1
+  foreach rule $rules {
+    set reach [expr {$reach * [lindex $rule 0]}]
+  }
+  for {set offset 0} {$offset <= $reach} {incr offset} {
+    foreach y [list [expr {$wanted - $offset}] [expr {$wanted + $offset}]] {
+      set fits 1
+      foreach rule $rules {
+        lassign $rule step residues
+        if {[llength $residues] != 1 || (($y - [lindex $residues 0]) % $step + $step) % $step != 0} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        return $y
+      }
+    }
+  }
+  return ""
+}
 
 set quadrants [list \
-  [list $west_x $north_y MY] \
-  [list $east_x $north_y R0] \
-  [list $west_x $south_y MY] \
-  [list $east_x $south_y R0]]
+  [list $west_x $north_y MY 0] \
+  [list $east_x $north_y R0 0] \
+  [list $west_x $south_y R180 1] \
+  [list $east_x $south_y MX 1]]
+set off_track 0
 foreach lane $lanes quadrant $quadrants {
-  lassign $quadrant x y orientation
-  place_macro -macro_name $lane -location [list $x $y] -orientation $orientation
-  puts "mcr: $lane at ($x, $y) $orientation"
+  lassign $quadrant x y orientation flipped
+  set rules {}
+  dict for {layer centres} $pin_centres {
+    lappend rules [mcr_track_rule $layer $centres $flipped]
+  }
+  set wanted [expr {int(round($y * $dbu))}]
+  set track_y [mcr_on_track $wanted $rules]
+  if {$track_y ne ""} {
+    set y [expr {$track_y / double($dbu)}]
+    place_macro -macro_name $lane -location [list $x $y] -orientation $orientation
+    puts [format "mcr: %s at (%.3f, %.3f) %s, pins on track" $lane $x $y $orientation]
+    continue
+  }
+
+  # A lane whose layers cannot all land on the top's tracks (one built on
+  # other tracks) stops the flow, unless MCR_LANE_OFF_TRACK allows it for a
+  # trial: the copy then keeps its first layer on track and is placed by
+  # odb, since place_macro would stop with MPL-0005.
+  if {![info exists ::env(MCR_LANE_OFF_TRACK)] || $::env(MCR_LANE_OFF_TRACK) ne "1"} {
+    utl::error FLW 804 "$lane in $orientation: no origin near y $y um puts the pins of [dict keys $pin_centres] on the top's tracks"
+  }
+  set first [lindex $rules 0]
+  set track_y [mcr_on_track $wanted [list $first]]
+  set inst [$block findInst $lane]
+  $inst setOrient $orientation
+  $inst setLocation [expr {int(round($x * $dbu))}] $track_y
+  $inst setPlacementStatus PLACED
+  set y [expr {$track_y / double($dbu)}]
+  set missed 0
+  foreach rule [lrange $rules 1 end] layer [lrange [dict keys $pin_centres] 1 end] {
+    lassign $rule step residues
+    if {(($track_y - [lindex $residues 0]) % $step + $step) % $step != 0} {
+      incr missed [llength [dict get $pin_centres $layer]]
+    }
+  }
+  incr off_track $missed
+  puts [format "mcr: %s at (%.3f, %.3f) %s, %d pin shapes off the top's tracks (MCR_LANE_OFF_TRACK)" \
+    $lane $x $y $orientation $missed]
 }
+set channel_y0 [expr {[[[$block findInst [lindex $lanes 2]] getBBox] yMax] / double($dbu)}]
+set channel_y1 [expr {[[[$block findInst [lindex $lanes 0]] getBBox] yMin] / double($dbu)}]
+puts [format "mcr: spine %.3f to %.3f um, channel %.3f to %.3f um (%.3f um)" \
+  $spine_x0 $spine_x1 $channel_y0 $channel_y1 [expr {$channel_y1 - $channel_y0}]]
 
 # Each store row is two mirrored pairs with a pin channel inside each pair,
 # the pairs back to back, centred in the spine.
@@ -81,20 +177,24 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
   puts "mcr: $bank at ($x, $y) $orientation"
 }
 
-# report where the lane pins meet the store rows
-set pin_low 1e9
-set pin_high -1e9
-foreach mterm [$lane_master getMTerms] {
-  if {[$mterm getSigType] ne "SIGNAL"} continue
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set pin_low [expr {min($pin_low, [$box yMin] / double($dbu))}]
-      set pin_high [expr {max($pin_high, [$box yMax] / double($dbu))}]
-    }
+# report how far each lane's pin span stays from the store rows
+set store_south [expr {$core_y0 + $bank_h}]
+set store_north [expr {$core_y1 - $bank_h}]
+foreach lane $lanes {
+  set low 1e9
+  set high -1e9
+  foreach iterm [[$block findInst $lane] getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set low [expr {min($low, [$box yMin] / double($dbu))}]
+    set high [expr {max($high, [$box yMax] / double($dbu))}]
+  }
+  set clear [expr {min($store_north - $high, $low - $store_south)}]
+  puts [format "mcr: %s pins span y %.2f to %.2f um, %.2f um clear of the store rows" $lane $low $high $clear]
+  if {$clear < 0} {
+    utl::error FLW 805 "$lane has pins beside a store row"
   }
 }
-set clear [expr {$pin_low - $bank_h}]
-puts "mcr: lane pins span $pin_low to $pin_high um of the lane, [format %.1f $clear] um clear of the store rows"
 
 # fix the macros for the rest of the flow
 foreach name [concat $lanes $banks] {
@@ -116,7 +216,7 @@ if {$pin_strip eq ""} {
 foreach lane $lanes {
   set inst [$block findInst $lane]
   set box [$inst getBBox]
-  if {[$inst getOrient] eq "R0"} {
+  if {[$inst getOrient] in {R0 MX}} {
     set x0 [expr {[$box xMin] + $pin_strip}]
     set x1 [$box xMax]
   } else {
@@ -158,15 +258,29 @@ puts [format "mcr: west arm blocked but for a band of %d rows, y %.3f to %.3f um
 # Keep cells out of a strip of the spine beside each lane's pin edge, between
 # the store row and the channel. The vertical wires at that cut need M3 as
 # well as M5 and M7, and M3 is only free where no cells sit.
-set strip 9.25
-set store_south [expr {$core_y0 + $bank_h + 1.0}]
-set store_north [expr {$core_y1 - $bank_h - 1.0}]
+set strip $::env(MCR_STRIP_UM)
+set store_south [expr {$core_y0 + $bank_h + $::env(MACRO_ROWS_HALO_Y)}]
+set store_north [expr {$core_y1 - $bank_h - $::env(MACRO_ROWS_HALO_Y)}]
 foreach {y0 y1} [list $store_south $channel_y0 $channel_y1 $store_north] {
   foreach {x0 x1} [list $spine_x0 [expr {$spine_x0 + $strip}] [expr {$spine_x1 - $strip}] $spine_x1] {
     mcr_blockage $x0 $y0 $x1 $y1
   }
 }
 puts "mcr: pin strips of $strip um blocked beside the lanes"
+
+# Block the bands beyond the lanes but for the pass-through's rows along the
+# north edge over the east lanes. No cell of the top belongs over the
+# west lanes' outer edges, and the pass-through leaves the channel for its
+# south pins on M7 alone.
+set bus_rows_y [expr {$core_y1 - $::env(MCR_BUS_ROWS) * $site_h}]
+set north_top [expr {[[[$block findInst [lindex $lanes 0]] getBBox] yMax] / double($dbu)}]
+set south_bottom [expr {[[[$block findInst [lindex $lanes 2]] getBBox] yMin] / double($dbu)}]
+mcr_blockage $core_x0 $north_top $spine_x0 $core_y1
+mcr_blockage $spine_x1 $north_top $core_x1 $bus_rows_y
+mcr_blockage $core_x0 $core_y0 $spine_x0 $south_bottom
+mcr_blockage $spine_x1 $core_y0 $core_x1 $south_bottom
+puts [format "mcr: bands blocked beyond the lanes, %d pass-through rows open from y %.3f um" \
+  $::env(MCR_BUS_ROWS) $bus_rows_y]
 
 # Cut the rows under the hard blockages, so that tapcell puts no tap or
 # endcap inside them, which detailed placement would then report as off row.

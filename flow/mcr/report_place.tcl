@@ -60,12 +60,14 @@ foreach inst [$block getInsts] {
   }
 }
 set windows [list crossing [list $lane_x1 $channel_y0 $lane_x0 $channel_y1]]
+set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] < $die_cy} {
+  if {[$blockage isSoft] || [$box xMin] != [$core xMin]} continue
+  if {[$box yMin] < $channel_y0 - $row_h || [$box yMax] > $channel_y1 + $row_h} continue
+  if {[$box yMin] < $die_cy} {
     set band_y0 [$box yMax]
-  }
-  if {![$blockage isSoft] && [$box xMin] == [$core xMin] && [$box yMin] > $die_cy} {
+  } else {
     set band_y1 [$box yMin]
   }
 }

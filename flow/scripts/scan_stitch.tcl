@@ -552,6 +552,81 @@ foreach inst [$::scan_stitch::block getInsts] {
   }
 }
 
+# End each chain of a hardened block in a flop of this level beside its
+# scan output port (SCAN_BLOCK_TAILS = 1). The block's last flop then drives
+# only a flop of this level through its own output buffer, so no functional
+# path runs from inside the block to a far edge pin. The tail samples the
+# block's scan output in both modes (D and SI on one net).
+set ::scan_stitch::tails {}
+if {[info exists ::env(SCAN_BLOCK_TAILS)] && $::env(SCAN_BLOCK_TAILS) eq "1"} {
+  set ::scan_stitch::tail_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+  set ::scan_stitch::clock_port [$::scan_stitch::block findBTerm clk]
+  set ::scan_stitch::enable_port [$::scan_stitch::block findBTerm scan_en]
+  if {$::scan_stitch::tail_master eq "NULL" || $::scan_stitch::clock_port eq "NULL" || $::scan_stitch::enable_port eq "NULL"} {
+    ::scan_stitch::fail "block tails need SDFHx1_ASAP7_75t_R and the ports clk and scan_en"
+  }
+
+  # scan enable net as the level's own scan flops see it
+  set ::scan_stitch::enable_net NULL
+  foreach record $::scan_stitch::records {
+    if {[lindex $record 3 0] eq "clk"} {
+      set ::scan_stitch::enable_net [[[lindex $record 4 0] findITerm SE] getNet]
+      break
+    }
+  }
+  if {$::scan_stitch::enable_net eq "NULL"} {
+    ::scan_stitch::fail "no scan flop on clk gives the scan enable net for the block tails"
+  }
+
+  foreach bterm [$::scan_stitch::block getBTerms] {
+    if {![regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+    if {[dict exists $::scan_stitch::out_buffers $index]} continue
+
+    # walk back through buffers to a block's output pin
+    set port_buffer NULL
+    set net [$bterm getNet]
+    set source NULL
+    while {$net ne "NULL"} {
+      set source [::scan_stitch::driver $net]
+      if {$source eq "NULL"} break
+      set inst [$source getInst]
+      if {[[$inst getMaster] isBlock]} break
+      if {![::scan_stitch::is_buffer [[$inst getMaster] getName]]} {
+        set source NULL
+        break
+      }
+      set port_buffer $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$source eq "NULL" || ![[[$source getInst] getMaster] isBlock]} continue
+    if {$port_buffer eq "NULL"} {
+      ::scan_stitch::fail "[$bterm getName] has no port buffer to put its tail before"
+    }
+    if {[llength [::scan_stitch::sinks $net]] != 1} {
+      ::scan_stitch::fail "[$net getName] from [[$source getInst] getName] feeds more than the port buffer of [$bterm getName]"
+    }
+
+    set name "scan_tail_$index"
+    set tail [odb::dbInst_create $::scan_stitch::block $::scan_stitch::tail_master $name]
+    [$port_buffer findITerm A] disconnect
+    [$tail findITerm D] connect $net
+    [$tail findITerm SI] connect $net
+    [$tail findITerm SE] connect $::scan_stitch::enable_net
+    [$tail findITerm CLK] connect [$::scan_stitch::clock_port getNet]
+    set tail_net [odb::dbNet_create $::scan_stitch::block "${name}_q"]
+    [$tail findITerm QN] connect $tail_net
+    [$port_buffer findITerm A] connect $tail_net
+    lassign [$port_buffer getLocation] x y
+    $tail setLocation [expr {max([[$::scan_stitch::block getCoreArea] xMin], $x - [$::scan_stitch::tail_master getWidth])}] $y
+    $tail setPlacementStatus PLACED
+    lappend ::scan_stitch::tails [list [$bterm getName] [::scan_stitch::plain_name $tail] [[$source getInst] getName]/[[$source getMTerm] getName]]
+  }
+  puts "scan_stitch: [llength $::scan_stitch::tails] block scan outputs end in a tail flop of this level"
+  if {![llength $::scan_stitch::tails]} {
+    ::scan_stitch::fail "SCAN_BLOCK_TAILS is set, but no scan output is driven from a block"
+  }
+}
+
 # write the chain description
 if {[info exists ::env(SCAN_CHAINS_JSON)] && $::env(SCAN_CHAINS_JSON) ne ""} {
   set ::scan_stitch::json_path $::env(SCAN_CHAINS_JSON)
@@ -577,7 +652,20 @@ foreach record $::scan_stitch::records {
   puts -nonewline $::scan_stitch::json "     \"flops\": \[[join $names {, }]\]\}"
   set ::scan_stitch::separator ",\n"
 }
-puts $::scan_stitch::json "\n  \]\n\}"
+puts -nonewline $::scan_stitch::json "\n  \]"
+if {[llength $::scan_stitch::tails]} {
+  puts $::scan_stitch::json ","
+  puts $::scan_stitch::json "  \"block_tails\": \["
+  set ::scan_stitch::separator ""
+  foreach tail $::scan_stitch::tails {
+    lassign $tail port flop source
+    puts -nonewline $::scan_stitch::json "$::scan_stitch::separator    \{\"scan_out\": [::scan_stitch::json_string $port],\
+      \"flops\": \[[::scan_stitch::json_string $flop]\], \"inversions\": 1, \"after\": [::scan_stitch::json_string $source]\}"
+    set ::scan_stitch::separator ",\n"
+  }
+  puts -nonewline $::scan_stitch::json "\n  \]"
+}
+puts $::scan_stitch::json "\n\}"
 close $::scan_stitch::json
 puts "scan_stitch: $::scan_stitch::flop_count flops in $::scan_stitch::chain_count chains,\
   [format %.0f $::scan_stitch::total_wire] um of chain wire, written to $::scan_stitch::json_path"

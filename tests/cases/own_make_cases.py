@@ -200,7 +200,7 @@ def top_layout(north_y=50.0, band=2.7):
     # lanes, pin edge facing the spine
     east_x = 130.0 - 2.5 - LANE_W
     for name, x, y, orient in (("u_lane0", 2.5, north_y, "FN"), ("u_lane1", east_x, north_y, "N"),
-                               ("u_lane2", 2.5, 2.0, "FN"), ("u_lane3", east_x, 2.0, "N")):
+                               ("u_lane2", 2.5, 2.0, "S"), ("u_lane3", east_x, 2.0, "FS")):
         layout.cell(name, "mcr_lane", x, y, orient, "FIXED")
 
     # store rows, two mirrored pairs each
@@ -220,6 +220,12 @@ def top_layout(north_y=50.0, band=2.7):
     for y0, y1 in ((2.0 + BANK_H + 1.0, 38.0), (north_y, 88.0 - 2.0 - BANK_H - 1.0)):
         layout.blockages.append((42.5, y0, 42.5 + 9.25, y1))
         layout.blockages.append((87.5 - 9.25, y0, 87.5, y1))
+
+    # the bands beyond the lanes
+    north_top = north_y + LANE_H
+    for x0, x1 in ((0.0, 42.5), (87.5, 130.0)):
+        layout.blockages.append((x0, north_top, x1, 86.94))
+        layout.blockages.append((x0, 1.08, x1, 2.0))
 
     # spine logic between the store rows
     logic = [
@@ -358,6 +364,11 @@ def main():
     variant = copy.deepcopy(top)
     variant.find("u_lane0")[4] = "N"
     variant.write("own_top_lane_orient.def")
+
+    # the south-east lane upright, its phase 0 row facing the channel
+    variant = copy.deepcopy(top)
+    variant.find("u_lane3")[4] = "N"
+    variant.write("own_top_lane_flip.def")
 
     # the chain ends on the synchronizer's first stage
     variant = copy.deepcopy(top)

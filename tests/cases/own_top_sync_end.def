@@ -325,8 +325,8 @@ ROW ROW_317 asap7sc7p5t 1080 86670 FS DO 2367 BY 1 STEP 54 0 ;
 COMPONENTS 23 ;
 - u_lane0 mcr_lane + FIXED ( 2500 50000 ) FN ;
 - u_lane1 mcr_lane + FIXED ( 87500 50000 ) N ;
-- u_lane2 mcr_lane + FIXED ( 2500 2000 ) FN ;
-- u_lane3 mcr_lane + FIXED ( 87500 2000 ) N ;
+- u_lane2 mcr_lane + FIXED ( 2500 2000 ) S ;
+- u_lane3 mcr_lane + FIXED ( 87500 2000 ) FS ;
 - u_disp_store.bank0 fakeregfile_128x64 + FIXED ( 44280 52400 ) S ;
 - u_disp_store.bank1 fakeregfile_128x64 + FIXED ( 56640 52400 ) FS ;
 - u_disp_store.bank2 fakeregfile_128x64 + FIXED ( 65000 52400 ) S ;
@@ -385,13 +385,17 @@ PINS 18 ;
 - bus_out_valid + NET bus_out_valid + DIRECTION OUTPUT + USE SIGNAL
   + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 100000 0 ) N ;
 END PINS
-BLOCKAGES 6 ;
+BLOCKAGES 10 ;
 - PLACEMENT RECT ( 0 38000 ) ( 42500 42650 ) ;
 - PLACEMENT RECT ( 0 45350 ) ( 42500 50000 ) ;
 - PLACEMENT RECT ( 42500 36600 ) ( 51750 38000 ) ;
 - PLACEMENT RECT ( 78250 36600 ) ( 87500 38000 ) ;
 - PLACEMENT RECT ( 42500 50000 ) ( 51750 51400 ) ;
 - PLACEMENT RECT ( 78250 50000 ) ( 87500 51400 ) ;
+- PLACEMENT RECT ( 0 86000 ) ( 42500 86940 ) ;
+- PLACEMENT RECT ( 0 1080 ) ( 42500 2000 ) ;
+- PLACEMENT RECT ( 87500 86000 ) ( 130000 86940 ) ;
+- PLACEMENT RECT ( 87500 1080 ) ( 130000 2000 ) ;
 END BLOCKAGES
 NETS 24 ;
 - clk ( PIN clk ) ( clock_buffer A ) ;

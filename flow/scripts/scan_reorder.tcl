@@ -1,0 +1,178 @@
+# Scan chain order by clock arrival
+
+# The chains are stitched by place before the tree, so a shift path often
+# runs from an early leaf into a late one and needs hold buffers. Once the
+# tree is built, each chain keeps its flops and ports, and its flops are
+# taken leaf by leaf, latest leaf first, in their stitched order within a
+# leaf. A shift path then runs within a leaf or into an earlier one.
+namespace eval ::scan_reorder {}
+set ::scan_reorder::block [ord::get_db_block]
+set ::scan_reorder::dbu [$::scan_reorder::block getDbUnitsPerMicron]
+set ::scan_reorder::json $::env(RESULTS_DIR)/scan_chains.json
+if {![file exists $::scan_reorder::json]} {
+  utl::error FLW 9300 "scan_reorder: no chain description at $::scan_reorder::json"
+}
+
+# read the chains: index, scan output and flop names, one chain a line
+set ::scan_reorder::listing [exec python3 -c {
+import json, sys
+for chain in json.load(open(sys.argv[1]))["chains"]:
+    print(chain["index"], chain["scan_out"], *chain["flops"])
+} $::scan_reorder::json]
+
+# scan flops by their plain name
+set ::scan_reorder::by_name [dict create]
+foreach inst [$::scan_reorder::block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set ::scan_reorder::by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+
+proc ::scan_reorder::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::scan_reorder::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::scan_reorder::dbu}]]
+}
+
+proc ::scan_reorder::wire {insts} {
+  set total 0.0
+  foreach a [lrange $insts 0 end-1] b [lrange $insts 1 end] {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    set total [expr {$total + abs($ax - $bx) + abs($ay - $by)}]
+  }
+  return $total
+}
+
+# count the shift paths that run into a later leaf
+proc ::scan_reorder::late_steps {insts arrivals} {
+  set count 0
+  foreach a [lrange $insts 0 end-1] b [lrange $insts 1 end] {
+    if {[dict get $arrivals $b] > [dict get $arrivals $a] + 1.0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set ::scan_reorder::orders {}
+set ::scan_reorder::before 0
+set ::scan_reorder::after 0
+set ::scan_reorder::wire_before 0.0
+set ::scan_reorder::wire_after 0.0
+set ::scan_reorder::dropped 0
+foreach line [split $::scan_reorder::listing "\n"] {
+  set names [lassign $line index scan_out]
+  set insts {}
+  foreach name $names {
+    if {![dict exists $::scan_reorder::by_name $name]} {
+      utl::error FLW 9301 "scan_reorder: chain $index names $name, which is no scan flop"
+    }
+    lappend insts [dict get $::scan_reorder::by_name $name]
+  }
+
+  # leaf of each flop and the mean arrival of each leaf at the slow corner
+  set arrivals [dict create]
+  set leaves [dict create]
+  foreach inst $insts {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      utl::error FLW 9302 "scan_reorder: [$inst getName] has no clock arrival"
+    }
+    dict set arrivals $inst $arrival
+    dict lappend leaves [$clock_net getName] $inst
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [dict get $arrivals $inst]}]
+    }
+    lappend groups [list [expr {$sum / [llength $members]}] $members]
+  }
+  set ordered {}
+  foreach group [lsort -real -decreasing -index 0 $groups] {
+    lappend ordered {*}[lindex $group 1]
+  }
+  incr ::scan_reorder::before [::scan_reorder::late_steps $insts $arrivals]
+  incr ::scan_reorder::after [::scan_reorder::late_steps $ordered $arrivals]
+  set ::scan_reorder::wire_before [expr {$::scan_reorder::wire_before + [::scan_reorder::wire $insts]}]
+  set ::scan_reorder::wire_after [expr {$::scan_reorder::wire_after + [::scan_reorder::wire $ordered]}]
+
+  # The chain's head net, and the input on the way to the scan output that
+  # the last flop drives, past any buffer that placement put between.
+  set head [[[lindex $insts 0] findITerm SI] getNet]
+  set last_net [[[lindex $insts end] findITerm QN] getNet]
+  set net [[$::scan_reorder::block findBTerm $scan_out] getNet]
+  set out_pin NULL
+  for {set depth 0} {$depth < 16 && $net ne "NULL" && $out_pin eq "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq $last_net} {
+      set out_pin $input
+    }
+    set net [$input getNet]
+  }
+  if {$out_pin eq "NULL"} {
+    utl::error FLW 9303 "scan_reorder: chain $index does not reach $scan_out through buffers"
+  }
+
+  # stitch again in the new order
+  set old_nets {}
+  foreach inst $insts {
+    set si [$inst findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+  }
+  $out_pin disconnect
+  set previous $head
+  foreach inst $ordered {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $out_pin connect $previous
+
+  # drop buffers left driving nothing on the old links
+  foreach net $old_nets {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+      set buffer [$driver getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr ::scan_reorder::dropped
+      set net $input_net
+    }
+  }
+  lappend ::scan_reorder::orders [list $index [::scan_reorder::wire $ordered] \
+    [lmap inst $ordered {string map {\\ {}} [$inst getName]}]]
+}
+puts [format "scan_reorder: %d chains, shift paths into a later leaf %d before and %d after, chain wire %.0f to %.0f um, %d buffers dropped" \
+  [llength $::scan_reorder::orders] $::scan_reorder::before $::scan_reorder::after \
+  $::scan_reorder::wire_before $::scan_reorder::wire_after $::scan_reorder::dropped]
+
+# write the new order into the chain description
+set ::scan_reorder::order_file [file tempfile ::scan_reorder::order_path /tmp/scan_order.txt]
+foreach order $::scan_reorder::orders {
+  puts $::scan_reorder::order_file [join [list [lindex $order 0] [format %.1f [lindex $order 1]] {*}[lindex $order 2]] "\t"]
+}
+close $::scan_reorder::order_file
+exec python3 -c {
+import json, sys
+path, orders = sys.argv[1], sys.argv[2]
+description = json.load(open(path))
+chains = {chain["index"]: chain for chain in description["chains"]}
+for line in open(orders):
+    index, wire, *flops = line.rstrip("\n").split("\t")
+    chain = chains[int(index)]
+    if sorted(flops) != sorted(chain["flops"]):
+        sys.exit(f"scan_reorder: chain {index} would change its flops")
+    chain["flops"] = flops
+    chain["wire_um"] = float(wire)
+json.dump(description, open(path, "w"), indent=1)
+} $::scan_reorder::json $::scan_reorder::order_path
+file delete $::scan_reorder::order_path
+puts "scan_reorder: chain order written to $::scan_reorder::json"

@@ -25,8 +25,11 @@ lane scan output, port skew 48.1 ps against 46.9 at the fast corner (it
 passes at the slow and typical corners), and 10 pass-through input pins over
 the slew limit, which the repair keeps as routed. Flat timing across the
 levels fails, and the top's utilization is under its band (54% +/- 3). The
-RTL is frozen and the outline is fixed at 342.356 x 237.4 um. What is closed
-and what is open is listed below.
+RTL is frozen. These routed figures are on the former outline of
+342.356 x 237.4 um; the floorplan now follows the lane's outline
+(340.902 x 262.44 um on the current lane, runs `mcr_cts_2` and `mcr_cts_3`)
+and has been taken to global routing (`mcr_route_8`). What is closed and what
+is open is listed below.
 
 ![Routed top (run mcr_route_7): lanes and store macros blue, pin strips red, cells orange to red by density](runs/mcr_route_7.png)
 
