@@ -214,7 +214,9 @@ are named by their ``+test`` argument.
        the registers' mean less the latency of its timing view, the store
        clocks 20 ps ahead of the mean, and the top's chains are ordered by
        the tree's leaves. Hold buffers fell from 3,998 to 484 and 1,171 in
-       two runs on one flow.
+       two runs, and to 1,071 with the store clocks ahead; most of those
+       left sit on port paths, whose registers this flow reads up to 125 ps
+       off the mean. Open: the port registers of the fill port.
      - ``mcr_cts_2``, ``mcr_cts_3``, ``mcr_route_8``
    * - R22
      - The lane's clock tree leaves 1,535 endpoints short of hold even before

@@ -41,4 +41,6 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_route_5``        top       GDS, sign-off      -7.4      -7.4      +3.5   0            1     342.36 x 237.40 um, 49.3%
 ``mcr_route_6``        top       GDS, sign-off      -12.5     -29.7     -3.5   0            0     342.36 x 237.40 um, 49.4%
 ``mcr_route_7``        top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
+``mcr_cts_2``          top       clock tree         +10.5     0         +10.0  0.190        --    340.90 x 262.44 um, 54.6%
+``mcr_cts_3``          top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -13,11 +13,13 @@ if {![file exists $::scan_reorder::json]} {
   utl::error FLW 9300 "scan_reorder: no chain description at $::scan_reorder::json"
 }
 
-# read the chains: index, scan output and flop names, one chain a line
+# Read the chains: index, scan ports and flop names, one chain a line. The
+# order is taken from the netlist below, since this file may hold the order
+# of an earlier run of this stage.
 set ::scan_reorder::listing [exec python3 -c {
 import json, sys
 for chain in json.load(open(sys.argv[1]))["chains"]:
-    print(chain["index"], chain["scan_out"], *chain["flops"])
+    print(chain["index"], chain["scan_in"], chain["scan_out"], *chain["flops"])
 } $::scan_reorder::json]
 
 # scan flops by their plain name
@@ -55,6 +57,28 @@ proc ::scan_reorder::late_steps {insts arrivals} {
   return $count
 }
 
+# the chain's next flop: a scan input on the net, or past buffers
+proc ::scan_reorder::next_flop {net listed depth} {
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "SI" && [$sink getInst] in $listed} {
+      return [$sink getInst]
+    }
+  }
+  if {$depth >= 4} {
+    return NULL
+  }
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal] || ![regexp {^BUF} [[[$sink getInst] getMaster] getName]]} continue
+    set output [[$sink getInst] findITerm Y]
+    if {[$output getNet] eq "NULL"} continue
+    set found [::scan_reorder::next_flop [$output getNet] $listed [expr {$depth + 1}]]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
 set ::scan_reorder::orders {}
 set ::scan_reorder::before 0
 set ::scan_reorder::after 0
@@ -62,13 +86,26 @@ set ::scan_reorder::wire_before 0.0
 set ::scan_reorder::wire_after 0.0
 set ::scan_reorder::dropped 0
 foreach line [split $::scan_reorder::listing "\n"] {
-  set names [lassign $line index scan_out]
-  set insts {}
+  set names [lassign $line index scan_in scan_out]
+  set listed {}
   foreach name $names {
     if {![dict exists $::scan_reorder::by_name $name]} {
       utl::error FLW 9301 "scan_reorder: chain $index names $name, which is no scan flop"
     }
-    lappend insts [dict get $::scan_reorder::by_name $name]
+    lappend listed [dict get $::scan_reorder::by_name $name]
+  }
+
+  # walk the chain from its scan input through buffers and scan flops
+  set insts {}
+  set net [[$::scan_reorder::block findBTerm $scan_in] getNet]
+  while {$net ne "NULL" && [llength $insts] <= [llength $listed]} {
+    set next [::scan_reorder::next_flop $net $listed 0]
+    if {$next eq "NULL"} break
+    lappend insts $next
+    set net [[$next findITerm QN] getNet]
+  }
+  if {[lsort $insts] ne [lsort $listed]} {
+    utl::error FLW 9304 "scan_reorder: chain $index walks [llength $insts] flops from $scan_in, its description lists [llength $listed]"
   }
 
   # leaf of each flop and the mean arrival of each leaf at the slow corner
