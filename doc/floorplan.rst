@@ -285,6 +285,22 @@ buffer fed 20 ps ahead of the mean. ``flow/scripts/scan_reorder.tcl`` orders
 each of the top's chains by the tree's leaves, the latest leaf first, so
 that no shift path runs into a later leaf. Hold repair follows.
 
+=================== ============= =====================================
+run                 hold buffers  tree
+=================== ============= =====================================
+``mcr_cts_1``       3,998         lanes and clock gates on one tree
+``mcr_cts_2``       484           lanes off the net, chains by leaf
+``mcr_cts_3``       1,171         the same flow on the final outline
+``mcr_route_8``     1,071         store clocks 20 ps ahead of the mean
+=================== ============= =====================================
+
+Most of the hold buffers left sit on port paths. The flow's session reads
+many fill port registers 50 to 125 ps after the mean that the port budgets
+count from, where a one-corner reading of the same tree finds one register
+over the sign-off limit of 46.9 ps (the core reset synchronizer's second
+stage, +65 to +76 ps). Port skew is therefore open, and so is the cause of
+the difference between the two readings.
+
 Power grid
 ~~~~~~~~~~
 

@@ -60,3 +60,45 @@ mean was 531.5 ps on the ``mcr_cts_3`` tree, where the flow's session read
 the sign-off command's reading. The 16 store buffers now load upper nets of
 the tree, which moved 33 more fill port registers past the limit at the
 slow corner in that reading.
+
+Global routing
+--------------
+
+Global routing converged with no overflow in 3 minutes 35 seconds::
+
+    Total          4661050       1015475           21.79%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 630700 um
+
+The flow's repair after global routing then went through 3,000 of 23,192
+nets in ten minutes, which would have ended after the time set for this
+work, so the run was stopped there, with no database written. The same tree
+database was then routed globally in a session of its own (the flow's
+layer derates, no pin access, the functional constraints at the slow
+corner) to read the pass-through on global-route parasitics, before any
+repair:
+
+=============================================== ================ ================
+figure, slow corner                             ``mcr_route_7``  ``mcr_route_8``
+=============================================== ================ ================
+slew at each bit's first cell, worst            347.5 ps         27.9 ps
+bits over 320 ps at their first cell            10               0
+slew at the loads of the input buffers, worst   not read         160.8 ps
+slew at the south pins, worst                   not read         211.3 ps
+pins over the slew limit, whole top             10 (routed)      152 (unrepaired)
+=============================================== ================ ================
+
+The ``mcr_route_7`` figures are the sign-off command's on the routed top.
+Of the 152 pins over the limit in that session, five are scan inputs (up
+to 546 ps, at the ends of the longer chain wires), two are the inputs of
+the clock buffers of lanes 1 and 3 (up to 395 ps), which hang on long wires from upper
+nets of the tree, and the rest are gate and buffer pins. The flow's repair
+after global routing, which was not reached, mends signal slew but not the
+clock nets.
+That session also read -313.1 ps of setup and -56.7 ps of hold before
+repair, which were not traced.
+
+Not run: the flow's repair after global routing, detailed routing, the
+final stages and the sign-off command. Own scripts on the tree database:
+the floorplan check passes (53.84%), and the scan shift simulation passes
+on its netlist (80 chains, 26,269 flops, the 64 tail flops included, 411
+shift cycles).

@@ -43,4 +43,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_route_7``        top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
 ``mcr_cts_2``          top       clock tree         +10.5     0         +10.0  0.190        --    340.90 x 262.44 um, 54.6%
 ``mcr_cts_3``          top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
+``mcr_route_8``        top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================
