@@ -22,15 +22,17 @@ one change with its reason:
 
 * The lookup completes in one cycle (L7), as the requirements state for the
   tag compare, slot select and bank address of one neighbourhood. It had
-  spanned L6 and L7 (design review R19). The lookup now holds at each fill's
-  first beat instead of masking the slot being claimed, which takes the claim
-  out of the stage (commit ff561c3).
+  spanned L6 and L7 (design review R19). The slot claimed at a first beat is
+  masked out of the lookup from registers, so the claim adds no level to the
+  stage (commits ff561c3 to f21eed7, design review V6).
 
 Eight brick slots were tried in the same re-opening and not taken (section
 Slot count). From this freeze on, an RTL change needs a reason from a report,
-a review or a failing test, recorded with the change. The outline of the
-first freeze (342.356 x 237.4 um) is derived again from the new lane in the
-floorplan document and is fixed when that derivation is complete.
+a review or a failing test, recorded with the change. The outline follows
+from the lane's outline and the top's cell area, as the floorplan document
+derives it. On the lane of run ``mcr_lane_scan_2`` the derivation gives
+340.902 x 262.44 um (1.30:1). The outline is fixed once the lane of this
+freeze is routed and the derivation is run on it.
 
 Clocks, levels and parameters
 -----------------------------

@@ -45,4 +45,7 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_lane_lookup_1``  lane      detailed place     +49.3     0         --     not read     --    146.18 x 110.70 um, 43.1%, one-stage lookup
 ``mcr_lane_lookup_2``  lane      detailed place     -87.5     -164.3    --     not read     --    held check from the port, input budget
 ``mcr_lane_lookup_3``  lane      detailed place     +52.6     0         --     not read     --    146.18 x 110.70 um, 42.9%, victim masked
+``mcr_cts_2``          top       clock tree         +10.5     0         +10.0  0.190        --    340.90 x 262.44 um, 54.6%
+``mcr_cts_3``          top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
+``mcr_route_8``        top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================
