@@ -5,7 +5,6 @@ module lane_bank_read_control (
   input  logic       replay_wait,
   input  logic       read_valid,
   input  logic       write_valid,
-  input  logic       fill_first,
   output logic       advance_lookup,
   output logic       advance_source,
   output logic       read_issue,
@@ -16,10 +15,8 @@ module lane_bank_read_control (
 
   // Every installed fill beat holds the reads of all sixteen banks, because a
   // read and a write of different words of one macro in a cycle is not
-  // confirmed safe. L7 and L8 hold with the reads. The lookup also holds at
-  // each fill's first beat, when a slot may be claimed, so that it never
-  // reads a tag or VALID bit that changes in that cycle.
-  assign read_stall = write_valid | fill_first;
+  // confirmed safe. L7 and L8 hold with the reads.
+  assign read_stall = write_valid;
 
   // advance L7 and L8, and L5 and L6 with the queue while no sample waits
   assign advance_lookup = output_ready & ~read_stall;

@@ -20,6 +20,7 @@ module lane_brick_cache
   // fill beat and invalidate from the port registers
   input  logic                                  fill_valid,
   input  logic                                  fill_first,
+  input  logic [14:0]                           next_fill_brick,
   input  logic [255:0]                          fill_data,
   input  logic [3:0]                            fill_beat,
   input  logic                                  fill_phase,
@@ -71,6 +72,8 @@ module lane_brick_cache
   // install decision, worked out for both phases in parallel
   logic                         first_beat;
   logic [1:0]                   held;
+  logic [1:0]                   held_next;
+  logic [1:0][SLOTS-1:0]        lookup_valid;
   logic [1:0]                   victim_found;
   logic [1:0][SLOTS-1:0]        victim;
   logic [1:0][SLOT_BITS-1:0]    victim_index;
@@ -195,7 +198,7 @@ module lane_brick_cache
       .base         (target_base[p]),
       .upper        (target_upper[p]),
       .tag_match    (target_match[p]),
-      .slot_valid   (slot_valid[p]),
+      .slot_valid   (lookup_valid[p]),
       .bank_address (bank_address[p]),
       .bank_byte    (bank_byte[p]),
       .bank_request (bank_request[p]),
@@ -214,16 +217,23 @@ module lane_brick_cache
     logic [SLOTS-1:0] held_slots;
     logic [2:0]       needed_axis;
 
-    // check whether the brick is already VALID or PENDING
+    // Check a cycle ahead, from the beat at the lane's port, whether the
+    // brick is already VALID or PENDING. Tags change only at a first beat,
+    // and first beats are a fill apart, so the check holds a cycle later.
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign held_slots[s] = (slot_valid[p][s] || slot_pending[p][s]) && slot_tag[p][s] == fill_brick;
+      assign held_slots[s] = (slot_valid[p][s] || slot_pending[p][s]) && slot_tag[p][s] == next_fill_brick;
     end
 
-    assign held[p] = |held_slots;
+    assign held_next[p] = |held_slots;
 
     // claim the victim at the first beat; a fill with no victim is skipped
     assign claim_phase[p] = first_beat && fill_phase == 1'(p) && !held[p] && victim_found[p];
     assign claim_slots[p] = claim_phase[p] ? victim[p] : '0;
+
+    // The lookup treats the slot claimed in this cycle as not VALID. The
+    // claim comes from registers alone, so the mask is ready before the
+    // tag compare ends.
+    assign lookup_valid[p] = slot_valid[p] & ~claim_slots[p];
 
     // pin the victim when the oldest waiting sample needs this brick
     for (genvar a = 0; a < 3; a++) begin : g_axis
@@ -317,8 +327,10 @@ module lane_brick_cache
   always_ff @(posedge clk) begin
     if (reset) begin
       victim_found <= '0;
+      held <= '0;
     end else begin
       victim_found <= victim_found_next;
+      held <= invalidate ? '0 : held_next;
     end
     victim <= victim_next;
   end

@@ -25,8 +25,7 @@ module lane_brick_lookup
     assign same_brick[a] = base[a][7:3] == upper[a][7:3];
   end
 
-  // A slot is claimed only at a fill's first beat, and the lookup holds in
-  // that cycle, so the current VALID bits and tags give the hits.
+  // The VALID bits come without the slot claimed in this cycle.
   for (genvar j = 0; j < 8; j++) begin : g_bank
     logic [2:0]             use_upper;
     logic [2:0][7:0]        coordinate;
