@@ -103,7 +103,9 @@ After ``rst`` the lane holds ``LANE_QUEUE_DEPTH`` credits toward the
 sequencer (the sequencer counts them, the lane does not return them),
 ``COLLECTOR_DEPTH`` collector credits and ``REQUEST_CREDITS`` request credits.
 The lane sends a request or a sample only while it holds a credit for it. The
-hit latency from ``bc_valid`` to the matching ``smp_valid`` is 16 cycles.
+hit latency from ``bc_valid`` to the matching ``smp_valid`` is 16 cycles
+while the lane is not stalled (by a miss, an installed fill beat or the
+collector credits).
 ``lane_idle`` is registered, and is never high while a sample whose queue
 credit has already been returned is in L5 to L7 or the replay buffer.
 
@@ -137,11 +139,11 @@ two lanes miss on one brick                      the arbiter fetches it once whi
 two lanes request in one cycle                   round-robin; the order of AR bursts is free
 a request for a brick whose fill is in flight    dropped; a lane that missed the first beat
                                                  skips the fill and requests again after it
-a fill beat while a lane reads its banks         base revision: the lane's bank reads stall
-                                                 for that cycle; the sample reads afterwards
-a fill's first beat while a sample is looked up  the lookup and the bank read hold for that
-                                                 cycle, so a claim and a lookup never meet;
-                                                 the lookup reads the slot afterwards
+a fill beat that a lane installs                 base revision: the lane's bank reads stall
+                                                 in the cycle in which the beat is written;
+                                                 the sample reads afterwards
+a fill claims a slot that L7 hits in that cycle  the lookup sees the slot as not VALID; the
+                                                 sample replays and fetches its brick again
 a fill finds every slot pinned or PENDING        skipped in that lane, counted as completed
 read and write of one store macro in a cycle     never: the write waits for an idle bank
 read and write of one store word in a cycle      never, since the macro is never shared

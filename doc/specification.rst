@@ -366,15 +366,20 @@ one cycle later in L8. The wire to the macros, their address setup time and
 their derate are therefore outside the lookup, and the hit latency stays at
 16 cycles.
 
-The lookup and the bank read hold in the cycle of every fill's first beat,
-because that is the only cycle in which a slot is claimed and its tag and
-VALID bit change. The lane registers the first beat at its port
-(``fill_first``), so the hold is known from a register and the lookup never
-sees a claim. A first form of the lookup drove the macros directly and
-masked the slot being claimed inside the stage; it missed the clock by about
-190 ps before placement. The present form has +49.3 ps of setup slack at the
-slow corner on the placed lane, with scan flops, 5% OCV and the 30 ps
-uncertainty (run ``mcr_lane_lookup_1``).
+A slot is claimed only at a fill's first beat, and the lookup in that cycle
+treats the claimed slot as not VALID. The claim is known from registers at
+the start of the cycle: the lane registers the first beat at its port
+(``fill_first``), and checks a cycle ahead, from the beat at its port,
+whether the brick is already VALID or PENDING, which is valid a cycle later
+because tags change only at first beats and first beats are a fill apart.
+The claimed slot is therefore masked out of the VALID bits before the tag
+compare ends, and the claim adds no level to the stage. A first form of the
+lookup drove the macros directly and applied the claim, worked out in the
+same cycle, at the end of the stage; it missed the clock by about 190 ps
+before placement. The one-stage form had +49.3 ps of setup slack at the slow
+corner on the placed lane, with scan flops, 5% OCV and the 30 ps uncertainty
+(run ``mcr_lane_lookup_1``, with a one-cycle hold at each first beat in place
+of the mask).
 
 Slot count
 ~~~~~~~~~~
@@ -444,16 +449,20 @@ PENDING nor pinned. If no slot qualifies, the fill is skipped in this lane
 (even a fill that the oldest waiting sample misses) and counts as a completed
 fill, so that the sample is looked up again and requests its brick again. The
 victim becomes PENDING with the new tag at the first beat and VALID after the
-last beat. No lookup takes place in the cycle in which a slot is claimed (the
-first beat holds the lookup), so a lookup sees a slot either before its claim,
-with its old tag and VALID, or after it, PENDING. No slot is overwritten while
-a sample that hit on its old contents has still to read it.
+last beat. In the cycle in which a slot is claimed, the lookup in L7 treats it
+as not VALID, so a sample that would have hit its old contents misses and
+replays. No slot is overwritten while a sample that hit on its old contents
+has still to read it.
 
 Fill beats. In this base revision, every fill beat that the lane installs
 stalls all bank reads of the lane in that cycle (the lookup and the bank read hold), because the
 macro's behaviour for a read and a write of different words in one cycle is
-not confirmed. The first beat of every fill also holds the lookup and the
-bank read, whether the lane installs the fill or not.
+not confirmed. The lane registers each installed beat and presents it to the
+macros in the next cycle (``write_valid``), in which it presents no read, so
+a bank is never read and written at the same clock edge. A sample that has
+read its banks waits in the macros' output registers while the output
+credits stall L9; the project's macro model holds its read data until the
+next read enable, whatever is written.
 
 Invalidate. A pulse on ``invalidate`` sets every slot of both phases INVALID.
 The sequencer sends it only while the lane is idle.
