@@ -20,7 +20,6 @@ module lane_brick_cache
   // fill beat and invalidate from the port registers
   input  logic                                  fill_valid,
   input  logic                                  fill_first,
-  input  logic [14:0]                           next_fill_brick,
   input  logic [255:0]                          fill_data,
   input  logic [3:0]                            fill_beat,
   input  logic                                  fill_phase,
@@ -72,7 +71,6 @@ module lane_brick_cache
   // install decision, worked out for both phases in parallel
   logic                         first_beat;
   logic [1:0]                   held;
-  logic [1:0]                   held_next;
   logic [1:0][SLOTS-1:0]        lookup_valid;
   logic [1:0]                   victim_found;
   logic [1:0][SLOTS-1:0]        victim;
@@ -217,23 +215,22 @@ module lane_brick_cache
     logic [SLOTS-1:0] held_slots;
     logic [2:0]       needed_axis;
 
-    // Check a cycle ahead, from the beat at the lane's port, whether the
-    // brick is already VALID or PENDING. Tags change only at a first beat,
-    // and first beats are a fill apart, so the check holds a cycle later.
+    // check whether the brick is already VALID or PENDING
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign held_slots[s] = (slot_valid[p][s] || slot_pending[p][s]) && slot_tag[p][s] == next_fill_brick;
+      assign held_slots[s] = (slot_valid[p][s] || slot_pending[p][s]) && slot_tag[p][s] == fill_brick;
     end
 
-    assign held_next[p] = |held_slots;
+    assign held[p] = |held_slots;
 
     // claim the victim at the first beat; a fill with no victim is skipped
     assign claim_phase[p] = first_beat && fill_phase == 1'(p) && !held[p] && victim_found[p];
     assign claim_slots[p] = claim_phase[p] ? victim[p] : '0;
 
-    // The lookup treats the slot claimed in this cycle as not VALID. The
-    // claim comes from registers alone, so the mask is ready before the
-    // tag compare ends.
-    assign lookup_valid[p] = slot_valid[p] & ~claim_slots[p];
+    // At a first beat of this phase the lookup treats the victim as not
+    // VALID, whether the fill is installed or not. The mask then comes from
+    // registers alone and is ready before the tag compare ends; a sample
+    // that hits a victim which is not claimed only replays.
+    assign lookup_valid[p] = slot_valid[p] & ~((first_beat && fill_phase == 1'(p) && victim_found[p]) ? victim[p] : '0);
 
     // pin the victim when the oldest waiting sample needs this brick
     for (genvar a = 0; a < 3; a++) begin : g_axis
@@ -327,10 +324,8 @@ module lane_brick_cache
   always_ff @(posedge clk) begin
     if (reset) begin
       victim_found <= '0;
-      held <= '0;
     end else begin
       victim_found <= victim_found_next;
-      held <= invalidate ? '0 : held_next;
     end
     victim <= victim_next;
   end

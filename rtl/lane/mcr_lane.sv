@@ -229,7 +229,6 @@ module mcr_lane
     .stage_busy          (tag_stage_busy),
     .fill_valid          (fill_valid_in),
     .fill_first          (fill_first_in),
-    .next_fill_brick     (fill_brick),
     .fill_data           (fill_data_in),
     .fill_beat           (fill_beat_in),
     .fill_phase          (fill_phase_in),
