@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 include flow/mcr_lane.mk
 include flow/mcr.mk
 include formal/model.mk
+include flow/eco.mk
 
 .PHONY: help ci model-test own-checks function-lane function-top early-lane early-top floorplan-check-lane signoff
 
@@ -20,6 +21,7 @@ help:
 	@echo "make top-final    top level through routing and GDS"
 	@echo "make signoff      every level through the sign-off command and the own scripts (outside CI)"
 	@echo "make handoff      GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff"
+	@echo "make eco-bench    the lane ECO patch applied to build/eco, bench runs of both revisions"
 
 # Reference model self-test
 model-test:

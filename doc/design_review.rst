@@ -118,7 +118,8 @@ are named by their ``+test`` argument.
      - None to the requirement. The ECO is built as an interlock, and its
        gain is the fill-beat stalls that it removes from lanes that keep
        hitting. A surviving mutant inside it is listed with this reason.
-     - pipeline model (ECO revision); ECO bench run (not built yet)
+     - pipeline model (ECO revision); ECO bench figures (``make eco-bench``,
+       run ``mcr_lane_eco_1``)
    * - R13
      - The first beat of a fill claims slot 5 in the cycle in which a sample
        in L5 hits slot 5. The sample pins the slot only from L6, too late,

@@ -141,13 +141,18 @@ a request for a brick whose fill is in flight    dropped; a lane that missed the
                                                  skips the fill and requests again after it
 a fill beat that a lane installs                 base revision: the lane's bank reads stall
                                                  in the cycle in which the beat is written;
-                                                 the sample reads afterwards
+                                                 the sample reads afterwards; ECO revision:
+                                                 they stall only when the beat's slot is one
+                                                 that a corner of the beat's phase reads in
+                                                 that cycle, which the pin rule never allows
 a fill claims a slot that L7 hits in that cycle  the lookup sees the slot as not VALID; the
                                                  sample replays and fetches its brick again
 a fill finds every slot pinned or PENDING        skipped in that lane, counted as completed
 read and write of one store macro in a cycle     never: the write waits for an idle bank
 read and write of one store word in a cycle      never, since the macro is never shared
-read and write of one lane bank in a cycle       never in the base revision (read stalls)
+read and write of one lane bank in a cycle       never in the base revision (read stalls);
+                                                 in the ECO revision only at different slots
+read and write of one lane bank word in a cycle  never in either revision
 a buffer swap while a descriptor arrives         the descriptor fills the idle half; a tile
                                                  header waits until the idle half is free
 a volume change                                  drain, invalidate, then the new tile; output

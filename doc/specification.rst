@@ -30,7 +30,10 @@ Eight brick slots were tried in the same re-opening and not taken (section
 Slot count). From this freeze on, an RTL change needs a reason from a report,
 a review or a failing test, recorded with the change. The outline of the
 first freeze (342.356 x 237.4 um) is derived again from the new lane in the
-floorplan document and is fixed when that derivation is complete.
+floorplan document and is fixed when that derivation is complete. The lane's
+functional ECO (section ECO revision) is not part of the frozen RTL: it is
+kept as a patch of the RTL and the testbench, and both revisions are
+delivered.
 
 Clocks, levels and parameters
 -----------------------------
@@ -461,18 +464,105 @@ fill's phase as not VALID, so a sample that would have hit the old contents
 of a claimed slot misses and replays. No slot is overwritten while a sample that hit on its old contents
 has still to read it.
 
-Fill beats. In this base revision, every fill beat that the lane installs
+Fill beats. In the base revision, every fill beat that the lane installs
 stalls all bank reads of the lane in that cycle (the lookup and the bank read hold), because the
 macro's behaviour for a read and a write of different words in one cycle is
 not confirmed. The lane registers each installed beat and presents it to the
 macros in the next cycle (``write_valid``), in which it presents no read, so
-a bank is never read and written at the same clock edge. A sample that has
+a bank is never read and written at the same clock edge. The ECO revision
+stalls far less often (section ECO revision). A sample that has
 read its banks waits in the macros' output registers while the output
 credits stall L9; the project's macro model holds its read data until the
 next read enable, whatever is written.
 
 Invalidate. A pulse on ``invalidate`` sets every slot of both phases INVALID.
 The sequencer sends it only while the lane is idle.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision of the lane (``mcr_lane_eco``, and ``mcr_eco`` for the top
+that reads its views) changes only the stall of the bank reads. Its pins,
+outline, clock tree and macros are those of the base lane, and so are the
+lookup with its claim mask, the install and pin rules and the write edge of
+an installed beat. You apply it with ``make eco-patch``, which copies the RTL
+and the testbench to ``build/eco`` and patches the copy
+(``eco/mcr_lane_eco.patch``). The ECO's sign-off files read that copy.
+
+The two revisions stall the bank reads of a lane in these cycles:
+
+=========== ======================================================================
+revision    the lane's bank reads stall in a cycle in which
+=========== ======================================================================
+base        the lane presents an installed fill beat to its banks
+            (``write_valid``)
+ECO         the lane presents an installed fill beat, the L7 register holds a
+            sample that hit (``read_valid``), and the beat's slot
+            (``write_slot``) equals the slot that one of the eight corners of
+            the beat's phase (``write_phase``) reads, bits 6:3 of its bank
+            address (``read_address``)
+=========== ======================================================================
+
+In both revisions a stall holds L7 and L8, and L5, L6 and the queue with
+them, and the sample reads in the first cycle without a stall.
+
+Every operand of the ECO's compare is a register output in the read cycle:
+the beat's slot, phase and valid bit are registered with the beat, and the
+bank address register is the end of the lookup, which the macros capture at
+the end of the same cycle. The compare therefore adds no level after the
+lookup's encoder. It is sixteen 4-bit equalities, an OR of eight per phase,
+a select by the beat's phase and an AND with the two valid bits, 98 cells at
+synthesis, and its output takes the place of ``write_valid`` in the stall.
+
+A beat writes the four banks of one phase, so only that phase's corners can
+collide. The ECO still holds the reads of both phases when one collides,
+because L8 carries both phases of one sample and L9 takes their data in one
+cycle. Holding one phase alone would need the other phase's eight read words
+(512 bits) kept for a cycle, which is beyond the 300 cells that the ECO may
+add or move. This is narrower than the requirement's wording, under which
+only the colliding phase's reads would stall. It costs nothing in normal
+operation, because the stall never fires.
+
+Under the pin rule the ECO's stall is never true (design review, R12 and
+V7). A fill writes only the slot that it claimed at its first beat, which
+stays PENDING until the last beat, and no lookup hits a PENDING slot. The
+sample in L7 pins the slots that it hit, so none of them is claimed before
+its read. The compare is therefore an interlock. It would keep a macro from
+reading the word being written if the pin rule were broken, but the sample
+would then read the new brick, so the pin rule alone keeps the data right.
+A mutant inside the compare changes no output and survives for this reason.
+
+In the ECO revision a bank can be read and written in one cycle at
+different words. The testbench's macro model of the ECO revision returns X,
+and reports an error, only for a read of the word being written. The base
+model does so for any read in a cycle in which the macro is written. Both
+models hold the read data until the next read enable. The ECO rests on the
+memory owner's confirmation that a read and a write of different words of
+one macro in one cycle are safe, which is still pending.
+
+The ECO's gain is the fill-beat stalls that it removes from lanes that keep
+hitting. The patched testbench counts them at the bank pins. Every lane bank
+model reports its read enable, write enable and read address to a monitor,
+which counts a run of cycles in which a lane's banks are written and none is
+read as stalled when the run starts as a sample reaches the read port and
+that sample is read at the same addresses once the run ends. The
+``workload`` run prints the count over all four lanes as ``FIGURE
+fill_stall_cycles``, beside ``FIGURE hit_samples_per_cycle`` and ``FIGURE
+cycles``, and every run prints the count of each lane and the cycles in
+which a lane's banks were read and written together. The base revision is
+measured by the patched testbench on the base RTL (``make eco-bench``),
+which is sound because the base never reads a macro that it writes.
+
+The count follows the base rule closely: in seven runs it matched a direct
+count of the stall in lane 0 to within 3 cycles, the difference being
+output credit stalls inside a run. In the ECO revision it can also count a
+replayed sample whose addresses equal those held during a run of fill
+beats, so it reads 16 to 64 cycles in some runs although a direct count
+found the ECO's stall never true in the same seven runs. The figures are in the run record ``mcr_lane_eco_1``. In the
+``workload`` run no sample waits in L7 at an installed beat in either
+revision, the throughput window holds no fill, and both deliver 4.00 hit
+samples per cycle. The ECO's gain there is in the first tile's fills, 30
+cycles of 7,073 over the run.
 
 Resets
 ------

@@ -1,0 +1,388 @@
+# Lane functional ECO on the routed base
+
+set start_db $::env(ECO_START_DB)
+set results $::env(ECO_RESULTS)
+set reports $::env(ECO_REPORTS)
+set max_changed $::env(ECO_MAX_CELLS)
+set platform $::env(PLATFORM_DIR)
+file mkdir $results $reports
+source $::env(ECO_CONE)
+
+read_db $start_db
+set block [ord::get_db_block]
+set db [ord::get_db]
+puts "eco: start database $start_db, [llength [$block getInsts]] instances"
+
+# Register, clock gate and macro masters end a cone. Names are enough here,
+# because no Liberty is read before the edits.
+proc is_endpoint {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeregfile|TAPCELL)} [$master getName]]
+}
+proc is_buffer {master} {
+  return [regexp {^(BUF|HB)} [$master getName]]
+}
+proc is_inverter {master} {
+  return [regexp {^INV} [$master getName]]
+}
+
+# record every cell as routed
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# routing layers and adjustment of the base flow
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(MAX_ROUTING_LAYER) M6
+source $platform/fastroute.tcl
+
+# find the register outputs that the cone reads
+set inputs {}
+foreach entry $eco_inputs {
+  lassign $entry eco_net name pin
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "eco: register $name of the new cone is not in the start database"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: register $name has no net on $pin"
+  }
+  dict set inputs $eco_net [$iterm getNet]
+}
+puts "eco: cone reads [dict size $inputs] register outputs"
+
+# Trace the base stall from the write_valid register through buffers and
+# inverters. Each logic gate that it reaches is a stall gate unless all
+# that the gate reaches is a bank write enable.
+set write_register [$block findInst {u_cache.write_valid$_SDFF_PP0_}]
+if {$write_register eq "NULL"} {
+  error "eco: no write_valid register in the start database"
+}
+
+proc reach {inst} {
+  set ends {}
+  set seen [dict create]
+  set queue [list $inst]
+  while {[llength $queue] && [dict size $seen] < 20000} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        dict set ends port 1
+      }
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set next [$sink getInst]
+        if {[dict exists $seen [$next getName]]} {
+          continue
+        }
+        dict set seen [$next getName] 1
+        if {[is_endpoint [$next getMaster]]} {
+          dict set ends "[[$next getMaster] getName]/[[$sink getMTerm] getName]" 1
+        } else {
+          lappend queue $next
+        }
+      }
+    }
+  }
+  return [dict keys $ends]
+}
+
+set stall_sinks {}
+set write_sinks 0
+set queue [list [list [[$write_register findITerm QN] getNet] 1]]
+set carriers {}
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net inverted
+  lappend carriers [$net getName]
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {[is_endpoint $master]} {
+      continue
+    }
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    if {[is_buffer $master] && $out_net ne "NULL"} {
+      lappend queue [list $out_net $inverted]
+      continue
+    }
+    if {[is_inverter $master] && $out_net ne "NULL"} {
+      lappend queue [list $out_net [expr {!$inverted}]]
+      continue
+    }
+    set ends [reach $inst]
+    set others [lsearch -all -inline -not -glob $ends {fakeregfile*/wen_in}]
+    if {![llength $others]} {
+      incr write_sinks
+    } elseif {[llength $others] == [llength $ends]} {
+      lappend stall_sinks [list $sink $inverted]
+    } else {
+      error "eco: [$inst getName] feeds both bank write enables and the stall; split it first"
+    }
+  }
+}
+puts "eco: write_valid reaches [llength $stall_sinks] stall gate inputs and $write_sinks bank write gates"
+if {![llength $stall_sinks]} {
+  error "eco: no stall gate found on write_valid"
+}
+
+# Take out the fill cells where the new cells will go, and start the
+# incremental global route.
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers} {
+    lappend fillers [$master getName]
+  }
+}
+global_route -start_incremental
+
+# copy the cone's cells
+set eco_nets {}
+proc eco_net {name} {
+  global eco_nets inputs block
+  if {[dict exists $inputs $name]} {
+    return [dict get $inputs $name]
+  }
+  if {![dict exists $eco_nets $name]} {
+    set net [odb::dbNet_create $block "eco_[dict size $eco_nets]_net"]
+    dict set eco_nets $name $net
+  }
+  return [dict get $eco_nets $name]
+}
+
+set new_insts {}
+set index 0
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master "eco_stall_$index"]
+  incr index
+  foreach {pin net_name} $pins {
+    if {[regexp {^1'b([01])$} $net_name -> value]} {
+      error "eco: constant on $name/$pin; the cone should hold none"
+    }
+    [$inst findITerm $pin] connect [eco_net $net_name]
+  }
+  lappend new_insts $inst
+}
+set collision [eco_net $eco_root]
+
+# invert the collision for the sinks that read write_valid inverted
+set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_stall_inverter]
+set no_collision [odb::dbNet_create $block eco_no_collision]
+[$inverter findITerm A] connect $collision
+[$inverter findITerm Y] connect $no_collision
+lappend new_insts $inverter
+
+# rewire the stall gates
+set changed_nets [dict create]
+foreach item $stall_sinks {
+  lassign $item sink inverted
+  dict set changed_nets [[$sink getNet] getName] 1
+  $sink disconnect
+  $sink connect [expr {$inverted ? $no_collision : $collision}]
+}
+puts "eco: [llength $new_insts] cells added, [llength $stall_sinks] stall inputs rewired"
+
+# remove buffers and inverters left without a load
+set removed {}
+set swept 1
+while {$swept} {
+  set swept 0
+  foreach name [lsort -unique $carriers] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] eq $write_register} {
+      continue
+    }
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [[$iterm getNet] getName] 1
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set swept 1
+  }
+}
+puts "eco: [llength $removed] unloaded cells removed: $removed"
+
+# Place each new cell at the mean of the cells that it meets, inputs first.
+proc mean_place {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE"} {
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+    return 1
+  }
+  return 0
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $new_insts {
+    mean_place $inst
+  }
+}
+foreach inst $new_insts {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    error "eco: [$inst getName] meets no placed cell"
+  }
+}
+
+# free the fill under a window around each new cell
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {4 * $dbu}]
+set freed 0
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  foreach filler [$block getInsts] {
+    if {[[$filler getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    set box [$filler getBBox]
+    if {[$box xMax] > $x - $margin && [$box xMin] < $x + $margin &&
+        [$box yMax] > $y - $margin && [$box yMin] < $y + $margin} {
+      odb::dbInst_destroy $filler
+      incr freed
+    }
+  }
+}
+puts "eco: $freed fill cells freed around the new cells"
+
+# Lock every cell that was there before, so that only the new ones move.
+set statuses {}
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts} {
+    continue
+  }
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $statuses [$inst getName]]} {
+    $inst setPlacementStatus [dict get $statuses [$inst getName]]
+  }
+}
+check_placement -verbose
+
+# count the added, moved and removed cells
+set added 0
+set moved 0
+set removed_count [llength $removed]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    incr added
+  } elseif {[dict get $placed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr moved
+  }
+}
+set count [expr {$added + $moved + $removed_count}]
+set line "eco: $added cells added, $moved moved, $removed_count removed, $count changed against a limit of $max_changed"
+puts $line
+set file [open $reports/eco_cells.rpt w]
+puts $file $line
+puts $file "eco: stall inputs rewired [llength $stall_sinks], nets rerouted [expr {[dict size $changed_nets] + [llength $new_insts]}]"
+close $file
+if {$count > $max_changed} {
+  error "eco: $count cells added, moved or removed, over the limit of $max_changed"
+}
+
+# Destroy the wires of every net that meets a new or rewired pin, and
+# route those nets again.
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+
+# fill and connect the supplies
+filler_placement $fillers
+check_placement
+global_connect
+
+# write the final stage as the base flow names it
+write_db $results/6_final.odb
+write_def $results/6_final.def
+set physical {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $results/6_final.v -remove_cells $physical
+file copy -force [file rootname $start_db].sdc $results/6_final.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+puts "eco: wrote 6_final.odb, .def, .v, .sdc and .spef in $results"

@@ -1,0 +1,61 @@
+#!/bin/bash
+# Bench runs of both lane revisions
+
+set -u
+if [ $# -ne 2 ]; then
+  echo "usage: eco_bench.sh ECO_COPY OUT_DIR"
+  exit 2
+fi
+copy=$1
+out=$2
+period=0.9375
+runs=("+test=workload +seed=1" "+test=lane_miss +seed=2" "+test=deadlock +seed=3" "+test=volume_change +seed=4"
+  "+test=one_brick +seed=5" "+test=handshake +seed=6" "+test=framing +seed=7" "+test=fill_error +seed=8"
+  "+test=resets +seed=9" "+test=collision +seed=10" "+test=faces +seed=11" "+test=reuse +seed=12")
+status=0
+
+# build one bench from an RTL tree and a bench tree
+build() {
+  local name=$1 rtl=$2 tb=$3
+  local sources="$rtl/rtl/common/mcr_pkg.sv $rtl/rtl/common/sram_2p.sv $rtl/rtl/common/clock_gate.sv
+    $rtl/rtl/common/reset_sync.sv $(ls $rtl/rtl/lane/*.sv) $(ls $rtl/rtl/top/*.sv)"
+  local bench="$(ls $tb/tb/models/bank_monitor.sv 2>/dev/null) $tb/tb/models/fakeregfile_128x64.sv
+    $tb/tb/models/fakeregfile_64x64.sv $tb/tb/cells/ICGx1_ASAP7_75t_R.sv $tb/tb/mcr_tb.sv"
+  mkdir -p $out/$name
+  echo "eco_bench: building $name"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP --x-initial unique --x-assign unique --top-module mcr_tb --Mdir $out/$name/obj \
+    -o bench -j 4 $sources $bench > $out/$name/build.log 2>&1
+  if [ $? -ne 0 ] || [ ! -x $out/$name/obj/bench ]; then
+    echo "eco_bench: $name does not build, see $out/$name/build.log"
+    grep -m 3 "%Error" $out/$name/build.log
+    exit 1
+  fi
+}
+
+# run one bench over the given runs; a run passes on BENCH PASS with no error
+run() {
+  local name=$1
+  shift
+  for plusargs in "$@"; do
+    local log=$out/$name/$(echo $plusargs | tr ' +=' '_').log
+    timeout 120 $out/$name/obj/bench $plusargs +period_ns=$period > $log 2>&1
+    if ! grep -q "^BENCH PASS" $log || grep -q "BENCH FAIL\|%Error\|^ERROR" $log; then
+      echo "eco_bench: $name $plusargs FAILS, see $log"
+      status=1
+    else
+      echo "eco_bench: $name $plusargs passes, $(grep -o 'cycles=[0-9]*' $log | head -1)"
+    fi
+    grep "^FIGURE\|stalled by fill beats" $log | sed "s/^/eco_bench:   /"
+  done
+}
+
+# The base is measured a second time under the ECO's bank monitor, whose
+# model matches the base one wherever a macro is not read and written at once.
+build base . .
+build eco $copy $copy
+build base_monitored . $copy
+run base "${runs[@]}"
+run eco "${runs[@]}"
+run base_monitored "${runs[@]}"
+exit $status

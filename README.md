@@ -147,7 +147,11 @@ this landing.
 - The lookup spans two pipeline stages (design review, R19).
 - Lanes cannot be mirrored north to south, and the store rows overlap the
   lane pin spans (design review, R20).
-- The ECO revision is not started.
+- The lane's ECO revision (specification, section ECO revision) has its
+  patch, testbench figures, layout script and sign-off files, but no final
+  run: the layout script was developed on an older routed lane, and the
+  base lane that it must start from is being rebuilt. Its sign-off has run
+  only the design and bench checks (`runs/mcr_lane_eco_1.rst`).
 
 ## Using the repository
 
@@ -176,6 +180,10 @@ scan check of the placed lane.
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make ci` | what CI runs |
+| `make eco-bench` | the lane ECO patch applied to `build/eco`, and the bench runs of both revisions |
+| `make eco-lane` | the ECO lane on the routed base lane (`ECO_START=FOLDER` names another base) |
+| `make eco-top` | the top's lane views and GDS from the ECO lane |
+| `make eco-signoff` | `signoff run` on both ECO levels |
 
 A clean clone of commit 5f50454 passed `bash .ci/run` in 22 minutes on this
 machine; only this README line changed after it. The mutant checks are the
