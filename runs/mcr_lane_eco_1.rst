@@ -105,7 +105,16 @@ should::
     Error: eco.tcl, 338 eco: 99 cells added, moved or removed, over the limit of 50
 
 Detailed routing then took the whole lane's first pass: 17 minutes and
-1,371 violations after the 0th iteration, 931 at 70% of the first. The run
+1,371 violations after the 0th iteration, 525 after the first. Two minutes
+into the second it stopped on pins of untouched flops beside the new cells::
+
+    [ERROR DRT-1231] Pin u_cache.replay_base\[12\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_corner.g_z\[0\].g_row\[1\].upper\[10\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 362 DRT-1231
+
+The script now frees the nets of every cell within 1 um of a new cell before
+routing (1,419 cells, 2,179 nets to route in all), and on DRT-1231 frees the
+nets of the named pins' cells and routes again, up to three times. That run
 was still routing when this record was written, so no final stage, GDS,
 extraction or timing of the ECO lane exists yet.
 

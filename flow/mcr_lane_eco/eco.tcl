@@ -145,8 +145,7 @@ if {![llength $stall_sinks]} {
   error "eco: no stall gate found on write_valid"
 }
 
-# Take out the fill cells where the new cells will go, and start the
-# incremental global route.
+# note the fill masters, and start the incremental global route
 set fillers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -339,7 +338,8 @@ if {$count > $max_changed} {
 
 # Destroy the wires of every net that meets a new or rewired pin, and
 # route those nets again.
-foreach inst $new_insts {
+proc free_nets {inst} {
+  global changed_nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -347,6 +347,30 @@ foreach inst $new_insts {
     }
   }
 }
+foreach inst $new_insts {
+  free_nets $inst
+}
+
+# The router lost pin access on cells beside the new ones (DRT-1231), so
+# their nets are routed again too.
+set near [expr {1 * $dbu}]
+set boxes [lmap inst $new_insts {$inst getBBox}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other $boxes {
+    if {[$box xMax] >= [$other xMin] - $near && [$box xMin] <= [$other xMax] + $near &&
+        [$box yMax] >= [$other yMin] - $near && [$box yMin] <= [$other yMax] + $near} {
+      free_nets $inst
+      incr neighbours
+      break
+    }
+  }
+}
+puts "eco: $neighbours cells beside the new ones"
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -359,7 +383,40 @@ foreach name [dict keys $changed_nets] {
 }
 puts "eco: [dict size $changed_nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route again after freeing the nets of any pin that has lost its access
+# point (DRT-1231), which can happen on nets that the ECO did not touch.
+proc destroy_wires {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        destroy_wires [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts "eco: route attempt $attempt lost access on [expr {[llength $pins] / 2}] pins, their nets freed"
+}
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
 }
