@@ -184,7 +184,11 @@ this landing.
   sample costs fetches but gives no wrong sample, and no bench run catches
   it. Dropping all pins, the hold-cycle pins or the pins of the sample in the
   bank read is caught by `collision`.
-- The ECO revision is not started.
+- The lane's ECO revision (specification, section ECO revision) has its
+  patch, testbench figures, layout script and sign-off files, but no final
+  run: the layout script was developed on an older routed lane, and the
+  base lane that it must start from is being rebuilt. Its sign-off has run
+  only the design and bench checks (`runs/mcr_lane_eco_1.rst`).
 
 ## Using the repository
 
@@ -215,6 +219,10 @@ scan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
 | `make ci` | what CI runs |
+| `make eco-bench` | the lane ECO patch applied to `build/eco`, and the bench runs of both revisions |
+| `make eco-lane` | the ECO lane on the routed base lane (`ECO_START=FOLDER` names another base) |
+| `make eco-top` | the top's lane views and GDS from the ECO lane |
+| `make eco-signoff` | `signoff run` on both ECO levels |
 
 A clean clone of commit 5f50454 passed `bash .ci/run` in 22 minutes on this
 machine; only this README line changed after it. The mutant checks are the
