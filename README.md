@@ -10,26 +10,34 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the lane is signed off; the top is routed to GDS but not signed
-off.** The lane, rebuilt from a clean checkout, gives SIGNOFF PASS again in a
-whole `signoff run` (28 checks, figures within 2% of `runs/signoff.csv`). The
-top's latest whole `signoff run` is on run `mcr_route_7`: the routed database
-of `mcr_route_6` (flow files of commit 3e1fbe2) repaired by this landing's
-`route_repair.tcl`, which is the database that this landing's flow builds
-(the supplies of 91 pass-through cells, which the trial had left open, were
-connected once by hand as the flow now does; see `runs/mcr_route_7.rst`).
-It ends OPEN. The router left no violation, hold meets at every corner, and
-the static drop meets the top's 1.6% share. Three items stay open with their
-figures in `signoff/pending`: output setup -0.9 ps at the slow corner on one
-lane scan output, port skew 48.1 ps against 46.9 at the fast corner (it
-passes at the slow and typical corners), and 10 pass-through input pins over
-the slew limit, which the repair keeps as routed. Flat timing across the
-levels fails, and the top's utilization is under its band (54% +/- 3). The
-RTL is frozen. These routed figures are on the former outline of
-342.356 x 237.4 um; the floorplan now follows the lane's outline
-(340.902 x 262.44 um on the current lane, runs `mcr_cts_2` and `mcr_cts_3`)
-and has been taken to global routing (`mcr_route_8`). What is closed and what
-is open is listed below.
+**Status: the RTL is frozen again after one change; neither level of it is
+signed off yet.** After the first full pass the lane's lookup was rebuilt
+to complete in one cycle, as the requirements state (commits ff561c3 to
+f21eed7; specification, first section). It meets the slow corner by 52.6 ps
+on the placed lane with scan, OCV and uncertainty (`mcr_lane_lookup_3`).
+Eight brick slots were tried and not taken: the cache thrashes at 8 and the
+pipeline model finds a livelock there (`mcr_lane_slots_8`, design review
+R18). The testbench now catches a victim choice that ignores the pins and a
+lookup without the claim mask, and every bench run is compared with the
+reference model in CI. The revision was reviewed again (design review, V1
+to V11).
+
+The routed and signed-off figures in the table below are from the RTL
+before that change (commit d2e7abc): the lane signed off (`mcr_lane_scan_2`,
+SIGNOFF PASS) and the top OPEN (`mcr_route_7`, output setup -0.9 ps, port
+skew 48.1 ps against 46.9 at the fast corner, 10 pass-through slew pins),
+on the former outline of 342.356 x 237.4 um. On the new RTL the lane has a
+new outline (140.778 x 106.38 um, sized for 52% after the tree), scan
+chains ordered by clock leaf and a buffer at its clock pin, and its run to
+GDS was still routing at this landing. The top's floorplan is now derived
+from the lane's outline and its own cell area after the tree (340.902 x
+262.44 um on the previous lane, 54.0% after the tree in `mcr_cts_3`), with
+all four lanes mirrored, pass-through input buffers along the north edge
+and a top flop at the end of every lane chain. It was taken to global
+routing with no overflow (`mcr_route_8`), not further. The lane's ECO
+revision has its patch, bench figures, layout script and sign-off files,
+tried only on the older routed lane (`mcr_lane_eco_1`). What is closed and
+what is open is listed below.
 
 ![Routed top (run mcr_route_7): lanes and store macros blue, pin strips red, cells orange to red by density](runs/mcr_route_7.png)
 
@@ -51,7 +59,8 @@ this landing.
 | routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses output setup at SS by 0.9 ps | `mcr_lane_scan_2`, `mcr_route_7` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
-| lane cells | 25,000 estimate, 50,000 limit | 36,288 at synthesis; 44,731 routed, plus 3,390 taps | `mcr_lane_scan_1` |
+| lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty, not yet routed | `mcr_lane_lookup_3` |
+| lane cells | 25,000 estimate, 50,000 limit | 32,570 at synthesis and 33,990 placed on the RTL of this landing; 36,288 at synthesis and 44,731 routed, plus 3,390 taps, on the former RTL | `mcr_lane_lookup_3`, `mcr_lane_scan_1` |
 | top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,971 routed, plus 2,700 taps | `mcr_route_7` |
 | utilization | lane 52%, top 54% | lane 53.65% routed; top 49.43% routed, 1.6 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_7` |
 | plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_7` |
@@ -68,8 +77,8 @@ this landing.
 ## Closed
 
 - The specification, the interface specification, the design review table
-  (R1 to R23), the floorplan document and the protocol model write-up
-  (`doc/`).
+  (R1 to R23, and V1 to V11 for the revision), the floorplan document and
+  the protocol model write-up (`doc/`).
 - Murphi models of the brick cache protocol (`make model`, outside CI). Both
   revisions pass; the planted faults give counterexamples.
 - A bit-exact reference model in Python with its own self-test. In CI it
@@ -112,7 +121,6 @@ this landing.
   scan rules, each seen to fail on a bad layout.
 
 ## Open
-
 - Top timing in `mcr_route_7`: output setup -0.9 ps at the slow corner on
   `scan_out[48]`, whose lane 3 scan output crosses the channel to the east
   edge from a BUFx2 inside the lane; the routed repair read +1.2 ps on its
@@ -160,17 +168,10 @@ this landing.
   request and the four control survivors (request credits at reset, the
   sequencer's settled flag, a replay select enable, the arbiter's empty
   flag) have not been analysed.
-- The top's utilization is 49.43% routed (`mcr_route_7`), under the 3-point
-  band around 54%: the lanes set the die, and the spine, the east arm and
-  the west arm's band leave more room than the top's cells need.
-- `BRICK_SLOTS` stays at 16. At 8 slots, nearer the cell estimate, three
-  bench runs make no progress (design review, R18). The pipeline model finds
-  a fill for the oldest waiting sample skipped again and again at 8 slots,
-  when it arrives directly behind a fill that took the last free slot
-  (protocol model write-up, section Progress at 8 slots).
-- The lookup spans two pipeline stages (design review, R19).
-- Lanes cannot be mirrored north to south, and the store rows overlap the
-  lane pin spans (design review, R20).
+- The top's utilization is 49.43% routed on the former outline
+  (`mcr_route_7`). The derived floorplan reads 54.0% after the tree
+  (`mcr_cts_3`) and 53.8% at global routing (`mcr_route_8`), which was not
+  routed further.
 - The claim mask is covered by the claim window of `collision`. It sweeps
   the read latency of a fill over 0 to 3 cycles, so that the first beat
   lands on a lookup of lane 0 whose own corner holds the round-robin victim
@@ -189,6 +190,17 @@ this landing.
   run: the layout script was developed on an older routed lane, and the
   base lane that it must start from is being rebuilt. Its sign-off has run
   only the design and bench checks (`runs/mcr_lane_eco_1.rst`).
+- None of the new RTL is routed and signed off. The lane's run on the new
+  outline was in detailed routing at this landing; the top waits for it.
+- Hold buffers: the lane still needs about 3,060 after the tree (5,276
+  before the chains were ordered by clock leaf), against the aim of a few
+  hundred (design review R22). The top needs 484 to 1,171 (3,998 before).
+- The lane's cell count stays over the specification's 25,000 estimate:
+  32,570 at synthesis with 16 slots (`mcr_lane_lookup_3`). The planned size
+  in the specification is not yet corrected, since the routed count of the
+  new RTL is not known.
+- The pipeline model still differs from the RTL in places (protocol model
+  document, section on what it leaves out).
 
 ## Using the repository
 
