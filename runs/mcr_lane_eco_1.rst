@@ -112,11 +112,22 @@ into the second it stopped on pins of untouched flops beside the new cells::
     [ERROR DRT-1231] Pin u_corner.g_z\[0\].g_row\[1\].upper\[10\]$_DFF_P_/SE does not have access point
     Error: eco.tcl, 362 DRT-1231
 
-The script now frees the nets of every cell within 1 um of a new cell before
-routing (1,419 cells, 2,179 nets to route in all), and on DRT-1231 frees the
-nets of the named pins' cells and routes again, up to three times. That run
-was still routing when this record was written, so no final stage, GDS,
-extraction or timing of the ECO lane exists yet.
+A second trial freed the nets of every cell within 1 um of a new cell
+before routing (1,419 cells, 2,179 nets in all), and on DRT-1231 freed the
+nets of the named pins' cells and routed again. It ended the 0th iteration
+with 5,033 violations and the first with 671, then lost the same two pins
+in the second iteration. Freeing their nets did not help, since the pins
+themselves have no access point, and the run was stopped in its second
+attempt to keep to the time given. No final stage, GDS, extraction or
+timing of the ECO lane exists.
+
+Both failing pins are scan pins of flops that kept their places. A new cell
+placed against them is the likely cause, which was not checked. The next
+trial should keep
+the new cells one site clear of existing cells (placement padding on the new
+cells alone), or place them before the fill is taken out only where a gap
+already exists, and rerun from the start database; each trial costs about
+an hour on 4 threads.
 
 Not run or open
 ---------------
@@ -127,8 +138,8 @@ Not run or open
 * Every sign-off check but design and bench at both ECO levels, including
   coverage, mutants, frozen and goals. The top's ``make eco-top`` has not
   run, since no routed top is in this build folder.
-* Timing of the new stall path. It ends at the L7 and L5 clock gate enables
-  and at ``read_issue``, through about six levels from registers.
+* Timing of the new stall path, which ends at the L7 and L5 clock gate
+  enables and at ``read_issue``; it has not been measured.
 * The monitor's ECO count is an upper bound (above), and the mutant inside
   the compare is expected to survive (design review, V7).
 * The pipeline model's ECO mode models the older lookup (hold in L5 and L6),

@@ -43,5 +43,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_route_7``        top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
 ``mcr_lane_slots_8``   lane      bench only         --        --        --     --           --    8 slots: 4 to 11 times the bursts
 ``mcr_lane_lookup_1``  lane      detailed place     +49.3     0         --     not read     --    146.18 x 110.70 um, 43.1%, one-stage lookup
-``mcr_lane_eco_1``     lane      routing (trial)    --        --        --     --           --    ECO on the old lane, 99 cells
+``mcr_lane_eco_1``     lane      route (fails)      --        --        --     --           --    ECO on the old lane, 99 cells
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

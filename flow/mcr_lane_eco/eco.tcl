@@ -56,7 +56,12 @@ puts "eco: cone reads [dict size $inputs] register outputs"
 # Trace the base stall from the write_valid register through buffers and
 # inverters. Each logic gate that it reaches is a stall gate unless all
 # that the gate reaches is a bank write enable.
-set write_register [$block findInst {u_cache.write_valid$_SDFF_PP0_}]
+set write_register NULL
+foreach inst [$block getInsts] {
+  if {[string match {u_cache.write_valid$*} [$inst getName]]} {
+    set write_register $inst
+  }
+}
 if {$write_register eq "NULL"} {
   error "eco: no write_valid register in the start database"
 }

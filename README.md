@@ -149,8 +149,9 @@ this landing.
   lane pin spans (design review, R20).
 - The lane's ECO revision (specification, section ECO revision) has its
   patch, testbench figures, layout script and sign-off files, but no final
-  run: the layout script was developed on an older routed lane, and the
-  base lane that it must start from is being rebuilt. Its sign-off has run
+  run. The layout script, developed on an older routed lane, places the 99
+  new cells with no base cell moved, and its detailed route stops on two
+  scan pins that lose their access point (DRT-1231). Its sign-off has run
   only the design and bench checks (`runs/mcr_lane_eco_1.rst`).
 
 ## Using the repository
