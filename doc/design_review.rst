@@ -112,7 +112,7 @@ are named by their ``+test`` argument.
        row, and its pin strips are sized from the cell area after the clock
        tree, so that the top stands at 54% after the tree; the track counts
        call for strips of at least 10.5 um, and the area gives 14.1 um.
-     - ``mcr_cts_3``: 50.36% placed, 53.96% after the tree (own utilization
+     - ``mcr_cts_4``: 50.90% placed, 54.17% after the tree (own utilization
        script); floorplan check on the placed top
    * - R12
      - Under the pin rule no fill targets a slot that a corner reads, so the
@@ -191,17 +191,19 @@ are named by their ``+test`` argument.
        south on the top's tracks (MPL-0005), and a centred pin span of 66 um
        overlaps the 33.6 um store rows by about 17.5 um.
      - medium
-     - Both levels use tracks with M6 at the M4 offset, and the macro
-       placement puts each mirrored lane at the nearest origin that keeps
-       its M4 and M6 pins on track. The south lanes are R180 and MX, so
+     - The top uses tracks with M6 at the M4 offset, on which a lane built
+       on the same tracks can be flipped, and the macro placement puts each
+       mirrored lane at the nearest origin that keeps its M4 and M6 pins on
+       track. The south lanes are R180 and MX, so
        every phase 0 row faces the die edge. The lanes stand a band (12.42
        um) inside the north and south edges, so the store rows at the spine
        ends clear every pin span. A lane built on the platform's tracks has
        no such origin; the flow then stops, or places it with its M6 pins
        off track for a trial.
-     - ``mcr_cts_2`` and ``mcr_cts_3`` (lane of ``mcr_lane_scan_2``, M6 pins
-       off track); floorplan check (orientations); a lane on the own tracks
-       is not yet placed
+     - ``mcr_cts_4`` (own tracks; the lane of ``mcr_lane_scan_2``, built on
+       the platform's, placed with its M6 pins off track, FLW-804 without
+       the override); floorplan check (orientations); a lane on the own
+       tracks is not yet placed
    * - R21
      - The tree builder puts the lanes and the top's clock gates on one tree
        and delays the ungated registers by 14 buffers (about 340 ps at the
@@ -213,11 +215,12 @@ are named by their ``+test`` argument.
        Each lane is then driven from the tree net that brings it nearest
        the registers' mean less the latency of its timing view, the store
        clocks 20 ps ahead of the mean, and the top's chains are ordered by
-       the tree's leaves. Hold buffers fell from 3,998 to 484 and 1,171 in
-       two runs, and to 1,071 with the store clocks ahead; most of those
-       left sit on port paths, whose registers this flow reads up to 125 ps
-       off the mean. Open: the port registers of the fill port.
-     - ``mcr_cts_2``, ``mcr_cts_3``, ``mcr_route_8``
+       the tree's leaves. Hold buffers fell from 3,998 to between 484 and
+       1,171 over four runs (956 in the last); most of those left sit on
+       port paths, whose registers this flow reads up to 125 ps off the
+       mean. Open: port skew (the core reset synchronizer, +57.0 ps at the
+       slow corner in a one-corner reading).
+     - ``mcr_cts_2`` to ``mcr_cts_4``, ``mcr_route_8``
    * - R22
      - The lane's clock tree leaves 1,535 endpoints short of hold even before
        scan, and chains stitched by location after global placement cross

@@ -207,7 +207,9 @@ SE        MX            west edge
 ========= ============= ===================================
 
 The top uses the own tracks of ``flow/scripts/make_tracks.tcl`` (M6 at the
-M4 offset of 12 nm). ``flow/mcr/macro_place.tcl`` reads the lane's pin
+M4 offset of 12 nm), which ``flow/mcr.mk`` gives on the command line,
+because the platform's configuration sets ``MAKE_TRACKS`` after the
+design's. ``flow/mcr/macro_place.tcl`` reads the lane's pin
 centres by layer, finds the origin nearest the wanted one at which every
 M4 and M6 pin is on the top's tracks, and places the lane there with
 ``place_macro``, so MPL-0005 cannot occur. For a lane built on the own
@@ -292,13 +294,15 @@ run                 hold buffers  tree
 ``mcr_cts_2``       484           lanes off the net, chains by leaf
 ``mcr_cts_3``       1,171         the same flow on the final outline
 ``mcr_route_8``     1,071         store clocks 20 ps ahead of the mean
+``mcr_cts_4``       956           the same flow on the own tracks
 =================== ============= =====================================
 
 Most of the hold buffers left sit on port paths. The flow's session reads
 many fill port registers 50 to 125 ps after the mean that the port budgets
 count from, where a one-corner reading of the same tree finds one register
 over the sign-off limit of 46.9 ps (the core reset synchronizer's second
-stage, +65 to +76 ps). Port skew is therefore open, and so is the cause of
+stage, +57.0 ps at the slow corner and +47.4 ps at the fast one in
+``mcr_cts_4``). Port skew is therefore open, and so is the cause of
 the difference between the two readings.
 
 Power grid
@@ -363,15 +367,17 @@ floorplan check holds a placed database to the target less the tree's
 growth (``UTILIZATION_STAGE=place``).
 
 ================================================ ================ ================
-item                                             ``mcr_place_5``  ``mcr_cts_3``
+item                                             ``mcr_place_5``  ``mcr_cts_4``
 ================================================ ================ ================
 core area                                        70,071.3 um2     86,683.4 um2
-placeable area                                   6,663.6 um2      6,366.3 um2
-cell area after placement                        2,897.2 um2      3,206.2 um2
-utilization after placement                      43.5%            50.36%
-cell area after the tree                         not built        3,435.2 um2
-utilization after the tree                       not built        53.96%
+placeable area                                   6,663.6 um2      6,359.3 um2
+cell area after placement                        2,897.2 um2      3,236.8 um2
+utilization after placement                      43.5%            50.90%
+cell area after the tree                         not built        3,444.8 um2
+utilization after the tree                       not built        54.17%
 ================================================ ================ ================
+
+The placed top of ``mcr_cts_4`` is in ``runs/mcr_cts_4.png``.
 
 Placement
 ~~~~~~~~~

@@ -30,11 +30,17 @@ MCR_VERILOG_FILES ?= $(MCR_ROOT)/rtl/common/mcr_pkg.sv \
 # line. DFFHQx4 has no scan twin.
 MCR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Own tracks, M6 at the M4 offset, so that lanes mirrored north to south
+# keep their pins on track. The platform overwrites MAKE_TRACKS as well, so
+# it goes on the command line too: set in config.mk, the platform's tracks
+# were used (runs mcr_cts_2 to mcr_route_8).
+MCR_MAKE_TRACKS = $(MCR_ROOT)/flow/scripts/make_tracks.tcl
+
 # The lane's GDS, once the lane is routed, is merged into the top's.
 MCR_LANE_GDS = $(wildcard $(MCR_LANE_RESULTS)/6_final.gds)
 
 MCR_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MCR_CONFIG) \
-  DONT_USE_CELLS="$(MCR_DONT_USE)" ADDITIONAL_GDS="$(MCR_LANE_GDS)" \
+  DONT_USE_CELLS="$(MCR_DONT_USE)" MAKE_TRACKS=$(MCR_MAKE_TRACKS) ADDITIONAL_GDS="$(MCR_LANE_GDS)" \
   WORK_HOME=$(MCR_BUILD) NUM_CORES=$(NUM_CORES) MCR_ROOT=$(MCR_ROOT) MCR_BUILD=$(MCR_BUILD) \
   MCR_LANE_VIEWS=$(MCR_LANE_VIEWS) MCR_VERILOG_FILES="$(MCR_VERILOG_FILES)"
 
@@ -99,7 +105,7 @@ $(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum $(MCR_STAMPS)/lane_views.done
 	@touch $@
 
 # floorplan, macros, pins and power grid
-MCR_PLACE_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,macro_place.tcl io_constraints.tcl pdn.tcl pdn_pins.tcl \
+MCR_PLACE_HOOKS = $(MCR_MAKE_TRACKS) $(addprefix $(MCR_ROOT)/flow/mcr/,macro_place.tcl io_constraints.tcl pdn.tcl pdn_pins.tcl \
   global_place_prepare.tcl global_place.tcl report_place.tcl) \
   $(filter-out %/scan_reorder.tcl,$(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl))
 MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair.tcl) \

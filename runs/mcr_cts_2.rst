@@ -12,19 +12,20 @@ edge, and all four lanes stand a 12.42 um band inside the north and south
 edges, so that the store rows at the spine ends clear their pin spans.
 
 The lane database was built on the platform's tracks, with its M6 pins at
-16 nm + 64k nm, while the top now has M6 at the M4 offset. No origin puts
-both layers on track, so ``macro_place.tcl`` stops unless
-``MCR_LANE_OFF_TRACK=1`` is given. This run gave it, and each lane kept its
-M4 pins on track with its 408 M6 pin shapes 4 nm off::
+16 nm + 64k nm. ``MAKE_TRACKS`` was set in ``config.mk``, but the platform's
+configuration, read after it, set it back, so this run (and
+``mcr_cts_3`` and ``mcr_route_8``) had the platform's tracks as well. The
+north lanes then had every pin on track. The south lanes, flipped, had no
+origin with both layers on track; ``macro_place.tcl`` stops there unless
+``MCR_LANE_OFF_TRACK=1`` is given, as it was here, and placed them by odb
+with their M4 pins on track and their 408 M6 pin shapes 4 nm off::
 
     mcr: u_lane0 at (2.538, 137.088) MY, pins on track
     mcr: u_lane2 at (2.538, 14.556) R180, 408 pin shapes off the top's tracks (MCR_LANE_OFF_TRACK)
     mcr: u_lane0 pins span y 159.49 to 225.44 um, 1.24 um clear of the store rows
 
-(The first line is MPL-0035 on a lane whose M4 pins are on track and whose
-M6 pins are judged only by odb; the record of ``mcr_cts_3`` has the
-figures for the flow as it stands.) A lane built with
-``flow/scripts/make_tracks.tcl`` needs no such setting.
+No MPL-0005 appeared. The flow now passes ``MAKE_TRACKS`` on the command
+line (``flow/mcr.mk``); see ``mcr_cts_4``.
 
 Placement
 ---------

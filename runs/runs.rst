@@ -44,4 +44,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_cts_2``          top       clock tree         +10.5     0         +10.0  0.190        --    340.90 x 262.44 um, 54.6%
 ``mcr_cts_3``          top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
 ``mcr_route_8``        top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
+``mcr_cts_4``          top       clock tree         +16.2     0         +9.4   0.194        --    340.90 x 262.44 um, 54.2%, own tracks
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

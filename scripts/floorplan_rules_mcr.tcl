@@ -2,12 +2,12 @@
 
 set rules(level) mcr
 
-# Utilization is 54% after the clock tree. The tree and its repair add 7.1%
-# to the placed cell area (run mcr_cts_3: 3,206.2 to 3,435.2 um2), so a
-# placed database is held to 54% / 1.071 = 50.4%. Give
+# Utilization is 54% after the clock tree. The tree and its repair add 6.4%
+# to the placed cell area (run mcr_cts_4: 3,236.8 to 3,444.8 um2), so a
+# placed database is held to 54% / 1.064 = 50.8%. Give
 # UTILIZATION_STAGE=place for a placed database.
 if {[info exists ::env(UTILIZATION_STAGE)] && $::env(UTILIZATION_STAGE) eq "place"} {
-  set rules(utilization_target) 50.4
+  set rules(utilization_target) 50.8
 } else {
   set rules(utilization_target) 54
 }

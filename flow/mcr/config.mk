@@ -79,10 +79,6 @@ export CORE_AREA = $(MCR_EDGE_X_UM) $(MCR_EDGE_Y_UM) \
   $(shell echo "$(MCR_DIE_W) - $(MCR_EDGE_X_UM)" | bc) $(shell echo "$(MCR_DIE_H) - $(MCR_EDGE_Y_UM)" | bc)
 export MCR_SPINE_UM MCR_STRIP_UM MCR_BAND_UM MCR_BAND_BLOCK_UM MCR_CHANNEL_UM MCR_BUS_ROWS
 
-# Own tracks: M6 at the M4 offset, so that lanes mirrored north to south
-# keep their pins on track.
-export MAKE_TRACKS = $(MCR_ROOT)/flow/scripts/make_tracks.tcl
-
 # The flow reads the constraints with scan_en free, so that timing repair
 # fixes hold on the shift paths too.
 export MCR_FLOW_MODE = flow

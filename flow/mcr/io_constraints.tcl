@@ -23,11 +23,14 @@ set channel_y1 [expr {$centre_y + $::env(MCR_CHANNEL_UM) / 2.0}]
 set west [mcr_names {axi_* cmd_* rst_n bus_rst_n}]
 set_io_pin_constraint -region left:$channel_y0-$channel_y1 -pin_names $west
 
-# The clock ports go on M6 tracks (64 nm pitch, 16 nm offset) at the places
-# that config.mk keeps free of other ports (PLACE_PINS_ARGS -exclude).
+# The clock ports go on M6 tracks at the places that config.mk keeps free of
+# other ports (PLACE_PINS_ARGS -exclude).
+lassign [[$block findTrackGrid [[$block getTech] findLayer M6]] getGridPatternY 0] m6_origin m6_count m6_step
+set m6_origin [expr {$m6_origin / double($dbu)}]
+set m6_step [expr {$m6_step / double($dbu)}]
 foreach {name y} [list clk $::env(MCR_CLK_PIN_Y) bus_clk $::env(MCR_BUS_CLK_PIN_Y)] {
-  set track [expr {round(($y - 0.016) / 0.064)}]
-  place_pin -pin_name $name -layer M6 -location [list 0 [expr {0.016 + $track * 0.064}]] \
+  set track [expr {round(($y - $m6_origin) / $m6_step)}]
+  place_pin -pin_name $name -layer M6 -location [list 0 [expr {$m6_origin + $track * $m6_step}]] \
     -pin_size {0.069 0.032} -force_to_die_boundary
 }
 

@@ -27,7 +27,7 @@ the slew limit, which the repair keeps as routed. Flat timing across the
 levels fails, and the top's utilization is under its band (54% +/- 3). The
 RTL is frozen. These routed figures are on the former outline of
 342.356 x 237.4 um; the floorplan now follows the lane's outline
-(340.902 x 262.44 um on the current lane, runs `mcr_cts_2` and `mcr_cts_3`)
+(340.902 x 262.44 um on the current lane, runs `mcr_cts_2` to `mcr_cts_4`)
 and has been taken to global routing (`mcr_route_8`). What is closed and what
 is open is listed below.
 
