@@ -226,21 +226,21 @@ Blockages
 
 The hard placement blockages, which the own floorplan check requires:
 
-========================= ============== ==========================================
-blockage                  size           reason
-========================= ============== ==========================================
-west arm                  146.2 x 11.9   fill port and command stream, routing
-                          um less a band only; a band of ten rows stays open for
-                          of 2.7 um      their port buffers and repeaters
-pin strips                14.094 um      vertical wires of the lane pins, which
-                          beside each    need M3 where no cell sits
-                          pin span
-band over the west lanes  12.42 um       no cell of the top belongs there
-band below the east lanes 12.42 um       the pass-through leaves the channel for
-                                         its south pins on M7
-band over the east lanes  10.80 um       the same wires from the north rows;
-                                         the six rows at the edge stay open
-========================= ============== ==========================================
+========================== =========== ===========================================
+blockage                   depth (um)  reason
+========================== =========== ===========================================
+west arm                   11.88       fill port and command stream, routing
+                                       only, but for a band of ten rows
+                                       (2.7 um) for their port buffers and
+                                       repeaters
+pin strips                 14.094      vertical wires of the lane pins, which
+                                       need M3 where no cell sits
+band over the west lanes   12.42       no cell of the top belongs there
+band below the east lanes  12.42       the pass-through leaves the channel for
+                                       its south pins on M7
+band over the east lanes   10.80       the same wires from the north rows; the
+                                       six rows at the edge stay open
+========================== =========== ===========================================
 
 At the channel edge of the spine, the wires of both lanes of a side (1,732
 pins) cross a horizontal cut. Where no cell sits, M3, M5 and M7 give 50.6
@@ -261,6 +261,9 @@ sees only a short wire, and drives the 125 um of wire over the lane to the
 first stage in the east arm. Both stages and the output buffer, which
 drives the wire to the south pin, stand in the east arm under the bit's
 pins. ``flow/mcr/global_place.tcl`` puts them there after global placement.
+On global-route parasitics at the slow corner, the worst slew is 27.7 ps at
+a bit's first cell, 197.9 ps at the first stage and 228.6 ps at a south pin
+(run ``mcr_cts_4``), against the limit of 320 ps.
 
 Scan outputs
 ~~~~~~~~~~~~
@@ -303,7 +306,9 @@ count from, where a one-corner reading of the same tree finds one register
 over the sign-off limit of 46.9 ps (the core reset synchronizer's second
 stage, +57.0 ps at the slow corner and +47.4 ps at the fast one in
 ``mcr_cts_4``). Port skew is therefore open, and so is the cause of
-the difference between the two readings.
+the difference between the two readings. The lane clock buffers hang on one
+upper net of the tree over long wires, and their inputs read up to 486 ps
+of slew on global-route parasitics; they need a repeater or a nearer tap.
 
 Power grid
 ~~~~~~~~~~

@@ -71,8 +71,7 @@ cell area after the tree                        3,427.4 um2      3,444.8 um2
 utilization after the tree                      53.84%           54.17%
 hold buffers                                    1,071            956
 setup / hold after repair                       +12.9 / +10.0 ps +16.2 / +9.4 ps
-port registers over 46.9 ps, one-corner reading 34 / 1           1 / 1
-(slow / fast)
+port registers over 46.9 ps (slow / fast)       34 / 1           1 / 1
 worst port register (slow / fast)               +64.8 / +62.6 ps +57.0 / +47.4 ps
 pass-through, first cell slew (placement)       27.6 ps          27.5 ps
 pass-through, stage input slew (placement)      129.2 ps         129.7 ps
@@ -88,5 +87,29 @@ the tree, so the floorplan check holds a placed database to
 54% / 1.064 = 50.8%.
 
 The scan shift simulation passes on the tree's netlist with the lane of
-``mcr_lane_scan_2``. Not run: global routing on this database (it ran on
-``mcr_route_8``), routing and the sign-off command.
+``mcr_lane_scan_2``::
+
+    scan_shift_sim: PASS 80 chains, 26269 flops, 411 shift cycles
+
+Global routing estimate
+-----------------------
+
+The tree database was routed globally in a session of its own, as in
+``mcr_route_8`` (the flow's layer derates, no pin access, the functional
+constraints at the slow corner), and read before any repair::
+
+    grt_check: pass-through first cells worst 27.7 ps (input887/A), 0 over 320; their loads worst 197.9 ps (u_bus_pipe.stage_data[15]$_DFF_P_/D), 0 over 320
+    grt_check: pass-through south pins worst 228.6 ps (bus_out_data[14])
+    grt_check: 72 pins over the slew limit (before the flow's repair)
+    worst slack max -25.63
+    worst slack min -12.01
+
+The pass-through meets the slew limit at every first cell, at the first
+stage and at the south pins. Of the 72 pins over the limit, three are the
+inputs of the clock buffers of lanes 1 to 3, at 461 to 486 ps: all four
+lane buffers hang on one upper net of the tree (``net7346``) over long
+wires, and the flow's repair does not buffer clock nets. A
+repeater on that wire, or a tap nearer the lanes, is still to be added.
+
+Not run: the flow's repair after global routing, detailed routing, the
+final stages and the sign-off command.

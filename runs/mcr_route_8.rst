@@ -47,14 +47,14 @@ figure                                       ``mcr_cts_3``    ``mcr_route_8``
 hold buffers                                 1,171            1,071
 hold buffer chains on store inputs           230              0
 utilization after the tree                   53.96%           53.84%
-port registers over 46.9 ps, one-corner      1 (slow), 1      34 (slow), 1
-reading (slow, fast)                         (fast)           (fast)
-worst port register, one-corner reading      +75.5 / +67.0 ps +64.8 / +62.6 ps
+port registers over 46.9 ps (slow / fast)    1 / 1            34 / 1
+worst port register (slow / fast)            +75.5 / +67.0 ps +64.8 / +62.6 ps
 ============================================ ================ ================
 
-The one-corner reading is a script outside the flow: the registers within
-four buffer levels of a port, against the mean of all registers on
-``clk``, with the functional constraints and placement parasitics. Its
+The port register figures are a one-corner reading by a script outside
+the flow: the registers within four buffer levels of a port, against the
+mean of all registers on ``clk``, with the functional constraints and
+placement parasitics. Its
 mean was 531.5 ps on the ``mcr_cts_3`` tree, where the flow's session read
 457.5 ps, and the two disagree on which port registers are off; neither is
 the sign-off command's reading. The 16 store buffers now load upper nets of
