@@ -194,7 +194,9 @@ SE        MX            west edge
 ========= ============= ===================================
 
 The top uses the own tracks of ``flow/scripts/make_tracks.tcl`` (M6 at the
-M4 offset of 12 nm). ``flow/mcr/macro_place.tcl`` reads the lane's pin
+M4 offset of 12 nm), which ``flow/mcr.mk`` gives on the command line,
+because the platform's configuration sets ``MAKE_TRACKS`` after the
+design's. ``flow/mcr/macro_place.tcl`` reads the lane's pin
 centres by layer, finds the origin nearest the wanted one at which every
 M4 and M6 pin is on the top's tracks, and places the lane there with
 ``place_macro``, so MPL-0005 cannot occur. For a lane built on the own
@@ -211,21 +213,21 @@ Blockages
 
 The hard placement blockages, which the own floorplan check requires:
 
-========================= ============== ==========================================
-blockage                  size           reason
-========================= ============== ==========================================
-west arm                  146.2 x 11.9   fill port and command stream, routing
-                          um less a band only; a band of ten rows stays open for
-                          of 2.7 um      their port buffers and repeaters
-pin strips                14.094 um      vertical wires of the lane pins, which
-                          beside each    need M3 where no cell sits
-                          pin span
-band over the west lanes  12.42 um       no cell of the top belongs there
-band below the east lanes 12.42 um       the pass-through leaves the channel for
-                                         its south pins on M7
-band over the east lanes  10.80 um       the same wires from the north rows;
-                                         the six rows at the edge stay open
-========================= ============== ==========================================
+========================== =========== ===========================================
+blockage                   depth (um)  reason
+========================== =========== ===========================================
+west arm                   11.88       fill port and command stream, routing
+                                       only, but for a band of ten rows
+                                       (2.7 um) for their port buffers and
+                                       repeaters
+pin strips                 14.094      vertical wires of the lane pins, which
+                                       need M3 where no cell sits
+band over the west lanes   12.42       no cell of the top belongs there
+band below the east lanes  12.42       the pass-through leaves the channel for
+                                       its south pins on M7
+band over the east lanes   10.80       the same wires from the north rows; the
+                                       six rows at the edge stay open
+========================== =========== ===========================================
 
 At the channel edge of the spine, the wires of both lanes of a side (1,732
 pins) cross a horizontal cut. Where no cell sits, M3, M5 and M7 give 50.6
@@ -246,6 +248,9 @@ sees only a short wire, and drives the 125 um of wire over the lane to the
 first stage in the east arm. Both stages and the output buffer, which
 drives the wire to the south pin, stand in the east arm under the bit's
 pins. ``flow/mcr/global_place.tcl`` puts them there after global placement.
+On global-route parasitics at the slow corner, the worst slew is 27.7 ps at
+a bit's first cell, 197.9 ps at the first stage and 228.6 ps at a south pin
+(run ``mcr_cts_4``), against the limit of 320 ps.
 
 Scan outputs
 ~~~~~~~~~~~~
@@ -279,14 +284,18 @@ run                 hold buffers  tree
 ``mcr_cts_2``       484           lanes off the net, chains by leaf
 ``mcr_cts_3``       1,171         the same flow on the final outline
 ``mcr_route_8``     1,071         store clocks 20 ps ahead of the mean
+``mcr_cts_4``       956           the same flow on the own tracks
 =================== ============= =====================================
 
 Most of the hold buffers left sit on port paths. The flow's session reads
 many fill port registers 50 to 125 ps after the mean that the port budgets
 count from, where a one-corner reading of the same tree finds one register
 over the sign-off limit of 46.9 ps (the core reset synchronizer's second
-stage, +65 to +76 ps). Port skew is therefore open, and so is the cause of
-the difference between the two readings.
+stage, +57.0 ps at the slow corner and +47.4 ps at the fast one in
+``mcr_cts_4``). Port skew is therefore open, and so is the cause of
+the difference between the two readings. The lane clock buffers hang on one
+upper net of the tree over long wires, and their inputs read up to 486 ps
+of slew on global-route parasitics; they need a repeater or a nearer tap.
 
 Power grid
 ~~~~~~~~~~
@@ -350,15 +359,17 @@ floorplan check holds a placed database to the target less the tree's
 growth (``UTILIZATION_STAGE=place``).
 
 ================================================ ================ ================
-item                                             ``mcr_place_5``  ``mcr_cts_3``
+item                                             ``mcr_place_5``  ``mcr_cts_4``
 ================================================ ================ ================
 core area                                        70,071.3 um2     86,683.4 um2
-placeable area                                   6,663.6 um2      6,366.3 um2
-cell area after placement                        2,897.2 um2      3,206.2 um2
-utilization after placement                      43.5%            50.36%
-cell area after the tree                         not built        3,435.2 um2
-utilization after the tree                       not built        53.96%
+placeable area                                   6,663.6 um2      6,359.3 um2
+cell area after placement                        2,897.2 um2      3,236.8 um2
+utilization after placement                      43.5%            50.90%
+cell area after the tree                         not built        3,444.8 um2
+utilization after the tree                       not built        54.17%
 ================================================ ================ ================
+
+The placed top of ``mcr_cts_4`` is in ``runs/mcr_cts_4.png``.
 
 Placement
 ~~~~~~~~~

@@ -31,7 +31,7 @@ new outline (140.778 x 106.38 um, sized for 52% after the tree), scan
 chains ordered by clock leaf and a buffer at its clock pin, and its run to
 GDS was still routing at this landing. The top's floorplan is now derived
 from the lane's outline and its own cell area after the tree (340.902 x
-262.44 um on the previous lane, 54.0% after the tree in `mcr_cts_3`), with
+262.44 um on the previous lane, 54.2% after the tree in `mcr_cts_4`, on the own tracks), with
 all four lanes mirrored, pass-through input buffers along the north edge
 and a top flop at the end of every lane chain. It was taken to global
 routing with no overflow (`mcr_route_8`), not further. The lane's ECO
@@ -169,8 +169,8 @@ this landing.
   sequencer's settled flag, a replay select enable, the arbiter's empty
   flag) have not been analysed.
 - The top's utilization is 49.43% routed on the former outline
-  (`mcr_route_7`). The derived floorplan reads 54.0% after the tree
-  (`mcr_cts_3`) and 53.8% at global routing (`mcr_route_8`), which was not
+  (`mcr_route_7`). The derived floorplan reads 54.2% after the tree
+  (`mcr_cts_4`) and 53.8% at global routing (`mcr_route_8`), which was not
   routed further.
 - The claim mask is covered by the claim window of `collision`. It sweeps
   the read latency of a fill over 0 to 3 cycles, so that the first beat
@@ -195,7 +195,7 @@ this landing.
   outline was in detailed routing at this landing; the top waits for it.
 - Hold buffers: the lane still needs about 3,060 after the tree (5,276
   before the chains were ordered by clock leaf), against the aim of a few
-  hundred (design review R22). The top needs 484 to 1,171 (3,998 before).
+  hundred (design review R22). The top needs 484 to 1,171 (3,998 before), 956 in `mcr_cts_4`.
 - The lane's cell count stays over the specification's 25,000 estimate:
   32,570 at synthesis with 16 slots (`mcr_lane_lookup_3`). The planned size
   in the specification is not yet corrected, since the routed count of the
