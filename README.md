@@ -202,6 +202,18 @@ this landing.
   new RTL is not known.
 - The pipeline model still differs from the RTL in places (protocol model
   document, section on what it leaves out).
+- The derived top floorplan (`mcr_cts_4`, on the previous lane) has open
+  points: the core reset synchronizer's port skew reads 57.0 ps at the slow
+  corner and 47.4 ps at the fast one against 46.9, from a one-corner script
+  that is not in the repository; three of the four lane clock buffers hang on
+  one upper tree net and see 461 to 486 ps of input slew, and the lanes are
+  clocked 60 to 90 ps after the top's registers. The die is 1.30:1, not 1.4:1,
+  because the bands that keep the store rows clear of the lane pin spans add
+  height. The bands over the west lanes and below the east lanes, and 3.6 um
+  of each pin strip, are blocked to reach the utilization target, beyond what
+  the track counts call for (10.5 um strips), which the specification's rule
+  for hard blockages does not allow; this is to be reworked. Ordering the
+  chains by clock leaf made the scan wire about 60% longer.
 
 ## Using the repository
 
