@@ -171,27 +171,29 @@ pass, which runs on one thread.
 ============================ ====================================== ============ ========
 run                          constants set                          states       time (s)
 ============================ ====================================== ============ ========
-``messages``                 file values                            4,265,296    84
-``pipeline_base_1``          ``SAMPLE_BRICKS`` = 1                  99,058       52
-``pipeline_base_2``          ``SAMPLE_BRICKS`` = 2,                 1,114,635    161
+``messages``                 file values                            4,265,296    80
+``pipeline_base_1``          ``SAMPLE_BRICKS`` = 1                  99,058       53
+``pipeline_base_2``          ``SAMPLE_BRICKS`` = 2,                 1,114,635    164
                              ``QUEUE_DEPTH`` = 1, no liveness
-``pipeline_base_8``          ``SAMPLE_BRICKS`` = 8                  74,602       53
-``pipeline_base_8_foreign``  ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    335,114      52
+``pipeline_base_8``          ``SAMPLE_BRICKS`` = 8                  74,602       56
+``pipeline_base_8_foreign``  ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    335,114      53
                              10, no liveness
 ``pipeline_eco_1``           ``SAMPLE_BRICKS`` = 1, ``ECO``         74,598       38
-``pipeline_eco_8``           ``SAMPLE_BRICKS`` = 8, ``ECO``         36,667       27
-``pipeline_eco_8_foreign``   ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    135,360      22
+``pipeline_eco_8``           ``SAMPLE_BRICKS`` = 8, ``ECO``         36,667       29
+``pipeline_eco_8_foreign``   ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =    135,360      23
                              10, ``ECO``, no liveness
-``pipeline_16``              ``SLOTS`` = 16, ``BRICKS`` = 18,       662,759      127
+``pipeline_16``              ``SLOTS`` = 16, ``BRICKS`` = 18,       665,079      130
                              ``SAMPLE_BRICKS`` = 8, ``QUEUE_DEPTH``
                              = 1, full table at the start, depth
                              13, skip check, no liveness
 ============================ ====================================== ============ ========
 
-The whole ``make model`` took 9 min 2 s of wall time without ``pipeline_16``,
-with generation, compilation and the two runs of the open finding (2 s and
-1 s for the verifiers). ``model-mutants`` took 36 s without
-``pipeline_16_unmasked``, which takes 4 s.
+The whole ``make model`` took 11 min 27 s of wall time, with generation,
+compilation and the two runs of the open finding (2 s and 1 s for the
+verifiers). ``model-mutants`` took 40 s. The state count of a run with a
+depth bound varies by a few thousand from run to run (662,759 in an earlier
+run of ``pipeline_16``), because the threads reach the bound in different
+orders.
 
 Every fixed run found no error, and every registered victim was neither
 PENDING nor pinned at its claim. The liveness pass of the two ``foreign``
@@ -327,7 +329,7 @@ depth no fill that the oldest waiting sample misses is skipped again after a
 lookup, and none is skipped with L7 empty outside the cycle of the previous
 fill's last write.
 ``pipeline_16_unmasked`` is the same run without the mask and fails with a
-wrong read (6 steps, 271 states), which shows that the cut-down run reaches
+wrong read (6 steps, 295 states), which shows that the cut-down run reaches
 claims against a full table. The argument above, not the run, covers the
 depths past 13. ``PIN_YOUNGER_REPLAY`` at 16 slots would need the younger
 sample's 8 bricks pinned beside the oldest's 7, and that run did not fail
@@ -346,18 +348,18 @@ testbench case to add, because the RTL can break the same rule.
 =============================== ========================================= ========= ===== ========
 run                             check that fails                          states    steps time (s)
 =============================== ========================================= ========= ===== ========
-``pipeline_base_unmasked``      sample read a brick other than the one    13,485    15    1
+``pipeline_base_unmasked``      sample read a brick other than the one    15,254    15    1
                                 its tag named
-``pipeline_eco_unmasked``       the same                                  11,903    13    1
-``pipeline_16_unmasked``        the same, at 16 slots (section Progress   271       6     0
+``pipeline_eco_unmasked``       the same                                  9,956     13    1
+``pipeline_16_unmasked``        the same, at 16 slots (section Progress   295       6     0
                                 at 16 slots)
-``pipeline_forced_install``     the oldest waiting sample keeps every     4,181     17    0
+``pipeline_forced_install``     the oldest waiting sample keeps every     11,832    12    1
                                 brick it has found
-``pipeline_younger_pins``       fill for the oldest waiting sample        17,196    14    2
+``pipeline_younger_pins``       fill for the oldest waiting sample        17,560    14    1
                                 skipped with L7 empty
-``pipeline_fill_pins_dropped``  the oldest waiting sample keeps every     4,645     15    1
+``pipeline_fill_pins_dropped``  the oldest waiting sample keeps every     4,494     15    0
                                 brick it has found
-``messages_no_arbiter_drain``   a VALID slot holds the brick of its tag,  1,164     20    0
+``messages_no_arbiter_drain``   a VALID slot holds the brick of its tag,  11,292    20    0
                                 of the current volume
 =============================== ========================================= ========= ===== ========
 
@@ -393,12 +395,14 @@ Fill always installed for the oldest waiting sample
 
 Run ``pipeline_forced_install`` (``SKIP_WHEN_NO_VICTIM`` = false, eight bricks
 a sample) fails with "the oldest waiting sample keeps every brick it has
-found". A sample that needs eight of the nine bricks is served from slots 0
-to 7 and sits in L7, so no slot is a victim. In the cycle in which it leaves,
-the next sample is looked up, hits seven of its bricks in slots 1 to 7 and
-misses the eighth, whose first beat arrives in the same cycle. With no victim
-registered nothing is masked, and the forced install claims slot 1, which the
-sample has just found.
+found". A sample that needs eight of the nine bricks waits while back-to-back
+fills install seven of them in slots 0 to 6, and a fill of the one brick that
+it does not need claims slot 7. Its eighth brick arrives in the cycle of that
+fill's last write, when no victim is registered. The forced install claims
+slot 0, which holds a brick that was installed for the sample. Another run
+reported a trace in which the forced install claims a slot that a sample from
+L6 finds in the same cycle, which no mask covers since no victim is
+registered.
 
 This is the rule that the architecture document gave (section Brick cache
 rules: "a fill for a brick that the oldest waiting sample misses is always
