@@ -198,25 +198,37 @@ are named by their ``+test`` argument.
        clock well before the ungated registers.
      - medium
      - None yet. Hold repair covers the skew with 3,998 buffers, 51.6% of
-       the placeable area after the tree. The gated branches should join the
-       register tree before the next full run.
-     - ``mcr_cts_1``
+       the placeable area after the tree. Two ways of joining the gates to
+       the register tree were tried on the lane and dropped: the tree
+       builder's ``-no_insertion_delay`` left the gated registers up to
+       80 ps late (5,694 hold buffers), and hanging each gate by script on
+       the register tree net that fits its own delay missed by up to 60 ps,
+       since the gates of 300 registers need taps within 40 ps of the port
+       (5,384). The lane's gates keep their own tree.
+     - ``mcr_cts_1``, ``mcr_lane_clock_1``
    * - R22
      - The lane's clock tree leaves 1,535 endpoints short of hold even before
        scan, and chains stitched by location after global placement cross
        from one leaf of the tree to another, which adds shift paths between
        skewed leaves.
      - medium
-     - None yet. Hold repair adds 4,715 buffers without scan and 5,933 with
-       it, in the flow's own mode (``scan_en`` free). Ordering each chain by
-       clock leaf after the tree, and balancing the tree as in R21, would
-       remove most of them.
-     - ``mcr_lane_route_2``, ``mcr_lane_scan_1``
+     - The chains are stitched again by clock leaf once the tree is built
+       (``flow/scripts/scan_order.tcl``), from the latest leaf to the
+       earliest. The banks take their taps from any net of the ungated tree,
+       so they are clocked 60 ps early again, and a buffer beside the clock
+       pin drives the tree. At the tree, shift endpoints across leaves fell
+       from 1,729 to 136, bank endpoints from 397 to 0, and hold buffers from
+       5,276 to 3,060 on the same outline (2,883 on the new one, 3,555 in
+       the routed lane against 6,005 before). Most of the rest serve the
+       inputs (2,637 of the 3,555), set by the minimum input delay of 0
+       from the registers' mean, so the row stays open for them.
+     - ``mcr_lane_clock_1``, ``mcr_lane_clock_2``
    * - R23
      - Scan flops and the clock tree add 21% to the lane's placed cell area,
        so a lane sized on its placed cells finishes at 64%.
      - medium
-     - The lane outline is sized on the cell area after the clock tree
-       (146.178 x 110.7 um), and the top's die grows to 342.356 x 237.4 um.
-       A placed lane is held to 46.4%.
-     - ``mcr_lane_scan_1``, own floorplan check
+     - The lane outline is sized on the cell area after the clock tree,
+       now 140.778 x 106.38 um. The top's die of 342.356 x 237.4 um was
+       derived from the earlier 146.178 x 110.7 um lane. A placed lane is
+       held to 47.9%.
+     - ``mcr_lane_scan_1``, ``mcr_lane_clock_1``, own floorplan check

@@ -75,11 +75,12 @@ banks differently, set ``LANE_BANK_REGEXP`` in the environment.
 ================== ================= ==============================================
 row                y (um)            x of the west bank of each pair (um)
 ================== ================= ==============================================
-phase 0 (north)    76.8 to 110.4     35.856, 63.396, 90.936, 118.476
-phase 1 (south)    0.288 to 33.888   35.856, 63.396, 90.936, 118.476
+phase 0 (north)    72.48 to 106.08   30.456, 57.996, 85.536, 113.076
+phase 1 (south)    0.288 to 33.888   30.456, 57.996, 85.536, 113.076
 ================== ================= ==============================================
 
-The positions are read from the final database of run ``mcr_lane_scan_2``.
+The positions are those that the macro placement script gave in run
+``mcr_lane_clock_2``.
 The east bank of a pair is 19.17 um east of its west bank. ``place_macro``
 puts each bank on the site grid and its pins on the M4 tracks (0.048 um
 pitch), which moves it by less than one track. The rows of standard cells
@@ -88,16 +89,16 @@ keep a halo of 1.08 um from every bank.
 ========================== ===================================================
 region                     size
 ========================== ===================================================
-port register strip        34.78 um wide (x 1.08 to 35.856), full height
+port register strip        29.38 um wide (x 1.08 to 30.456), full height
 pin channels               8 channels of 10.81 x 33.6 um
-logic band                 42.91 um high (y 33.888 to 76.8), full width
+logic band                 38.59 um high (y 33.888 to 72.48), full width
 ========================== ===================================================
 
 Pin edge
 ~~~~~~~~
 
-The 866 ports are on the west edge over 66 um, centred on the logic band
-(y 18.84 to 84.84 um), on M4 and M6. ``flow/mcr_lane/pin_place.tcl`` groups
+The 866 ports are on the west edge over 66 um, centred on the die
+(y 20.19 to 86.19 um), on M4 and M6. ``flow/mcr_lane/pin_place.tcl`` groups
 the ports by interface with port-name queries, gives each group a share of
 the span by its pin count, and lets ``place_pins`` choose the slots in each
 share, at least two tracks apart. The flow places the pins again after the
@@ -107,20 +108,68 @@ the centre of the span and reported.
 ============ ===== ============== ==========================================
 group        pins  span (um)      ports
 ============ ===== ============== ==========================================
-outputs      44    18.84 to 22.19 ``req_*``, ``smp_valid``, ``smp_data``,
+outputs      44    20.19 to 23.54 ``req_*``, ``smp_valid``, ``smp_data``,
                                   ``bc_credit``, ``lane_idle``, ``scan_out``
-broadcast    511   22.19 to 61.14 ``bc_valid``, ``bc_ctrl``, ``bc_cell_x``,
+broadcast    511   23.54 to 62.49 ``bc_valid``, ``bc_ctrl``, ``bc_cell_x``,
                                   ``bc_y``, ``bc_z``, ``bc_weight``
-control      33    61.14 to 63.65 ``clk``, ``rst``, ``scan_en``, ``scan_in``,
+control      33    62.49 to 65.00 ``clk``, ``rst``, ``scan_en``, ``scan_in``,
                                   ``lane_index``, ``vol_exp``, ``invalidate``,
                                   ``req_credit``, ``smp_credit``
-fill         278   63.65 to 84.84 ``fill_*``
+fill         278   65.00 to 86.19 ``fill_*``
 ============ ===== ============== ==========================================
 
 Over the 66 um span the edge has 1,375 M4 tracks (0.048 um pitch) and 1,031 M6
 tracks (0.064 um pitch), 2,406 in all, so the 866 pins take 36% of the raw
 tracks. The M6 supply straps end at the core edge, 1.08 um inside the die,
 and do not touch the pins.
+
+The lane's M6 tracks start at 12 nm, the offset of its M4 tracks
+(``flow/scripts/make_tracks.tcl``, given to the flow on make's command line
+because the platform's configuration overwrites ``MAKE_TRACKS``). A lane
+mirrored north to south then keeps its pins on the top's tracks of both
+layers when its top edge lies at 24 nm modulo 192 nm in the top.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from BUFx12 cells on M5 wires, and its root is a BUFx12
+(``clkbuf_port``) beside the clock pin, at x 1.08 um. The top therefore
+drives only that buffer's input, as the lane's constraints assume, and the
+70 um wire to the tree is driven from inside the lane. The flow builds it in
+``flow/mcr_lane/clock_prepare.tcl`` and ``clock_repair.tcl``:
+
+1. The 32 bank clock pins are taken off the clock net, and the tree builder
+   clocks the 63 clock gates from a tree of their own and the ungated
+   registers from another, behind a chain of delay buffers that balances
+   the two.
+2. A leaf buffer that legalizing moved more than 20 um from its registers
+   is moved next to them.
+3. Each bank pin gets a BUFx12 just outside its pin edge, fed from the net
+   of the ungated tree that clocks it closest to 60 ps
+   (``LANE_BANK_CLOCK_EARLY``) before the registers' mean at the fast
+   corner, at most four banks to a net. The bank's 50 ps hold time is
+   covered at every corner, and its 218 ps read delay covers the hold of
+   the paths from it.
+4. ``clkbuf_port`` is placed, and the scan chains are stitched again by
+   clock leaf (section Scan chains).
+5. Setup and hold are repaired on both corners with the port budgets
+   counted from the registers' mean arrival.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop but the reset synchronizers is a scan flop (``SDFHx1``). After
+global placement ``flow/scripts/scan_stitch.tcl`` stitches 16 chains by
+location, on ``scan_in[i]`` and ``scan_out[i]``. Once the tree is built,
+``flow/scripts/scan_order.tcl`` stitches them again: each chain walks the
+flops of one clock leaf before it moves to the next, the leaves follow one
+another from the latest mean arrival to the earliest (toured by distance
+within 4 ps windows), and the order is cut into 16 chains of 308 or 309
+flops on the same ports. A shift path then crosses a leaf boundary only
+where the capturing flop is clocked no later than the launching one. Each
+chain's last flop drives its scan output's port buffer through a BUFx2
+beside the flop. The script writes ``scan_chains.json`` again, which the
+shift simulation reads.
 
 Power grid
 ~~~~~~~~~~

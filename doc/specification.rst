@@ -434,5 +434,7 @@ Every register except the reset synchronizers becomes a scan flop after
 synthesis. Chains hold one clock domain each, no chain is longer than 500
 flops, and none ends on a synchronizer's first stage. Each lane has
 ``LANE_SCAN_CHAINS`` chains on its own ``scan_in`` and ``scan_out`` ports,
-stitched to the top's. Clock gates (``clock_gate``, ICGx1) take ``scan_en`` on
-their test enable. Until insertion the RTL ties the scan outputs low.
+stitched to the top's. In the lane each chain is ordered by clock leaf once
+the clock tree is built, so that shift paths do not cross between skewed
+leaves. Clock gates (``clock_gate``, ICGx1) take ``scan_en`` on their test
+enable. Until insertion the RTL ties the scan outputs low.

@@ -23,6 +23,8 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_lane_route_2``   lane      detailed route     +11.8     0         +6.9   0 (global)   --    137.54 x 103.68 um, stopped
 ``mcr_lane_scan_1``    lane      GDS, sign-off      +4.1      0         +4.7   0 (global)   0     146.18 x 110.70 um, 53.6%
 ``mcr_lane_scan_2``    lane      GDS, sign-off      +19.3     0         +5.8   0 (global)   0     146.18 x 110.70 um, 53.7%
+``mcr_lane_clock_1``   lane      clock tree         +17.4     0         +10.0  --           --    146.18 x 110.70 um, 46.6%, chains by leaf
+``mcr_lane_clock_2``   lane      GDS, sign-off      +33.7     0         +7.0   0 (global)   0     140.78 x 106.38 um, 52.4%
 ``mcr_place_1``        top       floorplan          --        --        --     --           --    stand-in lane and RTL
 ``mcr_place_2``        top       global placement   --        --        --     not read     --    DPL-0036 in legalization
 ``mcr_place_3``        top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%
