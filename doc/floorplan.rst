@@ -123,6 +123,80 @@ tracks (0.064 um pitch), 2,406 in all, so the 866 pins take 36% of the raw
 tracks. The M6 supply straps end at the core edge, 1.08 um inside the die,
 and do not touch the pins.
 
+The lane's M6 tracks start at 12 nm, the offset of its M4 tracks
+(``flow/scripts/make_tracks.tcl``, given to the flow on make's command line
+because the platform's configuration overwrites ``MAKE_TRACKS``). A lane
+mirrored north to south then keeps its pins on the top's tracks of both
+layers when its top edge lies at 24 nm modulo 192 nm in the top.
+
+Lane clock tree
+~~~~~~~~~~~~~~~
+
+The tree is built from BUFx12 cells on M5 wires, and its root is a BUFx12
+(``clkbuf_port``) beside the clock pin, at x 1.08 um. The top therefore
+drives only that buffer's input, as the lane's constraints assume, and the
+70 um wire to the tree is driven from inside the lane. The flow builds it in
+``flow/mcr_lane/clock_prepare.tcl`` and ``clock_repair.tcl``:
+
+1. The 32 bank clock pins are taken off the clock net, and the tree builder
+   clocks the 63 clock gates from a tree of their own and the ungated
+   registers from another, behind a chain of delay buffers that balances
+   the two.
+2. A leaf buffer that legalizing moved more than 20 um from its registers
+   is moved next to them.
+3. Each bank pin gets a BUFx12 just outside its pin edge, fed from the net
+   of the ungated tree that clocks it closest to 60 ps
+   (``LANE_BANK_CLOCK_EARLY``) before the registers' mean at the fast
+   corner, at most four banks to a net. The bank's 50 ps hold time is
+   covered at every corner, and its 218 ps read delay covers the hold of
+   the paths from it.
+4. ``clkbuf_port`` is placed, and the scan chains are stitched again by
+   clock leaf (section Scan chains).
+5. Setup and hold are repaired on both corners with the port budgets
+   counted from the registers' mean arrival.
+
+Lane scan chains
+~~~~~~~~~~~~~~~~
+
+Every flop but the reset synchronizers is a scan flop (``SDFHx1``). After
+global placement ``flow/scripts/scan_stitch.tcl`` stitches 16 chains by
+location, on ``scan_in[i]`` and ``scan_out[i]``. Once the tree is built,
+``flow/scripts/scan_order.tcl`` stitches them again: each chain walks the
+flops of one clock leaf before it moves to the next, the leaves follow one
+another from the latest mean arrival to the earliest (toured by distance
+within 4 ps windows), and the order is cut into 16 chains of 308 or 309
+flops on the same ports. A shift path then crosses a leaf boundary only
+where the capturing flop is clocked no later than the launching one. Each
+chain's last flop drives its scan output's port buffer through a BUFx2
+beside the flop. The script writes ``scan_chains.json`` again, which the
+shift simulation reads.
+
+Top level
+---------
+
+The top (``mcr``) places the four lanes in the quadrants around a vertical
+spine and a horizontal channel. The spine holds the top's logic and, at its
+north and south ends, one row of four store macros each. The west arm of the
+channel carries the fill port and the command stream from the west edge, the
+east arm holds the pass-through registers and carries the output stream to
+the east edge, and the pass-through enters on the north edge over the east
+lanes and leaves on the south edge below them.
+
+The flow is run with ``make top-place`` and ``make top-cts`` (four threads),
+then ``make top-grt`` and on (eight threads). ``MCR_LANE_RESULTS`` names the
+lane's results folder, from which ``make lane-views`` writes the abstract
+and the three timing views.
+
+Outline
+~~~~~~~
+
+``flow/mcr/outline.py`` derives every size from the lane abstract, the store
+macro and the top's cell area after the clock tree, and ``flow/mcr/config.mk``
+passes them to the flow. A new lane outline therefore needs no edit. Give
+``--report`` (with the arguments that ``MCR_OUTLINE_ARGS`` holds) to print
+the derivation:
+
+============================ ===================================================
 item                         figure (run ``mcr_cts_3``)
 ============================ ===================================================
 lane outline                 146.178 x 110.7 um, 866 signal pins over y 22.40
@@ -238,16 +312,21 @@ path runs from inside a lane to a far edge pin. A lane chain grows by one
 flop (347 at most). ``scan_chains.json`` lists the tail flops under
 ``block_tails``, and ``scripts/scan_shift_sim.py`` appends them to the lane
 chains that they end.
-=======
-The lane's M6 tracks start at 12 nm, the offset of its M4 tracks
-(``flow/scripts/make_tracks.tcl``, given to the flow on make's command line
-because the platform's configuration overwrites ``MAKE_TRACKS``). A lane
-mirrored north to south then keeps its pins on the top's tracks of both
-layers when its top edge lies at 24 nm modulo 192 nm in the top.
 
-Lane clock tree
-~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
+``flow/mcr/clock_prepare.tcl`` takes the lanes' and the store macros' clock
+pins off ``clk``. The tree builder then balances the branches behind the 19
+clock gates against the ungated registers. ``flow/mcr/clock_repair.tcl``
+then drives each lane's clock pin from a buffer past its pin strip, fed
+from the tree net that brings the pin nearest the registers' mean arrival
+less the latency of the lane's slow view, and each store clock pin from a
+buffer fed 20 ps ahead of the mean. ``flow/scripts/scan_reorder.tcl`` orders
+each of the top's chains by the tree's leaves, the latest leaf first, so
+that no shift path runs into a later leaf. Hold repair follows.
+
+=================== ============= =====================================
 run                 hold buffers  tree
 =================== ============= =====================================
 ``mcr_cts_1``       3,998         lanes and clock gates on one tree
@@ -266,86 +345,7 @@ stage, +57.0 ps at the slow corner and +47.4 ps at the fast one in
 the difference between the two readings. The lane clock buffers hang on one
 upper net of the tree over long wires, and their inputs read up to 486 ps
 of slew on global-route parasitics; they need a repeater or a nearer tap.
-=======
-The tree is built from BUFx12 cells on M5 wires, and its root is a BUFx12
-(``clkbuf_port``) beside the clock pin, at x 1.08 um. The top therefore
-drives only that buffer's input, as the lane's constraints assume, and the
-70 um wire to the tree is driven from inside the lane. The flow builds it in
-``flow/mcr_lane/clock_prepare.tcl`` and ``clock_repair.tcl``:
 
-1. The 32 bank clock pins are taken off the clock net, and the tree builder
-   clocks the 63 clock gates from a tree of their own and the ungated
-   registers from another, behind a chain of delay buffers that balances
-   the two.
-2. A leaf buffer that legalizing moved more than 20 um from its registers
-   is moved next to them.
-3. Each bank pin gets a BUFx12 just outside its pin edge, fed from the net
-   of the ungated tree that clocks it closest to 60 ps
-   (``LANE_BANK_CLOCK_EARLY``) before the registers' mean at the fast
-   corner, at most four banks to a net. The bank's 50 ps hold time is
-   covered at every corner, and its 218 ps read delay covers the hold of
-   the paths from it.
-4. ``clkbuf_port`` is placed, and the scan chains are stitched again by
-   clock leaf (section Scan chains).
-5. Setup and hold are repaired on both corners with the port budgets
-   counted from the registers' mean arrival.
-
-Lane scan chains
-~~~~~~~~~~~~~~~~
-
-Every flop but the reset synchronizers is a scan flop (``SDFHx1``). After
-global placement ``flow/scripts/scan_stitch.tcl`` stitches 16 chains by
-location, on ``scan_in[i]`` and ``scan_out[i]``. Once the tree is built,
-``flow/scripts/scan_order.tcl`` stitches them again: each chain walks the
-flops of one clock leaf before it moves to the next, the leaves follow one
-another from the latest mean arrival to the earliest (toured by distance
-within 4 ps windows), and the order is cut into 16 chains of 308 or 309
-flops on the same ports. A shift path then crosses a leaf boundary only
-where the capturing flop is clocked no later than the launching one. Each
-chain's last flop drives its scan output's port buffer through a BUFx2
-beside the flop. The script writes ``scan_chains.json`` again, which the
-shift simulation reads.
-
-Top level
----------
-
-The top (``mcr``) places the four lanes in the quadrants around a vertical
-spine and a horizontal channel. The spine holds the top's logic and, at its
-north and south ends, one row of four store macros each. The west arm of the
-channel carries the fill port and the command stream from the west edge, the
-east arm holds the pass-through registers and carries the output stream to
-the east edge, and the pass-through enters on the north edge over the east
-lanes and leaves on the south edge below them.
-
-The flow is run with ``make top-place`` and ``make top-cts`` (four threads),
-then ``make top-grt`` and on (eight threads). ``MCR_LANE_RESULTS`` names the
-lane's results folder, from which ``make lane-views`` writes the abstract
-and the three timing views.
-
-Outline
-~~~~~~~
-
-``flow/mcr/outline.py`` derives every size from the lane abstract, the store
-macro and the top's cell area after the clock tree, and ``flow/mcr/config.mk``
-passes them to the flow. A new lane outline therefore needs no edit. Give
-``--report`` (with the arguments that ``MCR_OUTLINE_ARGS`` holds) to print
-the derivation:
-
-============================ ============================================
-Clock tree
-~~~~~~~~~~
-
-``flow/mcr/clock_prepare.tcl`` takes the lanes' and the store macros' clock
-pins off ``clk``. The tree builder then balances the branches behind the 19
-clock gates against the ungated registers. ``flow/mcr/clock_repair.tcl``
-then drives each lane's clock pin from a buffer past its pin strip, fed
-from the tree net that brings the pin nearest the registers' mean arrival
-less the latency of the lane's slow view, and each store clock pin from a
-buffer fed 20 ps ahead of the mean. ``flow/scripts/scan_reorder.tcl`` orders
-each of the top's chains by the tree's leaves, the latest leaf first, so
-that no shift path runs into a later leaf. Hold repair follows.
-
-=================== ============= ==============================
 Power grid
 ~~~~~~~~~~
 
