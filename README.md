@@ -28,8 +28,12 @@ SIGNOFF PASS) and the top OPEN (`mcr_route_7`, output setup -0.9 ps, port
 skew 48.1 ps against 46.9 at the fast corner, 10 pass-through slew pins),
 on the former outline of 342.356 x 237.4 um. On the new RTL the lane has a
 new outline (140.778 x 106.38 um, sized for 52% after the tree), scan
-chains ordered by clock leaf and a buffer at its clock pin, and its run to
-GDS was still routing at this landing. The top's floorplan is now derived
+chains ordered by clock leaf and a buffer at its clock pin. Routed to GDS
+with no router violation (`mcr_lane_clock_2`), it meets setup by 33.7 ps at
+the slow corner and hold by 7.0 ps at the fast one, and its whole `signoff
+run` ends OPEN on one leaf's register clock slew (67.4 ps against 60 at the
+typical corner) and on the run record, which is rewritten once it passes;
+the own scripts pass on it (52.35% utilization, SLVT 8.41%). The top's floorplan is now derived
 from the lane's outline and its own cell area after the tree (340.902 x
 262.44 um on the previous lane, 54.2% after the tree in `mcr_cts_4`, on the own tracks), with
 all four lanes mirrored, pass-through input buffers along the north edge
@@ -191,11 +195,18 @@ this landing.
   new cells with no base cell moved, and its detailed route stops on two
   scan pins that lose their access point (DRT-1231). Its sign-off has run
   only the design and bench checks (`runs/mcr_lane_eco_1.rst`).
-- None of the new RTL is routed and signed off. The lane's run on the new
-  outline was in detailed routing at this landing; the top waits for it.
-- Hold buffers: the lane still needs about 3,060 after the tree (5,276
-  before the chains were ordered by clock leaf), against the aim of a few
-  hundred (design review R22). The top needs 484 to 1,171 (3,998 before), 956 in `mcr_cts_4`.
+- Neither level of the new RTL is signed off. The lane (`mcr_lane_clock_2`)
+  misses the register clock slew on one leaf in `u_byte_select` (67.4 ps
+  against 60 at the typical corner) and keeps 7.0 ps of hold margin at the
+  fast corner, short of the 10 ps that flat timing needs. The top has not
+  been run on the new lane, and the derived die must be computed again from
+  the lane's new outline.
+- Hold buffers: the routed lane holds 3,555 (6,005 in the previous lane),
+  against the aim of a few hundred (design review R22). Of them 2,637 sit
+  between an input port and its register, because an input's minimum delay
+  is 0 ps from the registers' mean and the derates act on the whole clock
+  latency; the lane's clock gates still have a tree of their own after two
+  attempts to join them to the register tree (`mcr_lane_clock_1`). The top needs 484 to 1,171 (3,998 before), 956 in `mcr_cts_4`.
 - The lane's cell count stays over the specification's 25,000 estimate:
   32,570 at synthesis with 16 slots (`mcr_lane_lookup_3`). The planned size
   in the specification is not yet corrected, since the routed count of the
