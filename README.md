@@ -45,7 +45,7 @@ what is open is listed below.
 
 ![Routed top (run mcr_route_7): lanes and store macros blue, pin strips red, cells orange to red by density](runs/mcr_route_7.png)
 
-The routed lane (run `mcr_lane_scan_1`) is in `runs/mcr_lane_final.png`.
+The routed lane of the re-frozen RTL (run `mcr_lane_clock_2`) is in `runs/mcr_lane_clock_2.png`, and the former routed lane (run `mcr_lane_scan_1`) in `runs/mcr_lane_final.png`.
 
 ## Targets and measured results
 
@@ -260,9 +260,9 @@ scan check of the placed lane.
 | `make eco-top` | the top's lane views and GDS from the ECO lane |
 | `make eco-signoff` | `signoff run` on both ECO levels |
 
-A clean clone of commit 5f50454 passed `bash .ci/run` in 22 minutes on this
-machine; only this README line changed after it. The mutant checks are the
-longest step.
+A clean clone of commit 8d65cc5 passed `bash .ci/run` in 22 minutes on this
+machine; after it only the documents, run records, README and
+`signoff/pending` changed. The mutant checks are the longest step.
 
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
