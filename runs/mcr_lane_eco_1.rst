@@ -69,7 +69,6 @@ exits 1.
 The sign-off function checks on the patched copy::
 
     signoff run signoff/mcr_lane_eco.toml -j 4 --only lock,design,bench --out /var/cache/wt-eco/so_eco_function
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 16 s
     PASS  bench        15 of 15 items passed, 42 s
     figures: bench_hit_samples_per_cycle=4 bench_fill_stall_cycles=0 bench_cycles=7043
