@@ -33,13 +33,18 @@ build() {
   fi
 }
 
+# log of one run of one bench
+log_of() {
+  echo $out/$1/$(echo $2 | tr ' +=' '_').log
+}
+
 # run one bench over the given runs; a run passes on BENCH PASS with no error
 run() {
-  local name=$1
-  shift
+  local name=$1 extra=$2
+  shift 2
   for plusargs in "$@"; do
-    local log=$out/$name/$(echo $plusargs | tr ' +=' '_').log
-    timeout 120 $out/$name/obj/bench $plusargs +period_ns=$period > $log 2>&1
+    local log=$(log_of $name "$plusargs")
+    timeout 120 $out/$name/obj/bench $plusargs $extra +period_ns=$period > $log 2>&1
     if ! grep -q "^BENCH PASS" $log || grep -q "BENCH FAIL\|%Error\|^ERROR" $log; then
       echo "eco_bench: $name $plusargs FAILS, see $log"
       status=1
@@ -52,10 +57,32 @@ run() {
 
 # The base is measured a second time under the ECO's bank monitor, whose
 # model matches the base one wherever a macro is not read and written at once.
+# Its monitor is told that every beat holds the base's reads.
 build base . .
 build eco $copy $copy
 build base_monitored . $copy
-run base "${runs[@]}"
-run eco "${runs[@]}"
-run base_monitored "${runs[@]}"
+run base "" "${runs[@]}"
+run eco "" "${runs[@]}"
+run base_monitored "+stall_rule=base" "${runs[@]}"
+
+# compare the first tile, which waits for the fills, in both revisions
+workload=${runs[0]}
+base_fill=$(grep -m 1 "^FIGURE fill_samples_per_cycle" $(log_of base_monitored "$workload") | cut -d' ' -f3)
+eco_fill=$(grep -m 1 "^FIGURE fill_samples_per_cycle" $(log_of eco "$workload") | cut -d' ' -f3)
+if [ -z "$base_fill" ] || [ -z "$eco_fill" ]; then
+  echo "eco_bench: fill_samples_per_cycle missing from a workload run (base '$base_fill', ECO '$eco_fill')"
+  status=1
+else
+  echo "eco_bench: fill_samples_per_cycle base $base_fill, ECO $eco_fill," \
+    "$(awk -v base=$base_fill -v eco=$eco_fill 'BEGIN { printf "%+.1f%%", 100 * (eco / base - 1) }') in the ECO"
+fi
+
+# The bench draws its idle command words from the stream that later fields
+# and weights come from, so a run whose timing changes can send different
+# tiles. Such runs do not compare cycle for cycle.
+for plusargs in "${runs[@]}"; do
+  if ! cmp -s <(grep "^TRACE cmd" $(log_of base "$plusargs")) <(grep "^TRACE cmd" $(log_of eco "$plusargs")); then
+    echo "eco_bench: $plusargs sends other commands in the ECO than in the base, its cycles do not compare"
+  fi
+done
 exit $status
