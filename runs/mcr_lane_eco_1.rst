@@ -66,6 +66,10 @@ matched the probe in lane 0 to within 3 cycles (``handshake`` 28 against
 with "read and write in one cycle", as it must, and ``eco_bench.sh`` then
 exits 1.
 
+The ECO's counts of stalled reads in the table were the monitor's error and
+are 0 with the corrected monitor, and ``framing`` ran other tiles in the ECO
+than in the base (``mcr_lane_eco_bench_2``).
+
 The sign-off function checks on the patched copy::
 
     signoff run signoff/mcr_lane_eco.toml -j 4 --only lock,design,bench --out /var/cache/wt-eco/so_eco_function
@@ -139,7 +143,6 @@ Not run or open
   run, since no routed top is in this build folder.
 * Timing of the new stall path, which ends at the L7 and L5 clock gate
   enables and at ``read_issue``; it has not been measured.
-* The monitor's ECO count is an upper bound (above), and the mutant inside
-  the compare is expected to survive (design review, V7).
+* The mutant inside the compare is expected to survive (design review, V7).
 * The pipeline model's ECO mode models the older lookup (hold in L5 and L6),
   not the present L7 lookup with its claim mask.
