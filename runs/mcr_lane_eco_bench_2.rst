@@ -188,9 +188,14 @@ Not run or open
 * With the same commands the ECO is 10.5% slower than the base in
   ``collision`` (100,557 against 90,550 cycles) and 83 cycles slower in
   ``reuse``. In ``collision`` it fetched 3,921 bursts against 3,203, most of
-  them in the rounds of the claim window (101 against 78 at read latency 3).
-  This was not traced further. The volume there is larger than the cache,
-  and lookups that go on through fill beats change which bricks are evicted.
+  them in the rounds of the claim window, whose volume is larger than the
+  cache. In the second round at read latency 0 both revisions fetched the
+  same 40 bricks, the base in 192 bursts (one brick at most 10 times) and the
+  ECO in 271 (one brick 20 times). Over the 20 rounds the ECO's lookups
+  missed 9,902 times against 3,505, and only 106 of those misses (72 in the
+  base) met the claim mask, so the mask is not the cause. In that round the
+  lanes drifted apart no further in the ECO (at most 15 samples in both).
+  The cause was not found.
 * The scratch generator split is not in the patch, because it would change
   the stimulus of every run against the frozen testbench.
 * The specification's section ECO revision still describes the old monitor
