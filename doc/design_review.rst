@@ -271,8 +271,8 @@ Review of the revision
 The first full pass led to one RTL change (the lookup in one stage, R19), a
 trial of eight slots (R18) and a new outline. A reading of the revised plan
 against the floorplan as built found V1 to V5 below, and a reviewer who had
-only the requirements and the changed specification found the rows after
-them.
+only the requirements and the changed specification found V6 to V11. V12
+comes from the bench runs of the ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -399,4 +399,30 @@ them.
      - The interface now says installed beats, and 16 cycles while the lane
        is not stalled.
      - document
+   * - V12
+     - The ECO revision looks a waiting sample up again after every fill's
+       last beat, also while the next fill is written. The base holds that
+       lookup until a cycle without an installed beat, so it retries once
+       for a train of fills. Every retry that misses loads the lane's
+       request list again with bricks that the arbiter already holds. While
+       the arbiter holds ``MAX_OUTSTANDING`` bricks, such a request can wait
+       past the last beat of its brick, which is then fetched again. With
+       the same commands, ``collision`` took 11.0% more cycles in the ECO
+       and 3,921 bursts against 3,202. Of those bursts, 1,109 fetched a
+       brick that the requesting lane held (581 in the base). In the claim
+       window 8,789 of the ECO's 9,902 misses were retries (2,591 of 3,505).
+     - medium
+     - None in the ECO. Its stall never fires, and its gain (2.0% in the
+       first tile, 7.2% fewer cycles in ``lane_miss``) comes from the same
+       early retries. A lane that also held its reads at every installed
+       beat while a sample waits lost all of it, with the base's cycles in
+       both of those runs. Loading the request list only at lookups without
+       an installed beat removed the refetches (``collision`` in 84,852
+       cycles against the base's 90,581) but kept little of the gain
+       (2.7001 samples per cycle in the first tile against 2.6930). That
+       change is in the request path, outside the stall cone that the
+       layout ECO copies, so it waits for the arbiter or a later RTL
+       change.
+     - ``collision``, ``reuse`` and ``lane_miss`` with the same commands in
+       both revisions (``mcr_lane_eco_bench_3``)
 

@@ -545,29 +545,53 @@ models hold the read data until the next read enable. The ECO rests on the
 memory owner's confirmation that a read and a write of different words of
 one macro in one cycle are safe, which is still pending.
 
-The ECO's gain is the fill-beat stalls that it removes from lanes that keep
-hitting. The patched testbench counts them at the bank pins. Every lane bank
-model reports its read enable, write enable and read address to a monitor,
-which counts a run of cycles in which a lane's banks are written and none is
-read as stalled when the run starts as a sample reaches the read port and
-that sample is read at the same addresses once the run ends. The
-``workload`` run prints the count over all four lanes as ``FIGURE
-fill_stall_cycles``, beside ``FIGURE hit_samples_per_cycle`` and ``FIGURE
-cycles``, and every run prints the count of each lane and the cycles in
-which a lane's banks were read and written together. The base revision is
-measured by the patched testbench on the base RTL (``make eco-bench``),
-which is sound because the base never reads a macro that it writes.
+The patched testbench measures the stall at the bank pins. Every lane bank
+model reports its phase, its read and write enables and the slots of its
+read and write addresses to a monitor. A cycle in which a lane's banks are
+written and none is read is held only when the written slot is one that a
+read address of the written phase points at. With ``+stall_rule=base``
+every installed beat is held, and ``make eco-bench`` passes that plusarg
+when it runs the base RTL on the patched testbench, which is sound because
+the base never reads a macro that it writes. A run of held cycles
+counts as stalled when it starts as a sample reaches the read port and that
+sample is read at the same addresses once the run ends. Cycles in which the
+output credits hold L7 end a run, so stalls that overlap an output stall
+are left out. Every run prints the count of each lane and the cycles in
+which a lane's banks were read and written together.
 
-The count follows the base rule closely: in seven runs it matched a direct
-count of the stall in lane 0 to within 3 cycles, the difference being
-output credit stalls inside a run. In the ECO revision it can also count a
-replayed sample whose addresses equal those held during a run of fill
-beats, so it reads 16 to 64 cycles in some runs although a direct count
-found the ECO's stall never true in the same seven runs. The figures are in the run record ``mcr_lane_eco_1``. In the
-``workload`` run no sample waits in L7 at an installed beat in either
-revision, the throughput window holds no fill, and both deliver 4.00 hit
-samples per cycle. The ECO's gain there is in the first tile's fills, 30
-cycles of 7,073 over the run.
+The ``workload`` run prints ``FIGURE fill_stall_cycles``, the count over all
+four lanes, beside two throughput figures. ``hit_samples_per_cycle`` is
+measured over tiles 1 to 5, which hold no fill. ``fill_samples_per_cycle``
+is the 4,096 samples of the first tile over the cycles from its first output
+beat to its last. That tile waits for the fills, and its window holds 224 of
+the run's 256 fill beats. The run fails if the window holds none.
+
+============================ ======== ========
+figure (``workload``)        base     ECO
+============================ ======== ========
+``hit_samples_per_cycle``    4.0000   4.0000
+``fill_samples_per_cycle``   2.6930   2.7471
+``fill_stall_cycles``        0        0
+============================ ======== ========
+
+The ECO's 2.0% in the first tile does not come from lanes that keep hitting.
+While a lane's oldest sample waits, the base holds its retry until a cycle
+without an installed beat, so a train of back-to-back fills gives one retry.
+The ECO retries after the last beat of every fill, while the next fill is
+written, and the sample leaves as soon as its bricks are VALID. An ECO lane
+that also held its reads at every installed beat while a sample waits gave
+exactly the base's figure.
+
+The same retries cost bursts. Every retry that misses loads the lane's
+request list again, with bricks that the arbiter already holds. While the
+arbiter holds ``MAX_OUTSTANDING`` bricks, such a request can wait in its
+queue past the last beat of its brick, and the brick is then fetched again
+although the lanes hold it. With the same commands in both revisions (run
+``mcr_lane_eco_bench_3``), the ECO takes fewer cycles in ``lane_miss``
+(7.2%), ``faces`` (3.0%) and ``resets`` (1.8%) and more in ``collision``
+(11.0%, with 3,921 bursts against 3,202), ``reuse`` (0.7%) and
+``fill_error`` (0.5%). The design review (V12) gives the case and the
+reason that no fix is in the ECO.
 
 Resets
 ------
