@@ -11,45 +11,47 @@ from the sign-off command on extracted parasitics, and DRC is the router's
 count after detailed routing. The record of
 each run is the file of the same name in this folder.
 
-====================== ========= ================== ========= ========= ====== ============ ===== ==========================
-run                    level     stage reached      WNS (ps)  TNS (ps)  hold   overflow     DRC   area
-====================== ========= ================== ========= ========= ====== ============ ===== ==========================
-``mcr_lane_place_1``   lane      floorplan (fails)  --        --        --     --           --    stub RTL, pin layers
-``mcr_lane_place_2``   lane      placement          --        --        --     not read     --    42.5% utilization
-``mcr_lane_place_3``   lane      detailed place     -73.7     -144.2    --     1.30 (est.)  --    130.73 x 98.55 um, 51.9%
-``mcr_lane_place_4``   lane      detailed place     +112.1    0         --     1.30 (est.)  --    137.54 x 103.68 um, 52.4%
-``mcr_lane_place_5``   lane      detailed place     +137.4    0         --     not read     --    137.54 x 103.68 um, 52.9%
-``mcr_lane_route_1``   lane      clock tree (fails) -128.8    --        -227.4 --           --    RSZ-0060, banks on one leaf
-``mcr_lane_route_2``   lane      detailed route     +11.8     0         +6.9   0 (global)   --    137.54 x 103.68 um, stopped
-``mcr_lane_scan_1``    lane      GDS, sign-off      +4.1      0         +4.7   0 (global)   0     146.18 x 110.70 um, 53.6%
-``mcr_lane_scan_2``    lane      GDS, sign-off      +19.3     0         +5.8   0 (global)   0     146.18 x 110.70 um, 53.7%
-``mcr_lane_clock_1``   lane      clock tree         +17.4     0         +10.0  --           --    146.18 x 110.70 um, 46.6%, chains by leaf
-``mcr_lane_clock_2``   lane      GDS, sign-off      +33.7     0         +7.0   0 (global)   0     140.78 x 106.38 um, 52.4%
-``mcr_place_1``        top       floorplan          --        --        --     --           --    stand-in lane and RTL
-``mcr_place_2``        top       global placement   --        --        --     not read     --    DPL-0036 in legalization
-``mcr_place_3``        top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%
-``mcr_place_4``        top       global (diverged)  --        --        --     0.89-0.97    --    325.08 x 223.36 um
-``mcr_place_5``        top       detailed place     +118.6    0         --     0.099        --    325.08 x 223.36 um, 43.5%
-``mcr_place_6``        top       detailed place     -109.4    -849.6    --     0.099        --    342.36 x 237.40 um, 45.6%, scan
-``mcr_cts_1``          top       clock tree         +10.1     0         +9.9   --           --    342.36 x 237.40 um, 51.6%
-``mcr_route_1``        top       global route       --        --        --     see record   --    342.36 x 237.40 um
-``mcr_route_2``        top       detailed route     -1.2      -1.2      +9.7   0            11    342.36 x 237.40 um, 50.8%
-``mcr_route_3``        top       detailed route     +10.0     0         +9.5   0            --    342.36 x 237.40 um, 51.0%
-``mcr_band_4``         top       detailed route     -43.4     -259.1    -12.6  0            0     band trial, route_repair timing
-``mcr_route_4``        top       GDS, sign-off      -22.2     -363.6    +0.3   0            0     342.36 x 237.40 um, 49.0%
-``mcr_band_5``         top       routed repair      -11.0     -35.9     -4.1   0            1     port buffers at the pins
-``mcr_band_6``         top       GDS, four items    -17.3     -17.3     -1.3   0            1     M8, M9 filled, drop 5.18%
-``mcr_grid_1``         top       floorplan (grid)   --        --        --     --           --    drop estimate 1.13% / 1.28%
-``mcr_route_5``        top       GDS, sign-off      -7.4      -7.4      +3.5   0            1     342.36 x 237.40 um, 49.3%
-``mcr_route_6``        top       GDS, sign-off      -12.5     -29.7     -3.5   0            0     342.36 x 237.40 um, 49.4%
-``mcr_route_7``        top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
-``mcr_lane_slots_8``   lane      bench only         --        --        --     --           --    8 slots: 4 to 11 times the bursts
-``mcr_lane_lookup_1``  lane      detailed place     +49.3     0         --     not read     --    146.18 x 110.70 um, 43.1%, one-stage lookup
-``mcr_lane_lookup_2``  lane      detailed place     -87.5     -164.3    --     not read     --    held check from the port, input budget
-``mcr_lane_lookup_3``  lane      detailed place     +52.6     0         --     not read     --    146.18 x 110.70 um, 42.9%, victim masked
-``mcr_cts_2``          top       clock tree         +10.5     0         +10.0  0.190        --    340.90 x 262.44 um, 54.6%
-``mcr_cts_3``          top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
-``mcr_route_8``        top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
-``mcr_lane_eco_1``     lane      route (fails)      --        --        --     --           --    ECO on the old lane, 99 cells
-``mcr_cts_4``          top       clock tree         +16.2     0         +9.4   0.194        --    340.90 x 262.44 um, 54.2%, own tracks
-====================== ========= ================== ========= ========= ====== ============ ===== ==========================
+======================== ========= ================== ========= ========= ====== ============ ===== ==========================
+run                      level     stage reached      WNS (ps)  TNS (ps)  hold   overflow     DRC   area
+======================== ========= ================== ========= ========= ====== ============ ===== ==========================
+``mcr_lane_place_1``     lane      floorplan (fails)  --        --        --     --           --    stub RTL, pin layers
+``mcr_lane_place_2``     lane      placement          --        --        --     not read     --    42.5% utilization
+``mcr_lane_place_3``     lane      detailed place     -73.7     -144.2    --     1.30 (est.)  --    130.73 x 98.55 um, 51.9%
+``mcr_lane_place_4``     lane      detailed place     +112.1    0         --     1.30 (est.)  --    137.54 x 103.68 um, 52.4%
+``mcr_lane_place_5``     lane      detailed place     +137.4    0         --     not read     --    137.54 x 103.68 um, 52.9%
+``mcr_lane_route_1``     lane      clock tree (fails) -128.8    --        -227.4 --           --    RSZ-0060, banks on one leaf
+``mcr_lane_route_2``     lane      detailed route     +11.8     0         +6.9   0 (global)   --    137.54 x 103.68 um, stopped
+``mcr_lane_scan_1``      lane      GDS, sign-off      +4.1      0         +4.7   0 (global)   0     146.18 x 110.70 um, 53.6%
+``mcr_lane_scan_2``      lane      GDS, sign-off      +19.3     0         +5.8   0 (global)   0     146.18 x 110.70 um, 53.7%
+``mcr_lane_clock_1``     lane      clock tree         +17.4     0         +10.0  --           --    146.18 x 110.70 um, 46.6%, chains by leaf
+``mcr_lane_clock_2``     lane      GDS, sign-off      +33.7     0         +7.0   0 (global)   0     140.78 x 106.38 um, 52.4%
+``mcr_place_1``          top       floorplan          --        --        --     --           --    stand-in lane and RTL
+``mcr_place_2``          top       global placement   --        --        --     not read     --    DPL-0036 in legalization
+``mcr_place_3``          top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%
+``mcr_place_4``          top       global (diverged)  --        --        --     0.89-0.97    --    325.08 x 223.36 um
+``mcr_place_5``          top       detailed place     +118.6    0         --     0.099        --    325.08 x 223.36 um, 43.5%
+``mcr_place_6``          top       detailed place     -109.4    -849.6    --     0.099        --    342.36 x 237.40 um, 45.6%, scan
+``mcr_cts_1``            top       clock tree         +10.1     0         +9.9   --           --    342.36 x 237.40 um, 51.6%
+``mcr_route_1``          top       global route       --        --        --     see record   --    342.36 x 237.40 um
+``mcr_route_2``          top       detailed route     -1.2      -1.2      +9.7   0            11    342.36 x 237.40 um, 50.8%
+``mcr_route_3``          top       detailed route     +10.0     0         +9.5   0            --    342.36 x 237.40 um, 51.0%
+``mcr_band_4``           top       detailed route     -43.4     -259.1    -12.6  0            0     band trial, route_repair timing
+``mcr_route_4``          top       GDS, sign-off      -22.2     -363.6    +0.3   0            0     342.36 x 237.40 um, 49.0%
+``mcr_band_5``           top       routed repair      -11.0     -35.9     -4.1   0            1     port buffers at the pins
+``mcr_band_6``           top       GDS, four items    -17.3     -17.3     -1.3   0            1     M8, M9 filled, drop 5.18%
+``mcr_grid_1``           top       floorplan (grid)   --        --        --     --           --    drop estimate 1.13% / 1.28%
+``mcr_route_5``          top       GDS, sign-off      -7.4      -7.4      +3.5   0            1     342.36 x 237.40 um, 49.3%
+``mcr_route_6``          top       GDS, sign-off      -12.5     -29.7     -3.5   0            0     342.36 x 237.40 um, 49.4%
+``mcr_route_7``          top       GDS, sign-off      -0.9      -0.9      +2.3   0            0     342.36 x 237.40 um, routed repair
+``mcr_lane_slots_8``     lane      bench only         --        --        --     --           --    8 slots: 4 to 11 times the bursts
+``mcr_lane_lookup_1``    lane      detailed place     +49.3     0         --     not read     --    146.18 x 110.70 um, 43.1%, one-stage lookup
+``mcr_lane_lookup_2``    lane      detailed place     -87.5     -164.3    --     not read     --    held check from the port, input budget
+``mcr_lane_lookup_3``    lane      detailed place     +52.6     0         --     not read     --    146.18 x 110.70 um, 42.9%, victim masked
+``mcr_cts_2``            top       clock tree         +10.5     0         +10.0  0.190        --    340.90 x 262.44 um, 54.6%
+``mcr_cts_3``            top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
+``mcr_route_8``          top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
+``mcr_lane_eco_1``       lane      route (fails)      --        --        --     --           --    ECO on the old lane, 99 cells
+``mcr_cts_4``            top       clock tree         +16.2     0         +9.4   0.194        --    340.90 x 262.44 um, 54.2%, own tracks
+``mcr_lane_eco_bench_2`` lane      bench only         --        --        --     --           --    ECO monitor by slot, +2.0% first tile
+``mcr_lane_eco_bench_3`` lane      bench only         --        --        --     --           --    ECO retries refetch, collision +11%
+======================== ========= ================== ========= ========= ====== ============ ===== ==========================
