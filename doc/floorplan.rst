@@ -155,6 +155,15 @@ drives only that buffer's input, as the lane's constraints assume, and the
 5. Setup and hold are repaired on both corners with the port budgets
    counted from the registers' mean arrival.
 
+The routed lane gets one more step in ``flow/mcr_lane/final_repair.tcl``.
+A session with the typical Liberty and the routed parasitics lists every
+register clock pin over 55 ps, against the limit of 60 ps at the typical
+corner. Each register of such a leaf that stands nearer another leaf buffer
+of the same parent net is moved to that buffer, and the two leaf nets are
+routed again. The tree builder had hung one leaf of a ``u_byte_select``
+clock gate across a bank pair, with six registers west of it and the
+buffer 22 um east (67.4 ps in ``mcr_lane_clock_2``).
+
 Lane scan chains
 ~~~~~~~~~~~~~~~~
 

@@ -70,6 +70,31 @@ With ``BRICK_SLOTS`` = 16 each lane bank is a 128 x 64 two-port SRAM
 (``fakeregfile_64x64``). The displacement store always uses
 ``fakeregfile_128x64``.
 
+Size
+~~~~
+
+The requirements estimate 25,000 cells for the lane, 14,000 for the top's
+own logic and 114,000 placed in all. The lane of this freeze is larger than
+its estimate, and the plan of record is the measured size below. The cell
+limits of the sign-off configuration stay at twice the estimates (50,000
+and 28,000), which both levels meet.
+
+=============================== ============ ==================================
+item                            cells        run
+=============================== ============ ==================================
+lane, after synthesis           32,554       ``mcr_lane_clock_2``
+lane, placed after the tree     38,635       ``mcr_lane_clock_2``, taps apart
+and repairs                                  (3,555 of them hold buffers)
+top, after synthesis            17,725       ``mcr_route_7``, with 12 macro
+                                             and lane instances
+top, routed                     24,971       ``mcr_route_7``, taps apart
+block, placed                   about 180,000 four lanes and the top
+=============================== ============ ==================================
+
+Most of the difference is the hold buffers (design review R22) and the
+tag compare of all 16 slots in one cycle. Eight slots would save about
+4,600 cells a lane (section Slot count).
+
 Geometry
 --------
 

@@ -98,7 +98,8 @@ $(MCR_STAMPS)/synth.sum: $(MCR_LANE_VIEWS)/mcr_lane_blackbox.sv $(MCR_STAMPS)/la
 	$(call mcr_checksum,$(MCR_VERILOG_FILES) $(MCR_ROOT)/constraints/mcr.sdc $(MCR_CONFIG) \
 	  $(MCR_LANE_VIEWS)/mcr_lane_slow.lib)
 
-$(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum $(MCR_STAMPS)/lane_views.done
+# The views are ordered ahead of synthesis but count only by their content.
+$(MCR_STAMPS)/synth.done: $(MCR_STAMPS)/synth.sum | $(MCR_STAMPS)/lane_views.done
 	@echo "mcr: synthesis"
 	$(MCR_ORFS) clean_synth
 	$(MCR_ORFS) synth

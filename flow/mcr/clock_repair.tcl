@@ -106,37 +106,163 @@ set lane_target [expr {$register_mean - $lane_latency}]
 puts [format "clock_repair: %d registers on clk at a mean of %.1f ps, lane latency %.1f ps, lane pins wanted at %.1f ps" \
   $arrival_count $register_mean $lane_latency $lane_target]
 
+# Hard obstacles for clock repeaters: blocks, macros and hard blockages
+set ::mcr_unit $unit
+set ::mcr_obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::mcr_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend ::mcr_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# A point is free when it, or a point 3 um from it, lies outside every
+# obstacle, so that the legalizer finds a row nearby.
+proc mcr_free {x y} {
+  set reach [expr {3 * $::mcr_unit}]
+  foreach {dx dy} [list 0 0 $reach 0 -$reach 0 0 $reach 0 -$reach] {
+    set clear 1
+    foreach box $::mcr_obstacles {
+      lassign $box x0 y0 x1 y1
+      if {$x + $dx > $x0 && $x + $dx < $x1 && $y + $dy > $y0 && $y + $dy < $y1} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# An L-shaped path from a tree net's driver to a new buffer that crosses no
+# obstacle, horizontal leg first if it can. Returns the corner, or nothing.
+proc mcr_path {from_x from_y to_x to_y} {
+  set step [expr {5 * $::mcr_unit}]
+  foreach corner [list [list $to_x $from_y] [list $from_x $to_y]] {
+    lassign $corner corner_x corner_y
+    set clear 1
+    foreach {x0 y0 x1 y1} [list $from_x $from_y $corner_x $corner_y $corner_x $corner_y $to_x $to_y] {
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      for {set d 0} {$d <= $length && $clear} {incr d $step} {
+        set f [expr {$length ? double($d) / $length : 0.0}]
+        set clear [mcr_free [expr {$x0 + ($x1 - $x0) * $f}] [expr {$y0 + ($y1 - $y0) * $f}]]
+      }
+    }
+    if {$clear} {
+      return $corner
+    }
+  }
+  return {}
+}
+
+# Drive a new clock buffer from a tree net through repeaters along the path,
+# the first one beside the net's driver, so that the tree net sees one short
+# stub and no wire of the new branch is longer than the spacing. Without
+# them the lane buffers hung on long upper-tree wires with 461 to 486 ps of
+# input slew (run mcr_cts_4).
+set ::mcr_spacing [expr {60 * $unit}]
+set ::mcr_repeaters 0
+set ::mcr_block $block
+set ::mcr_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc mcr_chain {buffer candidate} {
+  lassign $candidate net driver_arrival from_x from_y
+  lassign [$buffer getLocation] to_x to_y
+  if {abs($to_x - $from_x) + abs($to_y - $from_y) <= $::mcr_spacing} {
+    [$buffer findITerm A] connect $net
+    return [list 1 {}]
+  }
+  set corner [mcr_path $from_x $from_y $to_x $to_y]
+  if {![llength $corner]} {
+    return [list 0 {}]
+  }
+  lassign $corner corner_x corner_y
+  set legs [list [list $from_x $from_y $corner_x $corner_y] [list $corner_x $corner_y $to_x $to_y]]
+  set length [expr {abs($corner_x - $from_x) + abs($corner_y - $from_y) + abs($to_x - $corner_x) + abs($to_y - $corner_y)}]
+  set count [expr {int(ceil(double($length) / $::mcr_spacing))}]
+  set cells {}
+  set source $net
+  for {set i 0} {$i < $count} {incr i} {
+
+    # point along the path, the first 2 um from the driver
+    set distance [expr {$i == 0 ? 2.0 * $::mcr_unit : double($i) * $length / $count}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1
+      set leg_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
+        set f [expr {$leg_length ? min(1.0, $distance / $leg_length) : 0.0}]
+        set x [expr {int($x0 + ($x1 - $x0) * $f)}]
+        set y [expr {int($y0 + ($y1 - $y0) * $f)}]
+        break
+      }
+      set distance [expr {$distance - $leg_length}]
+    }
+    set name clkrep_[incr ::mcr_repeaters]
+    set repeater [odb::dbInst_create $::mcr_block $::mcr_buffer_master $name]
+    set output [odb::dbNet_create $::mcr_block ${name}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    lappend cells $repeater
+    set source $output
+  }
+  [$buffer findITerm A] connect $source
+  return [list 1 $cells]
+}
+proc mcr_unchain {buffer cells} {
+  [$buffer findITerm A] disconnect
+  foreach cell $cells {
+    set output [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+  }
+}
+
 # Feed a new clock buffer from the tree net that brings a pin nearest the
 # wanted arrival. The nets are tried in turn, ranked by their driver's
-# arrival plus the delay from there to the pin, which each trial measures
+# arrival plus an estimate of the repeated path, which each trial scales
 # again for the next.
 proc mcr_best_net {buffer pin target candidates trials} {
-  set delay 60.0
+  lassign [$buffer getLocation] to_x to_y
+  set per_um 0.5
   set tried {}
   set best ""
   for {set trial 0} {$trial < $trials} {incr trial} {
     set pick ""
     foreach candidate $candidates {
-      lassign $candidate net driver_arrival
+      lassign $candidate net driver_arrival from_x from_y
       if {$net in $tried} continue
-      set error [expr {abs($driver_arrival + $delay - $target)}]
+      set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($::mcr_unit)}]
+      set error [expr {abs($driver_arrival + 20.0 + $per_um * $length - $target)}]
       if {$pick eq "" || $error < $pick_error} {
         set pick $candidate
         set pick_error $error
+        set pick_length $length
       }
     }
     if {$pick eq ""} break
     lassign $pick net driver_arrival
     lappend tried $net
-    [$buffer findITerm A] connect $net
+    lassign [mcr_chain $buffer $pick] routed cells
+    if {!$routed} continue
     estimate_parasitics -placement
     set arrival [get_property $pin arrival_max_rise]
-    [$buffer findITerm A] disconnect
+    mcr_unchain $buffer $cells
     if {![string is double -strict $arrival]} continue
-    set delay [expr {$arrival - $driver_arrival}]
+    if {$pick_length > 0} {
+      set per_um [expr {max(0.1, ($arrival - $driver_arrival - 20.0) / $pick_length)}]
+    }
     set error [expr {abs($arrival - $target)}]
     if {$best eq "" || $error < $best_error} {
-      set best $net
+      set best $pick
       set best_error $error
       set best_arrival $arrival
     }
@@ -144,18 +270,17 @@ proc mcr_best_net {buffer pin target candidates trials} {
   if {$best eq ""} {
     error "clock_repair: no net of the tree times [get_full_name $pin]"
   }
-  [$buffer findITerm A] connect $best
-  return [list $best $best_arrival [llength $tried]]
+  lassign [mcr_chain $buffer $best] routed cells
+  return [list [lindex $best 0] $best_arrival [llength $tried] [llength $cells]]
 }
 
 # Drive each lane's clock pin from a buffer just past its pin strip, fed
-# from the net of the ungated tree that brings the pin nearest the wanted
-# arrival. The nets whose estimate (BUFx12 and an M5 wire) comes nearest are
-# tried in turn and timed, because the estimate missed by 60 ps on the
-# first tree of this floorplan.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# through repeaters from the net of the ungated tree that brings the pin
+# nearest the wanted arrival. The candidates are timed in turn, because an
+# estimate missed by 60 ps on the first tree of this floorplan.
+set buffer_master $::mcr_buffer_master
 set strip [expr {int(round($::env(MCR_STRIP_UM) * $unit))}]
-set trials 12
+set trials 8
 set candidates {}
 foreach net $tree {
   set driver [$net getFirstOutput]
@@ -197,9 +322,9 @@ foreach pin $::mcr_lane_clock_pins {
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
 
-  lassign [mcr_best_net $buffer [get_pins $inst_name/$terminal] $lane_target $candidates $trials] best best_arrival tried
-  puts [format "clock_repair: %s/%s on %s from %s, %.1f ps (best of %d nets)" $inst_name $terminal $name \
-    [$best getName] $best_arrival $tried]
+  lassign [mcr_best_net $buffer [get_pins $inst_name/$terminal] $lane_target $candidates $trials] best best_arrival tried repeaters
+  puts [format "clock_repair: %s/%s on %s from %s through %d repeaters, %.1f ps (best of %d nets)" $inst_name $terminal $name \
+    [$best getName] $repeaters $best_arrival $tried]
   incr count
 }
 
@@ -290,9 +415,9 @@ foreach pin $::mcr_store_clock_pins {
   $buffer setLocation [expr {$pin_x + $outward * 2 * $unit}] $pin_y
   $buffer setPlacementStatus PLACED
   lassign [mcr_best_net $buffer [get_pins $inst_name/$terminal] [expr {$register_mean - $store_lead}] \
-    $candidates 4] best best_arrival tried
-  puts [format "clock_repair: %s/%s on %s from %s, %.1f ps" $inst_name $terminal $name \
-    [$best getName] $best_arrival]
+    $candidates 4] best best_arrival tried repeaters
+  puts [format "clock_repair: %s/%s on %s from %s through %d repeaters, %.1f ps" $inst_name $terminal $name \
+    [$best getName] $repeaters $best_arrival]
   incr count
 }
 global_connect

@@ -64,6 +64,19 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $out_dir
 write_timing_model -library_name mcr_lane_$corner $out_dir/mcr_lane_$corner.lib
 puts "lane-views: wrote $out_dir/mcr_lane_$corner.lib"
+
+# The view's clock tree paths span the bank macros and clock gates as well
+# (132 to 376 ps at the slow corner). The top balances the lane clock
+# against the lane registers' mean arrival, which the port registers keep
+# to within the port skew limit.
+if {$stage >= 4} {
+  source /opt/signoff/sdc.tcl
+  set mean [mean_clock_arrival [get_full_name [lindex [all_clocks] 0]]]
+  set file [open $out_dir/mcr_lane_$corner.latency w]
+  puts $file [format "register_clock_mean_ps %.1f" $mean]
+  close $file
+  puts [format "lane-views: register clock mean %.1f ps at the %s corner" $mean $corner]
+}
 if {$corner ne "slow"} {
   exit
 }

@@ -114,6 +114,82 @@ if {$moved} {
   detailed_placement
 }
 
+# A leaf whose registers stand on both sides of a bank pair detours around
+# it: 67.4 ps of clock slew at the typical corner against 60 on a leaf of a
+# u_byte_select gate with six registers 22 um west of its buffer (run
+# mcr_lane_clock_2). A register more than 15 um from its leaf buffer moves
+# to another leaf buffer of the same parent net that stands nearer, at the
+# same depth of the tree.
+set leaf_reach 15.0
+proc center_gap {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  expr {(abs(([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2.0) +
+    abs(([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2.0)) / $::lane_unit}
+}
+proc leaf_sinks {inst} {
+  # registers on a clock buffer's output, or nothing if it drives a buffer or a macro
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUFx* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUFx* [$master getName]] || [$master isBlock]} {
+      return {}
+    }
+    if {![string match clkload* [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set ::lane_unit $unit
+set regrouped 0
+foreach inst [$block getInsts] {
+  set sinks [leaf_sinks $inst]
+  if {![llength $sinks]} {
+    continue
+  }
+  set siblings {}
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm isInputSignal] && $other ne $inst && [llength [leaf_sinks $other]]} {
+      lappend siblings $other
+    }
+  }
+  foreach iterm $sinks {
+    set register [$iterm getInst]
+    set best $inst
+    set best_gap [center_gap $register $inst]
+    if {$best_gap <= $leaf_reach} {
+      continue
+    }
+    foreach other $siblings {
+      set gap [center_gap $register $other]
+      if {$gap < $best_gap - 2.0} {
+        set best $other
+        set best_gap $gap
+      }
+    }
+    if {$best ne $inst} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "clock_repair: %s moved from %s to %s, %.1f um away" [$register getName] \
+        [$inst getName] [$best getName] $best_gap]
+      incr regrouped
+    }
+  }
+}
+puts "clock_repair: $regrouped registers moved to a nearer leaf"
+
 estimate_parasitics -placement
 set clock [get_full_name [lindex [all_clocks] 0]]
 
