@@ -79,91 +79,15 @@ if {$violations} {
   report_check_types -max_slew -violators
 }
 
-# A leaf whose registers stand on both sides of a bank pair detours around
-# it (mcr_lane_clock_2: 67.4 ps at the typical corner on one such leaf).
-# Every register of such a leaf that lies nearer another leaf buffer of the
-# same parent net moves to that buffer, which is at the same depth of the
-# tree, so its arrival changes only by the wire.
-proc center {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
-proc gap {a b} {
-  lassign [center $a] ax ay
-  lassign [center $b] bx by
-  expr {(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-proc leaf_buffer {inst} {
-  # a clock buffer whose output drives no buffer and no macro
-  if {![string match BUFx* [[$inst getMaster] getName]]} {
-    return 0
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ([string match BUFx* [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock])} {
-      return 0
-    }
-  }
-  return 1
-}
-set clock_moves {}
-set leaves {}
-foreach item [typical_clock_slews $::env(RESULTS_DIR)/6_1_fill.odb $spef_file $clock_slew_aim] {
-  set pin [lindex $item 0]
-  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    # the database keeps the brackets of bus registers escaped
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} {
-    error "final_repair: no instance for $pin"
-  }
-  set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![leaf_buffer [$driver getInst]]} {
-    error "final_repair: $pin is over the clock slew aim and not on a leaf buffer"
-  }
-  dict set leaves [$net getName] [$driver getInst]
-}
-dict for {name leaf} $leaves {
-  set parent [[$leaf findITerm A] getNet]
-  set siblings {}
-  foreach iterm [$parent getITerms] {
-    set other [$iterm getInst]
-    if {[$iterm isInputSignal] && $other ne $leaf && [leaf_buffer $other]} {
-      lappend siblings $other
-    }
-  }
-  set moved 0
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
-      continue
-    }
-    set sink [$iterm getInst]
-    set best $leaf
-    set best_gap [gap $sink $leaf]
-    foreach other $siblings {
-      if {[gap $sink $other] < $best_gap - 2.0} {
-        set best $other
-        set best_gap [gap $sink $other]
-      }
-    }
-    if {$best ne $leaf} {
-      lappend clock_moves [list $iterm [[$best findITerm Y] getNet]]
-      incr moved
-    }
-  }
-  puts "final_repair: leaf $name of [$leaf getName]: $moved registers move to a nearer leaf of [$parent getName]"
-  if {!$moved} {
-    error "final_repair: leaf $name is over the clock slew aim and has no nearer leaf buffer to take its registers"
-  }
-}
+# The tree stage keeps each register near its leaf buffer. Moving sinks
+# here and routing the two leaf nets again was tried on the routed lane
+# (mcr_lane_clock_3): the router stopped on a scan enable pin that had lost
+# its access point (DRT-1231), and with that net's wires taken up it kept
+# 471 markers through two iterations. The typical clock slew is therefore
+# only reported here.
+typical_clock_slews $::env(RESULTS_DIR)/6_1_fill.odb $spef_file $clock_slew_aim
 
-if {!$violations && ![llength $clock_moves]} {
+if {!$violations} {
   return
 }
 
@@ -182,25 +106,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair slew with margin on the extracted nets, and move the clock sinks
-# The final report's session has no routing layers set, and the router then
-# took M1 for the rerouted nets (152 M1 spacing markers, mcr_lane_clock_3).
+# repair slew with margin on the extracted nets
+# The final report's session has no routing layers of its own.
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-if {$violations} {
-  repair_design -slew_margin 10 -verbose
-}
-set clock_nets {}
-foreach move $clock_moves {
-  lassign $move iterm net
-  dict set clock_nets [[$iterm getNet] getName] [$iterm getNet]
-  dict set clock_nets [$net getName] $net
-  puts "final_repair: [[$iterm getInst] getName] from [[$iterm getNet] getName] to [$net getName]"
-  $iterm disconnect
-  $iterm connect $net
-}
+repair_design -slew_margin 10 -verbose
 
 # Lock every cell that was placed before, so that legalizing moves only
 # the new and resized ones.
@@ -239,7 +151,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set changed [dict merge $changed $clock_nets]
 puts "final_repair: [dict size $changed] nets to route again"
 dict for {name net} $changed {
   set wire [$net getWire]
@@ -252,7 +163,8 @@ global_route -end_incremental
 # Route the changed nets. The router can stop on a pin of an untouched net
 # that has lost its access point (DRT-1231, seen on a scan enable pin in run
 # mcr_lane_clock_3). The wires of each such net are taken up as well, and
-# the router runs again on its stored guides.
+# the router runs again on its stored guides; in that run it did not
+# converge.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt -verbose 1} message]
