@@ -297,6 +297,11 @@ foreach inst $new_insts {
 puts "eco: $freed fill cells freed around the new cells"
 
 # Lock every cell that was there before, so that only the new ones move.
+# Pad the new cells by a site on each side. Abutted against the routed
+# cells, their pins sat beside the old access vias (159 M1 spacing errors
+# that no later router pass removed) and two flops' scan pins lost access.
+set new_names [lmap inst $new_insts {$inst getName}]
+set_placement_padding -instances $new_names -left 1 -right 1
 set statuses {}
 foreach inst [$block getInsts] {
   if {$inst in $new_insts} {
@@ -314,6 +319,39 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+set_placement_padding -instances $new_names -left 0 -right 0
+
+# measure the gap from each new cell to the old cells of its row
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set closest ""
+set closest_pair none
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach span [dict get $rows [$box yMin]] {
+    lassign $span left right name
+    set gap [expr {$left >= [$box xMax] ? $left - [$box xMax] : [$box xMin] - $right}]
+    if {$gap >= 0 && ($closest eq "" || $gap < $closest)} {
+      set closest $gap
+      set closest_pair "[$inst getName] and $name"
+    }
+  }
+}
+set clear_sites [expr {$closest eq "" ? "none" : $closest / $site}]
+puts "eco: new cells stand at least $clear_sites sites from the old cells of their rows (closest: $closest_pair)"
+if {$closest ne "" && $closest < $site} {
+  error "eco: a new cell abuts an old one ($closest_pair)"
+}
 
 # count the added, moved and removed cells
 set added 0
@@ -356,26 +394,6 @@ foreach inst $new_insts {
   free_nets $inst
 }
 
-# The router lost pin access on cells beside the new ones (DRT-1231), so
-# their nets are routed again too.
-set near [expr {1 * $dbu}]
-set boxes [lmap inst $new_insts {$inst getBBox}]
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {$inst in $new_insts || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach other $boxes {
-    if {[$box xMax] >= [$other xMin] - $near && [$box xMin] <= [$other xMax] + $near &&
-        [$box yMax] >= [$other yMin] - $near && [$box yMin] <= [$other yMax] + $near} {
-      free_nets $inst
-      incr neighbours
-      break
-    }
-  }
-}
-puts "eco: $neighbours cells beside the new ones"
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
