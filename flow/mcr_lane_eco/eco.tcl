@@ -276,30 +276,20 @@ foreach inst $new_insts {
   }
 }
 
-# free the fill under a window around each new cell
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {4 * $dbu}]
-set freed 0
-foreach inst $new_insts {
-  lassign [$inst getLocation] x y
-  foreach filler [$block getInsts] {
-    if {[[$filler getMaster] getType] ne "CORE_SPACER"} {
-      continue
-    }
-    set box [$filler getBBox]
-    if {[$box xMax] > $x - $margin && [$box xMin] < $x + $margin &&
-        [$box yMax] > $y - $margin && [$box yMin] < $y + $margin} {
-      odb::dbInst_destroy $filler
-      incr freed
-    }
+# Take out all the fill, so that the router sees the lane as the base run
+# routed it, before the decaps' M1 was placed beside its access vias.
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill_count
   }
 }
-puts "eco: $freed fill cells freed around the new cells"
+remove_fillers
+puts "eco: $fill_count fill cells taken out before placement and routing"
 
 # Lock every cell that was there before, so that only the new ones move.
-# Pad the new cells by a site on each side. Abutted against the routed
-# cells, their pins sat beside the old access vias (159 M1 spacing errors
-# that no later router pass removed) and two flops' scan pins lost access.
+# Pad the new cells by a site on each side, so that their pins stay clear
+# of the access vias of the routed cells beside them.
 set new_names [lmap inst $new_insts {$inst getName}]
 set_placement_padding -instances $new_names -left 1 -right 1
 set statuses {}
@@ -405,6 +395,55 @@ foreach name [dict keys $changed_nets] {
   }
 }
 puts "eco: [dict size $changed_nets] nets to route again"
+
+# Free the untouched nets whose wire ends on a gcell line inside one of
+# their pins. The router's first passes visit every tile of the lane, and
+# a tile that starts on that line finds the pin but not its access point,
+# which lies in the tile beside it, and stops with DRT-1231. The base wire
+# of u_queue.g_entry[3].entry[14] SE ends so at x 47.880 um.
+set grid [$block getGCellGrid]
+set on_line [dict create]
+foreach x [$grid getGridX] {
+  dict set on_line x$x 1
+}
+foreach y [$grid getGridY] {
+  dict set on_line y$y 1
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set edge_nets {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  set points {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    lappend points [$point getX] [$point getY]
+    while {[$paths getNextShape $path_shape]} {
+      set point [$path_shape cget -point]
+      lappend points [$point getX] [$point getY]
+    }
+  }
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  foreach {x y} $points {
+    if {![dict exists $on_line x$x] && ![dict exists $on_line y$y]} {
+      continue
+    }
+    set inside [lsearch -exact -inline [lmap box $boxes {
+      expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
+    }] 1]
+    if {$inside ne ""} {
+      lappend edge_nets [$net getName]
+      odb::dbWire_destroy $wire
+      break
+    }
+  }
+}
+puts "eco: [llength $edge_nets] untouched nets end on a gcell line inside a pin, their wires freed"
 global_route -end_incremental
 
 # Route again after freeing the nets of any pin that has lost its access
