@@ -52,4 +52,5 @@ run                    level     stage reached      WNS (ps)  TNS (ps)  hold   o
 ``mcr_route_8``        top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
 ``mcr_lane_eco_1``     lane      route (fails)      --        --        --     --           --    ECO on the old lane, 99 cells
 ``mcr_cts_4``          top       clock tree         +16.2     0         +9.4   0.194        --    340.90 x 262.44 um, 54.2%, own tracks
+``mcr_lane_eco_2``     lane      GDS, sign-off      -223.7    -7324.0   +7.4   --           0     140.78 x 106.38 um, 99 cells added
 ====================== ========= ================== ========= ========= ====== ============ ===== ==========================

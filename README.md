@@ -39,8 +39,8 @@ from the lane's outline and its own cell area after the tree (340.902 x
 all four lanes mirrored, pass-through input buffers along the north edge
 and a top flop at the end of every lane chain. It was taken to global
 routing with no overflow (`mcr_route_8`), not further. The lane's ECO
-revision has its patch, bench figures, layout script and sign-off files,
-tried only on the older routed lane (`mcr_lane_eco_1`). What is closed and
+revision is routed on the re-frozen lane with no violation and signed off
+FAIL (`mcr_lane_eco_2`), since its new stall compare misses setup. What is closed and
 what is open is listed below.
 
 ![Routed top (run mcr_route_7): lanes and store macros blue, pin strips red, cells orange to red by density](runs/mcr_route_7.png)
@@ -189,12 +189,13 @@ this landing.
   sample costs fetches but gives no wrong sample, and no bench run catches
   it. Dropping all pins, the hold-cycle pins or the pins of the sample in the
   bank read is caught by `collision`.
-- The lane's ECO revision (specification, section ECO revision) has its
-  patch, testbench figures, layout script and sign-off files, but no final
-  run. The layout script, developed on an older routed lane, places the 99
-  new cells with no base cell moved, and its detailed route stops on two
-  scan pins that lose their access point (DRT-1231). Its sign-off has run
-  only the design and bench checks (`runs/mcr_lane_eco_1.rst`).
+- The lane's ECO revision (specification, section ECO revision) is routed
+  on the lane of `mcr_lane_clock_2` with 99 cells added, none moved, and no
+  router violation (`runs/mcr_lane_eco_2.rst`). Its sign-off fails setup at
+  the slow corner by 223.7 ps on 75 endpoints, since the new collision
+  compare feeds the stall gates in the same cycle, and a registered stall
+  term in the RTL is needed. It also keeps the base lane's clock slew miss,
+  and has not been run on the final lane or at the top.
 - Neither level of the new RTL is signed off. The lane (`mcr_lane_clock_2`)
   misses the register clock slew on one leaf in `u_byte_select` (67.4 ps
   against 60 at the typical corner) and keeps 7.0 ps of hold margin at the
