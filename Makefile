@@ -103,5 +103,11 @@ handoff:
 	cp $(LANE_FINAL)/6_final.gds $(LANE_FINAL)/6_final.v $(LANE_FINAL)/6_final.spef $(LANE_FINAL)/6_final.sdc $(HANDOFF)/mcr_lane/
 	cp build/mcr/lane_views/mcr_lane.lef build/mcr/lane_views/mcr_lane_*.lib $(HANDOFF)/mcr_lane/
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final.sdc $(HANDOFF)/mcr/
+	for corner in slow typical fast; do \
+	  TOP_ODB=$(TOP_FINAL)/6_final.odb TOP_SDC=constraints/mcr.sdc TOP_CORNER=$$corner SIGNOFF_MODE=func \
+	  TOP_VIEWS_DIR=$(HANDOFF)/mcr LANE_VIEWS_DIR=build/mcr/lane_views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -exit -threads 4 flow/mcr/top_views.tcl > $(HANDOFF)/mcr/views_$$corner.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/mcr/views_$$corner.log; exit 1; }; \
+	done
 	cp constraints/mcr.sdc constraints/mcr_lane.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)/mcr_lane $(HANDOFF)/mcr

@@ -25,6 +25,7 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_lane_scan_2``      lane      GDS, sign-off      +19.3     0         +5.8   0 (global)   0     146.18 x 110.70 um, 53.7%
 ``mcr_lane_clock_1``     lane      clock tree         +17.4     0         +10.0  --           --    146.18 x 110.70 um, 46.6%, chains by leaf
 ``mcr_lane_clock_2``     lane      GDS, sign-off      +33.7     0         +7.0   0 (global)   0     140.78 x 106.38 um, 52.4%
+``mcr_lane_clock_3``     lane      final (stopped)    --        --        --     --           471   clock leaf moved after routing
 ``mcr_place_1``          top       floorplan          --        --        --     --           --    stand-in lane and RTL
 ``mcr_place_2``          top       global placement   --        --        --     not read     --    DPL-0036 in legalization
 ``mcr_place_3``          top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%
@@ -51,6 +52,7 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_cts_3``            top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
 ``mcr_route_8``          top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
 ``mcr_lane_eco_1``       lane      route (fails)      --        --        --     --           --    ECO on the old lane, 99 cells
+``mcr_lane_eco_2``       lane      GDS, sign-off      -223.7    -7324.0   +7.4   --           0     140.78 x 106.38 um, 99 cells added
 ``mcr_cts_4``            top       clock tree         +16.2     0         +9.4   0.194        --    340.90 x 262.44 um, 54.2%, own tracks
 ``mcr_lane_eco_bench_2`` lane      bench only         --        --        --     --           --    ECO monitor by slot, +2.0% first tile
 ``mcr_lane_eco_bench_3`` lane      bench only         --        --        --     --           --    ECO retries refetch, collision +11%
