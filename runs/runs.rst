@@ -26,6 +26,7 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_lane_clock_1``     lane      clock tree         +17.4     0         +10.0  --           --    146.18 x 110.70 um, 46.6%, chains by leaf
 ``mcr_lane_clock_2``     lane      GDS, sign-off      +33.7     0         +7.0   0 (global)   0     140.78 x 106.38 um, 52.4%
 ``mcr_lane_clock_3``     lane      final (stopped)    --        --        --     --           471   clock leaf moved after routing
+``mcr_lane_clock_4``     lane      GDS, sign-off      +5.0      0         +5.2   0 (global)   0     140.78 x 106.38 um, 52.45%, PASS
 ``mcr_place_1``          top       floorplan          --        --        --     --           --    stand-in lane and RTL
 ``mcr_place_2``          top       global placement   --        --        --     not read     --    DPL-0036 in legalization
 ``mcr_place_3``          top       detailed place     -118.1    -368.9    --     1.10 (est.)  --    stand-in lane, 51.2%

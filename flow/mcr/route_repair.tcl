@@ -505,6 +505,13 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "route_repair: $rerouted nets to route again"
+
+# Free the untouched nets that end on a gcell line inside a pin. The first
+# routing of mcr_route_9's repair stopped on DRT-1231 at
+# u_fill_master.addr[25] SE. The pass-through keeps its wires.
+source $::env(MCR_ROOT)/flow/scripts/gcell_edge_nets.tcl
+set edge_nets [free_gcell_edge_nets $block [dict merge $touched $pass_nets]]
+puts "route_repair: [llength $edge_nets] untouched nets end on a gcell line inside a pin, their wires freed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_4_repair.rpt
 report_step "global route"
 
@@ -529,7 +536,34 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 }
 set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt $route_args -verbose 1]
-log_cmd detailed_route {*}$route_args
+
+# Route again after freeing the nets of any pin that still loses its access
+# point (DRT-1231).
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || ![llength $pins]} {
+    error "route_repair: detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "route_repair: no instance for $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "route_repair: route attempt $attempt lost access on [expr {[llength $pins] / 2}] pins, their nets freed"
+}
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set iteration 0
   while {$iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
