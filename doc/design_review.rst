@@ -272,7 +272,8 @@ The first full pass led to one RTL change (the lookup in one stage, R19), a
 trial of eight slots (R18) and a new outline. A reading of the revised plan
 against the floorplan as built found V1 to V5 below, and a reviewer who had
 only the requirements and the changed specification found V6 to V11. V12
-comes from the bench runs of the ECO revision.
+comes from the bench runs of the ECO revision, and V13 from its routed
+sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -425,4 +426,21 @@ comes from the bench runs of the ECO revision.
        change.
      - ``collision``, ``reuse`` and ``lane_miss`` with the same commands in
        both revisions (``mcr_lane_eco_bench_3``)
+   * - V13
+     - The ECO's collision compare starts from registers, as case 3 of the
+       review of the plan asked, but its result is the lane's read stall,
+       and the stall holds the lookup in the same cycle. The stall
+       therefore reaches the victim choice of the one-stage lookup, where
+       86 ps are left after a flop, and the compare of eight slot fields
+       with the installed slot takes 310 ps through seven new cells. The
+       routed ECO lane misses setup at the slow corner by 223.7 ps on 75
+       endpoints (``u_cache.read_address[52]`` to ``u_cache.victim[12]``).
+     - high
+     - Not designed. The stall term has to reach the lookup from a
+       register: for example a collision worked out a cycle ahead from the
+       installed beat's slot and the lookup's next bank addresses, or a
+       colliding read marked and replayed after the macro's read instead of
+       a stall. Either changes the ECO's RTL and needs its own review and
+       bench runs.
+     - ``signoff run`` on the ECO lane (``mcr_lane_eco_2``, slack check)
 

@@ -206,34 +206,34 @@ passes them to the flow. A new lane outline therefore needs no edit. Give
 the derivation:
 
 ============================ ===================================================
-item                         figure (run ``mcr_cts_3``)
+item                         figure (lane of ``mcr_lane_clock_4``)
 ============================ ===================================================
-lane outline                 146.178 x 110.7 um, 866 signal pins over y 22.40
-                             to 88.35 um of the lane
+lane outline                 140.778 x 106.38 um, 866 signal pins over y 20.28
+                             to 86.11 um of the lane
 store row                    four macros of 8.36 x 33.6 um and two 4 um pin
                              channels, 41.44 um
-band                         33.6 + 1.0 - (110.7 - 88.35) = 12.25 um, 12.42 um
-                             in rows
+band                         33.6 + 1.0 - 20.27 = 14.33 um, 14.58 um in rows
 spine                        41.44 + 2 x 1.0 (halo) = 43.47 um
 channel                      the 12 um limit in rows, 11.88 um
-core                         2 x 146.178 + 43.47 = 335.826 um by
-                             2 x 110.7 + 11.88 + 2 x 12.42 = 258.12 um
-die                          340.902 x 262.44 um (1.30:1)
+core                         325.026 x 253.8 um
+die                          330.102 x 258.12 um (1.28:1)
 cell area after the tree     3,423 um2 (run ``mcr_cts_2``)
 placeable area at 54%        3,423 / 0.54 = 6,338.9 um2
-outside the spine            east arm 1,736.6 + west arm band 394.7 +
-                             pass-through rows 236.8 = 2,368.1 um2
-spine placeable              6,338.9 - 2,368.1 = 3,970.8 um2
-pin strips                   (43.47 x 258.12 - 2,247.2 - 3,970.8) /
-                             (4 x 88.52) = 14.094 um each
-logic column                 43.47 - 2 x 14.094 = 15.28 um
+outside the spine            east arm 1,672.4 + west arm band 380.1 +
+                             pass-through rows 228.1 = 2,280.6 um2
+spine placeable              6,338.9 - 2,280.6 = 4,058.3 um2, of the spine's
+                             11,032.7 less 2,247.2 of store macros
+pin strips                   four of 13.662 x 86.36 um
+logic column                 16.146 um
+vertical tracks              1,865 at the channel edge of the spine, against
+                             1,732 lane pins
 ============================ ===================================================
 
 The band is what a store row at a spine end needs, with its halo, beyond
 the lane's pin span, so that no lane pin stands beside a store row. The
 spine is as narrow as a store row allows. The pin strips then take the part
-of the spine that the cells do not need at 54%. The outline is 1.30:1, not
-the plan's 1.4:1, because the bands add 24.84 um of height to a width that
+of the spine that the cells do not need at 54%. The outline is 1.28:1, not
+the plan's 1.4:1, because the bands add 29.16 um of height to a width that
 the lanes and the store row set.
 
 Lanes and tracks
@@ -331,7 +331,10 @@ clock gates against the ungated registers. ``flow/mcr/clock_repair.tcl``
 then drives each lane's clock pin from a buffer past its pin strip, fed
 from the tree net that brings the pin nearest the registers' mean arrival
 less the latency of the lane's slow view, and each store clock pin from a
-buffer fed 20 ps ahead of the mean. ``flow/scripts/scan_reorder.tcl`` orders
+buffer fed 20 ps ahead of the mean. A buffer more than 60 um from the
+chosen net's driver is fed through BUFx12 repeaters every 60 um, the first
+beside the driver, along a path that crosses no macro and no hard
+blockage. ``flow/scripts/scan_reorder.tcl`` orders
 each of the top's chains by the tree's leaves, the latest leaf first, so
 that no shift path runs into a later leaf. Hold repair follows.
 
@@ -343,6 +346,7 @@ run                 hold buffers  tree
 ``mcr_cts_3``       1,171         the same flow on the final outline
 ``mcr_route_8``     1,071         store clocks 20 ps ahead of the mean
 ``mcr_cts_4``       956           the same flow on the own tracks
+``mcr_route_9``     386           lane branches through repeaters
 =================== ============= =====================================
 
 Most of the hold buffers left sit on port paths. The flow's session reads
@@ -351,9 +355,12 @@ count from, where a one-corner reading of the same tree finds one register
 over the sign-off limit of 46.9 ps (the core reset synchronizer's second
 stage, +57.0 ps at the slow corner and +47.4 ps at the fast one in
 ``mcr_cts_4``). Port skew is therefore open, and so is the cause of
-the difference between the two readings. The lane clock buffers hang on one
-upper net of the tree over long wires, and their inputs read up to 486 ps
-of slew on global-route parasitics; they need a repeater or a nearer tap.
+the difference between the two readings. In ``mcr_cts_4`` the lane clock
+buffers hung on one upper net of the tree over long wires, with up to
+486 ps of input slew on global-route parasitics; the repeaters were added
+for that. The lanes are still clocked late: in ``mcr_route_9`` their
+registers' mean lies about 100 ps after the top's, because no tree net is
+early enough for the lanes' 330 ps of latency.
 
 Power grid
 ~~~~~~~~~~

@@ -30,9 +30,11 @@ Eight brick slots were tried in the same re-opening and not taken (section
 Slot count). From this freeze on, an RTL change needs a reason from a report,
 a review or a failing test, recorded with the change. The outline follows
 from the lane's outline and the top's cell area, as the floorplan document
-derives it. On the lane of run ``mcr_lane_scan_2`` the derivation gives
-340.902 x 262.44 um (1.30:1). The outline is fixed once the lane of this
-freeze is routed and the derivation is run on it.
+derives it. On the abstract of the signed-off lane of this freeze (run
+``mcr_lane_clock_4``, the same abstract as ``mcr_lane_clock_2``) the
+derivation gives 330.102 x 258.12 um (1.28:1), and the outline is fixed at
+that. The requirements ask for about 1.4:1; the bands that keep the store
+rows clear of the lane pin spans set the height.
 The lane's functional ECO
 (section ECO revision) is not part of the frozen RTL: it is kept as a patch
 of the RTL and the testbench, and both revisions are delivered.

@@ -10,42 +10,36 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the RTL is frozen again after one change; neither level of it is
-signed off yet.** After the first full pass the lane's lookup was rebuilt
-to complete in one cycle, as the requirements state (commits ff561c3 to
-f21eed7; specification, first section). It meets the slow corner by 52.6 ps
-on the placed lane with scan, OCV and uncertainty (`mcr_lane_lookup_3`).
-Eight brick slots were tried and not taken: the cache thrashes at 8 and the
-pipeline model finds a livelock there (`mcr_lane_slots_8`, design review
-R18). The testbench now catches a victim choice that ignores the pins and a
-lookup without the claim mask, and every bench run is compared with the
-reference model in CI. The revision was reviewed again (design review, V1
-to V11).
+**Status: the lane of the frozen RTL is signed off; the top is not.**
+After the first full pass the lane's lookup was rebuilt to complete in one
+cycle, as the requirements state (commits ff561c3 to f21eed7;
+specification, first section). Eight brick slots were tried and not taken:
+the cache thrashes at 8 and the pipeline model finds a livelock there
+(`mcr_lane_slots_8`, design review R18). The revision was reviewed again
+(design review, V1 to V13).
 
-The routed and signed-off figures in the table below are from the RTL
-before that change (commit d2e7abc): the lane signed off (`mcr_lane_scan_2`,
-SIGNOFF PASS) and the top OPEN (`mcr_route_7`, output setup -0.9 ps, port
-skew 48.1 ps against 46.9 at the fast corner, 10 pass-through slew pins),
-on the former outline of 342.356 x 237.4 um. On the new RTL the lane has a
-new outline (140.778 x 106.38 um, sized for 52% after the tree), scan
-chains ordered by clock leaf and a buffer at its clock pin. Routed to GDS
-with no router violation (`mcr_lane_clock_2`), it meets setup by 33.7 ps at
-the slow corner and hold by 7.0 ps at the fast one, and its whole `signoff
-run` ends OPEN on one leaf's register clock slew (67.4 ps against 60 at the
-typical corner) and on the run record, which is rewritten once it passes;
-the own scripts pass on it (52.35% utilization, SLVT 8.41%). The top's floorplan is now derived
-from the lane's outline and its own cell area after the tree (340.902 x
-262.44 um on the previous lane, 54.2% after the tree in `mcr_cts_4`, on the own tracks), with
-all four lanes mirrored, pass-through input buffers along the north edge
-and a top flop at the end of every lane chain. It was taken to global
-routing with no overflow (`mcr_route_8`), not further. The lane's ECO
-revision is routed on the re-frozen lane with no violation and signed off
-FAIL (`mcr_lane_eco_2`), since its new stall compare misses setup. What is closed and
-what is open is listed below.
+The lane of this RTL, on its outline of 140.778 x 106.38 um, is routed to
+GDS and signed off by a whole `signoff run` (`mcr_lane_clock_4`, SIGNOFF
+PASS, 27 checks): setup +5.0 ps at the slow corner, hold +5.2 ps at the
+fast one, register clock slew 37.9 ps at the typical corner, 52.45%
+utilization and 8.38% SLVT. Its figures are in `runs/signoff.csv`.
 
-![Routed top (run mcr_route_7): lanes and store macros blue, pin strips red, cells orange to red by density](runs/mcr_route_7.png)
+The top was built on the lane views of the previous routed lane
+(`mcr_lane_clock_2`, whose abstract is the same), on an outline derived
+from them of 330.102 x 258.12 um (1.28:1), and routed with no violation
+(`mcr_route_9`). Its routed repair was still running at this landing, and
+its final stage and sign-off have not been run; the figures of its flow are
+in `runs/mcr_route_9.rst`. The top figures of the table that name
+`mcr_route_7` come from the RTL before the change (commit d2e7abc), on the
+former outline of 342.356 x 237.4 um. The lane's ECO revision is routed on
+the lane of `mcr_lane_clock_2` with no violation and signed off FAIL
+(`mcr_lane_eco_2`): its new stall compare misses setup by 223.7 ps and
+needs a change to the ECO's RTL. What is closed and what is open is listed
+below.
 
-The routed lane of the re-frozen RTL (run `mcr_lane_clock_2`) is in `runs/mcr_lane_clock_2.png`, and the former routed lane (run `mcr_lane_scan_1`) in `runs/mcr_lane_final.png`.
+![Routed lane (run mcr_lane_clock_4): bank macros blue, cells orange to red by density](runs/mcr_lane_clock_4.png)
+
+The former routed top (run `mcr_route_7`) is in `runs/mcr_route_7.png`.
 
 ## Targets and measured results
 
@@ -57,23 +51,23 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +19.3 ps routed, sign-off timing; top +18.5 ps between registers and -0.9 ps on one lane scan output to its port, routed, sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_scan_2`, `mcr_route_7`, `mcr_lane_place_5`, `mcr_place_5` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +5.0 ps routed, sign-off timing; top +18.5 ps between registers and -0.9 ps on one lane scan output to its port, routed, sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_clock_4`, `mcr_route_7`, `mcr_lane_place_5`, `mcr_place_5` |
 | `bus_clk` setup | 1.0 ns | +138.8 ps routed, sign-off timing | `mcr_route_7` |
-| hold, both corners | 8 ps uncertainty | lane +5.8 ps (fast) routed; top +2.3 ps (fast) routed; both sign-off timing | `mcr_lane_scan_2`, `mcr_route_7` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses output setup at SS by 0.9 ps | `mcr_lane_scan_2`, `mcr_route_7` |
+| hold, both corners | 8 ps uncertainty | lane +5.2 ps (fast) routed; top +2.3 ps (fast) routed; both sign-off timing | `mcr_lane_clock_4`, `mcr_route_7` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses output setup at SS by 0.9 ps | `mcr_lane_clock_4`, `mcr_route_7` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
-| lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty, not yet routed | `mcr_lane_lookup_3` |
-| lane cells | 25,000 estimate, 50,000 limit | 32,570 at synthesis and 33,990 placed on the RTL of this landing; 36,288 at synthesis and 44,731 routed, plus 3,390 taps, on the former RTL | `mcr_lane_lookup_3`, `mcr_lane_scan_1` |
+| lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +5.0 ps, on a fill port input) | `mcr_lane_lookup_3`, `mcr_lane_clock_4` |
+| lane cells | 25,000 estimate, 50,000 limit | 32,554 at synthesis, 38,761 routed plus 3,318 taps (specification, section Size) | `mcr_lane_clock_4` |
 | top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,971 routed, plus 2,700 taps | `mcr_route_7` |
-| utilization | lane 52%, top 54% | lane 53.65% routed; top 49.43% routed, 1.6 points under the 3-point band | own floorplan check on `mcr_lane_scan_2` and `mcr_route_7` |
+| utilization | lane 52%, top 54% | lane 52.45% routed; top 49.43% routed, 1.6 points under the 3-point band | own floorplan check on `mcr_lane_clock_4` and `mcr_route_7` |
 | plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_7` |
-| SLVT share | at most 28% per level | lane 21.34% routed, top 3.16% routed | SLVT script on `mcr_lane_scan_2`, `mcr_route_7` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.30% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW | sign-off ir check, `mcr_lane_scan_2`, `mcr_route_7` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws, the store macros taken as their LEF pins) | `mcr_lane_scan_2`, `mcr_route_7` |
-| power, workload | none | lane 149.6 mW, 126.0 mW of it in the bank macros; top 680.4 mW with the four lanes | sign-off power check, `mcr_lane_scan_1`, `mcr_route_7` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains) and on the routed top with the lanes (80 chains, 26,205 flops) | `mcr_lane_scan_1`, `mcr_route_7`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_scan_2`, `mcr_route_7` |
+| SLVT share | at most 28% per level | lane 8.38% routed, top 3.16% routed | SLVT script on `mcr_lane_clock_4`, `mcr_route_7` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.36% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW | sign-off ir check, `mcr_lane_clock_4`, `mcr_route_7` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws, the store macros taken as their LEF pins) | `mcr_lane_clock_4`, `mcr_route_7` |
+| power, workload | none | lane 146.8 mW; top 680.4 mW with the four lanes of the former RTL | sign-off power check, `mcr_lane_clock_4`, `mcr_route_7` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the former routed top with its lanes (80 chains, 26,205 flops) | `mcr_lane_clock_4`, `mcr_route_7`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the former routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_7` |
 | flat timing across levels | setup and hold at both corners | fails: setup -54.5 ps (SS, inside a lane) and -46.6 ps (SS, a lane scan output to the top's port), hold -5.6 ps (FF, inside a lane) | `scripts/flat_timing.sh` on `mcr_route_7` with `mcr_lane_scan_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
@@ -81,7 +75,7 @@ this landing.
 ## Closed
 
 - The specification, the interface specification, the design review table
-  (R1 to R23, and V1 to V11 for the revision), the floorplan document and
+  (R1 to R23, and V1 to V13 for the revision), the floorplan document and
   the protocol model write-up (`doc/`).
 - Murphi models of the brick cache protocol (`make model`, outside CI). Both
   revisions pass; the planted faults give counterexamples.
@@ -93,10 +87,12 @@ this landing.
 - A self-checking testbench of twelve runs written from the specification,
   passing under the sign-off command's bench check, with coverage and mutants
   in CI.
-- The lane routed to GDS with scan (`mcr_lane_scan_2`), signed off by a
-  whole `signoff run` (SIGNOFF PASS), with the bank pin channels strapped for
-  the static drop (0.31%) and the clock and pin slew repaired. A rebuild from
-  a clean checkout gave the same figures and SIGNOFF PASS again (28 checks).
+- The lane of the frozen RTL routed to GDS with scan on its own outline and
+  signed off by a whole `signoff run` (`mcr_lane_clock_4`, SIGNOFF PASS, 27
+  checks). The tree stage moves registers to the nearest leaf of their
+  parent net, which took the typical register clock slew from 67.4 ps
+  (`mcr_lane_clock_2`) to 37.9 ps. The lane of the former RTL was signed
+  off the same way (`mcr_lane_scan_2`), and again from a clean checkout.
 - The top's static drop within its 1.6% share (1.23% VDD, 1.30% VSS at
   680 mW, `mcr_route_7`), with M7 grids over the lanes, M5 to M7 grids over
   the store macros and each rail's bumps from opposite die corners
@@ -125,6 +121,10 @@ this landing.
   scan rules, each seen to fail on a bad layout.
 
 ## Open
+
+The first four items are those of the former top (commit d2e7abc), kept
+until the top of the frozen RTL is signed off.
+
 - Top timing in `mcr_route_7`: output setup -0.9 ps at the slow corner on
   `scan_out[48]`, whose lane 3 scan output crosses the channel to the east
   edge from a BUFx2 inside the lane; the routed repair read +1.2 ps on its
@@ -154,8 +154,9 @@ this landing.
   output to the top's port, and hold -5.6 ps at the fast corner on scan-in
   pins inside the lanes. In the flat run the lanes' clock root buffers see a
   452 ps slew (fast corner, `mcr_route_5`) through the lane's 70 um clock
-  port wire, which the lane's own run drives from an ideal port. A buffer at
-  the lane's clock pin needs a new lane run and has not been tried.
+  port wire, which the lane's own run drives from an ideal port. The lane
+  now drives that wire from a buffer at its clock pin (`mcr_lane_clock_2`
+  on); flat timing has not been run with it.
 - Mutant survivors of the lane. Inverting the condition of the pointer
   update (phase 0) changes no port behaviour: the stale pointer is read only
   in the second cycle after a claim, whose victim is never used because
@@ -192,40 +193,58 @@ this landing.
 - The lane's ECO revision (specification, section ECO revision) is routed
   on the lane of `mcr_lane_clock_2` with 99 cells added, none moved, and no
   router violation (`runs/mcr_lane_eco_2.rst`). Its sign-off fails setup at
-  the slow corner by 223.7 ps on 75 endpoints, since the new collision
-  compare feeds the stall gates in the same cycle, and a registered stall
-  term in the RTL is needed. It also keeps the base lane's clock slew miss,
-  and has not been run on the final lane or at the top.
-- Neither level of the new RTL is signed off. The lane (`mcr_lane_clock_2`)
-  misses the register clock slew on one leaf in `u_byte_select` (67.4 ps
-  against 60 at the typical corner) and keeps 7.0 ps of hold margin at the
-  fast corner, short of the 10 ps that flat timing needs. The top has not
-  been run on the new lane, and the derived die must be computed again from
-  the lane's new outline.
-- Hold buffers: the routed lane holds 3,555 (6,005 in the previous lane),
-  against the aim of a few hundred (design review R22). Of them 2,637 sit
-  between an input port and its register, because an input's minimum delay
-  is 0 ps from the registers' mean and the derates act on the whole clock
-  latency; the lane's clock gates still have a tree of their own after two
-  attempts to join them to the register tree (`mcr_lane_clock_1`). The top needs 484 to 1,171 (3,998 before), 956 in `mcr_cts_4`.
-- The lane's cell count stays over the specification's 25,000 estimate:
-  32,570 at synthesis with 16 slots (`mcr_lane_lookup_3`). The planned size
-  in the specification is not yet corrected, since the routed count of the
-  new RTL is not known.
+  the slow corner by 223.7 ps on 75 endpoints. The new collision compare
+  feeds the read stall in the same cycle, and the stall reaches the lookup's
+  victim choice, which has about 86 ps left; the compare takes 310 ps. A
+  stall term that leaves the lookup's cone needs a change to the ECO's RTL,
+  which has not been designed. The ECO has not been run on
+  `mcr_lane_clock_4` or at the top.
+- With the same commands in both revisions, the ECO lane runs `collision`
+  11% slower than the base: a waiting sample retries after every installed
+  fill, and each missed retry reloads requests for bricks that the lane
+  already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
+  base refetches held bricks too (581 bursts in `collision`); no review row
+  covers that yet.
+- The top (`mcr_route_9`) was built on the views of `mcr_lane_clock_2`.
+  The signed-off lane's views (same abstract, registers' mean clock 0.7 ps
+  earlier at the slow corner) differ in their timing arcs, so the top must
+  be synthesized and laid out again on them before its sign-off counts.
+  The sign-off of `mcr_route_9` has not been run.
+- The top's lanes are clocked late: their pins see the clock at 207 to
+  229 ps, and the lanes' registers at their mean arrive about 100 ps after
+  the top's registers' mean (438.7 ps at the slow corner). The lanes' mean
+  latency (330 ps) with the top's distance from its clock port leaves no
+  tree net early enough. A buffer at the top's clock port, with the lane
+  branches fed from it, is still to be tried. The flow closes the
+  interface through the lane views; flat timing has not been run on it.
+- The top's hold repair after global routing took 72 minutes for 585
+  buffers, mostly on pass-through and fill data inputs; 386 more came from
+  the tree stage.
+- Hold margin inside the lane is 5.2 ps at the fast corner, under the 10 ps
+  that the flow aims at because flat timing reads hold inside a block 4 to
+  6 ps worse than the block alone.
+- Hold buffers: the routed lane holds 2,864 from the tree stage and 63 from
+  global routing, against the aim of a few hundred (design review R22), most
+  of them between an input port and its register; the lane's clock gates
+  still have a tree of their own.
 - The pipeline model still differs from the RTL in places (protocol model
   document, section on what it leaves out).
-- The derived top floorplan (`mcr_cts_4`, on the previous lane) has open
-  points: the core reset synchronizer's port skew reads 57.0 ps at the slow
-  corner and 47.4 ps at the fast one against 46.9, from a one-corner script
-  that is not in the repository; three of the four lane clock buffers hang on
-  one upper tree net and see 461 to 486 ps of input slew, and the lanes are
-  clocked 60 to 90 ps after the top's registers. The die is 1.30:1, not 1.4:1,
-  because the bands that keep the store rows clear of the lane pin spans add
-  height. The bands over the west lanes and below the east lanes, and 3.6 um
-  of each pin strip, are blocked to reach the utilization target, beyond what
-  the track counts call for (10.5 um strips), which the specification's rule
-  for hard blockages does not allow; this is to be reworked. Ordering the
+- The die is 1.28:1, not 1.4:1, because the bands that keep the store rows
+  clear of the lane pin spans add height. The bands over the west lanes and
+  below the east lanes, and 3.6 um of each pin strip, are blocked to reach
+  the utilization target, beyond what the track counts call for, which the
+  specification's rule for hard blockages does not allow. Ordering the
   chains by clock leaf made the scan wire about 60% longer.
+- Hand-off and release: `make handoff` now also writes the top's timing
+  views for the three corners, each in a session of its own, and its
+  abstract (`flow/mcr/top_views.tcl`). The script ran once, on the former
+  routed top at the fast corner; `make handoff` has not been run on this
+  landing, and no release run has been made, since the top is not signed
+  off.
+- Port skew of the top's core reset synchronizer and fill response
+  registers: the tree stage's own reading put 6 port registers 47.0 to
+  47.5 ps off the mean against 46.9 ps in `mcr_route_9`; the routed repair
+  moves their late leaf. Not read by the sign-off command on this run.
 
 ## Using the repository
 
