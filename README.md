@@ -280,7 +280,7 @@ scan check of the placed lane.
 | `make eco-top` | the top's lane views and GDS from the ECO lane |
 | `make eco-signoff` | `signoff run` on both ECO levels |
 
-A clean clone of commit 8d65cc5 passed `bash .ci/run` in 22 minutes on this
+A clean clone of commit a047b66 passed `bash .ci/run` in 20 minutes on this
 machine; after it only the documents, run records, README and
 `signoff/pending` changed. The mutant checks are the longest step.
 
