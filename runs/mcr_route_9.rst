@@ -47,8 +47,19 @@ arriving 414 to 423 ps against the 418.7 ps wanted. No tree net brings a
 lane pin near 63 ps: the lanes' registers land 144 to 166 ps after the
 top's mean by the view's longest clock path, and about 100 ps after it by
 the lanes' mean latency (330.0 ps), which the views now write beside the
-Liberty (``mcr_lane_<corner>.latency``). Taking the lane target from that
-mean, and a buffer at the top's clock port, are still to be tried.
+Liberty (``mcr_lane_<corner>.latency``). A tree-stage trial in a build of its
+own, with a BUFx12 beside the top's clock port and the lane target taken
+from that mean (script not in the flow), read::
+
+    clock_repair: clkbuf_port drives the tree from (2.54, 127.69) um
+    clock_repair: 3667 registers on clk at a mean of 427.1 ps, lane latency 330.0 ps, lane pins wanted at 97.1 ps
+    clock_repair: u_lane1/clk on clkbuf_lane_2 from clknet_0_clk through 0 repeaters, 189.5 ps (best of 8 nets)
+    clock_repair: u_lane3/clk on clkbuf_lane_0 from net7539 through 2 repeaters, 215.9 ps (best of 8 nets)
+
+The port buffer moved the top's registers 11.6 ps earlier, and the lanes
+stayed about 100 ps late. The repeated path from the port buffer's net was
+not among the chosen nets; whether it was tried, and what it gave, was not
+read.
 
 Global and detailed routing
 ---------------------------
