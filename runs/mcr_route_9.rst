@@ -57,7 +57,8 @@ from that mean (script not in the flow), read::
     clock_repair: u_lane3/clk on clkbuf_lane_0 from net7539 through 2 repeaters, 215.9 ps (best of 8 nets)
 
 The port buffer moved the top's registers 11.6 ps earlier, and the lanes
-stayed about 100 ps late. The repeated path from the port buffer's net was
+stayed about 100 ps late. The tree's repair then inserted 673 hold buffers
+(386 without the port buffer), for +17.6 ps setup and +9.6 ps hold. The repeated path from the port buffer's net was
 not among the chosen nets; whether it was tried, and what it gave, was not
 read.
 
@@ -86,10 +87,46 @@ um from its parent). Its first routing stopped on DRT-1231 at
 ``u_fill_master.addr[25]`` SE, a net it had not touched. As the ECO lane
 found (``mcr_lane_eco_2``), the pin's own wire ends on a gcell line inside
 the pin. ``route_repair.tcl`` now frees such nets before routing (86 here,
-the pass-through's excepted) and retries on a lost access point. The
-second attempt passed the point where the first stopped; its routing
-started from 9,941 violations and was still running at the time of this
-record.
+the pass-through's excepted) and retries on a lost access point. The second
+attempt routed from 9,941 markers down to 4 in its ten iterations (62
+minutes)::
 
-Not run: the end of the routed repair, the final stage, the sign-off
-command, the own scripts and flat timing.
+    route_repair: 4 routing violations after the repair
+    route_repair: after corner=slow setup_wns_ns=0.0068 setup_tns_ns=0.0000 hold_wns_ns=0.0150 hold_tns_ns=0.0000
+    route_repair: after corner=fast setup_wns_ns=0.1517 setup_tns_ns=0.0000 hold_wns_ns=0.0032 hold_tns_ns=0.0000
+    route_repair: after max_slew_violations=0 max_cap_violations=0
+    route_repair: clock leaf clkbuf_leaf_152_clk_regs registers at 445.8 after the repair
+
+The final stage and the GDS followed (``runs/mcr_route_9.png``).
+
+Part of the sign-off
+--------------------
+
+``signoff run signoff/mcr.toml --only slack,clocks,electrical,corners,parasitics``
+with the views of ``mcr_lane_clock_2``, in a folder of its own:
+
+=============================== =========================== ===========================
+item                            ``mcr_route_7``             this run
+=============================== =========================== ===========================
+setup, SS                       -0.9 ps (output)            +6.8 ps
+hold, FF                        +2.3 ps                     +3.2 ps
+port skew, FF                   48.1 ps (over 46.9)         43.5 ps
+slew pins over the limit, SS    10                          0
+register clock slew, TT         passes                      119.7 ps on one pin
+utilization (own check)         49.43%                      55.69%
+=============================== =========================== ===========================
+
+Slack, electrical, corners and parasitics pass every item; their
+verdict is FAIL only because the pending rows of ``mcr_route_7`` for slack
+and slew no longer have a failure under them, and those rows were then
+removed. The clocks check fails on one register clock pin,
+``u_cmd_decoder.point_x[1]``, at 119.7 ps at the typical corner; its cause
+was not read. The own scripts pass: utilization 55.69% within 54% +/- 3,
+floorplan check, SLVT 3.47% and channel width 11.88 um. The router's four
+markers after the repair were not read either.
+
+Not run: the other sign-off checks (DRC, LVS, IR drop, power, bench, gate
+simulation and the rest), the scan shift and four-state simulations and
+flat timing. Since the lane views are those of ``mcr_lane_clock_2``, this
+top must be built again on the signed-off lane's views before a whole
+sign-off counts.

@@ -52,7 +52,7 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_cts_2``            top       clock tree         +10.5     0         +10.0  0.190        --    340.90 x 262.44 um, 54.6%
 ``mcr_cts_3``            top       clock tree         +19.9     0         +9.9   0.191        --    340.90 x 262.44 um, 54.0%
 ``mcr_route_8``          top       global route       +12.9     0         +10.0  0            --    340.90 x 262.44 um, 53.8%, stopped
-``mcr_route_9``          top       routed repair      -12.9     -40.2     -14.8  0 (global)   0     330.10 x 258.12 um, before repair
+``mcr_route_9``          top       GDS, part sign-off +6.8      0         +3.2   0 (global)   4     330.10 x 258.12 um, 55.69%
 ``mcr_lane_eco_1``       lane      route (fails)      --        --        --     --           --    ECO on the old lane, 99 cells
 ``mcr_lane_eco_2``       lane      GDS, sign-off      -223.7    -7324.0   +7.4   --           0     140.78 x 106.38 um, 99 cells added
 ``mcr_cts_4``            top       clock tree         +16.2     0         +9.4   0.194        --    340.90 x 262.44 um, 54.2%, own tracks

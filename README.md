@@ -26,10 +26,15 @@ utilization and 8.38% SLVT. Its figures are in `runs/signoff.csv`.
 
 The top was built on the lane views of the previous routed lane
 (`mcr_lane_clock_2`, whose abstract is the same), on an outline derived
-from them of 330.102 x 258.12 um (1.28:1), and routed with no violation
-(`mcr_route_9`). Its routed repair was still running at this landing, and
-its final stage and sign-off have not been run; the figures of its flow are
-in `runs/mcr_route_9.rst`. The top figures of the table that name
+from them of 330.102 x 258.12 um (1.28:1), and routed to GDS with its
+routed repair (`mcr_route_9`, 4 router markers left). Part of its sign-off
+ran: slack, electrical, corners and parasitics pass every item (setup
++6.8 ps at the slow corner, hold +3.2 ps at the fast one, no slew pin over),
+port skew passes at every corner (43.5 ps against 46.9), and one register
+clock pin misses the typical slew limit (119.7 ps against 60). Its own
+utilization check passes at 55.69%. The rest of its sign-off has not been
+run, and the top must be built again on the signed-off lane's views before
+a whole run counts (`runs/mcr_route_9.rst`). The top figures of the table that name
 `mcr_route_7` come from the RTL before the change (commit d2e7abc), on the
 former outline of 342.356 x 237.4 um. The lane's ECO revision is routed on
 the lane of `mcr_lane_clock_2` with no violation and signed off FAIL
@@ -122,8 +127,9 @@ this landing.
 
 ## Open
 
-The first four items are those of the former top (commit d2e7abc), kept
-until the top of the frozen RTL is signed off.
+The first four items are those of the former top (commit d2e7abc). On the
+trial top of this RTL (`mcr_route_9`) the slack, slew and port skew items
+pass, and the utilization is 55.69%.
 
 - Top timing in `mcr_route_7`: output setup -0.9 ps at the slow corner on
   `scan_out[48]`, whose lane 3 scan output crosses the channel to the east
@@ -209,7 +215,11 @@ until the top of the frozen RTL is signed off.
   The signed-off lane's views (same abstract, registers' mean clock 0.7 ps
   earlier at the slow corner) differ in their timing arcs, so the top must
   be synthesized and laid out again on them before its sign-off counts.
-  The sign-off of `mcr_route_9` has not been run.
+  On `mcr_route_9` one register clock pin (`u_cmd_decoder.point_x[1]`)
+  reads 119.7 ps of slew at the typical corner against 60, cause not read;
+  the router left 4 markers after the routed repair, not read; DRC, LVS,
+  IR drop, power, the bench checks, the own simulations and flat timing
+  were not run on it.
 - The top's lanes are clocked late: their pins see the clock at 207 to
   229 ps, and the lanes' registers at their mean arrive about 100 ps after
   the top's registers' mean (438.7 ps at the slow corner). The lanes' mean
