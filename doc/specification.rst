@@ -81,17 +81,17 @@ its estimate, and the plan of record is the measured size below. The cell
 limits of the sign-off configuration stay at twice the estimates (50,000
 and 28,000), which both levels meet.
 
-=============================== ============ ==================================
-item                            cells        run
-=============================== ============ ==================================
-lane, after synthesis           32,554       ``mcr_lane_clock_2``
-lane, placed after the tree     38,635       ``mcr_lane_clock_2``, taps apart
-and repairs                                  (3,555 of them hold buffers)
-top, after synthesis            17,725       ``mcr_route_7``, with 12 macro
-                                             and lane instances
-top, routed                     24,971       ``mcr_route_7``, taps apart
-block, placed                   about 180,000 four lanes and the top
-=============================== ============ ==================================
+=============================== ============= ==================================
+item                            cells         run
+=============================== ============= ==================================
+lane, after synthesis           32,554        ``mcr_lane_clock_4``
+lane, routed                    38,761        ``mcr_lane_clock_4``, taps apart,
+                                              2,927 of them hold buffers
+top, after synthesis            17,725        ``mcr_route_7``, with 12 macro
+                                              and lane instances
+top, routed                     22,348        ``mcr_route_9``, taps apart
+block, placed                   about 177,400 four lanes and the top
+=============================== ============= ==================================
 
 Most of the difference is the hold buffers (design review R22) and the
 tag compare of all 16 slots in one cycle. Eight slots would save about

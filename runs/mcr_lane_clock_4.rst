@@ -1,5 +1,5 @@
 mcr_lane_clock_4: leaves regrouped after the tree, the lane signed off
-=====================================================================
+======================================================================
 
 This run took the lane of ``mcr_lane_clock_2`` from its placement (same
 RTL, outline and placed database) through the clock tree, routing and the
