@@ -68,6 +68,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
+# The lane views hold the lanes' paths without their derates, so a hold
+# check at a lane pin read 18 ps less than flat timing did at the fast
+# corner (-7.1 ps at u_lane3/control_l1[105], run mcr_route_9). Hold at the
+# lane clock pins takes that much more uncertainty.
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == mcr_lane" *] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {8 + 18}] $lane_clock_pins
+
 # Hold scan_en at its mode's value. Shift paths through the scan muxes are
 # timed only in shift, functional paths only in func.
 if {$mode eq "func"} {

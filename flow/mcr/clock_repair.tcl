@@ -25,6 +25,68 @@ while {[llength $queue]} {
   }
 }
 
+# Move registers off branch nets. The tree builder hung a register on a
+# net that drives twelve leaf buffers over 50 um, and its clock pin saw
+# 119.7 ps of slew at the typical corner against 60 (run mcr_route_9). Such
+# a register moves to the nearest leaf buffer on its net.
+proc mcr_is_register {master} {
+  expr {![$master isBlock] && [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]}
+}
+set moved 0
+foreach net $tree {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUFx* [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend buffers $inst
+    } elseif {[mcr_is_register $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} continue
+
+  # prefer buffers that drive no other buffer
+  set leaf_buffers {}
+  foreach buffer $buffers {
+    set leaf 1
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal] && [string match BUFx* [[[$load getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaf_buffers $buffer
+    }
+  }
+  if {[llength $leaf_buffers]} {
+    set buffers $leaf_buffers
+  }
+
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
+    set best ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set gap [expr {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($unit)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $buffer
+        set best_gap $gap
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "clock_repair: %s moved from branch net %s to leaf %s, %.1f um away" \
+      [$register getName] [$net getName] [$best getName] $best_gap]
+    incr moved
+  }
+}
+puts "clock_repair: $moved registers moved off branch nets"
+
 # A leaf net clocks registers and no other tree buffer.
 set leaves {}
 foreach net $tree {

@@ -65,6 +65,31 @@ file mkdir $out_dir
 write_timing_model -library_name mcr_lane_$corner $out_dir/mcr_lane_$corner.lib
 puts "lane-views: wrote $out_dir/mcr_lane_$corner.lib"
 
+# Give each input of the view the standard cells' slew limit. The timing
+# model has none, so the top left its nets into the lanes unchecked: 300
+# lane pins were over 320 ps at the slow corner, up to 1,035 ps on scan
+# inputs (run mcr_route_9). A library default is not applied to inputs.
+set cell_library [lindex $libraries 1]
+set handle [open $cell_library rb]
+zlib push gunzip $handle
+set header [read $handle 20000]
+close $handle
+if {![regexp {default_max_transition\s*:\s*([0-9.]+)} $header -> max_transition]} {
+  utl::error FLW 814 "no default_max_transition in $cell_library"
+}
+set view [open $out_dir/mcr_lane_$corner.lib]
+set text [read $view]
+close $view
+set time_unit {time_unit                      : "1ps";}
+if {[string first $time_unit $text] < 0} {
+  utl::error FLW 815 "no time unit of 1ps in the $corner view"
+}
+set inputs [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $max_transition;" text]
+set view [open $out_dir/mcr_lane_$corner.lib w]
+puts -nonewline $view $text
+close $view
+puts "lane-views: max_transition $max_transition ps on $inputs inputs, from [file tail $cell_library]"
+
 # The view's clock tree paths span the bank macros and clock gates as well
 # (132 to 376 ps at the slow corner). The top balances the lane clock
 # against the lane registers' mean arrival, which the port registers keep

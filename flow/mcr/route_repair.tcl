@@ -539,31 +539,34 @@ set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt $route
 
 # Route again after freeing the nets of any pin that still loses its access
 # point (DRT-1231).
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "route_repair: detailed route failed: $message"
-  }
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "route_repair: no instance for $pin"
+proc route_with_access_retry {block route_args} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || ![llength $pins]} {
+      error "route_repair: detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "route_repair: no instance for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
+    puts "route_repair: route attempt $attempt lost access on [expr {[llength $pins] / 2}] pins, their nets freed"
   }
-  puts "route_repair: route attempt $attempt lost access on [expr {[llength $pins] / 2}] pins, their nets freed"
 }
+route_with_access_retry $block $route_args
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
   set iteration 0
   while {$iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {
@@ -582,6 +585,59 @@ report_step "detailed route"
 # fresh wires.
 set violations [detailed_route_num_drvs]
 puts "route_repair: $violations routing violations after the repair"
+
+# Free the nets at each marker that the router keeps, with every net on a
+# pin within 1.5 um of it, and route again. The repair of mcr_route_9 kept
+# four shorts in the channel between the east lanes, down from 17 in its
+# last four iterations.
+set dbu [$block getDbUnitsPerMicron]
+set marker_reach [expr {round(1.5 * $dbu)}]
+for {set round 1} {$round <= 2 && $violations} {incr round} {
+  set report [open $::env(REPORTS_DIR)/5_4_repair_drc.rpt]
+  set text [read $report]
+  close $report
+  set freed {}
+  foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach {net_match name} [regexp -all -inline {net:(\S+)} $names] {
+      dict set freed $name 1
+    }
+  }
+  set number {([-0-9.]+)}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline "bbox = \\($number, $number\\) - \\($number, $number\\)" $text] {
+    set box_x0 [expr {round($x0 * $dbu) - $marker_reach}]
+    set box_y0 [expr {round($y0 * $dbu) - $marker_reach}]
+    set box_x1 [expr {round($x1 * $dbu) + $marker_reach}]
+    set box_y1 [expr {round($y1 * $dbu) + $marker_reach}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $box_x0 || [$box xMin] > $box_x1 || [$box yMax] < $box_y0 || [$box yMin] > $box_y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set freed [$net getName] 1
+        }
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $freed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $pass_nets $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  if {!$count} {
+    break
+  }
+  puts "route_repair: marker round $round frees $count nets at $violations markers"
+  route_with_access_retry $block $route_args
+  set violations [detailed_route_num_drvs]
+  puts "route_repair: $violations routing violations after marker round $round"
+}
 if {![design_is_routed]} {
   error "route_repair: nets left unrouted after the repair"
 }
