@@ -137,36 +137,41 @@ proc mcr_clock_root {iterm} {
 }
 
 # mean clock arrival of the registers on clk, slow corner
+proc mcr_register_mean {block} {
+  estimate_parasitics -placement
+  set arrival_sum 0.0
+  set arrival_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [mcr_clock_root $clock_pin] ne "clk"} continue
+    set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+    incr arrival_count
+  }
+  if {!$arrival_count} {
+    error "clock_repair: no register on clk has a clock arrival"
+  }
+  return [list [expr {$arrival_sum / $arrival_count}] $arrival_count]
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set arrival_sum 0.0
-set arrival_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [mcr_clock_root $clock_pin] ne "clk"} continue
-  set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
-  if {![string is double -strict $arrival]} continue
-  set arrival_sum [expr {$arrival_sum + $arrival}]
-  incr arrival_count
-}
-if {!$arrival_count} {
-  error "clock_repair: no register on clk has a clock arrival"
-}
-set register_mean [expr {$arrival_sum / $arrival_count}]
+lassign [mcr_register_mean $block] register_mean arrival_count
 
-# The lane's slow view gives its clock latency from the pin to its registers.
-set view $::env(MCR_LANE_VIEWS)/mcr_lane_slow.lib
-set handle [open $view]
+# The lane views give the lane registers' mean clock arrival from the pin at
+# the slow corner. The view's clock tree path spans the banks and clock
+# gates too (132 to 376 ps), so its longest path would set the lanes 40 ps
+# early.
+set latency_file $::env(MCR_LANE_VIEWS)/mcr_lane_slow.latency
+set handle [open $latency_file]
 set text [read $handle]
 close $handle
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)} $text -> lane_latency]} {
-  error "clock_repair: no max_clock_tree_path in $view"
+if {![regexp {register_clock_mean_ps ([-0-9.eE]+)} $text -> lane_latency]} {
+  error "clock_repair: no register_clock_mean_ps in $latency_file"
 }
-set lane_target [expr {$register_mean - $lane_latency}]
-puts [format "clock_repair: %d registers on clk at a mean of %.1f ps, lane latency %.1f ps, lane pins wanted at %.1f ps" \
-  $arrival_count $register_mean $lane_latency $lane_target]
+puts [format "clock_repair: %d registers on clk at a mean of %.1f ps, lane registers %.1f ps after the lane pin" \
+  $arrival_count $register_mean $lane_latency]
 
 # Hard obstacles for clock repeaters: blocks, macros and hard blockages
 set ::mcr_unit $unit
@@ -336,30 +341,45 @@ proc mcr_best_net {buffer pin target candidates trials} {
   return [list [lindex $best 0] $best_arrival [llength $tried] [llength $cells]]
 }
 
+# The lanes' registers come about 330 ps after their clock pin at the slow
+# corner, and the top's mean is about 445 ps, but no lane pin can be reached
+# before about 200 ps: the port sits at the west edge, 160 um from the lane
+# pins. Fed from the tree, the lanes were clocked 100 to 150 ps late
+# (mcr_route_9), and hold repair into the lanes took about 1,000 buffers.
+# The lanes are therefore fed from the net where the tree first branches,
+# and a chain of buffers after that point holds the top's tree back until
+# its registers' mean meets the lanes'.
+set branch_net $clock_net
+set upstream_nets {}
+for {set depth 0} {$depth < 16} {incr depth} {
+  lappend upstream_nets $branch_net
+  set loads {}
+  foreach iterm [$branch_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} break
+  set load_inst [[lindex $loads 0] getInst]
+  if {![string match BUFx* [[$load_inst getMaster] getName]]} break
+  set branch_net [[$load_inst findITerm Y] getNet]
+}
+set tree_loads $loads
+set branch_driver [$branch_net getFirstOutput]
+if {$branch_driver eq "NULL"} {
+  error "clock_repair: the clock port net is the tree's branch point, no buffer to feed the lanes from"
+}
+set branch_inst [$branch_driver getInst]
+lassign [$branch_inst getLocation] branch_x branch_y
+set branch_arrival [get_property [get_pins [$branch_inst getName]/[[$branch_driver getMTerm] getName]] arrival_max_rise]
+puts [format "clock_repair: tree branches at %s, driven by %s at %.1f ps, %d loads" \
+  [$branch_net getName] [$branch_inst getName] $branch_arrival [llength $tree_loads]]
+
 # Drive each lane's clock pin from a buffer just past its pin strip, fed
-# through repeaters from the net of the ungated tree that brings the pin
-# nearest the wanted arrival. The candidates are timed in turn, because an
-# estimate missed by 60 ps on the first tree of this floorplan.
+# through repeaters from the branch net.
 set buffer_master $::mcr_buffer_master
 set strip [expr {int(round($::env(MCR_STRIP_UM) * $unit))}]
-set trials 8
-set candidates {}
-foreach net $tree {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    set driver_arrival 0.0
-    set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    set driver_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set driver_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  } else {
-    set driver_inst [$driver getInst]
-    set driver_arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    lassign [$driver_inst getLocation] driver_x driver_y
-  }
-  if {[string is double -strict $driver_arrival]} {
-    lappend candidates [list $net $driver_arrival $driver_x $driver_y]
-  }
-}
+set candidates [list [list $branch_net $branch_arrival $branch_x $branch_y]]
 set count 0
 foreach pin $::mcr_lane_clock_pins {
   lassign $pin inst_name terminal
@@ -384,11 +404,53 @@ foreach pin $::mcr_lane_clock_pins {
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
 
-  lassign [mcr_best_net $buffer [get_pins $inst_name/$terminal] $lane_target $candidates $trials] best best_arrival tried repeaters
-  puts [format "clock_repair: %s/%s on %s from %s through %d repeaters, %.1f ps (best of %d nets)" $inst_name $terminal $name \
-    [$best getName] $repeaters $best_arrival $tried]
+  lassign [mcr_best_net $buffer [get_pins $inst_name/$terminal] 0.0 $candidates 1] best best_arrival tried repeaters
+  puts [format "clock_repair: %s/%s on %s from %s through %d repeaters, %.1f ps" $inst_name $terminal $name \
+    [$best getName] $repeaters $best_arrival]
   incr count
 }
+
+# mean clock arrival of the lanes' registers
+proc mcr_lane_register_mean {lane_latency} {
+  set sum 0.0
+  foreach pin $::mcr_lane_clock_pins {
+    lassign $pin inst_name terminal
+    set sum [expr {$sum + [get_property [get_pins $inst_name/$terminal] arrival_max_rise] + $lane_latency}]
+  }
+  return [expr {$sum / [llength $::mcr_lane_clock_pins]}]
+}
+
+# Hold the tree back by buffers after the branch point, one at a time,
+# until the top's registers are no earlier than half a buffer's delay
+# before the lanes'.
+set lane_mean [mcr_lane_register_mean $lane_latency]
+set delay_net $branch_net
+set delay_count 0
+set step 0.0
+while {$register_mean + $step / 2.0 < $lane_mean && $delay_count < 16} {
+  set name clkbuf_root_delay_$delay_count
+  set delay_buffer [odb::dbInst_create $block $buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$delay_buffer findITerm A] connect $delay_net
+  [$delay_buffer findITerm Y] connect $output
+  foreach load $tree_loads {
+    $load disconnect
+    $load connect $output
+  }
+  $delay_buffer setLocation [expr {$branch_x + ($delay_count + 1) * [$buffer_master getWidth]}] $branch_y
+  $delay_buffer setPlacementStatus PLACED
+  set delay_net $output
+  incr delay_count
+  set before $register_mean
+  lassign [mcr_register_mean $block] register_mean arrival_count
+  set lane_mean [mcr_lane_register_mean $lane_latency]
+  set step [expr {$register_mean - $before}]
+  puts [format "clock_repair: %s after the branch point, registers at %.1f ps, lane registers at %.1f ps" \
+    $name $register_mean $lane_mean]
+}
+puts [format "clock_repair: %d delay buffers, registers on clk at a mean of %.1f ps, lane registers at %.1f ps" \
+  $delay_count $register_mean $lane_mean]
 
 # Registers on port paths must arrive within 5% of the period of the mean
 # (46.9 ps). Report those that this session sees further off. Driving each
@@ -458,6 +520,18 @@ foreach line [lrange $over 0 9] {
 # buffers (run mcr_cts_3). The buffer is fed so that the pin comes 20 ps
 # ahead of the registers' mean.
 set store_lead 20.0
+set candidates {}
+foreach net $tree {
+  if {$net in $upstream_nets} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  set driver_arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  if {[string is double -strict $driver_arrival]} {
+    lappend candidates [list $net $driver_arrival $driver_x $driver_y]
+  }
+}
 set count 0
 foreach pin $::mcr_store_clock_pins {
   lassign $pin inst_name terminal
