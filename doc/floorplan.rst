@@ -328,15 +328,19 @@ Clock tree
 ``flow/mcr/clock_prepare.tcl`` takes the lanes' and the store macros' clock
 pins off ``clk``. The tree builder then balances the branches behind the 19
 clock gates against the ungated registers. ``flow/mcr/clock_repair.tcl``
-then drives each lane's clock pin from a buffer past its pin strip, fed
-from the tree net that brings the pin nearest the registers' mean arrival
-less the latency of the lane's slow view, and each store clock pin from a
-buffer fed 20 ps ahead of the mean. A buffer more than 60 um from the
-chosen net's driver is fed through BUFx12 repeaters every 60 um, the first
-beside the driver, along a path that crosses no macro and no hard
-blockage. ``flow/scripts/scan_reorder.tcl`` orders
-each of the top's chains by the tree's leaves, the latest leaf first, so
-that no shift path runs into a later leaf. Hold repair follows.
+then moves any register that the builder hung on a branch net to the
+nearest leaf on that net, and drives each lane's clock pin from a buffer
+past its pin strip, fed through BUFx12 repeaters every 60 um from the net
+where the tree first branches. A lane's registers come about 330 ps after
+its pin at the slow corner (the latency file of the lane's slow view), and
+no lane pin can be reached before about 200 ps, since the clock port is at
+the west edge. After the branch point the script therefore inserts BUFx12
+buffers ahead of the rest of the tree, one at a time, until the top's
+register mean meets the lanes'. Each store clock pin gets a buffer fed 20 ps
+ahead of that mean. The repeated paths cross no macro and no hard blockage.
+``flow/scripts/scan_reorder.tcl`` orders each of the top's chains by the
+tree's leaves, the latest leaf first, so that no shift path runs into a
+later leaf. Hold repair follows.
 
 =================== ============= =====================================
 run                 hold buffers  tree
@@ -347,20 +351,25 @@ run                 hold buffers  tree
 ``mcr_route_8``     1,071         store clocks 20 ps ahead of the mean
 ``mcr_cts_4``       956           the same flow on the own tracks
 ``mcr_route_9``     386           lane branches through repeaters
+``mcr_cts_5``       678           as ``mcr_route_9``, with the hold
+                                  margin at the lane pins
+``mcr_cts_5``       588           lanes fed at the branch point, tree
+                                  held back by four buffers
 =================== ============= =====================================
 
-Most of the hold buffers left sit on port paths. The flow's session reads
-many fill port registers 50 to 125 ps after the mean that the port budgets
-count from, where a one-corner reading of the same tree finds one register
-over the sign-off limit of 46.9 ps (the core reset synchronizer's second
-stage, +57.0 ps at the slow corner and +47.4 ps at the fast one in
-``mcr_cts_4``). Port skew is therefore open, and so is the cause of
-the difference between the two readings. In ``mcr_cts_4`` the lane clock
-buffers hung on one upper net of the tree over long wires, with up to
-486 ps of input slew on global-route parasitics; the repeaters were added
-for that. The lanes are still clocked late: in ``mcr_route_9`` their
-registers' mean lies about 100 ps after the top's, because no tree net is
-early enough for the lanes' 330 ps of latency.
+With the lanes on time (their registers 544 to 550 ps against the top's
+543 ps in ``mcr_cts_5``), no endpoint at a lane pin misses hold before the
+repair. The rest come from the spread of the top's own tree: its ungated
+registers lie between 526 and 606 ps at the slow corner, and short paths
+between an ungated and a gated register (``u_fill_master.r_data`` to
+``fill_data``, for example) miss hold once global routing lengthens the
+gated branch.
+
+The lane views hold the lanes' paths without their 5% derates, so a hold
+check at a lane pin reads less than flat timing does: 18 ps less at
+``u_lane3/control_l1[105]`` at the fast corner in ``mcr_route_9``. The top's
+constraints therefore give the lane clock pins 26 ps of hold uncertainty
+(8 ps and that difference).
 
 Power grid
 ~~~~~~~~~~
