@@ -1,0 +1,471 @@
+Carmona-MCR integration guide
+=============================
+
+Carmona-MCR (``mcr``) is the motion-compensated 4D reslicer of a cardiac
+volume ultrasound processor. It reads command packets on a 32-bit stream,
+fetches brick data over an AXI4 read port and, on cache hits, delivers four
+8-bit samples a cycle on a 32-bit AXI4-Stream, all on a 1.0667 GHz core
+clock. It holds eight
+displacement-store SRAMs and four copies of the hardened lane ``mcr_lane``,
+and a 256-bit pass-through bus on a clock of its own crosses it through two
+register stages.
+
+You place ``mcr`` as one hard block and connect it at its pins. The lane of
+this RTL is signed off. The top is not, and its views must be built again
+before they count (section Figures).
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels from the flow's final
+databases (``build/mcr/results/asap7/mcr/base`` and
+``build/mcr_lane/results/asap7/mcr_lane/base``) into ``build/handoff``. It
+also writes the top's timing models and abstract with
+``flow/mcr/top_views.tcl``, one openroad session per corner, with the
+constraints read in mode ``func``. Both levels must be routed to GDS first
+(``make lane-final`` and ``make top-final``, or ``make signoff``).
+
+====================================== ==============================================
+file in ``build/handoff``              content
+====================================== ==============================================
+``mcr/6_final.gds``                    top layout, the lanes' GDS merged in
+``mcr/6_final.v``                      top netlist, lanes and store macros as
+                                       instances
+``mcr/6_final.spef``                   top parasitics from the routed database
+``mcr/6_final.sdc``                    constraints as the flow wrote them, in the
+                                       flow's own mode (``scan_en`` free)
+``mcr/mcr_<corner>.lib``               top timing model for ``slow``, ``typical``
+                                       and ``fast``, propagated clocks, source
+                                       latency 0
+``mcr/mcr.lef``                        top abstract, written by the ``slow`` session
+``mcr/views_<corner>.log``             log of each session
+``mcr_lane/6_final.*``                 lane layout (``.gds``), netlist (``.v``),
+                                       parasitics (``.spef``) and constraints
+                                       (``.sdc``)
+``mcr_lane/mcr_lane.lef``              lane abstract (from ``build/mcr/lane_views``)
+``mcr_lane/mcr_lane_<corner>.lib``     lane timing model for each corner
+``mcr.sdc``, ``mcr_lane.sdc``          the committed constraints of both levels
+====================================== ==============================================
+
+The timing models are written without the driving cell on the clock ports,
+because ``write_timing_model`` would count that cell into every arc.
+
+The scan chain description of each level (``scan_chains.json``) stands beside
+its final database and is not copied. Take it from there for pattern
+generation.
+
+Both constraint files source ``/opt/signoff/sdc.tcl``, the sign-off command's
+helper that sets the port budgets from the mean clock arrival, so they can be
+read only where that file is installed.
+
+The ECO revision has no hand-off target. ``make eco-top`` writes the top's
+lane views from the ECO lane into ``build/mcr_eco/lane_views``, checks that
+the abstract equals the base lane's, and streams the top's GDS again in
+``build/mcr_eco/results/asap7/mcr/eco``.
+
+``make handoff`` has not been run on this RTL. ``flow/mcr/top_views.tcl`` has
+run once, on the former routed top at the fast corner only, so the top's
+abstract has not been written yet (README, section Open).
+
+Outline
+-------
+
+The die of ``mcr`` is 330.102 x 258.12 um (1.28:1), with its origin at the
+south-west corner. The core is inset 2.538 um from the west and east edges
+and 2.16 um from the north and south edges. The outline is derived from the
+lane abstract and the top's cell area (floorplan document, section Outline)
+and is fixed for this RTL (specification, first section).
+
+The lane's die is 140.778 x 106.38 um, with its origin at the south-west
+corner. Its core starts 1.08 um inside the west edge, which holds its pins,
+and one row (0.27 um) inside the north and south edges.
+
+The four lanes stand in the quadrants around a vertical spine and a
+horizontal channel, each mirrored so that its pin edge faces the spine. In
+run ``mcr_route_9`` the spine spans x 143.316 to 186.786 um and the channel
+y 123.096 to 134.976 um (11.88 um), and ``u_lane0`` stands at (2.538,
+134.976) um. The spine holds the top's logic and one row of four store
+macros at each end.
+
+========= ============= ============= ==========
+quadrant  orientation   lane pins     instance
+========= ============= ============= ==========
+NW        MY            east edge     ``u_lane0``
+NE        R0            west edge     ``u_lane1``
+SW        R180          east edge     ``u_lane2``
+SE        MX            west edge     ``u_lane3``
+========= ============= ============= ==========
+
+Routing layers and obstructions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= ======================= ============================ ==========================
+level     routing layers          supply grid                  pins
+========= ======================= ============================ ==========================
+top       M1 to M7, signals on    M1 and M2 rails, M5 to M9    signals on M4, M6 and M7,
+          M2 to M7                                             supplies on M9
+lane      M1 to M6, signals on    M1 and M2 rails, M5 and M6   signals on M4 and M6,
+          M2 to M6                                             supplies on M6
+========= ======================= ============================ ==========================
+
+Both abstracts are written with ``write_abstract_lef -bloat_occupied_layers``,
+which covers every layer that holds shapes with one obstruction over the
+whole block. The top has signal wires up to M7 and supply straps on M8 and
+M9, so you cannot route across it and reach it only at its pins.
+
+The lane's abstract obstructs M1 to M5 over the whole lane but M6 only over
+the 1.08 um strip at its pin edge, because the global router also blocks the
+layer above a block's highest obstruction. The top obstructs M6 over the
+rest of each lane itself and uses M7 over the lanes for the lanes' supply
+straps and the pass-through wires. The top's own hard placement blockages
+are listed in the floorplan document, section Blockages.
+
+Pins
+----
+
+``flow/mcr/io_constraints.tcl`` places the pins. The fill port, command
+stream, resets and clocks are on the west edge and the output stream, status
+and scan ports on the east edge, all within the mouth of the channel between
+the lanes, which is 11.88 um high and centred on half the die height
+(129.06 um). On the west and east edges the pin placer uses M4 (48 nm track
+pitch) and M6 (64 nm), about 247 and 185 tracks over the mouth, and pins may
+stand on neighbouring tracks (``-min_distance 1 -min_distance_in_tracks``).
+
+======================= ======================================== ====== ======= ========
+group                   ports                                    pins   edge    layer
+======================= ======================================== ====== ======= ========
+fill port, AR channel   ``axi_ar*``                              67     west    M4, M6
+fill port, R channel    ``axi_r*``                               265    west    M4, M6
+command stream          ``cmd_data[31:0]``, ``cmd_last``,        35     west    M4, M6
+                        ``cmd_valid``, ``cmd_ready``
+resets                  ``rst_n``, ``bus_rst_n``                 2      west    M4, M6
+clocks                  ``clk``, ``bus_clk``                     2      west    M6
+output stream           ``out_tdata[31:0]``, ``out_tvalid``,     35     east    M4, M6
+                        ``out_tready``, ``out_tlast``
+status                  ``status_cmd_error``,                    2      east    M4, M6
+                        ``status_fill_error``
+scan                    ``scan_en``, ``scan_in[79:0]``,          161    east    M4, M6
+                        ``scan_out[79:0]``
+pass-through in         ``bus_in_data[255:0]``, ``bus_in_valid`` 257    north   M7
+pass-through out        ``bus_out_data[255:0]``,                 257    south   M7
+                        ``bus_out_valid``
+======================= ======================================== ====== ======= ========
+
+The 1,083 signal pins are those of the RTL's port list. The meaning of each
+port is in the interface specification, section Top-level ports.
+
+The clock ports have fixed places on M6 tracks, 0.069 x 0.032 um, at half
+the die height less 1.4 um (``clk``, 127.66 um) and plus 3.5 um
+(``bus_clk``, 132.56 um), each moved to the nearest M6 track. No other port
+is placed within 0.2 um of either, because the clock wires carry the tree's
+double spacing.
+
+The pass-through pins are spread over the east lanes from x 190.786 um
+(4 um east of the spine) to 324.102 um (6 um inside the east edge), about
+0.52 um apart, each on an M7 track (64 nm pitch, 16 nm offset) with pin
+shapes of 0.032 x 0.128 um. Bit i of the north pins lies straight above
+bit i of the south pins. Once the grid is built, ``flow/mcr/pdn_pins.tcl``
+moves each bit whose track lies within 72 nm of an M7 supply strap, with
+both its pins, to the nearest free track.
+
+The lane's 866 pins are on its west edge in its own frame, over y 20.19 to
+86.19 um on M4 and M6, at least two tracks apart (floorplan document,
+section Pin edge).
+
+Clocks
+------
+
+============= ============ ============ =========================================
+clock         port         period       registers
+============= ============ ============ =========================================
+``clk``       ``clk``      937.5 ps     core, lanes, store macros, fill port,
+                                        command and output streams, status, scan
+                                        chains 0 to 77
+``bus_clk``   ``bus_clk``  1.0 ns       pass-through registers and their reset
+                                        synchronizer, scan chains 78 and 79
+============= ============ ============ =========================================
+
+The two clocks are asynchronous. No path crosses between them, so the
+constraints set no crossing exception. The constraints add 30 ps of setup
+and 8 ps of hold uncertainty on both clocks and derate cells and nets by 5%
+each way (10% on the store macros, which have a typical view only). Hold at
+the lanes' clock pins takes 18 ps more uncertainty, because the lane views
+hold the lanes' paths without their derates.
+
+The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input and a
+load of 5 fF on every output. The budgets and the slew repair hold for that
+drive and load only (section Pass-through).
+
+Clock latency
+~~~~~~~~~~~~~
+
+The top's tree is built by ``flow/mcr/clock_prepare.tcl`` and
+``flow/mcr/clock_repair.tcl``. Before the tree builder runs, the lanes' and
+the store macros' clock pins are taken off ``clk``, so the tree balances the
+gated branches against the ungated registers alone. The repair stage then
+finds the net at which the tree first branches and feeds each lane's clock
+pin from that net through a BUFx12 just past the lane's pin strip, with a
+BUFx12 repeater every 60 um of a longer path. It then holds the top's tree
+back by BUFx12 delay buffers after the branch point, one at a time and at
+most 16, until the top's registers' mean clock arrival is no earlier than
+half a buffer's delay before the lanes' registers' mean. The lanes' mean is each lane pin's
+arrival plus the register mean latency that the lane's slow view writes in
+``mcr_lane_slow.latency`` (329.3 ps at the slow corner on the views of
+``mcr_lane_clock_4``). Each store clock pin gets a buffer of its own, fed to
+arrive 20 ps ahead of the registers' mean.
+
+The floorplan document, section Clock tree, still describes the earlier form
+of this stage, in which each lane was fed from the tree net nearest its
+target. No run record of the present form exists yet. The last routed top
+(``mcr_route_9``, earlier form) read at its tree stage the top's registers
+at a mean of 438.7 ps from the ``clk`` port at the slow corner, the lane clock pins at
+201.1 ps (``u_lane1``) and 227.5 ps (``u_lane3``), and the lanes' registers
+about 100 ps after the top's mean.
+
+The port budgets count from the mean clock arrival of the registers, not
+from the clock port. After the tree, the constraints refer each port delay
+to the register clock pin nearest that mean at every corner
+(``at_mean_arrival``). A register on a port path must lie within 46.9 ps (5%
+of the period) of the mean at every corner. The timing models carry the
+block's insertion delay in their arcs, so you time the ports at chip level
+from those models, not from the budgets alone.
+
+Port timing
+-----------
+
+Every port is registered inside the block, and the valid/ready interfaces
+(command stream, AR channel, output stream) have a two-entry register slice
+at their pins (interface specification, section Top-level ports). Each
+budget below is the external share of the period, taken from the mean
+register clock arrival. Every minimum delay is 0.
+
+====================== ================================== =========== ============ =============
+interface              ports                              clock       input delay  output delay
+====================== ================================== =========== ============ =============
+fill port (AXI4 AR, R) ``axi_*``                          ``clk``     420 ps       420 ps
+command stream         ``cmd_*``                          ``clk``     330 ps       330 ps
+output stream          ``out_t*``                         ``clk``     470 ps       470 ps
+status                 ``status_*``                       ``clk``     none         330 ps
+scan, chains 0 to 77   ``scan_in``, ``scan_out``          ``clk``     330 ps       330 ps
+scan, chains 78, 79    ``scan_in[79:78]``,                ``bus_clk`` 330 ps       330 ps
+                       ``scan_out[79:78]``
+pass-through           ``bus_in_*``, ``bus_out_*``        ``bus_clk`` 550 ps       500 ps
+====================== ================================== =========== ============ =============
+
+In mode ``shift`` both clocks run at 10 ns and every port has 30% of that
+period (3.0 ns) each way. The resets have no input delay. Each is bounded
+to 937.5 ps from its pin to its synchronizer, clock latency aside, and has
+no hold check (section Resets).
+
+Modes and corners
+~~~~~~~~~~~~~~~~~
+
+The sign-off reads ``constraints/mcr.sdc`` in two modes:
+
+========= ======================================================================
+mode      what it times
+========= ======================================================================
+``func``  both clocks at their functional periods, ``scan_en`` held at 0
+``shift`` both clocks at 10 ns (100 MHz), ``scan_en`` held at 1
+========= ======================================================================
+
+The file picks its mode from the Tcl variable ``mode``, else the Tcl
+variable ``SIGNOFF_MODE``, else the environment variable ``SIGNOFF_MODE``,
+and defaults to ``func``. The environment variable ``MCR_FLOW_MODE``
+overrides all of them, and the flow sets it to ``flow`` (functional clocks
+with ``scan_en`` free), so unset it when you read the file for sign-off.
+On a database with a built tree, set the Tcl variable ``clock_tree_built``
+to 1 before you read it, as ``flow/mcr/top_views.tcl`` does.
+
+Each mode is timed at three corners, with the kit's Liberty of each:
+
+=========== ======================= ==============================================
+corner      Liberty                 figures quoted below
+=========== ======================= ==============================================
+``slow``    SS, 0.63 V, 100 C       setup, slew, port skew
+``typical`` TT, 0.70 V, 25 C        register clock slew (60 ps at most)
+``fast``    FF, 0.77 V, 0 C         hold, port skew
+=========== ======================= ==============================================
+
+Pass-through
+------------
+
+``bus_in_data[255:0]`` and ``bus_in_valid`` pass through exactly two
+register stages on ``bus_clk`` to ``bus_out_data`` and ``bus_out_valid``, so
+a word leaves two ``bus_clk`` cycles after it enters. Nothing in the
+pass-through crosses to ``clk``. Its valid bits are reset by ``bus_rst_n``,
+and its data bits are not.
+
+Each bit enters on the north edge and leaves on the south edge on one M7
+track over the east lanes (section Pins). Its input buffer stands in the six
+rows along the north edge beside its pin, so the external driver sees only a
+short wire, and drives the 125 um of wire over the lane to the first stage.
+Both stages and the output buffer stand in the east arm of the channel under
+the bit's pins. Of the 1.0 ns period, the constraints give 550 ps to the
+driver outside and 500 ps to the receiver outside.
+
+In ``mcr_route_7`` ``bus_clk`` met setup by 138.8 ps at the slow corner, and
+10 pass-through input buffers in the channel were over the 320 ps slew
+limit (347.5 ps at worst), driven by the assumed ``BUFx2`` at every input.
+In ``mcr_route_9`` no pin was over the limit.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer (``reset_sync``) on their own clock. ``rst_n`` is
+also the fill port's ARESETn. The minimum lengths are those of the interface
+specification, section Resets:
+
+=============== ======================== ==========================================
+reset           minimum length           what it clears
+=============== ======================== ==========================================
+``rst_n``       8 ``clk`` cycles         every control register of the top and the
+                                         lanes, the command decoder's framing, slot
+                                         states, credits, queues, the arbiter, the
+                                         fill master and ``status_*``, but not the
+                                         SRAM contents
+``bus_rst_n``   4 ``bus_clk`` cycles     the pass-through's valid bits
+=============== ======================== ==========================================
+
+Each reset acts alone. ``rst_n`` does not touch the pass-through, and
+``bus_rst_n`` does not touch the core. At the ports:
+
+* ``axi_arvalid`` and ``axi_rready`` fall as soon as ``rst_n`` asserts.
+  ``cmd_ready`` and ``out_tvalid`` fall at the third ``clk`` edge after
+  ``rst_n`` falls, and ``bus_out_valid`` at the third ``bus_clk`` edge after
+  ``bus_rst_n`` falls.
+* After release, ``axi_rready`` rises at the second ``clk`` edge and
+  ``cmd_ready`` at the fifth. ``bus_in_valid`` is sampled from the fifth
+  ``bus_clk`` edge after ``bus_rst_n`` rises, and a word offered earlier is
+  dropped.
+
+The specification, section Resets, gives the synchronizer chain, and the
+interface specification, section Resets, the rest of the port behaviour.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The top's supply pins are its M9
+straps. The grid is tabled in the floorplan document, section Power grid,
+and these are the layers that you connect to or that carry the lanes'
+current:
+
+=================== ========== ============ ========= =================================
+layer               width (um) pitch (um)   direction role
+=================== ========== ============ ========= =================================
+M9                  2.0        6.25         V         supply pins, under the bumps
+M8                  2.0        6.25         H         joins M9 and M7
+M7 over the lanes   0.544      2.7          V         joins the lanes' M6 pins to M8
+M7 in the core      0.544      10.8         V         joins the core's M6 to M8
+lane M6 (pins)      0.288      5.4          H         the lane's supply pins
+=================== ========== ============ ========= =================================
+
+The pitch is that of one rail's straps, and the other rail's straps lie
+beside them. The static drop is judged with bumps of 16 um on a 50 um pitch
+for each rail, 35 of each, the ``VDD`` array from the south-west corner and
+the ``VSS`` array from the north-east corner, each with its outer pads on
+the die edge. The feed points are the M9 straps under each pad, 100 for each
+rail, in ``signoff/mcr_power.toml``, which ``scripts/bump_sources.tcl`` writes from
+the top's database. A chip bump plan other than this one is not covered by
+the drop figures.
+
+Note that the feed points now in ``signoff/mcr_power.toml`` were written
+from the former outline of 342.356 x 237.4 um (some ``VSS`` points lie at
+x 336.588 um, beyond the present die). They must be written again from the
+routed top of this outline before a drop figure of the top counts.
+
+The lane's own analysis feeds it over its M6 supply pins. The drop limit of
+2% of the supply on each rail is shared between the levels:
+
+========= ===================== ==============================================
+level     share of the 2%       power that the analysis draws
+========= ===================== ==============================================
+lane      0.4%                  the lane's own workload run
+top       1.6%                  each lane at its own run's power, 2.0 mW
+                                added per store macro
+========= ===================== ==============================================
+
+Scan
+----
+
+Every register but the reset synchronizers is a scan flop (``SDFHx1``).
+``scan_en`` selects shift, and in functional operation you must hold it at
+0. The clock gates take ``scan_en`` on their test enable. The block has 80
+chains, none longer than 500 flops, each on one clock domain:
+
+============ ========================== ============ ==========================
+chains       ports                      clock        registers
+============ ========================== ============ ==========================
+0 to 15      ``scan_in[15:0]``,         ``clk``      lane 0 (``u_lane0``)
+             ``scan_out[15:0]``
+16 to 31     ``scan_in[31:16]``, ...    ``clk``      lane 1
+32 to 47     ``scan_in[47:32]``, ...    ``clk``      lane 2
+48 to 63     ``scan_in[63:48]``, ...    ``clk``      lane 3
+64 to 77     ``scan_in[77:64]``, ...    ``clk``      the top's own
+78, 79       ``scan_in[79:78]``, ...    ``bus_clk``  the pass-through registers
+============ ========================== ============ ==========================
+
+Chain 16n + i runs through chain i of lane n. Each lane chain ends in a
+flop of the top (``scan_tail_N``) beside its scan output port, so it holds
+one flop more than inside the lane (308 or 309 there, floorplan document,
+section Lane scan chains). The top's chains are ordered by the leaves of its
+clock tree.
+
+Shift at 100 MHz (10 ns) on both clocks. ASAP7's ``SDFHx1`` has only an
+inverted output (``QN``), and each flop's ``QN`` drives the next flop's scan
+input, so a bit is inverted once at every flop it passes. ``scan_chains.json``
+gives each chain's flops in order and its count of inversions, and
+``scripts/scan_shift_sim.py`` checks a shift through every chain against it.
+On the former routed top with its lanes (``mcr_route_7``) that simulation
+passed on 80 chains and 26,205 flops. It has not been run on
+``mcr_route_9``.
+
+Figures
+-------
+
+Each figure names the run that gave it. Setup is at the slow corner and hold
+at the fast corner, both from the sign-off command on extracted parasitics.
+The drop and the workload power come from the sign-off command's ir and
+power checks, and utilization from ``scripts/utilization.tcl``.
+
+============ ==================== ============== ======== ============== ========= ============
+revision     run                  setup          hold     drop VDD / VSS power     utilization
+============ ==================== ============== ======== ============== ========= ============
+lane         ``mcr_lane_clock_4`` +5.0 ps        +5.2 ps  0.31% / 0.36%  146.8 mW  52.45%
+lane ECO     ``mcr_lane_eco_2``   -223.7 ps      +7.4 ps  0.34%          146.8 mW  not recorded
+top, trial   ``mcr_route_9``      +6.8 ps        +3.2 ps  not run        not run   55.69%
+former top   ``mcr_route_7``      -0.9 ps        +2.3 ps  1.23% / 1.30%  680.4 mW  49.43%
+top ECO      none                 not run        not run  not run        not run   not run
+============ ==================== ============== ======== ============== ========= ============
+
+The base lane is signed off by a whole ``signoff run`` (SIGNOFF PASS, 27
+checks), and its register clock slew is 37.9 ps at the typical corner. Its
+figures, and those of ``mcr_route_7``, are the rows of ``runs/signoff.csv``.
+
+The ECO lane failed sign-off (``mcr_lane_eco_2``, on the lane of
+``mcr_lane_clock_2``). Its new collision compare feeds the read stall in the
+same cycle and misses setup by 223.7 ps on 75 endpoints, which needs a
+change to the ECO's RTL. Its clocks check failed too, on the base lane's
+67.4 ps register clock slew, and its record check found no row for it. Its
+record gives one drop figure without naming the rail.
+
+The top is not signed off. ``mcr_route_9`` is a trial on the views of
+``mcr_lane_clock_2``, whose abstract equals the signed-off lane's but whose
+timing arcs differ, so the top must be synthesized and laid out again on the
+signed-off lane's views before its sign-off counts. Of its sign-off, slack,
+electrical, corners and parasitics passed every item, port skew passed at
+every corner (43.5 ps at the fast corner against 46.9 ps) and one register
+clock pin read 119.7 ps at the typical corner against 60 ps. Its router left
+4 markers after the routed repair. DRC, LVS, drop, power, the bench checks,
+the scan and four-state simulations and flat timing were not run on it.
+
+``mcr_route_7`` comes from the RTL before the lookup change, on the former
+outline of 342.356 x 237.4 um and with the lanes of the former RTL. Its
+sign-off was OPEN: output setup missed by 0.9 ps on ``scan_out[48]``
+(+18.5 ps between registers), port skew by 1.2 ps at the fast corner, and
+the 10 pass-through slew pins of section Pass-through. Flat timing across
+the levels failed on it, with setup -54.5 ps at a scan input inside lane 2
+and -46.6 ps on a lane scan output to its port, and hold -5.6 ps at scan
+inputs inside the lanes. What is closed and what is open is listed in the
+README, sections Closed and Open.
