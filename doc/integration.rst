@@ -214,13 +214,11 @@ arrival plus the register mean latency that the lane's slow view writes in
 ``mcr_lane_clock_4``). Each store clock pin gets a buffer of its own, fed to
 arrive 20 ps ahead of the registers' mean.
 
-The floorplan document, section Clock tree, still describes the earlier form
-of this stage, in which each lane was fed from the tree net nearest its
-target. No run record of the present form exists yet. The last routed top
-(``mcr_route_9``, earlier form) read at its tree stage the top's registers
-at a mean of 438.7 ps from the ``clk`` port at the slow corner, the lane clock pins at
-201.1 ps (``u_lane1``) and 227.5 ps (``u_lane3``), and the lanes' registers
-about 100 ps after the top's mean.
+On the placed top of ``mcr_cts_5`` this put the top's registers at a mean
+of 543.2 ps from the ``clk`` port at the slow corner, four delay buffers
+after the branch point, and the lanes' registers at 544 to 550 ps, with the
+lane pins at 215 to 221 ps. Before, in ``mcr_route_9``, the lanes' registers
+came about 100 ps after the top's mean of 438.7 ps.
 
 The port budgets count from the mean clock arrival of the registers, not
 from the clock port. After the tree, the constraints refer each port delay
@@ -367,13 +365,8 @@ for each rail, 35 of each, the ``VDD`` array from the south-west corner and
 the ``VSS`` array from the north-east corner, each with its outer pads on
 the die edge. The feed points are the M9 straps under each pad, 100 for each
 rail, in ``signoff/mcr_power.toml``, which ``scripts/bump_sources.tcl`` writes from
-the top's database. A chip bump plan other than this one is not covered by
+the top's floorplan database on the present outline. A chip bump plan other than this one is not covered by
 the drop figures.
-
-Note that the feed points now in ``signoff/mcr_power.toml`` were written
-from the former outline of 342.356 x 237.4 um (some ``VSS`` points lie at
-x 336.588 um, beyond the present die). They must be written again from the
-routed top of this outline before a drop figure of the top counts.
 
 The lane's own analysis feeds it over its M6 supply pins. The drop limit of
 2% of the supply on each rail is shared between the levels:
