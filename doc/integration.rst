@@ -17,55 +17,109 @@ before they count (section Figures).
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from the flow's final
-databases (``build/mcr/results/asap7/mcr/base`` and
-``build/mcr_lane/results/asap7/mcr_lane/base``) into ``build/handoff``. It
-also writes the top's timing models and abstract with
-``flow/mcr/top_views.tcl``, one openroad session per corner, with the
-constraints read in mode ``func``. Both levels must be routed to GDS first
-(``make lane-final`` and ``make top-final``, or ``make signoff``).
+``make handoff`` writes the views of both levels into
+``build/handoff/<revision>``, one folder for the base and one for the lane
+ECO. It reads the final results of each level and writes nothing into them:
+
+========= ======= =====================================================
+revision  level   results read
+========= ======= =====================================================
+``base``  lane    ``build/mcr_lane/results/asap7/mcr_lane/base``
+``base``  top     ``build/mcr/results/asap7/mcr/base``
+``eco``   lane    ``build/mcr_lane_eco/results/asap7/mcr_lane/eco``
+``eco``   top     ``build/mcr_eco/results/asap7/mcr/eco``
+========= ======= =====================================================
+
+Both levels of a revision must be routed to GDS first (``make lane-final``
+and ``make top-final`` for the base, ``make eco-lane`` and ``make eco-top``
+for the ECO). Before anything is written, every input of the revisions asked
+for is checked, and the target stops at the first missing file and names
+it. ``HANDOFF_REVISIONS`` selects the revisions (default ``base eco``), so
+you can hand off the base alone with ``make handoff HANDOFF_REVISIONS=base``
+before the ECO exists. ``make handoff-eco-mcr_lane`` writes one level of one
+revision.
 
 ====================================== ==============================================
-file in ``build/handoff``              content
+file in ``build/handoff/<revision>``   content
 ====================================== ==============================================
-``mcr/6_final.gds``                    top layout, the lanes' GDS merged in
-``mcr/6_final.v``                      top netlist, lanes and store macros as
-                                       instances
-``mcr/6_final.spef``                   top parasitics from the routed database
-``mcr/6_final.sdc``                    constraints as the flow wrote them, in the
-                                       flow's own mode (``scan_en`` free)
-``mcr/mcr_<corner>.lib``               top timing model for ``slow``, ``typical``
-                                       and ``fast``, propagated clocks, source
-                                       latency 0
-``mcr/mcr.lef``                        top abstract, written by the ``slow`` session
-``mcr/views_<corner>.log``             log of each session
-``mcr_lane/6_final.*``                 lane layout (``.gds``), netlist (``.v``),
-                                       parasitics (``.spef``) and constraints
-                                       (``.sdc``)
-``mcr_lane/mcr_lane.lef``              lane abstract (from ``build/mcr/lane_views``)
-``mcr_lane/mcr_lane_<corner>.lib``     lane timing model for each corner
-``mcr.sdc``, ``mcr_lane.sdc``          the committed constraints of both levels
+``MANIFEST.txt``                       commit and worktree state, openroad and yosys
+                                       versions, path and date of every input, and
+                                       the sha256 of every file below
+``<level>/6_final.gds``                layout, the top's with the lanes' GDS merged in
+``<level>/6_final.v``                  final netlist, the top's with lanes and store
+                                       macros as instances
+``<level>/6_final.spef``               parasitics of the routed database
+``<level>/<level>_<corner>.lib``       timing model for ``slow``, ``typical`` and
+                                       ``fast``
+``<level>/<level>.lef``                abstract
+``<level>/<level>_<mode>.sdc``         constraints of ``func`` and ``shift``
+``<level>/scan_chains.json``           scan chains, for pattern generation
+``logs/``                              log of each session and the shift simulations
 ====================================== ==============================================
 
-The timing models are written without the driving cell on the clock ports,
-because ``write_timing_model`` would count that cell into every arc.
+Here ``<level>`` is ``mcr_lane`` or ``mcr``. Each level has one SPEF for all
+three corners, because the ASAP7 kit has one extraction rule set and the flow
+extracts a single process corner.
 
-The scan chain description of each level (``scan_chains.json``) stands beside
-its final database and is not copied. Take it from there for pattern
-generation.
+Timing models and abstracts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both constraint files source ``/opt/signoff/sdc.tcl``, the sign-off command's
-helper that sets the port budgets from the mean clock arrival, so they can be
-read only where that file is installed.
+Every timing model is written in an openroad session of its own, one corner
+per session. The lane's models and abstract come from
+``flow/mcr/lane_views.tcl`` on the lane's final database, with the
+constraints that the flow wrote beside it (mode ``flow``), as for the views
+that the top is laid out with. The top's come from ``flow/mcr/top_views.tcl``
+with ``constraints/mcr.sdc`` in mode ``func`` and the lane models of the same
+folder, so the top's model times the lanes that its GDS holds. Both scripts
+leave the driving cell off the clock ports, because ``write_timing_model``
+would count that cell into every arc. The models have propagated clocks and
+a source latency of 0.
 
-The ECO revision has no hand-off target. ``make eco-top`` writes the top's
-lane views from the ECO lane into ``build/mcr_eco/lane_views``, checks that
-the abstract equals the base lane's, and streams the top's GDS again in
-``build/mcr_eco/results/asap7/mcr/eco``.
+The target stops when the lane abstract differs from the one that the top
+was routed with (``build/mcr/lane_views``, or ``build/mcr_eco/lane_views``
+for the ECO). The manifest also states for each corner whether the lane's
+model equals that of the top's layout. A difference means that the top was
+repaired against another lane's timing arcs, as in the trial
+``mcr_route_9`` (section Figures).
 
-``make handoff`` has not been run on this RTL. ``flow/mcr/top_views.tcl`` has
-run once, on the former routed top at the fast corner only, so the top's
-abstract has not been written yet (README, section Open).
+Constraints
+~~~~~~~~~~~
+
+The committed constraint files source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival`` and can be read only where the sign-off command is
+installed. The hand-off's SDC files need no helper.
+``flow/scripts/handoff_sdc.tcl`` writes each one from a session on the final
+database and its SPEF, with ``SIGNOFF_MODE`` set to the mode and
+``clock_tree_built`` set to 1. The committed SDC is read, every clock is
+propagated, and ``write_sdc`` writes the result. The port budgets thus name,
+with ``-reference_pin``, the register that the helper picked on the routed
+tree at the slow corner.
+
+A second session on the same database reads the written file alone. The
+target stops when the file is missing, contains a ``source`` line, does not
+read, defines no clock, or comes out different when it is written again. It
+also stops when ``check_setup`` finds a port without an input or output delay,
+a register without a clock, or a loop. Only ``rst_n`` and ``bus_rst_n`` of
+the top may go without an input delay (section Resets).
+
+The written files give times in ps and loads in fF, the units of the ASAP7
+Liberty, and contain no ``set_units`` line, so read them with Liberty in the
+same units.
+
+Scan chains and the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO keeps every base cell of the lane in place and the top's database
+as it was, so it writes no chain description. Each ECO level takes the
+``scan_chains.json`` of the base that it started from (``ECO_START`` and
+``ECO_TOP_START``). For both revisions, ``scripts/scan_shift_sim.py`` shifts
+every chain through the hand-off netlist before the views are written (the
+top with the hand-off lane netlist in its four instances), and the target
+stops when a chain does not shift as described.
+
+The ECO top is the base top's routed database with its GDS streamed again
+with the ECO lane's (``make eco-top``). Its SPEF, netlist and constraints are
+therefore the base top's, and its lane models are those of the ECO lane.
 
 Outline
 -------

@@ -245,12 +245,16 @@ pass, and the utilization is 55.69%.
   the utilization target, beyond what the track counts call for, which the
   specification's rule for hard blockages does not allow. Ordering the
   chains by clock leaf made the scan wire about 60% longer.
-- Hand-off and release: `make handoff` now also writes the top's timing
-  views for the three corners, each in a session of its own, and its
-  abstract (`flow/mcr/top_views.tcl`). The script ran once, on the former
-  routed top at the fast corner; `make handoff` has not been run on this
-  landing, and no release run has been made, since the top is not signed
-  off.
+- Hand-off and release: `make handoff` writes both levels of the base and
+  the ECO (integration guide, section Hand-off views). It has run with
+  `HANDOFF_REVISIONS=base` on the trial top `mcr_route_9` and the signed-off
+  lane, in about 7 minutes. The four mode SDCs read back unchanged, every
+  chain shifted, and the lane abstract equals that of the top's layout, but
+  the lane's models differ from those that the trial was repaired with at
+  all three corners. The ECO lane was handed off alone
+  (`make handoff-eco-mcr_lane`). No ECO top exists yet, so `make handoff`
+  stops at its missing GDS. No release run has been made, since the top is
+  not signed off, and no tool other than openroad has read the views.
 - Port skew of the top's core reset synchronizer and fill response
   registers: the tree stage's own reading put 6 port registers 47.0 to
   47.5 ps off the mean against 46.9 ps in `mcr_route_9`; the routed repair
@@ -281,7 +285,7 @@ scan check of the placed lane.
 | `make top-place` | lane views, top synthesis, floorplan, scan and placement in `build/mcr` |
 | `make top-final` | the top on through clock tree, routing, final report and GDS |
 | `make signoff` | both levels to GDS, `signoff run` at each, and the own scripts on the final databases (hours) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, netlists, LEF, Liberty, SPEF, the SDC of each mode, scan chains and a manifest of both levels in `build/handoff/<revision>` (`HANDOFF_REVISIONS=base` hands off the base alone) |
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
 | `make ci` | what CI runs |
