@@ -111,10 +111,10 @@ handoff_eco_mcr = $(ECO_TOP_RESULTS)
 handoff_base_lane_views = $(MCR_LANE_VIEWS)
 handoff_eco_lane_views = $(ECO_TOP)/lane_views
 
-# The ECO moves no scan flop in the lane and keeps the top's database, so it
-# writes no chain description. Each ECO level takes the description of the
-# base that it started from, and the shift simulation below proves it on the
-# ECO netlist.
+# The ECO keeps every base cell of the lane in place and the top's database
+# as it was, so it writes no chain description. Each ECO level takes the
+# description of the base that it started from, and the shift simulation
+# below proves it on the ECO netlist.
 handoff_base_mcr_lane_chains = $(LANE_FINAL)/scan_chains.json
 handoff_base_mcr_chains = $(TOP_FINAL)/scan_chains.json
 handoff_eco_mcr_lane_chains = $(ECO_START)/scan_chains.json

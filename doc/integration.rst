@@ -37,7 +37,8 @@ for is checked, and the target stops at the first missing file and names
 it. ``HANDOFF_REVISIONS`` selects the revisions (default ``base eco``), so
 you can hand off the base alone with ``make handoff HANDOFF_REVISIONS=base``
 before the ECO exists. ``make handoff-eco-mcr_lane`` writes one level of one
-revision.
+revision. The manifest is written last, so a revision folder without one
+is incomplete.
 
 ====================================== ==============================================
 file in ``build/handoff/<revision>``   content
