@@ -273,7 +273,9 @@ trial of eight slots (R18) and a new outline. A reading of the revised plan
 against the floorplan as built found V1 to V5 below, and a reviewer who had
 only the requirements and the changed specification found V6 to V11. V12
 comes from the bench runs of the ECO revision, and V13 from its routed
-sign-off.
+sign-off. V14 comes from a review of the registered ECO stall against the
+requirements and the changed specification alone (section Review of the
+registered ECO stall).
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +363,9 @@ sign-off.
      - None to the requirement (R12). The ECO is built as an interlock, its
        gain is the fill-beat stalls that it removes, and its specification
        says that the compare never fires under the pin rule.
-     - ECO revision bench figures; pipeline model of the ECO revision
+     - ECO revision bench figures; pipeline model of the ECO revision;
+       ``lane_collision_tb``, whose beats outside the broadcast order make
+       the stall fire, so a stall tied low fails it
    * - V8
      - The clock edge at which a fill beat is written was not stated. Read as
        one cycle late, beat 15 would be written at the edge of the first
@@ -436,11 +440,79 @@ sign-off.
        routed ECO lane misses setup at the slow corner by 223.7 ps on 75
        endpoints (``u_cache.read_address[52]`` to ``u_cache.victim[12]``).
      - high
-     - Not designed. The stall term has to reach the lookup from a
-       register: for example a collision worked out a cycle ahead from the
-       installed beat's slot and the lookup's next bank addresses, or a
-       colliding read marked and replayed after the macro's read instead of
-       a stall. Either changes the ECO's RTL and needs its own review and
-       bench runs.
-     - ``signoff run`` on the ECO lane (``mcr_lane_eco_2``, slack check)
+     - The stall is a register (``fill_collision``), set a cycle ahead while
+       the beat waits in the port registers: a later beat of an installed
+       fill, a sample in L7 that hit and is held, and the fill's slot equal
+       to a corner's slot in the beat's phase. A lookup that advances needs
+       no compare, since the slot of the next beat is masked or PENDING. The
+       register drives the stall gates that ``write_valid`` drove, and its
+       input comes from registers alone (141 cells). A replay of a colliding
+       read was not taken, because it would need the read words or address
+       held for a cycle beyond the cell limit.
+     - ``lane_collision_tb`` (the stall fires on beats sent again while
+       L7 holds a sample that reads their slot); STA of the placed cone
+       (stall register to ``victim[12]`` +201.0 ps at SS against +200.0 ps
+       from ``write_valid`` in the base); ``mcr_lane_eco_3``
+   * - V14
+     - The registered stall compares only the sample held in L7. A later
+       beat sent outside the broadcast order, after its fill's last beat,
+       is written into a slot that is VALID again, and a lookup that
+       advances in the cycle before could read that slot in the write
+       cycle without a stall.
+     - low
+     - None in the ECO. The fill broadcast sends the beats of one fill in
+       order after its first beat, so such a beat never reaches a lane, and
+       the specification states the case. Comparing the new lookup result
+       too would need the lookup's hit and match vectors, which are not
+       register outputs and would put the compare back into the lookup.
+     - ``lane_collision_tb`` sends its beats only while L7 is held; the
+       specification (ECO revision)
 
+Review of the registered ECO stall
+----------------------------------
+
+The reviewer had requirement 8 and the specification's sections Brick cache
+and ECO revision, and worked each case from the port registers through the
+write cycle. Cycle t is the cycle in which a beat waits in the lane's port
+registers, and the beat is written in cycle t+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - case
+     - cycles
+     - outcome
+   * - A later beat to slot s while the lookup is free
+     - In t the lookup advances, so the register stays clear. In t+1 L7
+       holds the new result, and that lookup saw s as PENDING. If the beat
+       is the first one, the lookup in t saw the victim as not VALID.
+     - No stall, and no read of slot s in t+1. The sample read in t
+       is captured at the edge before the write.
+   * - The same with the lookup held by the collector credits
+     - In t the held sample in L7 reads slots that it pinned before the
+       claim of s, or that a lookup after the claim found VALID, so none is
+       s. The register stays clear, and in t+1 the read (if the credits
+       return) and the write go to different slots.
+     - No stall. With beats sent again outside the broadcast order (the
+       testbench), the register is set and holds the read in t+1 although
+       the credits have returned.
+   * - Back-to-back beats of one fill meeting the held sample
+     - With the register set in t+1, the lookup is held in t+1, so the
+       compare of t+1 again uses the held addresses and sets the register
+       for t+2. After the last beat the port holds no beat and the register
+       clears, so the sample reads in the first cycle after the train.
+     - One stall cycle for each beat, and the read follows the last write.
+       ``lane_collision_tb`` shows 15 beats held, no read among them.
+   * - A fill's last beat and the next lookup
+     - The slot becomes VALID two edges after the last beat waits in the
+       port registers, one edge after it is written, so the first sample
+       that can read it is presented a cycle after the write.
+     - No stall needed.
+
+The review found that the specification claimed the registered stall equal
+to the first form in every case. That holds only while fills are broadcast
+in order, and the text now says so. A beat outside that order while the
+lookup advances is V14. The first beat is left out of the compare because
+its victim is chosen with the pins of the sample in L7, which is the pin rule
+that V7 and R12 already rest on.

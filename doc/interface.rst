@@ -144,7 +144,9 @@ a fill beat that a lane installs                 base revision: the lane's bank 
                                                  the sample reads afterwards; ECO revision:
                                                  they stall only when the beat's slot is one
                                                  that a corner of the beat's phase reads in
-                                                 that cycle, which the pin rule never allows
+                                                 that cycle, which a register decides in the
+                                                 cycle before from the held sample in L7; the
+                                                 pin rule never allows it
 a fill claims a slot that L7 hits in that cycle  the lookup sees the slot as not VALID; the
                                                  sample replays and fetches its brick again
 a fill finds every slot pinned or PENDING        skipped in that lane, counted as completed

@@ -515,10 +515,11 @@ ECO revision
 
 The ECO revision of the lane (``mcr_lane_eco``, and ``mcr_eco`` for the top
 that reads its views) changes only the stall of the bank reads. Its pins,
-outline, clock tree and macros are those of the base lane, and so are the
+outline, macros and clock buffers are those of the base lane, and so are the
 lookup with its claim mask, the install and pin rules and the write edge of
-an installed beat. You apply it with ``make eco-patch``, which copies the RTL
-and the testbench to ``build/eco`` and patches the copy
+an installed beat. It adds one register, the stall register, on a leaf of the
+base lane's clock tree. You apply it with ``make eco-patch``, which copies
+the RTL and the testbench to ``build/eco`` and patches the copy
 (``eco/mcr_lane_eco.patch``). The ECO's sign-off files read that copy.
 
 The two revisions stall the bank reads of a lane in these cycles:
@@ -528,23 +529,51 @@ revision    the lane's bank reads stall in a cycle in which
 =========== ======================================================================
 base        the lane presents an installed fill beat to its banks
             (``write_valid``)
-ECO         the lane presents an installed fill beat, the L7 register holds a
-            sample that hit (``read_valid``), and the beat's slot
-            (``write_slot``) equals the slot that one of the eight corners of
-            the beat's phase (``write_phase``) reads, bits 6:3 of its bank
-            address (``read_address``)
+ECO         the stall register (``fill_collision``) is set
 =========== ======================================================================
 
 In both revisions a stall holds L7 and L8, and L5, L6 and the queue with
 them, and the sample reads in the first cycle without a stall.
 
-Every operand of the ECO's compare is a register output in the read cycle:
-the beat's slot, phase and valid bit are registered with the beat, and the
-bank address register is the end of the lookup, which the macros capture at
-the end of the same cycle. The compare therefore adds no level after the
-lookup's encoder. It is sixteen 4-bit equalities, an OR of eight per phase,
-a select by the beat's phase and an AND with the two valid bits, 98 cells at
-synthesis, and its output takes the place of ``write_valid`` in the stall.
+The stall register is set at a clock edge when all of these hold in the
+cycle before it, in which the beat waits in the lane's port registers:
+
+- the beat follows its fill's first beat and the lane installs the fill
+  (``fill_valid`` and ``fill_installing`` set, ``fill_first`` clear), so
+  the beat is written in the next cycle at the fill's slot (``fill_slot``),
+- the L7 register holds a sample that hit (``read_valid``) and the lookup
+  is held (``advance_lookup`` clear), so the sample presents the same bank
+  addresses in the next cycle,
+- the fill's slot equals the slot that one of the eight corners of the
+  beat's phase (``fill_phase``) reads, bits 6:3 of its bank address
+  (``read_address``).
+
+The register is cleared by the lane's reset, and its output takes the place
+of ``write_valid`` in the stall. While fills are broadcast in order, the
+stall holds the reads of a cycle in which a beat is written exactly when the
+beat's slot is one that a corner of the beat's phase reads in that cycle, as
+in the first form of the ECO, which compared the same fields in the write
+cycle itself.
+
+The register is needed for timing. The stall holds the lookup in the cycle
+in which it applies, and at the slow corner the one-stage lookup leaves about
+86 ps from a register's output to the victim choice. The first form of the
+ECO ran its compare (about 310 ps) ahead of that logic and missed setup by
+223.7 ps on the routed lane (design review V13). The stall register's input
+is worked out a cycle earlier from register outputs alone (the bank address
+register, the port registers of the beat, the fill's slot and the lookup's
+hold), and the register drives the stall gates that ``write_valid`` drove
+in the base. It is 141 cells at synthesis, the register among them, and
+they are placed beside the bank address and read-enable registers, whose
+outputs they compare.
+
+Two cases need no compare. A lookup that advances never reads the slot of
+the next beat. At a first beat that slot is the victim, which the lookup
+treats as not VALID in the same cycle, and at every later beat it is
+PENDING, which no lookup hits. A first beat never meets the sample in L7
+either, because the victim is chosen a cycle ahead with that sample's pins.
+The collector credits of the next cycle are left out too, because while
+they hold L7 a stall changes nothing.
 
 A beat writes the four banks of one phase, so only that phase's corners can
 collide. The ECO still holds the reads of both phases when one collides,
@@ -555,14 +584,19 @@ add or move. This is narrower than the requirement's wording, under which
 only the colliding phase's reads would stall. It costs nothing in normal
 operation, because the stall never fires.
 
-Under the pin rule the ECO's stall is never true (design review, R12 and
-V7). A fill writes only the slot that it claimed at its first beat, which
-stays PENDING until the last beat, and no lookup hits a PENDING slot. The
-sample in L7 pins the slots that it hit, so none of them is claimed before
-its read. The compare is therefore an interlock. It would keep a macro from
-reading the word being written if the pin rule were broken, but the sample
-would then read the new brick, so the pin rule alone keeps the data right.
-A mutant inside the compare changes no output and survives for this reason.
+Under the pin rule the stall register is never set by the fill broadcast
+(design review, R12 and V7). A fill writes only the slot that it claimed at
+its first beat, which stays PENDING until the last beat, and the sample in
+L7 pins the slots that it hit, so none of them is claimed before its read.
+The stall is therefore an interlock. It would keep a macro from reading the
+word being written if the pin rule were broken, but the sample would then
+read the new brick, so the pin rule alone keeps the data right. Beats that
+break the broadcast order can reach it. A later beat sent again after its
+fill's last beat is installed into the fill's slot, which is VALID by then
+and may be read by the sample in L7. The lane testbench uses such beats to
+make the stall fire. Note that such a beat, sent while the lookup advances,
+could meet a new lookup result in the same cycle, which the stall register
+does not compare. The fill broadcast never sends one.
 
 In the ECO revision a bank can be read and written in one cycle at
 different words. The testbench's macro model of the ECO revision returns X,
@@ -585,6 +619,21 @@ sample is read at the same addresses once the run ends. Cycles in which the
 output credits hold L7 end a run, so stalls that overlap an output stall
 are left out. Every run prints the count of each lane and the cycles in
 which a lane's banks were read and written together.
+
+The lane testbench (``tb/lane_collision_tb.sv`` in the patched copy, top
+``lane_collision_tb``) drives one lane at its ports and makes the stall
+fire. It installs brick 0 in both phases, in slot 0, and streams samples at
+voxel (0, 0, 0), which read only that brick, until the collector's 16
+credits run out. A sample that hit slot 0 then waits in L7. The testbench
+sends beats 1 to 15 of the last fill again, with the data that they wrote
+before, and opens the collector with the first of them. Beat 2 writes the
+word that the waiting sample reads in the four banks of z parity 1, so a
+lane without the stall reads that word while it is written, and the macro
+model stops the run. A run passes when all 15 beats are written while the
+bank addresses point at their slot, no bank is read during them, and every
+one of the 48 samples blends to voxel 0. ``+train_phase=0`` and ``1`` send
+the train in either phase. ``make eco-bench`` runs it on both revisions, and
+the ECO's sign-off runs it as an extra testbench.
 
 The ``workload`` run prints ``FIGURE fill_stall_cycles``, the count over all
 four lanes, beside two throughput figures. ``hit_samples_per_cycle`` is

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/lane/lane_bank_read_control.sv b/rtl/lane/lane_bank_read_control.sv
 --- a/rtl/lane/lane_bank_read_control.sv
 +++ b/rtl/lane/lane_bank_read_control.sv
-@@ -1,22 +1,41 @@
+@@ -1,22 +1,58 @@
  // Bank read enable and stall
  
 -module lane_bank_read_control (
@@ -16,13 +16,17 @@ diff -ruN a/rtl/lane/lane_bank_read_control.sv b/rtl/lane/lane_bank_read_control
 +module lane_bank_read_control
 +  import mcr_pkg::*;
 +(
++  input  logic                                clk,
++  input  logic                                reset,
 +  input  logic                                output_ready,
 +  input  logic                                replay_wait,
 +  input  logic                                read_valid,
 +  input  logic [1:0][7:0][BANK_ADDR_BITS-1:0] read_address,
-+  input  logic                                write_valid,
-+  input  logic                                write_phase,
-+  input  logic [SLOT_BITS-1:0]                write_slot,
++  input  logic                                fill_valid,
++  input  logic                                fill_first,
++  input  logic                                fill_phase,
++  input  logic                                fill_installing,
++  input  logic [SLOT_BITS-1:0]                fill_slot,
 +  output logic                                advance_lookup,
 +  output logic                                advance_source,
 +  output logic                                read_issue,
@@ -30,47 +34,342 @@ diff -ruN a/rtl/lane/lane_bank_read_control.sv b/rtl/lane/lane_bank_read_control
  );
  
 -  logic read_stall;
-+  logic [1:0][7:0] corner_collision;
-+  logic [1:0]      phase_collision;
-+  logic            read_stall;
++  logic [7:0] corner_collision;
++  logic       next_write;
++  logic       next_collision;
++  logic       read_stall;
  
 -  // Every installed fill beat holds the reads of all sixteen banks, because a
 -  // read and a write of different words of one macro in a cycle is not
 -  // confirmed safe. L7 and L8 hold with the reads.
 -  assign read_stall = write_valid;
-+  // The layout ECO finds the new stall term by this net's name.
++  // The layout ECO finds the new stall register by this name.
 +  (* keep *) logic fill_collision;
 +
-+  // compare the installed slot with the slot that each corner reads
-+  for (genvar p = 0; p < 2; p++) begin : g_phase
-+    for (genvar j = 0; j < 8; j++) begin : g_corner
-+      assign corner_collision[p][j] = read_address[p][j][BANK_ADDR_BITS-1 -: SLOT_BITS] == write_slot;
-+    end
-+    assign phase_collision[p] = |corner_collision[p];
++  // The beat at the port is written in the next cycle. Only a beat after the
++  // first one can meet a read: the first beat's victim is never pinned, and
++  // a slot that a fill installs stays PENDING, which no lookup hits, so only
++  // a sample held in L7 is compared.
++  assign next_write = fill_valid & ~fill_first & fill_installing;
++
++  // compare the slot of the next beat with the slot that each corner reads
++  for (genvar j = 0; j < 8; j++) begin : g_corner
++    assign corner_collision[j] = read_address[fill_phase][j][BANK_ADDR_BITS-1 -: SLOT_BITS] == fill_slot;
 +  end
 +
++  assign next_collision = next_write & read_valid & ~advance_lookup & (|corner_collision);
++
++  // Register the collision, so that the stall reaches the lookup from a flop.
 +  // A beat writes one phase only, but both phases of a sample leave L8 in
 +  // one cycle, so a collision in the written phase holds the reads of both.
-+  // Reads and writes of different slots of one macro go ahead together.
-+  assign fill_collision = write_valid & read_valid & phase_collision[write_phase];
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      fill_collision <= 1'b0;
++    end else begin
++      fill_collision <= next_collision;
++    end
++  end
++
 +  assign read_stall = fill_collision;
  
    // advance L7 and L8, and L5 and L6 with the queue while no sample waits
    assign advance_lookup = output_ready & ~read_stall;
+diff -ruN a/rtl/lane/lane_brick_cache.sv b/rtl/lane/lane_brick_cache.sv
+--- a/rtl/lane/lane_brick_cache.sv
++++ b/rtl/lane/lane_brick_cache.sv
+@@ -27,6 +27,10 @@
+   input  logic                                  fill_last,
+   input  logic                                  invalidate,
+ 
++  // slot of the fill being installed
++  output logic                                  fill_installing,
++  output logic [SLOT_BITS-1:0]                  fill_slot,
++
+   // installed beat, written one cycle later
+   output logic                                  write_valid,
+   output logic                                  write_phase,
+@@ -59,8 +63,6 @@
+   logic [1:0][SLOTS-1:0]        from_pointer;
+ 
+   // fill in progress
+-  logic                         fill_installing;
+-  logic [SLOT_BITS-1:0]         fill_slot;
+   logic [SLOTS-1:0]             fill_slots;
+   logic [SLOTS-1:0]             install_slots;
+   logic [SLOTS-1:0]             write_slots;
 diff -ruN a/rtl/lane/mcr_lane.sv b/rtl/lane/mcr_lane.sv
 --- a/rtl/lane/mcr_lane.sv
 +++ b/rtl/lane/mcr_lane.sv
-@@ -257,7 +257,10 @@
+@@ -92,6 +92,8 @@
+   logic [1:0][2:0]             read_parity;
+   logic [1:0][2:0][3:0]        read_fraction;
+   logic [7:0]                  read_weight;
++  logic                        fill_installing;
++  logic [SLOT_BITS-1:0]        fill_slot;
+   logic                        write_valid;
+   logic                        write_phase;
+   logic [SLOT_BITS-1:0]        write_slot;
+@@ -235,6 +237,8 @@
+     .fill_brick          (fill_brick_in),
+     .fill_last           (fill_last_in),
+     .invalidate          (invalidate_in),
++    .fill_installing     (fill_installing),
++    .fill_slot           (fill_slot),
+     .write_valid         (write_valid),
+     .write_phase         (write_phase),
+     .write_slot          (write_slot),
+@@ -254,10 +258,17 @@
+ 
+   // stall and bank read enables
+   lane_bank_read_control u_read_control (
++    .clk                 (clk),
++    .reset               (lane_reset),
      .output_ready        (output_ready),
      .replay_wait         (replay_wait),
      .read_valid          (read_valid),
+-    .write_valid         (write_valid),
 +    .read_address        (read_address),
-     .write_valid         (write_valid),
-+    .write_phase         (write_phase),
-+    .write_slot          (write_slot),
++    .fill_valid          (fill_valid_in),
++    .fill_first          (fill_first_in),
++    .fill_phase          (fill_phase_in),
++    .fill_installing     (fill_installing),
++    .fill_slot           (fill_slot),
      .advance_lookup      (advance_lookup),
      .advance_source      (advance_source),
      .read_issue          (read_issue),
+diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
+--- a/tb/lane_collision_tb.sv
++++ b/tb/lane_collision_tb.sv
+@@ -0,0 +1,229 @@
++// Lane fill collision testbench
++
++module lane_collision_tb;
++  import mcr_pkg::*;
++
++  timeunit 1ns;
++  timeprecision 1ps;
++
++  localparam int SAMPLES = 48;
++  localparam int TRAIN_FIRST = 1;
++  localparam int TRAIN_LAST = 15;
++  localparam int RELEASE_AFTER = 0;
++  localparam int WATCHDOG = 4000;
++
++  // clock and reset
++  real clk_period = 0.9375;
++  logic clk = 1'b0;
++  logic rst = 1'b1;
++
++  // lane ports
++  logic [LANE_SCAN_CHAINS-1:0] scan_out;
++  logic         bc_valid = 1'b0;
++  logic         bc_credit;
++  logic         fill_valid = 1'b0;
++  logic [255:0] fill_data = '0;
++  logic [3:0]   fill_beat = '0;
++  logic         fill_phase = 1'b0;
++  logic         fill_last = 1'b0;
++  logic         req_valid;
++  logic         req_phase;
++  logic [14:0]  req_brick;
++  logic         smp_valid;
++  logic [7:0]   smp_data;
++  logic         smp_credit = 1'b0;
++  logic         lane_idle;
++
++  mcr_lane dut (
++    .clk        (clk),
++    .rst        (rst),
++    .scan_en    (1'b0),
++    .scan_in    ('0),
++    .scan_out   (scan_out),
++    .lane_index (2'd0),
++    .vol_exp    (9'b001_001_001),
++    .bc_valid   (bc_valid),
++    .bc_ctrl    ('0),
++    .bc_cell_x  (6'd0),
++    .bc_y       (8'd0),
++    .bc_z       (8'd0),
++    .bc_weight  (8'd77),
++    .bc_credit  (bc_credit),
++    .fill_valid (fill_valid),
++    .fill_data  (fill_data),
++    .fill_beat  (fill_beat),
++    .fill_phase (fill_phase),
++    .fill_brick (15'd0),
++    .fill_last  (fill_last),
++    .invalidate (1'b0),
++    .req_valid  (req_valid),
++    .req_phase  (req_phase),
++    .req_brick  (req_brick),
++    .req_credit (1'b0),
++    .smp_valid  (smp_valid),
++    .smp_data   (smp_data),
++    .smp_credit (smp_credit),
++    .lane_idle  (lane_idle)
++  );
++
++  // bookkeeping
++  int cycle = 0;
++  int errors = 0;
++  int train_phase = 1;
++  int queue_credits = LANE_QUEUE_DEPTH;
++  int sent = 0;
++  int received = 0;
++  int owed = 0;
++  bit collector_open = 1'b0;
++  int release_cycle = -1;
++  int reads_before = 0;
++  int train_reads = 0;
++  int collisions_before = 0;
++  int train_collisions = 0;
++  int free_beats = 0;
++
++  always @(posedge clk) cycle++;
++
++  // close each cycle of the bank monitor between clock edges
++  always @(negedge clk) bank_monitor::close_cycle();
++
++  function automatic void fail(input string message);
++    errors++;
++    $display("[%0d] ERROR %s", cycle, message);
++  endfunction
++
++  // Both phases hold one brick with the same voxels, so every sample at
++  // (0, 0, 0) blends to voxel 0 whatever the weight.
++  function automatic logic [255:0] beat_data(input int beat);
++    logic [255:0] data;
++    for (int i = 0; i < 32; i++) data[8 * i +: 8] = 8'(37 * beat + 5 * i + 11);
++    return data;
++  endfunction
++
++  localparam logic [7:0] EXPECTED = 8'd11;
++
++  // count queue credits and check every sample
++  always @(posedge clk) begin
++    if (!rst) begin
++      if (bc_credit === 1'b1) queue_credits++;
++      if (smp_valid === 1'b1) begin
++        received++;
++        owed++;
++        if (smp_data !== EXPECTED) fail($sformatf("sample %0d is %h, expected %h", received, smp_data, EXPECTED));
++      end
++    end
++  end
++
++  // The collector returns a credit a cycle once it is open.
++  always @(negedge clk) begin
++    smp_credit <= collector_open && owed > 0;
++    if (collector_open && owed > 0) owed--;
++  end
++
++  // bench watchdog
++  initial begin
++    #1;
++    repeat (WATCHDOG) @(posedge clk);
++    $display("[%0d] ERROR watchdog", cycle);
++    $display("BENCH FAIL watchdog after %0d cycles", cycle);
++    $finish;
++  end
++
++  task automatic send_beat(input int phase, input int beat);
++    fill_valid = 1'b1;
++    fill_phase = 1'(phase);
++    fill_beat = 4'(beat);
++    fill_data = beat_data(beat);
++    fill_last = beat == 15;
++    @(negedge clk);
++    fill_valid = 1'b0;
++    fill_last = 1'b0;
++  endtask
++
++  task automatic send_sample();
++    if (sent < SAMPLES && queue_credits > 0) begin
++      bc_valid = 1'b1;
++      queue_credits--;
++      sent++;
++    end
++    @(negedge clk);
++    bc_valid = 1'b0;
++  endtask
++
++  initial begin
++    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.9375;
++    void'($value$plusargs("train_phase=%d", train_phase));
++    if (train_phase < 0 || train_phase > 1) begin
++      $display("BENCH FAIL train_phase %0d is not a phase", train_phase);
++      $finish;
++    end
++    fork
++      forever #(clk_period / 2.0) clk = ~clk;
++    join_none
++
++    // reset the lane
++    repeat (12) @(negedge clk);
++    rst = 1'b0;
++    repeat (4) @(negedge clk);
++
++    // install brick 0 in both phases
++    $display("[%0d] lane_collision: brick 0 installed in both phases", cycle);
++    for (int phase = 0; phase < 2; phase++) begin
++      for (int beat = 0; beat < 16; beat++) send_beat(phase, beat);
++    end
++    repeat (8) @(negedge clk);
++
++    // Stream samples while the collector is closed, so that the output stops
++    // with a sample that hit slot 0 in L7.
++    $display("[%0d] lane_collision: samples at (0, 0, 0) until the collector credits run out", cycle);
++    while (received < COLLECTOR_DEPTH) send_sample();
++    repeat (12) @(negedge clk);
++    if (received != COLLECTOR_DEPTH) fail($sformatf("%0d samples left before the stop, expected %0d", received, COLLECTOR_DEPTH));
++
++    // The stray train rewrites the last fill's slot with the data that it
++    // holds. The collector opens with the first beat, so the later beats,
++    // beat 2 among them, meet a read that only the fill stall holds.
++    $display("[%0d] lane_collision: beats %0d to %0d of phase %0d sent again without a first beat", cycle,
++             TRAIN_FIRST, TRAIN_LAST, train_phase);
++    #(clk_period / 4.0);
++    reads_before = bank_monitor::read_cycles[0];
++    collisions_before = bank_monitor::collision_cycles[0];
++    for (int beat = TRAIN_FIRST; beat <= TRAIN_LAST; beat++) begin
++      if (beat == TRAIN_FIRST + RELEASE_AFTER) begin
++        collector_open = 1'b1;
++        release_cycle = cycle;
++      end
++      if (release_cycle >= 0 && cycle > release_cycle + 2) free_beats++;
++      send_beat(train_phase, beat);
++    end
++    repeat (2) @(negedge clk);
++    #(clk_period / 4.0);
++    train_reads = bank_monitor::read_cycles[0] - reads_before;
++    train_collisions = bank_monitor::collision_cycles[0] - collisions_before;
++
++    // send the rest of the samples
++    while (sent < SAMPLES) send_sample();
++    while (received < sent) @(negedge clk);
++    repeat (20) @(negedge clk);
++
++    // report and judge
++    $display("[%0d] lane_collision: %0d train beats written at a slot that L7 reads, %0d bank writes of such a slot in a read cycle",
++             cycle, train_collisions, bank_monitor::collision_reads[0]);
++    $display("[%0d] lane_collision: %0d beats written after the collector opened, %0d bank read cycles during the train",
++             cycle, free_beats, train_reads);
++    $display("FIGURE collision_beats %0d", train_collisions);
++    if (train_collisions != TRAIN_LAST - TRAIN_FIRST + 1) begin
++      fail($sformatf("%0d beats met the held read, expected %0d", train_collisions, TRAIN_LAST - TRAIN_FIRST + 1));
++    end
++    if (bank_monitor::collision_reads[0] != 0) fail("a bank was read while its slot was written");
++    if (train_reads != 0) fail($sformatf("%0d bank reads during the train", train_reads));
++    if (free_beats == 0) fail("no beat was written after the collector opened");
++    if (received != SAMPLES) fail($sformatf("%0d samples received, %0d sent", received, SAMPLES));
++    if (req_valid === 1'b1) fail("the lane requested a brick");
++    if (lane_idle !== 1'b1) fail("the lane is not idle at the end");
++    if (errors == 0) $display("BENCH PASS lane_collision train_phase=%0d", train_phase);
++    else $display("BENCH FAIL lane_collision: %0d errors", errors);
++    $finish;
++  end
++
++endmodule
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 --- a/tb/mcr_tb.sv
 +++ b/tb/mcr_tb.sv
@@ -166,7 +465,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 diff -ruN a/tb/models/bank_monitor.sv b/tb/models/bank_monitor.sv
 --- a/tb/models/bank_monitor.sv
 +++ b/tb/models/bank_monitor.sv
-@@ -0,0 +1,106 @@
+@@ -0,0 +1,120 @@
 +// Lane bank activity seen at the macro pins
 +
 +package bank_monitor;
@@ -192,13 +491,20 @@ diff -ruN a/tb/models/bank_monitor.sv b/tb/models/bank_monitor.sv
 +  // totals
 +  int stall_cycles [4];
 +  int shared_cycles [4];
++  int collision_cycles [4];
++  int collision_reads [4];
++  int read_cycles [4];
 +
-+  // lane of a macro instance, or -1 outside the lanes
++  // Lane of a macro instance, or -1 outside the lanes. A lane benched at its
++  // own level is lane 0.
 +  function automatic int lane_of(input string path);
 +    for (int i = 0; i + 6 < path.len(); i++) begin
 +      if (path.substr(i, i + 5) == "u_lane" && path[i + 6] >= "0" && path[i + 6] <= "3") begin
 +        return path[i + 6] - "0";
 +      end
++    end
++    for (int i = 0; i + 11 < path.len(); i++) begin
++      if (path.substr(i, i + 11) == "dut.u_banks.") return 0;
 +    end
 +    return -1;
 +  endfunction
@@ -240,7 +546,14 @@ diff -ruN a/tb/models/bank_monitor.sv b/tb/models/bank_monitor.sv
 +      for (int phase = 0; phase < 2; phase++) begin
 +        if (write_phases[lane][phase] && read_slots[lane][phase][write_slot[lane]]) collision = 1'b1;
 +      end
++      // count writes to a slot that a read address of the phase points at
++      if (collision) begin
++        collision_cycles[lane]++;
++        if (read_seen[lane]) collision_reads[lane]++;
++      end
++
 +      if (read_seen[lane]) begin
++        read_cycles[lane]++;
 +        if (holding[lane] && !address_moved[lane]) stall_cycles[lane] += held_writes[lane];
 +        if (write_seen[lane]) shared_cycles[lane]++;
 +        holding[lane] = 1'b0;

@@ -33,6 +33,25 @@ build() {
   fi
 }
 
+# build the lane collision bench from an RTL tree and a bench tree
+build_lane() {
+  local name=$1 rtl=$2 tb=$3
+  local sources="$rtl/rtl/common/mcr_pkg.sv $rtl/rtl/common/sram_2p.sv $rtl/rtl/common/clock_gate.sv
+    $(ls $rtl/rtl/lane/*.sv)"
+  local bench="$tb/tb/models/bank_monitor.sv $tb/tb/models/fakeregfile_128x64.sv $tb/tb/models/fakeregfile_64x64.sv
+    $tb/tb/cells/ICGx1_ASAP7_75t_R.sv $tb/tb/lane_collision_tb.sv"
+  mkdir -p $out/$name
+  echo "eco_bench: building $name"
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP --x-initial unique --x-assign unique --top-module lane_collision_tb --Mdir $out/$name/obj \
+    -o bench -j 4 $sources $bench > $out/$name/build.log 2>&1
+  if [ $? -ne 0 ] || [ ! -x $out/$name/obj/bench ]; then
+    echo "eco_bench: $name does not build, see $out/$name/build.log"
+    grep -m 3 "%Error" $out/$name/build.log
+    exit 1
+  fi
+}
+
 # log of one run of one bench
 log_of() {
   echo $out/$1/$(echo $2 | tr ' +=' '_').log
@@ -61,9 +80,20 @@ run() {
 build base . .
 build eco $copy $copy
 build base_monitored . $copy
+build_lane lane_eco $copy $copy
+build_lane lane_base . $copy
 run base "" "${runs[@]}"
 run eco "" "${runs[@]}"
 run base_monitored "+stall_rule=base" "${runs[@]}"
+
+# The directed lane case sends a fill's later beats again while L7 holds a
+# sample that reads their slot, which the fill broadcast never does.
+lane_runs=("+train_phase=0" "+train_phase=1")
+run lane_eco "" "${lane_runs[@]}"
+run lane_base "" "${lane_runs[@]}"
+for plusargs in "${lane_runs[@]}"; do
+  grep "lane_collision:.*train beats\|lane_collision:.*collector opened" $(log_of lane_eco "$plusargs") | sed "s/^/eco_bench:   ECO /"
+done
 
 # compare the first tile, which waits for the fills, in both revisions
 workload=${runs[0]}

@@ -42,7 +42,8 @@ gds = "$eco_results/6_final.gds"
 [frozen]
 start = "$eco_results/6_0_start.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "functional ECO of the bank read stall on the routed base lane: the new cells sit in freed fill beside the stall and bank address registers, every base cell stays where it was, and the clock tree, macros, pins and outline are those that the top was routed and signed against"
+except = ["u_read_control.fill_collision*"]
+reason = "functional ECO of the bank read stall on the routed base lane: the new cells sit in freed fill beside the stall and bank address registers, every base cell stays where it was, and the clock buffers, macros, pins and outline are those that the top was routed and signed against; the one new register, the stall register, is a new sink on an existing leaf of the tree and is listed as the exception"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -53,6 +54,14 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/eco/tb/models/bank_monitor.sv", "build/eco/tb/models/fakeregfile_128x64.sv"]
+
+# A directed lane case: a fill's later beats sent again while L7 holds a
+# sample that reads their slot, which only the ECO's stall keeps apart.
+[[extra_bench]]
+top = "lane_collision_tb"
+files = ["build/eco/tb/models/bank_monitor.sv", "build/eco/tb/models/fakeregfile_128x64.sv",
+  "build/eco/tb/models/fakeregfile_64x64.sv", "build/eco/tb/lane_collision_tb.sv"]
+plusargs = ["+train_phase=0", "+train_phase=1"]
 
 # power on the bench's workload, 2.0 mW for each bank macro
 [power]
