@@ -140,7 +140,7 @@ diff -ruN a/rtl/lane/mcr_lane.sv b/rtl/lane/mcr_lane.sv
 diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 --- a/tb/lane_collision_tb.sv
 +++ b/tb/lane_collision_tb.sv
-@@ -0,0 +1,229 @@
+@@ -0,0 +1,281 @@
 +// Lane fill collision testbench
 +
 +module lane_collision_tb;
@@ -150,6 +150,7 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +  timeprecision 1ps;
 +
 +  localparam int SAMPLES = 48;
++  localparam int STREAM_SAMPLES = 64;
 +  localparam int TRAIN_FIRST = 1;
 +  localparam int TRAIN_LAST = 15;
 +  localparam int RELEASE_AFTER = 0;
@@ -168,6 +169,7 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +  logic [255:0] fill_data = '0;
 +  logic [3:0]   fill_beat = '0;
 +  logic         fill_phase = 1'b0;
++  logic [14:0]  fill_brick = '0;
 +  logic         fill_last = 1'b0;
 +  logic         req_valid;
 +  logic         req_phase;
@@ -196,7 +198,7 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +    .fill_data  (fill_data),
 +    .fill_beat  (fill_beat),
 +    .fill_phase (fill_phase),
-+    .fill_brick (15'd0),
++    .fill_brick (fill_brick),
 +    .fill_last  (fill_last),
 +    .invalidate (1'b0),
 +    .req_valid  (req_valid),
@@ -224,6 +226,11 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +  int collisions_before = 0;
 +  int train_collisions = 0;
 +  int free_beats = 0;
++  string stall_rule = "eco";
++  int shared_before = 0;
++  int fill_shared = 0;
++  int sample_limit = SAMPLES;
++  int stop_count = 0;
 +
 +  always @(posedge clk) cycle++;
 +
@@ -284,7 +291,7 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +  endtask
 +
 +  task automatic send_sample();
-+    if (sent < SAMPLES && queue_credits > 0) begin
++    if (sent < sample_limit && queue_credits > 0) begin
 +      bc_valid = 1'b1;
 +      queue_credits--;
 +      sent++;
@@ -298,6 +305,11 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +    void'($value$plusargs("train_phase=%d", train_phase));
 +    if (train_phase < 0 || train_phase > 1) begin
 +      $display("BENCH FAIL train_phase %0d is not a phase", train_phase);
++      $finish;
++    end
++    void'($value$plusargs("stall_rule=%s", stall_rule));
++    if (stall_rule != "eco" && stall_rule != "base") begin
++      $display("BENCH FAIL unknown stall rule %s", stall_rule);
 +      $finish;
 +    end
 +    fork
@@ -349,6 +361,41 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +    while (received < sent) @(negedge clk);
 +    repeat (20) @(negedge clk);
 +
++    // Stop the collector again, so that a sample that reads slot 0 waits in
++    // L7, and open it with the first beat of a fill of brick 1. Its victim
++    // is slot 1, so the ECO reads beside every beat from the first one on,
++    // and the base holds the reads at every beat.
++    $display("[%0d] lane_collision: fill of brick 1 in phase %0d as the collector opens (%s rule)", cycle,
++             train_phase, stall_rule);
++    collector_open = 1'b0;
++    sample_limit = SAMPLES + STREAM_SAMPLES;
++    stop_count = received + COLLECTOR_DEPTH;
++    while (received < stop_count) send_sample();
++    repeat (12) @(negedge clk);
++    #(clk_period / 4.0);
++    shared_before = bank_monitor::shared_cycles[0];
++    collector_open = 1'b1;
++    @(negedge clk);
++    for (int beat = 0; beat < 16; beat++) begin
++      fill_valid = 1'b1;
++      fill_phase = 1'(train_phase);
++      fill_beat = 4'(beat);
++      fill_brick = 15'd1;
++      fill_data = beat_data(beat + 16);
++      fill_last = beat == 15;
++      send_sample();
++    end
++    fill_valid = 1'b0;
++    fill_last = 1'b0;
++    fill_brick = 15'd0;
++    send_sample();
++    send_sample();
++    #(clk_period / 4.0);
++    fill_shared = bank_monitor::shared_cycles[0] - shared_before;
++    while (sent < sample_limit) send_sample();
++    while (received < sent) @(negedge clk);
++    repeat (20) @(negedge clk);
++
 +    // report and judge
 +    $display("[%0d] lane_collision: %0d train beats written at a slot that L7 reads, %0d bank writes of such a slot in a read cycle",
 +             cycle, train_collisions, bank_monitor::collision_reads[0]);
@@ -361,11 +408,16 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 +    if (bank_monitor::collision_reads[0] != 0) fail("a bank was read while its slot was written");
 +    if (train_reads != 0) fail($sformatf("%0d bank reads during the train", train_reads));
 +    if (free_beats == 0) fail("no beat was written after the collector opened");
-+    if (received != SAMPLES) fail($sformatf("%0d samples received, %0d sent", received, SAMPLES));
++    $display("[%0d] lane_collision: %0d of the 16 beats of brick 1 written in a read cycle", cycle, fill_shared);
++    $display("FIGURE fill_beats_beside_reads %0d", fill_shared);
++    if (stall_rule == "eco" && fill_shared != 16) fail($sformatf("%0d beats of brick 1 beside a read, expected 16", fill_shared));
++    if (stall_rule == "base" && fill_shared != 0) fail($sformatf("%0d beats of brick 1 beside a read in the base", fill_shared));
++    if (received != sample_limit) fail($sformatf("%0d samples received, %0d sent", received, sample_limit));
 +    if (req_valid === 1'b1) fail("the lane requested a brick");
 +    if (lane_idle !== 1'b1) fail("the lane is not idle at the end");
-+    if (errors == 0) $display("BENCH PASS lane_collision train_phase=%0d", train_phase);
-+    else $display("BENCH FAIL lane_collision: %0d errors", errors);
++    $display("[%0d] lane_collision: train_phase=%0d, %0d errors", cycle, train_phase, errors);
++    if (errors == 0) $display("BENCH PASS");
++    else $display("BENCH FAIL");
 +    $finish;
 +  end
 +

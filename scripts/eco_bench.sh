@@ -90,9 +90,10 @@ run base_monitored "+stall_rule=base" "${runs[@]}"
 # sample that reads their slot, which the fill broadcast never does.
 lane_runs=("+train_phase=0" "+train_phase=1")
 run lane_eco "" "${lane_runs[@]}"
-run lane_base "" "${lane_runs[@]}"
+run lane_base "+stall_rule=base" "${lane_runs[@]}"
 for plusargs in "${lane_runs[@]}"; do
-  grep "lane_collision:.*train beats\|lane_collision:.*collector opened" $(log_of lane_eco "$plusargs") | sed "s/^/eco_bench:   ECO /"
+  grep "lane_collision:.*train beats\|lane_collision:.*collector opened\|lane_collision:.*beats of brick 1" \
+    $(log_of lane_eco "$plusargs") | sed "s/^/eco_bench:   ECO $plusargs /"
 done
 
 # compare the first tile, which waits for the fills, in both revisions
