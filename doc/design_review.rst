@@ -450,9 +450,10 @@ registered ECO stall).
        read was not taken, because it would need the read words or address
        held for a cycle beyond the cell limit.
      - ``lane_collision_tb`` (the stall fires on beats sent again while
-       L7 holds a sample that reads their slot); STA of the placed cone
-       (stall register to ``victim[12]`` +201.0 ps at SS against +200.0 ps
-       from ``write_valid`` in the base); ``mcr_lane_eco_3``
+       L7 holds a sample that reads their slot); ``mcr_lane_eco_3``, signed
+       off with +4.3 ps of setup at SS, the stall register to
+       ``victim[12]`` at +190.0 ps against +193.3 ps from ``write_valid``
+       on the base lane
    * - V14
      - The registered stall compares only the sample held in L7. A later
        beat sent outside the broadcast order, after its fill's last beat,

@@ -87,6 +87,8 @@ item                            cells         run
 lane, after synthesis           32,554        ``mcr_lane_clock_4``
 lane, routed                    38,761        ``mcr_lane_clock_4``, taps apart,
                                               2,927 of them hold buffers
+lane ECO revision, routed       38,902        ``mcr_lane_eco_3``, taps apart,
+                                              141 of them added
 top, after synthesis            17,725        ``mcr_route_7``, with 12 macro
                                               and lane instances
 top, routed                     22,348        ``mcr_route_9``, taps apart
@@ -629,11 +631,18 @@ sends beats 1 to 15 of the last fill again, with the data that they wrote
 before, and opens the collector with the first of them. Beat 2 writes the
 word that the waiting sample reads in the four banks of z parity 1, so a
 lane without the stall reads that word while it is written, and the macro
-model stops the run. A run passes when all 15 beats are written while the
-bank addresses point at their slot, no bank is read during them, and every
-one of the 48 samples blends to voxel 0. ``+train_phase=0`` and ``1`` send
-the train in either phase. ``make eco-bench`` runs it on both revisions, and
-the ECO's sign-off runs it as an extra testbench.
+model stops the run. The testbench then stops the collector once more and
+opens it with the first beat of a fill of brick 1, in the same phase. Its
+victim is slot 1, which no sample reads, so the ECO must read its banks in
+each of the 16 write cycles. A stall at that first beat, which a compare
+with the previous fill's slot would give, shows as a write cycle without a
+read. A run passes when all 15 beats of the train are written while the
+bank addresses point at their slot, no bank is read during them, all 16
+beats of brick 1 are written beside a read, and every one of the 112 samples
+blends to voxel 0. ``+train_phase=0`` and ``1`` send both fills in either
+phase, and ``+stall_rule=base`` expects no write beside a read, as the base
+stalls every beat. ``make eco-bench`` runs it on both revisions, and the
+ECO's sign-off runs it as an extra testbench.
 
 The ``workload`` run prints ``FIGURE fill_stall_cycles``, the count over all
 four lanes, beside two throughput figures. ``hit_samples_per_cycle`` is

@@ -46,7 +46,7 @@ eco-lane: eco-synth
 	@test -f $(ECO_START)/6_final.odb || { echo "eco: no routed base lane in $(ECO_START)"; exit 1; }
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	python3 $(ECO_DIR)/scripts/eco_cone.py $(ECO_SYNTH)/1_2_yosys.v u_read_control.fill_collision \
-	  $(ECO_RESULTS)/eco_cone.tcl
+	  $(ECO_RESULTS)/eco_cone.tcl u_read_control.fill_collision
 	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cd $(ECO_DIR) && ECO_START_DB=$(ECO_RESULTS)/6_0_start.odb ECO_CONE=$(ECO_RESULTS)/eco_cone.tcl \

@@ -58,4 +58,5 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_cts_4``            top       clock tree         +16.2     0         +9.4   0.194        --    340.90 x 262.44 um, 54.2%, own tracks
 ``mcr_lane_eco_bench_2`` lane      bench only         --        --        --     --           --    ECO monitor by slot, +2.0% first tile
 ``mcr_lane_eco_bench_3`` lane      bench only         --        --        --     --           --    ECO retries refetch, collision +11%
+``mcr_lane_eco_3``       lane      GDS, sign-off      +4.3      0         +5.4   --           0     140.78 x 106.38 um, 141 cells added, PASS
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -33,10 +33,15 @@ def read_netlist(path):
     return cells
 
 
+def is_new(instance, registers):
+    return any(instance == name or instance.startswith(name + "$") for name in registers)
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: eco_cone.py NETLIST NET OUT.tcl")
+    if len(sys.argv) < 4:
+        sys.exit("usage: eco_cone.py NETLIST NET OUT.tcl [NEW_REGISTER ...]")
     netlist, root, out = sys.argv[1:4]
+    registers = sys.argv[4:]
     cells = read_netlist(netlist)
     print(f"eco_cone: {len(cells)} cells in {netlist}")
 
@@ -49,8 +54,9 @@ def main():
     if root not in drivers:
         sys.exit(f"eco_cone: no driver of {root} in {netlist}")
 
-    # walk back to registers and ports
-    cone, inputs, pending = {}, {}, [root]
+    # Walk back to the registers of the base and to ports. A new register is
+    # copied with its fan-in, and its clock pin is left to the layout script.
+    cone, inputs, clocked, pending = {}, {}, [], [root]
     while pending:
         net = pending.pop()
         if net in inputs or re.fullmatch(r"1'b[01]", net):
@@ -60,13 +66,21 @@ def main():
             sys.exit(f"eco_cone: net {net} has no driver; a port in the cone is not handled")
         instance, pin = driver
         master, pins = cells[instance]
-        if REGISTER.match(master):
-            inputs[net] = (instance, pin)
-            continue
         if instance in cone:
             continue
+        if REGISTER.match(master) and not is_new(instance, registers):
+            inputs[net] = (instance, pin)
+            continue
+        if REGISTER.match(master):
+            if not master.startswith("DFF"):
+                sys.exit(f"eco_cone: new register {instance} is a {master}, not a plain flop")
+            pins = {name: net for name, net in pins.items() if name != "CLK"}
+            clocked.append((instance, "CLK"))
         cone[instance] = (master, pins)
         pending += [net for name, net in pins.items() if name not in OUTPUT_PINS]
+    missing = [name for name in registers if not any(is_new(instance, [name]) for instance in cone)]
+    if missing:
+        sys.exit(f"eco_cone: new register {' '.join(missing)} is not in the cone of {root}")
 
     # write the Tcl data
     def word(text):
@@ -81,11 +95,15 @@ def main():
         file.write("}\nset eco_inputs {\n")
         for net, (instance, pin) in sorted(inputs.items()):
             file.write(f"  {{{word(net)} {word(instance)} {pin}}}\n")
+        file.write("}\nset eco_clocked {\n")
+        for instance, pin in sorted(clocked):
+            file.write(f"  {{{word(instance)} {pin}}}\n")
         file.write("}\n")
     masters = {}
     for master, _ in cone.values():
         masters[master] = masters.get(master, 0) + 1
-    print(f"eco_cone: {len(cone)} cells from {root} back to {len(inputs)} register outputs")
+    print(f"eco_cone: {len(cone)} cells from {root} back to {len(inputs)} register outputs, "
+          f"{len(clocked)} new registers")
     print("eco_cone: " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
 
 

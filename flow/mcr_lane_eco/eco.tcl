@@ -174,6 +174,8 @@ proc eco_net {name} {
   return [dict get $eco_nets $name]
 }
 
+# New registers keep their names from the netlist, which equivalence pairs.
+set new_registers [lmap entry $eco_clocked {lindex $entry 0}]
 set new_insts {}
 set index 0
 foreach cell $eco_cells {
@@ -182,8 +184,15 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master "eco_stall_$index"]
-  incr index
+  if {$name in $new_registers} {
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco: new register $name is already in the start database"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+  } else {
+    set inst [odb::dbInst_create $block $master "eco_stall_$index"]
+    incr index
+  }
   foreach {pin net_name} $pins {
     if {[regexp {^1'b([01])$} $net_name -> value]} {
       error "eco: constant on $name/$pin; the cone should hold none"
@@ -194,12 +203,28 @@ foreach cell $eco_cells {
 }
 set collision [eco_net $eco_root]
 
-# invert the collision for the sinks that read write_valid inverted
-set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_stall_inverter]
-set no_collision [odb::dbNet_create $block eco_no_collision]
-[$inverter findITerm A] connect $collision
-[$inverter findITerm Y] connect $no_collision
-lappend new_insts $inverter
+# Sinks that read write_valid inverted take the stall register's QN when an
+# inverter of the cone turns it into the stall, else a new inverter.
+set no_collision NULL
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  if {[regexp {^INV} $master_name] && [dict get $pins Y] eq $eco_root} {
+    foreach other $eco_cells {
+      lassign $other other_name other_master other_pins
+      if {$other_name in $new_registers && [dict exists $other_pins QN]
+          && [dict get $other_pins QN] eq [dict get $pins A]} {
+        set no_collision [eco_net [dict get $pins A]]
+      }
+    }
+  }
+}
+if {$no_collision eq "NULL"} {
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_stall_inverter]
+  set no_collision [odb::dbNet_create $block eco_no_collision]
+  [$inverter findITerm A] connect $collision
+  [$inverter findITerm Y] connect $no_collision
+  lappend new_insts $inverter
+}
 
 # rewire the stall gates
 set changed_nets [dict create]
@@ -274,6 +299,39 @@ foreach inst $new_insts {
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "eco: [$inst getName] meets no placed cell"
   }
+}
+
+# Clock each new register from the leaf of the nearest register that the
+# cone reads on the free-running clock. Registers behind a clock gate are
+# passed over.
+foreach entry $eco_clocked {
+  lassign $entry name pin
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach {eco_net net} $inputs {
+    set driver [[$net getFirstOutput] getInst]
+    set clock_net [[$driver findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      continue
+    }
+    set leaf_driver [$clock_net getFirstOutput]
+    if {$leaf_driver eq "NULL" || [regexp {^ICG} [[[$leaf_driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $clock_net [$driver getName]]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free-running register in the cone of $name to take a clock leaf from"
+  }
+  lassign $best distance clock_net neighbour
+  [$inst findITerm $pin] connect $clock_net
+  set microns [format %.1f [expr {double($distance) / [$block getDbUnitsPerMicron]}]]
+  puts "eco: $name clocked from [$clock_net getName], the leaf of $neighbour ($microns um away)"
 }
 
 # Take out all the fill, so that the router sees the lane as the base run

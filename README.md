@@ -36,11 +36,10 @@ utilization check passes at 55.69%. The rest of its sign-off has not been
 run, and the top must be built again on the signed-off lane's views before
 a whole run counts (`runs/mcr_route_9.rst`). The top figures of the table that name
 `mcr_route_7` come from the RTL before the change (commit d2e7abc), on the
-former outline of 342.356 x 237.4 um. The lane's ECO revision is routed on
-the lane of `mcr_lane_clock_2` with no violation and signed off FAIL
-(`mcr_lane_eco_2`): its new stall compare misses setup by 223.7 ps and
-needs a change to the ECO's RTL. What is closed and what is open is listed
-below.
+former outline of 342.356 x 237.4 um. The lane's ECO revision, with its
+stall now taken from a register, is routed on the signed-off lane of
+`mcr_lane_clock_4` with no violation and signed off PASS (`mcr_lane_eco_3`).
+What is closed and what is open is listed below.
 
 ![Routed lane (run mcr_lane_clock_4): bank macros blue, cells orange to red by density](runs/mcr_lane_clock_4.png)
 
@@ -196,15 +195,16 @@ pass, and the utilization is 55.69%.
   sample costs fetches but gives no wrong sample, and no bench run catches
   it. Dropping all pins, the hold-cycle pins or the pins of the sample in the
   bank read is caught by `collision`.
-- The lane's ECO revision (specification, section ECO revision) is routed
-  on the lane of `mcr_lane_clock_2` with 99 cells added, none moved, and no
-  router violation (`runs/mcr_lane_eco_2.rst`). Its sign-off fails setup at
-  the slow corner by 223.7 ps on 75 endpoints. The new collision compare
-  feeds the read stall in the same cycle, and the stall reaches the lookup's
-  victim choice, which has about 86 ps left; the compare takes 310 ps. A
-  stall term that leaves the lookup's cone needs a change to the ECO's RTL,
-  which has not been designed. The ECO has not been run on
-  `mcr_lane_clock_4` or at the top.
+- The lane's ECO revision (specification, section ECO revision) takes its
+  stall from a register that is set a cycle ahead, since the first form's
+  compare in the stall cycle missed setup by 223.7 ps (`mcr_lane_eco_2`,
+  design review V13). Routed on `mcr_lane_clock_4` with 141 cells added and
+  none moved, it signs off PASS with +4.3 ps of setup at the slow corner and
+  +5.4 ps of hold at the fast one (`runs/mcr_lane_eco_3.rst`). The stall
+  fires only on fill beats outside the broadcast order, which the lane
+  testbench `lane_collision_tb` sends, and a beat of that kind is not
+  compared while the lookup advances (V14). The ECO has not been run at the
+  top.
 - With the same commands in both revisions, the ECO lane runs `collision`
   11% slower than the base: a waiting sample retries after every installed
   fill, and each missed retry reloads requests for bricks that the lane
@@ -285,7 +285,7 @@ scan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
 | `make ci` | what CI runs |
-| `make eco-bench` | the lane ECO patch applied to `build/eco`, and the bench runs of both revisions |
+| `make eco-bench` | the lane ECO patch applied to `build/eco`, and the bench and lane collision runs of both revisions |
 | `make eco-lane` | the ECO lane on the routed base lane (`ECO_START=FOLDER` names another base) |
 | `make eco-top` | the top's lane views and GDS from the ECO lane |
 | `make eco-signoff` | `signoff run` on both ECO levels |
