@@ -156,6 +156,14 @@ layout (``--only coverage,mutants --out /var/cache/wt-eco/so_eco_mutants``).
 Numbers 19 (a bit of ``slot_match`` in the brick match) and 109 (the
 round-robin pointer's update) lie in the base lane's cache logic.
 
+A third whole run on the final testbench
+(``--out /var/cache/wt-eco/so_eco_lane_3c``, 14 minutes) passed every
+check, the record among them::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS mcr_lane_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 ============================== ==================== ==================== ====================
 figure                         ``mcr_lane_clock_4`` ``mcr_lane_eco_2``   this run
 ============================== ==================== ==================== ====================
@@ -187,9 +195,6 @@ What failed or went unchecked
   advances is not compared (design review V14).
 - Mutants 19 and 109 of the base lane's logic survive in the ECO's draw.
   Their tests were not written.
-- The whole sign-off was not repeated after the testbench's second fill
-  was added. Only coverage and mutants were run again, since the layout,
-  the RTL and ``mcr_tb`` are unchanged.
 - The placed timing used placement parasitics for every net. The routed
   figures above come from the flow's extraction, and the sign-off's own
   gave the same worst paths.
