@@ -39,3 +39,22 @@ odb::dbBlockage_create $block [$core xMin] $band_y0 $band_x1 $band_y1
 set dbu [$block getDbUnitsPerMicron]
 puts [format "mcr: west arm band y %.3f to %.3f um closed for global placement" \
   [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}]]
+
+# Keep the spine's logic out of the first 30 um of the east arm. The arm
+# carries the 160 scan nets and the output stream from the east edge to the
+# spine, beside the pass-through stages. With the miss arbiter and collector
+# spilled into its entrance at 72 to 83% cell density, global routing
+# overflowed there at x 205 to 210 um once the slew repair had buffered the
+# scan nets (run mcr_route_10). The blockage is soft, so the pass-through
+# stacks, repair buffers and the legalizer may still use the rows.
+set east_x0 [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mcr_lane" && [[$inst getBBox] xMin] > ([$core xMin] + [$core xMax]) / 2} {
+    set east_x0 [expr {min($east_x0, [[$inst getBBox] xMin])}]
+  }
+}
+set entrance_x1 [expr {$east_x0 + 30 * $dbu}]
+set entrance [odb::dbBlockage_create $block $east_x0 $channel_y0 $entrance_x1 $channel_y1]
+$entrance setSoft
+puts [format "mcr: east arm entrance x %.3f to %.3f um kept free of the spine's logic in global placement" \
+  [expr {$east_x0 / double($dbu)}] [expr {$entrance_x1 / double($dbu)}]]
