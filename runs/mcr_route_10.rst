@@ -1,0 +1,103 @@
+mcr_route_10: the top on the signed-off lane's views
+=====================================================
+
+This run builds the top from synthesis on the views of the signed-off lane
+``mcr_lane_clock_4`` (``make top-final``, four threads up to the tree and
+eight from global routing), on the fixed outline of 330.102 x 258.12 um.
+It took five attempts. Each stopped on a fault that the next one fixes in
+the flow, and each restarted from the stage that the fix changed.
+
+Flat timing of the previous top
+-------------------------------
+
+Before the first attempt was far along, ``scripts/flat_timing.sh`` ran on
+the routed trial top ``mcr_route_9`` with the netlist and parasitics of the
+signed-off lane. It failed at both corners::
+
+    FIGURE flat_setup_slack_clk_ns_slow -0.1696
+    FIGURE flat_hold_slack_clk_ns_fast -0.0071
+    u_lane0/u_byte_select.out_voxel[66]$_DFF_P_/SI  -169.62 (VIOLATED)
+    u_lane3/control_l1[105]$_DFF_P_/D                 -7.11 (VIOLATED)
+
+Two faults of the lane views caused the misses, and the top's own sign-off,
+which reads those views, saw neither.
+
+* Slew. The timing model that ``write_timing_model`` writes has no slew
+  limit on its inputs, and a library default is not applied to them. The
+  top's repair and sign-off therefore left its nets into the lanes
+  unchecked: 300 lane pins were over 320 ps at the slow corner, up to
+  1,035 ps on ``u_lane0/scan_in[1]``, a 210 um wire from one BUFx12f. Inside
+  the lane that slew reached the scan-in buffer as 1,157 ps, and the chain's
+  first flop missed setup by 170 ps. ``lane_views.tcl`` now writes
+  ``max_transition : 320`` (the standard cells' ``default_max_transition``)
+  on each of the 835 inputs; 401 lane pins of ``mcr_route_9`` then read
+  over the limit.
+* Derate. The views hold the lanes' paths without the lanes' own 5%
+  derates. At ``u_lane3/bc_ctrl[105]`` the view gave +10.9 ps of hold at the
+  fast corner where flat timing read -7.1 ps at the register behind it. The
+  top's constraints now give the lane clock pins 26 ps of hold uncertainty
+  (8 ps and the 18 ps difference); with it the view reads -7.1 ps there
+  too. Flat timing ignores the setting, since the lane pins are
+  hierarchical there.
+
+Attempts
+--------
+
+========= ==================== ==================================================
+attempt   stopped at           cause, and the change that followed
+========= ==================== ==================================================
+1         detailed routing     stopped by hand once flat timing of ``mcr_route_9``
+                               showed the two view faults above
+2         global routing       GRT-0232: two gcells of the east arm over by one at
+                               x 210 um after 629 hold buffers on fill data inputs;
+                               the lanes' registers still 100 ps after the top's
+3         global routing       the tree stage of ``mcr_cts_5`` (lanes on time);
+                               the incremental route after the slew repair ran 45
+                               minutes without ending (stopped by hand)
+4         global routing       M2 derated by 15% instead of 25% in the east arm:
+                               GRT-0232 again, now on eight gcells at x 205 to
+                               210 um and over the lane edges beside them
+5         running              a soft blockage keeps the spine's logic out of the
+                               first 30 um of the east arm in global placement
+========= ==================== ==================================================
+
+The east arm carries the 160 scan nets and the output stream from the east
+edge to the spine, beside the pass-through stages. In attempts 2 to 4 the
+miss arbiter and the collector spilled into its entrance at 72 to 83% cell
+density, and once the lane pins had a slew limit, the slew repair put
+buffers on the long scan nets there. With the soft blockage the entrance
+holds about 20% (the pass-through stacks), and the spilled logic sits from
+x 220 um on at up to 81%.
+
+Attempt 5
+---------
+
+Placement::
+
+    mcr: east arm entrance x 186.786 to 216.786 um kept free of the spine's logic in global placement
+    cells 23534
+    utilization_pct 52.2
+    wns_clk_ps 64.2
+    [INFO RSZ-0038] Inserted 233 buffers in 108 nets.
+
+Clock tree (the form of ``mcr_cts_5``)::
+
+    clock_repair: tree branches at net10516, driven by wire10517 at 120.4 ps, 2 loads
+    clock_repair: 4 delay buffers, registers on clk at a mean of 552.9 ps, lane registers at 549.5 ps
+    clock_repair: 836 port registers, 0 more than 46.9 ps off the mean in this session
+    [INFO RSZ-0032] Inserted 626 hold buffers.
+    worst slack max 22.45
+    worst slack min 9.96
+
+Global routing ended without overflow (20.37% of the resources, 595,089
+um). Its repair inserted 384 slew buffers on 212 nets and 905 hold buffers
+in 33 minutes, on 813 endpoints under the 10 ps margin (worst -21.7 ps,
+``u_miss_arbiter.req_credit[0]`` on its scan input)::
+
+    [INFO RSZ-0032] Inserted 905 hold buffers.
+    Took 16 seconds: global_route -end_incremental ... congestion_post_repair_timing.rpt
+
+Detailed routing, the routed repair and the sign-off of this attempt are
+recorded below once they have run.
+
+Not yet run on this top: detailed routing and everything after it.

@@ -10,36 +10,40 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the lane of the frozen RTL is signed off; the top is not.**
+**Status: the lane and its ECO revision are signed off; the top is not.**
 After the first full pass the lane's lookup was rebuilt to complete in one
 cycle, as the requirements state (commits ff561c3 to f21eed7;
 specification, first section). Eight brick slots were tried and not taken:
 the cache thrashes at 8 and the pipeline model finds a livelock there
 (`mcr_lane_slots_8`, design review R18). The revision was reviewed again
-(design review, V1 to V13).
+(design review, V1 to V14).
 
 The lane of this RTL, on its outline of 140.778 x 106.38 um, is routed to
 GDS and signed off by a whole `signoff run` (`mcr_lane_clock_4`, SIGNOFF
 PASS, 27 checks): setup +5.0 ps at the slow corner, hold +5.2 ps at the
 fast one, register clock slew 37.9 ps at the typical corner, 52.45%
-utilization and 8.38% SLVT. Its figures are in `runs/signoff.csv`.
+utilization and 8.38% SLVT. The lane's ECO revision takes its stall from a
+register set a cycle ahead, is routed on that lane with 141 cells added and
+none moved, and is signed off the same way (`mcr_lane_eco_3`, SIGNOFF PASS,
+29 checks, setup +4.3 ps, hold +5.4 ps). Both rows are in
+`runs/signoff.csv`.
 
-The top was built on the lane views of the previous routed lane
-(`mcr_lane_clock_2`, whose abstract is the same), on an outline derived
-from them of 330.102 x 258.12 um (1.28:1), and routed to GDS with its
-routed repair (`mcr_route_9`, 4 router markers left). Part of its sign-off
-ran: slack, electrical, corners and parasitics pass every item (setup
-+6.8 ps at the slow corner, hold +3.2 ps at the fast one, no slew pin over),
-port skew passes at every corner (43.5 ps against 46.9), and one register
-clock pin misses the typical slew limit (119.7 ps against 60). Its own
-utilization check passes at 55.69%. The rest of its sign-off has not been
-run, and the top must be built again on the signed-off lane's views before
-a whole run counts (`runs/mcr_route_9.rst`). The top figures of the table that name
-`mcr_route_7` come from the RTL before the change (commit d2e7abc), on the
-former outline of 342.356 x 237.4 um. The lane's ECO revision, with its
-stall now taken from a register, is routed on the signed-off lane of
-`mcr_lane_clock_4` with no violation and signed off PASS (`mcr_lane_eco_3`).
-What is closed and what is open is listed below.
+The top is being built again from synthesis on the signed-off lane's views,
+on the fixed outline of 330.102 x 258.12 um (1.28:1), as `mcr_route_10`.
+At this landing it has passed global routing without overflow and is in
+detailed routing; no part of its sign-off has run. Flat timing of the
+previous trial top (`mcr_route_9`) with the signed-off lane found two
+faults of the lane views that the top's own sign-off cannot see: no slew
+limit on the lane inputs (up to 1,035 ps at a lane scan input) and no
+derate of the lanes' own paths (hold 18 ps short at one lane register).
+The views now carry the standard cells' 320 ps limit, and the top's
+constraints 26 ps of hold uncertainty at the lane clock pins. The top's
+tree stage now feeds the lanes where the tree first branches and holds the
+top's tree back by four buffers, so that the lanes' registers meet the
+top's (549.5 ps against 552.9 ps at the slow corner; about 100 ps late
+before, `mcr_cts_5`). The top figures of the table that name `mcr_route_7`
+come from the RTL before the change (commit d2e7abc), on the former outline
+of 342.356 x 237.4 um. What is closed and what is open is listed below.
 
 ![Routed lane (run mcr_lane_clock_4): bank macros blue, cells orange to red by density](runs/mcr_lane_clock_4.png)
 
@@ -55,9 +59,9 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +5.0 ps routed, sign-off timing; top +18.5 ps between registers and -0.9 ps on one lane scan output to its port, routed, sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_clock_4`, `mcr_route_7`, `mcr_lane_place_5`, `mcr_place_5` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +5.0 ps routed, ECO lane +4.3 ps routed, sign-off timing; top +18.5 ps between registers and -0.9 ps on one lane scan output to its port, routed, sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_7`, `mcr_lane_place_5`, `mcr_place_5` |
 | `bus_clk` setup | 1.0 ns | +138.8 ps routed, sign-off timing | `mcr_route_7` |
-| hold, both corners | 8 ps uncertainty | lane +5.2 ps (fast) routed; top +2.3 ps (fast) routed; both sign-off timing | `mcr_lane_clock_4`, `mcr_route_7` |
+| hold, both corners | 8 ps uncertainty | lane +5.2 ps (fast) routed; ECO lane +5.4 ps (fast) routed; top +2.3 ps (fast) routed; all sign-off timing | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_7` |
 | routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses output setup at SS by 0.9 ps | `mcr_lane_clock_4`, `mcr_route_7` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
@@ -72,7 +76,7 @@ this landing.
 | power, workload | none | lane 146.8 mW; top 680.4 mW with the four lanes of the former RTL | sign-off power check, `mcr_lane_clock_4`, `mcr_route_7` |
 | scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the former routed top with its lanes (80 chains, 26,205 flops) | `mcr_lane_clock_4`, `mcr_route_7`, `scripts/scan_shift_sim.py` |
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the former routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_7` |
-| flat timing across levels | setup and hold at both corners | fails: setup -54.5 ps (SS, inside a lane) and -46.6 ps (SS, a lane scan output to the top's port), hold -5.6 ps (FF, inside a lane) | `scripts/flat_timing.sh` on `mcr_route_7` with `mcr_lane_scan_2` |
+| flat timing across levels | setup and hold at both corners | fails: setup -169.6 ps (SS, lane scan inputs behind 1,035 ps of slew), hold -7.1 ps (FF, a lane input register) | `scripts/flat_timing.sh` on `mcr_route_9` with `mcr_lane_clock_4` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
@@ -154,14 +158,12 @@ pass, and the utilization is 55.69%.
   on one clock leaf that the tree builder hung 135 um from its parent in the
   spine (84.1 ps at the slow corner in `mcr_route_6`). The routed repair now
   drives that leaf from a new buffer beside an earlier ancestor.
-- Flat timing across the levels fails on `mcr_route_7`: setup -54.5 ps at
-  the slow corner on a scan-in pin inside lane 2 and -46.6 ps on a lane scan
-  output to the top's port, and hold -5.6 ps at the fast corner on scan-in
-  pins inside the lanes. In the flat run the lanes' clock root buffers see a
-  452 ps slew (fast corner, `mcr_route_5`) through the lane's 70 um clock
-  port wire, which the lane's own run drives from an ideal port. The lane
-  now drives that wire from a buffer at its clock pin (`mcr_lane_clock_2`
-  on); flat timing has not been run with it.
+- Flat timing across the levels fails on `mcr_route_9` with the signed-off
+  lane: setup -169.6 ps at the slow corner on lane scan-in paths, whose top
+  nets reached the lane pins with up to 1,035 ps of slew, and hold -7.1 ps
+  at the fast corner into `u_lane3/control_l1[105]`, 18 ps worse than the
+  lane view reads at its pin. Both view faults are fixed in the flow for
+  `mcr_route_10` (status above); flat timing has not run on it yet.
 - Mutant survivors of the lane. Inverting the condition of the pointer
   update (phase 0) changes no port behaviour: the stale pointer is read only
   in the second cycle after a claim, whose victim is never used because
@@ -211,25 +213,25 @@ pass, and the utilization is 55.69%.
   already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
   base refetches held bricks too (581 bursts in `collision`); no review row
   covers that yet.
-- The top (`mcr_route_9`) was built on the views of `mcr_lane_clock_2`.
-  The signed-off lane's views (same abstract, registers' mean clock 0.7 ps
-  earlier at the slow corner) differ in their timing arcs, so the top must
-  be synthesized and laid out again on them before its sign-off counts.
-  On `mcr_route_9` one register clock pin (`u_cmd_decoder.point_x[1]`)
-  reads 119.7 ps of slew at the typical corner against 60, cause not read;
-  the router left 4 markers after the routed repair, not read; DRC, LVS,
-  IR drop, power, the bench checks, the own simulations and flat timing
-  were not run on it.
-- The top's lanes are clocked late: their pins see the clock at 207 to
-  229 ps, and the lanes' registers at their mean arrive about 100 ps after
-  the top's registers' mean (438.7 ps at the slow corner). The lanes' mean
-  latency (330 ps) with the top's distance from its clock port leaves no
-  tree net early enough. A buffer at the top's clock port, with the lane
-  branches fed from it, is still to be tried. The flow closes the
-  interface through the lane views; flat timing has not been run on it.
-- The top's hold repair after global routing took 72 minutes for 585
-  buffers, mostly on pass-through and fill data inputs; 386 more came from
-  the tree stage.
+- The top of this RTL is not signed off. `mcr_route_10`, on the signed-off
+  lane's views, was in detailed routing at this landing
+  (`runs/mcr_route_10.rst`). Its first four attempts stopped on the view
+  faults above and then on congestion in the east arm, where the 160 scan
+  nets and the output stream from the east edge, the pass-through stages and
+  logic spilled from the spine meet; a soft blockage now keeps the spine's
+  logic out of the arm's first 30 um in global placement, and the arm's M2
+  is derated by 15% instead of 25%. On the former trial top (`mcr_route_9`)
+  one register clock pin read 119.7 ps of slew at the typical corner, on a
+  register that the tree builder had hung on a branch net; the tree stage
+  now moves such registers to a leaf. The routed repair now frees the nets
+  at each marker that the router keeps and routes again (4 markers were
+  left on `mcr_route_9`); this has not yet run.
+- Hold buffers at the top: `mcr_route_10` took 626 at the tree and 905 after
+  global routing, against a few hundred aimed at. With the lanes on time
+  none of the tree's endpoints lies at a lane pin; the spread of the top's
+  own tree (ungated registers 526 to 606 ps at the slow corner) and the
+  10 ps hold margin of the global-routing repair set the count, and the
+  repair after global routing took 33 minutes.
 - Hold margin inside the lane is 5.2 ps at the fast corner, under the 10 ps
   that the flow aims at because flat timing reads hold inside a block 4 to
   6 ps worse than the block alone.
@@ -294,9 +296,9 @@ scan check of the placed lane.
 | `make eco-top` | the top's lane views and GDS from the ECO lane |
 | `make eco-signoff` | `signoff run` on both ECO levels |
 
-A clean clone of commit a047b66 passed `bash .ci/run` in 20 minutes on this
-machine; after it only the documents, run records, README and
-`signoff/pending` changed. The mutant checks are the longest step.
+A clean clone of commit 0306048 passed `bash .ci/run` in 16 minutes on this
+machine; after it the placement hook of the top (not in CI), the documents,
+run records, README and `signoff/pending` changed. The mutant checks are the longest step.
 
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
