@@ -66,7 +66,8 @@ ci: model-test own-checks function-lane function-top model-compare lane-place ea
 	$(MAKE) --no-print-directory top-synth early-top
 
 # Whole sign-off of each level, lane first, then the own scripts on the
-# final databases. The top's targets read the lane's database when make
+# final databases, then the ECO revision from the base databases that the
+# same run made. The top's targets read the lane's database when make
 # starts, so they run in a make of their own.
 LANE_FINAL = build/mcr_lane/results/asap7/mcr_lane/base
 TOP_FINAL = build/mcr/results/asap7/mcr/base
@@ -76,6 +77,8 @@ signoff: lane-final
 	$(MAKE) --no-print-directory top-final
 	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory own-final
+	$(MAKE) --no-print-directory eco-lane
+	$(MAKE) --no-print-directory eco-signoff
 
 # own scripts on the final databases
 .PHONY: own-final
