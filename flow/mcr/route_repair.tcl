@@ -587,7 +587,7 @@ set violations [detailed_route_num_drvs]
 puts "route_repair: $violations routing violations after the repair"
 
 # Free the nets at each marker that the router keeps, with every net on a
-# pin within 1.5 um of it, and route again. The repair of mcr_route_9 kept
+# cell pin within 1.5 um of it, and route again. The repair of mcr_route_9 kept
 # four shorts in the channel between the east lanes, down from 17 in its
 # last four iterations.
 set dbu [$block getDbUnitsPerMicron]
@@ -596,10 +596,15 @@ for {set round 1} {$round <= 2 && $violations} {incr round} {
   set report [open $::env(REPORTS_DIR)/5_4_repair_drc.rpt]
   set text [read $report]
   close $report
+  # A pass-through net at a marker is freed too, its neighbours not. In
+  # mcr_route_10 a hold buffer of the global-routing repair put a bit's M7
+  # wire over a lane beside a VSS strap (a spacing marker 103 um long).
   set freed {}
+  set marked {}
   foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $text] {
     foreach {net_match name} [regexp -all -inline {net:(\S+)} $names] {
       dict set freed $name 1
+      dict set marked $name 1
     }
   }
   set number {([-0-9.]+)}
@@ -610,7 +615,8 @@ for {set round 1} {$round <= 2 && $violations} {incr round} {
     set box_y1 [expr {round($y1 * $dbu) + $marker_reach}]
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
-      if {[$box xMax] < $box_x0 || [$box xMin] > $box_x1 || [$box yMax] < $box_y0 || [$box yMin] > $box_y1} {
+      if {[$box xMax] < $box_x0 || [$box xMin] > $box_x1 || [$box yMax] < $box_y0 || [$box yMin] > $box_y1
+          || [[$inst getMaster] isBlock]} {
         continue
       }
       foreach iterm [$inst getITerms] {
@@ -624,7 +630,8 @@ for {set round 1} {$round <= 2 && $violations} {incr round} {
   set count 0
   foreach name [dict keys $freed] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $pass_nets $name]} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $pass_nets $name] && ![dict exists $marked $name]} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
