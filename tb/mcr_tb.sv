@@ -13,6 +13,8 @@ module mcr_tb;
   localparam int CLAIM_DELAYS = 4;
   localparam int CLAIM_ROUNDS = 20;
   localparam int CLAIM_BURST_LIMIT = 400;
+  localparam int CLAIM_STALL_ROUNDS = 8;
+  localparam int CLAIM_STALL_READY = 50;
   localparam int ERROR_PRINT_LIMIT = 50;
   localparam int ERROR_STOP_LIMIT = 100;
   localparam int IDLE_WATCHDOG = 6000;
@@ -160,6 +162,9 @@ module mcr_tb;
   bit fetched [logic [39:0]];
   bit refetch_check = 1'b0;
   bit claim_watch = 1'b0;
+  bit pinned_watch = 1'b0;
+  logic [39:0] pinned_address [2];
+  int pinned_bursts = 0;
   bit claim_open = 1'b0;
   bit claim_seen = 1'b0;
   logic [39:0] claim_base [2];
@@ -712,6 +717,7 @@ module mcr_tb;
     end
     fetched[axi_araddr] = 1'b1;
     if (claim_watch) claim_count(axi_araddr);
+    if (pinned_watch && (axi_araddr == pinned_address[0] || axi_araddr == pinned_address[1])) pinned_bursts++;
     burst_address.push_back(axi_araddr);
     burst_ready_cycle.push_back(cycle + random_range(latency_min, latency_max));
     ar_total++;
@@ -1710,7 +1716,7 @@ module mcr_tb;
 
   task automatic run_collision();
     $display("[%0d] collision: fills arriving while lanes hit, volume larger than the cache", cycle);
-    max_cycles = 150000;
+    max_cycles = 200000;
     latency_min = 2;
     latency_max = 10;
     send_volume(BASE_B0, BASE_B1, 2, 2, 1);
@@ -1725,6 +1731,7 @@ module mcr_tb;
     run_stalled_read(1'b0);
     run_stalled_read(1'b1);
     run_claim_window();
+    run_claim_stalls();
   endtask
 
   // Every control point sends its own voxel to x 15.5, y 7.5, z 7.5 of a
@@ -1835,8 +1842,9 @@ module mcr_tb;
   // other corner's slots and leaves its own to the victim choice. The two
   // corners fill all sixteen slots of each phase. Lanes 1 to 3 stay between
   // them, except at px = 3 near the face points of pz = 2, which send x 47.5,
-  // where they miss the bricks of x brick 5.
-  task automatic field_claim_window();
+  // where they miss the bricks of x brick 5. With phase1_only, phase 0
+  // keeps those points at x 31.5, so that only phase 1 misses.
+  task automatic field_claim_window(input bit phase1_only);
     int px, py, pz, dx, dy, dz;
     for (int index = 0; index < 125; index++) begin
       px = index % 5;
@@ -1847,7 +1855,7 @@ module mcr_tb;
       else dx = 504 - 64 * px;
       dy = 120 - 64 * py;
       dz = 120 - 64 * pz;
-      field[index] = make_point(dx, dy, dz, dx, dy, dz);
+      field[index] = make_point((phase1_only && px == 4) ? 248 : dx, dy, dz, dx, dy, dz);
     end
   endtask
 
@@ -1873,7 +1881,7 @@ module mcr_tb;
       claim_base[1] = random_base();
       send_volume(claim_base[0], claim_base[1], 4, 1, 1);
       send_weight(128);
-      field_claim_window();
+      field_claim_window(1'b0);
       send_tile(0, 0, 0);
 
       // watch the bursts of this tile
@@ -1897,6 +1905,34 @@ module mcr_tb;
     $display("[%0d] collision: %0d of %0d rounds met the claim mask", cycle, reached, CLAIM_ROUNDS);
     if (reached == 0) fail("bench: no first beat met a lookup of the victim's old brick");
     check_status("claim window");
+  endtask
+
+  // The victim is chosen a cycle ahead with the pins of the sample being
+  // looked up, and that sample reads its banks only in the next cycle that
+  // the output credits allow. A first beat of phase 1 right after its lookup,
+  // with the collector full, then tests those pins: a slot left out of them
+  // is written before the held sample reads it. The claim layout puts first
+  // beats of phase 1 on running lookups, and the output is held at random.
+  task automatic run_claim_stalls();
+    int delay;
+    $display("[%0d] collision: %0d claim rounds in phase 1 with the output ready %0d%% of cycles", cycle,
+             CLAIM_STALL_ROUNDS, CLAIM_STALL_READY);
+    out_ready_percent = CLAIM_STALL_READY;
+    for (int round = 0; round < CLAIM_STALL_ROUNDS; round++) begin
+      delay = round % CLAIM_DELAYS;
+      latency_min = delay;
+      latency_max = delay;
+      claim_base[0] = random_base();
+      claim_base[1] = random_base();
+      send_volume(claim_base[0], claim_base[1], 4, 1, 1);
+      send_weight(128);
+      field_claim_window(1'b1);
+      send_tile(0, 0, 0);
+      wait_idle(30000);
+    end
+    out_ready_percent = 100;
+    $display("[%0d] collision: claim rounds with output stalls done", cycle);
+    check_status("claim rounds with output stalls");
   endtask
 
   task automatic run_faces();
@@ -2030,6 +2066,52 @@ module mcr_tb;
     wait_idle(30000);
     if (ar_total == warm_ar) fail("an equal volume descriptor left the caches valid");
     check_status("reuse");
+    run_pinned_slot();
+  endtask
+
+  // After a core reset, tiles on volumes of 8, 4 and 1 bricks install 13
+  // bricks of each phase in slots 0 to 12. A volume change keeps the
+  // round-robin pointer, so lane 0's own brick of each phase, fetched first
+  // on the next volume, goes to slot 13. The other lanes roam over the 16
+  // bricks of that volume, whose fills take the INVALID slots 14, 15 and 0
+  // to 12 and evict nothing. The mask of a first beat then covers only an
+  // INVALID slot, so lane 0 never misses its own bricks, and each is fetched
+  // exactly once. Gaps between fill beats let lane 0 look up at first beats.
+  task automatic run_pinned_slot();
+    logic [39:0] base0, base1;
+    $display("[%0d] reuse: lane 0 on its own bricks in slot 13 while the other lanes fill the rest", cycle);
+    pulse_core_reset(random_offset());
+    wait_core_released();
+    latency_min = 0;
+    latency_max = 3;
+    rvalid_percent = 100;
+    send_weight(random_range(0, 255));
+    send_volume(random_base(), random_base(), 1, 1, 1);
+    field_constant(0, 0, 0, 0, 0, 0);
+    send_tile(0, 0, 0);
+    send_volume(random_base(), random_base(), 1, 1, 0);
+    send_tile(0, 0, 0);
+    send_volume(random_base(), random_base(), 0, 0, 0);
+    send_tile(0, 0, 0);
+    wait_idle(30000);
+
+    // count the bursts of lane 0's bricks, voxel (3, 3, 3) and (20, 12, 4)
+    base0 = random_base();
+    base1 = random_base();
+    pinned_address[0] = base0;
+    pinned_address[1] = base1 + 40'(512 * 6);
+    pinned_bursts = 0;
+    pinned_watch = 1'b1;
+    rvalid_percent = 75;
+    send_volume(base0, base1, 2, 2, 0);
+    field_lane0_fixed(3, 3, 3, 20, 12, 4);
+    send_tile(0, 0, 0);
+    wait_idle(30000);
+    pinned_watch = 1'b0;
+    rvalid_percent = 100;
+    $display("[%0d] reuse: %0d bursts of lane 0's two bricks", cycle, pinned_bursts);
+    if (pinned_bursts != 2) fail($sformatf("%0d bursts of lane 0's two bricks, expected one each", pinned_bursts));
+    check_status("pinned slot");
   endtask
 
   initial begin
