@@ -78,7 +78,7 @@ this landing.
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the former routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_7` |
 | flat timing across levels | setup and hold at both corners | fails: setup -169.6 ps (SS, lane scan inputs behind 1,035 ps of slew), hold -7.1 ps (FF, a lane input register) | `scripts/flat_timing.sh` on `mcr_route_9` with `mcr_lane_clock_4` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 28 of 30 and 16 of 20; lane 29 of 30 and 19 of 20 | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20; lane 30 of 30 and 19 of 20 | sign-off mutants check |
 
 ## Closed
 
@@ -164,22 +164,61 @@ pass, and the utilization is 55.69%.
   at the fast corner into `u_lane3/control_l1[105]`, 18 ps worse than the
   lane view reads at its pin. Both view faults are fixed in the flow for
   `mcr_route_10` (status above); flat timing has not run on it yet.
-- Mutant survivors of the lane. Inverting the condition of the pointer
-  update (phase 0) changes no port behaviour: the stale pointer is read only
-  in the second cycle after a claim, whose victim is never used because
-  first beats are at least 16 cycles apart, and after a reset it only starts
-  the round-robin order at another slot while every slot is INVALID. Tying one
-  slot's tag match low for the victim choice (phase 1, slot 12) drops the pin
-  of the sample being looked up on that slot. That pin counts only when the
-  output credits hold the sample's bank read in the very cycle of a phase 1
-  first beat whose round-robin choice reaches slot 12, and no run builds
-  that case.
-- Mutant survivors of the top. A mask held on slot 13 of lane 0's phase 1
-  at every first beat costs a burst for a brick that every lane holds, and
-  no run bounds those bursts. A stuck bit of a replayed sample's brick
-  request and the four control survivors (request credits at reset, the
-  sequencer's settled flag, a replay select enable, the arbiter's empty
-  flag) have not been analysed.
+- Mutant 107 of the lane (the pointer update of phase 0 inverted) is
+  equivalent. It loads `from_pointer[0]` from `next_pointer[0]` in every
+  cycle except the one after a claim, so it differs from the design only in
+  the second cycle after a claim of phase 0, and between a reset and the
+  first claim, when it holds the pointer of the last claim instead of all
+  ones. A victim chosen in that second cycle is registered and read only at
+  a first beat of phase 0, and the next one comes at least 16 cycles later,
+  so it is never used. After a reset every slot is INVALID, so the
+  round-robin order only starts at another slot. The victim choice is
+  cyclic and slot numbers address only the lane's own banks, so the ports
+  see the same sequence as in the design.
+- Mutant 0 of the top (bit 1 of the upper x brick of phase 1 stuck at 0 in
+  the request of bank 3) is equivalent. An odd bank takes the upper x
+  coordinate only when the base x coordinate is even, and an even base has
+  its upper neighbour (base + 1, or base at the face) in the same brick. The
+  lookup therefore never asks that bank for the upper brick, and the bad
+  value is never sent. The request list is loaded by the lookup of the
+  sample that the replay entry holds, and the entry does not change while
+  the list is not empty.
+- Mutant 96 of the top (`~s1_valid` stuck at 1 in the sequencer's settled
+  flag) is equivalent. `s1_valid` is set in the cycle after a group is
+  issued, and the issue took a credit of every lane at that edge. A lane
+  returns it only after the group has reached its queue, so in that cycle
+  no count is at `LANE_QUEUE_DEPTH` and `credits_home` is already 0.
+- Mutant 106 of the top (`|in_valid` stuck at 0 in the arbiter's empty
+  flag) is equivalent. Only the sequencer's settled flag reads the empty
+  flag. A lane sends a request only while its request list is not empty,
+  which holds only while a sample waits in its replay entry, so its
+  registered `lane_idle` is low in the cycle in which the request leaves
+  the lane's port register. Both reach the sequencer and the arbiter
+  through one more register, so whenever `in_valid` is set that lane's
+  `idle_in` is low and settled is 0 either way.
+- Mutant 91 of the top (lane 0 leaves reset with five request credits
+  instead of four) changes only the order and timing of bursts. Lane 0's
+  queue in the arbiter holds four requests, so a fifth, sent while the
+  arbiter holds `MAX_OUTSTANDING` bricks and takes none, overwrites the
+  oldest, and the fifth is read twice. The lost brick is requested again at
+  the lane's next retry, and the second read is dropped while its brick is
+  held, else fetched again as the design does for a request that waits past
+  its fill (design review, V12). The top's ports do not show the credit
+  count, and the specification fixes neither the order of bursts nor when a
+  brick is fetched, so no check written from it can fail here. A bench at
+  the lane's ports, counting requests against `req_credit`, would catch it.
+- Mutant 102 of the top (the enable of lane 3's copy of the replay flag for
+  the victim choice of one phase inverted) costs bursts, and could give a
+  wrong sample in a case that no run builds. The copy then loads in cycles
+  without a lookup and holds through lookups. For a cycle after a miss the
+  victim choice leaves out the waiting sample's pins, which costs fetches.
+  After the waiting sample hits, and for as long as lane 3 looks up in every
+  cycle, the choice takes the pins of the previous lookup instead of the
+  current one. A first beat of that phase right after such a lookup, with
+  the collector holding L7 and the round-robin choice on a slot of the held
+  sample, would overwrite that slot before the read. The claim rounds with
+  output stalls hold L7 at random, which also ends those runs of lookups,
+  and the mutant survives them for either phase's copy.
 - The top's utilization is 49.43% routed on the former outline
   (`mcr_route_7`). The derived floorplan reads 54.2% after the tree
   (`mcr_cts_4`) and 53.8% at global routing (`mcr_route_8`), which was not
@@ -197,6 +236,27 @@ pass, and the utilization is 55.69%.
   sample costs fetches but gives no wrong sample, and no bench run catches
   it. Dropping all pins, the hold-cycle pins or the pins of the sample in the
   bank read is caught by `collision`.
+- The pins of the sample being looked up are tested by eight more claim
+  rounds of `collision`, in which only phase 1 misses and the output is
+  ready in half of the cycles at random. A first beat of phase 1 then meets
+  a sample that the collector holds in L7 right after its lookup. Without
+  its pin on slot 12 of phase 1 (mutant 19 of the lane) the run fails on a
+  wrong sample in the third round on the bench's seed, and on seeds 1 and
+  2. On seed 3 it passes, so the catch rests on the seed's timing. The
+  rounds add about 36,500 cycles to `collision`, about one second.
+- The claim mask of a first beat is also checked where it must cost
+  nothing. At the end of `reuse` a core reset and tiles on volumes of 8, 4
+  and 1 bricks leave the round-robin pointer at slot 13, and lane 0's own
+  brick of each phase on the next volume takes that slot. The other lanes
+  then fill the other 15 slots of a 16-brick volume, so every victim is
+  INVALID and each of lane 0's two bricks must be fetched exactly once.
+  Fill beats come in 75% of cycles, and the gaps let lane 0 look up at
+  first beats. A mask held on slot 13 of lane 0's phase 1 (mutant 27 of the
+  top) then refetches lane 0's brick and fails the run on the bench's seed.
+  This catch rests on the seed's timing too. In `reuse` the mutant passes
+  with beats in 50, 55, 60 or 85% of cycles, and the case run alone with
+  70% caught it on three of five seeds. It adds about 6,400 cycles to
+  `reuse`.
 - The lane's ECO revision (specification, section ECO revision) takes its
   stall from a register that is set a cycle ahead, since the first form's
   compare in the stall cycle missed setup by 223.7 ps (`mcr_lane_eco_2`,
