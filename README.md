@@ -174,7 +174,8 @@ pass, and the utilization is 55.69%.
   so it is never used. After a reset every slot is INVALID, so the
   round-robin order only starts at another slot. The victim choice is
   cyclic and slot numbers address only the lane's own banks, so the ports
-  see the same sequence as in the design.
+  see the same sequence as in the design. A copy of the RTL with the mutant
+  made by hand runs the twelve bench runs in the design's cycle counts.
 - Mutant 0 of the top (bit 1 of the upper x brick of phase 1 stuck at 0 in
   the request of bank 3) is equivalent. An odd bank takes the upper x
   coordinate only when the base x coordinate is even, and an even base has
@@ -182,12 +183,15 @@ pass, and the utilization is 55.69%.
   lookup therefore never asks that bank for the upper brick, and the bad
   value is never sent. The request list is loaded by the lookup of the
   sample that the replay entry holds, and the entry does not change while
-  the list is not empty.
+  the list is not empty. A hand-made copy runs the twelve bench runs in the
+  design's cycle counts, while the same fault in an even bank fails
+  `handshake` and `collision`.
 - Mutant 96 of the top (`~s1_valid` stuck at 1 in the sequencer's settled
   flag) is equivalent. `s1_valid` is set in the cycle after a group is
   issued, and the issue took a credit of every lane at that edge. A lane
   returns it only after the group has reached its queue, so in that cycle
-  no count is at `LANE_QUEUE_DEPTH` and `credits_home` is already 0.
+  no count is at `LANE_QUEUE_DEPTH` and `credits_home` is already 0. A
+  hand-made copy runs the twelve bench runs in the design's cycle counts.
 - Mutant 106 of the top (`|in_valid` stuck at 0 in the arbiter's empty
   flag) is equivalent. Only the sequencer's settled flag reads the empty
   flag. A lane sends a request only while its request list is not empty,
@@ -195,7 +199,8 @@ pass, and the utilization is 55.69%.
   registered `lane_idle` is low in the cycle in which the request leaves
   the lane's port register. Both reach the sequencer and the arbiter
   through one more register, so whenever `in_valid` is set that lane's
-  `idle_in` is low and settled is 0 either way.
+  `idle_in` is low and settled is 0 either way. A hand-made copy runs the
+  twelve bench runs in the design's cycle counts.
 - Mutant 91 of the top (lane 0 leaves reset with five request credits
   instead of four) changes only the order and timing of bursts. Lane 0's
   queue in the arbiter holds four requests, so a fifth, sent while the
@@ -207,6 +212,8 @@ pass, and the utilization is 55.69%.
   count, and the specification fixes neither the order of bursts nor when a
   brick is fetched, so no check written from it can fail here. A bench at
   the lane's ports, counting requests against `req_credit`, would catch it.
+  A hand-made copy passes every run, with other cycle counts in `collision`
+  and `reuse`.
 - Mutant 102 of the top (the enable of lane 3's copy of the replay flag for
   the victim choice of one phase inverted) costs bursts, and could give a
   wrong sample in a case that no run builds. The copy then loads in cycles
