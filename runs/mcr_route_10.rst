@@ -97,7 +97,24 @@ in 33 minutes, on 813 endpoints under the 10 ps margin (worst -21.7 ps,
     [INFO RSZ-0032] Inserted 905 hold buffers.
     Took 16 seconds: global_route -end_incremental ... congestion_post_repair_timing.rpt
 
-Detailed routing, the routed repair and the sign-off of this attempt are
-recorded below once they have run.
+Detailed routing went from 15,053 violations after the first iteration to
+10 after about ten, and to one by the twelfth, which it kept through the
+sixtieth (about 2 h 25 min at eight threads)::
 
-Not yet run on this top: detailed routing and everything after it.
+    violation type: Metal Spacing
+        srcs: net:net1016 net:VSS
+        bbox = (305.5680, 135.2100) - (305.6140, 238.5030) on Layer M7
+
+``net1016`` runs from the input buffer of a pass-through bit in the north
+rows (``input1017``, x 304.668 um) to a hold buffer that the global-routing
+repair put on that bit in the east arm (``hold11700``, x 305.316 um). Its M7
+wire over lane 1 therefore lies on the track beside the VSS strap at
+x 305.614 um, which the pass-through pins are kept off. The routed repair
+keeps the pass-through as routed, so ``route_repair.tcl`` now frees a
+pass-through net that a kept marker names, and leaves the lanes and macros
+out of a marker's neighbours.
+
+This record was written while detailed routing was in its last
+iterations. The routed repair, the final stage and every sign-off item of
+this top have not run at the time of writing; hold buffers on pass-through
+bits placed off the bit's column are not yet kept out by the flow.

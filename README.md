@@ -30,8 +30,10 @@ none moved, and is signed off the same way (`mcr_lane_eco_3`, SIGNOFF PASS,
 
 The top is being built again from synthesis on the signed-off lane's views,
 on the fixed outline of 330.102 x 258.12 um (1.28:1), as `mcr_route_10`.
-At this landing it has passed global routing without overflow and is in
-detailed routing; no part of its sign-off has run. Flat timing of the
+At this landing it has passed global routing without overflow, and
+detailed routing has held one marker (an M7 wire of a pass-through bit
+beside a VSS strap) from its twelfth to its sixtieth iteration; the routed
+repair, which now frees that net, and every sign-off item have not run. Flat timing of the
 previous trial top (`mcr_route_9`) with the signed-off lane found two
 faults of the lane views that the top's own sign-off cannot see: no slew
 limit on the lane inputs (up to 1,035 ps at a lane scan input) and no
@@ -281,8 +283,8 @@ pass, and the utilization is 55.69%.
   base refetches held bricks too (581 bursts in `collision`); no review row
   covers that yet.
 - The top of this RTL is not signed off. `mcr_route_10`, on the signed-off
-  lane's views, was in detailed routing at this landing
-  (`runs/mcr_route_10.rst`). Its first four attempts stopped on the view
+  lane's views, was in the last iterations of detailed routing at this
+  landing with one marker left (`runs/mcr_route_10.rst`). Its first four attempts stopped on the view
   faults above and then on congestion in the east arm, where the 160 scan
   nets and the output stream from the east edge, the pass-through stages and
   logic spilled from the spine meet; a soft blockage now keeps the spine's
@@ -363,9 +365,8 @@ scan check of the placed lane.
 | `make eco-top` | the top's lane views and GDS from the ECO lane |
 | `make eco-signoff` | `signoff run` on both ECO levels |
 
-A clean clone of commit 0306048 passed `bash .ci/run` in 16 minutes on this
-machine; after it the placement hook of the top (not in CI), the documents,
-run records, README and `signoff/pending` changed. The mutant checks are the longest step.
+A clean clone of commit 5bea78a passed `bash .ci/run` in 18 minutes on this
+machine; after it only the documents, run records and README changed. The mutant checks are the longest step.
 
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
