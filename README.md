@@ -25,8 +25,9 @@ fast one, register clock slew 37.9 ps at the typical corner, 52.45%
 utilization and 8.38% SLVT. The lane's ECO revision takes its stall from a
 register set a cycle ahead, is routed on that lane with 141 cells added and
 none moved, and is signed off the same way (`mcr_lane_eco_3`, SIGNOFF PASS,
-29 checks, setup +4.3 ps, hold +5.4 ps). Both rows are in
-`runs/signoff.csv`.
+29 checks, setup +4.3 ps, hold +5.4 ps, on the bench of commit 339f202,
+before the two test cases for mutant survivors of this landing; it has
+not been run again since). Both rows are in `runs/signoff.csv`.
 
 The top is being built again from synthesis on the signed-off lane's views,
 on the fixed outline of 330.102 x 258.12 um (1.28:1), as `mcr_route_10`.
@@ -85,7 +86,7 @@ this landing.
 ## Closed
 
 - The specification, the interface specification, the design review table
-  (R1 to R23, and V1 to V13 for the revision), the floorplan document and
+  (R1 to R23, and V1 to V14 for the revision), the floorplan document and
   the protocol model write-up (`doc/`).
 - Murphi models of the brick cache protocol (`make model`, outside CI). Both
   revisions pass; the planted faults give counterexamples.
