@@ -114,7 +114,21 @@ keeps the pass-through as routed, so ``route_repair.tcl`` now frees a
 pass-through net that a kept marker names, and leaves the lanes and macros
 out of a marker's neighbours.
 
-This record was written while detailed routing was in its last
-iterations. The routed repair, the final stage and every sign-off item of
-this top have not run at the time of writing; hold buffers on pass-through
-bits placed off the bit's column are not yet kept out by the flow.
+Detailed routing ended on that one marker after its 64 iterations (about
+2 h 27 min). The routed repair then read, on its own extraction::
+
+    route_repair: before corner=slow setup_wns_ns=0.0096 setup_tns_ns=0.0000 hold_wns_ns=-0.0056 hold_tns_ns=-0.0056
+    route_repair: before corner=fast setup_wns_ns=0.2309 setup_tns_ns=0.0000 hold_wns_ns=-0.0032 hold_tns_ns=-0.0143
+    route_repair: before max_slew_violations=1 max_cap_violations=0
+    route_repair: clock leaf clkbuf_leaf_31_clk_regs, 12 registers at 652.4 against the mean of 562.9 on clk, 124 um from its parent clkbuf_4_13_0_clk_regs
+    route_repair: 242 cells new or changed, 0 removed
+    route_repair: 4223 nets to route again
+
+Eleven clock leaves hung 100 to 142 um from their parent
+``clkbuf_4_13_0_clk_regs`` clock their registers 50 to 90 ps after the
+mean, and the repair drives each from a new buffer beside an earlier
+ancestor. Its routing went from 12,730 markers after the first iteration to
+54 after the sixth. This record was written at that point: the end of the
+repair's routing, its marker rounds, the final stage and every sign-off
+item of this top had not run, and hold buffers on pass-through bits placed
+off the bit's column are not yet kept out by the flow.
