@@ -124,10 +124,10 @@ Detailed routing ended on that one marker after its 64 iterations (about
     route_repair: 242 cells new or changed, 0 removed
     route_repair: 4223 nets to route again
 
-Eleven clock leaves hung 100 to 142 um from their parent
-``clkbuf_4_13_0_clk_regs`` clock their registers 50 to 90 ps after the
-mean, and the repair drives each from a new buffer beside an earlier
-ancestor. Its routing went from 12,730 markers after the first iteration to
+Twenty-one clock leaves hung 80 to 142 um from their parents
+``clkbuf_4_12_0_clk_regs`` and ``clkbuf_4_13_0_clk_regs`` clock their
+registers 46 to 91 ps after the mean, and the repair drives each from a new
+buffer beside an earlier ancestor. Its routing went from 12,730 markers after the first iteration to
 54 after the sixth. This record was written at that point: the end of the
 repair's routing, its marker rounds, the final stage and every sign-off
 item of this top had not run, and hold buffers on pass-through bits placed
