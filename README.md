@@ -25,9 +25,8 @@ fast one, register clock slew 37.9 ps at the typical corner, 52.45%
 utilization and 8.38% SLVT. The lane's ECO revision takes its stall from a
 register set a cycle ahead, is routed on that lane with 141 cells added and
 none moved, and is signed off the same way (`mcr_lane_eco_3`, SIGNOFF PASS,
-29 checks, setup +4.3 ps, hold +5.4 ps, on the bench of commit 339f202,
-before the two test cases for mutant survivors of this landing; it has
-not been run again since). Both rows are in `runs/signoff.csv`.
+29 checks, setup +4.3 ps, hold +5.4 ps, run again on the bench of
+commit 919aa0b with the same figures). Both rows are in `runs/signoff.csv`.
 
 The top is being built again from synthesis on the signed-off lane's views,
 on the fixed outline of 330.102 x 258.12 um (1.28:1), as `mcr_route_10`.
@@ -81,7 +80,7 @@ this landing.
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the former routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_7` |
 | flat timing across levels | setup and hold at both corners | fails: setup -169.6 ps (SS, lane scan inputs behind 1,035 ps of slew), hold -7.1 ps (FF, a lane input register) | `scripts/flat_timing.sh` on `mcr_route_9` with `mcr_lane_clock_4` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20; lane 30 of 30 and 19 of 20 | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20; lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check (ECO lane: `mcr_lane_eco_3` run again) |
 
 ## Closed
 
