@@ -15,6 +15,8 @@ module mcr_tb;
   localparam int CLAIM_BURST_LIMIT = 400;
   localparam int CLAIM_STALL_ROUNDS = 8;
   localparam int CLAIM_STALL_READY = 50;
+  localparam int LATE_HOLD_BEATS = 14;
+  localparam int LATE_GAP = 15;
   localparam int ERROR_PRINT_LIMIT = 50;
   localparam int ERROR_STOP_LIMIT = 100;
   localparam int IDLE_WATCHDOG = 6000;
@@ -144,6 +146,7 @@ module mcr_tb;
   int out_ready_percent = 100;
   int arready_percent = 100;
   int rvalid_percent = 100;
+  int burst_gap = 0;
   int latency_min = 12;
   int latency_max = 12;
   int bus_valid_percent = 70;
@@ -163,6 +166,9 @@ module mcr_tb;
   bit refetch_check = 1'b0;
   bit claim_watch = 1'b0;
   bit pinned_watch = 1'b0;
+  bit late_watch = 1'b0;
+  logic [39:0] late_bursts [$];
+  int burst_end_cycle = 0;
   logic [39:0] pinned_address [2];
   int pinned_bursts = 0;
   bit claim_open = 1'b0;
@@ -718,6 +724,7 @@ module mcr_tb;
     fetched[axi_araddr] = 1'b1;
     if (claim_watch) claim_count(axi_araddr);
     if (pinned_watch && (axi_araddr == pinned_address[0] || axi_araddr == pinned_address[1])) pinned_bursts++;
+    if (late_watch) late_bursts.push_back(axi_araddr);
     burst_address.push_back(axi_araddr);
     burst_ready_cycle.push_back(cycle + random_range(latency_min, latency_max));
     ar_total++;
@@ -860,6 +867,7 @@ module mcr_tb;
       slave_beat++;
       if (slave_beat == 16) begin
         rlast_cycles.push_back(cycle);
+        burst_end_cycle = cycle;
         void'(burst_address.pop_front());
         void'(burst_ready_cycle.pop_front());
         slave_beat = 0;
@@ -916,7 +924,8 @@ module mcr_tb;
 
     // drive the read data channel
     if (core_released && (!slave_rvalid || read_taken) && burst_address.size() > 0
-        && cycle >= burst_ready_cycle[0] && chance(rvalid_percent)) begin
+        && cycle >= burst_ready_cycle[0] && (slave_beat != 0 || cycle >= burst_end_cycle + burst_gap)
+        && chance(rvalid_percent)) begin
       drive_read_beat();
     end
   end
@@ -1732,6 +1741,8 @@ module mcr_tb;
     run_stalled_read(1'b1);
     run_claim_window();
     run_claim_stalls();
+    run_late_fill(0);
+    run_late_fill(1);
   endtask
 
   // Every control point sends its own voxel to x 15.5, y 7.5, z 7.5 of a
@@ -1933,6 +1944,108 @@ module mcr_tb;
     out_ready_percent = 100;
     $display("[%0d] collision: claim rounds with output stalls done", cycle);
     check_status("claim rounds with output stalls");
+  endtask
+
+  // Every sample of a tile at 0, 0, 0 reads the point given for each phase,
+  // in 1/16 voxel.
+  task automatic field_point(input int x0, input int y0, input int z0,
+                             input int x1, input int y1, input int z1);
+    int px, py, pz;
+    for (int index = 0; index < 125; index++) begin
+      px = index % 5;
+      py = (index / 5) % 5;
+      pz = index / 25;
+      field[index] = make_point(x0 - 64 * px, y0 - 64 * py, z0 - 64 * pz,
+                                x1 - 64 * px, y1 - 64 * py, z1 - 64 * pz);
+    end
+  endtask
+
+  // a point inside a brick, away from its faces
+  function automatic int brick_centre(input int brick);
+    return 128 * brick + 56;
+  endfunction
+
+  // In the late phase the points at px = 1 move x by 20 voxels, so lane 0
+  // reads x brick 3 at k = 1 and lane 3 reads x bricks 1 and 2 only. The
+  // other phase is moved by 4.5 voxels, which puts lane 3 alone on x brick 1
+  // at k = 0. Rows up to y = 10 stay in y brick 0.
+  task automatic field_late(input int late_phase);
+    int late_x, other_x;
+    for (int index = 0; index < 125; index++) begin
+      late_x = (index % 5 == 1) ? 320 : 0;
+      other_x = 72;
+      if (late_phase == 0) field[index] = make_point(late_x, -64, 0, other_x, -64, 0);
+      else field[index] = make_point(other_x, -64, 0, late_x, -64, 0);
+    end
+  endtask
+
+  // Lane 3 looks up in every cycle after its waiting sample hits, until its
+  // collector credits run out, and the first beat of a fill of the late
+  // phase then arrives with L7 held. The victim must leave out the slots of
+  // the sample in L7, not those of the sample before it.
+  //
+  // After a core reset, sixteen tiles each install one brick of the late
+  // phase, x brick 1 first, so that the round-robin pointer is back on it.
+  // Lane 3's first sample of the last tile then misses x brick 1 of the
+  // other phase alone, and lane 0 misses x brick 3 of the late phase a group
+  // later. The output is held from 14 beats before the warm-up ends, and the
+  // fill of x brick 3 starts 15 cycles after the last beat of x brick 1,
+  // which is the cycle in which lane 3 runs out of credits, with a sample in
+  // L7 that reads x brick 1 of the late phase alone. Both numbers follow
+  // from the design's pipeline, and the bursts are checked to come in that
+  // order.
+  task automatic run_late_fill(input int late_phase);
+    int order_x [16] = '{1, 2, 0, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0};
+    int order_y [16] = '{0, 0, 0, 1, 1, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1, 0};
+    int order_z [16] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 2};
+    logic [39:0] base [2];
+    int first, warm, other_x;
+    $display("[%0d] collision: a fill of phase %0d reaching lane 3 as its collector credits run out after a replayed sample",
+             cycle, late_phase);
+    pulse_core_reset(random_offset());
+    wait_core_released();
+    latency_min = 2;
+    latency_max = 2;
+    base[0] = random_base();
+    base[1] = random_base();
+    first = beats_total;
+    send_volume(base[0], base[1], 2, 1, 2);
+    send_weight(random_range(0, 255));
+
+    // warm-up tiles, x bricks 0 and 2 of the other phase
+    for (int tile = 0; tile < 16; tile++) begin
+      other_x = (tile % 2 == 1) ? brick_centre(2) : brick_centre(0);
+      if (late_phase == 0) begin
+        field_point(brick_centre(order_x[tile]), brick_centre(order_y[tile]), brick_centre(order_z[tile]),
+                    other_x, brick_centre(0), brick_centre(0));
+      end else begin
+        field_point(other_x, brick_centre(0), brick_centre(0),
+                    brick_centre(order_x[tile]), brick_centre(order_y[tile]), brick_centre(order_z[tile]));
+      end
+      send_tile(0, 0, 0);
+    end
+    field_late(late_phase);
+    send_tile(0, 0, 0);
+
+    // hold the output and space the next two fills
+    while (beats_total < first + 16 * 1024 - LATE_HOLD_BEATS) next_edge();
+    warm = ar_total;
+    out_ready_percent = 0;
+    burst_gap = LATE_GAP;
+    late_bursts.delete();
+    late_watch = 1'b1;
+    while (ar_total < warm + 2 || burst_address.size() > 0) next_edge();
+    late_watch = 1'b0;
+    wait_cycles(40);
+    out_ready_percent = 100;
+    burst_gap = 0;
+    if (late_bursts.size() < 2 || late_bursts[0] != base[1 - late_phase] + 40'd512
+        || late_bursts[1] != base[late_phase] + 40'(3 * 512)) begin
+      fail($sformatf("bench: the held output did not start with x brick 1 of phase %0d and x brick 3 of phase %0d",
+                     1 - late_phase, late_phase));
+    end
+    wait_idle(30000);
+    check_status("late fill");
   endtask
 
   task automatic run_faces();
