@@ -10,7 +10,7 @@ include flow/mcr.mk
 include formal/model.mk
 include flow/eco.mk
 
-.PHONY: help ci model-test model-compare own-checks function-lane function-top early-lane early-top floorplan-check-lane signoff
+.PHONY: help ci model-test model-compare own-checks lane-credits function-lane function-top early-lane early-top floorplan-check-lane signoff
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -18,6 +18,7 @@ help:
 	@echo "make top-place    top level through global placement"
 	@echo "make model        Murphi models of the brick cache protocol (outside CI)"
 	@echo "make model-compare  bench runs of the top's function group against the reference model"
+	@echo "make lane-credits  the top's bench with a request credit check in every lane"
 	@echo "make lane-final   lane partition through routing and GDS"
 	@echo "make top-final    top level through routing and GDS"
 	@echo "make signoff      every level through the sign-off command and the own scripts (outside CI)"
@@ -37,6 +38,10 @@ model-compare:
 own-checks:
 	bash tests/own_checks_test.sh
 	bash tests/scan_shift_sim_test.sh
+
+# Request credits at every lane's ports under the top's bench runs
+lane-credits:
+	JOBS=$(SIGNOFF_CORES) bash tests/lane_credits_test.sh build/lane_credits
 
 # Sign-off function groups, each in a folder of its own
 function-lane:
@@ -62,7 +67,7 @@ floorplan-check-lane: lane-place
 
 # The top's targets read the lane's database when make starts, so they run
 # in a make of their own once the lane is placed.
-ci: model-test own-checks function-lane function-top model-compare lane-place early-lane floorplan-check-lane
+ci: model-test own-checks lane-credits function-lane function-top model-compare lane-place early-lane floorplan-check-lane
 	$(MAKE) --no-print-directory top-synth early-top
 
 # Whole sign-off of each level, lane first, then the own scripts on the
