@@ -81,7 +81,7 @@ this landing.
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the former routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_7` |
 | flat timing across levels | setup and hold at both corners | fails: setup -169.6 ps (SS, lane scan inputs behind 1,035 ps of slew), hold -7.1 ps (FF, a lane input register) | `scripts/flat_timing.sh` on `mcr_route_9` with `mcr_lane_clock_4` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20; lane 30 of 30 and 19 of 20 | sign-off mutants check |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20; lane 30 of 30 and 19 of 20 | sign-off mutants check |
 
 ## Closed
 
@@ -205,30 +205,55 @@ pass, and the utilization is 55.69%.
   `idle_in` is low and settled is 0 either way. A hand-made copy runs the
   twelve bench runs in the design's cycle counts.
 - Mutant 91 of the top (lane 0 leaves reset with five request credits
-  instead of four) changes only the order and timing of bursts. Lane 0's
-  queue in the arbiter holds four requests, so a fifth, sent while the
-  arbiter holds `MAX_OUTSTANDING` bricks and takes none, overwrites the
-  oldest, and the fifth is read twice. The lost brick is requested again at
-  the lane's next retry, and the second read is dropped while its brick is
-  held, else fetched again as the design does for a request that waits past
-  its fill (design review, V12). The top's ports do not show the credit
-  count, and the specification fixes neither the order of bursts nor when a
-  brick is fetched, so no check written from it can fail here. A bench at
-  the lane's ports, counting requests against `req_credit`, would catch it.
-  A hand-made copy passes every run, with other cycle counts in `collision`
-  and `reuse`.
+  instead of four) still survives the sign-off's mutant check, which cannot
+  see a lane's request port. Lane 0's queue in the arbiter holds four
+  requests, so a fifth, sent while the arbiter holds `MAX_OUTSTANDING`
+  bricks and takes none, overwrites the oldest, and the lost brick is
+  requested again at the lane's next retry. The top's ports show only other
+  burst orders and cycle counts, which the specification leaves free. The
+  sign-off's bench must not reach inside the design (its design check fails
+  on a reference into `dut` or a `bind`), and its mutant check builds every
+  bench, extra ones too, on one flattened netlist in which the lanes' ports
+  have no names, so a check bound to `mcr_lane` compiles there to nothing.
+  The lane ports are therefore checked by `make lane-credits`, which is part
+  of CI. It binds a check into every lane under the top's twelve runs and
+  fails a run when a lane sends a request with no credit left, counting from
+  the package's `REQUEST_CREDITS` after `rst` and one back for each
+  `req_credit` pulse. Every lane spends all four credits in `collision`
+  (977 to 1,340 times) and in `faces` and `reuse`, lane 0 also once in
+  `fill_error`. A hand-made copy of the mutant fails `collision`, `faces`
+  and `reuse` (at lane 0's fifth request after reset in `reuse`), and the
+  check counting one credit less fails on the design.
 - Mutant 102 of the top (the enable of lane 3's copy of the replay flag for
-  the victim choice of one phase inverted) costs bursts, and could give a
-  wrong sample in a case that no run builds. The copy then loads in cycles
-  without a lookup and holds through lookups. For a cycle after a miss the
-  victim choice leaves out the waiting sample's pins, which costs fetches.
-  After the waiting sample hits, and for as long as lane 3 looks up in every
-  cycle, the choice takes the pins of the previous lookup instead of the
-  current one. A first beat of that phase right after such a lookup, with
-  the collector holding L7 and the round-robin choice on a slot of the held
-  sample, would overwrite that slot before the read. The claim rounds with
-  output stalls hold L7 at random, which also ends those runs of lookups,
-  and the mutant survives them for either phase's copy.
+  the victim choice of one phase inverted) is caught by two rounds at the
+  end of `collision`, one for each phase. The copy then loads in cycles
+  without a lookup and holds through lookups, so after a waiting sample hits
+  in the second cycle after its last fill, and for as long as lane 3 looks
+  up in every cycle, the victim choice takes the pins of the previous lookup
+  instead of those of the sample going into L7. A first beat of that phase
+  with L7 held then overwrites a slot that the held sample still has to
+  read. The sign-off's mutant check now catches it in `collision`. The hold
+  cannot come from a written fill beat. That would need the last beat of
+  another fill in the cycle before the first beat, and the earlier beats of
+  that fill would have held L7 during the run of lookups, which reloads the
+  copy. It must come from lane 3's collector credits. A lane that has been
+  waiting keeps them unless the output is held, because it can run ahead of
+  the other lanes only by its input queue, which is shorter than its share
+  of the collector.
+- The rounds build that case. After a core reset, sixteen tiles whose
+  samples all read one point install one brick of the late phase each, x
+  brick 1 first, so that the round-robin pointer is back on it. In the next
+  tile lane 3's first sample misses x brick 1 of the other phase alone, and
+  lane 0 misses x brick 3 of the late phase a group later. The output is held
+  from 14 beats before the warm-up ends, and the fill of x brick 3 starts 15
+  cycles after the last beat of x brick 1, in the cycle in which lane 3 runs
+  out of credits with a sample in L7 that reads x brick 1 of the late phase
+  alone. Hand-made copies of the mutant for either phase's copy fail the
+  round of their phase on a wrong sample, on the bench's seed and on seeds
+  1, 2 and 3. Both numbers come from the design's pipeline, not from the
+  seed, so a change of its latencies needs them found again. The bench
+  checks that the held output starts with those two bursts in that order.
+  The rounds add about 38,700 cycles to `collision`, about 1.2 s.
 - The top's utilization is 49.43% routed on the former outline
   (`mcr_route_7`). The derived floorplan reads 54.2% after the tree
   (`mcr_cts_4`) and 53.8% at global routing (`mcr_route_8`), which was not
@@ -343,7 +368,8 @@ command is
 
 which installs its packages and runs `make ci`: the reference model's
 self-test, the own checks on their good and bad layouts and the scan shift
-simulation's own test, `signoff run --only
+simulation's own test, the request credit check at the lanes' ports,
+`signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the comparison of the
 top's bench runs with the reference model, the lane flow through
 placement (with scan) and its placed-design check, `signoff run --early` on
@@ -360,6 +386,7 @@ scan check of the placed lane.
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, the SDC of each mode, scan chains and a manifest of both levels in `build/handoff/<revision>` (`HANDOFF_REVISIONS=base` hands off the base alone) |
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
+| `make lane-credits` | the top's bench runs with a request credit check bound into every lane, which must pass, and one run with a credit less, which must fail |
 | `make ci` | what CI runs |
 | `make eco-bench` | the lane ECO patch applied to `build/eco`, and the bench and lane collision runs of both revisions |
 | `make eco-lane` | the ECO lane on the routed base lane (`ECO_START=FOLDER` names another base) |
@@ -367,7 +394,12 @@ scan check of the placed lane.
 | `make eco-signoff` | `signoff run` on both ECO levels |
 
 A clean clone of commit 5bea78a passed `bash .ci/run` in 18 minutes on this
-machine; after it only the documents, run records and README changed. The mutant checks are the longest step.
+machine. The mutant checks are the longest step. The late-fill rounds of
+`collision` and `make lane-credits` came later and have not been through a
+whole `bash .ci/run`. With three threads on a machine that was routing
+beside them, the top's function group took 9 min 3 s against 8 min 17 s
+before them, the lane's 3 min 4 s against 2 min 50 s, and `make
+lane-credits` took 1 min 11 s, most of it the Verilator build.
 
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
