@@ -52,7 +52,7 @@ define mcr_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "mcr: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-repair top-final FORCE
+.PHONY: lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-repair top-fix top-final FORCE
 FORCE:
 
 lane-views: $(MCR_STAMPS)/lane_views.done
@@ -63,6 +63,7 @@ top-cts: $(MCR_STAMPS)/cts.done
 top-grt: $(MCR_STAMPS)/grt.done
 top-route: $(MCR_STAMPS)/route.done
 top-repair: $(MCR_STAMPS)/repair.done
+top-fix: $(MCR_STAMPS)/fix.done
 top-final: $(MCR_STAMPS)/final.done
 
 # lane views
@@ -113,6 +114,7 @@ MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair
   $(MCR_ROOT)/flow/scripts/scan_reorder.tcl
 MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl)
 MCR_REPAIR_HOOKS = $(MCR_ROOT)/flow/mcr/route_repair.tcl
+MCR_FIX_HOOKS = $(MCR_ROOT)/flow/mcr/route_fix.tcl
 MCR_FINAL_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,final_prepare.tcl final.tcl)
 
 $(MCR_STAMPS)/floorplan.sum: $(MCR_STAMPS)/lane_views.done FORCE
@@ -165,13 +167,25 @@ $(MCR_STAMPS)/repair.done: $(MCR_STAMPS)/repair.sum $(MCR_STAMPS)/route.done
 	@echo "mcr: timing repair after routing"
 	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) run RUN_SCRIPT=$(MCR_ROOT)/flow/mcr/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_4_repair
+	cp $(MCR_RESULTS)/5_route.odb $(MCR_RESULTS)/5_5_repaired.odb
+	@touch $@
+
+# routing fix of the markers that the repair left: reads 5_5_repaired.odb
+# and writes 5_route.odb
+$(MCR_STAMPS)/fix.sum: FORCE
+	$(call mcr_checksum,$(MCR_FIX_HOOKS))
+
+$(MCR_STAMPS)/fix.done: $(MCR_STAMPS)/fix.sum $(MCR_STAMPS)/repair.done
+	@echo "mcr: routing fix after the repair"
+	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) run RUN_SCRIPT=$(MCR_ROOT)/flow/mcr/route_fix.tcl \
+	  RUN_LOG_NAME_STEM=5_5_fix
 	@touch $@
 
 # final report, parasitics and GDS
 $(MCR_STAMPS)/final.sum: FORCE
 	$(call mcr_checksum,$(MCR_FINAL_HOOKS) $(MCR_LANE_GDS))
 
-$(MCR_STAMPS)/final.done: $(MCR_STAMPS)/final.sum $(MCR_STAMPS)/repair.done
+$(MCR_STAMPS)/final.done: $(MCR_STAMPS)/final.sum $(MCR_STAMPS)/fix.done
 	@echo "mcr: final"
 	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	@touch $@

@@ -1,0 +1,165 @@
+# Top routing fix after the repair
+
+# Reads 5_5_repaired.odb, the database that the routed repair wrote, and
+# writes 5_route.odb. With no routing marker left the database passes
+# unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set start_time [clock milliseconds]
+proc report_step {name} {
+  global start_time
+  puts [format "route_fix: %s after %.1f s" $name [expr {([clock milliseconds] - $start_time) / 1000.0}]]
+}
+
+load_design 5_5_repaired.odb 5_route.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# read the markers that the repair left
+set report_file $::env(REPORTS_DIR)/5_4_repair_drc.rpt
+if {![file exists $report_file]} {
+  error "route_fix: no marker report $report_file"
+}
+set report [open $report_file]
+set text [read $report]
+close $report
+set number {([-0-9.]+)}
+set markers {}
+foreach {match type sources x0 y0 x1 y1 layer} [regexp -all -inline \
+    "violation type: (\[^\n\]*)\n\\s*srcs: (\[^\n\]*)\n\\s*bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $text] {
+  lappend markers [list $type $sources $x0 $y0 $x1 $y1 $layer]
+}
+set kept [regexp -all {violation type:} $text]
+if {$kept != [llength $markers]} {
+  error "route_fix: read [llength $markers] of $kept markers in $report_file"
+}
+puts "route_fix: [llength $markers] markers left by the repair"
+if {![llength $markers]} {
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  puts "route_fix: database passed on unchanged"
+  exit
+}
+
+# The supply straps above the lanes are M7, and a lane takes M1 to M6, so
+# a net that crosses a lane has one M7 track for the whole span. A
+# pass-through bit whose hold buffer sits under a strap gets the track
+# beside it (net1016 of mcr_route_10, kept through 64 router iterations).
+# Move the net's cells under the strap sideways, away from it, so that the
+# global route gives the net another track.
+set shift [expr {round(1.0 * $dbu)}]
+set moved {}
+foreach marker $markers {
+  lassign $marker type sources x0 y0 x1 y1 layer
+  if {$layer ne "M7" || ![regexp {net:(VDD|VSS)} $sources]} continue
+  set strap_x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+    if {$name in {VDD VSS}} continue
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      error "route_fix: no net $name"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED} || $inst in $moved} continue
+      set box [$inst getBBox]
+      if {[$box xMax] + $shift < $strap_x || [$box xMin] - $shift > $strap_x} continue
+      set direction [expr {[$box xMin] + [$box xMax] < 2 * $strap_x ? -1 : 1}]
+      set location [$inst getLocation]
+      $inst setLocation [expr {[lindex $location 0] + $direction * $shift}] [lindex $location 1]
+      lappend moved $inst
+      puts "route_fix: [$inst getName] on [$net getName] moved [expr {$direction * 1.0}] um from the $layer strap at [expr {$strap_x / double($dbu)}] um"
+    }
+  }
+}
+
+# legalize the moved cells with every other cell held
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_step "legalization of [llength $moved] cells"
+
+# Free the nets of the moved cells, the nets at each marker and the nets on
+# every cell pin within 1.5 um of one.
+set freed {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set freed [$net getName] 1
+    }
+  }
+}
+set reach [expr {round(1.5 * $dbu)}]
+foreach marker $markers {
+  lassign $marker type sources x0 y0 x1 y1 layer
+  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+    dict set freed [string map {\\ {}} $name] 1
+  }
+  set box_x0 [expr {round($x0 * $dbu) - $reach}]
+  set box_y0 [expr {round($y0 * $dbu) - $reach}]
+  set box_x1 [expr {round($x1 * $dbu) + $reach}]
+  set box_y1 [expr {round($y1 * $dbu) + $reach}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $box_x0 || [$box xMin] > $box_x1 || [$box yMax] < $box_y0 || [$box yMin] > $box_y1
+        || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set freed [$net getName] 1
+      }
+    }
+  }
+}
+set count 0
+foreach name [dict keys $freed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr count
+}
+puts "route_fix: $count nets freed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_5_fix.rpt
+report_step "global route"
+
+# Route with the flow's settings and up to 20 iterations: the repair's ten
+# left the markers of a cell cluster that the first routing had cleared by
+# its twelfth.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_fix_drc.rpt -droute_end_iter 20 -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route {*}$route_args
+set violations [detailed_route_num_drvs]
+puts "route_fix: $violations routing violations after the fix"
+if {![design_is_routed]} {
+  error "route_fix: nets left unrouted after the fix"
+}
+report_step "detailed route"
+
+# fill, connect and write
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_route.odb
+report_step "write"
