@@ -10,7 +10,7 @@ include flow/mcr.mk
 include formal/model.mk
 include flow/eco.mk
 
-.PHONY: help ci model-test model-compare own-checks lane-credits function-lane function-top early-lane early-top floorplan-check-lane signoff
+.PHONY: help ci model-test model-compare own-checks lane-credits livelock-case function-lane function-top early-lane early-top floorplan-check-lane signoff
 
 help:
 	@echo "make ci           what continuous integration runs"
@@ -19,6 +19,7 @@ help:
 	@echo "make model        Murphi models of the brick cache protocol (outside CI)"
 	@echo "make model-compare  bench runs of the top's function group against the reference model"
 	@echo "make lane-credits  the top's bench with a request credit check in every lane"
+	@echo "make livelock-case  bench runs on which the RTL of this freeze stops (outside CI)"
 	@echo "make lane-final   lane partition through routing and GDS"
 	@echo "make top-final    top level through routing and GDS"
 	@echo "make signoff      every level through the sign-off command and the own scripts (outside CI)"
@@ -42,6 +43,14 @@ own-checks:
 # Request credits at every lane's ports under the top's bench runs
 lane-credits:
 	JOBS=$(SIGNOFF_CORES) bash tests/lane_credits_test.sh build/lane_credits
+
+# Runs on which the brick cache of this freeze stops making progress; they
+# fail today, so they stay out of CI. LIVELOCK_RTL=FOLDER runs them on a
+# changed copy of rtl/.
+LIVELOCK_RTL ?= rtl
+
+livelock-case:
+	LIVELOCK_RTL=$(LIVELOCK_RTL) JOBS=$(SIGNOFF_CORES) bash tests/livelock_case_test.sh build/livelock_case
 
 # Sign-off function groups, each in a folder of its own
 function-lane:

@@ -17,6 +17,7 @@ module mcr_tb;
   localparam int CLAIM_STALL_READY = 50;
   localparam int LATE_HOLD_BEATS = 14;
   localparam int LATE_GAP = 15;
+  localparam int LIVELOCK_ROUNDS = 8;
   localparam int ERROR_PRINT_LIMIT = 50;
   localparam int ERROR_STOP_LIMIT = 100;
   localparam int IDLE_WATCHDOG = 6000;
@@ -167,6 +168,8 @@ module mcr_tb;
   bit claim_watch = 1'b0;
   bit pinned_watch = 1'b0;
   bit late_watch = 1'b0;
+  bit livelock_watch = 1'b0;
+  int livelock_bursts [logic [39:0]];
   logic [39:0] late_bursts [$];
   int burst_end_cycle = 0;
   logic [39:0] pinned_address [2];
@@ -647,6 +650,7 @@ module mcr_tb;
     trace_beat(out_tlast, out_tdata);
     beats_total++;
     last_beat_cycle = cycle;
+    livelock_bursts.delete();
     progress_cycle = cycle;
     if (group == 0 && tile_head < 256) tile_first_cycle[tile_head] = cycle;
     if (group == 1023) begin
@@ -724,6 +728,9 @@ module mcr_tb;
     fetched[axi_araddr] = 1'b1;
     if (claim_watch) claim_count(axi_araddr);
     if (pinned_watch && (axi_araddr == pinned_address[0] || axi_araddr == pinned_address[1])) pinned_bursts++;
+    if (livelock_watch) begin
+      livelock_bursts[axi_araddr] = livelock_bursts.exists(axi_araddr) ? livelock_bursts[axi_araddr] + 1 : 1;
+    end
     if (late_watch) late_bursts.push_back(axi_araddr);
     burst_address.push_back(axi_araddr);
     burst_ready_cycle.push_back(cycle + random_range(latency_min, latency_max));
@@ -893,6 +900,7 @@ module mcr_tb;
       finish_run("watchdog");
     end
     if (tile_head != tile_tail && cycle - progress_cycle > IDLE_WATCHDOG) begin
+      if (livelock_watch) livelock_report();
       fail($sformatf("watchdog: no output beat for %0d cycles with tile %0d pending", IDLE_WATCHDOG, tile_head));
       finish_run("watchdog");
     end
@@ -1946,6 +1954,63 @@ module mcr_tb;
     check_status("claim rounds with output stalls");
   endtask
 
+  // The claim layout of phase 1 again, with the output ready half the time
+  // and one idle cycle before the first beat of every fill burst. That gap
+  // puts a waiting sample's lookup after a fill's last beat on the next
+  // fill's first beat, when the lookup treats the registered victim as not
+  // VALID. The run is kept out of the sign-off list, because the RTL of
+  // this freeze stalls on it.
+  task automatic run_livelock();
+    int delay;
+    $display("[%0d] livelock: %0d claim rounds in phase 1, output ready 50%%, one idle cycle before every fill burst",
+             cycle, LIVELOCK_ROUNDS);
+    max_cycles = 400000;
+    out_ready_percent = 50;
+    livelock_watch = 1'b1;
+    for (int round = 0; round < LIVELOCK_ROUNDS; round++) begin
+      delay = round % CLAIM_DELAYS;
+      latency_min = delay;
+      latency_max = delay;
+      burst_gap = 1;
+      claim_base[0] = random_base();
+      claim_base[1] = random_base();
+      send_volume(claim_base[0], claim_base[1], 4, 1, 1);
+      send_weight(128);
+      field_claim_window(1'b1);
+      send_tile(0, 0, 0);
+      wait_idle(30000);
+      $display("[%0d] livelock: round %0d done, %0d bursts so far", cycle, round, ar_total);
+    end
+    livelock_watch = 1'b0;
+    out_ready_percent = 100;
+    burst_gap = 0;
+    check_status("livelock");
+  endtask
+
+  // name the bricks fetched since the last output beat
+  task automatic livelock_report();
+    int slot, total, phase, brick, ex, ey, bricks;
+    logic [39:0] offset;
+    slot = tile_head % RING;
+    ex = tile_exponent[slot][0];
+    ey = tile_exponent[slot][1];
+    bricks = 1 << (ex + ey + tile_exponent[slot][2]);
+    total = 0;
+    foreach (livelock_bursts[address]) total += livelock_bursts[address];
+    $display("LIVELOCK no output beat since cycle %0d (tile %0d, beat %0d), %0d bursts of %0d bricks since",
+             last_beat_cycle, tile_head, tile_beat, total, livelock_bursts.size());
+    foreach (livelock_bursts[address]) begin
+      phase = (address >= tile_base[slot][1] && address - tile_base[slot][1] < 40'(512 * bricks)) ? 1 : 0;
+      offset = address - tile_base[slot][phase];
+      brick = int'(offset >> 9);
+      $display("LIVELOCK phase %0d brick %0d (x %0d, y %0d, z %0d) fetched %0d times",
+               phase, brick, brick & ((1 << ex) - 1), (brick >> ex) & ((1 << ey) - 1), brick >> (ex + ey),
+               livelock_bursts[address]);
+    end
+    fail($sformatf("livelock: %0d bursts of %0d bricks and no output beat for %0d cycles", total,
+                   livelock_bursts.size(), cycle - last_beat_cycle));
+  endtask
+
   // Every sample of a tile at 0, 0, 0 reads the point given for each phase,
   // in 1/16 voxel.
   task automatic field_point(input int x0, input int y0, input int z0,
@@ -2253,6 +2318,7 @@ module mcr_tb;
     else if (test_name == "collision") run_collision();
     else if (test_name == "faces") run_faces();
     else if (test_name == "reuse") run_reuse();
+    else if (test_name == "livelock") run_livelock();
     else fail($sformatf("unknown test %s", test_name));
 
     // a quiet tail must stay quiet
