@@ -19,9 +19,9 @@ You run every model from the repository root::
     make -f formal/model.mk model-mutants
 
 ``model`` checks the fixed models and fails if any of them fails or runs past
-its time limit (``MODEL_TIMEOUT``, 300 s for each run). Its last two runs
-record an open finding (section Progress at 8 slots) and must fail until the
-lane changes. The run at 16 slots stops at a depth of 13 steps and says so
+its time limit (``MODEL_TIMEOUT``, 300 s for each run). Three of its runs
+record open findings (sections Progress at 8 slots and Mask at a retry) and
+must fail until the lane changes. The run at 16 slots stops at a depth of 13 steps and says so
 in its result line (section Progress at 16 slots). ``model-mutants`` checks the models with a fix removed and fails
 unless each one fails with an error trace. A run that must fail names the text
 of the check that must fail, and a failure of any other check counts as an
@@ -190,7 +190,8 @@ run                          constants set                          states      
 
 The whole ``make model`` took 11 min 27 s of wall time, with generation,
 compilation and the two runs of the open finding (2 s and 1 s for the
-verifiers). ``model-mutants`` took 40 s. The state count of a run with a
+verifiers). ``model-mutants`` took 40 s. With the two runs of section Mask
+at a retry added, ``make model`` took 14 min 17 s with 3 threads. The state count of a run with a
 depth bound varies by a few thousand from run to run (662,759 in an earlier
 run of ``pipeline_16``), because the threads reach the bound in different
 orders.
@@ -334,6 +335,57 @@ claims against a full table. The argument above, not the run, covers the
 depths past 13. ``PIN_YOUNGER_REPLAY`` at 16 slots would need the younger
 sample's 8 bricks pinned beside the oldest's 7, and that run did not fail
 within 300 s at depth 14, so it is not part of ``model-mutants``.
+
+Mask at a retry
+---------------
+
+The liveness check cannot show a livelock that a fair environment could
+leave, and the model's fills are free, so a retry that misses again behind
+the first-beat mask passed every run. ``CHECK_MASK_REPEAT`` fails when the
+oldest waiting sample misses a brick whose only VALID slot is the masked
+victim in two lookups in a row. ``pipeline_mask_repeat`` (one brick a
+sample) fails on it in 12 steps (14,000 to 17,000 states, 1 s):
+
+#. Fills install eight bricks, and the round-robin victim comes back to
+   slot 0.
+#. A sample that needs the brick in slot 0 is looked up in the cycle of a
+   first beat of a brick that the lane already holds. The mask hides slot 0,
+   so the sample misses and waits with no hit pin.
+#. The lane ignores that fill, so nothing is claimed, the pointer stays and
+   slot 0 is the victim again.
+#. The fill's last beat is followed directly by the first beat of another
+   held brick, and the sample's lookup after the last beat meets it. The
+   mask hides slot 0 once more.
+
+The RTL does the same when the read data channel leaves one idle cycle
+before each burst, since a waiting sample is looked up two cycles after a
+last beat at the lane's port. A lane alone gets out, because its own
+request is dropped while its brick is in flight. Two lanes in this state
+request each other's next fill, and the bench stops (design review V15).
+Without the fix the check also fails in the ECO revision, with two bricks
+a sample, and at 16 slots within the depth of 13.
+
+``PIN_FOUND_BRICKS`` is the proposed fix, in which the oldest waiting sample
+pins every VALID slot that holds one of its bricks in every cycle.
+``pipeline_found_pins`` passes with it and the check, liveness included
+(141,365 states, 78 s). The model picks a sample's bricks just before its
+first lookup, so with the fix the victim is chosen again after each pick,
+as the RTL knows the bricks from L5 on. With the fix and the check, these
+runs outside ``make model`` passed too, with 3 threads:
+
+=============================== ======================================= ========= ========
+run                             constants set                           states    time (s)
+=============================== ======================================= ========= ========
+ECO, one brick                  ``SAMPLE_BRICKS`` = 1, ``ECO``          104,204   61
+two bricks                      ``SAMPLE_BRICKS`` = 2, ``QUEUE_DEPTH``  1,550,151 295
+                                = 1, no liveness
+eight bricks                    ``SAMPLE_BRICKS`` = 8                   75,782    60
+eight bricks, foreign fills     ``SAMPLE_BRICKS`` = 8, ``BRICKS`` =     388,199   79
+                                10, no liveness
+16 slots                        as ``pipeline_16``, skip check on       821,238   201
+=============================== ======================================= ========= ========
+
+The fix leaves the skip at 8 slots (section Progress at 8 slots) as it is.
 
 Counterexamples
 ---------------

@@ -16,6 +16,8 @@ const
   PIN_YOUNGER_REPLAY : false;
   CHECK_LIVENESS : true;
   FULL_AT_START : false;
+  CHECK_MASK_REPEAT : false;
+  PIN_FOUND_BRICKS : false;
 
 type
   slot_t : 0..SLOTS-1;
@@ -80,6 +82,7 @@ var
   kept : brick_set_t;
   skipped : boolean;
   looked : boolean;
+  masked_miss : boolean;
   l7 : read_sample_t;
   next_in : seq_t;
 
@@ -134,6 +137,22 @@ begin
   return result;
 end;
 
+-- Whether the mask alone made a lookup miss one of the sample's bricks
+function missed_by_mask(sample : sample_t; look : lookup_t; masking : boolean; masked : slot_t) : boolean;
+begin
+  if !masking then
+    return false;
+  end;
+  for b : brick_t do
+    if sample.bricks[b] & isundefined(look.slot[b]) then
+      if cache[masked].state = VALID & cache[masked].tag = b then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- Add the bricks that a lookup found
 procedure keep_found(var set : brick_set_t; look : lookup_t);
 begin
@@ -156,6 +175,18 @@ begin
     for b : brick_t do
       if !isundefined(l7.slot[b]) then
         pinned[l7.slot[b]] := true;
+      end;
+    end;
+  end;
+  -- every VALID slot of the waiting sample's bricks, the proposed fix
+  if PIN_FOUND_BRICKS & replay[0].valid then
+    if replay[0].picked then
+      for s : slot_t do
+        if cache[s].state = VALID then
+          if replay[0].bricks[cache[s].tag] then
+            pinned[s] := true;
+          end;
+        end;
       end;
     end;
   end;
@@ -475,7 +506,14 @@ begin
           clear_bricks(kept);
           skipped := false;
           looked := false;
+          masked_miss := false;
         else
+          -- fail at a second miss behind the mask in a row
+          if CHECK_MASK_REPEAT then
+            assert !(masked_miss & missed_by_mask(replay[0], look, masking, victim))
+              "oldest waiting sample missed a VALID brick behind the mask again";
+            masked_miss := missed_by_mask(replay[0], look, masking, victim);
+          end;
           hit_pin := look.slots;
           for s : slot_t do
             install_pin[s] := KEEP_PENDING_FILL_PINS & install_pin[s] & cache[s].state = PENDING;
@@ -499,6 +537,9 @@ begin
         clear_sample(l6);
         l6_free := true;
         hit_pin := look.slots;
+        if CHECK_MASK_REPEAT then
+          masked_miss := missed_by_mask(replay[0], look, masking, victim);
+        end;
         clear_slots(install_pin);
         clear_bricks(kept);
         keep_found(kept, look);
@@ -616,6 +657,7 @@ begin
   clear_bricks(kept);
   skipped := false;
   looked := false;
+  masked_miss := false;
   l7.valid := false;
   undefine l7.seq;
   undefine l7.slot;
@@ -691,6 +733,12 @@ ruleset x : brick_t; y : brick_t do
       pick(l6, x, y);
     end;
     rename_bricks();
+
+    -- The RTL knows the bricks of a sample from L5 on, so a victim chosen
+    -- with the found slots of the waiting sample is chosen again with them.
+    if PIN_FOUND_BRICKS then
+      register_victim();
+    end;
   end;
 end;
 

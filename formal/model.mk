@@ -17,7 +17,8 @@ model-check-tools:
 
 # Run one model at a time, since each verifier takes every thread it is given.
 # The run at 16 slots is cut to a depth of 13 from a full table to fit the limit.
-# The last two runs record an open finding and must fail until the lane changes.
+# The skip and mask runs record open findings and must fail until the lane
+# changes. The found-pins run is the mask finding with the proposed fix.
 model: model-check-tools
 	@$(MODEL_RUN) messages $(MODEL_MESSAGES) pass
 	@$(MODEL_RUN) pipeline_base_1 $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1
@@ -30,7 +31,9 @@ model: model-check-tools
 	@$(MODEL_RUN) pipeline_16 $(MODEL_PIPELINE) pass --bound=13 SLOTS=16 BRICKS=18 SAMPLE_BRICKS=8 QUEUE_DEPTH=1 FULL_AT_START=true CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
 	@$(MODEL_RUN) pipeline_skip_repeat $(MODEL_PIPELINE) 'fail:skipped again after its lookup' SAMPLE_BRICKS=8 BRICKS=10 CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
 	@$(MODEL_RUN) pipeline_eco_skip_repeat $(MODEL_PIPELINE) 'fail:skipped again after its lookup' SAMPLE_BRICKS=8 BRICKS=10 ECO=true CHECK_SKIP_REPEAT=true CHECK_LIVENESS=false
-	@echo "model: every model passed, and the open skip finding still fails"
+	@$(MODEL_RUN) pipeline_mask_repeat $(MODEL_PIPELINE) 'fail:behind the mask again' SAMPLE_BRICKS=1 CHECK_MASK_REPEAT=true CHECK_LIVENESS=false
+	@$(MODEL_RUN) pipeline_found_pins $(MODEL_PIPELINE) pass SAMPLE_BRICKS=1 CHECK_MASK_REPEAT=true PIN_FOUND_BRICKS=true
+	@echo "model: every model passed, and the open skip and mask findings still fail"
 
 # Each mutant removes one fix and must fail on its own check
 model-mutants: model-check-tools
