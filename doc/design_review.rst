@@ -275,7 +275,8 @@ only the requirements and the changed specification found V6 to V11. V12
 comes from the bench runs of the ECO revision, and V13 from its routed
 sign-off. V14 comes from a review of the registered ECO stall against the
 requirements and the changed specification alone (section Review of the
-registered ECO stall).
+registered ECO stall). V15 comes from bench traffic outside the sign-off
+list, with one idle cycle before every fill burst.
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +469,48 @@ registered ECO stall).
        register outputs and would put the compare back into the lookup.
      - ``lane_collision_tb`` sends its beats only while L7 is held; the
        specification (ECO revision)
+   * - V15
+     - With one idle cycle on the read data channel before every fill
+       burst, the lookup of a waiting sample after a fill's last beat
+       (``fill_finished``, then ``replay_retry``) falls in the cycle of the
+       next fill's first beat. The lookup then treats the registered victim
+       of the fill's phase as not VALID, although every lane holds the brick
+       and nothing is claimed. That victim is a VALID slot with a brick that
+       the sample needs. The sample does not pin it, because its hit pins
+       (``replay_hit_slots``) come from its previous lookup, which was masked
+       the same way, and with no claim the round-robin pointer stays put. So
+       every retry misses the same brick and requests it again. A lane alone
+       escapes, since its request is dropped while that brick is in flight,
+       but two lanes in this state request each other's next fill, and the
+       fill port fetches their two bricks in turn, one every 17 cycles.
+       Their samples never leave, so the collector sends no beat. In
+       ``livelock`` on seed 17, lanes 0 and 1 wait in tile 1 on bricks 34
+       and 52 of phase 1, each in the slot that is its lane's victim, and
+       the run stops after 352 bursts and 6,000 cycles without a beat. With
+       the bench's idle limit widened, the claim layout went 56,376 cycles
+       without a beat and fetched two bricks 3,316 times. This is not the
+       mechanism of R18. No brick is evicted, as in the thrash at 8 slots,
+       and no fill is skipped, as in the pipeline model's skip case, with
+       which it shares only a foreign fill kept in step with every retry.
+       It happens at 16 slots.
+     - high
+     - None in this freeze, whose lane is signed off. For the next
+       revision, the oldest waiting sample also pins every VALID slot that
+       holds one of its bricks (``found_slots``) in the cycles between its
+       lookups, as the choice in a lookup cycle already does, so the masked
+       victim is never one of its bricks and its retry hits. The Pins rule
+       of the specification would say so. In a copy of the lane this adds 86
+       cells at synthesis (``lane_brick_cache`` 7,332 to 7,418, no flop),
+       ``livelock`` passes on 30 of 30 seeds (5 of 30 stall on this RTL),
+       and the twelve sign-off bench runs pass. ``collision`` takes 176,562
+       cycles on its seed against 166,151, within the spread of seeds 1 to 6
+       (160,469 to 173,469 with the fix, 162,487 to 171,016 without). The
+       other eleven runs keep their cycle counts. Its timing was not run.
+       The ECO revision keeps the mask and stalls on 6 of 30 seeds of
+       ``livelock``. With the same change it passes all 30.
+     - ``make livelock-case`` (outside CI and the sign-off list, fails on
+       this RTL); pipeline model runs ``pipeline_mask_repeat`` and
+       ``pipeline_found_pins``
 
 Review of the registered ECO stall
 ----------------------------------

@@ -16,7 +16,8 @@ cycle, as the requirements state (commits ff561c3 to f21eed7;
 specification, first section). Eight brick slots were tried and not taken:
 the cache thrashes at 8 and the pipeline model finds a livelock there
 (`mcr_lane_slots_8`, design review R18). The revision was reviewed again
-(design review, V1 to V14).
+(design review, V1 to V14). Bench traffic outside the sign-off list stops
+this RTL at 16 slots (design review V15, `make livelock-case`).
 
 The lane of this RTL, on its outline of 140.778 x 106.38 um, is routed to
 GDS and signed off by a whole `signoff run` (`mcr_lane_clock_4`, SIGNOFF
@@ -85,7 +86,7 @@ this landing.
 ## Closed
 
 - The specification, the interface specification, the design review table
-  (R1 to R23, and V1 to V14 for the revision), the floorplan document and
+  (R1 to R23, and V1 to V15 for the revision), the floorplan document and
   the protocol model write-up (`doc/`).
 - Murphi models of the brick cache protocol (`make model`, outside CI). Both
   revisions pass; the planted faults give counterexamples.
@@ -333,6 +334,25 @@ pass, and the utilization is 55.69%.
   global routing, against the aim of a few hundred (design review R22), most
   of them between an input port and its register; the lane's clock gates
   still have a tree of their own.
+- The brick cache of this RTL can stop making progress (design review
+  V15). With one idle cycle on the read data channel before every fill
+  burst, a waiting sample's lookup after a fill's last beat falls on the
+  next fill's first beat, whose mask hides the registered victim, and the
+  victim can be a VALID slot of the sample's own brick that its hit pins
+  leave out. Two lanes in that state keep the fill port fetching their two
+  bricks in turn and the output stops. `make livelock-case` runs the claim
+  layout of phase 1 that way (`+test=livelock` on seeds 17, 25 and 28,
+  listed in `tests/cases/livelock_case.args`). On this RTL each run stops
+  at the bench's limit of 6,000 cycles without an output beat, after 352
+  or 353 bursts of the same two or three bricks. The target is outside CI
+  and the sign-off list, since it fails today. Pinning every VALID slot of
+  the waiting sample's bricks passes those runs in a copy of the RTL, as
+  well as 30 of 30 seeds and the twelve sign-off bench runs, for 86 cells
+  at synthesis. It waits for the next RTL revision, and its timing has not
+  been run. The ECO revision keeps the lookup and its mask, and a patched
+  copy stalls the same way on 6 of 30 seeds of the case (seed 25 of the
+  target's three among them). With the same change it passes all 30, but
+  its own bench runs were not run with it.
 - The pipeline model still differs from the RTL in places (protocol model
   document, section on what it leaves out).
 - The die is 1.28:1, not 1.4:1, because the bands that keep the store rows
@@ -386,6 +406,7 @@ scan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
 | `make lane-credits` | the top's bench runs with a request credit check bound into every lane, which must pass, and one run with a credit less, which must fail |
+| `make livelock-case` | the bench runs of the livelock case, which fail on this RTL (outside CI); `LIVELOCK_RTL=FOLDER` runs them on a changed copy of `rtl/` |
 | `make ci` | what CI runs |
 | `make eco-bench` | the lane ECO patch applied to `build/eco`, and the bench and lane collision runs of both revisions |
 | `make eco-lane` | the ECO lane on the routed base lane (`ECO_START=FOLDER` names another base) |
