@@ -1,8 +1,8 @@
 # Top routing fix after the repair
 
 # Reads 5_5_repaired.odb, the database that the routed repair wrote, and
-# writes 5_route.odb. With no routing marker left the database passes
-# unchanged.
+# writes 5_route.odb. With no routing marker and no timing miss left the
+# database passes unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -35,7 +35,56 @@ if {$kept != [llength $markers]} {
   error "route_fix: read [llength $markers] of $kept markers in $report_file"
 }
 puts "route_fix: [llength $markers] markers left by the repair"
-if {![llength $markers]} {
+
+# Extract in a session of its own and read the result at each corner.
+# Extraction in this session would drop the router's patches.
+proc read_routed_parasitics {db_file spef_file} {
+  set script [file rootname $spef_file].tcl
+  set file [open $script w]
+  puts $file "read_db $db_file"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef_file"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >@ stdout 2>@ stderr
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef_file
+  }
+}
+
+# report each corner and return the misses
+proc timing_misses {label} {
+  set misses {}
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    puts [format "route_fix: %s corner=%s setup_wns_ns=%.4f hold_wns_ns=%.4f" $label $corner $setup $hold]
+    if {$setup < 0} {
+      lappend misses setup
+    }
+    if {$hold < 0} {
+      lappend misses hold
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  puts "route_fix: $label max_slew_violations=$slew max_cap_violations=$capacitance"
+  if {$slew || $capacitance} {
+    lappend misses electrical
+  }
+  return [lsort -unique $misses]
+}
+
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+read_routed_parasitics $::env(RESULTS_DIR)/5_5_repaired.odb $::env(OBJECTS_DIR)/5_5_repaired.spef
+set misses [timing_misses before]
+report_step "timing before the fix"
+if {![llength $markers] && ![llength $misses]} {
   write_db $::env(RESULTS_DIR)/5_route.odb
   puts "route_fix: database passed on unchanged"
   exit
@@ -73,9 +122,43 @@ foreach marker $markers {
   }
 }
 
-# legalize the moved cells with every other cell held
+# Record every cell, then repair the few slew and hold misses that the
+# routed database keeps. The clock leaves stay as the tree left them: in
+# mcr_route_10 the repair's new leaf drivers were routed around the spine
+# over up to 576 um and clocked their registers 400 ps late.
 remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
+if {"electrical" in $misses} {
+  report_check_types -max_slew -max_capacitance -violators
+  set small_buffers [get_lib_cells {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7*}]
+  set_dont_use $small_buffers
+  repair_design_helper
+  unset_dont_use $small_buffers
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+}
+if {"hold" in $misses} {
+  foreach corner [sta::scenes] {
+    report_checks -path_delay min -corner $corner -format end -group_path_count 10
+  }
+  repair_timing -hold -setup_margin 0 -hold_margin [sta::time_sta_ui 3e-12] -verbose
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    if {$inst ni $moved} {
+      lappend moved $inst
+    }
+  }
+}
+puts "route_fix: [llength $moved] cells new, resized or moved"
+
+# legalize those cells with every other cell held
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
@@ -163,3 +246,11 @@ check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
 report_step "write"
+
+# time the written database
+read_routed_parasitics $::env(RESULTS_DIR)/5_route.odb $::env(OBJECTS_DIR)/5_5_fixed.spef
+set misses [timing_misses after]
+if {[llength $misses]} {
+  puts "route_fix: still missing [join $misses {, }] after the fix"
+}
+report_step "timing after the fix"
