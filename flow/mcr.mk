@@ -163,11 +163,22 @@ $(MCR_STAMPS)/route.done: $(MCR_STAMPS)/grt.done
 $(MCR_STAMPS)/repair.sum: FORCE
 	$(call mcr_checksum,$(MCR_REPAIR_HOOKS))
 
+# The repair reports and passes the routed database on unless
+# MCR_ROUTE_REPAIR_SKIP is 0. On mcr_route_10 its new clock leaf drivers
+# were routed around the spine (up to 576 um) and its rerouting of 4,223
+# nets left 12 markers, which took the top from +9.6 to -271.6 ps of setup
+# and from -5.6 to -403 ps of hold. The fix stage below repairs the few
+# misses of the routed database instead.
+MCR_ROUTE_REPAIR_SKIP ?= 1
+
 $(MCR_STAMPS)/repair.done: $(MCR_STAMPS)/repair.sum $(MCR_STAMPS)/route.done
 	@echo "mcr: timing repair after routing"
 	$(MCR_ORFS) NUM_CORES=$(MCR_ROUTE_CORES) run RUN_SCRIPT=$(MCR_ROOT)/flow/mcr/route_repair.tcl \
-	  RUN_LOG_NAME_STEM=5_4_repair
+	  RUN_LOG_NAME_STEM=5_4_repair ROUTE_REPAIR_SKIP=$(MCR_ROUTE_REPAIR_SKIP)
 	cp $(MCR_RESULTS)/5_route.odb $(MCR_RESULTS)/5_5_repaired.odb
+	if grep -q "database passed on unchanged" $(MCR_BUILD)/logs/asap7/mcr/base/5_4_repair.log; then \
+	  cp $(MCR_BUILD)/reports/asap7/mcr/base/5_route_drc.rpt $(MCR_BUILD)/reports/asap7/mcr/base/5_4_repair_drc.rpt; \
+	fi
 	@touch $@
 
 # routing fix of the markers that the repair left: reads 5_5_repaired.odb
