@@ -127,8 +127,60 @@ Detailed routing ended on that one marker after its 64 iterations (about
 Twenty-one clock leaves hung 80 to 142 um from their parents
 ``clkbuf_4_12_0_clk_regs`` and ``clkbuf_4_13_0_clk_regs`` clock their
 registers 46 to 91 ps after the mean, and the repair drives each from a new
-buffer beside an earlier ancestor. Its routing went from 12,730 markers after the first iteration to
-54 after the sixth. This record was written at that point: the end of the
-repair's routing, its marker rounds, the final stage and every sign-off
-item of this top had not run, and hold buffers on pass-through bits placed
-off the bit's column are not yet kept out by the flow.
+buffer beside an earlier ancestor.
+
+Routed repair
+-------------
+
+The repair inserted 98 hold buffers and the 21 leaf drivers, and routed
+4,223 nets again, the changed cells' nets with those of every cell beside
+them. Its routing went from 12,730 markers after the first iteration to 4
+after the tenth (72 minutes), and its two marker rounds freed 348 and 382
+nets around the markers and ended on 6 and then 12. ``net1016`` kept its
+marker through both rounds, since freeing a net leaves its global route, and
+the others lay in a cluster of the command decoder at x 159 to 163 um, y 185
+to 195 um, beside the M2 to M4 supply vias. The result was far worse than
+the database it started from::
+
+    route_repair: after corner=slow setup_wns_ns=-0.2716 setup_tns_ns=-51.9464 hold_wns_ns=-0.4031 hold_tns_ns=-13.5225
+    route_repair: after corner=fast setup_wns_ns=0.0757 setup_tns_ns=0.0000 hold_wns_ns=-0.3698 hold_tns_ns=-15.9212
+    route_repair: clock leaf clkbuf_leaf_11_clk_regs registers at 1002.3 after the repair
+    route_repair: done in 199.4 min
+
+Eleven of the new leaf drivers stand beside ``clkbuf_2_3_0_clk_regs`` at x
+240 um and drive leaves at x 160 to 171 um, about 140 um away. The global
+router took five of those nets around the congested spine over 496 to 576
+um, and their registers were clocked 940 to 1,002 ps, against 563 ps
+planned. The plan assumed a direct wire.
+
+======================== ==================== ====================
+figure (flow extraction) before the repair     after the repair
+======================== ==================== ====================
+setup slack, SS          +9.6 ps              -271.6 ps
+hold slack, SS / FF      -5.6 / -3.2 ps       -403.1 / -369.8 ps
+slew violations          1 (0.3 ps)           6
+router markers           1                    12
+======================== ==================== ====================
+
+The repair's database was set aside. The flow now passes the routed
+database through the repair unchanged (``MCR_ROUTE_REPAIR_SKIP`` is 1 in
+``flow/mcr.mk``), and a new stage, ``route_fix.tcl``, repairs the few misses
+of the routed database and its markers. It moves the cells of a pass-through
+net that a marker pairs with an M7 supply strap 1 um away from the strap
+(``hold11700`` and ``input1017`` here), repairs slew without the x2 to x4
+buffers and hold to 3 ps with the clock leaves left as the tree made them,
+legalizes only the changed cells, runs an incremental global route for
+their nets and the nets at every marker, and routes in detail with up to
+20 iterations. For this run the stage started from ``5_4_routed.odb``
+(copied by hand as its input, with the router's marker report), which is
+what the flow now gives it. It changed 58 cells and freed 117 nets::
+
+    route_fix: before corner=slow setup_wns_ns=0.0096 hold_wns_ns=-0.0056
+    route_fix: before corner=fast setup_wns_ns=0.2309 hold_wns_ns=-0.0032
+    route_fix: hold11700 on net1016 moved -1.0 um from the M7 strap at 305.591 um
+    route_fix: 58 cells new, resized or moved
+    route_fix: 117 nets freed
+
+Its detailed routing went from 707 markers after the first iteration to 5
+by the fifth, each of the first two iterations taking about 13 minutes over
+the whole die and each later one about 5 minutes.
