@@ -91,35 +91,40 @@ if {![llength $markers] && ![llength $misses]} {
 }
 
 # The supply straps above the lanes are M7, and a lane takes M1 to M6, so
-# a net that crosses a lane has one M7 track for the whole span. A
-# pass-through bit whose hold buffer sits under a strap gets the track
-# beside it (net1016 of mcr_route_10, kept through 64 router iterations).
-# Move the net's cells under the strap sideways, away from it, so that the
-# global route gives the net another track.
-set shift [expr {round(1.0 * $dbu)}]
+# a net that crosses a lane runs on one M7 track for the whole span. The
+# router put a pass-through bit on the track beside a VSS strap over lane 1
+# and kept the spacing marker through 64 iterations (net1016 of
+# mcr_route_10), and again with the net's cells moved 1 um away. Block that
+# track along the marker, so that the net takes another one.
+set track_width [[[ord::get_db_tech] findLayer M7] getWidth]
 set moved {}
 foreach marker $markers {
   lassign $marker type sources x0 y0 x1 y1 layer
   if {$layer ne "M7" || ![regexp {net:(VDD|VSS)} $sources]} continue
-  set strap_x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
-  foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-    if {$name in {VDD VSS}} continue
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL"} {
-      error "route_fix: no net $name"
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED} || $inst in $moved} continue
-      set box [$inst getBBox]
-      if {[$box xMax] + $shift < $strap_x || [$box xMin] - $shift > $strap_x} continue
-      set direction [expr {[$box xMin] + [$box xMax] < 2 * $strap_x ? -1 : 1}]
-      set location [$inst getLocation]
-      $inst setLocation [expr {[lindex $location 0] + $direction * $shift}] [lindex $location 1]
-      lappend moved $inst
-      puts "route_fix: [$inst getName] on [$net getName] moved [expr {$direction * 1.0}] um from the $layer strap at [expr {$strap_x / double($dbu)}] um"
+  set box_x0 [expr {round($x0 * $dbu)}]
+  set box_x1 [expr {round($x1 * $dbu)}]
+  regexp {net:(VDD|VSS)} $sources match supply
+  set strap_side {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "M7"} continue
+      if {abs([$shape xMin] - $box_x1) <= 2} {
+        set strap_side east
+      } elseif {abs([$shape xMax] - $box_x0) <= 2} {
+        set strap_side west
+      }
     }
   }
+  if {$strap_side eq "east"} {
+    set box_x0 [expr {$box_x0 - $track_width}]
+  } elseif {$strap_side eq "west"} {
+    set box_x1 [expr {$box_x1 + $track_width}]
+  } else {
+    error "route_fix: no $supply strap on M7 beside the marker at ($x0, $y0)"
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+    $box_x0 [expr {round($y0 * $dbu)}] $box_x1 [expr {round($y1 * $dbu)}]
+  puts "route_fix: M7 track blocked from [expr {$box_x0 / double($dbu)}] to $x1 um, $y0 to $y1 um, beside the strap of the marker on [string trim $sources]"
 }
 
 # Record every cell, then repair the few slew and hold misses that the
