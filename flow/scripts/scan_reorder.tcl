@@ -79,6 +79,17 @@ proc ::scan_reorder::next_flop {net listed depth} {
   return NULL
 }
 
+# Record the net on every input pin except the scan inputs. Only the
+# scan inputs and the pins that lead to the scan outputs may change.
+set ::scan_reorder::inputs [dict create]
+foreach inst [$::scan_reorder::block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "SI"} continue
+    dict set ::scan_reorder::inputs [$inst getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName]
+  }
+}
+
+set ::scan_reorder::out_pins {}
 set ::scan_reorder::orders {}
 set ::scan_reorder::before 0
 set ::scan_reorder::after 0
@@ -138,23 +149,31 @@ foreach line [split $::scan_reorder::listing "\n"] {
   set ::scan_reorder::wire_after [expr {$::scan_reorder::wire_after + [::scan_reorder::wire $ordered]}]
 
   # The chain's head net, and the input on the way to the scan output that
-  # the last flop drives, past any buffer that placement put between.
+  # the last flop drives, past any buffer that placement put between. The
+  # pin moved to the new last flop is the first one, seen from the port,
+  # whose net has other loads. A repair buffer on the last flop's output can
+  # drive logic as well as the way out: in mcr_route_10 moving its input
+  # gave the fill master's address adder another flop's output.
   set head [[[lindex $insts 0] findITerm SI] getNet]
   set last_net [[[lindex $insts end] findITerm QN] getNet]
   set net [[$::scan_reorder::block findBTerm $scan_out] getNet]
+  if {[llength [$net getITerms]] != 1} {
+    utl::error FLW 9305 "scan_reorder: the net of $scan_out drives logic as well as the port"
+  }
   set out_pin NULL
   for {set depth 0} {$depth < 16 && $net ne "NULL" && $out_pin eq "NULL"} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
     set input [[$driver getInst] findITerm A]
-    if {[$input getNet] eq $last_net} {
+    set net [$input getNet]
+    if {$net eq $last_net || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
       set out_pin $input
     }
-    set net [$input getNet]
   }
   if {$out_pin eq "NULL"} {
     utl::error FLW 9303 "scan_reorder: chain $index does not reach $scan_out through buffers"
   }
+  lappend ::scan_reorder::out_pins $out_pin
 
   # stitch again in the new order
   set old_nets {}
@@ -187,6 +206,22 @@ foreach line [split $::scan_reorder::listing "\n"] {
   lappend ::scan_reorder::orders [list $index [::scan_reorder::wire $ordered] \
     [lmap inst $ordered {string map {\\ {}} [$inst getName]}]]
 }
+# check that no other input changed its net
+set ::scan_reorder::moved [dict create]
+foreach pin $::scan_reorder::out_pins {
+  dict set ::scan_reorder::moved [[$pin getInst] getName]/[[$pin getMTerm] getName] 1
+}
+dict for {name net_name} $::scan_reorder::inputs {
+  if {[dict exists $::scan_reorder::moved $name]} continue
+  set split [string last / $name]
+  set inst [$::scan_reorder::block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net getName] ne $net_name} {
+    utl::error FLW 9306 "scan_reorder: $name moved from $net_name to [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+  }
+}
+
 puts [format "scan_reorder: %d chains, shift paths into a later leaf %d before and %d after, chain wire %.0f to %.0f um, %d buffers dropped" \
   [llength $::scan_reorder::orders] $::scan_reorder::before $::scan_reorder::after \
   $::scan_reorder::wire_before $::scan_reorder::wire_after $::scan_reorder::dropped]
