@@ -196,13 +196,14 @@ What failed or went unchecked
 - Mutants 19 and 109 of the base lane's logic survive in the ECO's draw.
   The sign-off was run again on the same database with the bench of commit
   919aa0b, which holds the claim rounds that catch lane mutant 19 in the
-  base revision. It passes again (29 checks, the same timing, power and
-  drop figures), and both mutants still survive in the ECO's draw (29 of 30
-  of the full draw and 19 of 20 of the control draw caught; 96.7% and
-  85.0% by the lane's own bench alone, as the command counts for a release). Why the round misses mutant 19
-  under the ECO's stall rule was not traced, and no test that catches it
-  there has been written. Mutant 109 is the base lane's mutant 107, which the README shows
-  equivalent.
+  base revision, and once more with that of 862bfbe (two more rounds of
+  ``collision``). Both runs pass with the same timing, power and drop
+  figures, and both mutants still survive in the ECO's draw (29 of 30 of
+  the full draw and 19 of 20 of the control draw caught, 96.7% and 85.0% by
+  the lane's own bench alone). Why the rounds miss mutant 19 under the
+  ECO's stall rule was not traced, and no test that catches it there has
+  been written. Mutant 109 is the base lane's mutant 107, which the README
+  shows equivalent.
 - The placed timing used placement parasitics for every net. The routed
   figures above come from the flow's extraction, and the sign-off's own
   gave the same worst paths.

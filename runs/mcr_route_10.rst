@@ -184,3 +184,69 @@ what the flow now gives it. It changed 58 cells and freed 117 nets::
 Its detailed routing went from 707 markers after the first iteration to 5
 by the fifth, each of the first two iterations taking about 13 minutes over
 the whole die and each later one about 5 minutes.
+It ended with one marker, the same M7 spacing of ``net1016`` beside the VSS
+strap: the router jogged on M6 from the moved cells back to the track at x
+305.552 um. Timing after the stage, on the flow's extraction::
+
+    route_fix: after corner=slow setup_wns_ns=0.0093 hold_wns_ns=0.0090
+    route_fix: after corner=fast setup_wns_ns=0.2304 hold_wns_ns=0.0031
+    route_fix: after max_slew_violations=0 max_cap_violations=0
+
+The stage now blocks the M7 track beside the strap along the marker instead
+of moving the cells. That form was run on a copy of the build and had not
+ended when this record was written.
+
+Sign-off
+--------
+
+The whole ``signoff run`` of the final database (commit 4548c32) gave
+SIGNOFF FAIL::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  clocks       11 of 16 items passed
+    FAIL  equiv        5 of 6 items passed
+            fail registers: 17 of 4121 registers' next states differ from the synthesised netlist: u_fill_master.addr[10], ...
+    FAIL  gatesim      12 of 24 items passed
+    FAIL  routing      4 of 5 items passed
+    FAIL  levels       0 of 1 items passed
+            fail mcr_lane: no run of its own has judged this GDS
+    figures: ... setup_slack_ns=0.009288 hold_slack_ns=0.003111 ...
+    SIGNOFF FAIL mcr (not signed off): 21 passed; failed: gatesim, equiv, rtl, routing, power, ir, levels; open: clocks
+
+The 17 registers are the fill master's address adder (``addr[9]`` to
+``addr[24]`` and ``carry``). A structural comparison of the registers' fan-in
+cones, run by hand on the databases of the stages (not kept in the
+repository), found them changed first in the tree stage: a net that ``u_fill_master.brick_base[0]`` drove after placement was
+driven by ``u_grid_sequencer.face[160]`` after it. The repair buffer
+``wire10495`` on ``brick_base[0]``'s output drives both the adder's inputs
+and the buffer on the way to a scan output, and the scan reorder, which
+moves the scan output's path to the chain's new last flop, took the input
+of that shared buffer. ``scan_reorder.tcl`` now moves the input of the
+first buffer, seen from the port, that leads to the port alone, and stops
+when a moved pin drives anything else or any other input changes its net.
+With that version the tree stage, run again on this placement in a copy of
+the build, left all 4,185 registers' cones as placement had them. The
+sign-off's equivalence check has not run on a top built with it. Gate-level
+simulation, the RTL comparison, power and IR failed from the same fault.
+
+Port skew (83.4 ps at SS on five command decoder port registers) and the
+clock slew of one register pin (83.6 ps at TT) come from the leaves that
+the tree builder hung far from their parents, which the flow no longer
+moves after routing. ``levels`` failed because the lane's own sign-off run
+in the build folder predates this commit's bench.
+
+Own scripts on the final database::
+
+    scan_shift_sim: PASS 80 chains, 23929 flops, 374 shift cycles
+    four_state: PASS mcr: 3218 checks, no unknown control output after reset
+    flat_timing: PASS slow (propagated clocks): setup 0.0093 ns, hold 0.0090 ns, limit 0 each, every net annotated
+    flat_timing: PASS fast (propagated clocks): setup 0.2304 ns, hold 0.0031 ns, limit 0 each, every net annotated
+    utilization: FAIL 57.69% is outside 54.0% +/- 3.0 points
+    slvt_share: PASS 765 of 23802 cells are SLVT, 3.21% within 28.0%
+    channel_width: PASS 2 channels within 12.0 um
+
+The scan shift simulation passes although the function is wrong, since it
+checks the chains alone. The layout picture is ``mcr_route_10.png``.

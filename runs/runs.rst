@@ -60,6 +60,6 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_lane_eco_bench_3`` lane      bench only         --        --        --     --           --    ECO retries refetch, collision +11%
 ``mcr_cts_5``            top       clock tree         +22.7     0         +9.8   --           --    330.10 x 258.12 um, lanes on time
 ``mcr_lane_eco_3``       lane      GDS, sign-off      +4.3      0         +5.4   --           0     140.78 x 106.38 um, 141 cells added, PASS
-``mcr_route_10``         top       global route       +22.5     0         +10.0  0            --    330.10 x 258.12 um, 52.2% placed
+``mcr_route_10``         top       GDS, sign-off      +9.3      0         +3.1   0            1     330.10 x 258.12 um, 57.69%, FAIL equiv
 ``mcr_lane_v15_1``       lane      global route fails +14.0     --        --     GRT-0232     --    V15 pin rule, 3,402 hold buffers
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -206,10 +206,21 @@ foreach line [split $::scan_reorder::listing "\n"] {
   lappend ::scan_reorder::orders [list $index [::scan_reorder::wire $ordered] \
     [lmap inst $ordered {string map {\\ {}} [$inst getName]}]]
 }
-# check that no other input changed its net
+# Check that each moved pin leads to its scan output alone, and that no
+# other input changed its net.
 set ::scan_reorder::moved [dict create]
 foreach pin $::scan_reorder::out_pins {
   dict set ::scan_reorder::moved [[$pin getInst] getName]/[[$pin getMTerm] getName] 1
+  set inst [$pin getInst]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getBTerms]]} break
+    set sinks [lsearch -all -inline -not [$net getITerms] [$inst findITerm Y]]
+    if {[llength $sinks] != 1} {
+      utl::error FLW 9307 "scan_reorder: [$inst getName] on the way to a scan output also drives [expr {[llength $sinks] - 1}] other inputs"
+    }
+    set inst [[lindex $sinks 0] getInst]
+  }
 }
 dict for {name net_name} $::scan_reorder::inputs {
   if {[dict exists $::scan_reorder::moved $name]} continue

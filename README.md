@@ -10,14 +10,22 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the lane and its ECO revision are signed off; the top is not.**
+**Status: the lane and its ECO revision are signed off; the top is not, and
+the RTL has a known fault.** Bench traffic outside the sign-off list stops
+the brick cache of this RTL at 16 slots: two lanes' waiting samples retry
+in the cycle of a fill's first beat and miss their own brick behind the
+claim mask, so the fill port fetches their two bricks in turn and no output
+beat leaves (design review V15, `make livelock-case`, outside CI). A change
+of the pin rule fixes it in a copy of the RTL, and a lane built with it
+stopped in global routing (`mcr_lane_v15_1`), so the freeze has not been
+opened for it yet.
+
 After the first full pass the lane's lookup was rebuilt to complete in one
 cycle, as the requirements state (commits ff561c3 to f21eed7;
 specification, first section). Eight brick slots were tried and not taken:
 the cache thrashes at 8 and the pipeline model finds a livelock there
 (`mcr_lane_slots_8`, design review R18). The revision was reviewed again
-(design review, V1 to V14). Bench traffic outside the sign-off list stops
-this RTL at 16 slots (design review V15, `make livelock-case`).
+(design review, V1 to V14).
 
 The lane of this RTL, on its outline of 140.778 x 106.38 um, is routed to
 GDS and signed off by a whole `signoff run` (`mcr_lane_clock_4`, SIGNOFF
@@ -27,30 +35,33 @@ utilization and 8.38% SLVT. The lane's ECO revision takes its stall from a
 register set a cycle ahead, is routed on that lane with 141 cells added and
 none moved, and is signed off the same way (`mcr_lane_eco_3`, SIGNOFF PASS,
 29 checks, setup +4.3 ps, hold +5.4 ps, run again on the bench of
-commit 919aa0b with the same figures). Both rows are in `runs/signoff.csv`.
+commit 862bfbe with the same figures). Both rows are in `runs/signoff.csv`.
 
-The top is being built again from synthesis on the signed-off lane's views,
-on the fixed outline of 330.102 x 258.12 um (1.28:1), as `mcr_route_10`.
-At this landing it has passed global routing without overflow, and
-detailed routing has held one marker (an M7 wire of a pass-through bit
-beside a VSS strap) from its twelfth to its sixtieth iteration; the routed
-repair, which now frees that net, and every sign-off item have not run. Flat timing of the
-previous trial top (`mcr_route_9`) with the signed-off lane found two
-faults of the lane views that the top's own sign-off cannot see: no slew
-limit on the lane inputs (up to 1,035 ps at a lane scan input) and no
-derate of the lanes' own paths (hold 18 ps short at one lane register).
-The views now carry the standard cells' 320 ps limit, and the top's
-constraints 26 ps of hold uncertainty at the lane clock pins. The top's
-tree stage now feeds the lanes where the tree first branches and holds the
-top's tree back by four buffers, so that the lanes' registers meet the
-top's (549.5 ps against 552.9 ps at the slow corner; about 100 ps late
-before, `mcr_cts_5`). The top figures of the table that name `mcr_route_7`
-come from the RTL before the change (commit d2e7abc), on the former outline
-of 342.356 x 237.4 um. What is closed and what is open is listed below.
+The top was built from synthesis on the signed-off lane's views and routed
+to GDS as `mcr_route_10`, on the fixed outline of 330.102 x 258.12 um
+(1.28:1). Its whole `signoff run` on commit 4548c32 (database from the flow
+of that commit, with the fix stage's input copied by hand, see the run
+record) meets setup and hold at every corner and mode (+9.3 ps at the slow
+corner, +3.1 ps of hold at the fast one), slew, capacitance, parasitics,
+LVS and the bench, and flat timing with the routed lane passes at both
+corners. It fails on function: the tree stage's scan chain reorder had
+moved a repair buffer that drives the fill master's address adder onto
+another flop's output, so 17 registers differ from synthesis and every
+gate-level run of the final netlist fails. The reorder is fixed (commit
+50e8814), and the tree stage run with it again keeps every register's data
+function, but the top has not been routed again. It also misses port skew
+(83.4 ps against 46.9 ps) on five command decoder registers whose clock
+leaves the tree builder hung far from their parents, the clock slew limit
+on one register pin, the utilization band (57.69% against 54 +/- 3) and one
+router marker, and its routed repair made timing far worse and is now
+bypassed (`runs/mcr_route_10.rst`). The top figures of the table that name
+`mcr_route_7` come from the RTL before the lookup change (commit d2e7abc),
+on the former outline of 342.356 x 237.4 um. What is closed and what is
+open is listed below.
 
 ![Routed lane (run mcr_lane_clock_4): bank macros blue, cells orange to red by density](runs/mcr_lane_clock_4.png)
 
-The former routed top (run `mcr_route_7`) is in `runs/mcr_route_7.png`.
+The routed top of this RTL (run `mcr_route_10`) is in `runs/mcr_route_10.png`, the former one (`mcr_route_7`) in `runs/mcr_route_7.png`.
 
 ## Targets and measured results
 
@@ -62,26 +73,27 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +5.0 ps routed, ECO lane +4.3 ps routed, sign-off timing; top +18.5 ps between registers and -0.9 ps on one lane scan output to its port, routed, sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_7`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +138.8 ps routed, sign-off timing | `mcr_route_7` |
-| hold, both corners | 8 ps uncertainty | lane +5.2 ps (fast) routed; ECO lane +5.4 ps (fast) routed; top +2.3 ps (fast) routed; all sign-off timing | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_7` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: corners and parasitics pass, slack misses output setup at SS by 0.9 ps | `mcr_lane_clock_4`, `mcr_route_7` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +5.0 ps routed, ECO lane +4.3 ps routed, top +9.3 ps routed (netlist with the scan reorder fault), all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_10`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +105.3 ps routed, sign-off timing | `mcr_route_10` |
+| hold, both corners | 8 ps uncertainty | lane +5.2 ps (fast) routed; ECO lane +5.4 ps (fast) routed; top +3.1 ps (fast) routed; all sign-off timing | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_10` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: slack, corners, parasitics and electrical pass, clocks open (port skew 83.4 ps against 46.9 ps, one register clock pin 83.6 ps of slew at TT) | `mcr_lane_clock_4`, `mcr_route_10` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | lane and ECO lane pass; top fails on 17 registers of the fill master's address adder, from the scan reorder fault (fixed in the flow, not yet rebuilt) | sign-off equiv, rtl and gatesim checks, `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_10` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +5.0 ps, on a fill port input) | `mcr_lane_lookup_3`, `mcr_lane_clock_4` |
 | lane cells | 25,000 estimate, 50,000 limit | 32,554 at synthesis, 38,761 routed plus 3,318 taps (specification, section Size) | `mcr_lane_clock_4` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 24,971 routed, plus 2,700 taps | `mcr_route_7` |
-| utilization | lane 52%, top 54% | lane 52.45% routed; top 49.43% routed, 1.6 points under the 3-point band | own floorplan check on `mcr_lane_clock_4` and `mcr_route_7` |
-| plain channel width | at most 12 um | 11.80 um | channel script on `mcr_route_7` |
-| SLVT share | at most 28% per level | lane 8.38% routed, top 3.16% routed | SLVT script on `mcr_lane_clock_4`, `mcr_route_7` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.36% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW | sign-off ir check, `mcr_lane_clock_4`, `mcr_route_7` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, LVS and DRC pass (DRC on the 168 of 840 windows that the command draws, the store macros taken as their LEF pins) | `mcr_lane_clock_4`, `mcr_route_7` |
-| power, workload | none | lane 146.8 mW; top 680.4 mW with the four lanes of the former RTL | sign-off power check, `mcr_lane_clock_4`, `mcr_route_7` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the former routed top with its lanes (80 chains, 26,205 flops) | `mcr_lane_clock_4`, `mcr_route_7`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the former routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_7` |
-| flat timing across levels | setup and hold at both corners | fails: setup -169.6 ps (SS, lane scan inputs behind 1,035 ps of slew), hold -7.1 ps (FF, a lane input register) | `scripts/flat_timing.sh` on `mcr_route_9` with `mcr_lane_clock_4` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 23,802 routed, plus 2,601 taps | `mcr_route_10` |
+| utilization | lane 52%, top 54% | lane 52.45% routed; top 57.69% routed, 0.69 points over the 3-point band | own floorplan check on `mcr_lane_clock_4` and `mcr_route_10` |
+| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_10` |
+| SLVT share | at most 28% per level | lane 8.38% routed, top 3.21% routed | SLVT script on `mcr_lane_clock_4`, `mcr_route_10` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.36% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW on the former top; not read on `mcr_route_10`, whose workload run fails on the netlist | sign-off ir check, `mcr_lane_clock_4`, `mcr_route_7` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7, DRC and LVS pass, routing fails on one M7 spacing marker (the store macros taken as their LEF pins in DRC) | `mcr_lane_clock_4`, `mcr_route_10` |
+| power, workload | none | lane 146.8 mW; top 680.4 mW with the four lanes of the former RTL, not read on `mcr_route_10` | sign-off power check, `mcr_lane_clock_4`, `mcr_route_7` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_clock_4`, `mcr_route_10`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_10` |
+| flat timing across levels | setup and hold at both corners | passes: setup +9.3 ps and hold +9.0 ps (SS), setup +230.4 ps and hold +3.1 ps (FF) | `scripts/flat_timing.sh` on `mcr_route_10` with `mcr_lane_clock_4` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20; lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 on the bench of 919aa0b | sign-off mutants check (ECO lane: `mcr_lane_eco_3` run again) |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20; lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 on the bench of 862bfbe | sign-off mutants check (ECO lane: `mcr_lane_eco_3` run again) |
 
 ## Closed
 
@@ -161,12 +173,15 @@ pass, and the utilization is 55.69%.
   on one clock leaf that the tree builder hung 135 um from its parent in the
   spine (84.1 ps at the slow corner in `mcr_route_6`). The routed repair now
   drives that leaf from a new buffer beside an earlier ancestor.
-- Flat timing across the levels fails on `mcr_route_9` with the signed-off
-  lane: setup -169.6 ps at the slow corner on lane scan-in paths, whose top
-  nets reached the lane pins with up to 1,035 ps of slew, and hold -7.1 ps
-  at the fast corner into `u_lane3/control_l1[105]`, 18 ps worse than the
-  lane view reads at its pin. Both view faults are fixed in the flow for
-  `mcr_route_10` (status above); flat timing has not run on it yet.
+- Flat timing across the levels failed on `mcr_route_9` with the signed-off
+  lane (setup -169.6 ps at the slow corner on lane scan-in paths behind up
+  to 1,035 ps of slew, hold -7.1 ps at the fast corner into
+  `u_lane3/control_l1[105]`), from two faults of the lane views that are
+  now fixed in the flow. On `mcr_route_10` it passes at both corners
+  (setup +9.3 ps and hold +9.0 ps at the slow corner, hold +3.1 ps at the
+  fast one; into the lanes +21.0 ps of setup at the slow corner). That
+  netlist carries the scan reorder fault below, which changes no timing
+  path's length but makes its function wrong.
 - Mutant 107 of the lane (the pointer update of phase 0 inverted) is
   equivalent. It loads `from_pointer[0]` from `next_pointer[0]` in every
   cycle except the one after a claim, so it differs from the design only in
@@ -308,25 +323,52 @@ pass, and the utilization is 55.69%.
   already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
   base refetches held bricks too (581 bursts in `collision`); no review row
   covers that yet.
-- The top of this RTL is not signed off. `mcr_route_10`, on the signed-off
-  lane's views, was in the last iterations of detailed routing at this
-  landing with one marker left (`runs/mcr_route_10.rst`). Its first four attempts stopped on the view
-  faults above and then on congestion in the east arm, where the 160 scan
-  nets and the output stream from the east edge, the pass-through stages and
-  logic spilled from the spine meet; a soft blockage now keeps the spine's
-  logic out of the arm's first 30 um in global placement, and the arm's M2
-  is derated by 15% instead of 25%. On the former trial top (`mcr_route_9`)
-  one register clock pin read 119.7 ps of slew at the typical corner, on a
-  register that the tree builder had hung on a branch net; the tree stage
-  now moves such registers to a leaf. The routed repair now frees the nets
-  at each marker that the router keeps and routes again (4 markers were
-  left on `mcr_route_9`); this has not yet run.
-- Hold buffers at the top: `mcr_route_10` took 626 at the tree and 905 after
-  global routing, against a few hundred aimed at. With the lanes on time
-  none of the tree's endpoints lies at a lane pin; the spread of the top's
-  own tree (ungated registers 526 to 606 ps at the slow corner) and the
-  10 ps hold margin of the global-routing repair set the count, and the
-  repair after global routing took 33 minutes.
+- The top of this RTL is not signed off. `mcr_route_10` (record
+  `runs/mcr_route_10.rst`) was routed on the signed-off lane's views after
+  four attempts that stopped on the lane view faults and on congestion in
+  the east arm, which a soft blockage over the arm's first 30 um in global
+  placement and a 15% M2 derate there cured. Its whole `signoff run` fails
+  equivalence, the RTL comparison and gate-level simulation, and so power
+  and IR (no workload activity), on one fault of the tree stage: the scan
+  chain reorder moved the input of a repair buffer on the last flop of a
+  chain to the new last flop, and that buffer also drives the fill master's
+  address adder (17 registers). `flow/scripts/scan_reorder.tcl` now moves
+  only the scan output's own path and stops when any other input changes
+  its net. A tree stage run with it (scratch build, placement of
+  `mcr_route_10`) kept the data function of all 4,185 registers, read by a
+  structural comparison of their fan-in cones with placement's (a
+  diagnostic run by hand, not kept in the repository; it showed the same 17
+  registers on the faulty database). The sign-off's equivalence check has
+  not run on a top built with the change. The top must be built again from
+  the tree stage.
+- The routed repair of `mcr_route_10` took setup from +9.6 ps to -271.6 ps
+  and hold from -5.6 ps to -403 ps: its 21 new clock leaf drivers were
+  routed around the spine over up to 576 um, and its rerouting of 4,223
+  nets left 12 markers. The flow now passes the routed database through it
+  and repairs the few misses in a new fix stage (`flow/mcr/route_fix.tcl`),
+  which met setup (+9.3 ps), hold (+9.0 ps at SS, +3.1 ps at FF) and slew
+  with 56 changed cells on this run.
+- Port skew at the top is 83.4 ps against 46.9 ps at the slow corner on
+  five command decoder registers, and one register clock pin reads 83.6 ps
+  of slew at the typical corner against 60 ps. The tree builder hung 21
+  leaves in the spine 80 to 142 um from their parents in the arms; they
+  must be moved in the tree stage, since moving them after routing failed.
+- One M7 spacing marker is left on `mcr_route_10` (net1016, a pass-through
+  bit over lane 1 beside a VSS strap). The router kept it through 64
+  iterations, the repair's two marker rounds and the fix stage with the
+  net's cells moved 1 um. The fix stage now blocks that track along the
+  marker; its run on a copy of the database had not ended at this landing.
+- The top's utilization is 57.69% on `mcr_route_10`, over the band of 54%
+  +/- 3 points. Hold buffers: 626 at the tree and 905 after global routing,
+  against a few hundred aimed at. With the lanes on time none of the tree's
+  endpoints lies at a lane pin; the spread of the top's own tree (ungated
+  registers 526 to 606 ps at the slow corner) and the 10 ps hold margin of
+  the global-routing repair set the count.
+- The lane with the pin rule of design review V15 (`mcr_lane_v15_1`, not
+  on main) stopped in global routing: its hold repair after global routing
+  looped on `fill_data_in[80]` at -6.9 ps over 730 iterations and the
+  incremental route overflowed (GRT-0232). Its setup after the tree read
+  -19.8 ps before repair, against +64.3 ps for the frozen lane.
 - Hold margin inside the lane is 5.2 ps at the fast corner, under the 10 ps
   that the flow aims at because flat timing reads hold inside a block 4 to
   6 ps worse than the block alone.
@@ -400,7 +442,7 @@ scan check of the placed lane.
 | `make lane-place` | lane synthesis, floorplan, scan and placement in `build/mcr_lane` |
 | `make lane-final` | the lane on through clock tree, routing, final report and GDS |
 | `make top-place` | lane views, top synthesis, floorplan, scan and placement in `build/mcr` |
-| `make top-final` | the top on through clock tree, routing, final report and GDS |
+| `make top-final` | the top on through clock tree, routing, the fix stage after routing (`make top-fix`), final report and GDS |
 | `make signoff` | both levels to GDS, `signoff run` at each, and the own scripts on the final databases (hours) |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, the SDC of each mode, scan chains and a manifest of both levels in `build/handoff/<revision>` (`HANDOFF_REVISIONS=base` hands off the base alone) |
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
@@ -413,13 +455,10 @@ scan check of the placed lane.
 | `make eco-top` | the top's lane views and GDS from the ECO lane |
 | `make eco-signoff` | `signoff run` on both ECO levels |
 
-A clean clone of commit 5bea78a passed `bash .ci/run` in 18 minutes on this
-machine. The mutant checks are the longest step. The late-fill rounds of
-`collision` and `make lane-credits` came later and have not been through a
-whole `bash .ci/run`. With three threads on a machine that was routing
-beside them, the top's function group took 9 min 3 s against 8 min 17 s
-before them, the lane's 3 min 4 s against 2 min 50 s, and `make
-lane-credits` took 1 min 11 s, most of it the Verilator build.
+A clean clone of commit dedddf7, with the late-fill rounds of `collision`
+and `make lane-credits`, passed `bash .ci/run` in 20.5 minutes on this
+machine while routing ran beside it. The mutant checks are the longest
+step.
 
 The sign-off configurations read the flow's results folders by default;
 `-D results=FOLDER` (and `-D lane_results=FOLDER` at the top) reads a run
