@@ -40,7 +40,7 @@ commit 862bfbe with the same figures). Both rows are in `runs/signoff.csv`.
 The top was built from synthesis on the signed-off lane's views and routed
 to GDS as `mcr_route_10`, on the fixed outline of 330.102 x 258.12 um
 (1.28:1). Its whole `signoff run` on commit 4548c32 (database from the flow
-of that commit, with the fix stage's input copied by hand, see the run
+of commit ed3e7a4, with the fix stage's input copied by hand, see the run
 record) meets setup and hold at every corner and mode (+9.3 ps at the slow
 corner, +3.1 ps of hold at the fast one), slew, capacitance, parasitics,
 LVS and the bench, and flat timing with the routed lane passes at both
