@@ -228,7 +228,10 @@ of that shared buffer. ``scan_reorder.tcl`` now moves the input of the
 first buffer, seen from the port, that leads to the port alone, and stops
 when a moved pin drives anything else or any other input changes its net.
 With that version the tree stage, run again on this placement in a copy of
-the build, left all 4,185 registers' cones as placement had them. The
+the build, left all 4,185 registers' cones as placement had them. The same
+stage with the former choice of pin and the new checks stops as it should::
+
+    [ERROR FLW-9307] scan_reorder: wire10495 on the way to a scan output also drives 3 other inputs The
 sign-off's equivalence check has not run on a top built with it. Gate-level
 simulation, the RTL comparison, power and IR failed from the same fault.
 
