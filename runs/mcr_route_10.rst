@@ -193,8 +193,19 @@ strap: the router jogged on M6 from the moved cells back to the track at x
     route_fix: after max_slew_violations=0 max_cap_violations=0
 
 The stage now blocks the M7 track beside the strap along the marker instead
-of moving the cells. That form was run on a copy of the build and had not
-ended when this record was written.
+of moving the cells. That form, run on a copy of the build from the same
+input (commit 4548c32), changed 56 cells, freed 116 nets and ended with no
+marker and the same timing::
+
+    route_fix: M7 track blocked from 305.536 to 305.6140 um, 135.2100 to 238.5030 um, beside the strap of the marker on net:net1016 net:VSS
+    route_fix: 0 routing violations after the fix
+    route_fix: after corner=slow setup_wns_ns=0.0093 hold_wns_ns=0.0090
+    route_fix: after corner=fast setup_wns_ns=0.2304 hold_wns_ns=0.0031
+
+On that copy's final database the sign-off's routing and LVS checks pass
+(``--only routing,drc,lvs``; routing fails only on the pending row that no
+longer matches). The whole sign-off below ran on the database of the first
+form.
 
 Sign-off
 --------

@@ -35,7 +35,9 @@ utilization and 8.38% SLVT. The lane's ECO revision takes its stall from a
 register set a cycle ahead, is routed on that lane with 141 cells added and
 none moved, and is signed off the same way (`mcr_lane_eco_3`, SIGNOFF PASS,
 29 checks, setup +4.3 ps, hold +5.4 ps, run again on the bench of
-commit 862bfbe with the same figures). Both rows are in `runs/signoff.csv`.
+commit 862bfbe with the same figures). The lane's whole sign-off was run
+again on commit 46c462c, with this landing's bench, and passes with the
+same figures. Both rows are in `runs/signoff.csv`.
 
 The top was built from synthesis on the signed-off lane's views and routed
 to GDS as `mcr_route_10`, on the fixed outline of 330.102 x 258.12 um
@@ -357,7 +359,8 @@ pass, and the utilization is 55.69%.
   bit over lane 1 beside a VSS strap). The router kept it through 64
   iterations, the repair's two marker rounds and the fix stage with the
   net's cells moved 1 um. The fix stage now blocks that track along the
-  marker; its run on a copy of the database had not ended at this landing.
+  marker, and on a copy of the database it routed with no marker and the
+  same timing; the sign-off's routing and LVS checks pass on that copy.
 - The top's utilization is 57.69% on `mcr_route_10`, over the band of 54%
   +/- 3 points. Hold buffers: 626 at the tree and 905 after global routing,
   against a few hundred aimed at. With the lanes on time none of the tree's
