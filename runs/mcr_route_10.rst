@@ -202,7 +202,7 @@ marker and the same timing::
     route_fix: after corner=slow setup_wns_ns=0.0093 hold_wns_ns=0.0090
     route_fix: after corner=fast setup_wns_ns=0.2304 hold_wns_ns=0.0031
 
-On that copy's final database the sign-off's routing and LVS checks pass
+On that copy's final database the sign-off's routing, DRC and LVS checks pass
 (``--only routing,drc,lvs``; routing fails only on the pending row that no
 longer matches). The whole sign-off below ran on the database of the first
 form.

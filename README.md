@@ -360,7 +360,7 @@ pass, and the utilization is 55.69%.
   iterations, the repair's two marker rounds and the fix stage with the
   net's cells moved 1 um. The fix stage now blocks that track along the
   marker, and on a copy of the database it routed with no marker and the
-  same timing; the sign-off's routing and LVS checks pass on that copy.
+  same timing; the sign-off's routing, DRC and LVS checks pass on that copy.
 - The top's utilization is 57.69% on `mcr_route_10`, over the band of 54%
   +/- 3 points. Hold buffers: 626 at the tree and 905 after global routing,
   against a few hundred aimed at. With the lanes on time none of the tree's
