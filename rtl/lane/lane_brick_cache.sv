@@ -297,7 +297,13 @@ module lane_brick_cache
     // of a sample that hits are dropped, but keeping them here is harmless,
     // since such a sample has no fill pin on a PENDING slot.
     assign lookup_pins = found_slots[p] | (waiting ? replay_fill_pins[p] & slot_pending[p] : '0);
-    assign hold_pins = (advance_lookup ? (waiting ? replay_hit_slots[p] : '0) : hit_pins[p]) | (waiting ? replay_fill_pins[p] : '0);
+
+    // A waiting sample also pins every VALID slot that holds one of its
+    // bricks, not only the slots of its last hits. A retry that meets a first
+    // beat misses the masked victim, and without this pin that slot would be
+    // chosen again at the next first beat, so the retry could miss it forever.
+    assign hold_pins = (advance_lookup ? (waiting ? replay_hit_slots[p] : '0) : hit_pins[p])
+                     | (waiting ? replay_fill_pins[p] | found_slots[p] : '0);
 
     assign lookup_candidate = ~pending_hold[p] & ~lookup_pins;
     assign hold_candidate = ~pending_hold[p] & ~hold_pins;
