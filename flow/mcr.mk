@@ -111,10 +111,10 @@ MCR_PLACE_HOOKS = $(MCR_MAKE_TRACKS) $(addprefix $(MCR_ROOT)/flow/mcr/,macro_pla
   global_place_prepare.tcl global_place.tcl report_place.tcl) \
   $(filter-out %/scan_reorder.tcl,$(wildcard $(MCR_ROOT)/flow/scripts/scan_*.tcl))
 MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair.tcl) \
-  $(MCR_ROOT)/flow/scripts/scan_reorder.tcl
-MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl)
+  $(MCR_ROOT)/flow/scripts/scan_reorder.tcl $(MCR_ROOT)/flow/scripts/hold_buffers.tcl
+MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl) $(MCR_ROOT)/flow/scripts/hold_buffers.tcl
 MCR_REPAIR_HOOKS = $(MCR_ROOT)/flow/mcr/route_repair.tcl
-MCR_FIX_HOOKS = $(MCR_ROOT)/flow/mcr/route_fix.tcl
+MCR_FIX_HOOKS = $(MCR_ROOT)/flow/mcr/route_fix.tcl $(MCR_ROOT)/flow/scripts/hold_buffers.tcl
 MCR_FINAL_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,final_prepare.tcl final.tcl)
 
 $(MCR_STAMPS)/floorplan.sum: $(MCR_STAMPS)/lane_views.done FORCE

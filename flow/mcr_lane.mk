@@ -33,8 +33,10 @@ LANE_FLOORPLAN_INPUTS = $(LANE_STAMPS)/synth.sum $(LANE_HOOKS)/layout.mk \
 LANE_PLACE_INPUTS = $(LANE_STAMPS)/floorplan.sum $(LANE_HOOKS)/detail_place.tcl \
   $(LANE_DIR)/flow/scripts/check_placed.tcl $(LANE_DIR)/flow/scripts/scan_stitch.tcl
 LANE_CTS_INPUTS = $(LANE_STAMPS)/place.sum $(LANE_HOOKS)/clock.mk \
-  $(addprefix $(LANE_HOOKS)/,clock_prepare.tcl clock_repair.tcl) $(LANE_DIR)/flow/scripts/scan_order.tcl
-LANE_GRT_INPUTS = $(LANE_STAMPS)/cts.sum $(LANE_HOOKS)/route.mk $(LANE_HOOKS)/route_prepare.tcl
+  $(addprefix $(LANE_HOOKS)/,clock_prepare.tcl clock_repair.tcl) $(LANE_DIR)/flow/scripts/scan_order.tcl \
+  $(LANE_DIR)/flow/scripts/hold_buffers.tcl
+LANE_GRT_INPUTS = $(LANE_STAMPS)/cts.sum $(LANE_HOOKS)/route.mk $(LANE_HOOKS)/route_prepare.tcl \
+  $(LANE_DIR)/flow/scripts/hold_buffers.tcl
 LANE_ROUTE_INPUTS = $(LANE_STAMPS)/grt.sum
 LANE_FINAL_INPUTS = $(LANE_STAMPS)/route.sum $(addprefix $(LANE_HOOKS)/,final_repair.tcl final.tcl)
 

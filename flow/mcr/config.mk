@@ -158,6 +158,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # finds the constraints under a name of its own. The hook repairs timing
 # once the port budgets follow the tree.
 export MCR_FLOW_SDC = $(MCR_ROOT)/constraints/mcr.sdc
+export FLOW_HOLD_BUFFERS = $(MCR_ROOT)/flow/scripts/hold_buffers.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCR_FLOW)/clock_repair.tcl
 

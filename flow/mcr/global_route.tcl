@@ -39,3 +39,13 @@ puts "global_route: M2 derated by 15% in the east arm, [join $arm { }] um"
 # than their global routes, and 157 pins ended over (run mcr_route_4).
 set ::env(SLEW_MARGIN) 35
 puts "global_route: slew repaired to $::env(SLEW_MARGIN)% under the limit"
+
+# Repair hold with hold buffers after global routing as well. ORFS calls
+# its helper once for setup and hold, so the helper is wrapped here.
+source $::env(FLOW_HOLD_BUFFERS)
+if {[info commands platform_repair_timing] eq ""} {
+  rename repair_timing_helper platform_repair_timing
+  proc repair_timing_helper {args} {
+    repair_setup_then_hold platform_repair_timing {*}$args
+  }
+}

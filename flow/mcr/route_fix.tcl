@@ -151,7 +151,10 @@ if {"hold" in $misses} {
   foreach corner [sta::scenes] {
     report_checks -path_delay min -corner $corner -format end -group_path_count 10
   }
+  source $::env(FLOW_HOLD_BUFFERS)
+  unset_dont_use [hold_buffer_cells]
   repair_timing -hold -setup_margin 0 -hold_margin [sta::time_sta_ui 3e-12] -verbose
+  set_dont_use [hold_buffer_cells]
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]

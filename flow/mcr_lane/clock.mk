@@ -12,6 +12,7 @@ export LANE_FLOW_SDC = $(LANE_ROOT)/constraints/mcr_lane.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_HOOKS)/clock_repair.tcl
 export LANE_SCAN_ORDER = $(LANE_ROOT)/flow/scripts/scan_order.tcl
+export FLOW_HOLD_BUFFERS = $(LANE_ROOT)/flow/scripts/hold_buffers.tcl
 
 # Clock the banks this many ps ahead of the registers at the fast corner,
 # to cover most of their 50 ps hold time.

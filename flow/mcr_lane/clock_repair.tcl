@@ -341,7 +341,8 @@ report_worst_slack -min
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # repair setup and hold at both corners
-repair_timing_helper -max_buffer_percent 30
+source $::env(FLOW_HOLD_BUFFERS)
+repair_setup_then_hold repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 
