@@ -208,6 +208,68 @@ proc mcr_free {x y} {
   return 0
 }
 
+# Move a branch buffer to its loads. The tree builder left two level-four
+# buffers in the channel's east arm, 85 and 121 um from the centre of the
+# leaves that they drive in the north spine, and the command decoder's port
+# registers on those leaves came 83 ps after the mean at the slow corner
+# against 46.9 (run mcr_route_10). A buffer more than 60 um from the centre
+# of its loads, about twice the tree's own branch length, moves to the free
+# point nearest that centre, so that the long wire is left to its input,
+# where its parent sees one load. The tree is walked from the root, so a
+# moved buffer's children are judged from its new place.
+set branch_moved 0
+foreach net $tree {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr loads
+  }
+  if {$loads < 2} continue
+  set centre_x [expr {int($sum_x / $loads)}]
+  set centre_y [expr {int($sum_y / $loads)}]
+  lassign [$buffer getLocation] x y
+  set gap [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($unit)}]
+  if {$gap <= 60.0} continue
+
+  # search outward from the centre for a free point
+  set step [expr {2 * $unit}]
+  set found 0
+  for {set ring 0} {$ring < 40 && !$found} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring && !$found} {incr dx} {
+      foreach dy [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]] {
+        set point_x [expr {$centre_x + $dx * $step}]
+        set point_y [expr {$centre_y + $dy * $step}]
+        if {[mcr_free $point_x $point_y]} {
+          set found 1
+          break
+        }
+      }
+    }
+  }
+  if {!$found} {
+    puts "clock_repair: no free point within 80 um of the loads of [$buffer getName]"
+    continue
+  }
+  $buffer setLocation $point_x $point_y
+  puts [format "clock_repair: %s moved %.1f um to its %d loads, now at (%.1f, %.1f) um" [$buffer getName] \
+    $gap $loads [expr {$point_x / double($unit)}] [expr {$point_y / double($unit)}]]
+  incr branch_moved
+}
+puts "clock_repair: $branch_moved branch buffers moved to their loads"
+if {$branch_moved} {
+  detailed_placement
+  lassign [mcr_register_mean $block] register_mean arrival_count
+  puts [format "clock_repair: registers on clk at a mean of %.1f ps after the move" $register_mean]
+}
+
 # An L-shaped path from a tree net's driver to a new buffer that crosses no
 # obstacle, horizontal leg first if it can. Returns the corner, or nothing.
 proc mcr_path {from_x from_y to_x to_y} {
@@ -452,6 +514,74 @@ while {$register_mean + $step / 2.0 < $lane_mean && $delay_count < 16} {
 puts [format "clock_repair: %d delay buffers, registers on clk at a mean of %.1f ps, lane registers at %.1f ps" \
   $delay_count $register_mean $lane_mean]
 
+# Feed a stray leaf from the tree net that times it best. The tree builder
+# hung one leaf at the west end of the channel arm, beside the fill port and
+# the core reset synchronizer, 122 um from its parent, whose ten other loads
+# stand in the spine, and one reading of the slow corner put its registers
+# 62 ps after the mean (a trial of this tree stage on mcr_route_10's
+# placement). A leaf over 80 um from its parent and from the centre of its
+# siblings is fed through repeaters from the net that brings its registers
+# nearest the mean, as the lane pins are.
+set tree_candidates {}
+foreach net $tree {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver_inst [$driver getInst]
+  set driver_arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+  if {![string is double -strict $driver_arrival]} continue
+  lappend tree_candidates [list $net $driver_arrival {*}[$driver_inst getLocation]]
+}
+set strays 0
+foreach leaf $leaves {
+  lassign $leaf net
+  set buffer [[$net getFirstOutput] getInst]
+  set parent_net [[$buffer findITerm A] getNet]
+  set parent [$parent_net getFirstOutput]
+  if {$parent eq "NULL"} continue
+  lassign [$buffer getLocation] x y
+  lassign [[$parent getInst] getLocation] parent_x parent_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set siblings 0
+  foreach iterm [$parent_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+    lassign [[$iterm getInst] getLocation] sibling_x sibling_y
+    set sum_x [expr {$sum_x + $sibling_x}]
+    set sum_y [expr {$sum_y + $sibling_y}]
+    incr siblings
+  }
+  if {!$siblings} continue
+  set parent_gap [expr {(abs($parent_x - $x) + abs($parent_y - $y)) / double($unit)}]
+  set sibling_gap [expr {(abs($sum_x / $siblings - $x) + abs($sum_y / $siblings - $y)) / double($unit)}]
+  if {$parent_gap <= 80.0 || $sibling_gap <= 80.0} continue
+
+  set register_pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [mcr_is_register [[$iterm getInst] getMaster]]} {
+      set register_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      break
+    }
+  }
+  if {$register_pin eq ""} continue
+  set before [get_property $register_pin arrival_max_rise]
+  [$buffer findITerm A] disconnect
+  set usable {}
+  foreach candidate $tree_candidates {
+    if {[lindex $candidate 0] ne $net} {
+      lappend usable $candidate
+    }
+  }
+  lassign [mcr_best_net $buffer $register_pin $register_mean $usable 4] best best_arrival tried repeaters
+  puts [format "clock_repair: stray leaf %s, %.1f um from its parent, fed from %s through %d repeaters, registers %.1f ps, before %.1f ps, mean %.1f ps" \
+    [$buffer getName] $parent_gap [$best getName] $repeaters $best_arrival $before $register_mean]
+  incr strays
+}
+puts "clock_repair: $strays stray leaves fed again"
+if {$strays} {
+  detailed_placement
+  lassign [mcr_register_mean $block] register_mean arrival_count
+}
+
 # Registers on port paths must arrive within 5% of the period of the mean
 # (46.9 ps). Report those that this session sees further off. Driving each
 # from a buffer of its own, as the lanes are, was tried and stopped: this
@@ -581,7 +711,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair setup and hold at both corners
-repair_timing_helper -max_buffer_percent 30
+source $::env(FLOW_HOLD_BUFFERS)
+repair_setup_then_hold repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 
