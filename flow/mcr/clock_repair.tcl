@@ -270,6 +270,110 @@ if {$branch_moved} {
   puts [format "clock_repair: registers on clk at a mean of %.1f ps after the move" $register_mean]
 }
 
+# Give a stray register a leaf of its own. The tree builder put a grid
+# sequencer register 58 um from the leaf of its gated tree, whose other
+# registers all stand within 25 um of it, and that register's clock pin saw
+# 83.6 ps of slew at the typical corner against 60 (run mcr_route_10). A
+# register more than 30 um from its leaf buffer moves to another leaf of the
+# same parent net within 30 um, or else is clocked by a new buffer beside
+# it, fed from that parent net, so it stays one buffer below the parent like
+# its old leaf.
+# Strays of one leaf within 15 um of each other share a buffer.
+proc mcr_leaf_registers {inst} {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUFx* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set registers {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUFx* [$master getName]] || [$master isBlock]} {
+      return {}
+    }
+    if {[mcr_is_register $master]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+proc mcr_gap {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {(abs($ax - $bx) + abs($ay - $by)) / double($::mcr_unit)}
+}
+set stray_buffers 0
+foreach inst [$block getInsts] {
+  set registers [mcr_leaf_registers $inst]
+  if {![llength $registers]} continue
+  set parent_net [[$inst findITerm A] getNet]
+  set siblings {}
+  foreach iterm [$parent_net getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm isInputSignal] && $other ne $inst && [llength [mcr_leaf_registers $other]]} {
+      lappend siblings $other
+    }
+  }
+  set strays {}
+  foreach iterm $registers {
+    set register [$iterm getInst]
+    set gap [mcr_gap $register $inst]
+    if {$gap <= 30.0} continue
+    set nearest ""
+    foreach other $siblings {
+      set other_gap [mcr_gap $register $other]
+      if {$other_gap <= 30.0 && ($nearest eq "" || $other_gap < $nearest_gap)} {
+        set nearest $other
+        set nearest_gap $other_gap
+      }
+    }
+    if {$nearest eq ""} {
+      lappend strays $iterm
+    } else {
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      puts [format "clock_repair: %s moved from leaf %s to %s, %.1f um away" [$register getName] \
+        [$inst getName] [$nearest getName] $nearest_gap]
+    }
+  }
+  while {[llength $strays]} {
+    set first [lindex $strays 0]
+    set group {}
+    set rest {}
+    foreach iterm $strays {
+      if {[mcr_gap [$iterm getInst] [$first getInst]] <= 15.0} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set strays $rest
+    set name clkbuf_stray_$stray_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation {*}[[$first getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock_repair: %s clocks %d registers %.1f um from leaf %s, fed from %s" $name \
+      [llength $group] [mcr_gap [$first getInst] $inst] [$inst getName] [$parent_net getName]]
+    incr stray_buffers
+  }
+}
+puts "clock_repair: $stray_buffers buffers for stray registers"
+if {$stray_buffers} {
+  detailed_placement
+  lassign [mcr_register_mean $block] register_mean arrival_count
+}
+
 # An L-shaped path from a tree net's driver to a new buffer that crosses no
 # obstacle, horizontal leg first if it can. Returns the corner, or nothing.
 proc mcr_path {from_x from_y to_x to_y} {
