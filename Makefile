@@ -76,7 +76,7 @@ floorplan-check-lane: lane-place
 
 # The top's targets read the lane's database when make starts, so they run
 # in a make of their own once the lane is placed.
-ci: model-test own-checks lane-credits function-lane function-top model-compare lane-place early-lane floorplan-check-lane
+ci: model-test own-checks lane-credits livelock-case function-lane function-top model-compare lane-place early-lane floorplan-check-lane
 	$(MAKE) --no-print-directory top-synth early-top
 
 # Whole sign-off of each level, lane first, then the own scripts on the

@@ -494,23 +494,26 @@ list, with one idle cycle before every fill burst.
        which it shares only a foreign fill kept in step with every retry.
        It happens at 16 slots.
      - high
-     - None in this freeze, whose lane is signed off. For the next
-       revision, the oldest waiting sample also pins every VALID slot that
+     - The RTL freeze was re-opened for it (specification, first
+       section). The oldest waiting sample also pins every VALID slot that
        holds one of its bricks (``found_slots``) in the cycles between its
        lookups, as the choice in a lookup cycle already does, so the masked
-       victim is never one of its bricks and its retry hits. The Pins rule
-       of the specification would say so. In a copy of the lane this adds 86
-       cells at synthesis (``lane_brick_cache`` 7,332 to 7,418, no flop),
-       ``livelock`` passes on 30 of 30 seeds (5 of 30 stall on this RTL),
-       and the twelve sign-off bench runs pass. ``collision`` takes 176,562
-       cycles on its seed against 166,151, within the spread of seeds 1 to 6
-       (160,469 to 173,469 with the fix, 162,487 to 171,016 without). The
-       other eleven runs keep their cycle counts. Its timing was not run.
-       The ECO revision keeps the mask and stalls on 6 of 30 seeds of
-       ``livelock``. With the same change it passes all 30.
-     - ``make livelock-case`` (outside CI and the sign-off list, fails on
-       this RTL); pipeline model runs ``pipeline_mask_repeat`` and
-       ``pipeline_found_pins``
+       victim is never one of its bricks and its retry hits (specification,
+       Brick cache, Pins). This adds 86 cells at synthesis
+       (``lane_brick_cache`` 7,332 to 7,418, no flop). In a copy of the lane
+       before the change, ``livelock`` passed on 30 of 30 seeds (5 of 30
+       stalled without it) and the twelve sign-off bench runs passed.
+       ``collision`` takes 176,562 cycles on its seed against 166,151,
+       within the spread of seeds 1 to 6 (160,469 to 173,469 with the fix,
+       162,487 to 171,016 without). The other eleven runs keep their cycle
+       counts. The ECO patch applies to the changed RTL and carries the
+       change too; on the former RTL the ECO revision stalled on 6 of 30
+       seeds of ``livelock``, and with the change it passed all 30. With the
+       new pin, ``replay_hit_slots`` adds nothing to the pins of a waiting
+       sample, which is why the top's mutant 102 survives (README).
+     - ``make livelock-case`` (three seeds, in CI; the sign-off's bench
+       list holds at most twelve runs, all taken); pipeline model runs
+       ``pipeline_mask_repeat`` and ``pipeline_found_pins``
 
 Review of the registered ECO stall
 ----------------------------------

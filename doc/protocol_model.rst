@@ -365,7 +365,7 @@ request each other's next fill, and the bench stops (design review V15).
 Without the fix the check also fails in the ECO revision, with two bricks
 a sample, and at 16 slots within the depth of 13.
 
-``PIN_FOUND_BRICKS`` is the proposed fix, in which the oldest waiting sample
+``PIN_FOUND_BRICKS`` is the fix that the RTL takes, in which the oldest waiting sample
 pins every VALID slot that holds one of its bricks in every cycle.
 ``pipeline_found_pins`` passes with it and the check, liveness included
 (141,365 states, 78 s). The model picks a sample's bricks just before its

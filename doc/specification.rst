@@ -17,14 +17,22 @@ design review.
 
 The RTL is frozen. The first freeze came when the lane pipeline reached 16
 stages and the clock-tree runs of both levels met setup and hold with
-placement parasitics. It was re-opened once, after the first full pass, for
-one change with its reason:
+placement parasitics. It was re-opened twice, each time for one change with
+its reason:
 
-* The lookup completes in one cycle (L7), as the requirements state for the
-  tag compare, slot select and bank address of one neighbourhood. It had
-  spanned L6 and L7 (design review R19). The slot claimed at a first beat is
-  masked out of the lookup from registers, so the claim adds no level to the
-  stage (commits ff561c3 to f21eed7, design review V6).
+* After the first full pass, the lookup completes in one cycle (L7), as the
+  requirements state for the tag compare, slot select and bank address of
+  one neighbourhood. It had spanned L6 and L7 (design review R19). The slot
+  claimed at a first beat is masked out of the lookup from registers, so the
+  claim adds no level to the stage (commits ff561c3 to f21eed7, design
+  review V6).
+* After the lane of that freeze was signed off, bench traffic with one idle
+  cycle before every fill burst stopped two lanes for good: a retry that met
+  a first beat missed its own brick behind the claim mask, and the same slot
+  was claimed again at the next first beat (design review V15). The oldest
+  waiting sample now also pins every VALID slot that holds one of its
+  bricks (section Brick cache, Pins). The change adds 86 cells and no
+  register, and the outline stays as it is.
 
 Eight brick slots were tried in the same re-opening and not taken (section
 Slot count). From this freeze on, an RTL change needs a reason from a report,
@@ -482,9 +490,14 @@ bank read is presented to the macros (L8), and the victim for a claim is
 chosen a cycle ahead with the pins of the sample being looked up, so a
 sample's slots are never claimed between its lookup and its read. The pins
 are the slots
-of their hit corners, and, for the oldest waiting sample, every slot that a
-fill installs for a brick that it misses, from that fill's first beat until
-the first lookup of its own after that fill's last beat. A younger replay entry pins nothing.
+of their hit corners, and, for the oldest waiting sample, every VALID slot
+that holds one of its bricks and every slot that a fill installs for a brick
+that it misses, from that fill's first beat until the first lookup of its own
+after that fill's last beat. A younger replay entry pins nothing. Pinning the
+VALID slots that a waiting sample needs, and not only those of its last hits,
+matters when its retry falls in the cycle of a first beat: the masked victim
+then reads as a miss, and it must not be chosen as the victim again at the
+next first beat (design review V15).
 
 Install. Every lane considers every fill broadcast. At the first beat it
 installs the brick unless it already holds that brick VALID or PENDING in that
