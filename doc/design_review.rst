@@ -509,8 +509,9 @@ list, with one idle cycle before every fill burst.
        counts. The ECO patch applies to the changed RTL and carries the
        change too; on the former RTL the ECO revision stalled on 6 of 30
        seeds of ``livelock``, and with the change it passed all 30. With the
-       new pin, ``replay_hit_slots`` adds nothing to the pins of a waiting
-       sample, which is why the top's mutant 102 survives (README).
+       new pin, a waiting flag of the victim choice that is wrong in a cycle
+       still pins the bricks of the sample going into L7 (``found_slots``),
+       so the top's mutant 102 now survives (README).
      - ``make livelock-case`` (three seeds, in CI; the sign-off's bench
        list holds at most twelve runs, all taken); pipeline model runs
        ``pipeline_mask_repeat`` and ``pipeline_found_pins``
