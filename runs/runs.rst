@@ -62,4 +62,6 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_lane_eco_3``       lane      GDS, sign-off      +4.3      0         +5.4   --           0     140.78 x 106.38 um, 141 cells added, PASS
 ``mcr_route_10``         top       GDS, sign-off      +9.3      0         +3.1   0            1     330.10 x 258.12 um, 57.69%, FAIL equiv
 ``mcr_lane_v15_1``       lane      global route fails +14.0     --        --     GRT-0232     --    V15 pin rule, 3,402 hold buffers
+``mcr_lane_v15_2``       lane      GDS, sign-off      +6.7      0         +3.9   0 (global)   0     140.78 x 106.38 um, 51.25%, HB hold, PASS
+``mcr_route_11``         top       global route fails +27.1     0         +8.3   GRT-0232     --    330.10 x 258.12 um, east arm at 80-83%
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================

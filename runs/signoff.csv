@@ -15,18 +15,18 @@ mcr,timed_endpoints,25316
 mcr,wire_length_um,556603
 mcr_lane,bench_cycles,7073
 mcr_lane,bench_hit_samples_per_cycle,4
-mcr_lane,cell_area_um2,5301.04
+mcr_lane,cell_area_um2,5177.64
 mcr_lane,core_area_um2,14785.6
 mcr_lane,die_area_um2,14976
 mcr_lane,excepted_endpoints,0
 mcr_lane,exceptions,1
-mcr_lane,hold_slack_ns,0.005245
+mcr_lane,hold_slack_ns,0.003864
 mcr_lane,period_ns,0.9375
-mcr_lane,power_mw,146.776
-mcr_lane,setup_slack_ns,0.004982
-mcr_lane,synth_cells,32554
+mcr_lane,power_mw,145.989
+mcr_lane,setup_slack_ns,0.006718
+mcr_lane,synth_cells,32550
 mcr_lane,timed_endpoints,22526
-mcr_lane,wire_length_um,278964
+mcr_lane,wire_length_um,258878
 mcr_lane_eco,bench_cycles,7043
 mcr_lane_eco,bench_fill_samples_per_cycle,2.7471
 mcr_lane_eco,bench_fill_stall_cycles,0

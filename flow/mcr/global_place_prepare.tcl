@@ -58,3 +58,22 @@ set entrance [odb::dbBlockage_create $block $east_x0 $channel_y0 $entrance_x1 $c
 $entrance setSoft
 puts [format "mcr: east arm entrance x %.3f to %.3f um kept free of the spine's logic in global placement" \
   [expr {$east_x0 / double($dbu)}] [expr {$entrance_x1 / double($dbu)}]]
+
+# Thin the spine's logic over the next 42 um of the east arm. Past the
+# entrance the collector, the repair buffers of the lane sample buses and
+# the scan tails reached 80 to 83% cell density at x 222 to 234 um, and the
+# incremental global route after the slew repair overflowed by one or two
+# tracks in 68 gcells there (run mcr_route_11). Every third row of that
+# stretch is closed to global placement, which spreads those cells east,
+# where the arm holds about 20%. The rows stay open to the legalizer.
+set stripe_x1 [expr {$entrance_x1 + 42 * $dbu}]
+set row_y0 [$core yMin]
+set first_row [expr {($channel_y0 - $row_y0 + $row_h - 1) / $row_h}]
+set stripes 0
+for {set y [expr {$row_y0 + $first_row * $row_h}]} {$y + $row_h <= $channel_y1} {incr y [expr {3 * $row_h}]} {
+  set stripe [odb::dbBlockage_create $block $entrance_x1 $y $stripe_x1 [expr {$y + $row_h}]]
+  $stripe setSoft
+  incr stripes
+}
+puts [format "mcr: east arm x %.3f to %.3f um, %d rows closed to global placement" \
+  [expr {$entrance_x1 / double($dbu)}] [expr {$stripe_x1 / double($dbu)}] $stripes]
