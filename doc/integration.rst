@@ -480,33 +480,28 @@ power checks, and utilization from ``scripts/utilization.tcl``.
 ============ ==================== ============== ======== ============== ========= ============
 revision     run                  setup          hold     drop VDD / VSS power     utilization
 ============ ==================== ============== ======== ============== ========= ============
-lane         ``mcr_lane_clock_4`` +5.0 ps        +5.2 ps  0.31% / 0.36%  146.8 mW  52.45%
-lane ECO     ``mcr_lane_eco_2``   -223.7 ps      +7.4 ps  0.34%          146.8 mW  not recorded
-top, trial   ``mcr_route_9``      +6.8 ps        +3.2 ps  not run        not run   55.69%
+lane         ``mcr_lane_v15_2``   +6.7 ps        +3.9 ps  0.30% / 0.31%  146.0 mW  51.25%
+lane ECO     ``mcr_lane_eco_3``   +4.3 ps        +5.4 ps  not recorded   146.9 mW  not recorded
+top          ``mcr_route_10``     +9.3 ps        +3.1 ps  not read       not read  57.69%
 former top   ``mcr_route_7``      -0.9 ps        +2.3 ps  1.23% / 1.30%  680.4 mW  49.43%
 top ECO      none                 not run        not run  not run        not run   not run
 ============ ==================== ============== ======== ============== ========= ============
 
-The base lane is signed off by a whole ``signoff run`` (SIGNOFF PASS, 27
-checks), and its register clock slew is 37.9 ps at the typical corner. Its
-figures, and those of ``mcr_route_7``, are the rows of ``runs/signoff.csv``.
+The base lane is signed off by a whole ``signoff run`` (SIGNOFF PASS, 26
+checks), and its register clock slew is 29.6 ps at the typical corner. Its
+figures, and those of ``mcr_route_10``, are the rows of ``runs/signoff.csv``.
 
-The ECO lane failed sign-off (``mcr_lane_eco_2``, on the lane of
-``mcr_lane_clock_2``). Its new collision compare feeds the read stall in the
-same cycle and misses setup by 223.7 ps on 75 endpoints, which needs a
-change to the ECO's RTL. Its clocks check failed too, on the base lane's
-67.4 ps register clock slew, and its record check found no row for it. Its
-record gives one drop figure without naming the rail.
+The ECO lane of the former freeze is signed off the same way
+(``mcr_lane_eco_3``, SIGNOFF PASS, 29 checks). Its first form
+(``mcr_lane_eco_2``) compared in the stall cycle and missed setup by
+223.7 ps, which the registered stall of the specification's ECO revision
+removed. Both ECO rows come from the lane of the former freeze.
 
-The top is not signed off. ``mcr_route_9`` is a trial on the views of
-``mcr_lane_clock_2``, whose abstract equals the signed-off lane's but whose
-timing arcs differ, so the top must be synthesized and laid out again on the
-signed-off lane's views before its sign-off counts. Of its sign-off, slack,
-electrical, corners and parasitics passed every item, port skew passed at
-every corner (43.5 ps at the fast corner against 46.9 ps) and one register
-clock pin read 119.7 ps at the typical corner against 60 ps. Its router left
-4 markers after the routed repair. DRC, LVS, drop, power, the bench checks,
-the scan and four-state simulations and flat timing were not run on it.
+The top is not signed off. ``mcr_route_10`` was routed on the lane of the
+former freeze and failed on function, from a scan reorder fault of its
+tree stage, and on port skew, one clock pin's slew, utilization and one
+router marker; its drop and power were not read, since the workload run
+failed on its netlist. The top is being built again on the current lane.
 
 ``mcr_route_7`` comes from the RTL before the lookup change, on the former
 outline of 342.356 x 237.4 um and with the lanes of the former RTL. Its

@@ -92,10 +92,11 @@ and 28,000), which both levels meet.
 =============================== ============= ==================================
 item                            cells         run
 =============================== ============= ==================================
-lane, after synthesis           32,554        ``mcr_lane_clock_4``
-lane, routed                    38,761        ``mcr_lane_clock_4``, taps apart,
-                                              2,927 of them hold buffers
-lane ECO revision, routed       38,902        ``mcr_lane_eco_3``, taps apart,
+lane, after synthesis           32,550        ``mcr_lane_v15_2``
+lane, routed                    36,504        ``mcr_lane_v15_2``, taps apart,
+                                              1,366 of them HB hold cells
+lane ECO revision, routed       38,902        ``mcr_lane_eco_3`` on the lane of
+                                              the former freeze, taps apart,
                                               141 of them added
 top, after synthesis            17,725        ``mcr_route_7``, with 12 macro
                                               and lane instances

@@ -43,6 +43,12 @@ buffers, and the incremental route that followed failed::
     ...
     repair_design -verbose -slew_margin 35
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_bus_clk
+
+The router then went on with the bus clock's non-default rule dropped. That
+process was found still running 23 minutes later, after the next run had
+started in the same folder, and was stopped there, so whether it would
+have ended without overflow is not known.
 
 All 68 overflowing gcells of the last congestion report lie at x 230 to
 240 um, from y 100 to 140 um, where the east arm crosses between the east
