@@ -10,58 +10,62 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the lane and its ECO revision are signed off; the top is not, and
-the RTL has a known fault.** Bench traffic outside the sign-off list stops
-the brick cache of this RTL at 16 slots: two lanes' waiting samples retry
-in the cycle of a fill's first beat and miss their own brick behind the
-claim mask, so the fill port fetches their two bricks in turn and no output
-beat leaves (design review V15, `make livelock-case`, outside CI). A change
-of the pin rule fixes it in a copy of the RTL, and a lane built with it
-stopped in global routing (`mcr_lane_v15_1`), so the freeze has not been
-opened for it yet.
+**Status: the lane of the current RTL is signed off; the top is not, and
+its rebuild on that lane is under way.** The RTL freeze was re-opened a
+second time, for a livelock of the brick cache that bench traffic found
+after the lane had been signed off: with one idle cycle before every fill
+burst, two lanes' waiting samples retried in the cycle of a fill's first
+beat, missed their own brick behind the claim mask, and kept the fill port
+fetching their two bricks in turn (design review V15). The oldest waiting
+sample now also pins every VALID slot that holds one of its bricks
+(specification, first section and Brick cache). `make livelock-case`, now
+in CI, passes on this RTL, and so do the twelve sign-off bench runs.
 
 After the first full pass the lane's lookup was rebuilt to complete in one
 cycle, as the requirements state (commits ff561c3 to f21eed7;
 specification, first section). Eight brick slots were tried and not taken:
 the cache thrashes at 8 and the pipeline model finds a livelock there
 (`mcr_lane_slots_8`, design review R18). The revision was reviewed again
-(design review, V1 to V14).
+(design review, V1 to V15).
 
 The lane of this RTL, on its outline of 140.778 x 106.38 um, is routed to
-GDS and signed off by a whole `signoff run` (`mcr_lane_clock_4`, SIGNOFF
-PASS, 27 checks): setup +5.0 ps at the slow corner, hold +5.2 ps at the
-fast one, register clock slew 37.9 ps at the typical corner, 52.45%
-utilization and 8.38% SLVT. The lane's ECO revision takes its stall from a
-register set a cycle ahead, is routed on that lane with 141 cells added and
-none moved, and is signed off the same way (`mcr_lane_eco_3`, SIGNOFF PASS,
-29 checks, setup +4.3 ps, hold +5.4 ps, run again on the bench of
-commit 862bfbe with the same figures). The lane's whole sign-off was run
-again on commit 46c462c, with this landing's bench, and passes with the
-same figures. Both rows are in `runs/signoff.csv`.
+GDS and signed off by a whole `signoff run` on commit 111acb3
+(`mcr_lane_v15_2`, SIGNOFF PASS, 26 checks): setup +6.7 ps at the slow
+corner, hold +3.9 ps at the fast one, register clock slew 29.6 ps at the
+typical corner, port skew 24.7 ps, static drop 0.31%, 51.25% utilization
+and 8.52% SLVT. Both levels now repair hold with the library's HB hold
+buffers, which the platform keeps out of the design: the lane takes 1,366
+of them where the former flow put 3,402 BUFx2 buffers beside its pins and
+global routing overflowed (`mcr_lane_v15_1`). @ECOSTATUS@
 
-The top was built from synthesis on the signed-off lane's views and routed
-to GDS as `mcr_route_10`, on the fixed outline of 330.102 x 258.12 um
-(1.28:1). Its whole `signoff run` on commit 4548c32 (database from the flow
-of commit ed3e7a4, with the fix stage's input copied by hand, see the run
-record) meets setup and hold at every corner and mode (+9.3 ps at the slow
-corner, +3.1 ps of hold at the fast one), slew, capacitance, parasitics,
-LVS and the bench, and flat timing with the routed lane passes at both
-corners. It fails on function: the tree stage's scan chain reorder had
-moved a repair buffer that drives the fill master's address adder onto
-another flop's output, so 17 registers differ from synthesis and every
-gate-level run of the final netlist fails. The reorder is fixed (commit
-50e8814), and the tree stage run with it again keeps every register's data
-function, but the top has not been routed again. It also misses port skew
-(83.4 ps against 46.9 ps) on five command decoder registers whose clock
-leaves the tree builder hung far from their parents, the clock slew limit
-on one register pin, the utilization band (57.69% against 54 +/- 3) and one
-router marker, and its routed repair made timing far worse and is now
-bypassed (`runs/mcr_route_10.rst`). The top figures of the table that name
+The top was last routed as `mcr_route_10`, on the lane of the former
+freeze, on the fixed outline of 330.102 x 258.12 um (1.28:1). Its whole
+`signoff run` on commit 4548c32 met setup and hold at every corner and mode
+(+9.3 ps at the slow corner, +3.1 ps of hold at the fast one), slew,
+capacitance, parasitics, LVS and the bench, and flat timing with its lane
+passed at both corners. It failed on function, from a scan chain reorder
+fault of the tree stage (17 registers of the fill master's address adder),
+on port skew (83.4 ps against 46.9 ps on five command decoder registers),
+on the clock slew of one register pin, on utilization (57.69% against
+54 +/- 3) and on one router marker (`runs/mcr_route_10.rst`). The flow now
+fixes each at its cause: the reorder moves only the scan output's own path,
+the tree stage moves a branch buffer that stands far from its loads, feeds
+a stray leaf from the net that times it and gives a stray register a leaf
+of its own, hold repair uses the HB cells, and the fix stage blocks the M7
+track beside a strap at a kept marker. On the new lane the tree stage reads
+no port register further than 35.0 ps from the mean at the slow corner (a
+one-corner reading of placement parasitics, not the sign-off's) and 429
+hold cells. Its global routing overflowed in the east arm after the slew
+repair (`mcr_route_11`). The next run (`mcr_route_12`, flow of commit
+3520dff), with every third row of the arm past its entrance closed to
+global placement, passed global routing with no overflow (setup +10.4 ps
+and hold +10.3 ps after its repair, 799 HB hold cells, utilization 57.39%)
+and was in detailed routing when this README was written. The top figures of the table that name
 `mcr_route_7` come from the RTL before the lookup change (commit d2e7abc),
 on the former outline of 342.356 x 237.4 um. What is closed and what is
 open is listed below.
 
-![Routed lane (run mcr_lane_clock_4): bank macros blue, cells orange to red by density](runs/mcr_lane_clock_4.png)
+![Routed lane (run mcr_lane_v15_2): bank macros blue, cells orange to red by density](runs/mcr_lane_v15_2.png)
 
 The routed top of this RTL (run `mcr_route_10`) is in `runs/mcr_route_10.png`, the former one (`mcr_route_7`) in `runs/mcr_route_7.png`.
 
@@ -75,27 +79,27 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +5.0 ps routed, ECO lane +4.3 ps routed, top +9.3 ps routed (netlist with the scan reorder fault), all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_10`, `mcr_lane_place_5`, `mcr_place_5` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +4.3 ps routed (on the former lane), top +9.3 ps routed (former lane, netlist with the scan reorder fault), all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_3`, `mcr_route_10`, `mcr_lane_place_5`, `mcr_place_5` |
 | `bus_clk` setup | 1.0 ns | +105.3 ps routed, sign-off timing | `mcr_route_10` |
-| hold, both corners | 8 ps uncertainty | lane +5.2 ps (fast) routed; ECO lane +5.4 ps (fast) routed; top +3.1 ps (fast) routed; all sign-off timing | `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_10` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes; top: slack, corners, parasitics and electrical pass, clocks open (port skew 83.4 ps against 46.9 ps, one register clock pin 83.6 ps of slew at TT) | `mcr_lane_clock_4`, `mcr_route_10` |
-| equivalence and gate-level simulation | final netlist equal to the RTL | lane and ECO lane pass; top fails on 17 registers of the fill master's address adder, from the scan reorder fault (fixed in the flow, not yet rebuilt) | sign-off equiv, rtl and gatesim checks, `mcr_lane_clock_4`, `mcr_lane_eco_3`, `mcr_route_10` |
+| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +5.4 ps (fast) routed (former lane); top +3.1 ps (fast) routed (former lane); all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_3`, `mcr_route_10` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top (former lane): slack, corners, parasitics and electrical pass, clocks open (port skew 83.4 ps against 46.9 ps, one register clock pin 83.6 ps of slew at TT) | `mcr_lane_v15_2`, `mcr_route_10` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | lane and ECO lane pass; top fails on 17 registers of the fill master's address adder, from the scan reorder fault (fixed in the flow, not yet rebuilt) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_3`, `mcr_route_10` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
-| lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +5.0 ps, on a fill port input) | `mcr_lane_lookup_3`, `mcr_lane_clock_4` |
-| lane cells | 25,000 estimate, 50,000 limit | 32,554 at synthesis, 38,761 routed plus 3,318 taps (specification, section Size) | `mcr_lane_clock_4` |
+| lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +6.7 ps, from a copy of the replay flag to a candidate's waiting flag) | `mcr_lane_lookup_3`, `mcr_lane_v15_2` |
+| lane cells | 25,000 estimate, 50,000 limit | 32,550 at synthesis, 36,504 routed plus 3,318 taps (specification, section Size) | `mcr_lane_v15_2` |
 | top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 23,802 routed, plus 2,601 taps | `mcr_route_10` |
-| utilization | lane 52%, top 54% | lane 52.45% routed; top 57.69% routed, 0.69 points over the 3-point band | own floorplan check on `mcr_lane_clock_4` and `mcr_route_10` |
+| utilization | lane 52%, top 54% | lane 51.25% routed; top 57.69% routed (former lane), 0.69 points over the 3-point band; 54.84% after a trial tree with the HB hold cells | own floorplan check on `mcr_lane_v15_2` and `mcr_route_10` |
 | plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_10` |
-| SLVT share | at most 28% per level | lane 8.38% routed, top 3.21% routed | SLVT script on `mcr_lane_clock_4`, `mcr_route_10` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.31% (VDD), 0.36% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW on the former top; not read on `mcr_route_10`, whose workload run fails on the netlist | sign-off ir check, `mcr_lane_clock_4`, `mcr_route_7` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7, DRC and LVS pass, routing fails on one M7 spacing marker (the store macros taken as their LEF pins in DRC) | `mcr_lane_clock_4`, `mcr_route_10` |
-| power, workload | none | lane 146.8 mW; top 680.4 mW with the four lanes of the former RTL, not read on `mcr_route_10` | sign-off power check, `mcr_lane_clock_4`, `mcr_route_7` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_clock_4`, `mcr_route_10`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_clock_4`, `mcr_route_10` |
-| flat timing across levels | setup and hold at both corners | passes: setup +9.3 ps and hold +9.0 ps (SS), setup +230.4 ps and hold +3.1 ps (FF) | `scripts/flat_timing.sh` on `mcr_route_10` with `mcr_lane_clock_4` |
+| SLVT share | at most 28% per level | lane 8.52% routed, top 3.21% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_10` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW on the former top; not read on `mcr_route_10`, whose workload run fails on the netlist | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_7` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7, DRC and LVS pass, routing fails on one M7 spacing marker (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_10` |
+| power, workload | none | lane 146.0 mW; top 680.4 mW with the four lanes of the former RTL, not read on `mcr_route_10` | sign-off power check, `mcr_lane_v15_2`, `mcr_route_7` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_10`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_10` |
+| flat timing across levels | setup and hold at both corners | passes: setup +9.3 ps and hold +9.0 ps (SS), setup +230.4 ps and hold +3.1 ps (FF) | `scripts/flat_timing.sh` on `mcr_route_10` with `mcr_lane_clock_4` (not run with the current lane) |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 17 of 20; lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 on the bench of 862bfbe | sign-off mutants check (ECO lane: `mcr_lane_eco_3` run again) |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 on the bench of 862bfbe and the former lane | sign-off mutants check (ECO lane: `mcr_lane_eco_3` run again) |
 
 ## Closed
 
@@ -113,11 +117,18 @@ this landing.
   passing under the sign-off command's bench check, with coverage and mutants
   in CI.
 - The lane of the frozen RTL routed to GDS with scan on its own outline and
-  signed off by a whole `signoff run` (`mcr_lane_clock_4`, SIGNOFF PASS, 27
-  checks). The tree stage moves registers to the nearest leaf of their
-  parent net, which took the typical register clock slew from 67.4 ps
-  (`mcr_lane_clock_2`) to 37.9 ps. The lane of the former RTL was signed
-  off the same way (`mcr_lane_scan_2`), and again from a clean checkout.
+  signed off by a whole `signoff run` (`mcr_lane_v15_2`, SIGNOFF PASS, 26
+  checks, `runs/mcr_lane_v15_2.rst`). The tree stage moves registers to the
+  nearest leaf of their parent net, which took the typical register clock
+  slew from 67.4 ps (`mcr_lane_clock_2`) to 29.6 ps. The lanes of the two
+  earlier freezes were signed off the same way (`mcr_lane_clock_4`,
+  `mcr_lane_scan_2`, the latter again from a clean checkout).
+- The livelock of design review V15: the pin rule is changed in the RTL,
+  the pipeline model's check `pipeline_found_pins` passes with it, and `make
+  livelock-case` runs its three seeds in CI (the sign-off's bench list is
+  full at twelve runs). Each passes on this RTL in 35,494 to 40,942 cycles
+  with 1,089 to 1,429 bursts, where the former RTL stopped after 6,000
+  cycles without an output beat.
 - The top's static drop within its 1.6% share (1.23% VDD, 1.30% VSS at
   680 mW, `mcr_route_7`), with M7 grids over the lanes, M5 to M7 grids over
   the store macros and each rail's bumps from opposite die corners
@@ -242,22 +253,30 @@ pass, and the utilization is 55.69%.
   and `reuse` (at lane 0's fifth request after reset in `reuse`), and the
   check counting one credit less fails on the design.
 - Mutant 102 of the top (the enable of lane 3's copy of the replay flag for
-  the victim choice of one phase inverted) is caught by two rounds at the
-  end of `collision`, one for each phase. The copy then loads in cycles
-  without a lookup and holds through lookups, so after a waiting sample hits
-  in the second cycle after its last fill, and for as long as lane 3 looks
-  up in every cycle, the victim choice takes the pins of the previous lookup
-  instead of those of the sample going into L7. A first beat of that phase
-  with L7 held then overwrites a slot that the held sample still has to
-  read. The sign-off's mutant check now catches it in `collision`. The hold
-  cannot come from a written fill beat. That would need the last beat of
-  another fill in the cycle before the first beat, and the earlier beats of
-  that fill would have held L7 during the run of lookups, which reloads the
-  copy. It must come from lane 3's collector credits. A lane that has been
-  waiting keeps them unless the output is held, because it can run ahead of
-  the other lanes only by its input queue, which is shorter than its share
-  of the collector.
-- The rounds build that case. After a core reset, sixteen tiles whose
+  the victim choice of one phase inverted) survives the sign-off's mutant
+  check on this RTL. On the former RTL two rounds at the end of `collision`
+  caught it: the copy loads in cycles without a lookup and holds through
+  lookups, so the victim choice took the pins of the previous lookup
+  instead of those of the sample going into L7, and a first beat with L7
+  held overwrote a slot that the held sample still had to read. The pin
+  rule of design review V15 pins every VALID slot that holds a brick of the
+  target whenever the copy says waiting, and the target comes from the
+  other, correct copies, so that slot is pinned again and the sample stays
+  right. Hand-made copies of the fault in all four lanes: phase 1's copy
+  passes the twelve runs with other fetch counts (`collision` 166,297
+  cycles and 4,394 bursts against 176,562 and 5,031, `lane_miss` 7,708
+  against 7,703), and phase 0's copy fails only `collision`'s own check
+  that a first beat met a lookup of the victim's old brick. The fault then
+  changes which bricks are fetched, and when, but no bench run sees a wrong
+  sample or a lost transfer, and the specification leaves fetch order and
+  count free. No better test has been written; one would have to read the
+  victim choice from the order of requests at the fill port.
+- With the same pin, `replay_hit_slots` adds no pin to a waiting sample that
+  the new term does not already give. A copy with its clock gate's enable
+  inverted in all four lanes runs the twelve runs with the design's cycle
+  and burst counts. The 32 registers and their gate stay in the frozen RTL.
+- The rounds that caught mutant 102 on the former RTL stay in `collision`.
+  After a core reset, sixteen tiles whose
   samples all read one point install one brick of the late phase each, x
   brick 1 first, so that the round-robin pointer is back on it. In the next
   tile lane 3's first sample misses x brick 1 of the other phase alone, and
@@ -350,11 +369,17 @@ pass, and the utilization is 55.69%.
   and repairs the few misses in a new fix stage (`flow/mcr/route_fix.tcl`),
   which met setup (+9.3 ps), hold (+9.0 ps at SS, +3.1 ps at FF) and slew
   with 56 changed cells on this run.
-- Port skew at the top is 83.4 ps against 46.9 ps at the slow corner on
-  five command decoder registers, and one register clock pin reads 83.6 ps
-  of slew at the typical corner against 60 ps. The tree builder hung 21
-  leaves in the spine 80 to 142 um from their parents in the arms; they
-  must be moved in the tree stage, since moving them after routing failed.
+- Port skew at the top was 83.4 ps against 46.9 ps at the slow corner on
+  five command decoder registers of `mcr_route_10`, and one register clock
+  pin read 83.6 ps of slew at the typical corner against 60 ps. The tree
+  builder had left two level-four buffers in the east arm 85 and 121 um
+  from the leaves they drive in the north spine, hung one leaf 122 um from
+  its parent, and put three registers 35 to 58 um from their leaves. The
+  tree stage now moves the two buffers, feeds the stray leaf through
+  repeaters and gives the stray registers a buffer of their own. On the
+  current lane its own one-corner reading puts no port register further
+  than 35.0 ps from the mean and no register further than 30 um from its
+  leaf. The sign-off's clocks check has not run on a top built this way.
 - One M7 spacing marker is left on `mcr_route_10` (net1016, a pass-through
   bit over lane 1 beside a VSS strap). The router kept it through 64
   iterations, the repair's two marker rounds and the fix stage with the
@@ -362,42 +387,33 @@ pass, and the utilization is 55.69%.
   marker, and on a copy of the database it routed with no marker and the
   same timing; the sign-off's routing, DRC and LVS checks pass on that copy.
 - The top's utilization is 57.69% on `mcr_route_10`, over the band of 54%
-  +/- 3 points. Hold buffers: 626 at the tree and 905 after global routing,
-  against a few hundred aimed at. With the lanes on time none of the tree's
-  endpoints lies at a lane pin; the spread of the top's own tree (ungated
-  registers 526 to 606 ps at the slow corner) and the 10 ps hold margin of
-  the global-routing repair set the count.
-- The lane with the pin rule of design review V15 (`mcr_lane_v15_1`, not
-  on main) stopped in global routing: its hold repair after global routing
-  looped on `fill_data_in[80]` at -6.9 ps over 730 iterations and the
-  incremental route overflowed (GRT-0232). Its setup after the tree read
-  -19.8 ps before repair, against +64.3 ps for the frozen lane.
-- Hold margin inside the lane is 5.2 ps at the fast corner, under the 10 ps
+  +/- 3 points, with 626 hold buffers from the tree and 905 from global
+  routing. With the HB hold cells a trial tree on `mcr_route_10`'s
+  placement took 276 and its global routing 452, and read 54.84% after the
+  tree. On the current lane (`mcr_route_12`) the top reads 57.39% after
+  global routing, with 452 HB cells from the tree, 347 from global routing
+  and 459 slew repair buffers, still over the band. The hard blockages
+  beyond the track counts (below) are the reserve that would bring it
+  down, and they change the floorplan.
+- The top's global routing on the current lane (`mcr_route_11`) needed 30
+  extra iterations to reach no overflow, and the incremental route after
+  the slew repair's 340 buffers overflowed by one or two tracks in 68 gcells
+  at x 230 to 240 um, where the east arm's cells stand at 80 to 83% density
+  just past the soft blockage at its entrance (GRT-0232). Global placement
+  now keeps every third row of the next 42 um of the arm closed.
+- Hold margin inside the lane is 3.9 ps at the fast corner, under the 10 ps
   that the flow aims at because flat timing reads hold inside a block 4 to
-  6 ps worse than the block alone.
-- Hold buffers: the routed lane holds 2,864 from the tree stage and 63 from
-  global routing, against the aim of a few hundred (design review R22), most
-  of them between an input port and its register; the lane's clock gates
-  still have a tree of their own.
-- The brick cache of this RTL can stop making progress (design review
-  V15). With one idle cycle on the read data channel before every fill
-  burst, a waiting sample's lookup after a fill's last beat falls on the
-  next fill's first beat, whose mask hides the registered victim, and the
-  victim can be a VALID slot of the sample's own brick that its hit pins
-  leave out. Two lanes in that state keep the fill port fetching their two
-  bricks in turn and the output stops. `make livelock-case` runs the claim
-  layout of phase 1 that way (`+test=livelock` on seeds 17, 25 and 28,
-  listed in `tests/cases/livelock_case.args`). On this RTL each run stops
-  at the bench's limit of 6,000 cycles without an output beat, after 352
-  or 353 bursts of the same two or three bricks. The target is outside CI
-  and the sign-off list, since it fails today. Pinning every VALID slot of
-  the waiting sample's bricks passes those runs in a copy of the RTL, as
-  well as 30 of 30 seeds and the twelve sign-off bench runs, for 86 cells
-  at synthesis. It waits for the next RTL revision, and its timing has not
-  been run. The ECO revision keeps the lookup and its mask, and a patched
-  copy stalls the same way on 6 of 30 seeds of the case (seed 25 of the
-  target's three among them). With the same change it passes all 30, but
-  its own bench runs were not run with it.
+  6 ps worse than the block alone. The worst path runs from a fill data
+  port register to the write data register behind it. A hold repair in the
+  lane's final stage was tried and taken out: the router lost a scan
+  input's access point beside a new cell (DRT-1231), as in
+  `mcr_lane_clock_3` (`runs/mcr_lane_v15_2.rst`).
+- Hold cells: the routed lane holds 1,337 HB cells from the tree stage and
+  29 from global routing, against the aim of a few hundred (design review
+  R22). Most sit between an input port and its register, since the port
+  budgets count from the register nearest the mean and the port registers
+  are clocked at the mean with 5% OCV on the whole tree. The lane's clock
+  gates still have a tree of their own.
 - The pipeline model still differs from the RTL in places (protocol model
   document, section on what it leaves out).
 - The die is 1.28:1, not 1.4:1, because the bands that keep the store rows
@@ -451,7 +467,7 @@ scan check of the placed lane.
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
 | `make lane-credits` | the top's bench runs with a request credit check bound into every lane, which must pass, and one run with a credit less, which must fail |
-| `make livelock-case` | the bench runs of the livelock case, which fail on this RTL (outside CI); `LIVELOCK_RTL=FOLDER` runs them on a changed copy of `rtl/` |
+| `make livelock-case` | the bench runs of the livelock case of design review V15 (in CI); `LIVELOCK_RTL=FOLDER` runs them on a changed copy of `rtl/` |
 | `make ci` | what CI runs |
 | `make eco-bench` | the lane ECO patch applied to `build/eco`, and the bench and lane collision runs of both revisions |
 | `make eco-lane` | the ECO lane on the routed base lane (`ECO_START=FOLDER` names another base) |
