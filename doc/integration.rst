@@ -481,7 +481,7 @@ power checks, and utilization from ``scripts/utilization.tcl``.
 revision     run                  setup          hold     drop VDD / VSS power     utilization
 ============ ==================== ============== ======== ============== ========= ============
 lane         ``mcr_lane_v15_2``   +6.7 ps        +3.9 ps  0.30% / 0.31%  146.0 mW  51.25%
-lane ECO     ``mcr_lane_eco_3``   +4.3 ps        +5.4 ps  not recorded   146.9 mW  not recorded
+lane ECO     ``mcr_lane_eco_4``   +6.2 ps        +2.7 ps  0.30% / 0.32%  146.1 mW  not recorded
 top          ``mcr_route_10``     +9.3 ps        +3.1 ps  not read       not read  57.69%
 former top   ``mcr_route_7``      -0.9 ps        +2.3 ps  1.23% / 1.30%  680.4 mW  49.43%
 top ECO      none                 not run        not run  not run        not run   not run
@@ -491,11 +491,11 @@ The base lane is signed off by a whole ``signoff run`` (SIGNOFF PASS, 26
 checks), and its register clock slew is 29.6 ps at the typical corner. Its
 figures, and those of ``mcr_route_10``, are the rows of ``runs/signoff.csv``.
 
-The ECO lane of the former freeze is signed off the same way
-(``mcr_lane_eco_3``, SIGNOFF PASS, 29 checks). Its first form
+The ECO lane is signed off the same way on the current base lane
+(``mcr_lane_eco_4``, SIGNOFF PASS, 28 checks). Its first form
 (``mcr_lane_eco_2``) compared in the stall cycle and missed setup by
 223.7 ps, which the registered stall of the specification's ECO revision
-removed. Both ECO rows come from the lane of the former freeze.
+removed.
 
 The top is not signed off. ``mcr_route_10`` was routed on the lane of the
 former freeze and failed on function, from a scan reorder fault of its

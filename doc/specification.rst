@@ -95,9 +95,8 @@ item                            cells         run
 lane, after synthesis           32,550        ``mcr_lane_v15_2``
 lane, routed                    36,504        ``mcr_lane_v15_2``, taps apart,
                                               1,366 of them HB hold cells
-lane ECO revision, routed       38,902        ``mcr_lane_eco_3`` on the lane of
-                                              the former freeze, taps apart,
-                                              141 of them added
+lane ECO revision, routed       36,647        ``mcr_lane_eco_4``, taps apart,
+                                              143 of them added
 top, after synthesis            17,725        ``mcr_route_7``, with 12 macro
                                               and lane instances
 top, routed                     22,348        ``mcr_route_9``, taps apart

@@ -31,16 +31,16 @@ mcr_lane_eco,bench_cycles,7043
 mcr_lane_eco,bench_fill_samples_per_cycle,2.7471
 mcr_lane_eco,bench_fill_stall_cycles,0
 mcr_lane_eco,bench_hit_samples_per_cycle,4
-mcr_lane_eco,cell_area_um2,5315.28
+mcr_lane_eco,cell_area_um2,5191.92
 mcr_lane_eco,core_area_um2,14785.6
 mcr_lane_eco,die_area_um2,14976
-mcr_lane_eco,eco_cells_changed,141
+mcr_lane_eco,eco_cells_changed,143
 mcr_lane_eco,excepted_endpoints,0
 mcr_lane_eco,exceptions,1
-mcr_lane_eco,hold_slack_ns,0.005399
+mcr_lane_eco,hold_slack_ns,0.002666
 mcr_lane_eco,period_ns,0.9375
-mcr_lane_eco,power_mw,146.916
-mcr_lane_eco,setup_slack_ns,0.004279
-mcr_lane_eco,synth_cells,32781
+mcr_lane_eco,power_mw,146.126
+mcr_lane_eco,setup_slack_ns,0.006151
+mcr_lane_eco,synth_cells,32946
 mcr_lane_eco,timed_endpoints,22528
-mcr_lane_eco,wire_length_um,282919
+mcr_lane_eco,wire_length_um,262882

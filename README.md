@@ -36,7 +36,12 @@ typical corner, port skew 24.7 ps, static drop 0.31%, 51.25% utilization
 and 8.52% SLVT. Both levels now repair hold with the library's HB hold
 buffers, which the platform keeps out of the design: the lane takes 1,366
 of them where the former flow put 3,402 BUFx2 buffers beside its pins and
-global routing overflowed (`mcr_lane_v15_1`). @ECOSTATUS@
+global routing overflowed (`mcr_lane_v15_1`). The lane's ECO revision
+takes its stall from a register set a cycle ahead and is routed on this
+lane with 143 cells added and none moved; its whole sign-off passes too
+(`mcr_lane_eco_4`, SIGNOFF PASS, 28 checks, setup +6.2 ps, hold +2.7 ps,
+no fill-beat stall cycle in `workload`). Both rows are in
+`runs/signoff.csv`.
 
 The top was last routed as `mcr_route_10`, on the lane of the former
 freeze, on the fixed outline of 330.102 x 258.12 um (1.28:1). Its whole
@@ -79,11 +84,11 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +4.3 ps routed (on the former lane), top +9.3 ps routed (former lane, netlist with the scan reorder fault), all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_3`, `mcr_route_10`, `mcr_lane_place_5`, `mcr_place_5` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +9.3 ps routed (former lane, netlist with the scan reorder fault), all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_10`, `mcr_lane_place_5`, `mcr_place_5` |
 | `bus_clk` setup | 1.0 ns | +105.3 ps routed, sign-off timing | `mcr_route_10` |
-| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +5.4 ps (fast) routed (former lane); top +3.1 ps (fast) routed (former lane); all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_3`, `mcr_route_10` |
+| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +3.1 ps (fast) routed (former lane); all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_10` |
 | routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top (former lane): slack, corners, parasitics and electrical pass, clocks open (port skew 83.4 ps against 46.9 ps, one register clock pin 83.6 ps of slew at TT) | `mcr_lane_v15_2`, `mcr_route_10` |
-| equivalence and gate-level simulation | final netlist equal to the RTL | lane and ECO lane pass; top fails on 17 registers of the fill master's address adder, from the scan reorder fault (fixed in the flow, not yet rebuilt) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_3`, `mcr_route_10` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | lane and ECO lane pass; top fails on 17 registers of the fill master's address adder, from the scan reorder fault (fixed in the flow, not yet rebuilt) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_10` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +6.7 ps, from a copy of the replay flag to a candidate's waiting flag) | `mcr_lane_lookup_3`, `mcr_lane_v15_2` |
@@ -99,7 +104,7 @@ this landing.
 | four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_10` |
 | flat timing across levels | setup and hold at both corners | passes: setup +9.3 ps and hold +9.0 ps (SS), setup +230.4 ps and hold +3.1 ps (FF) | `scripts/flat_timing.sh` on `mcr_route_10` with `mcr_lane_clock_4` (not run with the current lane) |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 on the bench of 862bfbe and the former lane | sign-off mutants check (ECO lane: `mcr_lane_eco_3` run again) |
+| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check (ECO lane: `mcr_lane_eco_4`) |
 
 ## Closed
 
@@ -331,9 +336,10 @@ pass, and the utilization is 55.69%.
 - The lane's ECO revision (specification, section ECO revision) takes its
   stall from a register that is set a cycle ahead, since the first form's
   compare in the stall cycle missed setup by 223.7 ps (`mcr_lane_eco_2`,
-  design review V13). Routed on `mcr_lane_clock_4` with 141 cells added and
-  none moved, it signs off PASS with +4.3 ps of setup at the slow corner and
-  +5.4 ps of hold at the fast one (`runs/mcr_lane_eco_3.rst`). The stall
+  design review V13). Routed on `mcr_lane_v15_2` with 143 cells added and
+  none moved, it signs off PASS with +6.2 ps of setup at the slow corner and
+  +2.7 ps of hold at the fast one (`runs/mcr_lane_eco_4.rst`; on the lane
+  of the former freeze `mcr_lane_eco_3`, +4.3 ps and +5.4 ps). The stall
   fires only on fill beats outside the broadcast order, which the lane
   testbench `lane_collision_tb` sends, and a beat of that kind is not
   compared while the lookup advances (V14). The ECO has not been run at the
