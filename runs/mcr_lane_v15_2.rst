@@ -57,10 +57,14 @@ with the same cells, was tried and taken out again::
 The router lost the access point of a scan input beside a new cell, as in
 ``mcr_lane_clock_3``, after two iterations over the whole lane (about 15
 minutes), and started again with that net's wires taken up. It was stopped
-there, and the final stage was run again without the repair. The diff is
-kept outside the repository; legalizing the new cells with a site of
-padding might keep the neighbours' pins reachable, which has not been
-tried.
+there, and the final stage was run again without the repair. A second
+trial in a copy of the build legalized the new cells with a site of
+padding on each side, as the ECO script does, and stopped on the same pin
+after the same two iterations, so the new cells' neighbours are not the
+cause. The ECO script also frees the untouched nets whose wire ends on a
+gcell line inside one of their pins, the cause of DRT-1231 that it found;
+the final stage does not do that yet, and the trial's changes are not in
+the repository.
 
 Figures
 -------

@@ -411,9 +411,12 @@ pass, and the utilization is 55.69%.
   that the flow aims at because flat timing reads hold inside a block 4 to
   6 ps worse than the block alone. The worst path runs from a fill data
   port register to the write data register behind it. A hold repair in the
-  lane's final stage was tried and taken out: the router lost a scan
-  input's access point beside a new cell (DRT-1231), as in
-  `mcr_lane_clock_3` (`runs/mcr_lane_v15_2.rst`).
+  lane's final stage was tried twice and taken out: the router lost a scan
+  input's access point (DRT-1231), as in `mcr_lane_clock_3`, with and
+  without a site of padding around the new cells
+  (`runs/mcr_lane_v15_2.rst`). The final stage does not yet free the nets
+  that end on a gcell line inside a pin, which the ECO script and the
+  top's fix stage do against that error.
 - Hold cells: the routed lane holds 1,337 HB cells from the tree stage and
   29 from global routing, against the aim of a few hundred (design review
   R22). Most sit between an input port and its register, since the port
