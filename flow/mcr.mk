@@ -114,7 +114,8 @@ MCR_CTS_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,clock_prepare.tcl clock_repair
   $(MCR_ROOT)/flow/scripts/scan_reorder.tcl $(MCR_ROOT)/flow/scripts/hold_buffers.tcl
 MCR_GRT_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,route.mk global_route.tcl) $(MCR_ROOT)/flow/scripts/hold_buffers.tcl
 MCR_REPAIR_HOOKS = $(MCR_ROOT)/flow/mcr/route_repair.tcl
-MCR_FIX_HOOKS = $(MCR_ROOT)/flow/mcr/route_fix.tcl $(MCR_ROOT)/flow/scripts/hold_buffers.tcl
+MCR_FIX_HOOKS = $(MCR_ROOT)/flow/mcr/route_fix.tcl $(MCR_ROOT)/flow/scripts/hold_buffers.tcl \
+  $(MCR_ROOT)/flow/scripts/gcell_edge_nets.tcl
 MCR_FINAL_HOOKS = $(addprefix $(MCR_ROOT)/flow/mcr/,final_prepare.tcl final.tcl)
 
 $(MCR_STAMPS)/floorplan.sum: $(MCR_STAMPS)/lane_views.done FORCE

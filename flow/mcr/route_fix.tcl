@@ -156,6 +156,18 @@ if {"hold" in $misses} {
   repair_timing -hold -setup_margin 0 -hold_margin [sta::time_sta_ui 3e-12] -verbose
   set_dont_use [hold_buffer_cells]
 }
+
+# Repair setup by sizing and threshold swaps only, so that the changed
+# cells stay few and in place. On mcr_route_12 the routed wires of the
+# grid sequencer's parity select, a five-level buffer tree to 290 broadcast
+# control registers, left -22.3 ps at the slow corner.
+if {"setup" in $misses} {
+  foreach corner [sta::scenes] {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 10
+  }
+  repair_timing -setup -setup_margin [sta::time_sta_ui 3e-12] -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
@@ -226,6 +238,20 @@ foreach name [dict keys $freed] {
   incr count
 }
 puts "route_fix: $count nets freed"
+
+# Free the untouched nets that end on a gcell line inside a pin, whose
+# access point the router's first passes miss (DRT-1231 on a scan enable
+# pin of the miss arbiter in mcr_route_12).
+# The pass-through's port nets keep the tracks that they were routed on.
+source $::env(MCR_ROOT)/flow/scripts/gcell_edge_nets.tcl
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+  if {[string match bus_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    dict set port_nets [[$bterm getNet] getName] 1
+  }
+}
+set edge_nets [free_gcell_edge_nets $block $port_nets]
+puts "route_fix: [llength $edge_nets] untouched nets end on a gcell line inside a pin, their wires freed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_5_5_fix.rpt
 report_step "global route"
 
