@@ -55,6 +55,102 @@ overflow. After the repair, setup read +10.4 ps and hold +10.3 ps with
 global routing parasitics. The own floorplan check reads 57.39% on
 ``5_1_grt.odb``, over the band of 54% +/- 3 points.
 
-Detailed routing runs with eight threads and had not ended
-when this record was written; the later stages (routed repair pass-through,
-fix stage, final) and the sign-off have not run on this top.
+Detailed routing and fix stage
+------------------------------
+
+Detailed routing ended with no violation after 55 minutes on eight
+threads, and the routed repair passed the database on. On the extracted
+parasitics the fix stage then read::
+
+    route_fix: before corner=slow setup_wns_ns=-0.0223 hold_wns_ns=0.0135
+    route_fix: before corner=fast setup_wns_ns=0.1892 hold_wns_ns=0.0019
+    route_fix: before max_slew_violations=8 max_cap_violations=0
+
+The setup miss runs from the grid sequencer's stage registers
+(``s1_parity[1]``, clocked at 571.5 ps behind the stage gate) through the
+parity select, a five-level buffer tree to 290 broadcast control registers,
+to ``bc_ctrl[284]``, clocked at 497.9 ps on the broadcast gate's branch.
+The fix stage only repaired slew and hold, and its first run stopped in
+detailed routing::
+
+    [ERROR DRT-1231] Pin u_miss_arbiter.g_queue\[2\].queue_tag\[0\]\[14\]$_DFFE_PP_/SE does not have access point
+
+The stage now frees the untouched nets whose wire ends on a gcell line
+inside one of their pins, as the lane ECO script does against the same
+error, and repairs setup by sizing and threshold swaps only. Its second
+run::
+
+    [INFO RSZ-0051] Resized 7 instances: 2 up, 0 up match, 0 down, 5 VT
+    route_fix: 8 cells new, resized or moved
+    route_fix: 109 untouched nets end on a gcell line inside a pin, their wires freed
+    route_fix: 0 routing violations after the fix
+    route_fix: after corner=slow setup_wns_ns=0.0032 hold_wns_ns=0.0133
+    route_fix: after corner=fast setup_wns_ns=0.1989 hold_wns_ns=0.0017
+    route_fix: after max_slew_violations=5 max_cap_violations=0
+
+Five pins stay over the slew limit, three of them output buffers at the
+top's ports (up to 364.9 ps against 320 before the fix). The final stage
+wrote the GDS with the lane's merged in, and read setup +3.2 ps at the slow
+corner and hold +1.7 ps at the fast one.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/mcr.toml`` on commit b71dc31 passed 21
+checks. Equivalence, the RTL comparison, gate-level simulation, power and
+routing failed only on the pending rows of ``mcr_route_10``, which nothing
+under them failed any more, and record found no recorded power figure::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 5 pins over; worst u_bus_pipe.out_data[229]$_DFF_P_/SE 0.3248 ns (at most 0.32), place10240/A 0.3248 ns (at most 0.32)
+    OPEN  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.054725 ns (at most 0.046875), u_cmd_decoder.queue_addr[17]$_DFF_P_/CLK at 0.5966, mean 0.5419; 2 of 491 port registers over
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 1.813 % (at most 1.6), 12.7 mV at u_disp_store.g_bank[2].u_sram.g_128.u_macro (169.231, 239.016)
+            fail drop/VSS: 1.7957 % (at most 1.6), 12.6 mV at u_disp_store.g_bank[6].u_sram.g_128.u_macro (169.231, 18.72)
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF FAIL mcr (not signed off): 21 passed; failed: gatesim, equiv, rtl, routing, power, electrical, record; open: ir, clocks
+
+The pending rows now name this run's misses, and the run was made again
+with ``--record``, so that ``runs/signoff.csv`` holds its figures
+(@RECORDRESULT@).
+
+Own scripts on the final database::
+
+    scan_shift_sim: PASS 80 chains, 23929 flops, 374 shift cycles
+    four_state: PASS mcr: 3218 checks, no unknown control output after reset
+    flat_timing: FAIL slow (propagated clocks): setup -0.0446 ns, hold 0.0133 ns, limit 0 each
+    flat_timing: PASS fast (propagated clocks): setup 0.1989 ns, hold 0.0017 ns, limit 0 each, every net annotated
+    utilization: FAIL 57.40% is outside 54.0% +/- 3.0 points
+    slvt_share: PASS 775 of 23150 cells are SLVT, 3.35% within 28.0%
+    channel_width: PASS 2 channels within 12.0 um
+
+The flat miss is one path from the top's scan chain into lane 0's first
+scan register (``u_lane0/u_displacement.out_position[14]`` SI), which the
+lane's view times with positive slack; the next such path, into lane 1,
+has +1.5 ps.
+
+========================== ==================== ====================
+figure                     ``mcr_route_10``     this run
+========================== ==================== ====================
+lane                       ``mcr_lane_clock_4`` ``mcr_lane_v15_2``
+setup, slow corner         +9.3 ps              +3.2 ps
+hold, fast corner          +3.1 ps              +1.7 ps
+equivalence, gate level    fail (17 registers)  pass
+port skew, slow corner     83.4 ps (5 over)     54.7 ps (2 over)
+register clock slew, TT    83.6 ps              25.1 ps
+slew pins over the limit   0                    5 (fast corner)
+static drop VDD / VSS      not read             1.81% / 1.80%
+power, workload            not read             667.1 mW
+router markers             1                    0
+utilization                57.69%               57.40%
+hold cells                 1,531 BUFx2          799 HB
+flat timing, slow setup    +9.3 ps              -44.6 ps
+========================== ==================== ====================
+
+Not run on this top: ``make eco-top``, the top's ECO sign-off and
+``make handoff``.

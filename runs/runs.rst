@@ -64,6 +64,6 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_lane_v15_1``       lane      global route fails +14.0     --        --     GRT-0232     --    V15 pin rule, 3,402 hold buffers
 ``mcr_lane_v15_2``       lane      GDS, sign-off      +6.7      0         +3.9   0 (global)   0     140.78 x 106.38 um, 51.25%, HB hold, PASS
 ``mcr_route_11``         top       global route fails +27.1     0         +8.3   GRT-0232     --    330.10 x 258.12 um, east arm at 80-83%
-``mcr_route_12``         top       detailed route     +10.4     0         +10.3  0            --    330.10 x 258.12 um, 57.39% at global route
+``mcr_route_12``         top       GDS, sign-off      +3.2      0         +1.7   0            0     330.10 x 258.12 um, 57.40%, FAIL 3 items
 ``mcr_lane_eco_4``       lane      GDS, sign-off      +6.2      0         +2.7   --           0     140.78 x 106.38 um, 143 cells added, PASS
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================

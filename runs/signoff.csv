@@ -1,18 +1,19 @@
 name,figure,value
 mcr,bench_cycles,7073
 mcr,bench_hit_samples_per_cycle,4
-mcr,cell_area_um2,3590.15
+mcr,cell_area_um2,3571.59
 mcr,core_area_um2,82491.6
 mcr,die_area_um2,85205.9
 mcr,excepted_endpoints,16
 mcr,exceptions,4
-mcr,hold_slack_ns,0.003111
+mcr,hold_slack_ns,0.001732
 mcr,max_delays_ns,0.9375
 mcr,period_ns,0.9375
-mcr,setup_slack_ns,0.009288
+mcr,power_mw,667.051
+mcr,setup_slack_ns,0.003232
 mcr,synth_cells,17725
 mcr,timed_endpoints,25316
-mcr,wire_length_um,556603
+mcr,wire_length_um,557368
 mcr_lane,bench_cycles,7073
 mcr_lane,bench_hit_samples_per_cycle,4
 mcr_lane,cell_area_um2,5177.64

@@ -10,8 +10,9 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the lane of the current RTL is signed off; the top is not, and
-its rebuild on that lane is under way.** The RTL freeze was re-opened a
+**Status: the lane of the current RTL and its ECO revision are signed off;
+the top is routed on that lane and misses three sign-off items and two
+own checks.** The RTL freeze was re-opened a
 second time, for a livelock of the brick cache that bench traffic found
 after the lane had been signed off: with one idle cycle before every fill
 burst, two lanes' waiting samples retried in the cycle of a fill's first
@@ -43,36 +44,37 @@ lane with 143 cells added and none moved; its whole sign-off passes too
 no fill-beat stall cycle in `workload`). Both rows are in
 `runs/signoff.csv`.
 
-The top was last routed as `mcr_route_10`, on the lane of the former
-freeze, on the fixed outline of 330.102 x 258.12 um (1.28:1). Its whole
-`signoff run` on commit 4548c32 met setup and hold at every corner and mode
-(+9.3 ps at the slow corner, +3.1 ps of hold at the fast one), slew,
-capacitance, parasitics, LVS and the bench, and flat timing with its lane
-passed at both corners. It failed on function, from a scan chain reorder
-fault of the tree stage (17 registers of the fill master's address adder),
-on port skew (83.4 ps against 46.9 ps on five command decoder registers),
-on the clock slew of one register pin, on utilization (57.69% against
-54 +/- 3) and on one router marker (`runs/mcr_route_10.rst`). The flow now
-fixes each at its cause: the reorder moves only the scan output's own path,
-the tree stage moves a branch buffer that stands far from its loads, feeds
-a stray leaf from the net that times it and gives a stray register a leaf
-of its own, hold repair uses the HB cells, and the fix stage blocks the M7
-track beside a strap at a kept marker. On the new lane the tree stage reads
-no port register further than 35.0 ps from the mean at the slow corner (a
-one-corner reading of placement parasitics, not the sign-off's) and 429
-hold cells. Its global routing overflowed in the east arm after the slew
-repair (`mcr_route_11`). The next run (`mcr_route_12`, flow of commit
-3520dff), with every third row of the arm past its entrance closed to
-global placement, passed global routing with no overflow (setup +10.4 ps
-and hold +10.3 ps after its repair, 799 HB hold cells, utilization 57.39%)
-and was in detailed routing when this README was written. The top figures of the table that name
-`mcr_route_7` come from the RTL before the lookup change (commit d2e7abc),
-on the former outline of 342.356 x 237.4 um. What is closed and what is
-open is listed below.
+The top of this RTL is routed to GDS on that lane as `mcr_route_12` (flow
+of commit b71dc31), on the fixed outline of 330.102 x 258.12 um (1.28:1).
+Its whole `signoff run` on commit @SOCOMMIT@ is not a pass but gets much
+further than the former top's: setup +3.2 ps at the slow corner, hold
++1.7 ps at the fast one, slack in every mode, equivalence, the RTL
+comparison, gate-level simulation, power (667 mW), routing, DRC, LVS,
+levels, bench, coverage and mutants pass. It misses port skew on two
+command decoder registers (54.7 ps against 46.9 ps), the slew limit on five
+pins at the fast corner only (324.8 ps against 320 ps) and the top's drop
+share (1.81% against 1.6%). Of the own scripts, the scan shift simulation
+(80 chains), the four-state simulation, SLVT (3.35%) and the channel width
+pass; flat timing misses setup by 44.6 ps at the slow corner into lane 0's
+first scan register, and utilization reads 57.40% against 54 +/- 3.
+
+The former top `mcr_route_10`, on the lane of the former freeze, failed on
+function from a scan chain reorder fault of the tree stage, on port skew
+(83.4 ps on five registers), one clock pin's slew, utilization (57.69%) and
+one router marker (`runs/mcr_route_10.rst`). The flow now fixes the reorder
+at its cause, moves a branch buffer that stands far from its loads, feeds a
+stray leaf from the net that times it, gives a stray register a leaf of its
+own, repairs hold with the HB cells, closes every third row of the east
+arm past its entrance in global placement (`mcr_route_11` overflowed
+there), and in its fix stage frees the nets that end on a gcell line
+inside a pin and repairs setup by sizing (`runs/mcr_route_12.rst`). The top
+figures of the table that name `mcr_route_7` come from the RTL before the
+lookup change (commit d2e7abc), on the former outline of 342.356 x 237.4
+um. What is closed and what is open is listed below.
 
 ![Routed lane (run mcr_lane_v15_2): bank macros blue, cells orange to red by density](runs/mcr_lane_v15_2.png)
 
-The routed top of this RTL (run `mcr_route_10`) is in `runs/mcr_route_10.png`, the former one (`mcr_route_7`) in `runs/mcr_route_7.png`.
+The routed top of this RTL (run `mcr_route_12`) is in `runs/mcr_route_12.png`, the former ones in `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
 
 ## Targets and measured results
 
@@ -84,25 +86,25 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +9.3 ps routed (former lane, netlist with the scan reorder fault), all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_10`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +105.3 ps routed, sign-off timing | `mcr_route_10` |
-| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +3.1 ps (fast) routed (former lane); all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_10` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top (former lane): slack, corners, parasitics and electrical pass, clocks open (port skew 83.4 ps against 46.9 ps, one register clock pin 83.6 ps of slew at TT) | `mcr_lane_v15_2`, `mcr_route_10` |
-| equivalence and gate-level simulation | final netlist equal to the RTL | lane and ECO lane pass; top fails on 17 registers of the fill master's address adder, from the scan reorder fault (fixed in the flow, not yet rebuilt) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_10` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +3.2 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_12`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +135.8 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_12` |
+| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +1.7 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_12` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners and parasitics pass, clock slew 25.1 ps; clocks open on port skew (54.7 ps against 46.9 ps on 2 of 491 port registers), electrical open on 5 pins over the slew limit at the fast corner (324.8 ps against 320) | `mcr_lane_v15_2`, `mcr_route_12` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels and in the ECO lane (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_12` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +6.7 ps, from a copy of the replay flag to a candidate's waiting flag) | `mcr_lane_lookup_3`, `mcr_lane_v15_2` |
 | lane cells | 25,000 estimate, 50,000 limit | 32,550 at synthesis, 36,504 routed plus 3,318 taps (specification, section Size) | `mcr_lane_v15_2` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 23,802 routed, plus 2,601 taps | `mcr_route_10` |
-| utilization | lane 52%, top 54% | lane 51.25% routed; top 57.69% routed (former lane), 0.69 points over the 3-point band; 54.84% after a trial tree with the HB hold cells | own floorplan check on `mcr_lane_v15_2` and `mcr_route_10` |
-| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_10` |
-| SLVT share | at most 28% per level | lane 8.52% routed, top 3.21% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_10` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.23% (VDD), 1.30% (VSS) at 680 mW on the former top; not read on `mcr_route_10`, whose workload run fails on the netlist | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_7` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7, DRC and LVS pass, routing fails on one M7 spacing marker (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_10` |
-| power, workload | none | lane 146.0 mW; top 680.4 mW with the four lanes of the former RTL, not read on `mcr_route_10` | sign-off power check, `mcr_lane_v15_2`, `mcr_route_7` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_10`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_10` |
-| flat timing across levels | setup and hold at both corners | passes: setup +9.3 ps and hold +9.0 ps (SS), setup +230.4 ps and hold +3.1 ps (FF) | `scripts/flat_timing.sh` on `mcr_route_10` with `mcr_lane_clock_4` (not run with the current lane) |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 23,150 routed, plus 2,601 taps | `mcr_route_12` |
+| utilization | lane 52%, top 54% | lane 51.25% routed; top 57.40% routed, 0.40 points over the 3-point band | own floorplan check on `mcr_lane_v15_2` and `mcr_route_12` |
+| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_12` |
+| SLVT share | at most 28% per level | lane 8.52% routed, top 3.35% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_12` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.81% (VDD), 1.80% (VSS) at 667 mW, over the top's share (1.23% and 1.30% at 680 mW on the former top `mcr_route_7`) | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_12` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_12` |
+| power, workload | none | lane 146.0 mW; top 667.1 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_12` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_12`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_12` |
+| flat timing across levels | setup and hold at both corners | slow corner fails: setup -44.6 ps into lane 0's first scan register, hold +13.3 ps; fast corner passes: setup +198.9 ps, hold +1.7 ps | `scripts/flat_timing.sh` on `mcr_route_12` with `mcr_lane_v15_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check (ECO lane: `mcr_lane_eco_4`) |
 
@@ -195,11 +197,14 @@ pass, and the utilization is 55.69%.
   lane (setup -169.6 ps at the slow corner on lane scan-in paths behind up
   to 1,035 ps of slew, hold -7.1 ps at the fast corner into
   `u_lane3/control_l1[105]`), from two faults of the lane views that are
-  now fixed in the flow. On `mcr_route_10` it passes at both corners
-  (setup +9.3 ps and hold +9.0 ps at the slow corner, hold +3.1 ps at the
-  fast one; into the lanes +21.0 ps of setup at the slow corner). That
-  netlist carries the scan reorder fault below, which changes no timing
-  path's length but makes its function wrong.
+  now fixed in the flow. On `mcr_route_10` it passed at both corners. On
+  `mcr_route_12` with the current lane it misses setup by 44.6 ps at the
+  slow corner on one path, from the top's scan chain into lane 0's first
+  scan register (`u_displacement.out_position[14]` SI), which the lane's
+  slow view times with positive slack; the next such path, into lane 1,
+  has +1.5 ps. Hold passes at both corners (+13.3 ps and +1.7 ps). The
+  difference between the view and the flat netlist on that input has not
+  been traced.
 - Mutant 107 of the lane (the pointer update of phase 0 inverted) is
   equivalent. It loads `from_pointer[0]` from `next_pointer[0]` in every
   cycle except the one after a claim, so it differs from the design only in
@@ -350,57 +355,38 @@ pass, and the utilization is 55.69%.
   already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
   base refetches held bricks too (581 bursts in `collision`); no review row
   covers that yet.
-- The top of this RTL is not signed off. `mcr_route_10` (record
-  `runs/mcr_route_10.rst`) was routed on the signed-off lane's views after
-  four attempts that stopped on the lane view faults and on congestion in
-  the east arm, which a soft blockage over the arm's first 30 um in global
-  placement and a 15% M2 derate there cured. Its whole `signoff run` fails
-  equivalence, the RTL comparison and gate-level simulation, and so power
-  and IR (no workload activity), on one fault of the tree stage: the scan
-  chain reorder moved the input of a repair buffer on the last flop of a
-  chain to the new last flop, and that buffer also drives the fill master's
-  address adder (17 registers). `flow/scripts/scan_reorder.tcl` now moves
-  only the scan output's own path and stops when any other input changes
-  its net. A tree stage run with it (scratch build, placement of
-  `mcr_route_10`) kept the data function of all 4,185 registers, read by a
-  structural comparison of their fan-in cones with placement's (a
-  diagnostic run by hand, not kept in the repository; it showed the same 17
-  registers on the faulty database). The sign-off's equivalence check has
-  not run on a top built with the change. The top must be built again from
-  the tree stage.
+- The top's whole sign-off on `mcr_route_12` misses three items. Port
+  skew is 54.7 ps against 46.9 ps at the slow corner on two command decoder
+  registers (`u_cmd_decoder.queue_addr[17]` 54.7 ps after the mean); the
+  former top missed by 83.4 ps on five, before the tree stage moved its far
+  branch buffers and fed its stray leaf and registers. The leaf of these two
+  registers has not been traced. Five pins miss the slew limit at the fast
+  corner only, worst 324.8 ps against 320 ps on the scan enable of
+  `u_bus_pipe.out_data[229]` in the east arm; the fix stage's slew repair
+  reads the slow corner's limit and left them. The static drop is 1.81%
+  (VDD) and 1.80% (VSS) against the top's 1.6% share, at the store macros
+  at the spine's ends, with 667 mW of workload power; the former top read
+  1.23% and 1.30% (`mcr_route_7`), and the grid there has not been read
+  again.
+- The scan reorder fault of `mcr_route_10` (a repair buffer that also
+  drove the fill master's address adder moved onto another flop's output,
+  17 registers wrong) is fixed in `flow/scripts/scan_reorder.tcl`, which
+  moves only the scan output's own path and stops when any other input
+  changes its net. On `mcr_route_12` the sign-off's equivalence, RTL
+  comparison, gate-level simulation and power checks pass.
 - The routed repair of `mcr_route_10` took setup from +9.6 ps to -271.6 ps
   and hold from -5.6 ps to -403 ps: its 21 new clock leaf drivers were
   routed around the spine over up to 576 um, and its rerouting of 4,223
-  nets left 12 markers. The flow now passes the routed database through it
-  and repairs the few misses in a new fix stage (`flow/mcr/route_fix.tcl`),
-  which met setup (+9.3 ps), hold (+9.0 ps at SS, +3.1 ps at FF) and slew
-  with 56 changed cells on this run.
-- Port skew at the top was 83.4 ps against 46.9 ps at the slow corner on
-  five command decoder registers of `mcr_route_10`, and one register clock
-  pin read 83.6 ps of slew at the typical corner against 60 ps. The tree
-  builder had left two level-four buffers in the east arm 85 and 121 um
-  from the leaves they drive in the north spine, hung one leaf 122 um from
-  its parent, and put three registers 35 to 58 um from their leaves. The
-  tree stage now moves the two buffers, feeds the stray leaf through
-  repeaters and gives the stray registers a buffer of their own. On the
-  current lane its own one-corner reading puts no port register further
-  than 35.0 ps from the mean and no register further than 30 um from its
-  leaf. The sign-off's clocks check has not run on a top built this way.
-- One M7 spacing marker is left on `mcr_route_10` (net1016, a pass-through
-  bit over lane 1 beside a VSS strap). The router kept it through 64
-  iterations, the repair's two marker rounds and the fix stage with the
-  net's cells moved 1 um. The fix stage now blocks that track along the
-  marker, and on a copy of the database it routed with no marker and the
-  same timing; the sign-off's routing, DRC and LVS checks pass on that copy.
-- The top's utilization is 57.69% on `mcr_route_10`, over the band of 54%
-  +/- 3 points, with 626 hold buffers from the tree and 905 from global
-  routing. With the HB hold cells a trial tree on `mcr_route_10`'s
-  placement took 276 and its global routing 452, and read 54.84% after the
-  tree. On the current lane (`mcr_route_12`) the top reads 57.39% after
-  global routing, with 452 HB cells from the tree, 347 from global routing
-  and 459 slew repair buffers, still over the band. The hard blockages
-  beyond the track counts (below) are the reserve that would bring it
-  down, and they change the floorplan.
+  nets left 12 markers. The flow passes the routed database through it and
+  repairs the few misses in the fix stage (`flow/mcr/route_fix.tcl`), which
+  on `mcr_route_12` took setup from -22.3 ps to +3.2 ps with 8 changed
+  cells and routed with no violation.
+- The top's utilization is 57.40% on `mcr_route_12`, over the band of 54%
+  +/- 3 points, with 452 HB hold cells from the tree, 347 from global
+  routing and 459 slew repair buffers (`mcr_route_10`: 57.69% with 626 and
+  905 BUFx2 hold buffers). The hard blockages beyond the track counts
+  (below) are the reserve that would bring it down, and they change the
+  floorplan.
 - The top's global routing on the current lane (`mcr_route_11`) needed 30
   extra iterations to reach no overflow, and the incremental route after
   the slew repair's 340 buffers overflowed by one or two tracks in 68 gcells
