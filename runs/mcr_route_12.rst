@@ -117,7 +117,7 @@ under them failed any more, and record found no recorded power figure::
 
 The pending rows now name this run's misses, and the run was made again
 with ``--record``, so that ``runs/signoff.csv`` holds its figures
-(@RECORDRESULT@).
+(SIGNOFF OPEN, 26 checks passed; open: ir, clocks and electrical, each under a pending row).
 
 Own scripts on the final database::
 

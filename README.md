@@ -46,7 +46,8 @@ no fill-beat stall cycle in `workload`). Both rows are in
 
 The top of this RTL is routed to GDS on that lane as `mcr_route_12` (flow
 of commit b71dc31), on the fixed outline of 330.102 x 258.12 um (1.28:1).
-Its whole `signoff run` on commit @SOCOMMIT@ is not a pass but gets much
+Its whole `signoff run` on commit b71dc31 (the pending rows of de4990b)
+is not a pass but gets much
 further than the former top's: setup +3.2 ps at the slow corner, hold
 +1.7 ps at the fast one, slack in every mode, equivalence, the RTL
 comparison, gate-level simulation, power (667 mW), routing, DRC, LVS,
