@@ -12,8 +12,7 @@ clock crosses the block through two register stages.
 
 **Status: the lane of the current RTL and its ECO revision are signed off;
 the top is routed on that lane and misses three sign-off items and two
-own checks.** The RTL freeze was re-opened a
-second time, for a livelock of the brick cache that bench traffic found
+own checks.** The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
 after the lane had been signed off: with one idle cycle before every fill
 burst, two lanes' waiting samples retried in the cycle of a fill's first
 beat, missed their own brick behind the claim mask, and kept the fill port
@@ -46,12 +45,11 @@ no fill-beat stall cycle in `workload`). Both rows are in
 
 The top of this RTL is routed to GDS on that lane as `mcr_route_12` (flow
 of commit b71dc31), on the fixed outline of 330.102 x 258.12 um (1.28:1).
-Its whole `signoff run` on commit b71dc31 (the pending rows of de4990b)
-is not a pass but gets much
-further than the former top's: setup +3.2 ps at the slow corner, hold
-+1.7 ps at the fast one, slack in every mode, equivalence, the RTL
-comparison, gate-level simulation, power (667 mW), routing, DRC, LVS,
-levels, bench, coverage and mutants pass. It misses port skew on two
+Its whole `signoff run` on commit b71dc31, with the pending rows of
+de4990b, gives SIGNOFF OPEN: 26 checks pass, among them setup +3.2 ps at
+the slow corner, hold +1.7 ps at the fast one, slack in every mode,
+equivalence, the RTL comparison, gate-level simulation, power (667 mW),
+routing, DRC, LVS, levels, bench, coverage and mutants. It misses port skew on two
 command decoder registers (54.7 ps against 46.9 ps), the slew limit on five
 pins at the fast corner only (324.8 ps against 320 ps) and the top's drop
 share (1.81% against 1.6%). Of the own scripts, the scan shift simulation
