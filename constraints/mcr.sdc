@@ -147,6 +147,17 @@ if {$functional} {
   set_input_delay {*}$bus_edge -max 330 $bus_scan_in
   set_input_delay {*}$bus_edge -min 0 $bus_scan_in
 
+  # Scan inputs carry no functional data. The chains connect each one only
+  # to the SI pin of its chain's first flop, in the top or in a lane, and
+  # with scan_en at 0 in func every scan flop takes D, so no path from a
+  # scan input reaches a register output. Their setup is timed in shift.
+  # Through the lane views the scan input into u_lane0 met setup here,
+  # while flat timing read -44.6 ps on the same path (run mcr_route_12).
+  # The hold check stays.
+  if {$mode eq "func"} {
+    set_false_path -setup -from [concat $scan_in_ports $bus_scan_in]
+  }
+
   # Scan enable, free only in the flow. Both sign-off modes hold it constant,
   # and shift times it at 10 ns, so the flow drops its setup checks and keeps
   # it free only for slew and hold repair on the shift paths.

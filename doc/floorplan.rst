@@ -206,7 +206,7 @@ passes them to the flow. A new lane outline therefore needs no edit. Give
 the derivation:
 
 ============================ ===================================================
-item                         figure (lane of ``mcr_lane_clock_4``)
+item                         figure (lane of ``mcr_lane_v15_2``)
 ============================ ===================================================
 lane outline                 140.778 x 106.38 um, 866 signal pins over y 20.28
                              to 86.11 um of the lane
@@ -217,17 +217,22 @@ spine                        41.44 + 2 x 1.0 (halo) = 43.47 um
 channel                      the 12 um limit in rows, 11.88 um
 core                         325.026 x 253.8 um
 die                          330.102 x 258.12 um (1.28:1)
-cell area after the tree     3,423 um2 (run ``mcr_cts_2``)
-placeable area at 54%        3,423 / 0.54 = 6,338.9 um2
+cell area                    3,647 um2, routed (run ``mcr_route_12``)
+placeable area at 54%        3,647 / 0.54 = 6,753.7 um2
 outside the spine            east arm 1,672.4 + west arm band 380.1 +
                              pass-through rows 228.1 = 2,280.6 um2
-spine placeable              6,338.9 - 2,280.6 = 4,058.3 um2, of the spine's
+spine placeable              6,753.7 - 2,280.6 = 4,473.1 um2, of the spine's
                              11,032.7 less 2,247.2 of store macros
-pin strips                   four of 13.662 x 86.36 um
-logic column                 16.146 um
-vertical tracks              1,865 at the channel edge of the spine, against
+pin strips                   four of 12.474 x 86.36 um
+logic column                 18.522 um
+vertical tracks              1,816 at the channel edge of the spine, against
                              1,732 lane pins
 ============================ ===================================================
+
+The cell area is the routed one, with the hold and repair cells that
+utilization counts. Sized from the area after the tree (3,423 um2, run
+``mcr_cts_2``), the strips were 13.662 um wide and the routed top came out
+at 57.40% (run ``mcr_route_12``).
 
 The band is what a store row at a spine end needs, with its halo, beyond
 the lane's pin span, so that no lane pin stands beside a store row. The
@@ -278,12 +283,12 @@ west arm                   11.88       fill port and command stream, routing
                                        only, but for a band of ten rows
                                        (2.7 um) for their port buffers and
                                        repeaters
-pin strips                 14.094      vertical wires of the lane pins, which
+pin strips                 12.474      vertical wires of the lane pins, which
                                        need M3 where no cell sits
-band over the west lanes   12.42       no cell of the top belongs there
-band below the east lanes  12.42       the pass-through leaves the channel for
+band over the west lanes   14.58       no cell of the top belongs there
+band below the east lanes  14.58       the pass-through leaves the channel for
                                        its south pins on M7
-band over the east lanes   10.80       the same wires from the north rows; the
+band over the east lanes   12.96       the same wires from the north rows; the
                                        six rows at the edge stay open
 ========================== =========== ===========================================
 
@@ -292,8 +297,8 @@ pins) cross a horizontal cut. Where no cell sits, M3, M5 and M7 give 50.6
 vertical tracks per um after the router's derates and the supply straps,
 and over cells M5 and M7 give 29.8. A spine of cells alone would give
 43.47 x 29.8 = 1,296 tracks, so the strips must be at least
-(1,732 - 1,296) / (2 x 20.8) = 10.5 um wide. The strips of 14.094 um give
-1,883 tracks. The extra 3.6 um of each strip and the three bands are set by
+(1,732 - 1,296) / (2 x 20.8) = 10.5 um wide. The strips of 12.474 um give
+1,816 tracks. The extra 2.0 um of each strip and the three bands are set by
 the utilization target and the store rows, not by the track counts.
 
 Pass-through
@@ -404,10 +409,14 @@ away (run ``mcr_route_5``). The M6 to M7 vias use a
 the deck's via spacing. M8 and M9 carry no signal, so they are filled with
 straps of their widest width (2 um).
 
-The bumps are 16 um pads on a 50 um pitch for each rail, 35 of each: the
-VDD array starts at the south-west corner and the VSS array at the north-east
-corner, each with its outer pads on the die edge, so both rails reach the
-lanes' outer edges and both rows of store macros. The static drop is judged
+The bumps are 16 um pads on a 50 um pitch for each rail, 35 of each. The
+VDD columns start at the west edge and the VSS columns at the east edge, so
+the rails alternate along a row, and both rails share five rows centred on
+the die. With VDD's rows from the south edge and VSS's from the north edge,
+each rail's last row stood 31 to 36 um from the store row at the far end of
+the spine, and the top dropped 1.81% (VDD) and 1.80% (VSS) against its 1.6%
+share (run ``mcr_route_12``). On the same database with the rows centred,
+the sign-off command reads 1.37% and 1.19%. The static drop is judged
 from feed points on the M9 straps under each pad (``signoff/mcr_power.toml``,
 written by ``scripts/bump_sources.tcl`` from the top's database).
 

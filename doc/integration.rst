@@ -247,6 +247,12 @@ each way (10% on the store macros, which have a typical view only). Hold at
 the lanes' clock pins takes 18 ps more uncertainty, because the lane views
 hold the lanes' paths without their derates.
 
+In ``func`` the scan inputs carry no setup check. With ``scan_en`` at 0
+every scan flop takes its D input, and each scan input reaches only the SI
+pin of its chain's first flop, in the top or in a lane, so no path from it
+reaches a register output. Their setup is timed in ``shift`` and their hold
+in both modes.
+
 The constraints assume a ``BUFx2_ASAP7_75t_R`` driving every input and a
 load of 5 fF on every output. The budgets and the slew repair hold for that
 drive and load only (section Pass-through).
@@ -416,10 +422,11 @@ lane M6 (pins)      0.288      5.4          H         the lane's supply pins
 
 The pitch is that of one rail's straps, and the other rail's straps lie
 beside them. The static drop is judged with bumps of 16 um on a 50 um pitch
-for each rail, 35 of each, the ``VDD`` array from the south-west corner and
-the ``VSS`` array from the north-east corner, each with its outer pads on
-the die edge. The feed points are the M9 straps under each pad, 100 for each
-rail, in ``signoff/mcr_power.toml``, which ``scripts/bump_sources.tcl`` writes from
+for each rail, 35 of each. The ``VDD`` columns start at the west edge and
+the ``VSS`` columns at the east edge, so the rails alternate along a row,
+and both rails share five rows centred on the die (y 29.06 to 229.06 um on
+the present outline). The feed points are the M9 straps under each pad, 100
+for each rail, in ``signoff/mcr_power.toml``, which ``scripts/bump_sources.tcl`` writes from
 the top's floorplan database on the present outline. A chip bump plan other than this one is not covered by
 the drop figures.
 

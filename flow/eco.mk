@@ -67,7 +67,8 @@ ECO_TOP_START ?= $(ECO_DIR)/build/mcr/results/asap7/mcr/base
 eco-top:
 	@test -f $(ECO_RESULTS)/6_final.gds || { echo "eco: no ECO lane in $(ECO_RESULTS)"; exit 1; }
 	@test -f $(ECO_TOP_START)/6_final.odb || { echo "eco: no routed top in $(ECO_TOP_START)"; exit 1; }
-	mkdir -p $(ECO_TOP)/lane_views $(ECO_TOP)/logs $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP)/lane_views $(ECO_TOP)/logs $(ECO_TOP_RESULTS) \
+	  $(ECO_TOP)/logs/asap7/mcr/eco $(ECO_TOP)/reports/asap7/mcr/eco
 	for corner in slow typical fast; do \
 	  LANE_ODB=$(ECO_RESULTS)/6_final.odb LANE_SDC=$(ECO_RESULTS)/6_final.sdc LANE_CORNER=$$corner \
 	  LANE_VIEWS_DIR=$(ECO_TOP)/lane_views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \

@@ -154,3 +154,51 @@ flat timing, slow setup    +9.3 ps              -44.6 ps
 
 Not run on this top: ``make eco-top``, the top's ECO sign-off and
 ``make handoff``.
+
+Reading of the misses after the run
+-----------------------------------
+
+The open items were read again on this database before the next run.
+
+Static drop. The worst points were the store macros at the spine ends:
+``u_disp_store.g_bank[2]`` at (169.2, 239.0) on VDD and ``g_bank[6]`` at
+(169.2, 18.7) on VSS. The VDD bump rows ran from the south edge (y 8 to
+208 um) and the VSS rows from the north edge (y 54.4 to 254.4 um), so each
+rail's nearest row stood 31 to 36 um from the store row at the far end.
+``scripts/bump_sources.tcl`` now puts both rails on five rows centred on
+the die (y 29.06 to 229.06 um), with the columns as before. The grid is
+unchanged. ``signoff run signoff/mcr.toml --only ir`` on this database:
+
+========= ====================== ======================
+rail      rows from opposite     rows centred
+          edges
+========= ====================== ======================
+VDD       1.81%                  1.37% (at clkrep_85)
+VSS       1.80%                  1.19% (at clkbuf_store_6)
+========= ====================== ======================
+
+Port skew. Both registers over the limit are the first flops of top scan
+chains (``u_cmd_decoder.queue_addr[17]`` follows ``scan_in[69]``). They are
+port registers through their SI pins, and ``flow/scripts/scan_reorder.tcl``
+put the latest leaf of each chain first, here a leaf behind the command
+decoder's queue clock gate, 557 ps from the port against a mean of 516 ps
+without derates. The reorder now puts the leaf nearest the clock's mean
+first and the next nearest last. On this run's tree database (hold cells
+taken out, so that the chains can be walked) every chain's ends came
+within 14 ps of the mean.
+
+Flat timing. The lane view's setup arc at ``scan_in[0]`` lets data arrive
+61.9 ps after the lane's clock pin, while the lane's own path from that pin
+(two hold cells and a buffer, 290 ps) against its register's 350.5 ps clock
+latency allows 37.6 ps before uncertainty. The top's path from ``scan_in[0]``
+to the lane pin takes 207 ps after the 330 ps budget. The path exists only
+through the SI pin of a scan flop, which ``scan_en`` at 0 deselects in
+``func``, so the constraints now drop its setup check in ``func``. Why the
+view is 24 ps more lenient than the lane's own timing has not been traced.
+
+Slew at the fast corner. The five pins are on one net, ``net1178``, which
+the input buffer ``input1179`` (BUFx24) of ``scan_en`` drives into 89 loads
+and 122 fF over 19 x 9 um of the east arm. Its rising slew is 324.8 ps and
+its falling slew 66 ps at FF; the driver's input slew is 29.9 ps. The fix
+stage's ``repair_design`` ran without parasitics of its own (EST-0027),
+inserted three buffers in four nets and left the five pins. Not fixed.

@@ -45,10 +45,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib \
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/fakeregfile_128x64.lib \
   $(MCR_LANE_VIEWS)/mcr_lane_fast.lib
 
-# Outline from the lane abstract, the store macro and the top's cell area
-# after the clock tree, measured on run mcr_cts_2. outline.py prints the derivation
+# Outline from the lane abstract, the store macro and the top's cell area.
+# The cell area is the routed one of run mcr_route_12 (3,647 um2), hold and
+# repair cells included, since utilization counts them; sized from the area
+# after the tree (3,423 um2, run mcr_cts_2), that run came out at 57.40%.
+# Only the pin strips' width follows it. outline.py prints the derivation
 # with --report.
-MCR_CELL_AREA_UM2 = 3423
+MCR_CELL_AREA_UM2 = 3647
 MCR_UTILIZATION_PCT = 54
 MCR_CHANNEL_LIMIT_UM = 12
 MCR_HALO_UM = 1

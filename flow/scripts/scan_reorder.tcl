@@ -5,6 +5,14 @@
 # tree is built, each chain keeps its flops and ports, and its flops are
 # taken leaf by leaf, latest leaf first, in their stitched order within a
 # leaf. A shift path then runs within a leaf or into an earlier one.
+#
+# The first and last flops of a chain are port registers, on the paths
+# from its scan input and to its scan output, and must be clocked within
+# the port skew limit of the registers' mean. Latest leaf first put a gated
+# command decoder leaf at the head of a chain, 54.7 ps after the mean at
+# the slow corner against 46.9 (run mcr_route_12). So the leaf nearest the
+# mean of the chain's clock comes first, and the next nearest last. Each
+# chain then has at most two shift paths into a later leaf.
 namespace eval ::scan_reorder {}
 set ::scan_reorder::block [ord::get_db_block]
 set ::scan_reorder::dbu [$::scan_reorder::block getDbUnitsPerMicron]
@@ -89,6 +97,41 @@ foreach inst [$::scan_reorder::block getInsts] {
   }
 }
 
+# mean clock arrival of the chained flops of each clock, slow corner
+set ::scan_reorder::sums [dict create]
+foreach line [split $::scan_reorder::listing "\n"] {
+  foreach name [lrange $line 3 end] {
+    if {![dict exists $::scan_reorder::by_name $name]} continue
+    set pin [get_pins [[dict get $::scan_reorder::by_name $name] getName]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set clock_name [get_full_name [lindex [get_property $pin clocks] 0]]
+    dict update ::scan_reorder::sums $clock_name entry {
+      lassign [expr {[info exists entry] ? $entry : {0.0 0}}] sum count
+      set entry [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+    }
+  }
+}
+set ::scan_reorder::means [dict create]
+dict for {clock_name entry} $::scan_reorder::sums {
+  lassign $entry sum count
+  dict set ::scan_reorder::means $clock_name [expr {$sum / $count}]
+  puts [format "scan_reorder: %d chained flops on %s, mean clock arrival %.1f ps" $count $clock_name [expr {$sum / $count}]]
+}
+
+# the leaf group nearest an arrival
+proc ::scan_reorder::nearest {groups arrival} {
+  set best 0
+  set index 0
+  foreach group $groups {
+    if {abs([lindex $group 0] - $arrival) < abs([lindex [lindex $groups $best] 0] - $arrival)} {
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
 set ::scan_reorder::out_pins {}
 set ::scan_reorder::orders {}
 set ::scan_reorder::before 0
@@ -139,10 +182,28 @@ foreach line [split $::scan_reorder::listing "\n"] {
     }
     lappend groups [list [expr {$sum / [llength $members]}] $members]
   }
+  set groups [lsort -real -decreasing -index 0 $groups]
+  set clock_name [get_full_name [lindex [get_property [get_pins [[lindex $insts 0] getName]/CLK] clocks] 0]]
+  set clock_mean [dict get $::scan_reorder::means $clock_name]
+  set first {}
+  set last {}
+  if {[llength $groups] > 1} {
+    set at [::scan_reorder::nearest $groups $clock_mean]
+    set first [list [lindex $groups $at]]
+    set groups [lreplace $groups $at $at]
+  }
+  if {[llength $groups] > 1} {
+    set at [::scan_reorder::nearest $groups $clock_mean]
+    set last [list [lindex $groups $at]]
+    set groups [lreplace $groups $at $at]
+  }
   set ordered {}
-  foreach group [lsort -real -decreasing -index 0 $groups] {
+  foreach group [concat $first $groups $last] {
     lappend ordered {*}[lindex $group 1]
   }
+  set ::scan_reorder::ends [list [dict get $arrivals [lindex $ordered 0]] [dict get $arrivals [lindex $ordered end]]]
+  puts [format "scan_reorder: chain %s on %s, first flop %.1f ps and last flop %.1f ps against the mean of %.1f ps" \
+    $index $clock_name {*}$::scan_reorder::ends $clock_mean]
   incr ::scan_reorder::before [::scan_reorder::late_steps $insts $arrivals]
   incr ::scan_reorder::after [::scan_reorder::late_steps $ordered $arrivals]
   set ::scan_reorder::wire_before [expr {$::scan_reorder::wire_before + [::scan_reorder::wire $insts]}]
