@@ -139,6 +139,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 if {"electrical" in $misses} {
   report_check_types -max_slew -max_capacitance -violators
+  # The repair has no wire estimate of its own here (EST-0027). With no
+  # margin it inserted three buffers in four nets and left five pins of the
+  # scan enable net in the east arm (89 loads, 122 fF on a BUFx24) 1.8 to
+  # 4.8 ps over the 320 ps limit at the fast corner (run mcr_route_12), so
+  # it repairs to 20% under the limit here.
+  set ::env(SLEW_MARGIN) 20
   set small_buffers [get_lib_cells {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7*}]
   set_dont_use $small_buffers
   repair_design_helper
