@@ -58,6 +58,15 @@ from = ["rst_n", "bus_rst_n"]
 modes = ["shift"]
 reason = "the synchronizers stay out of the scan chains, so shift sees the same two-stage release"
 
+# Scan inputs into the lanes. The constraints drop their setup check in
+# func, so the command takes them as asynchronous there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "with scan_en at 0 in func each lane scan input reaches only the SI pin of its chain's first flop, which the flop does not select, so it carries no functional data (integration guide, Clocks)"
+
 # AR fields that the fill port's protocol fixes
 [[allow]]
 what = "constant_output"
