@@ -402,6 +402,37 @@ proc mcr_path {from_x from_y to_x to_y} {
 # input slew (run mcr_cts_4).
 set ::mcr_spacing [expr {60 * $unit}]
 set ::mcr_repeaters 0
+
+# Keep repeaters of parallel chains off one rail. The chains to the four
+# store clock buffers of a row run side by side, and their repeaters were
+# legalized into one row end at the edge of the spine's logic column: four
+# BUFx12 on 3.7 um of M1 and M2 rail short of the nearest M5 strap, where
+# the static drop read 1.74% against 1.6% (run mcr_route_13). A repeater
+# within 3 um of another one along a row moves two rows up or down, in
+# turn, until it is clear.
+set ::mcr_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::mcr_repeater_points [dict create]
+proc mcr_spread {x y} {
+  set reach [expr {3 * $::mcr_unit}]
+  for {set k 0} {$k < 24} {incr k} {
+    set dy [expr {($k % 2 ? -1 : 1) * (($k + 1) / 2) * 2 * $::mcr_row_height}]
+    set clear 1
+    foreach point [dict values $::mcr_repeater_points] {
+      lassign $point px py
+      if {abs($px - $x) < $reach && abs($py - ($y + $dy)) < 2 * $::mcr_row_height} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  if {!$clear} {
+    set dy 0
+  }
+  return [list $x [expr {$y + $dy}]]
+}
 set ::mcr_block $block
 set ::mcr_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 proc mcr_chain {buffer candidate} {
@@ -436,7 +467,9 @@ proc mcr_chain {buffer candidate} {
       }
       set distance [expr {$distance - $leg_length}]
     }
+    lassign [mcr_spread $x $y] x y
     set name clkrep_[incr ::mcr_repeaters]
+    dict set ::mcr_repeater_points $name [list $x $y]
     set repeater [odb::dbInst_create $::mcr_block $::mcr_buffer_master $name]
     set output [odb::dbNet_create $::mcr_block ${name}_net]
     $output setSigType CLOCK
@@ -453,6 +486,7 @@ proc mcr_chain {buffer candidate} {
 proc mcr_unchain {buffer cells} {
   [$buffer findITerm A] disconnect
   foreach cell $cells {
+    dict unset ::mcr_repeater_points [$cell getName]
     set output [[$cell findITerm Y] getNet]
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
