@@ -489,14 +489,14 @@ revision     run                  setup          hold     drop VDD / VSS power  
 ============ ==================== ============== ======== ============== ========= ============
 lane         ``mcr_lane_v15_2``   +6.7 ps        +3.9 ps  0.30% / 0.31%  146.0 mW  51.25%
 lane ECO     ``mcr_lane_eco_4``   +6.2 ps        +2.7 ps  0.30% / 0.32%  146.1 mW  not recorded
-top          ``mcr_route_10``     +9.3 ps        +3.1 ps  not read       not read  57.69%
+top          ``mcr_route_13``     +16.0 ps       +2.4 ps  1.74% / 1.57%  667.1 mW  53.20%
+top ECO      ``mcr_route_13``     +16.0 ps       +2.4 ps  1.75% / 1.57%  667.7 mW  53.20%
 former top   ``mcr_route_7``      -0.9 ps        +2.3 ps  1.23% / 1.30%  680.4 mW  49.43%
-top ECO      none                 not run        not run  not run        not run   not run
 ============ ==================== ============== ======== ============== ========= ============
 
 The base lane is signed off by a whole ``signoff run`` (SIGNOFF PASS, 26
 checks), and its register clock slew is 29.6 ps at the typical corner. Its
-figures, and those of ``mcr_route_10``, are the rows of ``runs/signoff.csv``.
+figures are rows of ``runs/signoff.csv``.
 
 The ECO lane is signed off the same way on the current base lane
 (``mcr_lane_eco_4``, SIGNOFF PASS, 28 checks). Its first form
@@ -504,11 +504,13 @@ The ECO lane is signed off the same way on the current base lane
 223.7 ps, which the registered stall of the specification's ECO revision
 removed.
 
-The top is not signed off. ``mcr_route_10`` was routed on the lane of the
-former freeze and failed on function, from a scan reorder fault of its
-tree stage, and on port skew, one clock pin's slew, utilization and one
-router marker; its drop and power were not read, since the workload run
-failed on its netlist. The top is being built again on the current lane.
+The top is not signed off. On ``mcr_route_13`` its whole sign-off passes
+26 checks and misses the top's drop share on VDD (1.74% against 1.6%),
+at four clock repeaters on one row end beside a pin strip. The ECO top
+carries that database over with the ECO lane's views and GDS: its
+sign-off (``signoff/mcr_eco.toml``) is OPEN on the same drop, with 29
+checks passing, the frozen table and the equivalence among them. The
+figures of both are rows of ``runs/signoff.csv``.
 
 ``mcr_route_7`` comes from the RTL before the lookup change, on the former
 outline of 342.356 x 237.4 um and with the lanes of the former RTL. Its

@@ -97,10 +97,12 @@ lane, routed                    36,504        ``mcr_lane_v15_2``, taps apart,
                                               1,366 of them HB hold cells
 lane ECO revision, routed       36,647        ``mcr_lane_eco_4``, taps apart,
                                               143 of them added
-top, after synthesis            17,725        ``mcr_route_7``, with 12 macro
-                                              and lane instances
-top, routed                     22,348        ``mcr_route_9``, taps apart
-block, placed                   about 177,400 four lanes and the top
+top, after synthesis            17,725        ``mcr_route_13``, with 12
+                                              macro and lane instances
+top, routed                     22,877        ``mcr_route_13``, taps apart,
+                                              840 of them HB hold cells
+block, placed                   about 168,900 four lanes and the top, taps
+                                              apart
 =============================== ============= ==================================
 
 Most of the difference is the hold buffers (design review R22) and the

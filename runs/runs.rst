@@ -66,4 +66,8 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_route_11``         top       global route fails +27.1     0         +8.3   GRT-0232     --    330.10 x 258.12 um, east arm at 80-83%
 ``mcr_route_12``         top       GDS, sign-off      +3.2      0         +1.7   0            0     330.10 x 258.12 um, 57.40%, FAIL 3 items
 ``mcr_lane_eco_4``       lane      GDS, sign-off      +6.2      0         +2.7   --           0     140.78 x 106.38 um, 143 cells added, PASS
+``mcr_eco_1``            top ECO   GDS, sign-off      +3.2      0         +1.7   --           0     on ``mcr_route_12``, FAIL 3 items
+``mcr_route_13``         top       GDS, sign-off      +16.0     0         +2.4   0            0     330.10 x 258.12 um, 53.20%, FAIL drop
+``mcr_lane_hold_1``      lane      GDS (trial)        -5.1      -5.1      +11.9  0 (global)   0     hold repaired to 17 ps, 2,565 HB
+``mcr_eco_2``            top ECO   GDS, sign-off      +16.0     0         +2.4   --           0     on ``mcr_route_13``, OPEN drop
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -189,6 +189,15 @@ if {!$ideal_clocks} {
 }
 read_sdc $sdc_file
 set_case_analysis 0 [get_ports scan_en]
+
+# The top's written constraints are the flow's, in which scan_en is free.
+# Func holds it at 0, as above, and drops the setup check from the scan
+# inputs, which reach only SI pins (constraints, func), so that is set too.
+set scan_inputs [get_ports -quiet {scan_in[*]}]
+if {[llength $scan_inputs]} {
+  set_false_path -setup -from $scan_inputs
+  say "no setup check from [llength $scan_inputs] scan inputs, as in func"
+}
 if {$ideal_clocks} {
   say "note: clocks kept ideal for a database without a clock tree, not a sign-off result"
 } else {

@@ -11,8 +11,8 @@ cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
 **Status: the lane of the current RTL and its ECO revision are signed off;
-the top is routed on that lane and misses three sign-off items and two
-own checks.** The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
+the top is routed on that lane, and its sign-off misses only the static
+drop share (1.74% against 1.6% on VDD); every own script passes.** The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
 after the lane had been signed off: with one idle cycle before every fill
 burst, two lanes' waiting samples retried in the cycle of a fill's first
 beat, missed their own brick behind the claim mask, and kept the fill port
@@ -43,19 +43,29 @@ lane with 143 cells added and none moved; its whole sign-off passes too
 no fill-beat stall cycle in `workload`). Both rows are in
 `runs/signoff.csv`.
 
-The top of this RTL is routed to GDS on that lane as `mcr_route_12` (flow
-of commit b71dc31), on the fixed outline of 330.102 x 258.12 um (1.28:1).
-Its whole `signoff run` on commit b71dc31, with the pending rows of
-de4990b, gives SIGNOFF OPEN: 26 checks pass, among them setup +3.2 ps at
-the slow corner, hold +1.7 ps at the fast one, slack in every mode,
-equivalence, the RTL comparison, gate-level simulation, power (667 mW),
-routing, DRC, LVS, levels, bench, coverage and mutants. It misses port skew on two
-command decoder registers (54.7 ps against 46.9 ps), the slew limit on five
-pins at the fast corner only (324.8 ps against 320 ps) and the top's drop
-share (1.81% against 1.6%). Of the own scripts, the scan shift simulation
-(80 chains), the four-state simulation, SLVT (3.35%) and the channel width
-pass; flat timing misses setup by 44.6 ps at the slow corner into lane 0's
-first scan register, and utilization reads 57.40% against 54 +/- 3.
+The top of this RTL is routed to GDS on that lane as `mcr_route_13` (flow
+of commit e938a54), on the fixed outline of 330.102 x 258.12 um (1.28:1).
+Its whole `signoff run` (checkout of commit c3fb9c6, `--record`) passes 26
+checks, among them setup +16.0 ps at the slow corner, hold +2.4 ps at the
+fast one, port skew (28.2 ps against 46.9 ps), slew (315.2 ps against
+320), equivalence, the RTL comparison, gate-level simulation, power
+(667 mW), routing, DRC, LVS, levels, bench, coverage and mutants. It misses
+the top's drop share on VDD, 1.74% against 1.6% (VSS 1.57%), at four
+clock repeaters that legalization put on one row end beside a pin strip;
+the verdict reads SIGNOFF FAIL because the pending rows of port skew and
+slew, which now pass, were still listed (`runs/mcr_route_13.rst`). The
+own scripts all pass: scan shift (80 chains), four-state, flat timing at
+both corners (setup +6.7 ps at the slow corner, hold +1.0 ps at the fast
+one), utilization 53.20%, SLVT 3.40% and channel width 11.88 um. Against
+`mcr_route_12` the scan chains start and end at the leaf nearest the clock
+mean, the pin strips are sized from the routed cell area, the scan inputs
+carry no setup check in `func`, the fix stage repairs slew with a margin,
+and the drop analysis takes its bump rows centred on the die. The tree
+stage now also keeps parallel clock repeaters off one rail, which is not
+routed yet. The ECO top, this database with the ECO lane's views and GDS
+(`make eco-top`), gives SIGNOFF OPEN with 29 checks passing, the frozen
+table and equivalence among them, and only the same drop open
+(`signoff/mcr_eco.toml`, `runs/mcr_eco_1.rst` for the first trial).
 
 The former top `mcr_route_10`, on the lane of the former freeze, failed on
 function from a scan chain reorder fault of the tree stage, on port skew
@@ -73,7 +83,7 @@ um. What is closed and what is open is listed below.
 
 ![Routed lane (run mcr_lane_v15_2): bank macros blue, cells orange to red by density](runs/mcr_lane_v15_2.png)
 
-The routed top of this RTL (run `mcr_route_12`) is in `runs/mcr_route_12.png`, the former ones in `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
+The routed top of this RTL (run `mcr_route_13`) is in `runs/mcr_route_13.png`, the former ones in `runs/mcr_route_12.png`, `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
 
 ## Targets and measured results
 
@@ -85,25 +95,25 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +3.2 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_12`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +135.8 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_12` |
-| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +1.7 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_12` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners and parasitics pass, clock slew 25.1 ps; clocks open on port skew (54.7 ps against 46.9 ps on 2 of 491 port registers), electrical open on 5 pins over the slew limit at the fast corner (324.8 ps against 320) | `mcr_lane_v15_2`, `mcr_route_12` |
-| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels and in the ECO lane (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_12` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +16.0 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_13`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +135.4 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_13` |
+| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +2.4 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_13` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners and parasitics pass, clock slew 27.1 ps, port skew 28.2 ps on 481 port registers, worst slew 315.2 ps | `mcr_lane_v15_2`, `mcr_route_13` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels and in the ECO lane (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_13` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +6.7 ps, from a copy of the replay flag to a candidate's waiting flag) | `mcr_lane_lookup_3`, `mcr_lane_v15_2` |
 | lane cells | 25,000 estimate, 50,000 limit | 32,550 at synthesis, 36,504 routed plus 3,318 taps (specification, section Size) | `mcr_lane_v15_2` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 23,150 routed, plus 2,601 taps | `mcr_route_12` |
-| utilization | lane 52%, top 54% | lane 51.25% routed; top 57.40% routed, 0.40 points over the 3-point band | own floorplan check on `mcr_lane_v15_2` and `mcr_route_12` |
-| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_12` |
-| SLVT share | at most 28% per level | lane 8.52% routed, top 3.35% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_12` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.81% (VDD), 1.80% (VSS) at 667 mW, over the top's share (1.23% and 1.30% at 680 mW on the former top `mcr_route_7`) | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_12` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_12` |
-| power, workload | none | lane 146.0 mW; top 667.1 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_12` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_12`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_12` |
-| flat timing across levels | setup and hold at both corners | slow corner fails: setup -44.6 ps into lane 0's first scan register, hold +13.3 ps; fast corner passes: setup +198.9 ps, hold +1.7 ps | `scripts/flat_timing.sh` on `mcr_route_12` with `mcr_lane_v15_2` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 22,877 routed, plus 2,601 taps | `mcr_route_13` |
+| utilization | lane 52%, top 54% | lane 51.25% routed; top 53.20% routed | own floorplan check on `mcr_lane_v15_2` and `mcr_route_13` |
+| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_13` |
+| SLVT share | at most 28% per level | lane 8.52% routed, top 3.40% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_13` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.74% (VDD), 1.57% (VSS) at 667 mW, VDD over the top's share | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_13` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_13` |
+| power, workload | none | lane 146.0 mW; top 667.1 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_13` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_13`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_13` |
+| flat timing across levels | setup and hold at both corners | pass: slow corner setup +6.7 ps, hold +5.4 ps; fast corner setup +219.4 ps, hold +1.0 ps | `scripts/flat_timing.sh` on `mcr_route_13` with `mcr_lane_v15_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check (ECO lane: `mcr_lane_eco_4`) |
 
@@ -135,10 +145,17 @@ this landing.
   full at twelve runs). Each passes on this RTL in 35,494 to 40,942 cycles
   with 1,089 to 1,429 bursts, where the former RTL stopped after 6,000
   cycles without an output beat.
-- The top's static drop within its 1.6% share (1.23% VDD, 1.30% VSS at
-  680 mW, `mcr_route_7`), with M7 grids over the lanes, M5 to M7 grids over
-  the store macros and each rail's bumps from opposite die corners
-  (`runs/mcr_grid_1.rst`).
+- The top's port skew, slew, utilization and flat timing on the current
+  lane (`mcr_route_13`): the scan chains of the top start and end at the
+  leaf nearest their clock's mean (28.2 ps of port skew against 46.9 ps;
+  `mcr_route_12` missed by 7.8 ps on two chain heads), the fix stage
+  repairs slew with a margin (315.2 ps worst against 320 ps), the pin
+  strips are sized from the routed cell area (53.20% against 57.40%), and
+  the scan inputs carry no setup check in `func`.
+- The grid of the top: M7 grids over the lanes and M5 to M7 grids over
+  the store macros. The former top met its drop share (1.23% VDD, 1.30%
+  VSS at 680 mW, `mcr_route_7`, `runs/mcr_grid_1.rst`); the current one
+  misses it on VDD (Open).
 - The top routed to GDS on the signed-off lane's views with no router
   violation (`mcr_route_6`), the pass-through pins moved off the tracks
   beside the M7 supply straps, and the lane's GDS merged into its own. The
@@ -197,13 +214,16 @@ pass, and the utilization is 55.69%.
   to 1,035 ps of slew, hold -7.1 ps at the fast corner into
   `u_lane3/control_l1[105]`), from two faults of the lane views that are
   now fixed in the flow. On `mcr_route_10` it passed at both corners. On
-  `mcr_route_12` with the current lane it misses setup by 44.6 ps at the
-  slow corner on one path, from the top's scan chain into lane 0's first
-  scan register (`u_displacement.out_position[14]` SI), which the lane's
-  slow view times with positive slack; the next such path, into lane 1,
-  has +1.5 ps. Hold passes at both corners (+13.3 ps and +1.7 ps). The
-  difference between the view and the flat netlist on that input has not
-  been traced.
+  `mcr_route_12` it missed setup by 44.6 ps at the slow corner on the scan
+  input into lane 0's first scan register (`u_displacement.out_position[14]`
+  SI), a path that exists only through an SI pin, which `scan_en` at 0
+  deselects in `func`. The constraints now drop the setup check from the
+  scan inputs in `func` (integration guide, section Clocks), and flat
+  timing passes on `mcr_route_13`. The lane's slow view lets data arrive
+  at that pin 61.9 ps after the lane's clock pin, where the lane's own
+  timing allows 37.6 ps before uncertainty; this difference between the
+  view and the netlist has not been traced, and it would matter for a
+  functional input path as tight as that one.
 - Mutant 107 of the lane (the pointer update of phase 0 inverted) is
   equivalent. It loads `from_pointer[0]` from `next_pointer[0]` in every
   cycle except the one after a claim, so it differs from the design only in
@@ -346,33 +366,33 @@ pass, and the utilization is 55.69%.
   of the former freeze `mcr_lane_eco_3`, +4.3 ps and +5.4 ps). The stall
   fires only on fill beats outside the broadcast order, which the lane
   testbench `lane_collision_tb` sends, and a beat of that kind is not
-  compared while the lookup advances (V14). The ECO has not been run at the
-  top.
+  compared while the lookup advances (V14). At the top it is signed off
+  OPEN on `mcr_route_13`, on the base top's drop.
 - With the same commands in both revisions, the ECO lane runs `collision`
   11% slower than the base: a waiting sample retries after every installed
   fill, and each missed retry reloads requests for bricks that the lane
   already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
   base refetches held bricks too (581 bursts in `collision`); no review row
   covers that yet.
-- The top's whole sign-off on `mcr_route_12` misses three items. Port
-  skew is 54.7 ps against 46.9 ps at the slow corner on two command decoder
-  registers (`u_cmd_decoder.queue_addr[17]` 54.7 ps after the mean); the
-  former top missed by 83.4 ps on five, before the tree stage moved its far
-  branch buffers and fed its stray leaf and registers. The leaf of these two
-  registers has not been traced. Five pins miss the slew limit at the fast
-  corner only, worst 324.8 ps against 320 ps on the scan enable of
-  `u_bus_pipe.out_data[229]` in the east arm; the fix stage's slew repair
-  reads the slow corner's limit and left them. The static drop is 1.81%
-  (VDD) and 1.80% (VSS) against the top's 1.6% share, at the store macros
-  at the spine's ends, with 667 mW of workload power; the former top read
-  1.23% and 1.30% (`mcr_route_7`), and the grid there has not been read
-  again.
+- The top's static drop on `mcr_route_13` is 1.74% on VDD (1.57% on VSS)
+  against its 1.6% share, at `clkrep_133` on the west edge of the spine's
+  logic column. The four chains that feed the south store row's clock
+  buffers run side by side through the blocked pin strip, and
+  legalization put one BUFx12 repeater of each on the same row end, 3.7 um
+  of 18 nm M1 and M2 rail short of the nearest M5 strap. The tree stage now
+  moves a repeater that stands within 3 um of another along a row two rows
+  up or down. Run `mcr_route_14` with that change has not been signed off.
+  On `mcr_route_12` the drop read 1.81% and 1.80% with each rail's bump
+  rows taken from opposite die edges, and 1.37% and 1.19% on the same
+  database with the rows centred on the die, as the analysis now takes
+  them (integration guide, section Power).
 - The scan reorder fault of `mcr_route_10` (a repair buffer that also
   drove the fill master's address adder moved onto another flop's output,
   17 registers wrong) is fixed in `flow/scripts/scan_reorder.tcl`, which
   moves only the scan output's own path and stops when any other input
-  changes its net. On `mcr_route_12` the sign-off's equivalence, RTL
-  comparison, gate-level simulation and power checks pass.
+  changes its net. On `mcr_route_12` and `mcr_route_13` the sign-off's
+  equivalence, RTL comparison, gate-level simulation and power checks
+  pass.
 - The routed repair of `mcr_route_10` took setup from +9.6 ps to -271.6 ps
   and hold from -5.6 ps to -403 ps: its 21 new clock leaf drivers were
   routed around the spine over up to 576 um, and its rerouting of 4,223
@@ -380,12 +400,6 @@ pass, and the utilization is 55.69%.
   repairs the few misses in the fix stage (`flow/mcr/route_fix.tcl`), which
   on `mcr_route_12` took setup from -22.3 ps to +3.2 ps with 8 changed
   cells and routed with no violation.
-- The top's utilization is 57.40% on `mcr_route_12`, over the band of 54%
-  +/- 3 points, with 452 HB hold cells from the tree, 347 from global
-  routing and 459 slew repair buffers (`mcr_route_10`: 57.69% with 626 and
-  905 BUFx2 hold buffers). The hard blockages beyond the track counts
-  (below) are the reserve that would bring it down, and they change the
-  floorplan.
 - The top's global routing on the current lane (`mcr_route_11`) needed 30
   extra iterations to reach no overflow, and the incremental route after
   the slew repair's 340 buffers overflowed by one or two tracks in 68 gcells
@@ -399,9 +413,12 @@ pass, and the utilization is 55.69%.
   lane's final stage was tried twice and taken out: the router lost a scan
   input's access point (DRT-1231), as in `mcr_lane_clock_3`, with and
   without a site of padding around the new cells
-  (`runs/mcr_lane_v15_2.rst`). The final stage does not yet free the nets
-  that end on a gcell line inside a pin, which the ECO script and the
-  top's fix stage do against that error.
+  (`runs/mcr_lane_v15_2.rst`). A third attempt repaired hold to 17 ps
+  after the tree and after global routing: the routed lane kept 11.9 ps of
+  hold, but missed setup by 5.1 ps on the input `fill_data[192]`, whose
+  hold cell stands at the pin and drives 11.7 fF of wire, and took 2,565
+  HB cells against 1,366 (`runs/mcr_lane_hold_1.rst`). It is not in the
+  flow.
 - Hold cells: the routed lane holds 1,337 HB cells from the tree stage and
   29 from global routing, against the aim of a few hundred (design review
   R22). Most sit between an input port and its register, since the port
@@ -412,7 +429,7 @@ pass, and the utilization is 55.69%.
   document, section on what it leaves out).
 - The die is 1.28:1, not 1.4:1, because the bands that keep the store rows
   clear of the lane pin spans add height. The bands over the west lanes and
-  below the east lanes, and 3.6 um of each pin strip, are blocked to reach
+  below the east lanes, and 2.0 um of each pin strip, are blocked to reach
   the utilization target, beyond what the track counts call for, which the
   specification's rule for hard blockages does not allow. Ordering the
   chains by clock leaf made the scan wire about 60% longer.
@@ -423,9 +440,10 @@ pass, and the utilization is 55.69%.
   chain shifted, and the lane abstract equals that of the top's layout, but
   the lane's models differ from those that the trial was repaired with at
   all three corners. The ECO lane was handed off alone
-  (`make handoff-eco-mcr_lane`). No ECO top exists yet, so `make handoff`
-  stops at its missing GDS. No release run has been made, since the top is
-  not signed off, and no tool other than openroad has read the views.
+  (`make handoff-eco-mcr_lane`). The ECO top now exists (`mcr_route_13`),
+  but `make handoff` of both revisions has not been run on it. No release
+  run has been made, since the top is not signed off, and no tool other
+  than openroad has read the views.
 - Port skew of the top's core reset synchronizer and fill response
   registers: the tree stage's own reading put 6 port registers 47.0 to
   47.5 ps off the mean against 46.9 ps in `mcr_route_9`; the routed repair
