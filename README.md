@@ -440,10 +440,14 @@ pass, and the utilization is 55.69%.
   chain shifted, and the lane abstract equals that of the top's layout, but
   the lane's models differ from those that the trial was repaired with at
   all three corners. The ECO lane was handed off alone
-  (`make handoff-eco-mcr_lane`). The ECO top now exists (`mcr_route_13`),
-  but `make handoff` of both revisions has not been run on it. No release
-  run has been made, since the top is not signed off, and no tool other
-  than openroad has read the views.
+  (`make handoff-eco-mcr_lane`). On `mcr_route_13` and its ECO top,
+  `make handoff` of both revisions ran in about 15 minutes (with
+  `TOP_FINAL` and `ECO_TOP_START` naming a copy of that run): every chain
+  of both levels shifted, the four mode SDCs of each revision read back
+  unchanged, and the lane views written for the hand-off equal those that
+  each revision's top was routed with. No release run has been made, since
+  the top is not signed off, and no tool other than openroad has read the
+  views.
 - Port skew of the top's core reset synchronizer and fill response
   registers: the tree stage's own reading put 6 port registers 47.0 to
   47.5 ps off the mean against 46.9 ps in `mcr_route_9`; the routed repair
