@@ -453,8 +453,8 @@ utilization after the tree                       not built        54.17%
 ================================================ ================ ================
 
 The placed top of ``mcr_cts_4`` is in ``runs/mcr_cts_4.png``. With the
-strips sized from the routed cell area, the routed top of ``mcr_route_13``
-reads 53.20% (3,599.1 um2 of cells over 6,765.2 um2), where
+strips sized from the routed cell area, the routed top of ``mcr_route_14``
+reads 53.25% (3,602.6 um2 of cells over 6,765.2 um2), where
 ``mcr_route_12`` read 57.40%.
 
 Placement

@@ -97,10 +97,10 @@ lane, routed                    36,504        ``mcr_lane_v15_2``, taps apart,
                                               1,366 of them HB hold cells
 lane ECO revision, routed       36,647        ``mcr_lane_eco_4``, taps apart,
                                               143 of them added
-top, after synthesis            17,725        ``mcr_route_13``, with 12
+top, after synthesis            17,725        ``mcr_route_14``, with 12
                                               macro and lane instances
-top, routed                     22,877        ``mcr_route_13``, taps apart,
-                                              840 of them HB hold cells
+top, routed                     22,911        ``mcr_route_14``, taps apart,
+                                              880 of them HB hold cells
 block, placed                   about 168,900 four lanes and the top, taps
                                               apart
 =============================== ============= ==================================

@@ -70,4 +70,6 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_route_13``         top       GDS, sign-off      +16.0     0         +2.4   0            0     330.10 x 258.12 um, 53.20%, FAIL drop
 ``mcr_lane_hold_1``      lane      GDS (trial)        -5.1      -5.1      +11.9  0 (global)   0     hold repaired to 17 ps, 2,565 HB
 ``mcr_eco_2``            top ECO   GDS, sign-off      +16.0     0         +2.4   --           0     on ``mcr_route_13``, OPEN drop
+``mcr_route_14``         top       GDS, sign-off      +27.5     0         +2.6   0            0     330.10 x 258.12 um, 53.25%, OPEN drop
+``mcr_eco_3``            top ECO   GDS, sign-off      +27.5     0         +2.6   --           0     on ``mcr_route_14``, OPEN drop
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================

@@ -12,7 +12,7 @@ clock crosses the block through two register stages.
 
 **Status: the lane of the current RTL and its ECO revision are signed off;
 the top is routed on that lane, and its sign-off misses only the static
-drop share (1.74% against 1.6% on VDD); every own script passes.** The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
+drop share (1.67% against 1.6% on VDD); every own script passes.** The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
 after the lane had been signed off: with one idle cycle before every fill
 burst, two lanes' waiting samples retried in the cycle of a fill's first
 beat, missed their own brick behind the claim mask, and kept the fill port
@@ -43,29 +43,28 @@ lane with 143 cells added and none moved; its whole sign-off passes too
 no fill-beat stall cycle in `workload`). Both rows are in
 `runs/signoff.csv`.
 
-The top of this RTL is routed to GDS on that lane as `mcr_route_13` (flow
-of commit e938a54), on the fixed outline of 330.102 x 258.12 um (1.28:1).
-Its whole `signoff run` (checkout of commit c3fb9c6, `--record`) passes 26
-checks, among them setup +16.0 ps at the slow corner, hold +2.4 ps at the
-fast one, port skew (28.2 ps against 46.9 ps), slew (315.2 ps against
-320), equivalence, the RTL comparison, gate-level simulation, power
-(667 mW), routing, DRC, LVS, levels, bench, coverage and mutants. It misses
-the top's drop share on VDD, 1.74% against 1.6% (VSS 1.57%), at four
-clock repeaters that legalization put on one row end beside a pin strip;
-the verdict reads SIGNOFF FAIL because the pending rows of port skew and
-slew, which now pass, were still listed (`runs/mcr_route_13.rst`). The
-own scripts all pass: scan shift (80 chains), four-state, flat timing at
-both corners (setup +6.7 ps at the slow corner, hold +1.0 ps at the fast
-one), utilization 53.20%, SLVT 3.40% and channel width 11.88 um. Against
-`mcr_route_12` the scan chains start and end at the leaf nearest the clock
-mean, the pin strips are sized from the routed cell area, the scan inputs
-carry no setup check in `func`, the fix stage repairs slew with a margin,
-and the drop analysis takes its bump rows centred on the die. The tree
-stage now also keeps parallel clock repeaters off one rail, which is not
-routed yet. The ECO top, this database with the ECO lane's views and GDS
-(`make eco-top`), gives SIGNOFF OPEN with 29 checks passing, the frozen
-table and equivalence among them, and only the same drop open
-(`signoff/mcr_eco.toml`, `runs/mcr_eco_1.rst` for the first trial).
+The top of this RTL is routed to GDS on that lane as `mcr_route_14` (flow
+of commit 44060dc), on the fixed outline of 330.102 x 258.12 um (1.28:1).
+Its whole `signoff run` (`--record`) passes every check but one, among
+them setup +27.5 ps at the slow corner, hold +2.6 ps at the fast one, port
+skew, slew, equivalence, the RTL comparison, gate-level simulation, power
+(667 mW), routing, DRC, LVS, levels, bench, coverage and mutants. It
+misses the top's drop share on VDD, 1.67% against 1.6% (VSS 1.50%), on a
+row end of the spine's logic column beside a pin strip, where the nearest
+M5 strap that reaches the rails is 3.9 um away; that item is pending
+(`runs/mcr_route_14.rst`). The own scripts all pass: scan shift (80
+chains), four-state, flat timing at both corners (setup +6.7 ps and hold
++0.5 ps at the slow corner, hold +2.7 ps at the fast one), utilization
+53.25%, SLVT 3.40% and channel width 11.88 um. Against `mcr_route_12`
+the scan chains start and end at the leaf nearest the clock mean, the pin
+strips are sized from the routed cell area, the scan inputs carry no
+setup check in `func`, the fix stage repairs slew with a margin, the drop
+analysis takes its bump rows centred on the die (`mcr_route_13`), and the
+tree stage keeps the repeaters of parallel clock chains off one rail,
+which took the drop from 1.74% (`mcr_route_13`) to 1.67%. The ECO top,
+this database with the ECO lane's views and GDS (`make eco-top`), is
+signed off the same way with only the same drop open
+(`signoff/mcr_eco.toml`; `runs/mcr_eco_1.rst` for the first trial).
 
 The former top `mcr_route_10`, on the lane of the former freeze, failed on
 function from a scan chain reorder fault of the tree stage, on port skew
@@ -83,7 +82,7 @@ um. What is closed and what is open is listed below.
 
 ![Routed lane (run mcr_lane_v15_2): bank macros blue, cells orange to red by density](runs/mcr_lane_v15_2.png)
 
-The routed top of this RTL (run `mcr_route_13`) is in `runs/mcr_route_13.png`, the former ones in `runs/mcr_route_12.png`, `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
+The routed top of this RTL (run `mcr_route_14`) is in `runs/mcr_route_14.png`, the former ones in `runs/mcr_route_13.png`, `runs/mcr_route_12.png`, `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
 
 ## Targets and measured results
 
@@ -95,25 +94,25 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +16.0 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_13`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +135.4 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_13` |
-| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +2.4 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_13` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners and parasitics pass, clock slew 27.1 ps, port skew 28.2 ps on 481 port registers, worst slew 315.2 ps | `mcr_lane_v15_2`, `mcr_route_13` |
-| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels and in the ECO lane (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_13` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +27.5 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_14`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +133.7 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_14` |
+| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +2.6 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_14` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners, parasitics, clocks and electrical pass (figures in `runs/mcr_route_14.rst`) | `mcr_lane_v15_2`, `mcr_route_14` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels and in the ECO lane (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_14` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +6.7 ps, from a copy of the replay flag to a candidate's waiting flag) | `mcr_lane_lookup_3`, `mcr_lane_v15_2` |
 | lane cells | 25,000 estimate, 50,000 limit | 32,550 at synthesis, 36,504 routed plus 3,318 taps (specification, section Size) | `mcr_lane_v15_2` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 22,877 routed, plus 2,601 taps | `mcr_route_13` |
-| utilization | lane 52%, top 54% | lane 51.25% routed; top 53.20% routed | own floorplan check on `mcr_lane_v15_2` and `mcr_route_13` |
-| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_13` |
-| SLVT share | at most 28% per level | lane 8.52% routed, top 3.40% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_13` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.74% (VDD), 1.57% (VSS) at 667 mW, VDD over the top's share | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_13` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_13` |
-| power, workload | none | lane 146.0 mW; top 667.1 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_13` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_13`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_13` |
-| flat timing across levels | setup and hold at both corners | pass: slow corner setup +6.7 ps, hold +5.4 ps; fast corner setup +219.4 ps, hold +1.0 ps | `scripts/flat_timing.sh` on `mcr_route_13` with `mcr_lane_v15_2` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 22,911 routed, plus 2,601 taps | `mcr_route_14` |
+| utilization | lane 52%, top 54% | lane 51.25% routed; top 53.25% routed | own floorplan check on `mcr_lane_v15_2` and `mcr_route_14` |
+| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_14` |
+| SLVT share | at most 28% per level | lane 8.52% routed, top 3.40% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_14` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.67% (VDD), 1.50% (VSS) at 667 mW, VDD over the top's share | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_14` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_14` |
+| power, workload | none | lane 146.0 mW; top 667.1 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_14` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_14`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_14` |
+| flat timing across levels | setup and hold at both corners | pass: slow corner setup +6.7 ps, hold +0.5 ps; fast corner setup +218.8 ps, hold +2.7 ps | `scripts/flat_timing.sh` on `mcr_route_14` with `mcr_lane_v15_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check (ECO lane: `mcr_lane_eco_4`) |
 
@@ -146,7 +145,7 @@ this landing.
   with 1,089 to 1,429 bursts, where the former RTL stopped after 6,000
   cycles without an output beat.
 - The top's port skew, slew, utilization and flat timing on the current
-  lane (`mcr_route_13`): the scan chains of the top start and end at the
+  lane (`mcr_route_13` and `mcr_route_14`): the scan chains of the top start and end at the
   leaf nearest their clock's mean (28.2 ps of port skew against 46.9 ps;
   `mcr_route_12` missed by 7.8 ps on two chain heads), the fix stage
   repairs slew with a margin (315.2 ps worst against 320 ps), the pin
@@ -219,7 +218,7 @@ pass, and the utilization is 55.69%.
   SI), a path that exists only through an SI pin, which `scan_en` at 0
   deselects in `func`. The constraints now drop the setup check from the
   scan inputs in `func` (integration guide, section Clocks), and flat
-  timing passes on `mcr_route_13`. The lane's slow view lets data arrive
+  timing passes on `mcr_route_13` and `mcr_route_14`. The lane's slow view lets data arrive
   at that pin 61.9 ps after the lane's clock pin, where the lane's own
   timing allows 37.6 ps before uncertainty; this difference between the
   view and the netlist has not been traced, and it would matter for a
@@ -367,30 +366,32 @@ pass, and the utilization is 55.69%.
   fires only on fill beats outside the broadcast order, which the lane
   testbench `lane_collision_tb` sends, and a beat of that kind is not
   compared while the lookup advances (V14). At the top it is signed off
-  OPEN on `mcr_route_13`, on the base top's drop.
+  OPEN on `mcr_route_14`, on the base top's drop.
 - With the same commands in both revisions, the ECO lane runs `collision`
   11% slower than the base: a waiting sample retries after every installed
   fill, and each missed retry reloads requests for bricks that the lane
   already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
   base refetches held bricks too (581 bursts in `collision`); no review row
   covers that yet.
-- The top's static drop on `mcr_route_13` is 1.74% on VDD (1.57% on VSS)
-  against its 1.6% share, at `clkrep_133` on the west edge of the spine's
-  logic column. The four chains that feed the south store row's clock
-  buffers run side by side through the blocked pin strip, and
-  legalization put one BUFx12 repeater of each on the same row end, 3.7 um
-  of 18 nm M1 and M2 rail short of the nearest M5 strap. The tree stage now
-  moves a repeater that stands within 3 um of another along a row two rows
-  up or down. Run `mcr_route_14` with that change has not been signed off.
-  On `mcr_route_12` the drop read 1.81% and 1.80% with each rail's bump
-  rows taken from opposite die edges, and 1.37% and 1.19% on the same
-  database with the rows centred on the die, as the analysis now takes
-  them (integration guide, section Power).
+- The top's static drop on `mcr_route_14` is 1.67% on VDD (1.50% on VSS)
+  against its 1.6% share, at `place8078` and a clock tree buffer on the
+  last sites of a row that ends at the east edge of the spine's logic
+  column. The rows there are fed over up to 3.9 um of 18 nm M1 and M2 rail,
+  because the M5 strap beyond them stands over the blocked pin strip,
+  where no row runs. On `mcr_route_13` four repeaters of the store clock
+  chains stood on one such row end at the west edge and read 1.74%; the
+  tree stage now spreads them over rows. A strap pair at each edge of the
+  logic column, or strips whose edges meet the strap pitch, would remove
+  the cause; both need a run from the floorplan, which was not made. On
+  `mcr_route_12` the drop read 1.81% and 1.80% with each rail's bump rows
+  taken from opposite die edges, and 1.37% and 1.19% on the same database
+  with the rows centred on the die, as the analysis now takes them
+  (integration guide, section Power).
 - The scan reorder fault of `mcr_route_10` (a repair buffer that also
   drove the fill master's address adder moved onto another flop's output,
   17 registers wrong) is fixed in `flow/scripts/scan_reorder.tcl`, which
   moves only the scan output's own path and stops when any other input
-  changes its net. On `mcr_route_12` and `mcr_route_13` the sign-off's
+  changes its net. On `mcr_route_12` to `mcr_route_14` the sign-off's
   equivalence, RTL comparison, gate-level simulation and power checks
   pass.
 - The routed repair of `mcr_route_10` took setup from +9.6 ps to -271.6 ps
@@ -440,9 +441,9 @@ pass, and the utilization is 55.69%.
   chain shifted, and the lane abstract equals that of the top's layout, but
   the lane's models differ from those that the trial was repaired with at
   all three corners. The ECO lane was handed off alone
-  (`make handoff-eco-mcr_lane`). On `mcr_route_13` and its ECO top,
-  `make handoff` of both revisions ran in about 15 minutes (with
-  `TOP_FINAL` and `ECO_TOP_START` naming a copy of that run): every chain
+  (`make handoff-eco-mcr_lane`). On `mcr_route_14` and its ECO top, as on
+  `mcr_route_13` before, `make handoff` of both revisions ran in about 15
+  minutes: every chain
   of both levels shifted, the four mode SDCs of each revision read back
   unchanged, and the lane views written for the hand-off equal those that
   each revision's top was routed with. No release run has been made, since
