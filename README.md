@@ -45,7 +45,8 @@ no fill-beat stall cycle in `workload`). Both rows are in
 
 The top of this RTL is routed to GDS on that lane as `mcr_route_14` (flow
 of commit 44060dc), on the fixed outline of 330.102 x 258.12 um (1.28:1).
-Its whole `signoff run` (`--record`) passes every check but one, among
+Its whole `signoff run` (`--record`, with the configuration and pending
+rows of commit 1f29f39) passes every check but one, among
 them setup +27.5 ps at the slow corner, hold +2.6 ps at the fast one, port
 skew, slew, equivalence, the RTL comparison, gate-level simulation, power
 (667 mW), routing, DRC, LVS, levels, bench, coverage and mutants. It
