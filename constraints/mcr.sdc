@@ -75,6 +75,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == mcr_lane" *] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {8 + 18}] $lane_clock_pins
 
+# Uncertainty on a pin replaces the clock's at that pin, so setup at the
+# lane inputs needs its own, or it is checked with none. The derates left
+# out of the views take 5% of the lane's data path and clock path, up to
+# 35 ps at the slow corner (u_lane0/scan_in[0], run mcr_route_14).
+set_clock_uncertainty -setup [expr {30 + 35}] $lane_clock_pins
+
 # Hold scan_en at its mode's value. Shift paths through the scan muxes are
 # timed only in shift, functional paths only in func.
 if {$mode eq "func"} {
