@@ -79,20 +79,16 @@ floorplan-check-lane: lane-place
 ci: model-test own-checks lane-credits livelock-case function-lane function-top model-compare lane-place early-lane floorplan-check-lane
 	$(MAKE) --no-print-directory top-synth early-top
 
-# Whole sign-off of each level, lane first, then the own scripts on the
-# final databases, then the ECO revision from the base databases that the
-# same run made. The top's targets read the lane's database when make
-# starts, so they run in a make of their own.
+# Whole sign-off of each level and both revisions, from the lane's routed
+# database on. scripts/signoff_all.sh runs the lane's sign-off and the ECO
+# lane beside the top's flow, then the top's sign-off, the own scripts and
+# the ECO top. SIGNOFF_FLAGS="--release --record" makes it the release run.
 LANE_FINAL = build/mcr_lane/results/asap7/mcr_lane/base
 TOP_FINAL = build/mcr/results/asap7/mcr/base
+SIGNOFF_FLAGS ?=
 
 signoff: lane-final
-	signoff run signoff/mcr_lane.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory top-final
-	signoff run signoff/mcr.toml -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory own-final
-	$(MAKE) --no-print-directory eco-lane
-	$(MAKE) --no-print-directory eco-signoff
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_all.sh
 
 # own scripts on the final databases
 .PHONY: own-final
