@@ -82,7 +82,10 @@ ci: model-test own-checks lane-credits livelock-case function-lane function-top 
 # Whole sign-off of each level and both revisions, from the lane's routed
 # database on. scripts/signoff_all.sh runs the lane's sign-off and the ECO
 # lane beside the top's flow, then the top's sign-off, the own scripts and
-# the ECO top. SIGNOFF_FLAGS="--release --record" makes it the release run.
+# the ECO top. SIGNOFF_FLAGS=--record writes each run's figures to
+# runs/signoff.csv. A release run (signoff run --release at each level)
+# compares its figures with that record, so it follows once the record is
+# committed.
 LANE_FINAL = build/mcr_lane/results/asap7/mcr_lane/base
 TOP_FINAL = build/mcr/results/asap7/mcr/base
 SIGNOFF_FLAGS ?=

@@ -376,6 +376,26 @@ check at a lane pin reads less than flat timing does: 18 ps less at
 constraints therefore give the lane clock pins 26 ps of hold uncertainty
 (8 ps and that difference).
 
+Uncertainty set on a pin replaces the clock's at that pin, so with the hold
+setting alone the setup checks at the lane inputs ran with no uncertainty
+at all. The lane clock pins therefore take 65 ps of setup uncertainty: the
+clock's 30 ps, and 35 ps for the derates that the views leave out, which
+take 5% of the lane's data path and 5% of its clock path (35 ps at
+``u_lane0/scan_in[0]`` at the slow corner, measured on the lane of
+``mcr_route_14``). On ``mcr_route_14`` the tightest functional lane input,
+``u_lane0/fill_brick[12]``, then reads 182.3 ps of setup slack through the
+views.
+
+Each setup arc of a view is a single value, characterised at the slew of
+the BUFx2 that drives the lane's inputs in its own constraints (16 ps),
+while the top presents up to 160 ps at the functional lane inputs and up
+to 250 ps at the scan inputs. A hold buffer at a lane pin is slower at
+such a slew, by 55 ps at ``u_lane0/scan_in[0]``. The views do not show
+this, and flat timing at both corners is the check that does. Timed in
+the routed lane with the top's slews, derates and uncertainty, the
+tightest functional lane input (``u_lane0/fill_brick[12]``) keeps about
+183 ps, and the scan inputs' setup is timed at the 10 ns shift period.
+
 Power grid
 ~~~~~~~~~~
 
@@ -384,6 +404,7 @@ layer          width (um) pitch (um)   direction joins
 ============== ========== ============ ========= ===================================
 M1, M2         0.018      0.54 (rails) H         standard cells
 M5             0.12       5.4          V         rails
+M5 at column   0.12       one pair     V         row ends beside the pin strips
 M6             0.288      5.4          H         M5
 M7             0.544      10.8         V         M6
 M7 over lanes  0.544      2.7          V         the lanes' M6 pins, M8
@@ -419,6 +440,16 @@ share (run ``mcr_route_12``). On the same database with the rows centred,
 the sign-off command reads 1.37% and 1.19%. The static drop is judged
 from feed points on the M9 straps under each pad (``signoff/mcr_power.toml``,
 written by ``scripts/bump_sources.tcl`` from the top's database).
+
+The spine's logic column ends at the pin strips, where no row runs, so the
+regular M5 strap just beyond each column edge stands over a strip and meets
+no rail. A row end there was fed over up to 3.9 um of 18 nm M1 and M2 rail,
+and a repair buffer and a clock buffer on the last sites of one such row
+dropped 1.67% on VDD (run ``mcr_route_14``). The grid therefore adds one M5
+pair 0.3 um inside each column edge (``flow/mcr/pdn.tcl`` finds the edges
+from the strips' placement blockages). On ``mcr_route_14``'s database with
+the grid rebuilt that way, the sign-off command reads 1.17% (VDD) and 1.39%
+(VSS).
 
 The drop solver feeds a hardened block's current in at one end and at the
 centre of each of its pin shapes. The lane's abstract therefore draws each

@@ -181,49 +181,110 @@ this landing.
 
 ## Open
 
-The first four items are those of the former top (commit d2e7abc). On the
-trial top of this RTL (`mcr_route_9`) the slack, slew and port skew items
-pass, and the utilization is 55.69%.
+- The lane views time the setup of each input as one value, characterised
+  at the 16 ps slew of the BUFx2 that the lane's own constraints put at its
+  inputs, while the top presents up to 160 ps at the functional lane inputs
+  and up to 250 ps at the scan inputs. A hold cell at a lane pin is slower
+  at such a slew, by 55 ps at `u_lane0/scan_in[0]` at the slow corner. The
+  views also leave out the lanes' 5% derates, and until commit 8726519 the
+  hold uncertainty set on the lane clock pins left setup at the lane inputs
+  with no uncertainty at all. The top's constraints now give those pins
+  30 ps of setup uncertainty and 35 ps for the derates (floorplan document,
+  Top level, section Clock tree). The slew effect is not in the views, and
+  flat timing at both corners is the check that sees it. The tightest
+  functional lane input, `u_lane0/fill_brick[12]`, keeps 182.3 ps of setup
+  slack through the views on the layout of `mcr_route_14`, and about 183 ps
+  when the routed lane is timed with the top's slews, derates and
+  uncertainty on that pin. A view characterised at the slew limit,
+  with the top buffering the lane inputs to it, would remove the gap; it is
+  not in the flow.
+- Hold margin inside the lane is 3.9 ps at the fast corner, under the 10 ps
+  that the flow aims at because flat timing reads hold inside a block 4 to
+  6 ps worse than the block alone. The worst path runs from a fill data
+  port register to the write data register behind it. A hold repair in the
+  lane's final stage was tried twice and taken out: the router lost a scan
+  input's access point (DRT-1231), as in `mcr_lane_clock_3`, with and
+  without a site of padding around the new cells
+  (`runs/mcr_lane_v15_2.rst`). A third attempt repaired hold to 17 ps
+  after the tree and after global routing: the routed lane kept 11.9 ps of
+  hold, but missed setup by 5.1 ps on the input `fill_data[192]`, whose
+  hold cell stands at the pin and drives 11.7 fF of wire, and took 2,565
+  HB cells against 1,366 (`runs/mcr_lane_hold_1.rst`). It is not in the
+  flow.
+- Hold cells: the routed lane holds 1,337 HB cells from the tree stage and
+  29 from global routing, against the aim of a few hundred (design review
+  R22). Most sit between an input port and its register, since the port
+  budgets count from the register nearest the mean and the port registers
+  are clocked at the mean with 5% OCV on the whole tree. The lane's clock
+  gates still have a tree of their own.
+- Mutant 102 of the top (the enable of lane 3's copy of the replay flag for
+  the victim choice of one phase inverted) survives the sign-off's mutant
+  check on this RTL. On the former RTL two rounds at the end of `collision`
+  caught it: the copy loads in cycles without a lookup and holds through
+  lookups, so the victim choice took the pins of the previous lookup
+  instead of those of the sample going into L7, and a first beat with L7
+  held overwrote a slot that the held sample still had to read. The pin
+  rule of design review V15 pins every VALID slot that holds a brick of the
+  target whenever the copy says waiting, and the target comes from the
+  other, correct copies, so that slot is pinned again and the sample stays
+  right. Hand-made copies of the fault in all four lanes: phase 1's copy
+  passes the twelve runs with other fetch counts (`collision` 166,297
+  cycles and 4,394 bursts against 176,562 and 5,031, `lane_miss` 7,708
+  against 7,703), and phase 0's copy fails only `collision`'s own check
+  that a first beat met a lookup of the victim's old brick. The fault then
+  changes which bricks are fetched, and when, but no bench run sees a wrong
+  sample or a lost transfer, and the specification leaves fetch order and
+  count free. No better test has been written; one would have to read the
+  victim choice from the order of requests at the fill port.
+- With the same commands in both revisions, the ECO lane runs `collision`
+  11% slower than the base: a waiting sample retries after every installed
+  fill, and each missed retry reloads requests for bricks that the lane
+  already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
+  base refetches held bricks too (581 bursts in `collision`); no review row
+  covers that yet.
+- The pipeline model still differs from the RTL in places (protocol model
+  document, section on what it leaves out).
+- The die is 1.28:1, not 1.4:1, because the bands that keep the store rows
+  clear of the lane pin spans add height. The bands over the west lanes and
+  below the east lanes, and 2.0 um of each pin strip, are blocked to reach
+  the utilization target, beyond what the track counts call for, which the
+  specification's rule for hard blockages does not allow. Ordering the
+  chains by clock leaf made the scan wire about 60% longer.
+- The top's static drop on `mcr_route_14` is 1.67% on VDD (1.50% on VSS)
+  against its 1.6% share, at `place8078` and a clock tree buffer on the
+  last sites of a row that ends at the east edge of the spine's logic
+  column. The rows there are fed over up to 3.9 um of 18 nm M1 and M2 rail,
+  because the M5 strap beyond them stands over the blocked pin strip,
+  where no row runs. On `mcr_route_13` four repeaters of the store clock
+  chains stood on one such row end at the west edge and read 1.74%; the
+  tree stage now spreads them over rows. A strap pair at each edge of the
+  logic column, or strips whose edges meet the strap pitch, would remove
+  the cause; both need a run from the floorplan, which was not made. On
+  `mcr_route_12` the drop read 1.81% and 1.80% with each rail's bump rows
+  taken from opposite die edges, and 1.37% and 1.19% on the same database
+  with the rows centred on the die, as the analysis now takes them
+  (integration guide, section Power).
+- Hand-off and release: `make handoff` writes both levels of the base and
+  the ECO (integration guide, section Hand-off views). It has run with
+  `HANDOFF_REVISIONS=base` on the trial top `mcr_route_9` and the signed-off
+  lane, in about 7 minutes. The four mode SDCs read back unchanged, every
+  chain shifted, and the lane abstract equals that of the top's layout, but
+  the lane's models differ from those that the trial was repaired with at
+  all three corners. The ECO lane was handed off alone
+  (`make handoff-eco-mcr_lane`). On `mcr_route_14` and its ECO top, as on
+  `mcr_route_13` before, `make handoff` of both revisions ran in about 15
+  minutes: every chain
+  of both levels shifted, the four mode SDCs of each revision read back
+  unchanged, and the lane views written for the hand-off equal those that
+  each revision's top was routed with. No release run has been made, since
+  the top is not signed off, and no tool other than openroad has read the
+  views.
 
-- Top timing in `mcr_route_7`: output setup -0.9 ps at the slow corner on
-  `scan_out[48]`, whose lane 3 scan output crosses the channel to the east
-  edge from a BUFx2 inside the lane; the routed repair read +1.2 ps on its
-  own extraction. Before the repair (`mcr_route_6`) the top missed output
-  setup by 12.5 ps on four such outputs and hold by 3.5 ps on five fill data
-  inputs. The repair keeps the pass-through nets and cells as routed, which
-  cost `mcr_route_5` three bits (`runs/mcr_route_7.rst`). In `mcr_route_4`
-  the top missed by 22.2 ps on `u_fill_master.fill_data`, whose registers on
-  the fill gate's clock branch are clocked 142 ps before the launch register
-  (design review, R21). The top's tree delays the ungated registers by about
-  340 ps to meet the lanes' insertion, so hold repair adds about 3,800
-  buffers. The lane's tree needs 5,883 hold buffers (R22).
-- Slew: 10 pins over the limit at the slow corner in `mcr_route_7`, worst
-  347.5 ps against 320 ps. All are pass-through input buffers in the
-  channel, 113 um of wire below their north-edge ports across a lane, driven
-  by the constraints' BUFx2 at every input. The repair leaves the
-  pass-through as routed, so these need a change of floorplan or of the
-  port's driver assumption.
-- Port skew: 48.1 ps against 46.9 at the fast corner (43.9 ps at the slow
-  corner), 6 of 431 port registers. The fill master's response registers
-  and the core reset synchronizer stand at the west end of the channel arm
-  on one clock leaf that the tree builder hung 135 um from its parent in the
-  spine (84.1 ps at the slow corner in `mcr_route_6`). The routed repair now
-  drives that leaf from a new buffer beside an earlier ancestor.
-- Flat timing across the levels failed on `mcr_route_9` with the signed-off
-  lane (setup -169.6 ps at the slow corner on lane scan-in paths behind up
-  to 1,035 ps of slew, hold -7.1 ps at the fast corner into
-  `u_lane3/control_l1[105]`), from two faults of the lane views that are
-  now fixed in the flow. On `mcr_route_10` it passed at both corners. On
-  `mcr_route_12` it missed setup by 44.6 ps at the slow corner on the scan
-  input into lane 0's first scan register (`u_displacement.out_position[14]`
-  SI), a path that exists only through an SI pin, which `scan_en` at 0
-  deselects in `func`. The constraints now drop the setup check from the
-  scan inputs in `func` (integration guide, section Clocks), and flat
-  timing passes on `mcr_route_13` and `mcr_route_14`. The lane's slow view lets data arrive
-  at that pin 61.9 ps after the lane's clock pin, where the lane's own
-  timing allows 37.6 ps before uncertainty; this difference between the
-  view and the netlist has not been traced, and it would matter for a
-  functional input path as tight as that one.
+## Bench and mutant notes
+
+These explain the mutants that survive or are equivalent, and what each
+bench case catches, including two catches that rest on a seed's timing.
+
 - Mutant 107 of the lane (the pointer update of phase 0 inverted) is
   equivalent. It loads `from_pointer[0]` from `next_pointer[0]` in every
   cycle except the one after a claim, so it differs from the design only in
@@ -281,25 +342,6 @@ pass, and the utilization is 55.69%.
   `fill_error`. A hand-made copy of the mutant fails `collision`, `faces`
   and `reuse` (at lane 0's fifth request after reset in `reuse`), and the
   check counting one credit less fails on the design.
-- Mutant 102 of the top (the enable of lane 3's copy of the replay flag for
-  the victim choice of one phase inverted) survives the sign-off's mutant
-  check on this RTL. On the former RTL two rounds at the end of `collision`
-  caught it: the copy loads in cycles without a lookup and holds through
-  lookups, so the victim choice took the pins of the previous lookup
-  instead of those of the sample going into L7, and a first beat with L7
-  held overwrote a slot that the held sample still had to read. The pin
-  rule of design review V15 pins every VALID slot that holds a brick of the
-  target whenever the copy says waiting, and the target comes from the
-  other, correct copies, so that slot is pinned again and the sample stays
-  right. Hand-made copies of the fault in all four lanes: phase 1's copy
-  passes the twelve runs with other fetch counts (`collision` 166,297
-  cycles and 4,394 bursts against 176,562 and 5,031, `lane_miss` 7,708
-  against 7,703), and phase 0's copy fails only `collision`'s own check
-  that a first beat met a lookup of the victim's old brick. The fault then
-  changes which bricks are fetched, and when, but no bench run sees a wrong
-  sample or a lost transfer, and the specification leaves fetch order and
-  count free. No better test has been written; one would have to read the
-  victim choice from the order of requests at the fill port.
 - With the same pin, `replay_hit_slots` adds no pin to a waiting sample that
   the new term does not already give. A copy with its clock gate's enable
   inverted in all four lanes runs the twelve runs with the design's cycle
@@ -319,10 +361,6 @@ pass, and the utilization is 55.69%.
   seed, so a change of its latencies needs them found again. The bench
   checks that the held output starts with those two bursts in that order.
   The rounds add about 38,700 cycles to `collision`, about 1.2 s.
-- The top's utilization is 49.43% routed on the former outline
-  (`mcr_route_7`). The derived floorplan reads 54.2% after the tree
-  (`mcr_cts_4`) and 53.8% at global routing (`mcr_route_8`), which was not
-  routed further.
 - The claim mask is covered by the claim window of `collision`. It sweeps
   the read latency of a fill over 0 to 3 cycles, so that the first beat
   lands on a lookup of lane 0 whose own corner holds the round-robin victim
@@ -357,37 +395,53 @@ pass, and the utilization is 55.69%.
   with beats in 50, 55, 60 or 85% of cycles, and the case run alone with
   70% caught it on three of five seeds. It adds about 6,400 cycles to
   `reuse`.
-- The lane's ECO revision (specification, section ECO revision) takes its
-  stall from a register that is set a cycle ahead, since the first form's
-  compare in the stall cycle missed setup by 223.7 ps (`mcr_lane_eco_2`,
-  design review V13). Routed on `mcr_lane_v15_2` with 143 cells added and
-  none moved, it signs off PASS with +6.2 ps of setup at the slow corner and
-  +2.7 ps of hold at the fast one (`runs/mcr_lane_eco_4.rst`; on the lane
-  of the former freeze `mcr_lane_eco_3`, +4.3 ps and +5.4 ps). The stall
-  fires only on fill beats outside the broadcast order, which the lane
-  testbench `lane_collision_tb` sends, and a beat of that kind is not
-  compared while the lookup advances (V14). At the top it is signed off
-  OPEN on `mcr_route_14`, on the base top's drop.
-- With the same commands in both revisions, the ECO lane runs `collision`
-  11% slower than the base: a waiting sample retries after every installed
-  fill, and each missed retry reloads requests for bricks that the lane
-  already holds (design review V12, `runs/mcr_lane_eco_bench_3.rst`). The
-  base refetches held bricks too (581 bursts in `collision`); no review row
-  covers that yet.
-- The top's static drop on `mcr_route_14` is 1.67% on VDD (1.50% on VSS)
-  against its 1.6% share, at `place8078` and a clock tree buffer on the
-  last sites of a row that ends at the east edge of the spine's logic
-  column. The rows there are fed over up to 3.9 um of 18 nm M1 and M2 rail,
-  because the M5 strap beyond them stands over the blocked pin strip,
-  where no row runs. On `mcr_route_13` four repeaters of the store clock
-  chains stood on one such row end at the west edge and read 1.74%; the
-  tree stage now spreads them over rows. A strap pair at each edge of the
-  logic column, or strips whose edges meet the strap pitch, would remove
-  the cause; both need a run from the floorplan, which was not made. On
-  `mcr_route_12` the drop read 1.81% and 1.80% with each rail's bump rows
-  taken from opposite die edges, and 1.37% and 1.19% on the same database
-  with the rows centred on the die, as the analysis now takes them
-  (integration guide, section Power).
+
+## Former misses
+
+These items were open on earlier runs and are closed on the current one.
+
+- Top timing in `mcr_route_7`: output setup -0.9 ps at the slow corner on
+  `scan_out[48]`, whose lane 3 scan output crosses the channel to the east
+  edge from a BUFx2 inside the lane; the routed repair read +1.2 ps on its
+  own extraction. Before the repair (`mcr_route_6`) the top missed output
+  setup by 12.5 ps on four such outputs and hold by 3.5 ps on five fill data
+  inputs. The repair keeps the pass-through nets and cells as routed, which
+  cost `mcr_route_5` three bits (`runs/mcr_route_7.rst`). In `mcr_route_4`
+  the top missed by 22.2 ps on `u_fill_master.fill_data`, whose registers on
+  the fill gate's clock branch are clocked 142 ps before the launch register
+  (design review, R21). The top's tree delays the ungated registers by about
+  340 ps to meet the lanes' insertion, so hold repair adds about 3,800
+  buffers. The lane's tree needs 5,883 hold buffers (R22).
+- Slew: 10 pins over the limit at the slow corner in `mcr_route_7`, worst
+  347.5 ps against 320 ps. All are pass-through input buffers in the
+  channel, 113 um of wire below their north-edge ports across a lane, driven
+  by the constraints' BUFx2 at every input. The repair leaves the
+  pass-through as routed, so these need a change of floorplan or of the
+  port's driver assumption.
+- Port skew: 48.1 ps against 46.9 at the fast corner (43.9 ps at the slow
+  corner), 6 of 431 port registers. The fill master's response registers
+  and the core reset synchronizer stand at the west end of the channel arm
+  on one clock leaf that the tree builder hung 135 um from its parent in the
+  spine (84.1 ps at the slow corner in `mcr_route_6`). The routed repair now
+  drives that leaf from a new buffer beside an earlier ancestor.
+- Flat timing across the levels failed on `mcr_route_9` with the signed-off
+  lane (setup -169.6 ps at the slow corner on lane scan-in paths behind up
+  to 1,035 ps of slew, hold -7.1 ps at the fast corner into
+  `u_lane3/control_l1[105]`), from two faults of the lane views that are
+  now fixed in the flow. On `mcr_route_12` it missed setup by 44.6 ps at
+  the slow corner on the scan input into lane 0's first scan register, a
+  path that exists only through an SI pin, which `scan_en` at 0 deselects
+  in `func`. The constraints now drop the setup check from the scan inputs
+  in `func` (integration guide, section Clocks), and flat timing passes on
+  `mcr_route_13` and later runs.
+- Port skew of the top's core reset synchronizer and fill response
+  registers: the tree stage's own reading put 6 port registers 47.0 to
+  47.5 ps off the mean against 46.9 ps in `mcr_route_9`; the routed repair
+  moves their late leaf. Not read by the sign-off command on this run.
+- The top's utilization is 49.43% routed on the former outline
+  (`mcr_route_7`). The derived floorplan reads 54.2% after the tree
+  (`mcr_cts_4`) and 53.8% at global routing (`mcr_route_8`), which was not
+  routed further.
 - The scan reorder fault of `mcr_route_10` (a repair buffer that also
   drove the fill master's address adder moved onto another flop's output,
   17 registers wrong) is fixed in `flow/scripts/scan_reorder.tcl`, which
@@ -408,52 +462,17 @@ pass, and the utilization is 55.69%.
   at x 230 to 240 um, where the east arm's cells stand at 80 to 83% density
   just past the soft blockage at its entrance (GRT-0232). Global placement
   now keeps every third row of the next 42 um of the arm closed.
-- Hold margin inside the lane is 3.9 ps at the fast corner, under the 10 ps
-  that the flow aims at because flat timing reads hold inside a block 4 to
-  6 ps worse than the block alone. The worst path runs from a fill data
-  port register to the write data register behind it. A hold repair in the
-  lane's final stage was tried twice and taken out: the router lost a scan
-  input's access point (DRT-1231), as in `mcr_lane_clock_3`, with and
-  without a site of padding around the new cells
-  (`runs/mcr_lane_v15_2.rst`). A third attempt repaired hold to 17 ps
-  after the tree and after global routing: the routed lane kept 11.9 ps of
-  hold, but missed setup by 5.1 ps on the input `fill_data[192]`, whose
-  hold cell stands at the pin and drives 11.7 fF of wire, and took 2,565
-  HB cells against 1,366 (`runs/mcr_lane_hold_1.rst`). It is not in the
-  flow.
-- Hold cells: the routed lane holds 1,337 HB cells from the tree stage and
-  29 from global routing, against the aim of a few hundred (design review
-  R22). Most sit between an input port and its register, since the port
-  budgets count from the register nearest the mean and the port registers
-  are clocked at the mean with 5% OCV on the whole tree. The lane's clock
-  gates still have a tree of their own.
-- The pipeline model still differs from the RTL in places (protocol model
-  document, section on what it leaves out).
-- The die is 1.28:1, not 1.4:1, because the bands that keep the store rows
-  clear of the lane pin spans add height. The bands over the west lanes and
-  below the east lanes, and 2.0 um of each pin strip, are blocked to reach
-  the utilization target, beyond what the track counts call for, which the
-  specification's rule for hard blockages does not allow. Ordering the
-  chains by clock leaf made the scan wire about 60% longer.
-- Hand-off and release: `make handoff` writes both levels of the base and
-  the ECO (integration guide, section Hand-off views). It has run with
-  `HANDOFF_REVISIONS=base` on the trial top `mcr_route_9` and the signed-off
-  lane, in about 7 minutes. The four mode SDCs read back unchanged, every
-  chain shifted, and the lane abstract equals that of the top's layout, but
-  the lane's models differ from those that the trial was repaired with at
-  all three corners. The ECO lane was handed off alone
-  (`make handoff-eco-mcr_lane`). On `mcr_route_14` and its ECO top, as on
-  `mcr_route_13` before, `make handoff` of both revisions ran in about 15
-  minutes: every chain
-  of both levels shifted, the four mode SDCs of each revision read back
-  unchanged, and the lane views written for the hand-off equal those that
-  each revision's top was routed with. No release run has been made, since
-  the top is not signed off, and no tool other than openroad has read the
-  views.
-- Port skew of the top's core reset synchronizer and fill response
-  registers: the tree stage's own reading put 6 port registers 47.0 to
-  47.5 ps off the mean against 46.9 ps in `mcr_route_9`; the routed repair
-  moves their late leaf. Not read by the sign-off command on this run.
+- The lane's ECO revision (specification, section ECO revision) takes its
+  stall from a register that is set a cycle ahead, since the first form's
+  compare in the stall cycle missed setup by 223.7 ps (`mcr_lane_eco_2`,
+  design review V13). Routed on `mcr_lane_v15_2` with 143 cells added and
+  none moved, it signs off PASS with +6.2 ps of setup at the slow corner and
+  +2.7 ps of hold at the fast one (`runs/mcr_lane_eco_4.rst`; on the lane
+  of the former freeze `mcr_lane_eco_3`, +4.3 ps and +5.4 ps). The stall
+  fires only on fill beats outside the broadcast order, which the lane
+  testbench `lane_collision_tb` sends, and a beat of that kind is not
+  compared while the lookup advances (V14). At the top it is signed off
+  OPEN on `mcr_route_14`, on the base top's drop.
 
 ## Using the repository
 
