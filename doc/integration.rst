@@ -489,7 +489,7 @@ revision     run                  setup          hold     drop VDD / VSS power  
 ============ ==================== ============== ======== ============== ========= ============
 lane         ``mcr_lane_v15_2``   +6.7 ps        +3.9 ps  0.30% / 0.31%  146.0 mW  51.25%
 lane ECO     ``mcr_lane_eco_4``   +6.2 ps        +2.7 ps  0.30% / 0.32%  146.1 mW  not recorded
-top          ``mcr_route_14``     +27.5 ps       +2.6 ps  1.67% / 1.50%  667 mW    53.25%
+top          ``mcr_route_15``     +16.0 ps       +3.2 ps  1.20% / 1.17%  667 mW    53.04%
 top ECO      ``mcr_route_14``     +27.5 ps       +2.6 ps  1.67% / 1.51%  668 mW    53.25%
 former top   ``mcr_route_7``      -0.9 ps        +2.3 ps  1.23% / 1.30%  680.4 mW  49.43%
 ============ ==================== ============== ======== ============== ========= ============
@@ -504,13 +504,14 @@ The ECO lane is signed off the same way on the current base lane
 223.7 ps, which the registered stall of the specification's ECO revision
 removed.
 
-The top is not signed off. On ``mcr_route_14`` its whole sign-off passes
-every check but the top's drop share on VDD (1.67% against 1.6%), which
-is pending, on a row end of the spine's logic column beside a pin strip. The ECO top
-carries that database over with the ECO lane's views and GDS: its
-sign-off (``signoff/mcr_eco.toml``) is OPEN on the same drop, with 29
-checks passing, the frozen table and the equivalence among them. The
-figures of both are rows of ``runs/signoff.csv``.
+The top is signed off on ``mcr_route_15`` by a whole ``signoff run``
+(SIGNOFF PASS, 30 checks). The ECO top carries that database over with the
+ECO lane's views and GDS, and its sign-off (``signoff/mcr_eco.toml``)
+checks the frozen table and the equivalence as well. The figures of both
+are rows of ``runs/signoff.csv``. On ``mcr_route_14`` both missed the
+top's drop share on VDD (1.67% against 1.6%) at a row end of the spine's
+logic column beside a pin strip, which the strap pairs at the column's
+edges removed.
 
 ``mcr_route_7`` comes from the RTL before the lookup change, on the former
 outline of 342.356 x 237.4 um and with the lanes of the former RTL. Its

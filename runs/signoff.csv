@@ -1,19 +1,19 @@
 name,figure,value
 mcr,bench_cycles,7073
 mcr,bench_hit_samples_per_cycle,4
-mcr,cell_area_um2,3526.74
+mcr,cell_area_um2,3512.34
 mcr,core_area_um2,82491.6
 mcr,die_area_um2,85205.9
 mcr,excepted_endpoints,96
 mcr,exceptions,5
-mcr,hold_slack_ns,0.00265
+mcr,hold_slack_ns,0.003163
 mcr,max_delays_ns,0.9375
 mcr,period_ns,0.9375
-mcr,power_mw,667.117
-mcr,setup_slack_ns,0.027508
+mcr,power_mw,666.873
+mcr,setup_slack_ns,0.016017
 mcr,synth_cells,17725
 mcr,timed_endpoints,25236
-mcr,wire_length_um,563319
+mcr,wire_length_um,562935
 mcr_eco,bench_cycles,7043
 mcr_eco,bench_fill_samples_per_cycle,2.7471
 mcr_eco,bench_fill_stall_cycles,0

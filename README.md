@@ -10,9 +10,11 @@ each with sixteen bank SRAMs. On cache hits it delivers four samples per
 cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
-**Status: the lane of the current RTL and its ECO revision are signed off;
-the top is routed on that lane, and its sign-off misses only the static
-drop share (1.67% against 1.6% on VDD); every own script passes.** The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
+**Status: both levels of both revisions are signed off by whole `signoff
+run`s (SIGNOFF PASS): the lane (`mcr_lane_v15_2`), its ECO revision
+(`mcr_lane_eco_4`), the top (`mcr_route_15`) and the ECO top on it, and
+every own script passes. Release 1.0 is not marked yet (section Release).**
+The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
 after the lane had been signed off: with one idle cycle before every fill
 burst, two lanes' waiting samples retried in the cycle of a fill's first
 beat, missed their own brick behind the claim mask, and kept the fill port
@@ -43,29 +45,22 @@ lane with 143 cells added and none moved; its whole sign-off passes too
 no fill-beat stall cycle in `workload`). Both rows are in
 `runs/signoff.csv`.
 
-The top of this RTL is routed to GDS on that lane as `mcr_route_14` (flow
-of commit 44060dc), on the fixed outline of 330.102 x 258.12 um (1.28:1).
-Its whole `signoff run` (`--record`, with the configuration and pending
-rows of commit 1f29f39) passes every check but one, among
-them setup +27.5 ps at the slow corner, hold +2.6 ps at the fast one, port
-skew, slew, equivalence, the RTL comparison, gate-level simulation, power
-(667 mW), routing, DRC, LVS, levels, bench, coverage and mutants. It
-misses the top's drop share on VDD, 1.67% against 1.6% (VSS 1.50%), on a
-row end of the spine's logic column beside a pin strip, where the nearest
-M5 strap that reaches the rails is 3.9 um away; that item is pending
-(`runs/mcr_route_14.rst`). The own scripts all pass: scan shift (80
-chains), four-state, flat timing at both corners (setup +6.7 ps and hold
-+0.5 ps at the slow corner, hold +2.7 ps at the fast one), utilization
-53.25%, SLVT 3.40% and channel width 11.88 um. Against `mcr_route_12`
-the scan chains start and end at the leaf nearest the clock mean, the pin
-strips are sized from the routed cell area, the scan inputs carry no
-setup check in `func`, the fix stage repairs slew with a margin, the drop
-analysis takes its bump rows centred on the die (`mcr_route_13`), and the
-tree stage keeps the repeaters of parallel clock chains off one rail,
-which took the drop from 1.74% (`mcr_route_13`) to 1.67%. The ECO top,
+The top of this RTL is routed to GDS on that lane as `mcr_route_15` (flow
+of commit 8726519), on the fixed outline of 330.102 x 258.12 um (1.28:1).
+Its whole `signoff run` passes every check (SIGNOFF PASS, 30 checks): setup
++16.0 ps at the slow corner, hold +3.2 ps at the fast one, port skew 23.6
+ps, worst slew 317.2 ps, static drop 1.20% (VDD) and 1.17% (VSS) at 666.9
+mW, equivalence, the RTL comparison, gate-level simulation, routing, DRC,
+LVS, levels, bench, coverage and mutants (`runs/mcr_route_15.rst`). Against
+`mcr_route_14`, which missed only the drop share (1.67% on VDD), the grid
+has an M5 strap pair at each edge of the spine's logic column, where the
+rows beside the pin strips had been fed over up to 3.9 um of M1 and M2
+rail, and the lane clock pins carry setup uncertainty of their own, since
+their hold setting had left setup at the lane inputs with none. The own
+scripts pass on it: scan shift, four-state, flat timing at both corners,
+utilization 53.04%, SLVT 3.29% and channel width 11.88 um. The ECO top,
 this database with the ECO lane's views and GDS (`make eco-top`), is
-signed off the same way with only the same drop open
-(`signoff/mcr_eco.toml`; `runs/mcr_eco_1.rst` for the first trial).
+signed off the same way (`signoff/mcr_eco.toml`).
 
 The former top `mcr_route_10`, on the lane of the former freeze, failed on
 function from a scan chain reorder fault of the tree stage, on port skew
