@@ -18,19 +18,19 @@ mcr_eco,bench_cycles,7043
 mcr_eco,bench_fill_samples_per_cycle,2.7471
 mcr_eco,bench_fill_stall_cycles,0
 mcr_eco,bench_hit_samples_per_cycle,4
-mcr_eco,cell_area_um2,3526.74
+mcr_eco,cell_area_um2,3512.34
 mcr_eco,core_area_um2,82491.6
 mcr_eco,die_area_um2,85205.9
 mcr_eco,excepted_endpoints,96
 mcr_eco,exceptions,5
-mcr_eco,hold_slack_ns,0.00265
+mcr_eco,hold_slack_ns,0.003163
 mcr_eco,max_delays_ns,0.9375
 mcr_eco,period_ns,0.9375
-mcr_eco,power_mw,667.71
-mcr_eco,setup_slack_ns,0.027508
+mcr_eco,power_mw,667.467
+mcr_eco,setup_slack_ns,0.016017
 mcr_eco,synth_cells,17725
 mcr_eco,timed_endpoints,25236
-mcr_eco,wire_length_um,563319
+mcr_eco,wire_length_um,562935
 mcr_lane,bench_cycles,7073
 mcr_lane,bench_hit_samples_per_cycle,4
 mcr_lane,cell_area_um2,5177.64
