@@ -490,7 +490,7 @@ revision     run                  setup          hold     drop VDD / VSS power  
 lane         ``mcr_lane_v15_2``   +6.7 ps        +3.9 ps  0.30% / 0.31%  146.0 mW  51.25%
 lane ECO     ``mcr_lane_eco_4``   +6.2 ps        +2.7 ps  0.30% / 0.32%  146.1 mW  not recorded
 top          ``mcr_route_15``     +16.0 ps       +3.2 ps  1.20% / 1.17%  667 mW    53.04%
-top ECO      ``mcr_route_14``     +27.5 ps       +2.6 ps  1.67% / 1.51%  668 mW    53.25%
+top ECO      ``mcr_eco_4``        +16.0 ps       +3.2 ps  1.20% / 1.17%  668 mW    53.04%
 former top   ``mcr_route_7``      -0.9 ps        +2.3 ps  1.23% / 1.30%  680.4 mW  49.43%
 ============ ==================== ============== ======== ============== ========= ============
 

@@ -78,7 +78,7 @@ um. What is closed and what is open is listed below.
 
 ![Routed lane (run mcr_lane_v15_2): bank macros blue, cells orange to red by density](runs/mcr_lane_v15_2.png)
 
-The routed top of this RTL (run `mcr_route_14`) is in `runs/mcr_route_14.png`, the former ones in `runs/mcr_route_13.png`, `runs/mcr_route_12.png`, `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
+The routed top of this RTL (run `mcr_route_15`) is in `runs/mcr_route_15.png`, the former ones in `runs/mcr_route_14.png`, `runs/mcr_route_13.png`, `runs/mcr_route_12.png`, `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
 
 ## Targets and measured results
 
@@ -90,25 +90,25 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +27.5 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_14`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +133.7 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_14` |
-| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +2.6 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_14` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners, parasitics, clocks and electrical pass (figures in `runs/mcr_route_14.rst`) | `mcr_lane_v15_2`, `mcr_route_14` |
-| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels and in the ECO lane (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_14` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +16.0 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_15`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +103.6 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_15` |
+| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +3.2 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_15` |
+| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners, parasitics, clocks and electrical pass, port skew 23.6 ps, clock slew 29.6 ps (figures in `runs/mcr_route_15.rst`) | `mcr_lane_v15_2`, `mcr_route_15` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels of both revisions (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_15` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +6.7 ps, from a copy of the replay flag to a candidate's waiting flag) | `mcr_lane_lookup_3`, `mcr_lane_v15_2` |
 | lane cells | 25,000 estimate, 50,000 limit | 32,550 at synthesis, 36,504 routed plus 3,318 taps (specification, section Size) | `mcr_lane_v15_2` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 22,911 routed, plus 2,601 taps | `mcr_route_14` |
-| utilization | lane 52%, top 54% | lane 51.25% routed; top 53.25% routed | own floorplan check on `mcr_lane_v15_2` and `mcr_route_14` |
-| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_14` |
-| SLVT share | at most 28% per level | lane 8.52% routed, top 3.40% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_14` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.67% (VDD), 1.50% (VSS) at 667 mW, VDD over the top's share | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_14` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_14` |
-| power, workload | none | lane 146.0 mW; top 667.1 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_14` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_14`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_14` |
-| flat timing across levels | setup and hold at both corners | pass: slow corner setup +6.7 ps, hold +0.5 ps; fast corner setup +218.8 ps, hold +2.7 ps | `scripts/flat_timing.sh` on `mcr_route_14` with `mcr_lane_v15_2` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 22,787 routed, plus 2,601 taps | `mcr_route_15` |
+| utilization | lane 52%, top 54% | lane 51.25% routed; top 53.04% routed | own floorplan check on `mcr_lane_v15_2` and `mcr_route_15` |
+| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_15` |
+| SLVT share | at most 28% per level | lane 8.52% routed, top 3.29% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_15` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.20% (VDD), 1.17% (VSS) at 667 mW | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_15` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_15` |
+| power, workload | none | lane 146.0 mW; top 666.9 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_15` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_15`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_15` |
+| flat timing across levels | setup and hold at both corners | pass: slow corner setup +6.7 ps, hold +6.0 ps; fast corner setup +211.6 ps, hold +3.2 ps | `scripts/flat_timing.sh` on `mcr_route_15` with `mcr_lane_v15_2` |
 | coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
 | mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check (ECO lane: `mcr_lane_eco_4`) |
 
@@ -134,6 +134,12 @@ this landing.
   slew from 67.4 ps (`mcr_lane_clock_2`) to 29.6 ps. The lanes of the two
   earlier freezes were signed off the same way (`mcr_lane_clock_4`,
   `mcr_lane_scan_2`, the latter again from a clean checkout).
+- The top of the frozen RTL on the signed-off lane, routed to GDS and
+  signed off by a whole `signoff run` (`mcr_route_15`, SIGNOFF PASS, 30
+  checks, `runs/mcr_route_15.rst`), and the ECO top on it (`mcr_eco_4`,
+  SIGNOFF PASS, 30 checks with the frozen table and equivalence). A
+  clean checkout rebuilds the lane, the ECO lane and the top with the same
+  netlists and DEF (section Release).
 - The livelock of design review V15: the pin rule is changed in the RTL,
   the pipeline model's check `pipeline_found_pins` passes with it, and `make
   livelock-case` runs its three seeds in CI (the sign-off's bench list is
@@ -149,8 +155,9 @@ this landing.
   the scan inputs carry no setup check in `func`.
 - The grid of the top: M7 grids over the lanes and M5 to M7 grids over
   the store macros. The former top met its drop share (1.23% VDD, 1.30%
-  VSS at 680 mW, `mcr_route_7`, `runs/mcr_grid_1.rst`); the current one
-  misses it on VDD (Open).
+  VSS at 680 mW, `mcr_route_7`, `runs/mcr_grid_1.rst`), and the current
+  one, with an M5 strap pair at each edge of the spine's logic column,
+  meets it at 1.20% (VDD) and 1.17% (VSS) (`mcr_route_15`).
 - The top routed to GDS on the signed-off lane's views with no router
   violation (`mcr_route_6`), the pass-through pins moved off the tracks
   beside the M7 supply straps, and the lane's GDS merged into its own. The
@@ -245,20 +252,6 @@ this landing.
   the utilization target, beyond what the track counts call for, which the
   specification's rule for hard blockages does not allow. Ordering the
   chains by clock leaf made the scan wire about 60% longer.
-- The top's static drop on `mcr_route_14` is 1.67% on VDD (1.50% on VSS)
-  against its 1.6% share, at `place8078` and a clock tree buffer on the
-  last sites of a row that ends at the east edge of the spine's logic
-  column. The rows there are fed over up to 3.9 um of 18 nm M1 and M2 rail,
-  because the M5 strap beyond them stands over the blocked pin strip,
-  where no row runs. On `mcr_route_13` four repeaters of the store clock
-  chains stood on one such row end at the west edge and read 1.74%; the
-  tree stage now spreads them over rows. A strap pair at each edge of the
-  logic column, or strips whose edges meet the strap pitch, would remove
-  the cause; both need a run from the floorplan, which was not made. On
-  `mcr_route_12` the drop read 1.81% and 1.80% with each rail's bump rows
-  taken from opposite die edges, and 1.37% and 1.19% on the same database
-  with the rows centred on the die, as the analysis now takes them
-  (integration guide, section Power).
 - Hand-off and release: `make handoff` writes both levels of the base and
   the ECO (integration guide, section Hand-off views). It has run with
   `HANDOFF_REVISIONS=base` on the trial top `mcr_route_9` and the signed-off
@@ -395,6 +388,19 @@ bench case catches, including two catches that rest on a seed's timing.
 
 These items were open on earlier runs and are closed on the current one.
 
+- The top's static drop on `mcr_route_14` is 1.67% on VDD (1.50% on VSS)
+  against its 1.6% share, at `place8078` and a clock tree buffer on the
+  last sites of a row that ends at the east edge of the spine's logic
+  column. The rows there are fed over up to 3.9 um of 18 nm M1 and M2 rail,
+  because the M5 strap beyond them stands over the blocked pin strip,
+  where no row runs. On `mcr_route_13` four repeaters of the store clock
+  chains stood on one such row end at the west edge and read 1.74%; the
+  tree stage now spreads them over rows. A strap pair at each edge of the
+  logic column now removes the cause (`mcr_route_15`, 1.20% and 1.17%). On
+  `mcr_route_12` the drop read 1.81% and 1.80% with each rail's bump rows
+  taken from opposite die edges, and 1.37% and 1.19% on the same database
+  with the rows centred on the die, as the analysis now takes them
+  (integration guide, section Power).
 - Top timing in `mcr_route_7`: output setup -0.9 ps at the slow corner on
   `scan_out[48]`, whose lane 3 scan output crosses the channel to the east
   edge from a BUFx2 inside the lane; the routed repair read +1.2 ps on its
@@ -441,7 +447,7 @@ These items were open on earlier runs and are closed on the current one.
   drove the fill master's address adder moved onto another flop's output,
   17 registers wrong) is fixed in `flow/scripts/scan_reorder.tcl`, which
   moves only the scan output's own path and stops when any other input
-  changes its net. On `mcr_route_12` to `mcr_route_14` the sign-off's
+  changes its net. On `mcr_route_12` to `mcr_route_15` the sign-off's
   equivalence, RTL comparison, gate-level simulation and power checks
   pass.
 - The routed repair of `mcr_route_10` took setup from +9.6 ps to -271.6 ps
@@ -467,7 +473,8 @@ These items were open on earlier runs and are closed on the current one.
   fires only on fill beats outside the broadcast order, which the lane
   testbench `lane_collision_tb` sends, and a beat of that kind is not
   compared while the lookup advances (V14). At the top it is signed off
-  OPEN on `mcr_route_14`, on the base top's drop.
+  PASS on `mcr_route_15` (`mcr_eco_4`); on `mcr_route_14` it was OPEN on
+  the base top's drop.
 
 ## Using the repository
 
