@@ -60,17 +60,23 @@ start mcr_lane_eco eco_lane
 start top_final $submake top-final
 finish top_final
 
-# The top's sign-off and the own scripts read the routed top. The ECO top
-# needs the ECO lane as well.
+# The top's sign-off reads the lane's finished run for the lane's power
+# and its levels check, so it waits for that run. A top run started while
+# the lane's was still going counted the lanes at no power (82.9 mW against
+# 666.9 mW) and failed levels. The ECO top waits for the ECO lane's run in
+# the same way.
 if [ "${status[top_final]}" -eq 0 ]; then
-  start mcr top_signoff
   start own_final $submake own-final
+fi
+finish mcr_lane
+if [ "${status[top_final]}" -eq 0 ] && [ "${status[mcr_lane]}" -eq 0 ]; then
+  start mcr top_signoff
 fi
 finish mcr_lane_eco
 if [ "${status[top_final]}" -eq 0 ] && [ "${status[mcr_lane_eco]}" -eq 0 ]; then
   start mcr_eco eco_top
 fi
-for name in mcr_lane mcr own_final mcr_eco; do
+for name in mcr own_final mcr_eco; do
   if [ -n "${pids[$name]:-}" ]; then
     finish $name
   fi
