@@ -181,6 +181,45 @@ this landing.
 - Own checks of utilization, SLVT share, channel width and the floorplan and
   scan rules, each seen to fail on a bad layout.
 
+## Release
+
+Release 1.0 is commit 9b77a9d. Its design, constraints, flow and
+configurations are those of commit 4ab4ba8, on which the release build
+ran. The commits between them change only documents, the run records and
+`runs/signoff.csv`, and a comment of the Makefile.
+
+What was run, on a clean clone of 4ab4ba8 with `build/` empty:
+
+- `make signoff SIGNOFF_FLAGS="--release --record"` built the lane, the
+  ECO lane, the top and the ECO top, and ran the own scripts on them, all
+  of which passed (scan shift of 16 and 80 chains, four-state, flat timing
+  at both corners, floorplan, utilization, SLVT and channel checks). Its
+  four sign-off runs were refused (SIGNOFF ERROR), because a release run
+  compares its figures with the committed record and cannot also write
+  it.
+- The build's lane and ECO lane have the same netlists and DEF as those
+  of `mcr_lane_v15_2` and `mcr_lane_eco_4`, and its top the same netlist,
+  DEF and scan chains as `mcr_route_15`. The top's and the ECO top's
+  figures were recorded (`--record`) on `mcr_route_15` and `mcr_eco_4`,
+  and committed (f683bd1, 9b77a9d).
+- `signoff run --release` of `mcr_lane`, `mcr_lane_eco`, `mcr` and
+  `mcr_eco` on that build, after the record was committed: RELEASE_RESULTS.
+  The first `--release` of `mcr` started while the lane's own run was still
+  going and failed on two checks: it counted the lanes at no power (82.9 mW
+  against the recorded 666.9 mW) and found no finished lane run for the
+  levels check. Its other 28 checks passed. It was run again once the
+  lane's run had ended, and the first `mcr_eco` run, started the same
+  way, was stopped and run again too. `scripts/signoff_all.sh` now starts
+  each top's sign-off only after its lane's has ended (after the release
+  commit).
+- `make handoff` of both revisions on that build, at commit 9b77a9d with
+  a clean worktree: every chain of both levels of both revisions shifted,
+  each mode SDC read back unchanged, and the lane abstracts equal those
+  that each revision's top was routed with.
+
+Not run: a second `make signoff` with the plain sign-off runs, and any
+reading of the hand-off views by a tool other than OpenROAD.
+
 ## Open
 
 - The lane views time the setup of each input as one value, characterised
@@ -252,21 +291,6 @@ this landing.
   the utilization target, beyond what the track counts call for, which the
   specification's rule for hard blockages does not allow. Ordering the
   chains by clock leaf made the scan wire about 60% longer.
-- Hand-off and release: `make handoff` writes both levels of the base and
-  the ECO (integration guide, section Hand-off views). It has run with
-  `HANDOFF_REVISIONS=base` on the trial top `mcr_route_9` and the signed-off
-  lane, in about 7 minutes. The four mode SDCs read back unchanged, every
-  chain shifted, and the lane abstract equals that of the top's layout, but
-  the lane's models differ from those that the trial was repaired with at
-  all three corners. The ECO lane was handed off alone
-  (`make handoff-eco-mcr_lane`). On `mcr_route_14` and its ECO top, as on
-  `mcr_route_13` before, `make handoff` of both revisions ran in about 15
-  minutes: every chain
-  of both levels shifted, the four mode SDCs of each revision read back
-  unchanged, and the lane views written for the hand-off equal those that
-  each revision's top was routed with. No release run has been made, since
-  the top is not signed off, and no tool other than openroad has read the
-  views.
 
 ## Bench and mutant notes
 
@@ -501,7 +525,7 @@ scan check of the placed lane.
 | `make lane-final` | the lane on through clock tree, routing, final report and GDS |
 | `make top-place` | lane views, top synthesis, floorplan, scan and placement in `build/mcr` |
 | `make top-final` | the top on through clock tree, routing, the fix stage after routing (`make top-fix`), final report and GDS |
-| `make signoff` | both levels to GDS, `signoff run` at each, and the own scripts on the final databases (hours) |
+| `make signoff` | both levels of both revisions to GDS, `signoff run` at each, and the own scripts on the final databases, in about four hours; `SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` makes the release runs once the record is committed |
 | `make handoff` | GDS, netlists, LEF, Liberty, SPEF, the SDC of each mode, scan chains and a manifest of both levels in `build/handoff/<revision>` (`HANDOFF_REVISIONS=base` hands off the base alone) |
 | `make model` | Murphi models, about ten minutes (needs the `rumur` package) |
 | `make model-compare` | every bench run in `build/signoff/ci_mcr_function/bench` against the reference model |
