@@ -13,7 +13,9 @@ clock crosses the block through two register stages.
 **Status: both levels of both revisions are signed off by whole `signoff
 run`s (SIGNOFF PASS): the lane (`mcr_lane_v15_2`), its ECO revision
 (`mcr_lane_eco_4`), the top (`mcr_route_15`) and the ECO top on it, and
-every own script passes. Release 1.0 is not marked yet (section Release).**
+every own script passes. Release 1.0 is commit 9b77a9d: a clean build
+of it gave the same databases, and `signoff run --release` passes at
+every level of both revisions on that build (section Release).**
 The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
 after the lane had been signed off: with one idle cycle before every fill
 burst, two lanes' waiting samples retried in the cycle of a fill's first
@@ -203,7 +205,9 @@ What was run, on a clean clone of 4ab4ba8 with `build/` empty:
   figures were recorded (`--record`) on `mcr_route_15` and `mcr_eco_4`,
   and committed (f683bd1, 9b77a9d).
 - `signoff run --release` of `mcr_lane`, `mcr_lane_eco`, `mcr` and
-  `mcr_eco` on that build, after the record was committed: RELEASE_RESULTS.
+  `mcr_eco` on that build, after the record was committed: SIGNOFF PASS at
+  each (28, 30, 30 and 31 checks), with the record check among them
+  (`runs/release_1.rst`).
   The first `--release` of `mcr` started while the lane's own run was still
   going and failed on two checks: it counted the lanes at no power (82.9 mW
   against the recorded 666.9 mW) and found no finished lane run for the
