@@ -198,7 +198,7 @@ carries no weight. The lower brick coordinate is base >> 3 and the upper one
 is upper >> 3. No neighbour ever lies outside the volume.
 
 Corner gather (L10 to L13)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With v(kx, ky, kz) the voxel at (kx ? upper_x : base_x, ...) and fx, fy, fz the
 fractions::

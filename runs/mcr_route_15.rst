@@ -1,5 +1,5 @@
 mcr_route_15: the top with strap pairs at the logic column's edges
-=================================================================
+==================================================================
 
 This run rebuilt the top from synthesis on the flow of commit 8726519. The
 grid adds one M5 strap pair 0.3 um inside each edge of the spine's logic

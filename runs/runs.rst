@@ -74,5 +74,5 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_eco_3``            top ECO   GDS, sign-off      +27.5     0         +2.6   --           0     on ``mcr_route_14``, OPEN drop
 ``mcr_route_15``         top       GDS, sign-off      +16.0     0         +3.2   0            0     330.10 x 258.12 um, 53.04%, PASS
 ``mcr_eco_4``            top ECO   GDS, sign-off      +16.0     0         +3.2   --           0     on ``mcr_route_15``
-``release_1``            both      clean build, release +16.0     0         +3.2   0            0     4ab4ba8 rebuilt, --release PASS x4
+``release_1``            both      clean, release     +16.0     0         +3.2   0            0     4ab4ba8 rebuilt, --release PASS x4
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================
