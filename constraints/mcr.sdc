@@ -81,12 +81,11 @@ set_clock_uncertainty -hold [expr {8 + 18}] $lane_clock_pins
 # 35 ps at the slow corner (u_lane0/scan_in[0], run mcr_route_14).
 set_clock_uncertainty -setup [expr {30 + 35}] $lane_clock_pins
 
-# Hold scan_en at its mode's value. Shift paths through the scan muxes are
-# timed only in shift, functional paths only in func.
+# Hold scan_en at 0 in func, so that only the capture paths are timed there.
+# Shift leaves it free with its port budget, so that scan_en itself and the
+# chains are timed at the shift period.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drive and load
@@ -164,9 +163,9 @@ if {$functional} {
     set_false_path -setup -from [concat $scan_in_ports $bus_scan_in]
   }
 
-  # Scan enable, free only in the flow. Both sign-off modes hold it constant,
-  # and shift times it at 10 ns, so the flow drops its setup checks and keeps
-  # it free only for slew and hold repair on the shift paths.
+  # Scan enable in the flow. Shift times it at 10 ns, so the flow drops its
+  # setup checks at the functional period and keeps it free for slew and
+  # hold repair.
   if {$mode eq "flow"} {
     set_input_delay {*}$core_edge -max 330 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
@@ -180,9 +179,11 @@ if {$functional} {
   set_output_delay {*}$bus_edge -max 500 $bus_out
   set_output_delay {*}$bus_edge -min 0 $bus_out
 } else {
-  # every port at 30% of the shift period
+  # Every port at 30% of the shift period. scan_en counts from clk, and
+  # reaches the pass-through chains on bus_clk, which has the same period
+  # and phase in shift.
   set shift_budget [expr {0.30 * $clk_period}]
-  set core_in [concat $fill_in $cmd_in $stream_in $scan_in_ports]
+  set core_in [concat $fill_in $cmd_in $stream_in $scan_in_ports [get_ports scan_en]]
   set core_out [concat $fill_out $cmd_out $stream_out $status_out $scan_out_ports]
   set_input_delay {*}$core_edge -max $shift_budget $core_in
   set_input_delay {*}$core_edge -min 0 $core_in

@@ -32,12 +32,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
-# Hold scan_en at its value in the mode: 0 keeps the capture paths timed in
-# func, 1 times the chains in shift. The flow reads mode flow, which times
-# both at the functional period with scan_en free, so that timing repair
-# also fixes hold on the shift paths.
-if {$::mode ne "flow"} {
-  set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Hold scan_en at 0 in func, so that only the capture paths are timed. Shift
+# leaves it free with its port budget, so that the chains and scan_en itself
+# are timed at the shift period. The flow reads mode flow, which times both
+# at the functional period with scan_en free, so that timing repair also
+# fixes hold on the shift paths.
+if {$::mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # port environment
@@ -91,9 +92,8 @@ lane_budget $outside $share $period \
   [get_ports {scan_en scan_in[*]}] \
   [get_ports {scan_out[*]}]
 
-# Both sign-off modes hold scan_en constant, and shift times it at 10 ns, so
-# the flow drops its setup checks and keeps it free only for slew and hold
-# repair on the shift paths.
+# Shift times scan_en at 10 ns, so the flow drops its setup checks at the
+# functional period and keeps it free for slew and hold repair.
 if {$::mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }

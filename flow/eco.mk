@@ -70,7 +70,7 @@ eco-top:
 	mkdir -p $(ECO_TOP)/lane_views $(ECO_TOP)/logs $(ECO_TOP_RESULTS) \
 	  $(ECO_TOP)/logs/asap7/mcr/eco $(ECO_TOP)/reports/asap7/mcr/eco
 	for corner in slow typical fast; do \
-	  LANE_ODB=$(ECO_RESULTS)/6_final.odb LANE_SDC=$(ECO_RESULTS)/6_final.sdc LANE_CORNER=$$corner \
+	  LANE_ODB=$(ECO_RESULTS)/6_final.odb LANE_SDC=$(ECO_DIR)/constraints/mcr_lane.sdc LANE_CORNER=$$corner \
 	  LANE_VIEWS_DIR=$(ECO_TOP)/lane_views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -exit -threads 4 $(ECO_DIR)/flow/mcr/lane_views.tcl \
 	    > $(ECO_TOP)/logs/lane_views_$$corner.log 2>&1 || { tail -20 $(ECO_TOP)/logs/lane_views_$$corner.log; exit 1; }; \

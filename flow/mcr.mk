@@ -15,11 +15,11 @@ MCR_RESULTS = $(MCR_BUILD)/results/asap7/mcr/base
 MCR_LANE_VIEWS ?= $(MCR_BUILD)/lane_views
 MCR_LANE_RESULTS ?= $(MCR_ROOT)/build/mcr_lane/results/asap7/mcr_lane/base
 
-# The lane's latest database, with the constraints written beside it
+# The lane's latest database and the lane's own constraints
 MCR_LANE_STEM := $(firstword $(foreach stem,6_final 5_route 4_cts 3_place 2_floorplan,\
   $(if $(wildcard $(MCR_LANE_RESULTS)/$(stem).odb),$(stem))))
 MCR_LANE_ODB = $(MCR_LANE_RESULTS)/$(MCR_LANE_STEM).odb
-MCR_LANE_SDC = $(MCR_LANE_RESULTS)/$(MCR_LANE_STEM).sdc
+MCR_LANE_SDC = $(MCR_ROOT)/constraints/mcr_lane.sdc
 
 MCR_VERILOG_FILES ?= $(MCR_ROOT)/rtl/common/mcr_pkg.sv \
   $(filter-out %/mcr_pkg.sv,$(wildcard $(MCR_ROOT)/rtl/common/*.sv)) \

@@ -42,6 +42,10 @@ proc set_driving_cell {args} {
     mcr_set_driving_cell {*}[lrange $args 0 end-1] $kept
   }
 }
+# Read the project's constraints in mode shift. There scan_en is free and
+# timed, so the view holds its setup arc, which the flow's mode drops.
+# Every other arc is the same as from the flow's written constraints.
+set ::env(SIGNOFF_MODE) shift
 read_sdc $sdc_file
 rename set_driving_cell {}
 rename mcr_set_driving_cell set_driving_cell

@@ -124,6 +124,8 @@ module mcr
   logic        addr_ready;
   logic [39:0] addr;
   logic        ar_valid;
+  logic        ar_issued;
+  logic        read_ready;
 
   // output beats
   logic        beat_valid;
@@ -243,6 +245,7 @@ module mcr
     .ar_phase   (miss_phase),
     .ar_brick   (miss_brick),
     .ar_take    (miss_take),
+    .ar_issued  (ar_issued),
     .fill_ready (head_ready),
     .fill_phase (head_phase),
     .fill_brick (head_brick),
@@ -298,6 +301,18 @@ module mcr
   );
 
   assign axi_arvalid = core_reset_n & ar_valid;
+
+  // Register the AR handshake for the arbiter. The slice's own valid stands
+  // for axi_arvalid, which differs only while rst_n is low and the arbiter
+  // is about to be reset.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      ar_issued <= 1'b0;
+    end else begin
+      ar_issued <= ar_valid & axi_arready;
+    end
+  end
+
   assign axi_arlen = 8'd15;
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'd1;
@@ -306,9 +321,14 @@ module mcr
   assign axi_arcache = 4'b0011;
   assign axi_arprot = 3'd0;
 
-  // A lane never refuses a fill beat, and the memory is reset by rst_n,
-  // so ready follows the first synchronizer stage alone.
-  assign axi_rready = core_reset_n;
+  // A lane never refuses a fill beat. Ready falls with rst_n, since the
+  // memory is reset by it too, and rises with the fill master's release,
+  // so that no beat is taken while the fill master is in reset.
+  always_ff @(posedge clk) begin
+    read_ready <= ~rst;
+  end
+
+  assign axi_rready = core_reset_n & read_ready;
 
   // output stream
   collector u_collector (

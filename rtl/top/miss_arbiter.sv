@@ -13,6 +13,7 @@ module miss_arbiter
   output logic             ar_phase,
   output logic [14:0]      ar_brick,
   input  logic             ar_take,
+  input  logic             ar_issued,
   output logic             fill_ready,
   output logic             fill_phase,
   output logic [14:0]      fill_brick,
@@ -180,7 +181,7 @@ module miss_arbiter
       end
       held_count <= held_count + {{HELD_BITS{1'b0}}, allocate} - {{HELD_BITS{1'b0}}, fill_done};
       queued_count <= queued_count + {{HELD_BITS{1'b0}}, allocate} - {{HELD_BITS{1'b0}}, ar_take};
-      issued_count <= issued_count + {{HELD_BITS{1'b0}}, ar_take} - {{HELD_BITS{1'b0}}, fill_done};
+      issued_count <= issued_count + {{HELD_BITS{1'b0}}, ar_issued} - {{HELD_BITS{1'b0}}, fill_done};
     end
   end
 
@@ -190,7 +191,9 @@ module miss_arbiter
     end
   end
 
-  // offer the next burst and the current fill
+  // Offer the next burst and the current fill. A burst counts as issued
+  // from its handshake at the pins, so a beat that comes before it is
+  // not taken as one of its beats.
   assign ar_valid = queued_count != '0;
   assign ar_phase = held_tag[held_issue][15];
   assign ar_brick = held_tag[held_issue][14:0];

@@ -26,9 +26,11 @@ module register_slice #(
   logic             skid_clk;
 
   // The ready seen by the sender is its own flop, equal to an empty skid
-  // entry, so out_ready reaches only the load enables below.
-  assign in_ready = ready_q;
-  assign accept = in_valid & ready_q;
+  // entry, so out_ready reaches only the load enables below. It drops with
+  // rst a cycle before the entries clear, so no transfer is taken at an
+  // edge at which they are in reset.
+  assign in_ready = ready_q & ~rst;
+  assign accept = in_valid & in_ready;
 
   // load the main entry when free or leaving
   assign main_load = ~out_valid | out_ready;
