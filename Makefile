@@ -19,7 +19,7 @@ help:
 	@echo "make model        Murphi models of the brick cache protocol (outside CI)"
 	@echo "make model-compare  bench runs of the top's function group against the reference model"
 	@echo "make lane-credits  the top's bench with a request credit check in every lane"
-	@echo "make livelock-case  bench runs on which the RTL of this freeze stops (outside CI)"
+	@echo "make livelock-case  bench runs on which the brick cache of the former RTL stopped"
 	@echo "make lane-final   lane partition through routing and GDS"
 	@echo "make top-final    top level through routing and GDS"
 	@echo "make signoff      every level through the sign-off command and the own scripts (outside CI)"
@@ -44,8 +44,8 @@ own-checks:
 lane-credits:
 	JOBS=$(SIGNOFF_CORES) bash tests/lane_credits_test.sh build/lane_credits
 
-# Runs on which the brick cache of this freeze stops making progress; they
-# fail today, so they stay out of CI. LIVELOCK_RTL=FOLDER runs them on a
+# Runs on which the brick cache of the former RTL stopped making progress.
+# They pass on this RTL and run in CI. LIVELOCK_RTL=FOLDER runs them on a
 # changed copy of rtl/.
 LIVELOCK_RTL ?= rtl
 
@@ -182,7 +182,7 @@ handoff-base-mcr_lane handoff-eco-mcr_lane: handoff-%-mcr_lane:
 	  || { tail -20 $(HANDOFF)/$*/logs/mcr_lane_scan.log; exit 1; }
 	tail -1 $(HANDOFF)/$*/logs/mcr_lane_scan.log
 	for corner in slow typical fast; do \
-	  LANE_ODB=$(handoff_$*_mcr_lane)/6_final.odb LANE_SDC=$(handoff_$*_mcr_lane)/6_final.sdc LANE_CORNER=$$corner \
+	  LANE_ODB=$(handoff_$*_mcr_lane)/6_final.odb LANE_SDC=constraints/mcr_lane.sdc LANE_CORNER=$$corner \
 	  LANE_VIEWS_DIR=$(HANDOFF)/$*/mcr_lane PLATFORM_DIR=$(HANDOFF_PLATFORM) \
 	  $(HANDOFF_OPENROAD) flow/mcr/lane_views.tcl > $(HANDOFF)/$*/logs/mcr_lane_$${corner}_views.log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$*/logs/mcr_lane_$${corner}_views.log; exit 1; }; \

@@ -10,9 +10,9 @@ displacement-store SRAMs and four copies of the hardened lane ``mcr_lane``,
 and a 256-bit pass-through bus on a clock of its own crosses it through two
 register stages.
 
-You place ``mcr`` as one hard block and connect it at its pins. The lane of
-this RTL is signed off. The top is not, and its views must be built again
-before they count (section Figures).
+You place ``mcr`` as one hard block and connect it at its pins. Both levels
+of both revisions are signed off, and section Figures names the runs that the
+views come from.
 
 Hand-off views
 --------------
@@ -67,9 +67,10 @@ Timing models and abstracts
 
 Every timing model is written in an openroad session of its own, one corner
 per session. The lane's models and abstract come from
-``flow/mcr/lane_views.tcl`` on the lane's final database, with the
-constraints that the flow wrote beside it (mode ``flow``), as for the views
-that the top is laid out with. The top's come from ``flow/mcr/top_views.tcl``
+``flow/mcr/lane_views.tcl`` on the lane's final database, with
+``constraints/mcr_lane.sdc`` in mode ``shift``, as for the views that the top
+is laid out with. In that mode ``scan_en`` is timed, so the models hold its
+setup arc, and every other arc equals that of the functional constraints. The top's come from ``flow/mcr/top_views.tcl``
 with ``constraints/mcr.sdc`` in mode ``func`` and the lane models of the same
 folder, so the top's model times the lanes that its GDS holds. Both scripts
 leave the driving cell off the clock ports, because ``write_timing_model``
@@ -325,7 +326,7 @@ The sign-off reads ``constraints/mcr.sdc`` in two modes:
 mode      what it times
 ========= ======================================================================
 ``func``  both clocks at their functional periods, ``scan_en`` held at 0
-``shift`` both clocks at 10 ns (100 MHz), ``scan_en`` held at 1
+``shift`` both clocks at 10 ns (100 MHz), ``scan_en`` free with its port budget
 ========= ======================================================================
 
 The file picks its mode from the Tcl variable ``mode``, else the Tcl
@@ -391,13 +392,12 @@ Each reset acts alone. ``rst_n`` does not touch the pass-through, and
 ``bus_rst_n`` does not touch the core. At the ports:
 
 * ``axi_arvalid`` and ``axi_rready`` fall as soon as ``rst_n`` asserts.
-  ``cmd_ready`` and ``out_tvalid`` fall at the third ``clk`` edge after
-  ``rst_n`` falls, and ``bus_out_valid`` at the third ``bus_clk`` edge after
-  ``bus_rst_n`` falls.
-* After release, ``axi_rready`` rises at the second ``clk`` edge and
-  ``cmd_ready`` at the fifth. ``bus_in_valid`` is sampled from the fifth
-  ``bus_clk`` edge after ``bus_rst_n`` rises, and a word offered earlier is
-  dropped.
+  ``cmd_ready`` falls at the second ``clk`` edge after ``rst_n`` falls and
+  ``out_tvalid`` at the third, and ``bus_out_valid`` at the third
+  ``bus_clk`` edge after ``bus_rst_n`` falls.
+* After release, ``axi_rready`` and ``cmd_ready`` rise at the fifth ``clk``
+  edge. ``bus_in_valid`` is sampled from the fifth ``bus_clk`` edge after
+  ``bus_rst_n`` rises, and a word offered earlier is dropped.
 
 The specification, section Resets, gives the synchronizer chain, and the
 interface specification, section Resets, the rest of the port behaviour.
@@ -472,9 +472,8 @@ inverted output (``QN``), and each flop's ``QN`` drives the next flop's scan
 input, so a bit is inverted once at every flop it passes. ``scan_chains.json``
 gives each chain's flops in order and its count of inversions, and
 ``scripts/scan_shift_sim.py`` checks a shift through every chain against it.
-On the former routed top with its lanes (``mcr_route_7``) that simulation
-passed on 80 chains and 26,205 flops. It has not been run on
-``mcr_route_9``.
+On the routed top with its lanes (``mcr_route_15``) that simulation
+passed on 80 chains and 23,929 flops.
 
 Figures
 -------

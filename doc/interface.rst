@@ -37,7 +37,7 @@ port                             dir   clock     meaning
 ``axi_arcache[3:0]``             out   clk       4'b0011
 ``axi_arprot[2:0]``              out   clk       0
 ``axi_rvalid``                   in    clk       AXI4 read data valid
-``axi_rready``                   out   clk       1 outside reset
+``axi_rready``                   out   clk       1 while the fill master is out of reset
 ``axi_rdata[255:0]``             in    clk       32 voxels of a brick
 ``axi_rresp[1:0]``               in    clk       0 or 1 good, 2 or 3 error
 ``axi_rlast``                    in    clk       last beat of a burst
@@ -50,12 +50,18 @@ port                             dir   clock     meaning
 ``bus_in_valid``                 in    bus_clk   pass-through valid
 ``bus_out_data[255:0]``          out   bus_clk   data two ``bus_clk`` edges later
 ``bus_out_valid``                out   bus_clk   valid two ``bus_clk`` edges later
-``status_cmd_error``             out   clk       sticky, a packet was discarded
-``status_fill_error``            out   clk       sticky, a fill beat was bad
+``status_cmd_error``             out   clk       sticky, a packet was discarded (below)
+``status_fill_error``            out   clk       sticky, a fill beat was bad or stray (below)
 ``scan_en``                      in    --        scan shift enable, 0 in ``func``
 ``scan_in[79:0]``                in    --        chains 16n to 16n+15 are lane n's, 64 to 79 the top's
 ``scan_out[79:0]``               out   --        tied to 0 until scan insertion
 ================================ ===== ========= ========================================
+
+``status_cmd_error`` is 1 from the first ``clk`` edge after the port takes the
+word that shows the packet bad (for a bad base or exponent, the descriptor's
+last word), later only while the decoder still holds earlier words.
+``status_fill_error`` is 1 from the first ``clk`` edge after the port takes
+the bad or stray beat.
 
 Lane ports
 ----------
@@ -161,6 +167,9 @@ a volume change                                  drain, invalidate, then the new
                                                  order is unchanged
 an equal volume descriptor sent again            a volume change like any other
 a weight change                                  travels with its tile; no drain
+a request that waits in the arbiter after its    fetched; a burst can fetch a brick that
+tile has been delivered                          only an earlier tile of the current volume
+                                                 needed
 ================================================ =============================================
 
 Resets
@@ -183,16 +192,18 @@ arrives. Core traffic in flight during ``bus_rst_n`` is not disturbed.
 
 Port behaviour in reset. ``axi_arvalid`` and ``axi_rready`` fall as soon as
 ``rst_n`` asserts, since the memory is reset by the same signal. ``cmd_ready``
-and ``out_tvalid`` fall at the third ``clk`` edge after ``rst_n`` falls, and
-never between edges, so that a neighbour that keeps running sees them change
-only on ``clk``. A word accepted before that edge is lost with the reset.
+falls at the second ``clk`` edge after ``rst_n`` falls and ``out_tvalid`` at
+the third, never between edges, so that a neighbour that keeps running sees
+them change only on ``clk``. The word taken at the second edge is the last
+one taken, and it is lost with the reset.
 ``bus_out_valid`` falls at the third ``bus_clk`` edge after ``bus_rst_n``
 falls and stays 0 until the first valid word after the release has passed
 both stages.
 
-First cycle after reset. ``axi_rready`` rises at the second ``clk`` edge after
-``rst_n`` rises. ``cmd_ready`` rises at the fifth ``clk`` edge after ``rst_n``
-rises, and a word offered in the cycle that follows is taken as a header.
+First cycle after reset. ``axi_rready`` and ``cmd_ready`` rise at the fifth
+``clk`` edge after ``rst_n`` rises. A word offered in the cycle that follows
+is taken as a header. A beat that the memory offers earlier is taken in that
+cycle and, since no burst is outstanding, dropped as a stray beat.
 ``bus_in_valid`` is sampled from the fifth ``bus_clk`` edge after
 ``bus_rst_n`` rises. A word offered earlier is dropped. The lanes register
 ``rst`` once more, so they leave reset one cycle after the top's units, before
@@ -204,7 +215,8 @@ through one more register, so at the minimum ``rst_n`` length it is high for
 10 ``clk`` cycles. ``bc_credit``, ``req_valid`` and ``smp_valid`` are 0, and
 ``lane_idle`` is 1, from the second edge at which ``rst`` is high.
 
-Stray fill beats. An R beat that arrives when no burst is outstanding is
-dropped and sets ``status_fill_error``.
+Stray fill beats. A burst is outstanding from its AR handshake to its last
+beat. An R beat that arrives when no burst is outstanding is dropped and sets
+``status_fill_error``.
 
 Both resets together, or in any order, leave each domain as its own reset does.

@@ -58,8 +58,10 @@ name           meaning
 ``rst_n``      core reset, active low; also the fill port's ARESETn
 ``bus_rst_n``  pass-through reset, active low
 ``func``       functional mode, ``scan_en`` held at 0
-``shift``      scan shift mode, both clocks at 10 ns, ``scan_en`` held at 1
+``shift``      scan shift mode, both clocks at 10 ns, ``scan_en`` at 1 while shifting
 ============== ========================================================================
+
+Either clock may stop, high or low, while the other runs.
 
 The parameters are in the package ``mcr_pkg``. No instance overrides them.
 
@@ -124,6 +126,7 @@ volume coordinate (x, y, z) of phase p lies at byte address::
     brick_index = ((z >> 3) << (ex + ey)) + ((y >> 3) << ex) + (x >> 3)
     address     = base[p] + 512 x brick_index + 64 x (z & 7) + 8 x (y & 7) + (x & 7)
 
+Addresses are taken modulo 2^40.
 Both bases are multiples of 512, so that no brick burst crosses a 4 KB
 boundary and every beat starts on a 32-byte boundary.
 
@@ -279,7 +282,9 @@ may start only while the idle half is free. The decoder holds the header of a
 tile until then. When the 125th point of a correct packet has been written,
 the idle half is marked complete, together with the pending volume, weight,
 tile origin and volume-change flag. An incomplete or discarded tile descriptor
-is never marked complete, and its half stays free.
+is never marked complete, and its half stays free. The decoder takes no word
+after a tile's last word until its 125th point has been written, so a tile
+binds the pending set as it stands at its last word.
 
 Displacement store (``disp_store``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,8 +337,11 @@ Fill master (``fill_master``)
 Each brick is one AXI4 INCR burst of 16 beats of 32 bytes (``axi_arlen`` 15,
 ``axi_arsize`` 5, ``axi_arburst`` 1) at base[phase] + 512 x brick_index, with
 ``axi_arid`` 0, so data returns in order. ``axi_arlock`` is 0,
-``axi_arcache`` is 4'b0011 and ``axi_arprot`` is 3'b000. ``axi_rready`` is
-high whenever ``rst_n`` is released, since a lane never refuses a fill beat.
+``axi_arcache`` is 4'b0011 and ``axi_arprot`` is 3'b000. A lane never
+refuses a fill beat, so ``axi_rready`` is high whenever the fill master is out
+of reset, from the fifth ``clk`` edge after ``rst_n`` rises. A burst is
+outstanding from its AR handshake at the pins to its last beat, and the fill
+master takes R beats only while one is.
 A beat with ``axi_rresp`` of SLVERR or DECERR, with ``axi_rid`` other than 0,
 or with ``axi_rlast`` different from (beat == 15), is installed as 32 zero
 bytes and sets ``status_fill_error``.
@@ -700,9 +708,12 @@ Resets
 synchronizer's output (two stages, cleared at once by ``rst_n``) gates
 ``axi_arvalid`` and ``axi_rready``, whose partner is reset by the same signal.
 A second two-stage synchronizer turns it into the registered core reset
-``rst``, which asserts and releases on ``clk`` edges. It resets every control
-register of the top, clears ``cmd_ready`` and ``out_tvalid`` at a ``clk``
-edge, and reaches each lane as its registered ``rst`` input. ``bus_rst_n`` is
+``rst``, which asserts and releases on ``clk`` edges. ``rst`` clears the three
+register slices, lowers their ready toward the sender a cycle before that,
+and is registered once more for every other control register of the top and
+for each lane's ``rst`` input. ``axi_rready`` rises with that second
+register, when the fill master leaves reset. So no port and no slice takes a
+transfer at an edge at which the logic behind it is in reset. ``bus_rst_n`` is
 handled alike on ``bus_clk`` and clears ``bus_out_valid`` at a ``bus_clk``
 edge. The minimum lengths, and what each reset clears, are in the interface
 specification.
