@@ -425,7 +425,7 @@ diff -ruN a/tb/lane_collision_tb.sv b/tb/lane_collision_tb.sv
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 --- a/tb/mcr_tb.sv
 +++ b/tb/mcr_tb.sv
-@@ -131,6 +131,12 @@
+@@ -132,6 +132,12 @@
      .scan_out          (scan_out)
    );
  
@@ -438,7 +438,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    // run settings and bookkeeping
  
    string test_name = "workload";
-@@ -184,6 +190,7 @@
+@@ -187,6 +193,7 @@
    int bus_words_checked = 0;
    int last_beat_cycle = 0;
    int progress_cycle = 0;
@@ -446,7 +446,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
  
    function automatic logic [63:0] next_random();
      random_state = random_state ^ (random_state << 13);
-@@ -264,6 +271,9 @@
+@@ -267,6 +274,9 @@
        finishing = 1'b1;
        trace_flush();
        $display("FIGURE cycles %0d", cycle);
@@ -456,15 +456,15 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
        $display("SUMMARY test=%s seed=%0d cycles=%0d beats=%0d ar=%0d fill_beats=%0d poisoned=%0d packets=%0d discarded=%0d core_resets=%0d bus_resets=%0d bus_words=%0d errors=%0d (%s)",
                 test_name, run_seed, cycle, beats_total, ar_total, fill_beats_total, poisoned_beats,
                 packets_accepted, packets_discarded, core_resets, bus_resets, bus_words_checked,
-@@ -860,6 +870,7 @@
-     read_taken = core_released && axi_rvalid && axi_rready === 1'b1;
-     if (read_taken) begin
+@@ -976,6 +986,7 @@
+       take_stray_beat();
+     end else if (read_taken) begin
        fill_beats_total++;
 +      fill_beat_cycles.push_back(cycle);
        if (slave_kind != BEAT_GOOD) begin
          model_fill_error = 1'b1;
          poisoned_beats++;
-@@ -1352,7 +1363,7 @@
+@@ -1481,7 +1492,7 @@
    endtask
  
    task automatic run_workload();
@@ -473,7 +473,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      real figure;
      tiles = 6;
      $display("[%0d] workload: %0d tiles on a 2x2x2 brick volume, descriptors streamed ahead", cycle, tiles);
-@@ -1369,11 +1380,27 @@
+@@ -1498,11 +1509,27 @@
      if (first > 0 && last > first) begin
        figure = 4.0 * 1024.0 * real'(tiles - 1) / real'(last - first + 1);
        $display("FIGURE hit_samples_per_cycle %0.4f", figure);
@@ -501,7 +501,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    endtask
  
    task automatic run_lane_miss();
-@@ -2232,6 +2259,12 @@
+@@ -2537,6 +2564,12 @@
      if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.9375;
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", run_seed));

@@ -334,6 +334,7 @@ module mcr_tb;
   int tile_beat = 0;
   int tile_first_cycle [256];
   int tile_last_cycle [256];
+  int tile_word_cycle = 0;
 
   function automatic int field_value(input logic [63:0] point, input int component);
     logic [9:0] raw;
@@ -444,9 +445,11 @@ module mcr_tb;
   bit model_cmd_error = 1'b0;
   bit model_fill_error = 1'b0;
   int words_accepted = 0;
+  bit decoder_empty = 1'b0;
 
   task automatic reset_decoder_model();
     decode_in_packet = 1'b0;
+    decoder_empty = 1'b1;
     decode_bad = 1'b0;
     pending_base[0] = '0;
     pending_base[1] = '0;
@@ -483,6 +486,13 @@ module mcr_tb;
       tile_last_cycle[tile_tail] = 0;
     end
     tile_tail++;
+    tile_word_cycle = cycle;
+
+    // time a directed stray beat from this last word
+    if (stray_tile_offset != 0) begin
+      stray_target = cycle + stray_tile_offset;
+      stray_tile_offset = 0;
+    end
   endtask
 
   task automatic accept_packet();
@@ -516,6 +526,10 @@ module mcr_tb;
       end else begin
         decode_in_packet = 1'b1;
       end
+
+      // The status latency is bounded only for a word that meets an empty
+      // decoder, which the bench knows of the first word after a reset.
+      if ((decode_bad || last) && decoder_empty && cmd_error_due == 0) cmd_error_due = cycle + 2;
     end else begin
       decode_count++;
       if (!decode_bad) begin
@@ -544,6 +558,7 @@ module mcr_tb;
         end
       end
     end
+    decoder_empty = 1'b0;
   endtask
 
   // fill slave state
@@ -552,6 +567,27 @@ module mcr_tb;
   int burst_ready_cycle [$];
   int slave_beat = 0;
   int slave_kind = BEAT_GOOD;
+
+  // Stray beats come only while no burst is outstanding at the port, so
+  // that each is a protocol fault of the memory that the block must drop.
+  // The random ones use a chance per cycle, higher while an AR request
+  // waits. A directed one is offered from a given clk edge after rst_n
+  // rises, or a given number of edges after the port takes a tile's last
+  // word.
+  int stray_percent = 0;
+  int stray_wait_percent = 0;
+  int stray_reset_edge = 0;
+  int stray_tile_offset = 0;
+  int stray_target = 0;
+  bit stray_driving = 1'b0;
+  int stray_cycle = 0;
+  int strays_total = 0;
+  int strays_waiting = 0;
+  int strays_before_ar = 0;
+
+  // edges by which the status outputs must show an error
+  int fill_error_due = 0;
+  int cmd_error_due = 0;
 
   function automatic int bursts_at(input logic [39:0] address);
     int index, count;
@@ -625,6 +661,11 @@ module mcr_tb;
     burst_ready_cycle.delete();
     slave_beat = 0;
     slave_rvalid <= 1'b0;
+    stray_driving = 1'b0;
+    stray_target = 0;
+    stray_cycle = 0;
+    fill_error_due = 0;
+    cmd_error_due = 0;
     previous_out_stall = 1'b0;
     previous_ar_stall = 1'b0;
   endtask
@@ -763,6 +804,56 @@ module mcr_tb;
     slave_rvalid <= 1'b1;
   endtask
 
+  // decide whether to offer a stray beat in the next cycle
+  function automatic bit stray_wanted();
+    if (stray_target != 0 && cycle == stray_target - 1) return 1'b1;
+    if (stray_reset_edge != 0 && core_rise_index == stray_reset_edge - 1) return 1'b1;
+    if (core_rise_index < 6) return 1'b0;
+    if (axi_arvalid === 1'b1) return chance(stray_wait_percent);
+    return chance(stray_percent);
+  endfunction
+
+  // Hold axi_arready low with the stray beat, so that no burst starts at
+  // the edge that takes it.
+  task automatic drive_stray_beat();
+    logic [255:0] data;
+    for (int index = 0; index < 4; index++) begin
+      data[64 * index +: 64] = next_random();
+    end
+    axi_rdata <= data;
+    axi_rresp <= 2'd0;
+    axi_rid <= 4'd0;
+    axi_rlast <= 1'b0;
+    axi_arready <= 1'b0;
+    slave_rvalid <= 1'b1;
+    stray_driving = 1'b1;
+  endtask
+
+  task automatic take_stray_beat();
+    if (burst_address.size() != 0) fail("bench: stray beat taken while a burst is outstanding");
+    strays_total++;
+    if (axi_arvalid === 1'b1) begin
+      strays_waiting++;
+    end else begin
+      stray_cycle = cycle;
+    end
+    if (stray_reset_edge != 0) begin
+      if (core_rise_index != 6) begin
+        fail($sformatf("stray beat offered from clk edge %0d after rst_n rose taken at edge %0d, expected 6",
+                       stray_reset_edge, core_rise_index));
+      end
+      stray_reset_edge = 0;
+    end
+    if (stray_target != 0) begin
+      if (cycle != stray_target) fail($sformatf("bench: stray beat taken at cycle %0d, aimed at %0d", cycle, stray_target));
+      stray_target = 0;
+    end
+    model_fill_error = 1'b1;
+    if (fill_error_due == 0) fill_error_due = cycle + 2;
+    stray_driving = 1'b0;
+    slave_rvalid <= 1'b0;
+  endtask
+
   always @(posedge clk) begin
     bit core_released;
     bit judge_out;
@@ -801,9 +892,11 @@ module mcr_tb;
     if (core_started && core_fall_index >= 1) begin
       if (axi_arvalid !== 1'b0) fail("axi_arvalid high while rst_n is asserted");
       if (axi_rready !== 1'b0) fail("axi_rready high while rst_n is asserted");
-      if (core_fall_index >= 4) begin
-        if (cmd_ready !== 1'b0) fail($sformatf("cmd_ready %b at clk edge %0d after rst_n fell", cmd_ready, core_fall_index));
-        if (out_tvalid !== 1'b0) fail($sformatf("out_tvalid %b at clk edge %0d after rst_n fell", out_tvalid, core_fall_index));
+      if (core_fall_index >= 3 && cmd_ready !== 1'b0) begin
+        fail($sformatf("cmd_ready %b at clk edge %0d after rst_n fell", cmd_ready, core_fall_index));
+      end
+      if (core_fall_index >= 4 && out_tvalid !== 1'b0) begin
+        fail($sformatf("out_tvalid %b at clk edge %0d after rst_n fell", out_tvalid, core_fall_index));
       end
       // No edge is given for the status bits, so they are judged at the end of the shortest reset.
       if (core_fall_index >= CORE_RESET_CYCLES && (status_cmd_error !== 1'b0 || status_fill_error !== 1'b0)) begin
@@ -820,11 +913,11 @@ module mcr_tb;
       if (core_rise_index == 6 && cmd_ready !== 1'b1) begin
         fail("cmd_ready not high after the fifth clk edge after rst_n rose");
       end
-      if (core_rise_index <= 2) begin
-        if (axi_arvalid !== 1'b0) fail("axi_arvalid high before the fill port left reset");
+      if (core_rise_index <= 2 && axi_arvalid !== 1'b0) fail("axi_arvalid high before the fill port left reset");
+      if (core_rise_index <= 5) begin
         if (axi_rready !== 1'b0) fail($sformatf("axi_rready high at clk edge %0d after rst_n rose", core_rise_index));
       end else if (axi_rready !== 1'b1) begin
-        fail("axi_rready low outside reset");
+        fail($sformatf("axi_rready low outside reset, clk edge %0d after rst_n rose", core_rise_index));
       end
     end
 
@@ -836,6 +929,20 @@ module mcr_tb;
       if (status_fill_error !== 1'b0 && !model_fill_error) fail("status_fill_error set with no bad fill beat");
       if (status_cmd_seen && status_cmd_error !== 1'b1) fail("status_cmd_error cleared without a reset");
       if (status_fill_seen && status_fill_error !== 1'b1) fail("status_fill_error cleared without a reset");
+      if (fill_error_due != 0 && cycle >= fill_error_due) begin
+        if (status_fill_error !== 1'b1) begin
+          fail($sformatf("status_fill_error %b at the second clk edge after a bad or stray beat was taken",
+                         status_fill_error));
+        end
+        fill_error_due = 0;
+      end
+      if (cmd_error_due != 0 && cycle >= cmd_error_due) begin
+        if (status_cmd_error !== 1'b1) begin
+          fail($sformatf("status_cmd_error %b at the second clk edge after a bad header met an empty decoder",
+                         status_cmd_error));
+        end
+        cmd_error_due = 0;
+      end
     end
 
     // command handshake
@@ -865,11 +972,14 @@ module mcr_tb;
 
     // fill read data
     read_taken = core_released && axi_rvalid && axi_rready === 1'b1;
-    if (read_taken) begin
+    if (read_taken && stray_driving) begin
+      take_stray_beat();
+    end else if (read_taken) begin
       fill_beats_total++;
       if (slave_kind != BEAT_GOOD) begin
         model_fill_error = 1'b1;
         poisoned_beats++;
+        if (fill_error_due == 0) fill_error_due = cycle + 2;
       end
       slave_beat++;
       if (slave_beat == 16) begin
@@ -888,6 +998,10 @@ module mcr_tb;
       if (axi_arvalid !== 1'b0 && axi_arvalid !== 1'b1) fail("axi_arvalid unknown");
       if (previous_ar_stall && (axi_arvalid !== 1'b1 || axi_araddr !== previous_araddr)) begin
         fail("AR request changed or withdrawn before it was accepted");
+      end
+      if (axi_arvalid === 1'b1 && !previous_ar_stall && stray_cycle != 0) begin
+        if (cycle - stray_cycle <= 5) strays_before_ar++;
+        stray_cycle = 0;
       end
       if (axi_arvalid === 1'b1 && axi_arready) check_ar_handshake();
       previous_ar_stall = axi_arvalid === 1'b1 && !axi_arready;
@@ -935,6 +1049,13 @@ module mcr_tb;
         && cycle >= burst_ready_cycle[0] && (slave_beat != 0 || cycle >= burst_end_cycle + burst_gap)
         && chance(rvalid_percent)) begin
       drive_read_beat();
+    end
+
+    // offer a stray beat, or keep the AR channel off while one waits
+    if (stray_driving) begin
+      axi_arready <= 1'b0;
+    end else if (core_released && (!slave_rvalid || read_taken) && burst_address.size() == 0 && stray_wanted()) begin
+      drive_stray_beat();
     end
   end
 
@@ -1643,6 +1764,102 @@ module mcr_tb;
     wait_core_released();
     wait_cycles(8);
     check_status("after reset");
+
+    run_random_strays();
+    run_stray_window();
+    pulse_core_reset(random_offset());
+    wait_core_released();
+    wait_cycles(8);
+    check_status("after reset");
+  endtask
+
+  task automatic report_strays(input string what);
+    $display("[%0d] %s: %0d stray beats, %0d while an AR request waited, %0d within 5 clk edges before one",
+             cycle, what, strays_total, strays_waiting, strays_before_ar);
+  endtask
+
+  // Stray beats with no burst outstanding, while tiles miss over a volume
+  // larger than the cache. The AR channel is ready 40% of cycles, so that
+  // many first requests after an idle spell wait for it.
+  task automatic run_random_strays();
+    $display("[%0d] fill_error: stray beats at random with no burst outstanding", cycle);
+    arready_percent = 40;
+    latency_min = 2;
+    latency_max = 12;
+    stray_percent = 4;
+    stray_wait_percent = 60;
+    strays_total = 0;
+    strays_waiting = 0;
+    strays_before_ar = 0;
+    send_volume(BASE_B0, BASE_B1, 2, 2, 1);
+    for (int tile = 0; tile < 4; tile++) begin
+      send_weight(random_range(0, 255));
+      field_random(96, 0);
+      send_tile(tile & 1, tile >> 1, 0);
+    end
+    wait_idle(30000);
+    stray_percent = 0;
+    stray_wait_percent = 0;
+    arready_percent = 100;
+    report_strays("fill_error");
+    if (strays_waiting == 0) fail("bench: no stray beat came while an AR request waited");
+    check_status("random stray beats");
+  endtask
+
+  // A stray beat taken after the fill master has taken a brick and before
+  // its AR handshake at the pins must not count as a beat of that burst.
+  // The first round measures the edges from the tile's last word to the
+  // first AR handshake. Each later round repeats it after a reset and takes
+  // one stray beat at an edge from six before that handshake up to the
+  // handshake's own edge, which axi_arready then misses.
+  task automatic run_stray_window();
+    int rise, measured, offset;
+    $display("[%0d] fill_error: one stray beat at each edge before the first AR handshake of a tile", cycle);
+    latency_min = 3;
+    latency_max = 3;
+    arready_percent = 100;
+    slave_exokay = 1'b0;
+
+    // offsets within half a voxel, the same in every round
+    field_random(7, 0);
+    rise = 0;
+    for (int round = 0; round <= 7; round++) begin
+      pulse_core_reset(random_offset());
+      wait_core_released();
+      offset = rise - 7 + round;
+      if (round > 0) begin
+        $display("[%0d] fill_error: stray beat %0d clk edges after the tile's last word", cycle, offset);
+        stray_tile_offset = offset;
+      end
+      ar_cycles.delete();
+      send_volume(40'h300_0000, 40'h500_0000, 2, 2, 2);
+      send_tile(1, 1, 1);
+      wait_idle(20000);
+      if (ar_cycles.size() == 0) begin
+        fail("bench: no AR handshake for the stray beat window");
+        return;
+      end
+      measured = ar_cycles[0] - tile_word_cycle;
+      $display("[%0d] fill_error: first AR handshake %0d clk edges after the tile's last word", cycle, measured);
+
+      // check that the beat met its edge
+      if (round == 0) begin
+        rise = measured;
+        if (rise < 8) begin
+          fail($sformatf("bench: first AR handshake only %0d edges after the tile's last word", rise));
+          return;
+        end
+      end else begin
+        if (stray_target != 0 || stray_tile_offset != 0) fail("bench: the stray beat was not taken at its edge");
+        if (measured != (offset == rise ? rise + 1 : rise)) begin
+          fail($sformatf("bench: AR handshake moved to edge %0d, so the stray beat at %0d missed its place",
+                         measured, offset));
+        end
+        stray_target = 0;
+        stray_tile_offset = 0;
+      end
+      check_status("stray beat before an AR handshake");
+    end
   endtask
 
   task automatic run_resets();
@@ -1729,6 +1946,29 @@ module mcr_tb;
     send_tile(0, 0, 0);
     wait_idle(20000);
     check_status("after both resets");
+
+    // A beat offered before axi_rready rises waits for it, and is dropped
+    // because no burst is outstanding.
+    for (int first_edge = 3; first_edge <= 5; first_edge++) begin
+      $display("[%0d] resets: stray beat offered from clk edge %0d after rst_n rises", cycle, first_edge);
+      stray_reset_edge = first_edge;
+      pulse_core_reset(random_offset());
+      wait_core_released();
+      wait_cycles(10);
+      if (stray_reset_edge != 0) begin
+        fail("bench: the stray beat offered after the reset was not taken");
+        stray_reset_edge = 0;
+      end
+      check_status("stray beat after a reset");
+    end
+
+    // the fills still line up after the dropped beat
+    send_volume(BASE_A0, BASE_A1, 1, 1, 1);
+    send_weight(77);
+    field_random(64, 0);
+    send_tile(0, 0, 0);
+    wait_idle(20000);
+    check_status("tile after a stray beat");
   endtask
 
   task automatic run_collision();
