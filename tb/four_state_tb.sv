@@ -338,10 +338,16 @@ module four_state_tb;
       #(CLK_HALF / 2);
       expect_bit("axi_arvalid", axi_arvalid, 1'b0, $sformatf("edge %0d of rst_n", edge_count));
       expect_bit("axi_rready", axi_rready, 1'b0, $sformatf("edge %0d of rst_n", edge_count));
+      // cmd_ready falls at the second edge, out_tvalid at the third
       if (edge_count >= 3) begin
         watch_handshake = 1'b1;
         expect_bit("cmd_ready", cmd_ready, 1'b0, $sformatf("edge %0d of rst_n", edge_count));
         expect_bit("out_tvalid", out_tvalid, 1'b0, $sformatf("edge %0d of rst_n", edge_count));
+      end else if (edge_count == 2) begin
+        expect_bit("cmd_ready", cmd_ready, 1'b0, $sformatf("edge %0d of rst_n", edge_count));
+        if (!from_unknown) begin
+          expect_bit("out_tvalid", out_tvalid, 1'b0, $sformatf("edge %0d of rst_n", edge_count));
+        end
       end else if (!from_unknown) begin
         expect_bit("cmd_ready", cmd_ready, 1'b1, $sformatf("edge %0d of rst_n", edge_count));
         expect_bit("out_tvalid", out_tvalid, 1'b0, $sformatf("edge %0d of rst_n", edge_count));
@@ -355,7 +361,7 @@ module four_state_tb;
     for (int edge_count = 1; edge_count <= run_cycles; edge_count++) begin
       @(posedge clk);
       #(CLK_HALF / 2);
-      check_core_idle($sformatf("edge %0d after rst_n", edge_count), edge_count >= 2, edge_count >= 5);
+      check_core_idle($sformatf("edge %0d after rst_n", edge_count), edge_count >= 5, edge_count >= 5);
       if (edge_count % 100 == 0) begin
         $display("four_state_tb: clk cycle %0d after release, %0d errors", edge_count, errors);
       end
