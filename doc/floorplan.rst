@@ -449,8 +449,8 @@ dropped 1.67% on VDD (run ``mcr_route_14``). The grid therefore adds one M5
 pair 0.3 um inside each column edge (``flow/mcr/pdn.tcl`` finds the edges
 from the strips' placement blockages). On ``mcr_route_14``'s database with
 the grid rebuilt that way, the sign-off command reads 1.17% (VDD) and 1.39%
-(VSS), and on the top routed with it (run ``mcr_route_15``) 1.20% and
-1.17%.
+(VSS), and on the tops routed with it 1.20% and 1.17% (run
+``mcr_route_15``) and 1.26% and 1.15% (run ``mcr_route_16``).
 
 The drop solver feeds a hardened block's current in at one end and at the
 centre of each of its pin shapes. The lane's abstract therefore draws each
@@ -485,8 +485,8 @@ utilization after the tree                       not built        54.17%
 ================================================ ================ ================
 
 The placed top of ``mcr_cts_4`` is in ``runs/mcr_cts_4.png``. With the
-strips sized from the routed cell area, the routed top of ``mcr_route_15``
-reads 53.04% (3,588.2 um2 of cells over 6,765.2 um2), where
+strips sized from the routed cell area, the routed top of ``mcr_route_16``
+reads 53.42% (3,614.2 um2 of cells over 6,765.2 um2), where
 ``mcr_route_12`` read 57.40%.
 
 Placement

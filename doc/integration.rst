@@ -472,8 +472,8 @@ inverted output (``QN``), and each flop's ``QN`` drives the next flop's scan
 input, so a bit is inverted once at every flop it passes. ``scan_chains.json``
 gives each chain's flops in order and its count of inversions, and
 ``scripts/scan_shift_sim.py`` checks a shift through every chain against it.
-On the routed top with its lanes (``mcr_route_15``) that simulation
-passed on 80 chains and 23,929 flops.
+On the routed top with its lanes (``mcr_route_16``) that simulation
+passed on 80 chains and 23,931 flops.
 
 Figures
 -------
@@ -486,25 +486,25 @@ power checks, and utilization from ``scripts/utilization.tcl``.
 ============ ==================== ============== ======== ============== ========= ============
 revision     run                  setup          hold     drop VDD / VSS power     utilization
 ============ ==================== ============== ======== ============== ========= ============
-lane         ``mcr_lane_v15_2``   +6.7 ps        +3.9 ps  0.30% / 0.31%  146.0 mW  51.25%
-lane ECO     ``mcr_lane_eco_4``   +6.2 ps        +2.7 ps  0.30% / 0.32%  146.1 mW  not recorded
-top          ``mcr_route_15``     +16.0 ps       +3.2 ps  1.20% / 1.17%  667 mW    53.04%
-top ECO      ``mcr_eco_4``        +16.0 ps       +3.2 ps  1.20% / 1.17%  668 mW    53.04%
+lane         ``mcr_lane_v15_3``   +6.7 ps        +3.9 ps  0.30% / 0.31%  146.0 mW  51.25%
+lane ECO     ``mcr_lane_eco_5``   +6.2 ps        +2.7 ps  0.30% / 0.32%  146.1 mW  not recorded
+top          ``mcr_route_16``     +16.1 ps       +3.4 ps  1.26% / 1.15%  667 mW    53.42%
+top ECO      ``mcr_eco_5``        +16.1 ps       +3.4 ps  1.27% / 1.15%  668 mW    53.42%
 former top   ``mcr_route_7``      -0.9 ps        +2.3 ps  1.23% / 1.30%  680.4 mW  49.43%
 ============ ==================== ============== ======== ============== ========= ============
 
-The base lane is signed off by a whole ``signoff run`` (SIGNOFF PASS, 26
+The base lane is signed off by a whole ``signoff run`` (SIGNOFF PASS, 27
 checks), and its register clock slew is 29.6 ps at the typical corner. Its
 figures are rows of ``runs/signoff.csv``.
 
 The ECO lane is signed off the same way on the current base lane
-(``mcr_lane_eco_4``, SIGNOFF PASS, 28 checks). Its first form
+(``mcr_lane_eco_5``, SIGNOFF PASS, 29 checks). Its first form
 (``mcr_lane_eco_2``) compared in the stall cycle and missed setup by
 223.7 ps, which the registered stall of the specification's ECO revision
 removed.
 
-The top is signed off on ``mcr_route_15`` by a whole ``signoff run``
-(SIGNOFF PASS, 30 checks). The ECO top carries that database over with the
+The top is signed off on ``mcr_route_16`` by a whole ``signoff run``
+(SIGNOFF PASS, 29 checks). The ECO top carries that database over with the
 ECO lane's views and GDS, and its sign-off (``signoff/mcr_eco.toml``)
 checks the frozen table and the equivalence as well. The figures of both
 are rows of ``runs/signoff.csv``. On ``mcr_route_14`` both missed the

@@ -94,16 +94,16 @@ and 28,000), which both levels meet.
 =============================== ============= ==================================
 item                            cells         run
 =============================== ============= ==================================
-lane, after synthesis           32,550        ``mcr_lane_v15_2``
-lane, routed                    36,504        ``mcr_lane_v15_2``, taps apart,
+lane, after synthesis           32,550        ``mcr_lane_v15_3``
+lane, routed                    36,504        ``mcr_lane_v15_3``, taps apart,
                                               1,366 of them HB hold cells
-lane ECO revision, routed       36,647        ``mcr_lane_eco_4``, taps apart,
+lane ECO revision, routed       36,647        ``mcr_lane_eco_5``, taps apart,
                                               143 of them added
-top, after synthesis            17,725        ``mcr_route_15``, with 12
+top, after synthesis            17,735        ``mcr_route_16``, with 12
                                               macro and lane instances
-top, routed                     22,787        ``mcr_route_15``, taps apart,
-                                              720 of them HB hold cells
-block, placed                   about 168,800 four lanes and the top, taps
+top, routed                     22,926        ``mcr_route_16``, taps apart,
+                                              745 of them HB hold cells
+block, placed                   about 168,900 four lanes and the top, taps
                                               apart
 =============================== ============= ==================================
 

@@ -9,7 +9,8 @@ or its routability estimate, or the global router's overflow. Hold is the
 worst of both corners after the tree. For a routed run, slack and hold come
 from the sign-off command on extracted parasitics, and DRC is the router's
 count after detailed routing. The record of
-each run is the file of the same name in this folder.
+each run is the file of the same name in this folder. ``mcr_lane_v15_3``,
+``mcr_lane_eco_5`` and ``mcr_eco_5`` are recorded in ``mcr_route_16.rst``.
 
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================
 run                      level     stage reached      WNS (ps)  TNS (ps)  hold   overflow     DRC   area
@@ -75,4 +76,8 @@ run                      level     stage reached      WNS (ps)  TNS (ps)  hold  
 ``mcr_route_15``         top       GDS, sign-off      +16.0     0         +3.2   0            0     330.10 x 258.12 um, 53.04%, PASS
 ``mcr_eco_4``            top ECO   GDS, sign-off      +16.0     0         +3.2   --           0     on ``mcr_route_15``
 ``release_1``            both      clean, release     +16.0     0         +3.2   0            0     4ab4ba8 rebuilt, --release PASS x4
+``mcr_lane_v15_3``       lane      GDS, sign-off      +6.7      0         +3.9   0 (global)   0     as ``mcr_lane_v15_2``, scan_en timed, PASS
+``mcr_lane_eco_5``       lane ECO  GDS, sign-off      +6.2      0         +2.7   --           0     on ``mcr_lane_v15_3``, 143 cells added, PASS
+``mcr_route_16``         top       GDS, sign-off      +16.1     0         +3.4   0            0     330.10 x 258.12 um, 53.42%, PASS
+``mcr_eco_5``            top ECO   GDS, sign-off      +16.1      0         +3.4   --           0     on ``mcr_route_16``, PASS
 ======================== ========= ================== ========= ========= ====== ============ ===== ==========================

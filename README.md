@@ -11,19 +11,33 @@ cycle on a 32-bit AXI4-Stream. A 256-bit pass-through bus on its own 1.0 GHz
 clock crosses the block through two register stages.
 
 **Status: both levels of both revisions are signed off by whole `signoff
-run`s (SIGNOFF PASS): the lane (`mcr_lane_v15_2`), its ECO revision
-(`mcr_lane_eco_4`), the top (`mcr_route_15`) and the ECO top on it, and
-every own script passes. Release 1.0 is commit 9b77a9d: a clean build
-of it gave the same databases, and `signoff run --release` passes at
-every level of both revisions on that build (section Release).**
+run`s (SIGNOFF PASS) on this RTL, from one `make signoff
+SIGNOFF_FLAGS=--record` that rebuilt every level from an empty `build/`
+on the inputs of commit 6daf0f6 (`runs/mcr_route_16.rst`): the lane (`mcr_lane_v15_3`),
+its ECO revision (`mcr_lane_eco_5`), the top (`mcr_route_16`) and the ECO
+top on it (`mcr_eco_5`), and every own script passes (the four-state
+testbench as brought to the new reset edges in commit 62094a5). Release 1.0
+(commit 9b77a9d) is older than this RTL (section Release).**
+
+This RTL repairs three faults of the top. A burst counts as outstanding
+from its AR handshake at the pins, so an R beat that comes before it is
+dropped as a stray beat instead of being installed as beat 0. `axi_rready`
+rises at the fifth `clk` edge after `rst_n` rises, when the fill master
+leaves reset, instead of the second. The register slices lower their ready
+a cycle before their entries clear, so `cmd_ready` now falls at the second
+edge after `rst_n` falls (interface specification, section Resets). The
+constraints of both levels now time `scan_en` in mode `shift` with the
+shift budget, and the lane views carry its setup arc. The bench checks each
+of these at the ports and fails on the RTL before them.
+
 The RTL freeze was re-opened a second time, for a livelock of the brick cache that bench traffic found
 after the lane had been signed off: with one idle cycle before every fill
 burst, two lanes' waiting samples retried in the cycle of a fill's first
 beat, missed their own brick behind the claim mask, and kept the fill port
 fetching their two bricks in turn (design review V15). The oldest waiting
 sample now also pins every VALID slot that holds one of its bricks
-(specification, first section and Brick cache). `make livelock-case`, now
-in CI, passes on this RTL, and so do the twelve sign-off bench runs.
+(specification, first section and Brick cache). `make livelock-case`, in
+CI, passes on this RTL, and so do the twelve sign-off bench runs.
 
 After the first full pass the lane's lookup was rebuilt to complete in one
 cycle, as the requirements state (commits ff561c3 to f21eed7;
@@ -32,37 +46,34 @@ the cache thrashes at 8 and the pipeline model finds a livelock there
 (`mcr_lane_slots_8`, design review R18). The revision was reviewed again
 (design review, V1 to V15).
 
-The lane of this RTL, on its outline of 140.778 x 106.38 um, is routed to
-GDS and signed off by a whole `signoff run` on commit 111acb3
-(`mcr_lane_v15_2`, SIGNOFF PASS, 26 checks): setup +6.7 ps at the slow
-corner, hold +3.9 ps at the fast one, register clock slew 29.6 ps at the
-typical corner, port skew 24.7 ps, static drop 0.31%, 51.25% utilization
-and 8.52% SLVT. Both levels now repair hold with the library's HB hold
-buffers, which the platform keeps out of the design: the lane takes 1,366
-of them where the former flow put 3,402 BUFx2 buffers beside its pins and
-global routing overflowed (`mcr_lane_v15_1`). The lane's ECO revision
-takes its stall from a register set a cycle ahead and is routed on this
-lane with 143 cells added and none moved; its whole sign-off passes too
-(`mcr_lane_eco_4`, SIGNOFF PASS, 28 checks, setup +6.2 ps, hold +2.7 ps,
-no fill-beat stall cycle in `workload`). Both rows are in
-`runs/signoff.csv`.
+The lane, on its outline of 140.778 x 106.38 um, is routed to GDS and
+signed off by a whole `signoff run` (`mcr_lane_v15_3`, SIGNOFF PASS, 27
+checks): setup +6.7 ps at the slow corner, hold +3.9 ps at the fast one,
+register clock slew 29.6 ps at the typical corner, port skew 32.6 ps,
+static drop 0.31%, 51.25% utilization and 8.52% SLVT. Its layout figures
+equal those of `mcr_lane_v15_2` (lane RTL and flow unchanged). `scan_en`
+meets setup by 4.60 ns and hold by 44.2 ps in mode `shift`. Both levels
+repair hold with the library's HB hold buffers, which the platform keeps
+out of the design: the lane takes 1,366 of them where the former flow put
+3,402 BUFx2 buffers beside its pins and global routing overflowed
+(`mcr_lane_v15_1`). The lane's ECO revision takes its stall from a
+register set a cycle ahead and is routed on this lane with 143 cells added
+and none moved; its whole sign-off passes too (`mcr_lane_eco_5`, SIGNOFF
+PASS, 29 checks, setup +6.2 ps, hold +2.7 ps, no fill-beat stall cycle in
+`workload`). Both rows are in `runs/signoff.csv`.
 
-The top of this RTL is routed to GDS on that lane as `mcr_route_15` (flow
-of commit 8726519), on the fixed outline of 330.102 x 258.12 um (1.28:1).
-Its whole `signoff run` passes every check (SIGNOFF PASS, 30 checks): setup
-+16.0 ps at the slow corner, hold +3.2 ps at the fast one, port skew 23.6
-ps, worst slew 317.2 ps, static drop 1.20% (VDD) and 1.17% (VSS) at 666.9
-mW, equivalence, the RTL comparison, gate-level simulation, routing, DRC,
-LVS, levels, bench, coverage and mutants (`runs/mcr_route_15.rst`). Against
-`mcr_route_14`, which missed only the drop share (1.67% on VDD), the grid
-has an M5 strap pair at each edge of the spine's logic column, where the
-rows beside the pin strips had been fed over up to 3.9 um of M1 and M2
-rail, and the lane clock pins carry setup uncertainty of their own, since
-their hold setting had left setup at the lane inputs with none. The own
+The top is routed to GDS on that lane as `mcr_route_16`, on the fixed
+outline of 330.102 x 258.12 um (1.28:1). Its whole `signoff run` passes
+every check (SIGNOFF PASS, 29 checks): setup +16.1 ps at the slow
+corner, hold +3.4 ps at the fast one, port skew 37.6 ps, worst slew 300.8 ps,
+static drop 1.26% (VDD) and 1.15% (VSS) at 666.9 mW, equivalence, the RTL
+comparison, gate-level simulation, crossings, routing, DRC, LVS, levels,
+bench, coverage and mutants. `scan_en` meets setup by 2.17 ns (at lane 0's
+pin, through the view's arc) and hold by 16.2 ps in mode `shift`. The own
 scripts pass on it: scan shift, four-state, flat timing at both corners,
-utilization 53.04%, SLVT 3.29% and channel width 11.88 um. The ECO top,
+utilization 53.42%, SLVT 3.84% and channel width 11.88 um. The ECO top,
 this database with the ECO lane's views and GDS (`make eco-top`), is
-signed off the same way (`signoff/mcr_eco.toml`).
+signed off the same way (`signoff/mcr_eco.toml`, `mcr_eco_5`).
 
 The former top `mcr_route_10`, on the lane of the former freeze, failed on
 function from a scan chain reorder fault of the tree stage, on port skew
@@ -78,9 +89,9 @@ figures of the table that name `mcr_route_7` come from the RTL before the
 lookup change (commit d2e7abc), on the former outline of 342.356 x 237.4
 um. What is closed and what is open is listed below.
 
-![Routed lane (run mcr_lane_v15_2): bank macros blue, cells orange to red by density](runs/mcr_lane_v15_2.png)
+![Routed top (run mcr_route_16): lanes and store macros blue, hard blockages red, cells orange to red by density, pins green](runs/mcr_route_16.png)
 
-The routed top of this RTL (run `mcr_route_15`) is in `runs/mcr_route_15.png`, the former ones in `runs/mcr_route_14.png`, `runs/mcr_route_13.png`, `runs/mcr_route_12.png`, `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
+The routed lane (run `mcr_lane_v15_2`, whose layout figures `mcr_lane_v15_3` repeats) is in `runs/mcr_lane_v15_2.png`, and former tops in `runs/mcr_route_15.png`, `runs/mcr_route_14.png`, `runs/mcr_route_13.png`, `runs/mcr_route_12.png`, `runs/mcr_route_10.png` and `runs/mcr_route_7.png`.
 
 ## Targets and measured results
 
@@ -92,27 +103,27 @@ this landing.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +16.0 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_15`, `mcr_lane_place_5`, `mcr_place_5` |
-| `bus_clk` setup | 1.0 ns | +103.6 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_15` |
-| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +3.2 ps (fast) routed; all sign-off timing | `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_15` |
-| routed timing with extracted parasitics and 5% OCV | as above | lane: slack, corners and parasitics pass at both corners and both modes, port skew 24.7 ps, clock slew 29.6 ps; top: slack, corners, parasitics, clocks and electrical pass, port skew 23.6 ps, clock slew 29.6 ps (figures in `runs/mcr_route_15.rst`) | `mcr_lane_v15_2`, `mcr_route_15` |
-| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels of both revisions (the former top failed on 17 registers from the scan reorder fault, now fixed) | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_2`, `mcr_lane_eco_4`, `mcr_route_15` |
+| core clock setup, slow corner | 0.9375 ns; within 5% at placement | lane +6.7 ps routed, ECO lane +6.2 ps routed, top +16.1 ps routed, all sign-off timing; at placement lane +137.4 ps (no scan), top +118.6 ps | `mcr_lane_v15_3`, `mcr_lane_eco_5`, `mcr_route_16`, `mcr_lane_place_5`, `mcr_place_5` |
+| `bus_clk` setup | 1.0 ns | +135.9 ps routed, flat timing at the slow corner; the sign-off's slack check passes | `mcr_route_16` |
+| hold, both corners | 8 ps uncertainty | lane +3.9 ps (fast) routed; ECO lane +2.7 ps (fast) routed; top +3.4 ps (fast) routed; all sign-off timing | `mcr_lane_v15_3`, `mcr_lane_eco_5`, `mcr_route_16` |
+| routed timing with extracted parasitics and 5% OCV | as above, in `func` and `shift` | lane: slack, corners and parasitics pass at both corners and both modes, port skew 32.6 ps, clock slew 29.6 ps; top: slack, corners, parasitics, clocks and electrical pass, port skew 37.6 ps, clock slew 26.9 ps; `scan_en` in `shift`: lane setup +4.60 ns and hold +44.2 ps, top setup +2.17 ns and hold +16.2 ps (figures in `runs/mcr_route_16.rst`) | `mcr_lane_v15_3`, `mcr_route_16` |
+| equivalence and gate-level simulation | final netlist equal to the RTL | pass at both levels of both revisions | sign-off equiv, rtl and gatesim checks, `mcr_lane_v15_3`, `mcr_lane_eco_5`, `mcr_route_16`, `mcr_eco_5` |
 | hit throughput | at least 3.96 samples per cycle | 4.00 | bench run `workload`, sign-off bench check |
 | lane hit latency | at most 16 cycles | 16 | specification, section Pipeline |
 | lookup in one cycle | tag compare, slot select and bank address in one cycle | one stage (L7); +52.6 ps at the slow corner on the placed lane with scan, OCV and uncertainty; the routed lane meets setup everywhere (worst +6.7 ps, from a copy of the replay flag to a candidate's waiting flag) | `mcr_lane_lookup_3`, `mcr_lane_v15_2` |
-| lane cells | 25,000 estimate, 50,000 limit | 32,550 at synthesis, 36,504 routed plus 3,318 taps (specification, section Size) | `mcr_lane_v15_2` |
-| top cells of its own | 14,000 estimate, 28,000 limit | 17,725 at synthesis with the 12 macro and lane instances; 22,787 routed, plus 2,601 taps | `mcr_route_15` |
-| utilization | lane 52%, top 54% | lane 51.25% routed; top 53.04% routed | own floorplan check on `mcr_lane_v15_2` and `mcr_route_15` |
-| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_15` |
-| SLVT share | at most 28% per level | lane 8.52% routed, top 3.29% routed | SLVT script on `mcr_lane_v15_2`, `mcr_route_15` |
-| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.20% (VDD), 1.17% (VSS) at 667 mW | sign-off ir check, `mcr_lane_v15_2`, `mcr_route_15` |
-| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_2`, `mcr_route_15` |
-| power, workload | none | lane 146.0 mW; top 666.9 mW with its four lanes | sign-off power check, `mcr_lane_v15_2`, `mcr_route_15` |
-| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,929 flops) | `mcr_lane_v15_2`, `mcr_route_15`, `scripts/scan_shift_sim.py` |
-| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,218 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_2`, `mcr_route_15` |
-| flat timing across levels | setup and hold at both corners | pass: slow corner setup +6.7 ps, hold +6.0 ps; fast corner setup +211.6 ps, hold +3.2 ps | `scripts/flat_timing.sh` on `mcr_route_15` with `mcr_lane_v15_2` |
-| coverage | 90% lines and branches | top 99.6% lines, 99.0% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30 and 16 of 20 (mutant 102 now survives, see Open); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check (ECO lane: `mcr_lane_eco_4`) |
+| lane cells | 25,000 estimate, 50,000 limit | 32,550 at synthesis, 36,504 routed plus 3,318 taps (specification, section Size) | `mcr_lane_v15_3` |
+| top cells of its own | 14,000 estimate, 28,000 limit | 17,735 at synthesis with the 12 macro and lane instances; 22,926 routed, plus 2,601 taps | `mcr_route_16` |
+| utilization | lane 52%, top 54% | lane 51.25% routed; top 53.42% routed | own floorplan check on `mcr_lane_v15_3` and `mcr_route_16` |
+| plain channel width | at most 12 um | 11.88 um | channel script on `mcr_route_16` |
+| SLVT share | at most 28% per level | lane 8.52% routed, top 3.84% routed | SLVT script on `mcr_lane_v15_3`, `mcr_route_16` |
+| static IR drop | 0.4% lane, 1.6% top | lane 0.30% (VDD), 0.31% (VSS); top 1.26% (VDD), 1.15% (VSS) at 666.9 mW | sign-off ir check, `mcr_lane_v15_3`, `mcr_route_16` |
+| routing layers, DRC, LVS | lane M1 to M6, top M1 to M7 | lane routed on M2 to M6 with no violation, sign-off routing, DRC and LVS pass; top routed on M2 to M7 with no violation, sign-off routing, DRC and LVS pass (the store macros taken as their LEF pins in DRC) | `mcr_lane_v15_3`, `mcr_route_16` |
+| power, workload | none | lane 146.0 mW; top 666.9 mW with its four lanes | sign-off power check, `mcr_lane_v15_3`, `mcr_route_16` |
+| scan | full scan, chains of at most 500 | 16 chains per level, at most 346 flops; shift simulation passes on the routed lane (16 chains, 4,938 flops) and on the routed top with its lanes (80 chains, 23,931 flops) | `mcr_lane_v15_3`, `mcr_route_16`, `scripts/scan_shift_sim.py` |
+| four-state reset simulation | no unknown control output | passes on the routed lane (1,236 checks) and on the routed top (3,219 checks) | `scripts/four_state_sim.py` on `mcr_lane_v15_3`, `mcr_route_16` |
+| flat timing across levels | setup and hold at both corners | pass: slow corner setup +6.7 ps, hold +7.6 ps; fast corner setup +227.5 ps, hold +3.4 ps | `scripts/flat_timing.sh` on `mcr_route_16` with `mcr_lane_v15_3` |
+| coverage | 90% lines and branches | top 99.6% lines, 99.4% branches; lane 100% and 100% | sign-off coverage check, 12 runs |
+| mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 18 of 20 (survivors 91 and 106, section Bench and mutant notes); lane 30 of 30 and 19 of 20; ECO lane 29 of 30 and 19 of 20 | sign-off mutants check |
 
 ## Closed
 
@@ -131,17 +142,31 @@ this landing.
   in CI.
 - The lane of the frozen RTL routed to GDS with scan on its own outline and
   signed off by a whole `signoff run` (`mcr_lane_v15_2`, SIGNOFF PASS, 26
-  checks, `runs/mcr_lane_v15_2.rst`). The tree stage moves registers to the
+  checks, `runs/mcr_lane_v15_2.rst`), and again from an empty `build/` with
+  `scan_en` timed in `shift` (`mcr_lane_v15_3`, 27 checks,
+  `runs/mcr_route_16.rst`). The tree stage moves registers to the
   nearest leaf of their parent net, which took the typical register clock
   slew from 67.4 ps (`mcr_lane_clock_2`) to 29.6 ps. The lanes of the two
   earlier freezes were signed off the same way (`mcr_lane_clock_4`,
   `mcr_lane_scan_2`, the latter again from a clean checkout).
-- The top of the frozen RTL on the signed-off lane, routed to GDS and
-  signed off by a whole `signoff run` (`mcr_route_15`, SIGNOFF PASS, 30
-  checks, `runs/mcr_route_15.rst`), and the ECO top on it (`mcr_eco_4`,
-  SIGNOFF PASS, 30 checks with the frozen table and equivalence). A
-  clean checkout rebuilds the lane, the ECO lane and the top with the same
-  netlists and DEF (section Release).
+- The top of this RTL on the signed-off lane, routed to GDS and signed off
+  by a whole `signoff run` (`mcr_route_16`, SIGNOFF PASS, 29 checks,
+  `runs/mcr_route_16.rst`), and the ECO top on it (`mcr_eco_5`, SIGNOFF
+  PASS, 30 checks with the frozen table and equivalence). Both came from
+  one `make signoff` on an empty `build/`. The top of the RTL before the
+  fill port and reset repairs was signed off the same way (`mcr_route_15`,
+  `mcr_eco_4`), and a clean checkout of it rebuilt the same netlists and
+  DEF (section Release).
+- The fill port and reset repairs of this RTL: a stray R beat before an AR
+  handshake is dropped, no beat is taken while the fill master is in reset,
+  and no command word at the edge at which the command slice is cleared.
+  The bench offers stray beats at random and at each edge from six before a
+  tile's first AR handshake to that handshake, and after each reset at the
+  third to fifth edge; every run checks the new reset edges and the status
+  latency. On the RTL before the repairs every run fails
+  (`runs/mcr_route_16.rst`).
+- `scan_en` timed in `shift` at both levels with the shift budget, at both
+  corners, and carried by the lane views' setup arc into the top.
 - The livelock of design review V15: the pin rule is changed in the RTL,
   the pipeline model's check `pipeline_found_pins` passes with it, and `make
   livelock-case` runs its three seeds in CI (the sign-off's bench list is
@@ -159,7 +184,8 @@ this landing.
   the store macros. The former top met its drop share (1.23% VDD, 1.30%
   VSS at 680 mW, `mcr_route_7`, `runs/mcr_grid_1.rst`), and the current
   one, with an M5 strap pair at each edge of the spine's logic column,
-  meets it at 1.20% (VDD) and 1.17% (VSS) (`mcr_route_15`).
+  meets it at 1.20% (VDD) and 1.17% (VSS) (`mcr_route_15`), and at 1.26%
+  and 1.15% on the present RTL (`mcr_route_16`).
 - The top routed to GDS on the signed-off lane's views with no router
   violation (`mcr_route_6`), the pass-through pins moved off the tracks
   beside the M7 supply straps, and the lane's GDS merged into its own. The
@@ -188,7 +214,12 @@ this landing.
 Release 1.0 is commit 9b77a9d. Its design, constraints, flow and
 configurations are those of commit 4ab4ba8, on which the release build
 ran. The commits between them change only documents, the run records and
-`runs/signoff.csv`, and a comment of the Makefile.
+`runs/signoff.csv`, and a comment of the Makefile. It predates the fill
+port and reset repairs and the timing of `scan_en` in `shift`, so its
+RTL, databases and hand-off views carry those faults. The present RTL was
+built from an empty `build/` and signed off with `--record` (section
+Status), but no `--release` run and no `make handoff` were made on it, so
+it is not a release yet.
 
 What was run, on a clean clone of 4ab4ba8 with `build/` empty:
 
@@ -221,10 +252,27 @@ What was run, on a clean clone of 4ab4ba8 with `build/` empty:
   each mode SDC read back unchanged, and the lane abstracts equal those
   that each revision's top was routed with.
 
-Not run: a second `make signoff` with the plain sign-off runs, and any
-reading of the hand-off views by a tool other than OpenROAD.
+Not run on release 1.0: a `make signoff` with the plain sign-off runs
+(the present RTL's `make signoff SIGNOFF_FLAGS=--record` ran whole, section
+Status), and any reading of the hand-off views by a tool other than
+OpenROAD.
 
 ## Open
+
+- The bench checks `status_cmd_error`'s latency only for a bad header that
+  meets an empty decoder (after a reset), since from the ports it cannot
+  tell when the decoder holds earlier words. Its stray beats are all OKAY
+  with `axi_rid` 0 and `axi_rlast` 0, none comes while `rst_n` is low, and
+  the directed sweep covers only a tile's first AR handshake after a reset;
+  the gap between two bursts is hit only by the random strays (15 within
+  five edges before an AR request in `fill_error`), which the run counts
+  but does not require.
+- `scan_en` reaches the lanes' SE pins 1.85 ns after the clock (the setup
+  arc of the slow lane view): the flow repairs only its slew and hold, since
+  its setup is timed at the 10 ns shift period alone. That leaves 2.17 ns
+  of setup in `shift` at the top, but an at-speed capture, with `scan_en`
+  falling within one functional period, is not possible. None is
+  specified.
 
 - The lane views time the setup of each input as one value, characterised
   at the 16 ps slew of the BUFx2 that the lane's own constraints put at its
@@ -262,9 +310,11 @@ reading of the hand-off views by a tool other than OpenROAD.
   budgets count from the register nearest the mean and the port registers
   are clocked at the mean with 5% OCV on the whole tree. The lane's clock
   gates still have a tree of their own.
-- Mutant 102 of the top (the enable of lane 3's copy of the replay flag for
-  the victim choice of one phase inverted) survives the sign-off's mutant
-  check on this RTL. On the former RTL two rounds at the end of `collision`
+- The fault of mutant 102 of the former draw (the enable of lane 3's copy
+  of the replay flag for the victim choice of one phase inverted) passes
+  every bench run in phase 1's copy (below). The mutant draw of this RTL no
+  longer holds it. On the RTL
+  before the livelock fix two rounds at the end of `collision`
   caught it: the copy loads in cycles without a lookup and holds through
   lookups, so the victim choice took the pins of the previous lookup
   instead of those of the sample going into L7, and a first beat with L7
